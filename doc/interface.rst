@@ -1,0 +1,308 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and transfer rules of Monsaraz-FSC
+.. ===========================================================================
+
+=====================================
+Monsaraz-FSC Ports and Registers
+=====================================
+
+1 Scope
+=======
+
+This document gives everything that can be seen at the pins of the chip
+``monsaraz``: its ports and their protocols, the register map behind the SPI
+port, the TAP, and the behaviour of each reset. A testbench is written from it
+and from the processing rules in the specification (Monsaraz-FSC
+Specification, section 4). All multi-bit values are unsigned unless stated.
+
+2 Ports
+=======
+
+The following table lists the 60 signal ports. Every input is taken through an
+``sg13g2_IOPadIn`` pad and every output drives an ``sg13g2_IOPadOut16mA`` pad,
+except ``spi_miso`` and ``tdo``, which use ``sg13g2_IOPadTriOut16mA``.
+
+======================  =====  ======  ==========================================================
+Port                    Dir    Width   Function
+======================  =====  ======  ==========================================================
+``vid_clk``             in     1       pixel clock, 37.125 MHz nominal
+``vid_de``              in     1       data enable, high for each active pixel
+``vid_hsync``           in     1       line sync, active high
+``vid_vsync``           in     1       frame sync, active high
+``vid_data``            in     24      pixel, red [23:16], green [15:8], blue [7:0]; scan-in [7:0] in test mode
+``bp_clk``              out    1       forwarded bitplane clock, ``clk_core`` divided by 2
+``bp_valid``            out    1       a beat is offered on ``bp_data``
+``bp_data``             out    16      beat data; scan-out [7:0] in test mode
+``bp_ready``            in     1       the driver accepts a beat
+``spi_sck``             in     1       SPI clock, up to 10 MHz, mode 0
+``spi_cs_n``            in     1       SPI chip select, active low
+``spi_mosi``            in     1       SPI data in
+``spi_miso``            out    1       SPI data out, high impedance while ``spi_cs_n`` is high
+``tck``                 in     1       TAP clock, up to 10 MHz
+``tms``                 in     1       TAP mode select
+``tdi``                 in     1       TAP data in
+``tdo``                 out    1       TAP data out, driven on the falling edge of ``tck`` in Shift-IR and Shift-DR only
+``trst_n``              in     1       TAP reset, active low, asynchronous
+``clk_core``            in     1       core clock, 120 MHz
+``rst_n``               in     1       chip reset, active low, asynchronous assertion
+``test_mode``           in     1       test mode, held low in operation
+``scan_en``             in     1       scan shift enable, used only in test mode
+======================  =====  ======  ==========================================================
+
+3 Video Input Port
+==================
+
+3.1 Sampling
+------------
+
+All video inputs are sampled on the rising edge of ``vid_clk``. A frame starts
+at a rising edge of ``vid_vsync``, that is a sample of 1 after a sample of 0.
+Within a frame, each run of consecutive samples with ``vid_de`` high is one
+line, and each sample in it is one pixel, from left to right. ``vid_hsync`` is
+used only to measure the line period.
+
+3.2 Frame Sizes
+---------------
+
+A line holds 1 to 960 pixels and a frame 0 to 540 lines. The chip takes its
+sizes from the sync flags alone, and lines of one frame may differ in length.
+The following table gives what happens outside these sizes.
+
+=====================================  ===================================================================
+Case                                   Behaviour
+=====================================  ===================================================================
+more than 960 pixels in a line         pixels 961 onward are dropped, pixel 960 ends the line, ``STATUS.WIDE`` is set
+more than 540 lines in a frame         lines 541 onward are dropped whole, ``STATUS.TALL`` is set
+a frame with no active line            no line is output, the gain solver keeps its gain (section 4.2 of the specification)
+pixels before the first frame start    dropped; after any reset of the pixel domain, input waits for a frame start
+=====================================  ===================================================================
+
+3.3 Overflow
+------------
+
+The input FIFO holds 256 words. When a pixel or marker arrives with the FIFO
+full, the video input drops it and every later sample until the next frame
+start, sets ``STATUS.OVERFLOW`` and, as soon as the FIFO has room, writes a line
+abort marker. The core then discards the open line, if any, so that no
+shortened or joined line reaches the bitplane port. Lines that were complete
+before the overflow are output normally. The overflow and the lost lines are
+visible as a gap in the line index of the headers (section 4.3).
+
+No pixel is lost while the FIFO read side keeps up. With ``bp_ready`` held low
+for a time T during the drain of one line, and lines that arrive back to back
+with no horizontal blanking (a line period of 25.86 us at 960 pixels), no
+pixel is lost for T up to 8.7 us per line: the drain of 24.0 us plus T must not
+exceed the line period plus the 6.9 us that 256 FIFO words hold. Each pixel
+clock of horizontal blanking adds one pixel clock to that bound.
+
+4 Bitplane Output Port
+======================
+
+4.1 Clocking and Transfer
+-------------------------
+
+``bp_clk`` is ``clk_core`` divided by 2 (60 MHz) and is held low while the
+output side is in reset. A beat transfers at a rising edge of ``bp_clk`` at
+which ``bp_valid`` and ``bp_ready`` are both high. ``bp_data`` and ``bp_valid``
+change only a quarter ``bp_clk`` period (half a ``clk_core`` period, 4.17 ns)
+after a rising edge of ``bp_clk``, never at another time. While ``bp_valid`` is
+high and ``bp_ready`` is low, ``bp_data`` holds its value. ``bp_ready`` may
+change at any time that meets its 8 ns input budget and may stay low for any
+length of time; a lost or repeated beat is an error in every case.
+``bp_valid`` is low while the output side is in reset.
+
+4.2 Line Format
+---------------
+
+Each line is sent as one header beat followed by its bitplanes. The subfields
+come in the order red, green, blue, white, each as bitplanes 0 to 5, where
+bitplane b holds bit b of the subfield's 6-bit dithered value. A bitplane of a
+line of N pixels takes ceil(N/16) beats. Bit i of beat k carries pixel
+16k + i. Bits for pixels at or beyond N are 0. A line of 960 pixels therefore
+takes 1 + 24 x 60 = 1,441 beats, or 24.0 us at one beat per ``bp_clk`` cycle.
+
+Lines leave in the order in which they arrived, with no gap inside a line
+other than beats that ``bp_ready`` holds back.
+
+4.3 Header Beat
+---------------
+
+The header beat is laid out as follows.
+
+=========  ==========================================================
+Bits       Content
+=========  ==========================================================
+[15]       1 for the first line that the chip outputs in a frame
+[14:5]     line length N in pixels, 1 to 960
+[4:0]      line index within the frame, modulo 32
+=========  ==========================================================
+
+The line index counts the lines of the frame as they arrived at the video port
+from 0, including lines that were later discarded.
+
+5 SPI Port
+==========
+
+5.1 Transactions
+----------------
+
+The SPI port is a slave in mode 0: ``spi_mosi`` is sampled on rising edges of
+``spi_sck``, ``spi_miso`` changes after falling edges, and ``spi_sck`` is low
+while ``spi_cs_n`` is high. A transaction is 40 bits, most significant bit
+first, between a falling and the next rising edge of ``spi_cs_n``.
+
+==========  ============================================================
+Bits        Content
+==========  ============================================================
+[39]        1 for a read, 0 for a write
+[38:32]     register address
+[31:0]      write data from the master, or read data from the slave
+==========  ============================================================
+
+For a read, the register is sampled after the eighth rising edge of
+``spi_sck``, and ``spi_miso`` carries bit 31 from the following falling edge.
+During the first eight bits ``spi_miso`` is driven low. A write takes effect
+after the fortieth rising edge. A transaction with fewer than 40 bits writes
+nothing, and bits after the fortieth are ignored. ``spi_miso`` is high
+impedance while ``spi_cs_n`` is high.
+
+5.2 Timing
+----------
+
+The port is oversampled by ``clk_core``. ``spi_sck`` must stay high and low for
+at least 50 ns each, ``spi_cs_n`` must fall at least 50 ns before the first
+rising edge of ``spi_sck`` and rise at least 50 ns after the last one, and
+stay high for at least 100 ns between transactions. ``spi_miso`` is valid
+40 ns after a falling edge of ``spi_sck``, at most.
+
+6 Registers
+===========
+
+6.1 Register Map
+----------------
+
+Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
+Addresses not listed read 0 and ignore writes.
+
+========  ==================  ======  ===============================================================
+Address   Name                Access  Content
+========  ==================  ======  ===============================================================
+0x00      ``ID``              RO      0x4D53_4601
+0x01      ``CTRL``            RW      [0] ``PIX_RESET`` (reset 0), [1] ``OFFSET_EN`` (reset 1)
+0x02      ``GAIN_LIMITS``     RW      [8:0] ``GAIN_MIN`` (reset 0), [24:16] ``GAIN_MAX`` (reset 256)
+0x03      ``SMOOTH``          RW      [2:0] smoothing shift k (reset 2)
+0x04      ``STATUS``          RO/W1C  [0] ``OVERFLOW``, [1] ``WIDE``, [2] ``TALL``; write 1 to clear a bit
+0x05      ``FRAME_SIZE``      RO      [9:0] pixels of the last line, [25:16] lines of the last frame
+0x06      ``LINE_PERIOD``     RO      [15:0] ``vid_clk`` cycles between the last two ``vid_hsync`` rising edges
+0x07      ``GAIN``            RO      [8:0] white gain in use
+0x08      ``PIXEL_COUNT``     RO      pixels accepted by the decomposition unit since the last clear
+0x09      ``ACTIVE_CYCLES``   RO      core cycles in which a pixel waited and could be accepted
+0x0A      ``COUNT_CLEAR``     WO      any write clears ``PIXEL_COUNT`` and ``ACTIVE_CYCLES`` together
+0x0B      ``FRAME_COUNT``     RO      frame starts seen by the core since reset
+========  ==================  ======  ===============================================================
+
+6.2 Field Rules
+---------------
+
+``PIX_RESET`` holds the pixel domain in reset while it is 1. ``GAIN_MIN`` and
+``GAIN_MAX`` take values 0 to 256, and ``GAIN_MIN`` must not exceed
+``GAIN_MAX``. A new ``GAIN_LIMITS`` or ``SMOOTH`` value is used by the next run
+of the gain solver.
+
+``STATUS`` bits are set by events in the pixel domain and reach the register
+within 10 core cycles. When an event and a write of 1 to its bit meet in one
+cycle, the bit stays set. ``FRAME_SIZE`` and ``LINE_PERIOD`` are updated at
+each frame start and each line end, and a read returns one consistent update.
+
+``ACTIVE_CYCLES`` counts core cycles in which the head of the input FIFO is a
+pixel, the gain solver is idle, and either a line is open in the decomposition
+unit or the next band-buffer slot is free. ``PIXEL_COUNT`` counts pixels that
+the decomposition unit accepts. Both are 32-bit counters that wrap. Their
+ratio, 1,000 times ``PIXEL_COUNT`` over ``ACTIVE_CYCLES``, is the throughput in
+pixels per 1,000 cycles and is 1,000 by design. A counter increment and a
+``COUNT_CLEAR`` write in the same cycle leave the counter at 0.
+
+7 Test Access Port
+==================
+
+7.1 Instructions
+----------------
+
+The TAP follows IEEE 1149.1 for its state machine, BYPASS and IDCODE. The
+instruction register is 4 bits wide and captures 0001 in Capture-IR. After a
+TAP reset it holds IDCODE.
+
+==========  ================  ========  =====================================================
+Code        Instruction       DR bits   Data register
+==========  ================  ========  =====================================================
+0001        ``IDCODE``        32        0x14D5_3001
+1000        ``MBIST_CTRL``    1         start level of the memory BIST
+1001        ``MBIST_STATUS``  12        [0] done, [1] ready, [11:2] fail per macro
+1111        ``BYPASS``        1         bypass, captures 0
+others      ``BYPASS``        1         bypass, captures 0
+==========  ================  ========  =====================================================
+
+Data registers shift least significant bit first. ``tdo`` changes on the
+falling edge of ``tck`` and is high impedance outside Shift-IR and Shift-DR.
+
+7.2 Memory BIST
+---------------
+
+``MBIST_CTRL`` captures the current start level and loads the shifted bit at
+Update-DR. A 1 is accepted only while ``MBIST_STATUS.ready`` reads 1; while
+ready is 0 the start level is held at 0. A march starts on each change of the
+accepted level from 0 to 1, so a tester writes 0 and then 1 to start another
+march. A TAP reset clears the level. No reset of one side alone starts a
+march.
+
+``ready`` is 1 once the core has left reset and has seen the start level at 0.
+``done`` is set when a march ends and is cleared when the next one starts and
+by ``rst_n``. The fail bits are valid while ``done`` is 1 and read 0
+otherwise. The fail bits, bit 2 upward, are for the input FIFO, the error
+buffer, and the band buffers red 0, red 1, green 0, green 1, blue 0, blue 1,
+white 0 and white 1. A march takes less than 5,300 core cycles. While it runs
+the video path is stopped and its output is undefined; ``rst_n`` after a march
+restores normal operation.
+
+8 Resets
+========
+
+The following table gives what each reset does. In every case no port accepts
+a transfer while the logic behind it is in reset, and the first cycle after the
+reset ends may carry an access.
+
+==========================  ==============================================================================
+Reset                       Effect
+==========================  ==============================================================================
+``rst_n``                   resets all but the TAP; registers return to their reset values, the pipeline
+                            and both FIFO sides empty, ``bp_valid`` is low and ``bp_clk`` stops low, and a
+                            SPI transaction under way is ignored in full; the video port waits for a frame start
+``CTRL.PIX_RESET``          resets the pixel domain alone: the video port drops input until the next frame
+                            start after release, both FIFO pointers are held at zero, the core discards its
+                            open line and clears the dither and transposer line state; lines already
+                            complete drain normally, and registers keep their values
+``trst_n``, or ``tms`` high  resets the TAP alone: IR holds IDCODE and the MBIST start level is 0; the video
+for five ``tck`` cycles     path, registers and a finished march's status are unchanged
+==========================  ==============================================================================
+
+A reset ends, and its port may carry an access in the next cycle, as given in
+the following table. Times count from the rising edge of ``rst_n`` or
+``trst_n``, or from the 40th rising edge of ``spi_sck`` of the write that
+clears ``PIX_RESET``.
+
+==========================  ==========================================================================
+Reset                       End
+==========================  ==========================================================================
+``rst_n``                   3 ``clk_core`` cycles for the SPI port and registers, 3 ``vid_clk`` cycles
+                            for the video port, 3 ``bp_clk`` cycles for the bitplane port
+``CTRL.PIX_RESET`` cleared  4 ``clk_core`` cycles, then 3 ``vid_clk`` cycles, for the video port
+``trst_n``                  at once: the next rising edge of ``tck`` is taken
+==========================  ==========================================================================
+
+A transaction on the SPI port whose ``spi_cs_n`` falls before the port's
+reset ends is ignored in full. A frame start that comes before the video
+port's reset ends is ignored, and input starts at the next one.
+
+A core reset during a march stops it; ``done`` stays 0 and ``ready`` returns to
+1 once the core has seen the start level at 0, which the TAP forces while ready
+is 0.

@@ -1,0 +1,298 @@
+.. ===========================================================================
+.. microarchitecture.rst : unit boundaries inside fsc_core
+.. ===========================================================================
+
+=====================================
+Monsaraz-FSC Core Microarchitecture
+=====================================
+
+1 Conventions
+=============
+
+The core is built from the units of Monsaraz-FSC Specification, section 3.1.
+This document fixes the signals between them. Every unit has one clock and
+one active-low reset named ``clk`` and ``rst_n`` unless a table says otherwise.
+A pulse is high for one cycle. Lane l of a packed lane bus sits at bits
+[8l+7:8l] for 8-bit values, [6l+5:6l] for 6-bit values and [2l+1:2l] for
+offsets. ``gate_test`` is ``test_mode`` AND ``scan_en`` and drives the test
+enable of every clock gate.
+
+2 Pixel Stream
+==============
+
+The stream from the decomposition unit to the transposer carries one pixel
+per valid cycle with the following sideband, which the dither lanes pass on
+unchanged and in order.
+
+==================  ======  ============================================================
+Signal              Width   Meaning
+==================  ======  ============================================================
+``valid``           1       a pixel is present
+``first``           1       first pixel of a line
+``last``            1       last pixel of a line
+``top``             1       the line is the first of its frame
+``line_index``      5       line index within the frame, modulo 32
+``abort``           1       pulse without a pixel: discard the open line
+==================  ======  ============================================================
+
+``abort`` is sent only while a line is open, and never in the same cycle as a
+pixel. After an abort the next line has ``top`` set, because input resumes only
+at a frame start.
+
+3 Unit Ports
+============
+
+3.1 Clocks and Resets (``crg_unit``)
+------------------------------------
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``clk_core``        in     1      core clock
+``clk_pix``         in     1      pixel clock
+``rst_n``           in     1      chip reset pad
+``test_mode``       in     1      test mode pad
+``scan_en``         in     1      scan enable pad
+``pix_soft_reset``  in     1      ``CTRL.PIX_RESET``, core domain
+``rst_core_n``      out    1      core reset, synchronized, bypassed in test mode
+``rst_pix_n``       out    1      pixel reset, synchronized, bypassed in test mode
+``rst_half_n``      out    1      divided-domain reset, synchronized to ``clk_half``
+``clk_half``        out    1      divided clock, ``clk_core`` in test mode
+``clk_half_q``      out    1      quarter-period delayed divided clock, ``clk_core`` in test mode
+``gate_test``       out    1      test enable of the clock gates
+==================  =====  =====  ===============================================================
+
+3.2 Video Input (``vin_unit``, clock ``clk_pix``)
+-------------------------------------------------
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``vid_de``          in     1      pad inputs
+``vid_hsync``       in     1
+``vid_vsync``       in     1
+``vid_data``        in     24
+``wr_valid``        out    1      write a FIFO word
+``wr_word``         out    32     FIFO word (specification, section 3.3)
+``wr_full``         in     1      the FIFO cannot take a word this cycle
+``wr_blocked``      in     1      the FIFO read side is in reset
+``event_flag``      out    3      overflow, wide, tall: high for exactly 2 cycles per event
+``size_strobe``     out    1      high for 2 cycles when the size fields change
+``size_width``      out    10     pixels of the last line
+``size_height``     out    10     lines of the last frame
+``size_period``     out    16     ``vid_clk`` cycles between the last two hsync rising edges
+==================  =====  =====  ===============================================================
+
+``event_flag`` bits and ``size_strobe`` stay low for at least 2 cycles between
+two high phases; events that come closer are merged. The size fields are
+stable from the cycle before ``size_strobe`` rises until 4 cycles after it.
+The register file captures them on the rising edge of the synchronized strobe.
+
+3.3 Input FIFO (``ififo_unit``)
+-------------------------------
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``clk_pix``         in     1      write clock
+``rst_pix_n``       in     1      write-side reset
+``wr_valid``        in     1      from ``vin_unit``
+``wr_word``         in     32
+``wr_full``         out    1
+``wr_blocked``      out    1      the read side is in reset: drop input until a frame start
+``clk_core``        in     1      read clock
+``rst_core_n``      in     1      read-side reset
+``rd_valid``        out    1      ``rd_word`` holds the head of the FIFO
+``rd_word``         out    32
+``rd_ready``        in     1      pop the head when ``rd_valid`` is high
+``rd_flush``        out    1      pulse: the write side was reset, discard the open line
+``bist_*``          in     --     MBIST broadcast (section 3.12)
+``bist_fail``       out    1      sticky fail of the collar
+==================  =====  =====  ===============================================================
+
+The read side can deliver one word per cycle while words are waiting. While the
+write side is in reset, ``rd_valid`` is low and both pointers are zero.
+
+3.4 Decomposition (``dec_unit``)
+--------------------------------
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``fifo_valid``      in     1      from ``ififo_unit``
+``fifo_word``       in     32
+``fifo_ready``      out    1
+``fifo_flush``      in     1
+``slot_free``       in     1      a band-buffer slot can be claimed
+``slot_claim``      out    1      pulse: a line is opened, one slot claimed
+``cfg_gain_min``    in     9      register fields
+``cfg_gain_max``    in     9
+``cfg_smooth``      in     3
+``cfg_offset_en``   in     1
+``gain``            out    9      gain in use
+``frame_count``     out    32     F
+``pixel_accept``    out    1      pulse per pixel accepted
+``active_cycle``    out    1      pulse per cycle counted by ``ACTIVE_CYCLES``
+``out_*``           out    --     pixel stream, values 32 bits, offsets 8 bits
+``gate_test``       in     1
+==================  =====  =====  ===============================================================
+
+3.5 Dither Lanes (``dith_unit``)
+--------------------------------
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``in_*``            in     --     pixel stream, values 32 bits, offsets 8 bits
+``out_*``           out    --     pixel stream, dithered values 24 bits
+``bist_*``          in     --     MBIST broadcast for the error buffer
+``bist_fail``       out    1
+``gate_test``       in     1
+==================  =====  =====  ===============================================================
+
+3.6 Transposer (``xpose_unit``)
+-------------------------------
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``in_*``            in     --     pixel stream, dithered values 24 bits
+``wr_en``           out    4      band-buffer write, one per lane
+``wr_addr``         out    32     word address within the slot, 8 bits per lane
+``wr_data``         out    128    32 bits per lane
+``wr_mask``         out    128    bit mask, 32 bits per lane
+``line_done``       out    1      pulse after the last write of a line
+``line_length``     out    10     valid with ``line_done``
+``line_top``        out    1
+``line_index``      out    5
+``line_abort``      out    1      pulse: the open line is discarded
+``gate_test``       in     1
+==================  =====  =====  ===============================================================
+
+3.7 Band Buffers (``band_unit``)
+--------------------------------
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``wr_*``            in     --     from ``xpose_unit``
+``line_done``       in     1      with ``line_length``, ``line_top``, ``line_index``
+``line_abort``      in     1
+``slot_claim``      in     1      from ``dec_unit``
+``slot_free``       out    1      fewer than two slots are claimed or full
+``drain_ready``     out    1      the oldest complete slot waits for the output unit
+``drain_length``    out    10     its line length, header flag and index
+``drain_top``       out    1
+``drain_index``     out    5
+``rd_en``           in     1      read one word of the draining slot
+``rd_lane``         in     2
+``rd_addr``         in     8
+``rd_data``         out    32     two cycles after ``rd_en``
+``drain_done``      in     1      pulse: the draining slot is free
+``bist_*``          in     --     MBIST broadcast
+``bist_fail``       out    8      one per macro: red 0, red 1, green 0, green 1, blue 0, ...
+==================  =====  =====  ===============================================================
+
+3.8 Output Unit (``bpout_unit``)
+--------------------------------
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``clk``, ``rst_n``  in     1      core clock and reset
+``clk_half``        in     1      ``bp_ready`` register clock
+``clk_half_q``      in     1      port register clock
+``rst_half_n``      in     1
+``drain_*``         --     --     to and from ``band_unit``
+``rd_*``            --     --
+``bp_valid``        out    1      port registers, on ``clk_half_q``
+``bp_data``         out    16
+``bp_ready``        in     1      registered on ``clk_half``
+``gate_test``       in     1
+==================  =====  =====  ===============================================================
+
+3.9 SPI (``spi_unit``)
+----------------------
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``spi_sck``         in     1      pads, synchronized inside
+``spi_cs_n``        in     1
+``spi_mosi``        in     1
+``spi_miso``        out    1
+``spi_miso_en``     out    1      output enable of the tri-state pad
+``reg_wr``          out    1      pulse
+``reg_rd``          out    1      pulse; ``reg_rdata`` is valid in the next cycle
+``reg_addr``        out    7
+``reg_wdata``       out    32
+``reg_rdata``       in     32
+==================  =====  =====  ===============================================================
+
+3.10 Registers (``regs_unit``)
+------------------------------
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``reg_*``           --     --     from and to ``spi_unit``
+``cfg_*``           out    --     ``cfg_pix_reset``, ``cfg_offset_en``, ``cfg_gain_min``,
+                                  ``cfg_gain_max``, ``cfg_smooth``
+``event_flag``      in     3      from ``vin_unit``, synchronized inside
+``size_*``          in     --     from ``vin_unit``, captured on the synchronized strobe
+``gain``            in     9      from ``dec_unit``
+``frame_count``     in     32
+``pixel_accept``    in     1
+``active_cycle``    in     1
+==================  =====  =====  ===============================================================
+
+3.11 TAP (``tap_unit``, clock ``tck``)
+--------------------------------------
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``tck``             in     1
+``trst_n``          in     1
+``tms``, ``tdi``    in     1
+``tdo``             out    1      from a falling-edge register
+``tdo_en``          out    1
+``mbist_start``     out    1      start level, ``tck`` domain
+``mbist_ready``     in     1      core domain, synchronized inside
+``mbist_done``      in     1      core domain, synchronized inside
+``mbist_fail``      in     10     core domain, read only after the synchronized done
+==================  =====  =====  ===============================================================
+
+3.12 MBIST (``mbist_unit`` and ``mbist_collar``)
+------------------------------------------------
+
+The controller drives a broadcast bus from registers. ``bist_en`` goes
+unregistered to every macro's ``*_BIST_EN`` pin, so that one case analysis on
+its register selects the BIST or the functional ports. The other signals are
+registered once more in each collar.
+
+==================  =====  =====  ===============================================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ===============================================================
+``start_level``     in     1      ``tck`` domain, synchronized inside
+``ready``           out    1
+``done``            out    1
+``fail``            out    10     collars' fail bits
+``collar_fail``     in     10
+``bist_en``         out    1      level, high during a march
+``bist_clear``      out    1      pulse at march start, clears the collars
+``bist_we``         out    1      write all-``bist_wdata`` at ``bist_addr``
+``bist_re``         out    1      read ``bist_addr`` and expect all-``bist_expect``
+``bist_wdata``      out    1
+``bist_expect``     out    1
+``bist_addr``       out    9
+``gate_test``       in     1
+==================  =====  =====  ===============================================================
+
+``mbist_collar`` has parameters ``WIDTH`` and ``ADDR_BITS``. It registers
+``bist_clear``, ``bist_we``, ``bist_re``, ``bist_wdata``, ``bist_expect`` and
+``bist_addr``, drives ``macro_men``, ``macro_wen``, ``macro_ren``,
+``macro_addr``, ``macro_din`` and ``macro_bm`` (all ones) for addresses below
+2^ADDR_BITS, delays the read's expected value by the two cycles of the macro
+and its pin register, and compares it with ``rdata_q``, the wrapper's pin
+register.
