@@ -1,0 +1,62 @@
+# ============================================================================
+# pads.tcl : pad ring, corners, I/O fillers and pad supplies
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Rows and pads
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD   -pin_pattern {^vdd$}   -power
+add_global_connection -net VSS   -pin_pattern {^vss$}   -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+make_fake_io_site -name IOLibSite  -width 1 -height $::plan(pad_height)
+make_fake_io_site -name IOLibCSite -width $::plan(pad_height) -height $::plan(pad_height)
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
+  -corner_site IOLibCSite -offset $::plan(seal_ring)
+
+set pad_insts [find_pads]
+set placed {}
+set row_start [expr {$::plan(seal_ring) + $::plan(pad_height) + $::plan(pad_gap)}]
+set pad_pitch [expr {$::plan(pad_width) + $::plan(pad_gap)}]
+foreach {side row} {west IO_WEST north IO_NORTH east IO_EAST south IO_SOUTH} {
+  set order $::plan(pads_$side)
+  if {[llength $order] != $::plan(pads_per_side)} {
+    error "pads: $side lists [llength $order] pads, not $::plan(pads_per_side)"
+  }
+  set slot 0
+  foreach name $order {
+    if {![dict exists $pad_insts $name]} {
+      error "pads: no pad instance for $name"
+    }
+    set inst [dict get $pad_insts $name]
+    place_pad -row $row -location [expr {$row_start + $slot * $pad_pitch}] [$inst getName]
+    lappend placed $name
+    incr slot
+  }
+}
+
+set unplaced {}
+foreach key [dict keys $pad_insts] {
+  if {[lsearch -exact $placed $key] < 0} {
+    lappend unplaced $key
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "pads: not in the plan: $unplaced"
+}
+
+# ----------------------------------------------------------------------------
+# Corners, fillers and ring supplies
+# ----------------------------------------------------------------------------
+
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$::plan(io_fillers)
+}
+connect_by_abutment
+place_io_terminals */pad
+global_connect
+remove_io_rows
+puts "pads: [llength $placed] placed"

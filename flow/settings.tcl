@@ -1,0 +1,117 @@
+# ============================================================================
+# settings.tcl : floorplan, grid, scan and placement numbers
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Die and pad ring
+# ----------------------------------------------------------------------------
+
+# All lengths in um. The ring is 19 pads of 80 um per side between 180 um
+# corners, with a 1 um I/O filler in each of the 20 gaps of a side.
+set ::plan(seal_ring)       35.0
+set ::plan(pad_width)       80.0
+set ::plan(pad_height)     180.0
+set ::plan(pad_gap)          1.0
+set ::plan(pads_per_side)   19
+set ::plan(core_margin)     45.0
+set ::plan(io_fillers)      {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Pad order, along each row: west and east from south to north, north and
+# south from west to east
+set ::plan(pads_west) {
+  pad_vid_data_0  pad_vid_data_1  pad_iovdd_w0    pad_vid_data_2  pad_vid_data_3
+  pad_vid_data_4  pad_vdd_w       pad_vid_data_5  pad_vid_data_6  pad_vid_data_7
+  pad_iovss_w0    pad_vid_data_8  pad_vid_data_9  pad_vid_data_10 pad_vss_w
+  pad_vid_data_11 pad_vid_data_12 pad_iovdd_w1    pad_vid_data_13
+}
+set ::plan(pads_north) {
+  pad_vid_clk     pad_vid_de      pad_vid_hsync   pad_iovdd_n0    pad_vid_vsync
+  pad_vid_data_23 pad_vid_data_22 pad_vdd_n       pad_vid_data_21 pad_vid_data_20
+  pad_vid_data_19 pad_iovss_n0    pad_vid_data_18 pad_vid_data_17 pad_vss_n
+  pad_vid_data_16 pad_vid_data_15 pad_iovss_n1    pad_vid_data_14
+}
+set ::plan(pads_east) {
+  pad_bp_data_11  pad_bp_data_10  pad_bp_data_9   pad_iovss_e0    pad_bp_data_8
+  pad_bp_data_7   pad_bp_data_6   pad_vss_e       pad_bp_ready    pad_bp_clk
+  pad_bp_valid    pad_vdd_e       pad_bp_data_5   pad_bp_data_4   pad_bp_data_3
+  pad_iovdd_e0    pad_bp_data_2   pad_bp_data_1   pad_bp_data_0
+}
+set ::plan(pads_south) {
+  pad_spi_sck     pad_spi_cs_n    pad_spi_mosi    pad_spi_miso    pad_tck
+  pad_tms         pad_tdi         pad_tdo         pad_trst_n      pad_vdd_s
+  pad_clk_core    pad_vss_s       pad_rst_n       pad_test_mode   pad_scan_en
+  pad_bp_data_15  pad_bp_data_14  pad_bp_data_13  pad_bp_data_12
+}
+
+# ----------------------------------------------------------------------------
+# Core and macros
+# ----------------------------------------------------------------------------
+
+# Die and core follow from the ring
+set ::plan(die) [expr {2.0 * $::plan(seal_ring) + 2.0 * $::plan(pad_height) \
+    + $::plan(pads_per_side) * $::plan(pad_width) \
+    + ($::plan(pads_per_side) + 1) * $::plan(pad_gap)}]
+set ::plan(core_offset) [expr {$::plan(seal_ring) + $::plan(pad_height) + $::plan(core_margin)}]
+set ::plan(core) [expr {$::plan(die) - 2.0 * $::plan(core_offset)}]
+
+set ::plan(site)       CoreSite
+set ::plan(site_width) 0.48
+set ::plan(row_height) 3.78
+
+# Macro places in core coordinates (um from the southwest core corner): role,
+# kind, instance pattern, x, y and orientation. The pins lie on the south
+# edge of each macro, so FS turns them north.
+set ::plan(macro_fifo)  RM_IHPSG13_2P_256x32_c2_bm_bist
+set ::plan(macro_error) RM_IHPSG13_1P_512x64_c2_bm_bist
+set ::plan(macro_band)  RM_IHPSG13_1P_256x32_c2_bm_bist
+set ::plan(macros) {
+  fifo     fifo   u_core/u_ififo/*          0.00  1307.88  N
+  error    error  u_core/u_dith/*           0.00     0.00  FS
+  red_0    band   u_core/u_band/*red_0*   537.12   302.40  FS
+  red_1    band   u_core/u_band/*red_1*   537.12   593.46  N
+  green_0  band   u_core/u_band/*green_0* 537.12   748.44  FS
+  green_1  band   u_core/u_band/*green_1* 537.12  1039.50  N
+  blue_0   band   u_core/u_band/*blue_0*  994.56   302.40  FS
+  blue_1   band   u_core/u_band/*blue_1*  994.56   593.46  N
+  white_0  band   u_core/u_band/*white_0* 994.56   748.44  FS
+  white_1  band   u_core/u_band/*white_1* 994.56  1039.50  N
+}
+
+# Placement halo around each macro: pin edge, then the other three edges
+set ::plan(halo_pin_edge)  4.0
+set ::plan(halo_other)    12.0
+
+# Keep-out in core coordinates {x0 y0 x1 y1}: no cells, macros or signal wires
+set ::plan(keepout)        {1150.0 0.0 1450.0 300.0}
+set ::plan(keepout_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set ::plan(ring_width)        10.0
+set ::plan(ring_spacing)       4.0
+set ::plan(ring_core_offset)   5.0
+set ::plan(rail_width)         0.44
+set ::plan(stripe_width)       6.0
+set ::plan(stripe_pitch)     151.2
+set ::plan(stripe_offset)     30.0
+set ::plan(macro_stripe_width) 2.8
+
+# ----------------------------------------------------------------------------
+# Routing, placement and scan
+# ----------------------------------------------------------------------------
+
+set ::plan(signal_layers)  Metal1-Metal5
+set ::plan(clock_layers)   Metal2-Metal5
+set ::plan(utilization)    52.0
+set ::plan(util_limit)     70.0
+set ::plan(place_density)  0.62
+
+set ::plan(scan_chains)    8
+set ::plan(scan_balance)   0.02
+set ::plan(scan_flop)      sg13g2_sdfrbp_1
+set ::plan(scan_lockup)    sg13g2_dllrq_1
+set ::plan(scan_tie_high)  sg13g2_tiehi
+set ::plan(scan_unscanned) {u_core/u_tap}
+set ::plan(scan_sync_names) {u_sync stage1}
