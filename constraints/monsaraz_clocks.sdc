@@ -1,0 +1,82 @@
+# ============================================================================
+# monsaraz_clocks.sdc : clocks of the functional and tester modes
+# ============================================================================
+#
+# Sourced by each mode file, which sets sdc_mode first.
+
+set half_mux   [get_pins u_core/u_crg/u_mux_half/u_mux/X]
+set half_q_mux [get_pins u_core/u_crg/u_mux_half_q/u_mux/X]
+
+if {$sdc_mode eq "shift"} {
+
+  # ==========================================================================
+  # Tester clocks
+  # ==========================================================================
+
+  # Core and pixel clocks come from one tester source and are timed together
+  create_clock -name clk_core -period 40.0 -waveform {0.0 20.0} [get_ports clk_core]
+  create_clock -name clk_pix  -period 40.0 -waveform {0.0 20.0} [get_ports vid_clk]
+  create_clock -name tck      -period 100.0 [get_ports tck]
+
+  # With test_mode at 1 both multiplexers pass clk_core unchanged, so the
+  # divided clocks keep their names but take the core waveform (40 ns, not
+  # the 80 ns that a divide-by-2 would claim). They are defined on the
+  # multiplexer outputs so that the same registers carry the same clocks as
+  # in the functional modes.
+  create_generated_clock -name clk_half -source [get_ports clk_core] \
+    -combinational $half_mux
+  create_generated_clock -name clk_half_q -source [get_ports clk_core] \
+    -combinational $half_q_mux
+
+} else {
+
+  # ==========================================================================
+  # Primary clocks
+  # ==========================================================================
+
+  create_clock -name clk_core -period 8.333  [get_ports clk_core]
+  create_clock -name clk_pix  -period 26.936 [get_ports vid_clk]
+  create_clock -name tck      -period 100.0  [get_ports tck]
+
+  # ==========================================================================
+  # Divided core clocks
+  # ==========================================================================
+
+  # The clock starts at the test multiplexer after the divider register,
+  # because the tree builder fails on a generated clock at a register output.
+  create_generated_clock -name clk_half -source [get_ports clk_core] \
+    -divide_by 2 $half_mux
+
+  # Resampled on the falling edge of clk_core, so it rises a quarter period
+  # after clk_half, at the clk_core edges 2, 4 and 6
+  create_generated_clock -name clk_half_q -source [get_ports clk_core] \
+    -edges {2 4 6} $half_q_mux
+
+  # In the flow both multiplexers also pass clk_core (test_mode is free), so
+  # each output gets a second, combinational copy of clk_core. Two clocks on
+  # one pin stop the tree builder, so the copies exist only once the tree is
+  # built, for timing and hold repair of scan shift and capture.
+  if {$sdc_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_generated_clock -name clk_half_test -source [get_ports clk_core] \
+      -master_clock clk_core -combinational -add $half_mux
+    create_generated_clock -name clk_half_q_test -source [get_ports clk_core] \
+      -master_clock clk_core -combinational -add $half_q_mux
+  }
+}
+
+# ============================================================================
+# Forwarded bitplane clock
+# ============================================================================
+
+# The bitplane port's budgets count from the bp_clk pin, so the forwarded
+# clock is generated on the output port itself.
+create_generated_clock -name clk_bp -source $half_mux -master_clock clk_half \
+  -divide_by 1 [get_ports bp_clk]
+
+# ============================================================================
+# Propagation
+# ============================================================================
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,17 @@
+# ============================================================================
+# monsaraz_flow.sdc : one constraint set for synthesis and every layout stage
+# ============================================================================
+#
+# Set ::clock_tree_built to 1 and read this file again after the clock tree:
+# the port budgets then refer to registers near the mean clock arrival, and
+# the test-mode copies of clk_core appear on the clock multiplexers.
+
+set sdc_mode flow
+set sdc_dir  [file dirname [info script]]
+
+# No case analysis: test_mode and scan_en are left free, so that the layout
+# repairs the scan shift and capture paths together with the functional ones.
+source [file join $sdc_dir monsaraz_clocks.sdc]
+source [file join $sdc_dir monsaraz_environment.sdc]
+source [file join $sdc_dir monsaraz_interfaces.sdc]
+source [file join $sdc_dir monsaraz_crossings.sdc]

@@ -1,0 +1,112 @@
+# ============================================================================
+# monsaraz_interfaces.sdc : port budgets and asynchronous inputs
+# ============================================================================
+#
+# Sourced after the clocks, the mode's case analysis and the environment,
+# because the mean clock arrival depends on all three.
+
+source /opt/signoff/sdc.tcl
+
+set video_inputs   [get_ports {vid_de vid_hsync vid_vsync vid_data[*]}]
+set bitplane_beats [get_ports {bp_data[*] bp_valid}]
+set spi_inputs     [get_ports {spi_sck spi_cs_n spi_mosi}]
+
+if {$sdc_mode eq "shift"} {
+
+  # ==========================================================================
+  # Tester inputs and outputs
+  # ==========================================================================
+
+  # Scan-in and the pixel-domain inputs against clk_pix
+  set outside [at_mean_arrival clk_pix]
+  set_input_delay {*}$outside -min 4.0  $video_inputs
+  set_input_delay {*}$outside -max 10.0 $video_inputs
+
+  # Every other input, the reset and scan_en included, against clk_core
+  set core_inputs [get_ports {bp_ready spi_sck spi_cs_n spi_mosi rst_n scan_en}]
+  set outside [at_mean_arrival clk_core]
+  set_input_delay {*}$outside -min 4.0  $core_inputs
+  set_input_delay {*}$outside -max 10.0 $core_inputs
+
+  # Scan-out and the other outputs are strobed by the tester on clk_core
+  set core_outputs [get_ports {bp_data[*] bp_valid spi_miso}]
+  set_output_delay {*}$outside -min 0.0  $core_outputs
+  set_output_delay {*}$outside -max 10.0 $core_outputs
+
+} else {
+
+  # ==========================================================================
+  # Video input (clk_pix)
+  # ==========================================================================
+
+  set outside [at_mean_arrival clk_pix]
+  set_input_delay {*}$outside -min 2.0  $video_inputs
+  set_input_delay {*}$outside -max 12.0 $video_inputs
+
+  # ==========================================================================
+  # Bitplane output (clk_bp, from the bp_clk pin)
+  # ==========================================================================
+
+  set outside [at_mean_arrival clk_bp]
+  set_output_delay {*}$outside -min 0.0 $bitplane_beats
+  set_output_delay {*}$outside -max 7.5 $bitplane_beats
+  set_input_delay  {*}$outside -min 0.0 [get_ports bp_ready]
+  set_input_delay  {*}$outside -max 8.0 [get_ports bp_ready]
+
+  # ==========================================================================
+  # SPI (oversampled by clk_core)
+  # ==========================================================================
+
+  # The SPI pins are sampled by synchronizers. The bound keeps pad-to-sampler
+  # delay and the skew between sck and mosi far below the 50 ns phases.
+  set_max_delay 4.0 -ignore_clock_latency -from $spi_inputs
+  set_false_path -hold -from $spi_inputs
+
+  # spi_miso leaves a clk_core register but is sampled by the master on its
+  # own sck, at least 50 ns after the falling edge that moved it. Three core
+  # cycles of synchronizer and edge detection and the 4 ns input bound leave
+  # 11 ns of the 40 ns valid time, so 10 ns are given to this path.
+  set_max_delay 10.0 -ignore_clock_latency -to [get_ports spi_miso]
+  set_false_path -hold -to [get_ports spi_miso]
+
+  # ==========================================================================
+  # Chip reset
+  # ==========================================================================
+
+  # rst_n asserts asynchronously and is released through the reset
+  # synchronizers. Reaching them within one clk_core period keeps the
+  # release inside the three cycles that the ports are given.
+  set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}
+
+# ============================================================================
+# TAP (tck)
+# ============================================================================
+
+# The same budgets hold in every mode, since they are tighter than the
+# tester's.
+set outside [at_mean_arrival tck]
+set_input_delay  {*}$outside -min 0.0  [get_ports {tms tdi}]
+set_input_delay  {*}$outside -max 40.0 [get_ports {tms tdi}]
+set_output_delay {*}$outside -min 0.0  [get_ports tdo]
+set_output_delay {*}$outside -max 35.0 [get_ports tdo]
+
+# trst_n is released with tms high, so the controller stays in
+# Test-Logic-Reset whichever tck edge first sees the release.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# ============================================================================
+# Test inputs in the flow
+# ============================================================================
+
+# In the flow test_mode and scan_en are free, so that the layout sees both
+# the functional and the scan paths. Both reach registers of every clock and
+# neither changes at the functional rate, so they are bounded rather than
+# timed against one clock. test_mode is static, and scan_en follows the
+# 40 ns tester cycle, whose budget the shift mode checks.
+if {$sdc_mode eq "flow"} {
+  set_max_delay 25.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+  set_false_path -hold -from [get_ports {test_mode scan_en}]
+}

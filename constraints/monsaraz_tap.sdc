@@ -1,0 +1,31 @@
+# ============================================================================
+# monsaraz_tap.sdc : TAP access mode, macros on functional ports
+# ============================================================================
+
+set sdc_mode tap
+set sdc_dir  [file dirname [info script]]
+
+source [file join $sdc_dir monsaraz_clocks.sdc]
+
+# ============================================================================
+# Case analysis
+# ============================================================================
+
+# Test mode off: the clock multiplexers pass the divided clocks and the reset
+# synchronizers are in use
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan enable off: functional capture only
+set_case_analysis 0 [get_ports scan_en]
+
+# The MBIST enable register drives the BIST_EN pins of all ten macros. Held
+# at 0, the macros stay on their functional ports while the TAP is used.
+set_case_analysis 0 [get_pins u_core/u_mbist/bist_en_q*/Q]
+
+# ============================================================================
+# Environment, ports and crossings
+# ============================================================================
+
+source [file join $sdc_dir monsaraz_environment.sdc]
+source [file join $sdc_dir monsaraz_interfaces.sdc]
+source [file join $sdc_dir monsaraz_crossings.sdc]

@@ -1,0 +1,339 @@
+.. ===========================================================================
+.. constraints.rst : timing constraints of Monsaraz-FSC
+.. ===========================================================================
+
+==================================
+Monsaraz-FSC Timing Constraints
+==================================
+
+1 Design
+========
+
+The chip is timed in four modes, ``func``, ``shift``, ``bist`` and ``tap``
+(Monsaraz-FSC Specification, section 2.3), each with its own constraint file,
+at the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The four
+files share one description of the clocks, the board environment, the port
+budgets and the clock-domain crossings, and differ in case analysis and in
+the tester clocks of ``shift``. A fifth file, ``monsaraz_flow.sdc``, serves
+synthesis and every layout stage with ``test_mode`` and ``scan_en`` left
+free.
+
+Every mode creates every clock, so that no register is unclocked and every
+port budget has its reference. The three primary clocks are asynchronous to
+each other in ``func``, ``bist`` and ``tap``. In ``shift``, ``clk_core`` and
+``clk_pix`` come from one tester source and are timed together.
+
+2 Clocks
+========
+
+2.1 Functional Modes
+--------------------
+
+The following table gives the clocks of ``func``, ``bist``, ``tap`` and the
+flow.
+
+==============  =====================================  =========  ======================================
+Clock           Defined on                             Period     Waveform
+==============  =====================================  =========  ======================================
+``clk_core``    port ``clk_core``                      8.333 ns   rise 0, fall 4.167
+``clk_pix``     port ``vid_clk``                       26.936 ns  rise 0, fall 13.468
+``tck``         port ``tck``                           100 ns     rise 0, fall 50
+``clk_half``    ``u_core/u_crg/u_mux_half/u_mux/X``    16.666 ns  ``clk_core`` divided by 2
+``clk_half_q``  ``u_core/u_crg/u_mux_half_q/u_mux/X``  16.666 ns  ``clk_core`` edges 2, 4, 6: rise 4.167
+``clk_bp``      port ``bp_clk``                        16.666 ns  ``clk_half``, divided by 1
+==============  =====================================  =========  ======================================
+
+The divided clocks are defined on the outputs of the test multiplexers, not
+on the divider registers, because the tree builder fails on a generated
+clock at a register output. ``clk_bp`` follows ``clk_half`` through the clock
+gate ``u_core/u_crg/u_gate_bp`` and the output pad, so its latency is seen
+only once ``clk_half`` is propagated. With ideal clocks, before the tree, the
+bitplane outputs therefore show about 0.4 ns of negative setup slack at the
+slow corner, which is not real.
+
+2.2 Shift Mode
+--------------
+
+With ``test_mode`` at 1 both multiplexers pass ``clk_core``. The divided
+clocks keep their names and registers but take the core waveform, as
+combinational copies of ``clk_core``. A divide-by-2 clock of 80 ns, which the
+limits allow, would not describe the real waveform at the multiplexer
+outputs, and would time capture between the divided-clock registers and the
+core registers with a false phase. The following table gives the clocks of
+``shift``.
+
+==============  =====================================  ======  ===================================
+Clock           Defined on                             Period  Waveform
+==============  =====================================  ======  ===================================
+``clk_core``    port ``clk_core``                      40 ns   rise 0, fall 20
+``clk_pix``     port ``vid_clk``                       40 ns   rise 0, fall 20, same tester source
+``tck``         port ``tck``                           100 ns  rise 0, fall 50
+``clk_half``    ``u_core/u_crg/u_mux_half/u_mux/X``    40 ns   ``clk_core``, combinational
+``clk_half_q``  ``u_core/u_crg/u_mux_half_q/u_mux/X``  40 ns   ``clk_core``, combinational
+``clk_bp``      port ``bp_clk``                        40 ns   ``clk_half``, divided by 1
+==============  =====================================  ======  ===================================
+
+2.3 Uncertainty and Derates
+---------------------------
+
+Every clock has an uncertainty of 0.25 ns for setup and 0.05 ns for hold.
+Cell and net delays are derated by 5% early and late. Every input is driven
+by ``sg13g2_buf_8`` and every output carries 10 pF.
+
+3 Modes
+=======
+
+The modes differ in the following case analysis. Each line in the
+constraint files carries its reason.
+
+=========  =============  ===========  ===================================  ======================================
+Mode       ``test_mode``  ``scan_en``  ``u_core/u_mbist/bist_en_q`` output  Purpose
+=========  =============  ===========  ===================================  ======================================
+``func``   0              0            free                                 operation
+``shift``  1              free         free                                 scan shift and capture at 40 ns
+``bist``   0              0            1                                    march, macros on their BIST ports
+``tap``    0              0            0                                    TAP access, macros on functional ports
+flow       free           free         free                                 synthesis and layout
+=========  =============  ===========  ===================================  ======================================
+
+``scan_en`` is free in ``shift`` so that both shift and capture are timed.
+Capture runs with ``test_mode`` at 1 and ``scan_en`` at 0, and only this mode
+checks hold between the ``clk_half`` and ``clk_half_q`` registers and the core
+registers while all three run on ``clk_core``.
+
+4 Port Budgets
+==============
+
+4.1 Functional Modes
+--------------------
+
+Budgets count from the mean arrival of their clock at the capturing or
+launching registers, and for the bitplane port from the ``bp_clk`` pin. Input
+delays give the earliest and latest time at which the input changes, output
+delays the time before and after the clock edge that the receiver needs. The
+following table gives the budgets of ``func``, ``bist``, ``tap`` and the flow.
+
+=======================================  ===========  =======  =======  ============
+Ports                                    Clock        Minimum  Maximum  Kind
+=======================================  ===========  =======  =======  ============
+``vid_de vid_hsync vid_vsync vid_data``  ``clk_pix``  2.0 ns   12.0 ns  input
+``bp_ready``                             ``clk_bp``   0.0 ns   8.0 ns   input
+``bp_data bp_valid``                     ``clk_bp``   0.0 ns   7.5 ns   output
+``tms tdi``                              ``tck``      0.0 ns   40.0 ns  input (40%)
+``tdo``                                  ``tck``      0.0 ns   35.0 ns  output (35%)
+=======================================  ===========  =======  =======  ============
+
+``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n`` and
+``trst_n`` have no budget against a clock. They are bounded as given in
+section 6.1.
+
+4.2 Shift Mode
+--------------
+
+The tester drives and strobes every port against its 40 ns clock, with inputs
+changing between 10% and 25% of the period and outputs strobed at 25%. The
+TAP ports keep their functional budgets, which are tighter.
+
+================================================================  ============  =======  =======
+Ports                                                             Clock         Minimum  Maximum
+================================================================  ============  =======  =======
+``vid_de vid_hsync vid_vsync vid_data`` (scan-in on bits 7 to 0)  ``clk_pix``   4.0 ns   10.0 ns
+``bp_ready spi_sck spi_cs_n spi_mosi rst_n scan_en``              ``clk_core``  4.0 ns   10.0 ns
+``bp_data bp_valid spi_miso`` (scan-out on bits 7 to 0), output   ``clk_core``  0.0 ns   10.0 ns
+================================================================  ============  =======  =======
+
+5 Port Margins
+==============
+
+5.1 Video Capture
+-----------------
+
+The video registers capture on ``clk_pix`` with the budget counted from the
+mean arrival of ``clk_pix``. At the slow corner the input pad takes about
+0.7 ns and the register's setup about 0.2 ns, so the setup margin is
+
+    26.936 - 12.0 - 0.7 - 0.2 - 0.25 = 13.8 ns
+
+less the capturing register's offset from the mean. The hold margin is the
+2.0 ns minimum delay plus the pad delay at the fast corner, less 0.05 ns of
+uncertainty and the register's hold time, about 2 ns.
+
+5.2 Bitplane Port
+-----------------
+
+The ``bp_clk`` edge at the pin follows a ``clk_half`` edge at the multiplexer
+output by the clock gate (t_g, about 0.3 ns) and the output pad at 10 pF
+(t_o, 4.1 to 4.6 ns at the slow corner and 1.8 to 2.0 ns at the fast one,
+with an output slew of about 3.5 ns at the slow corner). The registers below
+the multiplexer are reached through a tree of delay t_t.
+
+``bp_ready`` is registered on ``clk_half`` one ``bp_clk`` period after the
+edge that it answers. It arrives t_g + t_o + 8.0 + t_i after the
+multiplexer edge, with t_i the input pad (0.7 ns at the slow corner, 0.04 to
+0.3 ns at the fast one) and t_s the register's setup time (about 0.2 ns).
+The setup margin at the slow corner is
+
+    16.666 - 0.25 - t_s - (t_g + t_o + 8.0 + t_i) + t_t = 2.8 + t_t ns
+
+and the hold margin at the fast corner is
+
+    t_g + t_o + t_i - t_t - 0.05 = 2.2 - t_t ns
+
+so the ``clk_half`` tree must stay well under 2 ns at the fast corner.
+Registered on ``clk_half_q`` instead, the same input would be sampled
+4.167 ns after the multiplexer edge, before it is valid.
+
+``bp_data`` and ``bp_valid`` are launched on ``clk_half_q``, a quarter
+``bp_clk`` period (4.167 ns) after the ``clk_half`` edge, through output pads
+like that of ``bp_clk``. The pad delays cancel but for their mismatch, so
+the beat changes at the pins about 4.167 ns after the ``bp_clk`` edge, and
+the margins are
+
+    setup: 16.666 - 7.5 - 0.25 - 4.167 - t_cq - t_t + t_g = 4.5 - t_t ns
+
+    hold: 4.167 + t_cq + t_t - t_g - 0.05 = 4.2 + t_t ns
+
+with t_cq (about 0.4 ns) the register's clock-to-output delay. The quarter
+period centres each beat in the receiver's window. Because ``clk_half_q`` is
+resampled from ``clk_half`` on the falling edge of ``clk_core``, this phase
+holds after every reset.
+
+5.3 SPI Output
+--------------
+
+``spi_miso`` changes after a falling edge of ``spi_sck`` and must be valid
+40 ns after it (Monsaraz-FSC Ports and Registers, section 5.2). The edge
+passes the input pad within its 4 ns bound, two synchronizer stages and the
+edge register, so the output register takes it up to three ``clk_core``
+cycles (25.0 ns) after it reaches the pad. Of the remaining 11 ns, 10 ns are
+given to the path from the output register's clock pin to the pin, clock
+latency not counted, and 1 ns is left for that latency beyond the
+synchronizer's own.
+
+5.4 TAP
+-------
+
+``tdo`` is launched on the falling edge of ``tck``, 50 ns before the rising
+edge at which the next device samples it, which leaves 15 ns for the clock
+tree, the register and the tri-state output pad (4.7 ns at 10 pF at the slow
+corner) within the 35% output budget.
+
+6 Exceptions
+============
+
+6.1 Asynchronous Ports
+----------------------
+
+Every asynchronous port keeps a maximum delay with clock latency ignored, and
+its hold check is removed. The following table gives each bound.
+
+=============================  =======  =============  ================================================================================================
+Ports                          Bound    Modes          Reason
+=============================  =======  =============  ================================================================================================
+``spi_sck spi_cs_n spi_mosi``  4.0 ns   func bist tap  sampled by two-stage synchronizers, with skew far below the 50 ns SPI phases
+``spi_miso``                   10.0 ns  func bist tap  launched on ``clk_core``, sampled on the master's ``spi_sck`` at least 50 ns later (section 5.3)
+``rst_n``                      8.0 ns   func bist tap  asserted asynchronously, released through the reset synchronizers within one ``clk_core`` period
+``trst_n``                     10.0 ns  all            released with ``tms`` high, so the TAP stays in Test-Logic-Reset whichever ``tck`` edge sees it
+``test_mode scan_en``          25.0 ns  flow           static, or following the 40 ns tester cycle
+=============================  =======  =============  ================================================================================================
+
+The test bypass of the reset synchronizers is built of gates in the
+synthesized netlist, so ``rst_n`` reaches every register's reset pin also
+with ``test_mode`` at 0, and the 8 ns bound covers the whole reset tree. The
+same tree must meet it in the flow, where the bypass is open.
+
+In the flow, ``test_mode`` and ``scan_en`` are free and reach registers of
+every clock, so they are bounded by 25 ns rather than timed against one
+clock. ``test_mode`` is static, and ``scan_en`` follows the 40 ns tester
+cycle, whose budget (10 ns in, 30 ns to the scan enables) ``shift`` checks.
+
+6.2 Clock-Domain Crossings
+--------------------------
+
+Every crossing is bounded by 8.0 ns from the launching clock edge, clock
+latency ignored, with hold removed. The bound is shorter than the fastest
+launching period, so successive values of a source cannot overtake each
+other, and the bits of a Gray-coded pointer stay within one code step. The
+crossings between ``clk_pix`` and ``clk_core`` are bounded in ``func``,
+``bist`` and ``tap``. In ``shift`` the two clocks are related, and these paths
+are timed like any other. The crossings with ``tck`` are bounded in every
+mode.
+
+===========================  ===============================================  ====================================================================
+From                         To                                               Reason
+===========================  ===============================================  ====================================================================
+``clk_pix``                  ``u_core/u_ififo/u_sync_wr_ptr`` stage 1         FIFO write pointer, Gray coded
+``clk_pix``                  ``u_core/u_ififo/u_sync_write_running`` stage 1  write-side running flag, a level
+``clk_pix``                  ``u_core/u_ififo/u_sync_write_running`` resets   pixel reset asserts the flag at once
+``clk_pix``                  ``u_core/u_regs/u_sync_pix`` stage 1             status events and size strobe, two-cycle levels
+``clk_pix``                  ``u_core/u_regs`` frame size registers           quasi-static fields, captured on the synchronized strobe
+``clk_core``                 ``u_core/u_ififo/u_sync_rd_ptr`` stage 1         FIFO read pointer, Gray coded
+``clk_core``                 ``u_core/u_ififo/u_sync_core_running`` resets    core reset asserts the flag at once
+``CTRL.PIX_RESET`` register  every ``clk_pix`` register                       ``CTRL.PIX_RESET`` asserts the pixel reset
+``tck``                      ``u_core/u_mbist/u_sync_start`` stage 1          MBIST start level
+``clk_core``                 ``u_core/u_tap/u_sync_status`` stage 1           MBIST ready and done levels
+``clk_core``                 ``u_core/u_tap`` data register                   MBIST fail bits, sticky, taken only while the synchronized done is 1
+``clk_pix`` (lockup latch)   ``clk_core``                                     scan chain entering the core domain, after stitching
+===========================  ===============================================  ====================================================================
+
+The ``CTRL.PIX_RESET`` bound runs to every ``clk_pix`` register and not
+only to the pixel reset synchronizer, because the gate-built test bypass
+also passes the soft reset to the whole pixel reset tree.
+
+6.3 Other Exceptions
+--------------------
+
+The design needs no multicycle path, no false path inside one clock and no
+disabled timing arc. No clock groups are declared.
+
+7 Flow Constraints
+==================
+
+The flow file holds the functional clocks and budgets with ``test_mode`` and
+``scan_en`` free, so that the layout repairs scan shift and capture paths
+together with the functional ones. It is read again after the clock tree
+with ``::clock_tree_built`` set to 1. The port budgets then refer to the
+register nearest the mean clock arrival, every clock is propagated, and each
+test multiplexer output gets a second, combinational copy of ``clk_core``
+(``clk_half_test`` and ``clk_half_q_test``). These copies time the test-mode
+paths through the multiplexers, above all the capture hold between the
+divided-clock registers and the core registers. They are added only after
+the tree, because two clocks on one pin stop the tree builder.
+
+8 Verification
+==============
+
+The constraints were read with the synthesized netlist at the slow corner
+(standard cells slow_1p08V_125C, the three SRAM views and the pad view
+slow_1p08V_3p0V_125C) in each mode and in the flow, before and after
+``::clock_tree_built``. ``check_setup`` finds no unclocked register, no
+generated clock without a path from its master and no loop. The endpoints
+that it lists as unconstrained are those that only a maximum delay bounds,
+which are the three SPI synchronizer inputs and, in the flow, the test
+enables of the 104 clock gates, and the forwarded clock port ``bp_clk``.
+After the tree, the 23 registers below the test multiplexers carry both a
+divided clock and its test copy, as intended. Every path between two of
+``clk_core``, ``clk_pix`` and ``tck`` falls under one of the bounds of
+section 6, in every mode but ``shift``, where ``clk_core`` and ``clk_pix``
+are timed together.
+
+The early sign-off run on the synthesized netlist passes its checks in all
+four modes and at all three corners. The following table gives the result.
+
+===========  ======  =====================
+Check        Result  Items
+===========  ======  =====================
+lock         pass    2 of 2
+sdc          pass    40 of 40
+constrained  pass    33 of 33
+exceptions   pass    3 of 3, 39 exceptions
+===========  ======  =====================
+
+Slack was not judged: before placement the reset and clock nets are
+unbuffered, and the SRAM inputs have no hold buffers yet. Sign-off's crossing
+check, run on a netlist written from the synthesized one, passes every
+crossing of section 6.2 and fails the reset scheme of ``rst_n`` and
+``CTRL.PIX_RESET``, because the test bypass of the reset synchronizer wrapper
+is synthesized as AND-OR gates. With the bypass as an ``sg13g2_mux2_2``
+instance, a trial synthesis passed all 23 crossing items. The lockup latches
+and their bound exist only after scan stitching and were not yet checked.

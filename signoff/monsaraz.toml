@@ -1,0 +1,200 @@
+# ============================================================================
+# monsaraz.toml : sign-off configuration of the Monsaraz-FSC chip
+# ============================================================================
+
+include = "signoff/monsaraz.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/monsaraz.v"
+def   = "build/layout/5_final.def"
+gds   = "build/layout/5_final.gds"
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# Pad cells have their own Liberty per corner, at the corner's core supply
+# and a pad supply of 3.0, 3.3 or 3.6 V
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ============================================================================
+# Platform
+# ============================================================================
+
+# The kit's views with the pad cells added, which the pad ring needs
+[platform]
+lef     = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+           "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/monsaraz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/monsaraz_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/monsaraz_bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc  = ["constraints/monsaraz_tap.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+[[timing.macro_pin]]
+name   = ["pad_bp_clk/pad", "pad_bp_valid/pad", "pad_bp_data_*/pad", "pad_spi_miso/pad", "pad_tdo/pad"]
+reason = "the 10 pF board load lies within the output pads' delay tables (to 15 pF) but above their 2.1 pF capacitance limit"
+
+# ============================================================================
+# Asynchronous inputs
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_sck", "spi_cs_n", "spi_mosi"]
+modes  = ["func", "bist", "tap"]
+reason = "SPI pins, oversampled by clk_core. In shift they are tester inputs on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "chip reset, asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "bist", "tap"]
+reason = "bist and tap keep the reset structure of func (test_mode 0), where the reset scheme is checked. In shift the synchronizers are bypassed and the tester drives rst_n within its budget on clk_core"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "TAP reset (IEEE 1149.1), asserted and released asynchronously with tms high, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "held for a whole test or for operation, and by case analysis in every mode"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["func", "bist", "tap"]
+reason = "held low outside scan test, and timed as a tester input in shift"
+
+# ============================================================================
+# Pixel and core crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_ififo/wr_gray", "u_core/u_ififo/rd_gray"]
+reason = "input FIFO pointers, Gray coded, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_ififo/u_sync_core_running/stage2"]
+reason = "write side running flag, a level into the core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core/u_crg/u_reset_core/stage2", "u_core/u_crg/u_reset_pix/stage2"]
+reason = "each FIFO side's reset clears the other side's running-flag synchronizer at once, and the release passes its two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core/u_regs/cfg_pix_reset"]
+modes  = ["func", "bist", "tap"]
+reason = "CTRL.PIX_RESET asserts the pixel reset synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_vin/g_event*u_event/flag", "u_core/u_vin/size_strobe"]
+reason = "status events and the size strobe, levels held for two pixel cycles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core/u_vin/size_width", "u_core/u_vin/size_height", "u_core/u_vin/size_period"]
+reason = "frame size fields, stable around the size strobe and captured on the rising edge of its synchronized copy"
+
+# ============================================================================
+# TAP and memory BIST crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_tap/mbist_start"]
+reason = "MBIST start level from the TAP"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_mbist/ready", "u_core/u_mbist/done"]
+reason = "MBIST ready and done levels into the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core/*u_collar/fail"]
+reason = "sticky collar fail bits, captured by the TAP only while the synchronized done is 1"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Compared in functional mode: with test_mode at 0 the scan-out multiplexers
+# give bp_data[7:0] their functional bits, so every output is compared
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_en"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains, with scan_en to every scan enable, are stitched after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain passes from the pixel to the core domain"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The pad ring's supply pads become [power.sources] once the floorplan
+# places them; until then the layout gives no feed points to name.
