@@ -8,13 +8,10 @@ package fsc_model_pkg;
   // Sizes and constants
   // ==========================================================================
 
-  localparam int MAX_WIDTH  = 960;
-  localparam int MAX_HEIGHT = 540;
-  localparam int LANES      = 4;
-  localparam int PLANES     = 6;
-  localparam int FIFO_WORDS = 256;
-
-  localparam int GAIN_UNITY     = 256;
+  localparam int MAX_WIDTH      = 960;
+  localparam int MAX_HEIGHT     = 540;
+  localparam int LANES          = 4;
+  localparam int PLANES         = 6;
   localparam int OFFSET_DEFAULT = 2;
 
   // Register map
@@ -30,7 +27,6 @@ package fsc_model_pkg;
   localparam logic [6:0] ADDR_ACTIVE_CYCLES = 7'h09;
   localparam logic [6:0] ADDR_COUNT_CLEAR   = 7'h0A;
   localparam logic [6:0] ADDR_FRAME_COUNT   = 7'h0B;
-  localparam int         REGISTER_COUNT     = 12;
 
   localparam logic [31:0] ID_VALUE          = 32'h4D53_4601;
   localparam logic [31:0] CTRL_RESET        = 32'h0000_0002;
@@ -39,13 +35,7 @@ package fsc_model_pkg;
   localparam logic [31:0] GAIN_LIMITS_MASK  = 32'h01FF_01FF;
   localparam logic [31:0] SMOOTH_RESET      = 32'h0000_0002;
   localparam logic [31:0] SMOOTH_MASK       = 32'h0000_0007;
-  localparam logic [31:0] STATUS_MASK       = 32'h0000_0007;
-
-  localparam int CTRL_PIX_RESET   = 0;
-  localparam int CTRL_OFFSET_EN   = 1;
-  localparam int STATUS_OVERFLOW  = 0;
-  localparam int STATUS_WIDE      = 1;
-  localparam int STATUS_TALL      = 2;
+  localparam int          CTRL_OFFSET_EN    = 1;
 
   // TAP instructions and data registers
   localparam logic [3:0]  IR_IDCODE       = 4'b0001;
@@ -54,10 +44,7 @@ package fsc_model_pkg;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
   localparam logic [31:0] IDCODE_VALUE    = 32'h14D5_3001;
-  localparam int          MBIST_STATUS_BITS = 12;
-  localparam int          MBIST_MACROS      = 10;
-  localparam int          MBIST_DONE        = 0;
-  localparam int          MBIST_READY       = 1;
+  localparam int          MBIST_DONE      = 0;
 
   typedef logic [23:0] pixel_t;
   typedef logic [15:0] beat_t;
@@ -158,9 +145,10 @@ package fsc_model_pkg;
   // Video path
   // ==========================================================================
 
-  // One object follows the core from rst_n: call frame_start for every frame
+  // One object follows the core from rst_n: frame_start for every frame
   // start marker that reaches the core, line for every line that ends
-  // normally, and discard after a line abort or a pixel-domain reset.
+  // normally. Input resumes only at a frame start after a discarded line, so
+  // that line needs no call of its own.
   class fsc_model;
 
     int     gain;
@@ -194,11 +182,6 @@ package fsc_model_pkg;
       frame_count = frame_count + 1;
       offset_en   = offset_en_cfg;
       top_pending = 1'b1;
-      above_width = 0;
-    endfunction
-
-    // The open line was dropped: the next line has no line above
-    function void discard();
       above_width = 0;
     endfunction
 
