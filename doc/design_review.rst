@@ -98,8 +98,8 @@ testbench's run list.
      - high
      - On overflow the video input drops input until the next frame start,
        writes a line abort marker, and sets ``STATUS.OVERFLOW``; the core
-       discards the open line. No pixel is lost for stalls up to 8.7 us per
-       line at zero horizontal blanking.
+       discards the open line. No pixel is lost for a single stall of up to
+       8.4 us at the shortest blanking.
      - bench backlog run, with a stall long enough to overflow.
    * - C2
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) was timed in no mode, so

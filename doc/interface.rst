@@ -37,7 +37,7 @@ Port                    Dir    Width   Function
 ``spi_sck``             in     1       SPI clock, up to 10 MHz, mode 0
 ``spi_cs_n``            in     1       SPI chip select, active low
 ``spi_mosi``            in     1       SPI data in
-``spi_miso``            out    1       SPI data out, high impedance while ``spi_cs_n`` is high
+``spi_miso``            out    1       SPI data out, three-state (section 5.2)
 ``tck``                 in     1       TAP clock, up to 10 MHz
 ``tms``                 in     1       TAP mode select
 ``tdi``                 in     1       TAP data in
@@ -61,6 +61,11 @@ Within a frame, each run of consecutive samples with ``vid_de`` high is one
 line, and each sample in it is one pixel, from left to right. ``vid_hsync`` is
 used only to measure the line period.
 
+A frame start while ``vid_de`` is high ends the open line with the pixel
+sampled before it. The sample that carries the frame start and the rest of
+that run are dropped, and the first line of the new frame starts at the next
+rising edge of ``vid_de``.
+
 3.2 Frame Sizes
 ---------------
 
@@ -80,20 +85,27 @@ pixels before the first frame start    dropped; after any reset of the pixel dom
 3.3 Overflow
 ------------
 
-The input FIFO holds 256 words. When a pixel or marker arrives with the FIFO
-full, the video input drops it and every later sample until the next frame
-start, sets ``STATUS.OVERFLOW`` and, as soon as the FIFO has room, writes a line
-abort marker. The core then discards the open line, if any, so that no
-shortened or joined line reaches the bitplane port. Lines that were complete
-before the overflow are output normally. The overflow and the lost lines are
-visible as a gap in the line index of the headers (section 4.3).
+The input FIFO holds 256 words. When it refuses a pixel or a marker because
+it is full, the video input drops that word and every later sample until the
+next frame start, and sets ``STATUS.OVERFLOW``. If the FIFO already holds
+pixels of a line that has not ended, the video input writes a line abort
+marker as soon as the FIFO has room, and the core discards that line. If the
+refused word was the first pixel of a line or a frame start marker, nothing
+is written. Lines that were complete before the overflow are output normally,
+so no shortened or joined line reaches the bitplane port. The loss shows in
+the headers as a frame whose last lines are missing (section 4.3).
 
-No pixel is lost while the FIFO read side keeps up. With ``bp_ready`` held low
-for a time T during the drain of one line, and lines that arrive back to back
-with no horizontal blanking (a line period of 25.86 us at 960 pixels), no
-pixel is lost for T up to 8.7 us per line: the drain of 24.0 us plus T must not
-exceed the line period plus the 6.9 us that 256 FIFO words hold. Each pixel
-clock of horizontal blanking adds one pixel clock to that bound.
+A frame start that comes while the line abort marker still waits for room, or
+in a cycle in which the FIFO refuses a word, is dropped with its whole frame,
+and input resumes at the following frame start. The same holds for a frame
+start whose own marker is refused.
+
+No pixel is lost while the FIFO read side keeps up. With lines of 960 pixels
+and one ``vid_clk`` cycle of blanking between them, a single stall of
+``bp_ready`` of up to 8.4 us during the drain of one line loses nothing. Each
+further blanking cycle adds two ``vid_clk`` cycles to that bound. A stall that
+repeats on every line must stay below 1.8 us. Monsaraz-FSC Specification,
+section 7.2, derives these figures.
 
 4 Bitplane Output Port
 ======================
@@ -118,11 +130,12 @@ Each line is sent as one header beat followed by its bitplanes. The subfields
 come in the order red, green, blue, white, each as bitplanes 0 to 5, where
 bitplane b holds bit b of the subfield's 6-bit dithered value. A bitplane of a
 line of N pixels takes ceil(N/16) beats. Bit i of beat k carries pixel
-16k + i. Bits for pixels at or beyond N are 0. A line of 960 pixels therefore
-takes 1 + 24 x 60 = 1,441 beats, or 24.0 us at one beat per ``bp_clk`` cycle.
+16k + i. Bits for pixels at or beyond N are 0.
 
 Lines leave in the order in which they arrived, with no gap inside a line
-other than beats that ``bp_ready`` holds back.
+other than beats that ``bp_ready`` holds back. When the next line is already
+complete, ``bp_valid`` is low for 3 ``bp_clk`` cycles between the last beat
+of one line and the header of the next.
 
 4.3 Header Beat
 ---------------
@@ -161,10 +174,16 @@ Bits        Content
 
 For a read, the register is sampled after the eighth rising edge of
 ``spi_sck``, and ``spi_miso`` carries bit 31 from the following falling edge.
-During the first eight bits ``spi_miso`` is driven low. A write takes effect
-after the fortieth rising edge. A transaction with fewer than 40 bits writes
-nothing, and bits after the fortieth are ignored. ``spi_miso`` is high
-impedance while ``spi_cs_n`` is high.
+During the first eight bits ``spi_miso`` is driven low. A read shorter than
+40 bits still reads the register, which is harmless because no register has
+a read side effect. A write takes effect after the fortieth rising edge. A
+write with fewer than 40 bits writes nothing. Bits after the fortieth are
+ignored, and a read drives ``spi_miso`` low during them.
+
+After a reset the port takes part only in transactions whose ``spi_cs_n``
+falls after the port has seen ``spi_cs_n`` high. A transaction already under
+way when the reset ends is ignored, and ``spi_miso`` stays at high impedance
+during it.
 
 5.2 Timing
 ----------
@@ -172,8 +191,12 @@ impedance while ``spi_cs_n`` is high.
 The port is oversampled by ``clk_core``. ``spi_sck`` must stay high and low for
 at least 50 ns each, ``spi_cs_n`` must fall at least 50 ns before the first
 rising edge of ``spi_sck`` and rise at least 50 ns after the last one, and
-stay high for at least 100 ns between transactions. ``spi_miso`` is valid
-40 ns after a falling edge of ``spi_sck``, at most.
+stay high for at least 100 ns between transactions.
+
+``spi_miso`` is driven at most 25 ns after ``spi_cs_n`` falls and is at high
+impedance at most 25 ns after it rises, in both cases plus the delays of the
+input and output pads. It changes at most 25 ns plus the pad delays after a
+falling edge of ``spi_sck``, and is valid 40 ns after that edge, at most.
 
 6 Registers
 ===========
@@ -192,12 +215,12 @@ Address   Name                Access  Content
 0x02      ``GAIN_LIMITS``     RW      [8:0] ``GAIN_MIN`` (reset 0), [24:16] ``GAIN_MAX`` (reset 256)
 0x03      ``SMOOTH``          RW      [2:0] smoothing shift k (reset 2)
 0x04      ``STATUS``          RO/W1C  [0] ``OVERFLOW``, [1] ``WIDE``, [2] ``TALL``; write 1 to clear a bit
-0x05      ``FRAME_SIZE``      RO      [9:0] pixels of the last line, [25:16] lines of the last frame
+0x05      ``FRAME_SIZE``      RO      [9:0] accepted pixels of the last line, [25:16] accepted lines of the last frame
 0x06      ``LINE_PERIOD``     RO      [15:0] ``vid_clk`` cycles between the last two ``vid_hsync`` rising edges
 0x07      ``GAIN``            RO      [8:0] white gain in use
 0x08      ``PIXEL_COUNT``     RO      pixels accepted by the decomposition unit since the last clear
 0x09      ``ACTIVE_CYCLES``   RO      core cycles in which a pixel waited and could be accepted
-0x0A      ``COUNT_CLEAR``     WO      any write clears ``PIXEL_COUNT`` and ``ACTIVE_CYCLES`` together
+0x0A      ``COUNT_CLEAR``     WO      any write clears ``PIXEL_COUNT`` and ``ACTIVE_CYCLES`` together, reads 0
 0x0B      ``FRAME_COUNT``     RO      frame starts seen by the core since reset
 ========  ==================  ======  ===============================================================
 
@@ -205,22 +228,38 @@ Address   Name                Access  Content
 ---------------
 
 ``PIX_RESET`` holds the pixel domain in reset while it is 1. ``GAIN_MIN`` and
-``GAIN_MAX`` take values 0 to 256, and ``GAIN_MIN`` must not exceed
-``GAIN_MAX``. A new ``GAIN_LIMITS`` or ``SMOOTH`` value is used by the next run
-of the gain solver.
+``GAIN_MAX`` are stored and read back as written, 9 bits each. They must hold
+values 0 to 256, with ``GAIN_MIN`` not above ``GAIN_MAX``, but the chip
+enforces neither rule. With ``GAIN_MIN`` above ``GAIN_MAX`` the solver uses
+``GAIN_MAX`` (Monsaraz-FSC Specification, section 4.2). A ``GAIN_MIN`` above
+256 lets the gain exceed 256, and the decomposition is then undefined. A new
+``GAIN_LIMITS`` or ``SMOOTH`` value is used by the next run of the gain
+solver.
 
 ``STATUS`` bits are set by events in the pixel domain and reach the register
 within 10 core cycles. When an event and a write of 1 to its bit meet in one
-cycle, the bit stays set. ``FRAME_SIZE`` and ``LINE_PERIOD`` are updated at
-each frame start and each line end, and a read returns one consistent update.
+cycle, the bit stays set.
+
+``FRAME_SIZE`` reports accepted counts, at most 960 pixels and 540 lines.
+Its width is updated at the end of each line that the video input writes
+whole, and its height only at a frame start that ends a frame in progress, so
+a frame cut short by an overflow leaves the height unchanged. ``LINE_PERIOD``
+counts ``vid_clk`` cycles between the last two rising edges of ``vid_hsync``
+and saturates at 0xFFFF. The first rising edge after a reset of the pixel
+domain gives no value. Both registers are updated together, from one capture
+of all three fields, so a read returns one consistent update.
 
 ``ACTIVE_CYCLES`` counts core cycles in which the head of the input FIFO is a
-pixel, the gain solver is idle, and either a line is open in the decomposition
-unit or the next band-buffer slot is free. ``PIXEL_COUNT`` counts pixels that
-the decomposition unit accepts. Both are 32-bit counters that wrap. Their
-ratio, 1,000 times ``PIXEL_COUNT`` over ``ACTIVE_CYCLES``, is the throughput in
-pixels per 1,000 cycles and is 1,000 by design. A counter increment and a
-``COUNT_CLEAR`` write in the same cycle leave the counter at 0.
+pixel, the gain solver is idle, and either a line is open in the
+decomposition unit or the next band-buffer slot is free. A short-line hold
+(Monsaraz-FSC Specification, section 4.5) is counted, so a cycle lost at a
+line boundary lowers the figure. ``PIXEL_COUNT`` counts pixels that the
+decomposition unit accepts. Both are 32-bit counters that wrap. The ratio,
+1,000 times ``PIXEL_COUNT`` over ``ACTIVE_CYCLES``, is the throughput in
+pixels per 1,000 cycles. It is 1,000 for lines of 6 pixels or more, because
+the pipeline never stalls inside a line or between such lines. A
+counter increment and a ``COUNT_CLEAR`` write in the same cycle leave the
+counter at 0.
 
 7 Test Access Port
 ==================
@@ -245,23 +284,29 @@ others      ``BYPASS``        1         bypass, captures 0
 Data registers shift least significant bit first. ``tdo`` changes on the
 falling edge of ``tck`` and is high impedance outside Shift-IR and Shift-DR.
 
+The IDCODE carries version 0x1, part number 0x4D53 and manufacturer field
+0x000. That field is not an assigned JEDEC code and is a placeholder until a
+code is assigned.
+
 7.2 Memory BIST
 ---------------
 
 ``MBIST_CTRL`` captures the current start level and loads the shifted bit at
 Update-DR. A 1 is accepted only while ``MBIST_STATUS.ready`` reads 1; while
 ready is 0 the start level is held at 0. A march starts on each change of the
-accepted level from 0 to 1, so a tester writes 0 and then 1 to start another
-march. A TAP reset clears the level. No reset of one side alone starts a
-march.
+accepted level from 0 to 1 while no march runs, so a tester writes 0 and then
+1 to start another march. A change from 0 to 1 during a march is ignored. A
+TAP reset clears the level. No reset of one side alone starts a march.
 
 ``ready`` is 1 once the core has left reset and has seen the start level at 0.
 ``done`` is set when a march ends and is cleared when the next one starts and
 by ``rst_n``. The fail bits are valid while ``done`` is 1 and read 0
 otherwise. The fail bits, bit 2 upward, are for the input FIFO, the error
 buffer, and the band buffers red 0, red 1, green 0, green 1, blue 0, blue 1,
-white 0 and white 1. A march takes less than 5,300 core cycles. While it runs
-the video path is stopped and its output is undefined; ``rst_n`` after a march
+white 0 and white 1. A march takes less than 5,300 core cycles from Update-DR
+of the start to ``done`` (Monsaraz-FSC Specification, section 7.4). While it
+runs, the macros are on their BIST ports, so the video path keeps running
+without its memories and its output is undefined. ``rst_n`` after a march
 restores normal operation.
 
 8 Resets
@@ -271,19 +316,20 @@ The following table gives what each reset does. In every case no port accepts
 a transfer while the logic behind it is in reset, and the first cycle after the
 reset ends may carry an access.
 
-==========================  ==============================================================================
-Reset                       Effect
-==========================  ==============================================================================
-``rst_n``                   resets all but the TAP; registers return to their reset values, the pipeline
-                            and both FIFO sides empty, ``bp_valid`` is low and ``bp_clk`` stops low, and a
-                            SPI transaction under way is ignored in full; the video port waits for a frame start
-``CTRL.PIX_RESET``          resets the pixel domain alone: the video port drops input until the next frame
-                            start after release, both FIFO pointers are held at zero, the core discards its
-                            open line and clears the dither and transposer line state; lines already
-                            complete drain normally, and registers keep their values
-``trst_n``, or ``tms`` high  resets the TAP alone: IR holds IDCODE and the MBIST start level is 0; the video
-for five ``tck`` cycles     path, registers and a finished march's status are unchanged
-==========================  ==============================================================================
+===============================  ==============================================================================
+Reset                            Effect
+===============================  ==============================================================================
+``rst_n``                        resets all but the TAP; registers return to their reset values, the pipeline
+                                 and both FIFO sides empty, ``bp_valid`` is low and ``bp_clk`` stops low, and a
+                                 SPI transaction under way is ignored in full; the video port waits for a frame
+                                 start
+``CTRL.PIX_RESET``               resets the pixel domain alone: the video port drops input until the next frame
+                                 start after release, both FIFO pointers are held at zero, the core discards its
+                                 open line and clears the dither and transposer line state; lines already
+                                 complete drain normally, and registers keep their values
+``trst_n``, or ``tms`` high      resets the TAP alone: IR holds IDCODE and the MBIST start level is 0; the video
+for five ``tck`` cycles          path, registers and a finished march's status are unchanged
+===============================  ==============================================================================
 
 A reset ends, and its port may carry an access in the next cycle, as given in
 the following table. Times count from the rising edge of ``rst_n`` or

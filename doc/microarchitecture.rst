@@ -36,8 +36,20 @@ Signal              Width   Meaning
 ==================  ======  ============================================================
 
 ``abort`` is sent only while a line is open, and never in the same cycle as a
-pixel. After an abort the next line has ``top`` set, because input resumes only
-at a frame start.
+pixel. A frame start marker that arrives with a line open sends ``abort``
+first. After a frame start, a line abort marker or a FIFO flush, the next line
+has ``top`` set, even when no line was open.
+
+The stream has a fixed latency. The following table counts core cycles from
+the cycle a in which a word is popped from the input FIFO.
+
+==================  ============  ================================================
+Point               Cycle         Content
+==================  ============  ================================================
+FIFO pop            a             ``fifo_ready`` and ``fifo_valid`` high
+``dec_unit``        a+4           ``out_*`` registers
+``dith_unit``       a+8           ``out_*`` registers
+==================  ============  ================================================
 
 3 Unit Ports
 ============
@@ -59,8 +71,16 @@ Signal              Dir    Width  Meaning
 ``rst_half_n``      out    1      divided-domain reset, synchronized to ``clk_half``
 ``clk_half``        out    1      divided clock, ``clk_core`` in test mode
 ``clk_half_q``      out    1      quarter-period delayed divided clock, ``clk_core`` in test mode
+``clk_bp``          out    1      forwarded clock to the ``bp_clk`` pad
 ``gate_test``       out    1      test enable of the clock gates
 ==================  =====  =====  ===============================================================
+
+The divider registers ``u_div`` and ``u_div_q`` are kit flip-flops
+(``sg13g2_dfrbp_1``), and ``u_div_q`` is clocked through an ``sg13g2_inv_1``,
+so that the generated clocks of the constraints have fixed pin names. Both
+reset with ``rst_core_n``. ``clk_bp`` is ``clk_half`` through the clock gate
+``u_gate_bp``, enabled by ``rst_half_n``, so it is low while the divided
+domain is in reset.
 
 3.2 Video Input (``vin_unit``, clock ``clk_pix``)
 -------------------------------------------------
@@ -110,8 +130,13 @@ Signal              Dir    Width  Meaning
 ``bist_fail``       out    1      sticky fail of the collar
 ==================  =====  =====  ===============================================================
 
-The read side can deliver one word per cycle while words are waiting. While the
-write side is in reset, ``rd_valid`` is low and both pointers are zero.
+The read side can deliver one word per cycle while words are waiting. It holds
+at most 2 words read from the macro and not yet popped, which already count
+as free on the write side. While the write side is in reset, ``rd_valid`` is
+low and both pointers are zero. The core-side copy of the write side's running
+flag is registered once more before the read side uses it, so that the read
+side stops before the synchronized write pointer can change after a pixel
+reset.
 
 3.4 Decomposition (``dec_unit``)
 --------------------------------
@@ -136,6 +161,18 @@ Signal              Dir    Width  Meaning
 ``out_*``           out    --     pixel stream, values 32 bits, offsets 8 bits
 ``gate_test``       in     1
 ==================  =====  =====  ===============================================================
+
+``fifo_ready`` is never high in a cycle with ``fifo_flush``. The unit holds the
+first pixel of a line after a short line (Monsaraz-FSC Specification, section
+4.5). ``slot_claim`` is registered, so it reaches the band unit with the
+pixel's capture stage, one cycle after the ``slot_free`` value that the first
+pixel was checked against, and ``slot_free`` reflects the claim one cycle
+later. No later first pixel can be checked against the old value, because
+even after a line of one pixel the next first pixel is held for 2 cycles.
+``active_cycle`` is registered from its own condition, independent of the
+accept logic, so that a pixel that waits and is not taken shows in the ratio
+(Monsaraz-FSC Ports and Registers, section 6.2). The only clock gates of the unit are those of the
+frame sums and of the solver's working registers.
 
 3.5 Dither Lanes (``dith_unit``)
 --------------------------------
@@ -169,6 +206,19 @@ Signal              Dir    Width  Meaning
 ``gate_test``       in     1
 ==================  =====  =====  ===============================================================
 
+The transposer holds three group banks of W x 24 bits. A group of one pixel
+can close one cycle after a full group, and the next line can start in the
+following cycle, so two closed groups can wait to be written at once. A third
+line cannot start before a slot drains, which takes at least 50 cycles, so
+three banks never overflow. Each bank register of one position loads through
+its own clock gate, shared by the four lanes.
+
+Every group writes its 6 x ceil(W/32) words back to back from the cycle after
+it closes. ``line_done`` comes one cycle after the last write of the line and
+``line_abort`` one cycle after ``abort`` arrives. An abort drops only the open
+group. Groups of the aborted line that have already closed are still written,
+into the fill slot that no line has claimed, which is harmless.
+
 3.7 Band Buffers (``band_unit``)
 --------------------------------
 
@@ -193,6 +243,15 @@ Signal              Dir    Width  Meaning
 ``bist_fail``       out    8      one per macro: red 0, red 1, green 0, green 1, blue 0, ...
 ==================  =====  =====  ===============================================================
 
+Macro i is lane i/2, slot i mod 2 (``u_red_0``, ``u_red_1``, ``u_green_0`` up
+to ``u_white_1``), and ``bist_fail`` follows the same order. ``rd_data`` comes
+from the macro, its pin register and an 8:1 multiplexer. A write in the cycle
+of ``line_done`` already belongs to the next line and goes to the slot that
+the fill pointer moves to at the end of that cycle. ``drain_ready`` rises one
+cycle after ``line_done``, and ``slot_free`` comes straight from the slot
+count register. ``line_abort`` may arrive before the ``line_done`` of the
+previous line, and the unit accepts either order.
+
 3.8 Output Unit (``bpout_unit``)
 --------------------------------
 
@@ -211,6 +270,21 @@ Signal              Dir    Width  Meaning
 ``gate_test``       in     1
 ==================  =====  =====  ===============================================================
 
+The core side reads the draining slot into a beat buffer of four 32-bit
+entries, each with a two-beat flag and an end-of-line flag, under a credit
+counter, and holds the next beat in a register. The port register on
+``clk_half_q`` loads the next beat when ``bp_valid`` is low or the registered
+``bp_ready`` is high, and toggles a flag for each beat taken and for the last
+beat of a line transferred. Core registers sample these toggles directly.
+The only path out of the ``clk_half`` domain is the registered ``bp_ready``
+into the port logic, so every path between the core and the divided clocks
+runs from register to register with at most a multiplexer between.
+``drain_done`` fires when the last beat of the line is transferred, not after
+its last read. Bit 15 of the header is the stream's ``top`` flag.
+
+The port registers reset with ``rst_half_n`` alone. During a core reset
+``bp_valid`` stays low because the core reset holds the next beat invalid.
+
 3.9 SPI (``spi_unit``)
 ----------------------
 
@@ -221,13 +295,19 @@ Signal              Dir    Width  Meaning
 ``spi_cs_n``        in     1
 ``spi_mosi``        in     1
 ``spi_miso``        out    1
-``spi_miso_en``     out    1      output enable of the tri-state pad
+``spi_miso_en``     out    1      output enable of the three-state pad
 ``reg_wr``          out    1      pulse
 ``reg_rd``          out    1      pulse; ``reg_rdata`` is valid in the next cycle
 ``reg_addr``        out    7
 ``reg_wdata``       out    32
 ``reg_rdata``       in     32
 ==================  =====  =====  ===============================================================
+
+The synchronizer of ``spi_cs_n`` resets to the selected level, so a
+transaction under way at the end of reset is never taken for a new one. The
+port arms once it has seen ``spi_cs_n`` high after reset. ``spi_miso_en`` is
+the AND of the armed flag and the synchronized ``spi_cs_n`` low, and the bit
+counter stops at 40.
 
 3.10 Registers (``regs_unit``)
 ------------------------------
@@ -246,8 +326,8 @@ Signal              Dir    Width  Meaning
 ``active_cycle``    in     1
 ==================  =====  =====  ===============================================================
 
-3.11 TAP (``tap_unit``, clock ``tck``)
---------------------------------------
+3.11 TAP (``tap_unit``, clock ``tck``, reset ``trst_n``)
+--------------------------------------------------------
 
 ==================  =====  =====  ===============================================================
 Signal              Dir    Width  Meaning
@@ -262,6 +342,9 @@ Signal              Dir    Width  Meaning
 ``mbist_done``      in     1      core domain, synchronized inside
 ``mbist_fail``      in     10     core domain, read only after the synchronized done
 ==================  =====  =====  ===============================================================
+
+The unit has no other clock or reset. Its synchronizers of ``mbist_ready`` and
+``mbist_done`` are clocked by ``tck`` and reset by ``trst_n``.
 
 3.12 MBIST (``mbist_unit`` and ``mbist_collar``)
 ------------------------------------------------
@@ -289,10 +372,34 @@ Signal              Dir    Width  Meaning
 ``gate_test``       in     1
 ==================  =====  =====  ===============================================================
 
+A rising edge of the synchronized start level starts a march only while
+``bist_en`` is low. After the last operation ``bist_en`` stays high for a tail
+of 3 cycles, in which the collars register, read and compare the last word.
+
 ``mbist_collar`` has parameters ``WIDTH`` and ``ADDR_BITS``. It registers
 ``bist_clear``, ``bist_we``, ``bist_re``, ``bist_wdata``, ``bist_expect`` and
-``bist_addr``, drives ``macro_men``, ``macro_wen``, ``macro_ren``,
-``macro_addr``, ``macro_din`` and ``macro_bm`` (all ones) for addresses below
-2^ADDR_BITS, delays the read's expected value by the two cycles of the macro
-and its pin register, and compares it with ``rdata_q``, the wrapper's pin
-register.
+``bist_addr``, and drives ``macro_men``, ``macro_wen``, ``macro_ren``,
+``macro_addr``, ``macro_din`` and ``macro_bm`` (all ones). The address check
+(``bist_addr`` below 2^ADDR_BITS) gates all three enables, because the
+two-port FIFO wrapper uses ``macro_wen`` and ``macro_ren`` as its port enables
+and leaves ``macro_men`` open. ``bist_en`` gates ``macro_men`` as well. The
+collar delays the read's expected value by the two cycles of the
+macro and its pin register, and compares it with ``rdata_q``, the wrapper's
+pin register.
+
+4 Clock Gates
+=============
+
+Every clock gate is a ``crg_clock_gate`` with ``gate_test`` on its test
+enable. The following table lists them all. At W = 64 there are 200.
+
+==================================================  =========  ==========================================================
+Instance                                            Count      Gated registers and enable
+==================================================  =========  ==========================================================
+``u_crg/u_gate_bp``                                 1          forwarded clock ``clk_bp``, enabled by ``rst_half_n``
+``u_dec/u_stats/u_frame_gate``                      1          frame sums, at each line end and frame clear
+``u_dec/u_solver/u_working_gate``                   1          solver working registers, while the solver runs
+``u_mbist/u_gate_march``                            1          march sequencer, from the start until the end of the tail
+``u_xpose/g_bank[b].g_pos[p].u_gate``               3 x W      one pixel register of a transposer bank, when loaded
+``u_bpout/g_entry[e].u_gate``                       4          one entry of the beat buffer, when written
+==================================================  =========  ==========================================================

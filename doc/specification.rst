@@ -32,21 +32,23 @@ Registers.
 The chip has three primary clocks, which are mutually asynchronous, and three
 derived from the core clock.
 
-==============  ==========================================  ===========  ==========================================
-Clock           Source                                      Period       Use
-==============  ==========================================  ===========  ==========================================
-``clk_core``    port ``clk_core``                           8.333 ns     core, SPI oversampling, MBIST, SRAMs
-``clk_pix``     port ``vid_clk``                            26.936 ns    video capture, FIFO write port
-``tck``         port ``tck``                                100 ns       TAP controller and data registers
-``clk_half``    divide-by-2 register on ``clk_core`` rise   16.666 ns    ``bp_ready`` register, forwarded clock
-``clk_half_q``  ``clk_half`` resampled on ``clk_core`` fall 16.666 ns    ``bp_data`` and ``bp_valid`` registers
-``clk_bp``      port ``bp_clk``, generated from ``clk_half`` 16.666 ns    reference of the bitplane port budgets
-==============  ==========================================  ===========  ==========================================
+==============  ==============================================  ===========  ==========================================
+Clock           Source                                          Period       Use
+==============  ==============================================  ===========  ==========================================
+``clk_core``    port ``clk_core``                               8.333 ns     core, SPI oversampling, MBIST, SRAMs
+``clk_pix``     port ``vid_clk``                                26.936 ns    video capture, FIFO write port
+``tck``         port ``tck``                                    100 ns       TAP controller and data registers
+``clk_half``    divide-by-2 register on ``clk_core`` rise       16.666 ns    ``bp_ready`` register, forwarded clock
+``clk_half_q``  ``clk_half`` resampled on ``clk_core`` fall     16.666 ns    ``bp_data`` and ``bp_valid`` registers
+``clk_bp``      port ``bp_clk``, ``clk_half`` through a gate    16.666 ns    reference of the bitplane port budgets
+==============  ==============================================  ===========  ==========================================
 
 ``clk_half_q`` is taken from ``clk_half`` by a register on the falling edge of
 ``clk_core``, so it always lags ``clk_half`` by a quarter of its period after
 any reset. In test mode both divided clocks are replaced by ``clk_core``
 through a static multiplexer, so that their registers shift on core chains.
+``bp_clk`` passes a clock gate that is enabled by the divided-domain reset,
+so it stays low while that domain is in reset.
 
 2.2 Resets
 ----------
@@ -82,9 +84,10 @@ clocks on ``clk_core``.
 ---------
 
 The core processes one pixel per core cycle. Its pipeline carries a valid bit
-with each pixel and never stalls inside a line. Flow control works per line:
-the decomposition unit does not accept the first pixel of a line until the
-next band-buffer slot is free.
+with each pixel and never stalls inside a line. Flow control works per line.
+The decomposition unit does not accept the first pixel of a line until the
+next band-buffer slot is free and, after a line of fewer than 6 pixels, until
+the hold of section 4.5 has passed.
 
 ==============  ==================  ============  =========================================================
 Unit            Module              Clock         Content
@@ -93,7 +96,7 @@ Video input     ``vin_unit``        ``clk_pix``   capture, sync decoding, frame 
 Input FIFO      ``ififo_unit``      both          2P SRAM wrapper, Gray pointers, synchronizers
 Decomposition   ``dec_unit``        ``clk_core``  FIFO reader, min and max, white gain, statistics, solver
 Dither lanes    ``dith_unit``       ``clk_core``  four error-diffusion lanes, error-buffer scheduler
-Transposer      ``xpose_unit``      ``clk_core``  corner-turn registers of W x 6 bits per lane
+Transposer      ``xpose_unit``      ``clk_core``  three banks of W x 6 bits per lane
 Band buffers    ``band_unit``       ``clk_core``  eight SRAM wrappers, ping-pong slots
 Output unit     ``bpout_unit``      core, half    drain sequencer, header, port registers
 SPI             ``spi_unit``        ``clk_core``  oversampled SPI slave
@@ -111,9 +114,28 @@ only through the wrappers ``crg_sync2``, ``crg_clock_gate``, ``crg_clock_mux``,
 ---------------------
 
 The transposer's parameter ``XPOSE_WIDTH`` (W) is a multiple of 16 from 16 to
-64, set once after trial synthesis. Each bitplane of every W pixels is written
-into the band buffer as W/16 half-words, merged into whole words with the bit
-mask where W is a multiple of 32. Throughput does not depend on W.
+64 and is set to 64. The transposer collects W pixels into a group and writes
+every bitplane of the group into the band buffer as ceil(W/32) whole words,
+with the bit mask selecting the half-words that belong to the group. Every
+group writes all 6 x ceil(W/32) words, padded with zeros beyond the line, so
+a group takes 12 writes at W = 64. Throughput does not depend on W.
+
+W was chosen by trial synthesis, as the width whose cell count comes nearest
+the planned 31,000 cells without exceeding it. The following table gives the
+trial counts.
+
+=====  ==============
+W      Cells
+=====  ==============
+16     16,647
+32     19,265
+48     22,292
+64     24,613
+=====  ==============
+
+The count stays below 31,000 and is reported as it is. At W = 64 the
+corner-turn registers do not fit in the channels of the band-buffer array
+and are placed west of it.
 
 3.3 FIFO Word
 -------------
@@ -128,10 +150,24 @@ Bits      Content
 [23:0]    pixel, red [23:16], green [15:8], blue [7:0]; 0 for markers
 ========  ======================================================================
 
-A frame start marker is written at each frame start. A line abort marker is
-written after an overflow (Monsaraz-FSC Ports and Registers, section 3.3).
-When the pixel domain is reset, the FIFO read side empties and the core treats
-the event as a line abort.
+The video input writes the markers as given in Monsaraz-FSC Ports and
+Registers, sections 3.1 and 3.3. When the pixel domain is reset, the FIFO read
+side empties and signals a flush for one cycle. The decomposition unit handles
+the FIFO head as given in the following table.
+
+==============  ==================================================================
+Head            Action
+==============  ==================================================================
+pixel           accepted under the flow control of section 3.1
+frame start     an open line is discarded, then the gain solver runs (section 4.2)
+line abort      an open line is discarded
+flush           an open line is discarded, and no word is popped in that cycle
+==============  ==================================================================
+
+After a frame start, a line abort or a flush, the next line is marked as the
+first of its frame, whether or not a line was open. A discarded line leaves
+its band-buffer slot free and clears the line state of the dither lanes and
+the transposer.
 
 4 Processing
 ============
@@ -157,14 +193,23 @@ line that ended normally, giving S_min and S_max; pixels of a discarded line
 are not counted. At the next frame start marker the solver computes, before
 any pixel of the new frame is decomposed:
 
-    target = floor(256 x S_min / S_max), limited to [GAIN_MIN, GAIN_MAX]
+    target = min(max(floor(256 x S_min / S_max), GAIN_MIN), GAIN_MAX)
 
     g_new = g + ((target - g) >> k)
 
 where >> is an arithmetic shift of the signed difference (rounding towards
 minus infinity) and k is ``SMOOTH``. If S_max is 0 (no line or only black),
 g is unchanged. The sums are then cleared. After ``rst_n``, g is 0 and the
-sums are 0. ``GAIN`` reads g.
+sums are 0. ``GAIN`` reads g. With ``GAIN_MIN`` above ``GAIN_MAX`` the target
+is ``GAIN_MAX``.
+
+The frame start marker is popped from the FIFO in cycle a. The solver loads
+the sums in cycle a+3 and computes one quotient bit every two cycles, because
+its 28-bit subtraction has a cycle of its own. The new g and the threshold
+offsets of section 4.3 take effect at the end of cycle a+23. No pixel is
+accepted until then, so the first pixel of the frame is popped in cycle a+24
+at the earliest, and every pixel of a frame is decomposed with the gain of
+that frame.
 
 4.3 Threshold Offset
 --------------------
@@ -173,7 +218,9 @@ A frame counter F is cleared by ``rst_n`` and incremented at each frame start
 marker, so the first frame after reset has F = 1. Lane l uses the threshold
 offset t = T[(F + l) mod 4] with T = (2, 0, 3, 1) while ``CTRL.OFFSET_EN`` is
 1, and t = 2 otherwise. ``CTRL.OFFSET_EN`` is sampled at each frame start
-marker. ``FRAME_COUNT`` reads F.
+marker, and the offsets change when the gain solver finishes. After ``rst_n``
+the offsets are those of F = 0 with ``OFFSET_EN`` at 1. ``FRAME_COUNT`` reads
+F.
 
 4.4 Error Diffusion
 -------------------
@@ -194,22 +241,43 @@ with e(x, y) the error left by that pixel, the diffused error is
 A term is 0 where its pixel lies outside its line (x-1 < 0, or x+1 at or
 beyond the length of line y-1), and every term of line y-1 is 0 for the first
 line of a frame and for the first line after a discarded line. Errors are
-8-bit signed values. The left term closes in one core cycle, as the
-architecture fixes.
+8-bit signed values. The left term is fed back within one core cycle, so that
+each lane takes one pixel per cycle.
+
+The lower limit of e never acts. Every stored error is at least -128, so
+S is at least -2048 and d at least -128, and with v at least 0 this gives u
+of at least -128. The design does not build that limit.
 
 4.5 Error Buffer
 ----------------
 
-The error buffer, a 512 x 64 single-port SRAM, holds the previous line's
-errors, two pixels per word: word p holds pixels 2p and 2p+1, and within a
+The error buffer, a 512 x 64 single-port SRAM, holds the errors of the line
+above, two pixels per word: word p holds pixels 2p and 2p+1, and within a
 pixel, lane l in bits [8l+7:8l], the second pixel of a word in bits [63:32].
-It is accessed at most once per pixel. The first pixel of pair p reads word
-p+2 and the second writes back word p-2, so a read and a write never meet on
-one word in one cycle. The reads of words 0 and 1 for the next line are made in
-the read slots at the end of a line, and the writes of the last two words in
-the write slots at the start of the next line, so that no pixel waits for
-them. A line of fewer than 8 pixels may take up to 4 extra core cycles after
-its last pixel.
+A line of N pixels has P = ceil(N/2) words.
+
+Only words 2 to P-3 of a line pass through the SRAM. Words 0 and 1 are kept
+in a head register of four elements, written as pixels 0 to 3 leave the loop
+stage. The last two words are frozen in a tail register when the last pixel
+of the line leaves the loop stage. The next line takes its words 0 and 1 from
+the head register and the last two words from the tail register, and reads
+as 0 every word beyond the length of the line above.
+
+The SRAM is accessed at most once per pixel. The first pixel of pair p reads
+word p+2 of the line above, from the SRAM or the tail register, and the
+second pixel of pair p writes word p-2 of its own line, so a read and a write
+never share a cycle. On a line of odd length the last pixel is the first of
+its pair. Its read would never be used, so its slot writes word P-3 instead.
+The error buffer therefore never costs a pixel cycle. Keeping the first and
+last two words in registers is what makes one slot per pixel enough. Reading
+words 0 and 1 for the next line in the slots at the end of a line would need
+one read slot more than an even line has when it follows a longer line.
+
+The next line takes its head and tail words as soon as its first pixel
+reaches the scheduler, so the first pixel must wait until the errors of a
+short line have left the loop stage. The decomposition unit holds the first
+pixel of a line for 2 core cycles after a line of 4 pixels or fewer, and for
+1 core cycle after a line of 5 pixels. Lines of 6 pixels or more never wait.
 
 4.6 Band Buffers
 ----------------
@@ -218,8 +286,9 @@ Each subfield has a ping-pong pair of 256 x 32 band buffers, and both slots of
 a pair hold one line each. All four pairs switch slot together, so a slot is
 one line of all four subfields. Bitplane b of a line is held at word addresses
 32b to 32b+29, bit i of word j carrying pixel 32j + i. Bits for pixels at or
-beyond the line's length are written as 0. A slot is free once the output unit
-has sent its last beat, and a discarded line leaves its slot free.
+beyond the line's length are written as 0. A slot is free once the last beat
+of its line has been transferred at the port, and a discarded line leaves its
+slot free.
 
 4.7 Output Order
 ----------------
@@ -267,12 +336,113 @@ test enable driven by ``scan_en`` in test mode. Scan flops are
 One controller runs March C- over all ten macros in parallel at 120 MHz:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), over
 addresses 0 to 511. A macro of 256 words takes part only at the addresses it
-has. The controller broadcasts each operation; a collar at each macro registers
-it once, drives the macro's BIST pins, expands the data bit to the word, and
-compares the registered read data with the expected word, setting a sticky fail
-bit on a mismatch.
+has. The controller broadcasts each operation from registers. A collar at each
+macro registers it once, drives the macro's BIST pins, expands the data bit to
+the word, and compares the registered read data with the expected word. A
+mismatch sets the collar's sticky fail bit. After the last operation the
+controller holds the BIST enable for 3 more cycles, until the collars have
+compared the last read.
 
 The start level comes from the TAP. In the core domain it passes a
 synchronizer and an edge register that both reset to 1, and a march starts only
-on a rising edge of the synchronized level. The core's ready flag is set once
-the synchronized level has been seen at 0 after reset.
+on a rising edge of the synchronized level. A rising edge while a march runs
+is ignored, so the fail bits always belong to one whole march. The core's
+ready flag is set once the synchronized level has been seen at 0 after reset.
+
+7 Sizes and Margins
+===================
+
+7.1 Line Drain
+--------------
+
+A line of 960 pixels leaves the chip as 1 header beat and 4 x 6 bitplanes of
+960 / 16 = 60 beats, which is 1,441 beats, or 24.02 us at one beat per
+``bp_clk`` cycle of 16.667 ns. The slot is released only when the last beat
+has been transferred, which leaves 3 idle ``bp_clk`` cycles before the next
+header, so back-to-back lines take 1,444 cycles or 24.07 us each. Lines
+arrive no faster than one per 961 ``vid_clk`` cycles, because each line needs
+at least one sample with ``vid_de`` low, so the line period is at least
+961 x 26.936 ns = 25.89 us. The output port therefore has 1.82 us per line to
+spare.
+
+The input FIFO holds 256 words, and its read side takes up to 2 more words
+ahead of the decomposition unit. At one word per ``vid_clk`` cycle the 256
+words hold 256 x 26.936 ns = 6.90 us of video, and the 258 words 6.95 us.
+
+7.2 Output Stall
+----------------
+
+A stall of ``bp_ready`` for a time T during the drain of line j delays the
+release of its band-buffer slot. Line j+1 still fills the other slot, but
+line j+2 waits in the FIFO until the slot of line j is free. The pixels of
+line j+2 start to arrive 963 ``vid_clk`` cycles after the last pixel of line
+j at the shortest blanking, because the 960 pixels of line j+1 and two
+blanking cycles lie between them. No pixel is lost if the slot is free, and the video side has seen the room,
+before the FIFO is full. The following table gives the terms at 960 pixels
+and one blanking cycle.
+
+=========================================================  ==============
+Term                                                       Time
+=========================================================  ==============
+last pixel of line j to first pixel of line j+2            +25.94 us
+FIFO room, 258 words                                       +6.95 us
+first to last beat of line j, 1,440 ``bp_clk`` cycles      -24.00 us
+FIFO to complete slot, about 27 ``clk_core`` cycles        -0.23 us
+complete slot to first beat                                -0.06 us
+last beat to free slot                                     -0.05 us
+free slot to room seen by the video side                   -0.10 us
+=========================================================  ==============
+
+The sum, 8.45 us, is the longest single stall that loses nothing. The
+latencies are estimates from the RTL, so 8.4 us is given as the bound.
+Each ``vid_clk`` cycle of blanking beyond the first adds two ``vid_clk``
+cycles to it, because two blanking intervals lie between the two lines. After
+such a stall the backlog shrinks by 1.82 us per line (section 7.1), so a
+stall that repeats on every line must stay below 1.8 us.
+
+7.3 Memory Fill
+---------------
+
+A band-buffer macro holds one subfield of one line. Each bitplane of 960
+pixels takes 30 words at a stride of 32 words, so the 6 bitplanes occupy
+addresses 0 to 191, 192 of the 256 words, of which 180 hold pixels. The error
+buffer needs 480 words for a line of 960 pixels, of which words 2 to 477 pass
+through the SRAM, 476 of its 512 words.
+
+7.4 March Length
+----------------
+
+March C- as given in section 6.2 has 10 operations per address, which over
+512 addresses makes 5,120 operations, one per core cycle. Two synchronizer
+stages and the start cycle come before them, and the 3-cycle tail and the
+cycle that sets done after them. A march therefore takes 5,127 core cycles from the start level at the
+core to done, 42.7 us at 120 MHz, and the BIST enable is high for 5,124 of
+them. This is about a quarter of the limit of 20,000 core cycles for one
+march.
+
+7.5 Cell Budget
+---------------
+
+The following table gives the planned standard-cell count of each unit.
+The figures are estimates made before synthesis, with the transposer at
+W = 32. The design uses W = 64, which adds about 5,300 cells against the
+trial count at W = 32 (section 3.2). The synthesis report gives the actual
+counts.
+
+==============================  ==============
+Unit                            Cells
+==============================  ==============
+Video input                     1,200
+Input FIFO                      500
+Decomposition                   5,000
+Dither lanes                    6,000
+Transposer (W = 32)             8,000
+Band buffers                    1,500
+Output unit                     1,200
+SPI and registers               2,000
+MBIST                           3,500
+TAP                             600
+Clocks and resets               400
+Pads and top                    200
+Total                           30,100
+==============================  ==============
