@@ -1,0 +1,288 @@
+# ============================================================================
+# Makefile : synthesis, layout, checks and sign-off of Monsaraz-FSC
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP        := monsaraz
+BUILD      := build
+LAYOUT_DIR := $(BUILD)/layout
+EQ_DIR     := $(BUILD)/equiv
+CI_DIR     := $(BUILD)/ci
+CONFIG     := signoff/monsaraz.toml
+SIGNOFF    := signoff
+
+include tools/flow.mk
+
+export PDK_ROOT FLOW_HOME
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+# The RTL list is kept once, in design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+
+FLOW_SDC := constraints/monsaraz_flow.sdc
+
+# A corner-turn trial (make synth XPOSE_WIDTH=16) builds beside the design
+XPOSE_WIDTH ?=
+ifeq ($(XPOSE_WIDTH),)
+SYNTH_DIR := $(BUILD)/synth
+else
+SYNTH_DIR := $(BUILD)/synth_w$(XPOSE_WIDTH)
+endif
+
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# Each stage depends on a checksum file of its inputs, which is rewritten
+# only when a checksum changes, so dates alone never rerun a stage.
+# $(1): input files, $(2): settings that count as inputs
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) /dev/null; printf '%s\n' '$(2)'; } > $@.tmp
+	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv -f $@.tmp $@; echo "inputs changed: $@"; fi
+endef
+
+# Runs a step into its log and shows the end of the log on a failure
+# $(1): command, $(2): log file
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "running $(notdir $(2:.log=))"
+	@if ! $(1) > $(2) 2>&1; then tail -n 40 $(2); echo "failed: see $(2)"; exit 1; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/flow.mk scripts/count_cells.py
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/cells.txt
+
+$(SYNTH_DIR)/inputs.sum: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(RTL_FILES) | $(SYNTH_VERSION) | $(SYNTH_DONT_USE) | $(LIBS_SLOW) | W=$(XPOSE_WIDTH))
+
+$(SYNTH_DIR)/rtl_files.txt: $(SYNTH_DIR)/inputs.sum
+	printf '%s\n' $(RTL_FILES) > $@
+
+$(NETLIST) $(SYNTH_DIR)/cells.txt &: $(SYNTH_DIR)/inputs.sum $(SYNTH_DIR)/rtl_files.txt
+	rm -rf $(SYNTH_DIR)/stages
+	$(call logged,$(call SYNTH,SYNTH_FILES=$(SYNTH_DIR)/rtl_files.txt SYNTH_SDC=$(FLOW_SDC) \
+	  SYNTH_OUT=$(SYNTH_DIR) SYNTH_XPOSE_WIDTH=$(XPOSE_WIDTH)),$(SYNTH_DIR)/synth.log)
+	python3 scripts/count_cells.py $(NETLIST) $(addprefix --lib ,$(LIBS_SLOW)) \
+	  $(addprefix --macro ,$(SRAM_CELLS)) --json $(SYNTH_DIR)/cells.json > $(SYNTH_DIR)/cells.txt
+	{ echo; echo "Slack with ideal clocks and wires by fan-out:"; cat $(SYNTH_DIR)/slack.txt; \
+	  echo; echo "Estimate with layout wires and clock tree:"; \
+	  $(SYNTH_NOTES) $(SYNTH_DIR)/synth.log | fold -s -w 100; } >> $(SYNTH_DIR)/cells.txt
+	cat $(SYNTH_DIR)/cells.txt
+
+# Corner-turn trial at every width, each in its own folder, with the
+# starting utilization over the core of the floorplan settings
+XPOSE_TRIAL := 16 32 48 64
+CORE_UM2    := $(shell echo 'source flow/settings.tcl; puts [expr {$$::plan(core) ** 2}]' | tclsh 2>/dev/null)
+
+.PHONY: xpose-trial
+xpose-trial:
+	for width in $(XPOSE_TRIAL); do $(MAKE) --no-print-directory synth XPOSE_WIDTH=$$width; done
+	python3 scripts/count_cells.py --core-um2 $(CORE_UM2) \
+	  $(foreach width,$(XPOSE_TRIAL),--trial $(width)=$(BUILD)/synth_w$(width)/cells.json) \
+	  | tee $(BUILD)/xpose_trial.txt
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Layout scripts take their paths from the environment
+LAYOUT_ENV = env NETLIST=$(NETLIST) SDC=$(FLOW_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
+
+FLOW_COMMON    := flow/setup.tcl $(wildcard flow/*.cfg flow/settings*.tcl tools/pnr_*.tcl)
+FLOORPLAN_TCL  := flow/floorplan.tcl $(wildcard flow/pads.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl)
+PLACE_TCL      := flow/place.tcl $(wildcard flow/scan_stitch.tcl)
+CTS_TCL        := flow/clock.tcl
+ROUTE_TCL      := flow/route.tcl
+FINAL_TCL      := flow/finish.tcl
+
+# $(1): stage name, $(2): stage script
+define layout_stage
+	$(call logged,$(LAYOUT_ENV) $(PNR) $(2),$(LAYOUT_DIR)/logs/$(1).log)
+endef
+
+.PHONY: floorplan place cts route final
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+place:     $(LAYOUT_DIR)/2_place.odb
+cts:       $(LAYOUT_DIR)/3_cts.odb
+route:     $(LAYOUT_DIR)/4_route.odb
+final:     $(LAYOUT_DIR)/5_final.odb
+
+$(LAYOUT_DIR)/1_floorplan.sum: FORCE $(NETLIST)
+	$(call stamp,$(NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(FLOORPLAN_TCL) tools/flow.mk,$(PNR_VERSION))
+
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(LAYOUT_DIR)/1_floorplan.sum
+	$(call layout_stage,1_floorplan,flow/floorplan.tcl)
+
+$(LAYOUT_DIR)/2_place.sum: FORCE $(LAYOUT_DIR)/1_floorplan.odb
+	$(call stamp,$(LAYOUT_DIR)/1_floorplan.odb $(FLOW_SDC) $(FLOW_COMMON) $(PLACE_TCL) tools/flow.mk,$(PNR_VERSION))
+
+$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def &: $(LAYOUT_DIR)/2_place.sum
+	$(call layout_stage,2_place,flow/place.tcl)
+
+$(LAYOUT_DIR)/3_cts.sum: FORCE $(LAYOUT_DIR)/2_place.odb
+	$(call stamp,$(LAYOUT_DIR)/2_place.odb $(FLOW_SDC) $(FLOW_COMMON) $(CTS_TCL) tools/flow.mk,$(PNR_VERSION))
+
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sum
+	$(call layout_stage,3_cts,flow/clock.tcl)
+
+$(LAYOUT_DIR)/4_route.sum: FORCE $(LAYOUT_DIR)/3_cts.odb
+	$(call stamp,$(LAYOUT_DIR)/3_cts.odb $(FLOW_SDC) $(FLOW_COMMON) $(ROUTE_TCL) tools/flow.mk,$(PNR_VERSION))
+
+$(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_route.sum
+	$(call layout_stage,4_route,flow/route.tcl)
+
+$(LAYOUT_DIR)/5_final.sum: FORCE $(LAYOUT_DIR)/4_route.odb
+	$(call stamp,$(LAYOUT_DIR)/4_route.odb $(FLOW_SDC) $(FLOW_COMMON) $(FINAL_TCL) tools/flow.mk,$(PNR_VERSION))
+
+$(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/5_final.def &: $(LAYOUT_DIR)/5_final.sum
+	$(call layout_stage,5_final,flow/finish.tcl)
+
+# ============================================================================
+# GDS and hand-off views
+# ============================================================================
+
+GDS_LEFS  := $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+             $(foreach cell,$(SRAM_CELLS),$(PDK_REF)/sg13g2_sram/lef/$(cell).lef)
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+             $(PDK_REF)/sg13g2_io/gds/sg13g2_io.gds \
+             $(foreach cell,$(SRAM_CELLS),$(PDK_REF)/sg13g2_sram/gds/$(cell).gds)
+VIEWS_DIR := $(BUILD)/views
+
+.PHONY: gds
+gds: $(LAYOUT_DIR)/5_final.gds
+
+$(LAYOUT_DIR)/5_final.gds: $(LAYOUT_DIR)/5_final.def scripts/gds_merge.py
+	$(call logged,python3 scripts/gds_merge.py --def $< $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --gds ,$(GDS_FILES)) --map $(PLATFORM_DIR)/sg13g2.map --top $(TOP) --out $@,$(LAYOUT_DIR)/logs/6_gds.log)
+
+# LEF, Liberty per corner, netlist, SPEF and SDC per mode, beside the GDS
+.PHONY: views
+views: $(LAYOUT_DIR)/5_final.gds
+	$(call logged,$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl,$(VIEWS_DIR)/views.log)
+	cp $(LAYOUT_DIR)/5_final.gds $(VIEWS_DIR)/$(TOP).gds
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The last netlist of the integration flow: after placement with the scan
+# chains stitched, written from the placed database
+EQ_NETLIST := $(LAYOUT_DIR)/2_place.v
+
+$(EQ_NETLIST): $(LAYOUT_DIR)/2_place.odb
+	$(call logged,$(LAYOUT_ENV) $(PNR) tools/write_netlist.tcl,$(LAYOUT_DIR)/logs/2_place_netlist.log)
+
+# Functional mode is compared: the scan outputs share the bitplane pads
+.PHONY: equivalence equivalence-synth
+equivalence: $(EQ_NETLIST) $(NETLIST)
+	$(call logged,$(call EQUIV,EQ_FILES=$(SYNTH_DIR)/rtl_files.txt EQ_STAGES=$(SYNTH_DIR)/stages,\
+	  $(EQ_NETLIST) $(EQ_DIR)/place "scan_en=0 test_mode=0"),$(EQ_DIR)/place.log)
+	tail -n 1 $(EQ_DIR)/place.log
+
+# The synthesized netlist, test mode included
+equivalence-synth: $(NETLIST)
+	$(call logged,$(call EQUIV,EQ_FILES=$(SYNTH_DIR)/rtl_files.txt EQ_STAGES=$(SYNTH_DIR)/stages,\
+	  $(NETLIST) $(EQ_DIR)/synth "scan_en=0"),$(EQ_DIR)/synth.log)
+	tail -n 1 $(EQ_DIR)/synth.log
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Layout logs must show no unmatched constraint, unconstrained endpoint,
+# illegal macro or unconnected supply
+.PHONY: layout-gate
+layout-gate: $(LAYOUT_DIR)/2_place.odb
+	$(call logged,$(LAYOUT_ENV) $(PNR) tools/layout_gate.tcl,$(LAYOUT_DIR)/logs/2_place_gate.log)
+	bash tools/layout_gate.sh $(LAYOUT_DIR)/logs/1_floorplan.log $(LAYOUT_DIR)/logs/2_place.log \
+	  $(LAYOUT_DIR)/logs/2_place_gate.log
+
+.PHONY: floorplan-check
+floorplan-check: $(LAYOUT_DIR)/2_place.def
+	$(call logged,$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/2_place.def openroad -no_splash -exit scripts/check_floorplan.tcl,$(LAYOUT_DIR)/logs/check_floorplan.log)
+	tail -n 5 $(LAYOUT_DIR)/logs/check_floorplan.log
+
+.PHONY: front
+front:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+.PHONY: early
+early: $(LAYOUT_DIR)/2_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def
+
+# Gate-level scan, X-propagation and memory BIST runs
+-include scripts/tests.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_STEPS := tools front synth place layout-gate equivalence early floorplan-check
+
+# Every step runs in order and is timed. A failed step fails the run, but
+# the later steps still run, so that one run shows every finding.
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); passed=0; failed=0; : > $(CI_DIR)/times.txt; \
+	for step in $(CI_STEPS); do \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=failed; failed=$$((failed + 1)); fi; \
+	  printf '%-16s %-7s %5d s\n' $$step $$result $$(( $$(date +%s) - begin )) >> $(CI_DIR)/times.txt; \
+	done; \
+	printf '%-16s %-7s %5d s\n' total "" $$(( $$(date +%s) - start )) >> $(CI_DIR)/times.txt; \
+	cat $(CI_DIR)/times.txt; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# A clean rebuild to GDS, the whole sign-off run and the project's checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory equivalence floorplan-check scan-sim xprop-sim netlist-bist-sim
+	$(SIGNOFF) run $(CONFIG)
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+.PHONY: tools
+tools:
+	@for command in $(TOOL_COMMANDS) $(SIGNOFF) openroad klayout python3; do \
+	  command -v $$command > /dev/null || { echo "missing command $$command"; exit 1; }; \
+	done
+	@echo "$(TOOL_VERSIONS)"
+
+# Only this flow's folders: others keep their scratch work under build/
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/synth_w,$(XPOSE_TRIAL)) $(BUILD)/xpose_trial.txt \
+	  $(LAYOUT_DIR) $(VIEWS_DIR) $(EQ_DIR) $(CI_DIR)

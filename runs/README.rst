@@ -1,0 +1,46 @@
+.. ===========================================================================
+.. README.rst : synthesis and layout runs of Monsaraz-FSC
+.. ===========================================================================
+
+======================
+Monsaraz-FSC Runs
+======================
+
+1 Run Table
+===========
+
+Each run of the flow that decided something has a short record in this
+folder. The table below lists them all, newest last. Slack is that of the
+slow corner with the flow constraints: the estimate of synthesis for runs
+that stop there, and ideal clocks with placement parasitics after placement.
+Area is the standard-cell area, or cells and macros where a layout exists.
+
+==========================  ===============  =========  ==========  ======  ========  =====  ===============
+Run                         Stage reached    WNS (ns)   TNS (ns)    Hold    Overflow  DRC    Area (um2)
+==========================  ===============  =========  ==========  ======  ========  =====  ===============
+synth_scan_outputs, flat    synthesis        -1.06      --          --      --        --     531,405
+synth_scan_outputs, -ports  synthesis        -0.66      --          --      --        --     537,419
+xpose_width_trial, W = 16   synthesis        -1.03      --          --      --        --     328,442
+xpose_width_trial, W = 32   synthesis        -1.05      --          --      --        --     406,676
+xpose_width_trial, W = 48   synthesis        -1.07      --          --      --        --     484,033
+xpose_width_trial, W = 64   synthesis        -1.09      --          --      --        --     561,184
+integration_first_runs      2_place          -10.60     -189.18     --      --        --     1,375,821
+==========================  ===============  =========  ==========  ======  ========  =====  ===============
+
+Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
+bitplane output port in every run but ``-ports``, where ``clk_core`` is
+worst. Hold, global-routing overflow and DRC counts are not reported before
+the clock tree and routing stages.
+
+2 Records
+=========
+
+The records are listed below.
+
+==============================  ===================================================
+Record                          Decision
+==============================  ===================================================
+``xpose_width_trial.rst``       corner-turn width nearest 31,000 cells (W = 64)
+``synth_scan_outputs.rst``      core built in place to keep the tied scan outputs
+``integration_first_runs.rst``  step times of ``make ci`` and its first findings
+==============================  ===================================================
