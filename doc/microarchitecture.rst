@@ -213,8 +213,31 @@ line cannot start before a slot drains, which takes at least 50 cycles, so
 three banks never overflow. Each bank register of one position loads through
 its own clock gate, shared by the four lanes.
 
-Every group writes its 6 x ceil(W/32) words back to back from the cycle after
-it closes. ``line_done`` comes one cycle after the last write of the line and
+A word is built in two register stages, because the banks are spread over a
+large area and a single multiplexer of bank, plane and rotation does not reach
+the write port registers within one cycle. The first stage selects the bank
+and plane for every lane and position and registers these 4 x W bits with the
+fill mask, which is high for the positions below the length of the group. The
+second stage rotates the bits onto the word in half-words, clears the
+positions outside the mask and loads the write port registers. Every 16
+positions have their own one-hot copy of the bank and plane select, and every
+lane has its own copy of the rotation select, so no select net drives more
+than 64 multiplexer inputs. The fill mask is decoded from a register that
+holds the count of the group being written.
+
+Every group writes its 6 x ceil(W/32) words back to back, and a group that
+waits behind another starts right after its last word. The following table
+counts core cycles from the cycle c in which the last pixel of a group
+arrives, for a group that does not wait.
+
+==================  ======================  ====================================================
+Event               Cycle                   Note
+==================  ======================  ====================================================
+first write         c+3                     ``wr_en`` high, plane 0 of word 0
+last write          c+2+6 x ceil(W/32)      c+14 at W = 64
+==================  ======================  ====================================================
+
+``line_done`` comes one cycle after the last write of the line and
 ``line_abort`` one cycle after ``abort`` arrives. An abort drops only the open
 group. Groups of the aborted line that have already closed are still written,
 into the fill slot that no line has claimed, which is harmless.

@@ -387,7 +387,7 @@ Term                                                       Time
 last pixel of line j to first pixel of line j+2            +25.94 us
 FIFO room, 258 words                                       +6.95 us
 first to last beat of line j, 1,440 ``bp_clk`` cycles      -24.00 us
-FIFO to complete slot, about 27 ``clk_core`` cycles        -0.23 us
+FIFO to complete slot, about 28 ``clk_core`` cycles        -0.23 us
 complete slot to first beat                                -0.06 us
 last beat to free slot                                     -0.05 us
 free slot to room seen by the video side                   -0.10 us
