@@ -61,6 +61,14 @@ if {$sdc_mode eq "shift"} {
       -master_clock clk_core -combinational -add $half_mux
     create_generated_clock -name clk_half_q_test -source [get_ports clk_core] \
       -master_clock clk_core -combinational -add $half_q_mux
+
+    set divided_clocks [get_clocks {clk_half clk_half_q}]
+    set test_copies    [get_clocks {clk_half_test clk_half_q_test}]
+
+    # A register below a multiplexer runs on its divided clock or on the test
+    # copy, never on one of each, so no path mixes the two kinds
+    set_false_path -from $divided_clocks -to $test_copies
+    set_false_path -from $test_copies -to $divided_clocks
   }
 }
 
@@ -77,6 +85,19 @@ create_generated_clock -name clk_bp -source $half_mux -master_clock clk_half \
 # Propagation
 # ============================================================================
 
+# The flow's virtual tester clock has no tree and stays ideal
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+  set_propagated_clock [get_clocks -filter "is_virtual == false" *]
+}
+
+# ============================================================================
+# Tester clock of the flow
+# ============================================================================
+
+# The flow leaves test_mode and scan_en free. The tester drives them on its
+# own cycle, which has no fixed phase to the functional clocks, so their
+# input delays refer to a virtual clock of the tester period.
+set tester_period 40.0
+if {$sdc_mode eq "flow"} {
+  create_clock -name clk_tester -period $tester_period
 }

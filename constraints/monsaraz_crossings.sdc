@@ -65,12 +65,19 @@ if {$sdc_mode ne "shift"} {
     -to [get_pins $fifo/u_sync_core_running/stage*/RESET_B]
 
   # CTRL.PIX_RESET asserts the pixel reset synchronizer asynchronously and
-  # is released through it. The synchronizer's test bypass is built of
-  # gates that also pass the soft reset straight to the whole pixel reset
-  # tree; with test_mode at 0 that path is masked, and it is bounded too.
+  # is released through it
   set pix_soft_reset [get_cells u_core/u_regs/cfg_pix_reset*]
   set_max_delay 8.0 -ignore_clock_latency -from $pix_soft_reset -to [get_clocks clk_pix]
   set_false_path -hold -from $pix_soft_reset -to [get_clocks clk_pix]
+
+  # With test_mode free the timer also sees the soft reset pass the test
+  # bypass to every pixel register. The bypass passes it only with test_mode
+  # at 1, which forces the soft reset off ahead of the synchronizer, so the
+  # path is false.
+  if {$sdc_mode eq "flow"} {
+    set_false_path -from $pix_soft_reset \
+      -through [get_pins u_core/u_crg/u_reset_pix/u_bypass/A1]
+  }
 }
 
 # ============================================================================
@@ -101,12 +108,14 @@ set_false_path -hold -from [get_clocks clk_core] \
 # ============================================================================
 
 # Each chain crosses from the pixel to the core domain once, through a
-# lockup latch that exists only after scan stitching. Outside the shift mode
-# the two clocks are unrelated, so that crossing is bounded like the others;
-# shift times it at the tester period.
+# lockup latch that exists only after scan stitching. The latch reaches the
+# first core register through its scan input alone, so the path exists only
+# while scan_en is 1. Shift times it at the tester period, with the clocks
+# related. The flow, where scan_en is free and the clocks are unrelated,
+# bounds it like the other crossings.
 set lockup_outputs [get_pins -quiet -of_objects \
   [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" *] -filter "direction == output"]
-if {$sdc_mode ne "shift" && [llength $lockup_outputs] > 0} {
+if {$sdc_mode eq "flow" && [llength $lockup_outputs] > 0} {
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] \
     -through $lockup_outputs -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_pix] \

@@ -57,6 +57,11 @@ if {$sdc_mode eq "shift"} {
   # SPI (oversampled by clk_core)
   # ==========================================================================
 
+  # The input delay of 0 only gives the bound below a clock, so that the
+  # first synchronizer stages count as constrained endpoints. It has no
+  # reference pin, which would add that pin's clock latency to the bound.
+  set_input_delay 0.0 -clock clk_core $spi_inputs
+
   # The SPI pins are sampled by synchronizers. The bound keeps pad-to-sampler
   # delay and the skew between sck and mosi far below the 50 ns phases.
   set_max_delay 4.0 -ignore_clock_latency -from $spi_inputs
@@ -98,15 +103,45 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # ============================================================================
-# Test inputs in the flow
+# Test paths in the flow
 # ============================================================================
 
-# In the flow test_mode and scan_en are free, so that the layout sees both
-# the functional and the scan paths. Both reach registers of every clock and
-# neither changes at the functional rate, so they are bounded rather than
-# timed against one clock. test_mode is static, and scan_en follows the
-# 40 ns tester cycle, whose budget the shift mode checks.
 if {$sdc_mode eq "flow"} {
-  set_max_delay 25.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
-  set_false_path -hold -from [get_ports {test_mode scan_en}]
+
+  # test_mode and scan_en are free here, so that the layout builds and
+  # repairs their trees along with the functional paths. They get the tester
+  # budget of shift.
+  set test_inputs [get_ports {test_mode scan_en}]
+  set_input_delay -clock clk_tester -min 4.0  $test_inputs
+  set_input_delay -clock clk_tester -max 10.0 $test_inputs
+
+  # Both reach registers of every clock but change only at the tester rate
+  # (test_mode not at all), so they are bounded by one tester period from
+  # its edge rather than timed against the functional clocks
+  set_max_delay $tester_period -ignore_clock_latency -from $test_inputs
+  set_false_path -hold -from $test_inputs
+
+  # Through the test bypass of the reset synchronizers rst_n reaches every
+  # register's reset, which happens only with test_mode at 1. The tester
+  # then drives it like scan_en, so the 8 ns bound above is relaxed to the
+  # 30 ns that shift leaves after the tester's input budget.
+  set_max_delay [expr {$tester_period - 10.0}] -ignore_clock_latency -from [get_ports rst_n] \
+    -through [get_pins u_core/u_crg/u_reset_*/u_bypass/A1]
+
+  set scan_outputs [get_ports {bp_data[7] bp_data[6] bp_data[5] bp_data[4] bp_data[3] bp_data[2] bp_data[1] bp_data[0]}]
+
+  # The bitplane pads carry the scan outputs only with test_mode at 1, and
+  # the tester strobes them at its own period, not at clk_bp
+  set_max_delay $tester_period -ignore_clock_latency -from [get_clocks clk_core] -to $scan_outputs
+  set_false_path -hold -from [get_clocks clk_core] -to $scan_outputs
+
+  # After the tree the test copies of clk_core also clock the bitplane
+  # registers. Their port paths exist only in test mode, where bp_clk
+  # follows clk_core and the tester samples at its own period.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_max_delay $tester_period -ignore_clock_latency -from $test_copies -to $bitplane_beats
+    set_false_path -hold -from $test_copies -to $bitplane_beats
+    set_max_delay $tester_period -ignore_clock_latency -from [get_ports bp_ready] -to $test_copies
+    set_false_path -hold -from [get_ports bp_ready] -to $test_copies
+  }
 }

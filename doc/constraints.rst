@@ -41,6 +41,7 @@ Clock           Defined on                             Period     Waveform
 ``clk_half``    ``u_core/u_crg/u_mux_half/u_mux/X``    16.666 ns  ``clk_core`` divided by 2
 ``clk_half_q``  ``u_core/u_crg/u_mux_half_q/u_mux/X``  16.666 ns  ``clk_core`` edges 2, 4, 6: rise 4.167
 ``clk_bp``      port ``bp_clk``                        16.666 ns  ``clk_half``, divided by 1
+``clk_tester``  virtual, flow only                     40 ns      rise 0, fall 20
 ==============  =====================================  =========  ======================================
 
 The divided clocks are defined on the outputs of the test multiplexers, not
@@ -48,8 +49,12 @@ on the divider registers, because the tree builder fails on a generated
 clock at a register output. ``clk_bp`` follows ``clk_half`` through the clock
 gate ``u_core/u_crg/u_gate_bp`` and the output pad, so its latency is seen
 only once ``clk_half`` is propagated. With ideal clocks, before the tree, the
-bitplane outputs therefore show about 0.4 ns of negative setup slack at the
-slow corner, which is not real.
+bitplane outputs therefore show up to 1.8 ns of negative setup slack at the
+slow corner after placement, which is not real.
+
+``clk_tester`` is the tester cycle that drives ``test_mode`` and ``scan_en``
+in the flow (section 7). It has no fixed phase to the functional clocks and
+is never propagated.
 
 2.2 Shift Mode
 --------------
@@ -125,7 +130,9 @@ Ports                                    Clock        Minimum  Maximum  Kind
 
 ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n`` and
 ``trst_n`` have no budget against a clock. They are bounded as given in
-section 6.1.
+section 6.1. The three SPI inputs carry an input delay of 0 on ``clk_core``
+without a reference pin, only so that the timer counts their synchronizer
+inputs as constrained endpoints. The bound alone times them.
 
 4.2 Shift Mode
 --------------
@@ -234,18 +241,12 @@ Ports                          Bound    Modes          Reason
 ``spi_miso``                   10.0 ns  func bist tap  launched on ``clk_core``, sampled on the master's ``spi_sck`` at least 50 ns later (section 5.3)
 ``rst_n``                      8.0 ns   func bist tap  asserted asynchronously, released through the reset synchronizers within one ``clk_core`` period
 ``trst_n``                     10.0 ns  all            released with ``tms`` high, so the TAP stays in Test-Logic-Reset whichever ``tck`` edge sees it
-``test_mode scan_en``          25.0 ns  flow           static, or following the 40 ns tester cycle
 =============================  =======  =============  ================================================================================================
 
-The test bypass of the reset synchronizers is built of gates in the
-synthesized netlist, so ``rst_n`` reaches every register's reset pin also
-with ``test_mode`` at 0, and the 8 ns bound covers the whole reset tree. The
-same tree must meet it in the flow, where the bypass is open.
-
-In the flow, ``test_mode`` and ``scan_en`` are free and reach registers of
-every clock, so they are bounded by 25 ns rather than timed against one
-clock. ``test_mode`` is static, and ``scan_en`` follows the 40 ns tester
-cycle, whose budget (10 ns in, 30 ns to the scan enables) ``shift`` checks.
+The test bypass of each reset synchronizer is a kit multiplexer, so with
+``test_mode`` at 0 ``rst_n`` reaches only the synchronizer stages, and the
+8 ns bound covers just these. The paths of the flow, where the bypass is
+open, are given in section 6.3.
 
 6.2 Clock-Domain Crossings
 --------------------------
@@ -273,14 +274,47 @@ From                         To                                               Re
 ``tck``                      ``u_core/u_mbist/u_sync_start`` stage 1          MBIST start level
 ``clk_core``                 ``u_core/u_tap/u_sync_status`` stage 1           MBIST ready and done levels
 ``clk_core``                 ``u_core/u_tap`` data register                   MBIST fail bits, sticky, taken only while the synchronized done is 1
-``clk_pix`` (lockup latch)   ``clk_core``                                     scan chain entering the core domain, after stitching
+``clk_pix`` (lockup latch)   ``clk_core``                                     scan chain entering the core domain, after stitching, flow only
 ===========================  ===============================================  ====================================================================
 
-The ``CTRL.PIX_RESET`` bound runs to every ``clk_pix`` register and not
-only to the pixel reset synchronizer, because the gate-built test bypass
-also passes the soft reset to the whole pixel reset tree.
+The ``CTRL.PIX_RESET`` bound is written to ``clk_pix``. With ``test_mode``
+at 0 it reaches only the pixel reset synchronizer. In the flow the timer
+also sees the soft reset pass the open test bypass to every pixel register.
+The bypass passes it only with ``test_mode`` at 1, which forces the soft
+reset off ahead of the synchronizer, so that path is declared false in the
+flow.
 
-6.3 Other Exceptions
+The lockup latch reaches the first core register of its chain through the
+register's scan input alone, so the path exists only with ``scan_en`` at 1.
+With ``scan_en`` at 0 in ``func``, ``bist`` and ``tap`` there is nothing to
+bound, and ``shift`` times the path with the two clocks related. The bound
+is therefore kept in the flow alone, where ``scan_en`` is free.
+
+6.3 Test Paths in the Flow
+--------------------------
+
+The flow leaves ``test_mode`` and ``scan_en`` free, so it also sees paths
+that exist only in test mode, where the tester runs every clock at 40 ns.
+Timed at the functional periods, these paths showed up to 7.8 ns of negative
+setup slack after the tree, which the layout would have spent buffers on.
+They are given the tester's bounds instead, counted from the launching edge
+with clock latency ignored and with the port's own delay included, and
+their hold checks are left to ``shift``. Two kinds of path in the flow are
+false. The following table gives the bounds and the false paths.
+
+=================================  =================================  ================  =============================================================================
+From                               To                                 Bound             Reason
+=================================  =================================  ================  =============================================================================
+``test_mode scan_en``              every register                     40 ns             tester inputs, 4 to 10 ns after the ``clk_tester`` edge, ``test_mode`` static
+``rst_n`` through the bypasses     every register's reset             30 ns             reset driven by the tester, 40 ns less its 10 ns input budget
+``clk_core``                       ``bp_data`` bits 7 to 0            40 ns             scan outputs, strobed at the tester period
+``clk_half_test clk_half_q_test``  ``bp_data bp_valid``               40 ns             bitplane port in test mode, after the tree
+``bp_ready``                       ``clk_half_test clk_half_q_test``  40 ns             bitplane port in test mode, after the tree
+``CTRL.PIX_RESET`` register        pixel reset bypass                 false             needs ``test_mode`` at 1, which forces the soft reset off
+``clk_half clk_half_q``            ``clk_half_test clk_half_q_test``  false, both ways  a register runs on its divided clock or its test copy, never one of each
+=================================  =================================  ================  =============================================================================
+
+6.4 Other Exceptions
 --------------------
 
 The design needs no multicycle path, no false path inside one clock and no
@@ -291,8 +325,10 @@ disabled timing arc. No clock groups are declared.
 
 The flow file holds the functional clocks and budgets with ``test_mode`` and
 ``scan_en`` free, so that the layout repairs scan shift and capture paths
-together with the functional ones. It is read again after the clock tree
-with ``::clock_tree_built`` set to 1. The port budgets then refer to the
+together with the functional ones. Both inputs have the tester's budget
+against ``clk_tester``, so their trees are built and repaired, and the paths
+of section 6.3 are bounded at the tester period. The file is read again
+after the clock tree with ``::clock_tree_built`` set to 1. The port budgets then refer to the
 register nearest the mean clock arrival, every clock is propagated, and each
 test multiplexer output gets a second, combinational copy of ``clk_core``
 (``clk_half_test`` and ``clk_half_q_test``). These copies time the test-mode
@@ -303,22 +339,23 @@ the tree, because two clocks on one pin stop the tree builder.
 8 Verification
 ==============
 
-The constraints were read with the synthesized netlist at the slow corner
-(standard cells slow_1p08V_125C, the three SRAM views and the pad view
+The constraints were read with the placed, scan-stitched layout at the slow
+corner (standard cells slow_1p08V_125C, the three SRAM views and the pad view
 slow_1p08V_3p0V_125C) in each mode and in the flow, before and after
-``::clock_tree_built``. ``check_setup`` finds no unclocked register, no
-generated clock without a path from its master and no loop. The endpoints
-that it lists as unconstrained are those that only a maximum delay bounds,
-which are the three SPI synchronizer inputs and, in the flow, the test
-enables of the 104 clock gates, and the forwarded clock port ``bp_clk``.
-After the tree, the 23 registers below the test multiplexers carry both a
-divided clock and its test copy, as intended. Every path between two of
-``clk_core``, ``clk_pix`` and ``tck`` falls under one of the bounds of
-section 6, in every mode but ``shift``, where ``clk_core`` and ``clk_pix``
-are timed together.
+``::clock_tree_built``, and the flow file also on a layout taken through the
+clock tree. ``check_setup`` finds no unclocked register, no generated clock
+without a path from its master and no loop. The only unconstrained endpoint
+is the forwarded clock port ``bp_clk``. Inputs without a port delay are
+``rst_n`` and ``trst_n``, and outputs ``spi_miso`` and ``bp_clk``, each
+bounded as in section 6.1. After the tree, the 23 registers below the test
+multiplexers carry both a divided clock and its test copy, as intended.
+Every path between two of ``clk_core``, ``clk_pix`` and ``tck`` falls under
+one of the bounds of section 6, in every mode but ``shift``, where
+``clk_core`` and ``clk_pix`` are timed together.
 
-The early sign-off run on the synthesized netlist passes its checks in all
-four modes and at all three corners. The following table gives the result.
+The early sign-off run on the placed layout passes its checks in all four
+modes and at all three corners, and the layout gate passes with no
+unconstrained endpoint. The following table gives the early result.
 
 ===========  ======  =====================
 Check        Result  Items
@@ -329,11 +366,26 @@ constrained  pass    33 of 33
 exceptions   pass    3 of 3, 39 exceptions
 ===========  ======  =====================
 
-Slack was not judged: before placement the reset and clock nets are
-unbuffered, and the SRAM inputs have no hold buffers yet. Sign-off's crossing
-check, run on a netlist written from the synthesized one, passes every
-crossing of section 6.2 and fails the reset scheme of ``rst_n`` and
-``CTRL.PIX_RESET``, because the test bypass of the reset synchronizer wrapper
-is synthesized as AND-OR gates. With the bypass as an ``sg13g2_mux2_2``
-instance, a trial synthesis passed all 23 crossing items. The lockup latches
-and their bound exist only after scan stitching and were not yet checked.
+The flow file was compared with its earlier form on one placement of the
+same netlist, at the slow corner for setup and the fast one for hold. The
+following table gives the worst and total negative slack.
+
+=============================  ==================  ==================
+Point                          Earlier flow file   This flow file
+=============================  ==================  ==================
+placed, setup                  -9.74 / -64.65 ns   -1.81 / -27.83 ns
+after the tree, setup          -7.85 / -44.13 ns   -0.49 / -6.78 ns
+after the tree, hold           -1.25 / -71.31 ns   -0.39 / -52.19 ns
+=============================  ==================  ==================
+
+The earlier worst paths were the test-mode paths of section 6.3. What is
+left after placement is the forwarded-clock latency of section 2.1 and
+``clk_core`` paths in the dithering scheduler. After the tree only
+``clk_core`` paths into the dithering scheduler miss setup, and the hold
+misses lie in the ``clk_core``, ``clk_pix`` and ``clk_half`` domains, mostly
+at SRAM inputs. All of these the layout must repair.
+
+Slack in the modes was not judged, since that needs a routed layout.
+Sign-off's crossing check was not run on this netlist. Its earlier failure of
+the reset scheme came from a gate-built test bypass, which the reset
+synchronizer wrapper now replaces by a kit multiplexer.
