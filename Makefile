@@ -31,6 +31,9 @@ endif
 
 FLOW_SDC := constraints/monsaraz_flow.sdc
 
+# The flow file sources the shared constraint files, so all of them stamp
+FLOW_SDC_ALL := $(sort $(wildcard constraints/*.sdc))
+
 # A corner-turn trial (make synth XPOSE_WIDTH=16) builds beside the design
 XPOSE_WIDTH ?=
 ifeq ($(XPOSE_WIDTH),)
@@ -69,7 +72,7 @@ FORCE:
 # Synthesis
 # ============================================================================
 
-SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/flow.mk scripts/count_cells.py
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC_ALL) tools/synth.tcl tools/flow.mk scripts/count_cells.py
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/cells.txt
@@ -130,31 +133,31 @@ route:     $(LAYOUT_DIR)/4_route.odb
 final:     $(LAYOUT_DIR)/5_final.odb
 
 $(LAYOUT_DIR)/1_floorplan.sum: FORCE $(NETLIST)
-	$(call stamp,$(NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(FLOORPLAN_TCL) tools/flow.mk,$(PNR_VERSION))
+	$(call stamp,$(NETLIST) $(FLOW_SDC_ALL) $(FLOW_COMMON) $(FLOORPLAN_TCL) tools/flow.mk,$(PNR_VERSION))
 
 $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(LAYOUT_DIR)/1_floorplan.sum
 	$(call layout_stage,1_floorplan,flow/floorplan.tcl)
 
 $(LAYOUT_DIR)/2_place.sum: FORCE $(LAYOUT_DIR)/1_floorplan.odb
-	$(call stamp,$(LAYOUT_DIR)/1_floorplan.odb $(FLOW_SDC) $(FLOW_COMMON) $(PLACE_TCL) tools/flow.mk,$(PNR_VERSION))
+	$(call stamp,$(LAYOUT_DIR)/1_floorplan.odb $(FLOW_SDC_ALL) $(FLOW_COMMON) $(PLACE_TCL) tools/flow.mk,$(PNR_VERSION))
 
 $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.def &: $(LAYOUT_DIR)/2_place.sum
 	$(call layout_stage,2_place,flow/place.tcl)
 
 $(LAYOUT_DIR)/3_cts.sum: FORCE $(LAYOUT_DIR)/2_place.odb
-	$(call stamp,$(LAYOUT_DIR)/2_place.odb $(FLOW_SDC) $(FLOW_COMMON) $(CTS_TCL) tools/flow.mk,$(PNR_VERSION))
+	$(call stamp,$(LAYOUT_DIR)/2_place.odb $(FLOW_SDC_ALL) $(FLOW_COMMON) $(CTS_TCL) tools/flow.mk,$(PNR_VERSION))
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sum
 	$(call layout_stage,3_cts,flow/clock.tcl)
 
 $(LAYOUT_DIR)/4_route.sum: FORCE $(LAYOUT_DIR)/3_cts.odb
-	$(call stamp,$(LAYOUT_DIR)/3_cts.odb $(FLOW_SDC) $(FLOW_COMMON) $(ROUTE_TCL) tools/flow.mk,$(PNR_VERSION))
+	$(call stamp,$(LAYOUT_DIR)/3_cts.odb $(FLOW_SDC_ALL) $(FLOW_COMMON) $(ROUTE_TCL) tools/flow.mk,$(PNR_VERSION))
 
 $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_route.sum
 	$(call layout_stage,4_route,flow/route.tcl)
 
 $(LAYOUT_DIR)/5_final.sum: FORCE $(LAYOUT_DIR)/4_route.odb
-	$(call stamp,$(LAYOUT_DIR)/4_route.odb $(FLOW_SDC) $(FLOW_COMMON) $(FINAL_TCL) tools/flow.mk,$(PNR_VERSION))
+	$(call stamp,$(LAYOUT_DIR)/4_route.odb $(FLOW_SDC_ALL) $(FLOW_COMMON) $(FINAL_TCL) tools/flow.mk,$(PNR_VERSION))
 
 $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/5_final.def &: $(LAYOUT_DIR)/5_final.sum
 	$(call layout_stage,5_final,flow/finish.tcl)
