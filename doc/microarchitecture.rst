@@ -168,7 +168,7 @@ first pixel of a line after a short line (Monsaraz-FSC Specification, section
 pixel's capture stage, one cycle after the ``slot_free`` value that the first
 pixel was checked against, and ``slot_free`` reflects the claim one cycle
 later. No later first pixel can be checked against the old value, because
-even after a line of one pixel the next first pixel is held for 2 cycles.
+even after a line of one pixel the next first pixel is held for 3 cycles.
 ``active_cycle`` is registered from its own condition, independent of the
 accept logic, so that a pixel that waits and is not taken shows in the ratio
 (Monsaraz-FSC Ports and Registers, section 6.2). The only clock gates of the unit are those of the

@@ -257,11 +257,18 @@ pixel, lane l in bits [8l+7:8l], the second pixel of a word in bits [63:32].
 A line of N pixels has P = ceil(N/2) words.
 
 Only words 2 to P-3 of a line pass through the SRAM. Words 0 and 1 are kept
-in a head register of four elements, written as pixels 0 to 3 leave the loop
-stage. The last two words are frozen in a tail register when the last pixel
-of the line leaves the loop stage. The next line takes its words 0 and 1 from
-the head register and the last two words from the tail register, and reads
-as 0 every word beyond the length of the line above.
+in a head register of four elements and the last two words in a tail
+register. The next line takes its words 0 and 1 from the head register and
+the last two words from the tail register, and reads as 0 every word beyond
+the length of the line above.
+
+The scheduler takes every error from the error register of its lane, in the
+capture stage one cycle after the loop stage, so the loop logic drives
+nothing outside its own lane. The head register is written as pixels 0 to 3
+are captured, and word P-1 of the tail as the last pixel is captured. Word
+P-2 is frozen one cycle earlier, as the last pixel leaves the loop stage,
+because after a line of 7 or 8 pixels the next line reads it in its first
+pixel slot.
 
 The SRAM is accessed at most once per pixel. The first pixel of pair p reads
 word p+2 of the line above, from the SRAM or the tail register, and the
@@ -273,11 +280,28 @@ last two words in registers is what makes one slot per pixel enough. Reading
 words 0 and 1 for the next line in the slots at the end of a line would need
 one read slot more than an even line has when it follows a longer line.
 
-The next line takes its head and tail words as soon as its first pixel
-reaches the scheduler, so the first pixel must wait until the errors of a
-short line have left the loop stage. The decomposition unit holds the first
-pixel of a line for 2 core cycles after a line of 4 pixels or fewer, and for
-1 core cycle after a line of 5 pixels. Lines of 6 pixels or more never wait.
+The next line loads its head words when its first pixel reaches the
+scheduler, so after a short line the first pixel must wait until the errors
+it needs have been captured. Counted from the cycle in which a pixel is in
+the scheduler stage, a head word can be loaded 4 cycles later. Word P-1 of
+the tail can be used 4 cycles after the last pixel, and word P-2 3 cycles
+after it. The next line uses a tail word 2 cycles after its pixel 2p-4 is in
+the scheduler stage, for word p. A line with no gaps has its pixels in
+consecutive cycles, and the following table gives the hold that these
+bounds require.
+
+=============  ==========================  ==================
+Line length    Limiting word               Hold (core cycles)
+=============  ==========================  ==================
+1 to 4         head, pixel N-1             3
+5              head, pixel 3               2
+6              head, pixel 3, and word 2   1
+7 or more      none                        0
+=============  ==========================  ==================
+
+After it takes the last pixel of a short line, the decomposition unit holds
+the first pixel of the next line for the number of cycles in this table.
+Gaps in the stream only add margin.
 
 4.6 Band Buffers
 ----------------
