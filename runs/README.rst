@@ -25,6 +25,8 @@ xpose_width_trial, W = 32   synthesis        -1.05      --          --      --  
 xpose_width_trial, W = 48   synthesis        -1.07      --          --      --        --     484,033
 xpose_width_trial, W = 64   synthesis        -1.09      --          --      --        --     561,184
 integration_first_runs      2_place          -10.60     -189.18     --      --        --     1,375,821
+rtl_timing_w64, before      2_place          -4.59      -315.74     --      --        --     1,376,708
+rtl_timing_w64, after       2_place          -0.24      --          --      --        --     1,410,286
 ==========================  ===============  =========  ==========  ======  ========  =====  ===============
 
 Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
@@ -43,4 +45,5 @@ Record                          Decision
 ``xpose_width_trial.rst``       corner-turn width nearest 31,000 cells (W = 64)
 ``synth_scan_outputs.rst``      core built in place to keep the tied scan outputs
 ``integration_first_runs.rst``  step times of ``make ci`` and its first findings
+``rtl_timing_w64.rst``          RTL fixes of the long paths at W = 64
 ==============================  ===================================================
