@@ -55,6 +55,7 @@
       "+test=ready +seed=2",
       "+test=backlog",
       "+test=sizes",
+      "+test=saturation",
       "+test=spi",
       "+test=tap"
     ]
