@@ -176,9 +176,22 @@ VIEWS_DIR := $(BUILD)/views
 .PHONY: gds
 gds: $(LAYOUT_DIR)/5_final.gds
 
-$(LAYOUT_DIR)/5_final.gds: $(LAYOUT_DIR)/5_final.def scripts/gds_merge.py
+$(LAYOUT_DIR)/5_final_merged.gds: $(LAYOUT_DIR)/5_final.def scripts/gds_merge.py
 	$(call logged,python3 scripts/gds_merge.py --def $< $(addprefix --lef ,$(GDS_LEFS)) \
 	  $(addprefix --gds ,$(GDS_FILES)) --map $(PLATFORM_DIR)/sg13g2.map --top $(TOP) --out $@,$(LAYOUT_DIR)/logs/6_gds.log)
+
+# Seal ring and metal and active fill, so that the density rules run
+$(LAYOUT_DIR)/5_final.gds: $(LAYOUT_DIR)/5_final_merged.gds scripts/gds_sealring_fill.py
+	$(call logged,python3 scripts/gds_sealring_fill.py --input $< --output $@ --top $(TOP) \
+	  --def $(LAYOUT_DIR)/5_final.def,$(LAYOUT_DIR)/logs/6_fill.log)
+
+# Repair rounds on the routed database with sign-off's parasitics; the GDS
+# is then made again from the repaired layout
+.PHONY: eco
+eco: $(LAYOUT_DIR)/5_final.odb
+	$(call logged,$(LAYOUT_ENV) $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco.log)
+	rm -f $(LAYOUT_DIR)/5_final_merged.gds $(LAYOUT_DIR)/5_final.gds
+	$(MAKE) --no-print-directory gds
 
 # LEF, Liberty per corner, netlist, SPEF and SDC per mode, beside the GDS
 .PHONY: views
@@ -270,8 +283,26 @@ ci:
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds views
-	$(MAKE) --no-print-directory equivalence floorplan-check scan-sim xprop-sim netlist-bist-sim
-	$(SIGNOFF) run $(CONFIG)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks of what the sign-off command does not measure.
+# The clock and hold-buffer checks read the sign-off run's parasitics.
+.PHONY: own-checks check-clocks check-hold
+own-checks:
+	status=0; \
+	for check in equivalence floorplan-check check-clocks check-hold scan-sim xprop-sim netlist-bist-sim; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+check-clocks: $(LAYOUT_DIR)/5_final.def
+	$(call logged,env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< openroad -no_splash -exit scripts/check_clocks.tcl,$(LAYOUT_DIR)/logs/check_clocks.log)
+
+check-hold: $(LAYOUT_DIR)/5_final.def
+	$(call logged,env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< openroad -no_splash -exit scripts/check_hold_buffers.tcl,$(LAYOUT_DIR)/logs/check_hold.log)
 
 # ============================================================================
 # Housekeeping

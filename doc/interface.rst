@@ -256,7 +256,7 @@ decomposition unit or the next band-buffer slot is free. A short-line hold
 line boundary lowers the figure. ``PIXEL_COUNT`` counts pixels that the
 decomposition unit accepts. Both are 32-bit counters that wrap. The ratio,
 1,000 times ``PIXEL_COUNT`` over ``ACTIVE_CYCLES``, is the throughput in
-pixels per 1,000 cycles. It is 1,000 for lines of 6 pixels or more, because
+pixels per 1,000 cycles. It is 1,000 for lines of 7 pixels or more, because
 the pipeline never stalls inside a line or between such lines. A
 counter increment and a ``COUNT_CLEAR`` write in the same cycle leave the
 counter at 0.

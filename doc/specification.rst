@@ -86,7 +86,7 @@ clocks on ``clk_core``.
 The core processes one pixel per core cycle. Its pipeline carries a valid bit
 with each pixel and never stalls inside a line. Flow control works per line.
 The decomposition unit does not accept the first pixel of a line until the
-next band-buffer slot is free and, after a line of fewer than 6 pixels, until
+next band-buffer slot is free and, after a line of fewer than 7 pixels, until
 the hold of section 4.5 has passed.
 
 ==============  ==================  ============  =========================================================

@@ -102,6 +102,16 @@ foreach name $::plan(keepout_layers) {
 lappend blocked $keepout
 
 # ----------------------------------------------------------------------------
+# Array gap
+# ----------------------------------------------------------------------------
+
+lassign $::plan(array_gap) gx0 gy0 gx1 gy1
+set gap_blockage [odb::dbBlockage_create [block] \
+  [dbu [expr {$core_x0 + $gx0}]] [dbu [expr {$core_y0 + $gy0}]] \
+  [dbu [expr {$core_x0 + $gx1}]] [dbu [expr {$core_y0 + $gy1}]]]
+$gap_blockage setMaxDensity $::plan(array_gap_density)
+
+# ----------------------------------------------------------------------------
 # Row cuts
 # ----------------------------------------------------------------------------
 

@@ -8,7 +8,9 @@
 
 # All lengths in um. The ring is 19 pads of 80 um per side between 180 um
 # corners, with a 1 um I/O filler in each of the 20 gaps of a side.
-set ::plan(seal_ring)       35.0
+# The kit's seal ring reaches 36.4 um in from the die edge and needs 4.9 um
+# of clearance to the pads, so the pads start 42 um in.
+set ::plan(seal_ring)       42.0
 set ::plan(pad_width)       80.0
 set ::plan(pad_height)     180.0
 set ::plan(pad_gap)          1.0
@@ -60,22 +62,31 @@ set ::plan(row_height) 3.78
 
 # Macro places in core coordinates (um from the southwest core corner): role,
 # kind, instance pattern, x, y and orientation. The pins lie on the south
-# edge of each macro, so FS turns them north.
+# edge of each macro, so FS turns them north. The two band-buffer columns
+# stand 105 um apart, because a 41 um gap overflowed in global routing with
+# the vertical wires that pass between them; the east column sits 19 um
+# above the keep-out so that wires can pass between the two.
 set ::plan(macro_fifo)  RM_IHPSG13_2P_256x32_c2_bm_bist
 set ::plan(macro_error) RM_IHPSG13_1P_512x64_c2_bm_bist
 set ::plan(macro_band)  RM_IHPSG13_1P_256x32_c2_bm_bist
 set ::plan(macros) {
   fifo     fifo   u_core/u_ififo/*          0.00  1307.88  N
   error    error  u_core/u_dith/*           0.00     0.00  FS
-  red_0    band   u_core/u_band/*red_0*   537.12   302.40  FS
-  red_1    band   u_core/u_band/*red_1*   537.12   593.46  N
-  green_0  band   u_core/u_band/*green_0* 537.12   748.44  FS
-  green_1  band   u_core/u_band/*green_1* 537.12  1039.50  N
-  blue_0   band   u_core/u_band/*blue_0*  994.56   302.40  FS
-  blue_1   band   u_core/u_band/*blue_1*  994.56   593.46  N
-  white_0  band   u_core/u_band/*white_0* 994.56   748.44  FS
-  white_1  band   u_core/u_band/*white_1* 994.56  1039.50  N
+  red_0    band   u_core/u_band/*red_0*   504.96   302.40  FS
+  red_1    band   u_core/u_band/*red_1*   504.96   593.46  N
+  green_0  band   u_core/u_band/*green_0* 504.96   748.44  FS
+  green_1  band   u_core/u_band/*green_1* 504.96  1039.50  N
+  blue_0   band   u_core/u_band/*blue_0* 1026.72   321.30  FS
+  blue_1   band   u_core/u_band/*blue_1* 1026.72   612.36  N
+  white_0  band   u_core/u_band/*white_0* 1026.72  767.34  FS
+  white_1  band   u_core/u_band/*white_1* 1026.72 1058.40  N
 }
+
+# Partial placement blockage in core coordinates {x0 y0 x1 y1} and the
+# highest cell density in it (percent): the gap between the two band-buffer
+# columns carries the vertical wires of the array, so it takes few cells.
+set ::plan(array_gap)         {933.60 302.40 1014.72 1177.18}
+set ::plan(array_gap_density) 20.0
 
 # Placement halo around each macro: pin edge, then the other three edges
 set ::plan(halo_pin_edge)  4.0

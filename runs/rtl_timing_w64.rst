@@ -43,7 +43,7 @@ Each fix is in the RTL, with the function at the unit's ports unchanged.
 =========
 
 The same timing after the fixes, on ``build/layout/2_place.odb`` of commit
-98b2289 (laypnr timer, functional constraint files, placement parasitics),
+98b2289 (the router's timer, functional constraint files, placement parasitics),
 is given in the following table.
 
 ===========================================  ===========  ===========
