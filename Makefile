@@ -185,11 +185,16 @@ $(LAYOUT_DIR)/5_final.gds: $(LAYOUT_DIR)/5_final_merged.gds scripts/gds_sealring
 	$(call logged,python3 scripts/gds_sealring_fill.py --input $< --output $@ --top $(TOP) \
 	  --def $(LAYOUT_DIR)/5_final.def,$(LAYOUT_DIR)/logs/6_fill.log)
 
-# Repair rounds on the routed database with sign-off's parasitics; the GDS
-# is then made again from the repaired layout
+# Repair rounds on the routed database with sign-off's parasitics, first
+# against the flow constraints and then against the shift mode's, where the
+# pixel and core clocks come from one tester source and the crossings
+# between them must hold. The GDS is then made again from the repaired
+# layout.
 .PHONY: eco
 eco: $(LAYOUT_DIR)/5_final.odb
 	$(call logged,$(LAYOUT_ENV) $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco.log)
+	$(call logged,env NETLIST=$(NETLIST) SDC=constraints/monsaraz_shift.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
+	  $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco_shift.log)
 	rm -f $(LAYOUT_DIR)/5_final_merged.gds $(LAYOUT_DIR)/5_final.gds
 	$(MAKE) --no-print-directory gds
 

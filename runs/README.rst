@@ -27,6 +27,8 @@ xpose_width_trial, W = 64   synthesis        -1.09      --          --      --  
 integration_first_runs      2_place          -10.60     -189.18     --      --        --     1,375,821
 rtl_timing_w64, before      2_place          -4.59      -315.74     --      --        --     1,376,708
 rtl_timing_w64, after       2_place          -0.24      --          --      --        --     1,410,286
+route_array_gap, first      4_route (GR)     --         --          --      132       --     1,410,286
+route_array_gap, final      4_route          -0.78      -0.80       -0.69   0         0      1,410,286
 ==========================  ===============  =========  ==========  ======  ========  =====  ===============
 
 Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
@@ -46,4 +48,5 @@ Record                          Decision
 ``synth_scan_outputs.rst``      core built in place to keep the tied scan outputs
 ``integration_first_runs.rst``  step times of ``make ci`` and its first findings
 ``rtl_timing_w64.rst``          RTL fixes of the long paths at W = 64
+``route_array_gap.rst``         band-buffer columns 105 um apart, gap density 20%
 ==============================  ===================================================

@@ -30,8 +30,7 @@ SLIT = 24
 # densely between its vertical wires.
 METAL_FILL = [(2.0, 2.0, 3.4, 3.4), (1.0, 1.0, 1.6, 1.6)]
 METAL2_FILL = [(2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.5, 1.5)]
-ACTIV_FILL = [(3.4, 3.4, 5.0, 5.0)]
-GATPOLY_FILL = [(5.0, 1.4, 5.8, 2.2)]
+GATPOLY_FILL = [(5.0, 4.2, 5.8, 5.0)]
 
 # Minimum global densities of the kit's density deck, in percent
 DENSITY_LIMITS = {"Activ": (ACTIV, 35.0, 55.0), "GatPoly": (GATPOLY, 15.0, 100.0),
@@ -187,8 +186,6 @@ def main():
         shapes = METAL2_FILL if name == "Metal2" else METAL_FILL
         patterns[name] = [(fill_cell(layout, f"fill_{name}_{index}", number, um(w), um(h)), um(px), um(py))
                           for index, (w, h, px, py) in enumerate(shapes)]
-    activ_cells = [(fill_cell(layout, "fill_Activ", ACTIV, um(w), um(h)), um(px), um(py))
-                   for w, h, px, py in ACTIV_FILL]
     gatpoly_cells = [(fill_cell(layout, "fill_GatPoly", GATPOLY, um(w), um(h)), um(px), um(py))
                      for w, h, px, py in GATPOLY_FILL]
 
@@ -198,7 +195,7 @@ def main():
     tile = um(arguments.tile)
     origin = die.p1
     margin = um(0.6)
-    counts = dict.fromkeys(list(METALS) + ["Activ", "GatPoly"], 0)
+    counts = dict.fromkeys(list(METALS) + ["GatPoly"], 0)
     for x in range(die.left, die.right, tile):
         for y in range(die.bottom, die.top, tile):
             box = db.Box(x, y, min(x + tile, die.right), min(y + tile, die.top))
@@ -225,10 +222,10 @@ def main():
             if free.is_empty():
                 continue
 
-            # Activ fill inside the core, GatPoly fill around it, so that the
-            # two fillers never meet
-            counts["Activ"] += fill_tile(top, free & core, activ_cells, origin, margin)
-            counts["GatPoly"] += fill_tile(top, free - core.sized(um(2.0)), gatpoly_cells, origin, margin)
+            # GatPoly fill everywhere that no cell stands, and no Activ fill:
+            # the cells' own diffusion keeps Activ inside its limits, while
+            # GatPoly fell under its 15% with fill round the core alone
+            counts["GatPoly"] += fill_tile(top, free, gatpoly_cells, origin, margin)
 
     print("gds_sealring_fill: fill shapes " + ", ".join(f"{name} {count}" for name, count in counts.items()))
 
