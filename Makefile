@@ -203,6 +203,7 @@ eco: $(LAYOUT_DIR)/5_final.odb
 views: $(LAYOUT_DIR)/5_final.gds
 	$(call logged,$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl,$(VIEWS_DIR)/views.log)
 	cp $(LAYOUT_DIR)/5_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(LAYOUT_DIR)/scan_chains.txt $(VIEWS_DIR)/$(TOP)_scan_chains.txt
 
 # ============================================================================
 # Equivalence
@@ -247,7 +248,7 @@ floorplan-check: $(LAYOUT_DIR)/2_place.def
 
 .PHONY: front
 front:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front
 
 .PHONY: early
 early: $(LAYOUT_DIR)/2_place.def
