@@ -304,6 +304,11 @@ own-checks:
 	done; \
 	exit $$status
 
+# Feed points of the supplies at the pads, for the sign-off configuration
+.PHONY: power-sources
+power-sources: $(LAYOUT_DIR)/5_final.def
+	env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< openroad -no_splash -exit scripts/power_sources.tcl | grep '^sources\.'
+
 check-clocks: $(LAYOUT_DIR)/5_final.def
 	$(call logged,env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< openroad -no_splash -exit scripts/check_clocks.tcl,$(LAYOUT_DIR)/logs/check_clocks.log)
 

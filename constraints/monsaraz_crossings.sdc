@@ -108,16 +108,13 @@ set_false_path -hold -from [get_clocks clk_core] \
 # ============================================================================
 
 # Each chain crosses from the pixel to the core domain once, through a
-# lockup latch that exists only after scan stitching. The latch reaches the
-# first core register through its scan input alone, so the path exists only
-# while scan_en is 1. Shift times it at the tester period, with the clocks
-# related. The flow, where scan_en is free and the clocks are unrelated,
-# bounds it like the other crossings.
-set lockup_outputs [get_pins -quiet -of_objects \
-  [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" *] -filter "direction == output"]
-if {$sdc_mode eq "flow" && [llength $lockup_outputs] > 0} {
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] \
-    -through $lockup_outputs -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks clk_pix] \
-    -through $lockup_outputs -to [get_clocks clk_core]
+# lockup latch that exists only after scan stitching. The setup and hold
+# checks of the first core register's scan input stand whatever the scan
+# enable, so the latch's path to it is timed in every mode. Shift times it
+# at the tester period, with the clocks related. Elsewhere the clocks are
+# unrelated, and it is bounded like the other crossings.
+set lockup_cells [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" *]
+if {$sdc_mode ne "shift" && [llength $lockup_cells] > 0} {
+  set_max_delay 8.0 -ignore_clock_latency -from $lockup_cells -to [get_clocks clk_core]
+  set_false_path -hold -from $lockup_cells -to [get_clocks clk_core]
 }

@@ -2,8 +2,11 @@
 # monsaraz_interfaces.sdc : port budgets and asynchronous inputs
 # ============================================================================
 #
-# Sourced after the clocks, the mode's case analysis and the environment,
-# because the mean clock arrival depends on all three.
+# Sourced after the clocks, the mode's case analysis and the environment.
+# Every port sits on a pad, so its budget counts from the clock's edge at its
+# own pin: the delays name the clock plainly, and the clock tree's latency
+# to the registers comes out of the budget. Only the forwarded clock's port
+# budgets use the mean arrival, since that clock is itself an output.
 
 source /opt/signoff/sdc.tcl
 
@@ -18,13 +21,13 @@ if {$sdc_mode eq "shift"} {
   # ==========================================================================
 
   # Scan-in and the pixel-domain inputs against clk_pix
-  set outside [at_mean_arrival clk_pix]
+  set outside [list -clock clk_pix]
   set_input_delay {*}$outside -min 4.0  $video_inputs
   set_input_delay {*}$outside -max 10.0 $video_inputs
 
   # Every other input, the reset and scan_en included, against clk_core
   set core_inputs [get_ports {bp_ready spi_sck spi_cs_n spi_mosi rst_n scan_en}]
-  set outside [at_mean_arrival clk_core]
+  set outside [list -clock clk_core]
   set_input_delay {*}$outside -min 4.0  $core_inputs
   set_input_delay {*}$outside -max 10.0 $core_inputs
 
@@ -39,7 +42,7 @@ if {$sdc_mode eq "shift"} {
   # Video input (clk_pix)
   # ==========================================================================
 
-  set outside [at_mean_arrival clk_pix]
+  set outside [list -clock clk_pix]
   set_input_delay {*}$outside -min 2.0  $video_inputs
   set_input_delay {*}$outside -max 12.0 $video_inputs
 
@@ -91,7 +94,7 @@ if {$sdc_mode eq "shift"} {
 
 # The same budgets hold in every mode, since they are tighter than the
 # tester's.
-set outside [at_mean_arrival tck]
+set outside [list -clock tck]
 set_input_delay  {*}$outside -min 0.0  [get_ports {tms tdi}]
 set_input_delay  {*}$outside -max 40.0 [get_ports {tms tdi}]
 set_output_delay {*}$outside -min 0.0  [get_ports tdo]

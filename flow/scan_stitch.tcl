@@ -460,6 +460,21 @@ for {set i 0} {$i < $chains} {incr i} {
   }
   set core_order [concat $core_order $falling]
 
+  # Nor does its pixel part end on one, since the last pixel register feeds
+  # the lockup latch, which is not gated by the scan enable
+  if {[llength $pixel_order] > 0 && [synchronizer_stage [lindex $pixel_order end]]} {
+    for {set j [expr {[llength $pixel_order] - 1}]} {$j >= 0} {incr j -1} {
+      if {![synchronizer_stage [lindex $pixel_order $j]]} {
+        break
+      }
+    }
+    if {$j < 0} {
+      error "scan_stitch: the pixel part of chain $i holds only synchronizer stages"
+    }
+    set last [lindex $pixel_order $j]
+    set pixel_order [concat [lreplace $pixel_order $j $j] [list $last]]
+  }
+
   set lines {}
   set position 0
   set previous $scan_in

@@ -106,7 +106,11 @@ set ::plan(ring_core_offset)   5.0
 set ::plan(rail_width)         0.44
 set ::plan(stripe_width)       6.0
 set ::plan(stripe_pitch)     151.2
-set ::plan(stripe_offset)     30.0
+# VDD and VSS stripes alternate every 75.6 um; this offset puts one in the
+# middle of the band-buffer column gap (core x 974) rather than two at its
+# edges, where their via stacks took the vertical tracks that the gap's
+# wires need.
+set ::plan(stripe_offset)     67.0
 set ::plan(macro_stripe_width) 2.8
 
 # ----------------------------------------------------------------------------

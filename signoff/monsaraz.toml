@@ -196,5 +196,26 @@ reason = "lockup latches where each scan chain passes from the pixel to the core
 # Power
 # ============================================================================
 
-# The pad ring's supply pads become [power.sources] once the floorplan
-# places them; until then the layout gives no feed points to name.
+# Feed points at the supply pads, generated from the routed DEF by
+# scripts/power_sources.tcl (make power-sources): each core supply pad feeds
+# its net at the end of the nearest ring strap inside the pad ring, each I/O
+# supply pad on its own TopMetal1 band. Rerun the script when the pad ring
+# or the grid moves.
+[power]
+sources.VDD = [["TopMetal2", 1782.00, 1214.99], ["TopMetal2", 202.00, 1700.99], ["TopMetal2", 202.00, 261.39], ["TopMetal2", 202.00, 810.00]]
+sources.VSS = [["TopMetal2", 1772.00, 836.65], ["TopMetal2", 1772.00, 1646.65], ["TopMetal2", 1772.00, 274.75], ["TopMetal2", 212.00, 1403.65]]
+sources.IOVDD = [["TopMetal1", 1864.00, 1478.00], ["TopMetal1", 506.00, 1864.00], ["TopMetal1", 120.00, 425.00], ["TopMetal1", 120.00, 1640.00]]
+sources.IOVSS = [["TopMetal1", 1922.00, 506.00], ["TopMetal1", 1154.00, 1922.00], ["TopMetal1", 1640.00, 1922.00], ["TopMetal1", 62.00, 1073.00]]
+
+# ============================================================================
+# Register names
+# ============================================================================
+
+# Synthesis writes the two-dimensional arrays of the transposer's assembly
+# stage with their indices in another order, so their names do not pair
+# with the RTL's; the project's equivalence job proves the placed netlist
+# equal to the RTL with these registers included.
+[[retimed]]
+registers = ["u_core.u_xpose.plane_bit_q*", "u_core.u_xpose.data_q*"]
+reason    = "array register names permuted by synthesis, proved by the equivalence job"
+
