@@ -112,9 +112,12 @@ set_false_path -hold -from [get_clocks clk_core] \
 # checks of the first core register's scan input stand whatever the scan
 # enable, so the latch's path to it is timed in every mode. Shift times it
 # at the tester period, with the clocks related. Elsewhere the clocks are
-# unrelated, and it is bounded like the other crossings.
+# unrelated, and it is bounded like the other crossings. The first core
+# register may sit on a divided clock, which is as unrelated to the pixel
+# clock as the core clock itself.
 set lockup_cells [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" *]
 if {$sdc_mode ne "shift" && [llength $lockup_cells] > 0} {
-  set_max_delay 8.0 -ignore_clock_latency -from $lockup_cells -to [get_clocks clk_core]
-  set_false_path -hold -from $lockup_cells -to [get_clocks clk_core]
+  set lockup_targets [get_clocks {clk_core clk_half*}]
+  set_max_delay 8.0 -ignore_clock_latency -from $lockup_cells -to $lockup_targets
+  set_false_path -hold -from $lockup_cells -to $lockup_targets
 }

@@ -57,6 +57,25 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 place_io_terminals */pad
+
+# Each port is drawn on the bond pad's top layer; it moves down to the pad
+# pin's Metal5 shape at the same place, since signals stay on Metal1 to
+# Metal5 and the pad cell joins its layers itself
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $moved $port_layer {*}$box
+    }
+    $moved setPlacementStatus FIRM
+  }
+}
 global_connect
 remove_io_rows
 puts "pads: [llength $placed] placed"

@@ -8,9 +8,10 @@
 
 # All lengths in um. The ring is 19 pads of 80 um per side between 180 um
 # corners, with a 1 um I/O filler in each of the 20 gaps of a side.
-# The kit's seal ring reaches 36.4 um in from the die edge and needs 4.9 um
-# of clearance to the pads, so the pads start 42 um in.
-set ::plan(seal_ring)       42.0
+# The kit's seal ring reaches 36.4 um in from the die edge along the sides,
+# but its corner steps reach 49 um in diagonally, into the corner cells, so
+# the pads start 50 um in.
+set ::plan(seal_ring)       50.0
 set ::plan(pad_width)       80.0
 set ::plan(pad_height)     180.0
 set ::plan(pad_gap)          1.0

@@ -27,9 +27,11 @@ SLIT = 24
 # metal squares keep 1.4 um apart (0.42 needed), so that fill adds about a
 # third of each free area and the 60 % global limit stays far off. Metal2,
 # which the pads and the SRAM blockages leave far below 35 %, is filled
-# densely between its vertical wires.
+# densely between its vertical wires, at the 0.42 um least spacing: with
+# 0.6 um, an 800 um window over the west band-buffer column stayed at
+# 24.8 % against the 25 % of M2Fil.h, and larger squares fitted fewer gaps.
 METAL_FILL = [(2.0, 2.0, 3.4, 3.4), (1.0, 1.0, 1.6, 1.6)]
-METAL2_FILL = [(2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.5, 1.5)]
+METAL2_FILL = [(2.0, 2.0, 2.42, 2.42), (1.0, 1.0, 1.42, 1.42)]
 GATPOLY_FILL = [(5.0, 4.2, 5.8, 5.0)]
 
 # Minimum global densities of the kit's density deck, in percent

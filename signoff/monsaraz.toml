@@ -202,10 +202,10 @@ reason = "lockup latches where each scan chain passes from the pixel to the core
 # supply pad on its own TopMetal1 band. Rerun the script when the pad ring
 # or the grid moves.
 [power]
-sources.VDD = [["TopMetal2", 1782.00, 1214.99], ["TopMetal2", 202.00, 1700.99], ["TopMetal2", 202.00, 261.39], ["TopMetal2", 202.00, 810.00]]
-sources.VSS = [["TopMetal2", 1772.00, 836.65], ["TopMetal2", 1772.00, 1646.65], ["TopMetal2", 1772.00, 274.75], ["TopMetal2", 212.00, 1403.65]]
-sources.IOVDD = [["TopMetal1", 1864.00, 1478.00], ["TopMetal1", 506.00, 1864.00], ["TopMetal1", 120.00, 425.00], ["TopMetal1", 120.00, 1640.00]]
-sources.IOVSS = [["TopMetal1", 1922.00, 506.00], ["TopMetal1", 1154.00, 1922.00], ["TopMetal1", 1640.00, 1922.00], ["TopMetal1", 62.00, 1073.00]]
+sources.VDD = [["TopMetal2", 1790.00, 1222.99], ["TopMetal2", 210.00, 1708.99], ["TopMetal2", 210.00, 267.73], ["TopMetal2", 210.00, 818.00]]
+sources.VSS = [["TopMetal2", 1780.00, 844.65], ["TopMetal2", 1780.00, 1654.65], ["TopMetal2", 1780.00, 282.75], ["TopMetal2", 220.00, 1411.65]]
+sources.IOVDD = [["TopMetal1", 1872.00, 1486.00], ["TopMetal1", 514.00, 1872.00], ["TopMetal1", 128.00, 433.00], ["TopMetal1", 128.00, 1648.00]]
+sources.IOVSS = [["TopMetal1", 1930.00, 514.00], ["TopMetal1", 1162.00, 1930.00], ["TopMetal1", 1648.00, 1930.00], ["TopMetal1", 70.00, 1081.00]]
 
 # ============================================================================
 # Register names
