@@ -9,15 +9,17 @@ Monsaraz-FSC Floorplan
 1 Die and Pad Ring
 ==================
 
-The die is 1,970 um square. Each side carries 19 pads of 80 um between two
+The die is 2,000 um square. Each side carries 19 pads of 80 um between two
 180 um corner cells, with a 1 um I/O filler in each of the 20 gaps, and a
-35 um seal-ring allowance at the die edge:
+50 um seal-ring allowance at the die edge. The kit's seal ring reaches
+36.4 um in along the sides, but its corner steps reach 49 um in, which is
+what sets the allowance:
 
-    die = 2 x 35 + 2 x 180 + 19 x 80 + 20 x 1 = 1,970 um
+    die = 2 x 50 + 2 x 180 + 19 x 80 + 20 x 1 = 2,000 um
 
 Every gap holds a filler, so no two supply pads abut. Bond pads are not part
 of this die: a 70 um bond pad outside each pad cell would make the die
-2,110 um square.
+2,140 um square.
 
 The pads are placed by name in the following order. West and east run from
 south to north, north and south from west to east.
@@ -65,20 +67,23 @@ Role          Instance                            Master     Lower-left (um)    
 ============  ==================================  =========  ==================  ============
 Input FIFO    u_core/u_ififo/u_sram/u_macro       2P 256x32  (0.00, 1307.88)     N
 Error buffer  u_core/u_dith/u_ebuf/u_macro        1P 512x64  (0.00, 0.00)        FS
-Red 0         u_core/u_band/u_red_0/u_macro       1P 256x32  (537.12, 302.40)    FS
-Red 1         u_core/u_band/u_red_1/u_macro       1P 256x32  (537.12, 593.46)    N
-Green 0       u_core/u_band/u_green_0/u_macro     1P 256x32  (537.12, 748.44)    FS
-Green 1       u_core/u_band/u_green_1/u_macro     1P 256x32  (537.12, 1039.50)   N
-Blue 0        u_core/u_band/u_blue_0/u_macro      1P 256x32  (994.56, 302.40)    FS
-Blue 1        u_core/u_band/u_blue_1/u_macro      1P 256x32  (994.56, 593.46)    N
-White 0       u_core/u_band/u_white_0/u_macro     1P 256x32  (994.56, 748.44)    FS
-White 1       u_core/u_band/u_white_1/u_macro     1P 256x32  (994.56, 1039.50)   N
+Red 0         u_core/u_band/u_red_0/u_macro       1P 256x32  (504.96, 302.40)    FS
+Red 1         u_core/u_band/u_red_1/u_macro       1P 256x32  (504.96, 593.46)    N
+Green 0       u_core/u_band/u_green_0/u_macro     1P 256x32  (504.96, 748.44)    FS
+Green 1       u_core/u_band/u_green_1/u_macro     1P 256x32  (504.96, 1039.50)   N
+Blue 0        u_core/u_band/u_blue_0/u_macro      1P 256x32  (1026.72, 321.30)   FS
+Blue 1        u_core/u_band/u_blue_1/u_macro      1P 256x32  (1026.72, 612.36)   N
+White 0       u_core/u_band/u_white_0/u_macro     1P 256x32  (1026.72, 767.34)   FS
+White 1       u_core/u_band/u_white_1/u_macro     1P 256x32  (1026.72, 1058.40)  N
 ============  ==================================  =========  ==================  ============
 
 In each band-buffer pair the pin edges face each other across a channel of
 172.28 um, which holds the lane's transposer, write and read registers and
-collars. The two columns stand 40.80 um apart and the two pairs of a column
-36.20 um apart. The FIFO ends 2.89 um below the top of the core, on the
+collars. The two columns stand 105.12 um apart, because a 40.8 um gap
+overflowed in global routing with the vertical wires that pass between
+them, and the gap takes cells up to 20% density only. The east column sits
+21.3 um above the keep-out, so that wires pass between the two. The two
+pairs of a column stand 36.20 um apart. The FIFO ends 2.89 um below the top of the core, on the
 last row boundary that it fits under.
 
 The other regions are kept by the placement, not by fences: the output unit

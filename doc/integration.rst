@@ -9,7 +9,7 @@ Monsaraz-FSC Integration Notes
 1 Design
 ========
 
-``monsaraz`` is a pad-limited die of 1,970 x 1,970 um in IHP SG13G2. A ring
+``monsaraz`` is a pad-limited die of 2,000 x 2,000 um in IHP SG13G2. A ring
 of 76 pads, 19 on each side, surrounds one flat core, ``fsc_core``, with ten
 SRAM macros. The core runs from a 1.2 V supply and the pads from 3.3 V. The
 function, the ports and the registers are given in Monsaraz-FSC

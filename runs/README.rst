@@ -29,6 +29,8 @@ rtl_timing_w64, before      2_place          -4.59      -315.74     --      --  
 rtl_timing_w64, after       2_place          -0.24      --          --      --        --     1,410,286
 route_array_gap, first      4_route (GR)     --         --          --      132       --     1,410,286
 route_array_gap, final      4_route          -0.78      -0.80       -0.69   0         0      1,410,286
+signoff_run1                sign-off         -1.65      --          -1.56   0         1      1,448,887
+signoff_run2                sign-off         -0.02      --          -1.33   0         1      1,451,786
 ==========================  ===============  =========  ==========  ======  ========  =====  ===============
 
 Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
@@ -49,4 +51,6 @@ Record                          Decision
 ``integration_first_runs.rst``  step times of ``make ci`` and its first findings
 ``rtl_timing_w64.rst``          RTL fixes of the long paths at W = 64
 ``route_array_gap.rst``         band-buffer columns 105 um apart, gap density 20%
+``signoff_run1.rst``            first full sign-off: budgets, lockup bound, feeds
+``signoff_run2.rst``            second full sign-off: ports, seal ring, fill
 ==============================  ===================================================
