@@ -31,6 +31,7 @@ route_array_gap, first      4_route (GR)     --         --          --      132 
 route_array_gap, final      4_route          -0.78      -0.80       -0.69   0         0      1,410,286
 signoff_run1                sign-off         -1.65      --          -1.56   0         1      1,448,887
 signoff_run2                sign-off         -0.02      --          -1.33   0         1      1,451,786
+signoff_run3                sign-off         +0.79      0.00        +0.07   0         0      1,455,611
 ==========================  ===============  =========  ==========  ======  ========  =====  ===============
 
 Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
@@ -53,4 +54,5 @@ Record                          Decision
 ``route_array_gap.rst``         band-buffer columns 105 um apart, gap density 20%
 ``signoff_run1.rst``            first full sign-off: budgets, lockup bound, feeds
 ``signoff_run2.rst``            second full sign-off: ports, seal ring, fill
+``signoff_run3.rst``            third full sign-off: OPEN, only the three-state pads
 ==============================  ===================================================
