@@ -40,10 +40,10 @@ Pad list                      none                      section 3 of these notes
 ============================  ========================  ================================================
 
 ``make views`` runs the layout through to the final database and the GDS
-first. The present build tree holds layout results up to placement only, so
-none of the ``views`` results of the present design has been produced yet,
-and the views stage has not yet been run. ``make signoff`` rebuilds from a
-clean tree through ``gds`` and ``views`` and then runs the sign-off checks.
+first. ``make signoff`` rebuilds from a clean tree through ``gds`` and
+``views`` and then runs the sign-off checks and the project's own checks.
+Views are build results and are not kept in the repository; a hand-off
+takes them from a ``make signoff`` of the released commit.
 
 The typical SPEF comes from the one nominal extraction rule set of the kit.
 The slow and fast SPEF are those of the sign-off extraction when it is newer
@@ -371,9 +371,6 @@ This revision has the following limits, which the chip team must allow for:
 
 - The manufacturer field of the IDCODE (0x000) is a placeholder until a JEDEC
   code is assigned.
-
-- The views of section 2 have not yet been produced from the present
-  design.
 
 - The slow and fast SPEF are nominal unless a current sign-off extraction
   exists.
