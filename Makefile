@@ -114,11 +114,12 @@ xpose-trial:
 LAYOUT_ENV = env NETLIST=$(NETLIST) SDC=$(FLOW_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
 
 FLOW_COMMON    := flow/setup.tcl $(wildcard flow/*.cfg flow/settings*.tcl tools/pnr_*.tcl)
-FLOORPLAN_TCL  := flow/floorplan.tcl $(wildcard flow/pads.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl)
+FLOORPLAN_TCL  := flow/floorplan.tcl $(wildcard flow/pads.tcl flow/macros.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_swap.tcl)
 PLACE_TCL      := flow/place.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_TCL        := flow/clock.tcl
 ROUTE_TCL      := flow/route.tcl
 FINAL_TCL      := flow/finish.tcl
+ECO_TCL        := flow/eco.tcl
 
 # $(1): stage name, $(2): stage script
 define layout_stage
@@ -156,20 +157,31 @@ $(LAYOUT_DIR)/4_route.sum: FORCE $(LAYOUT_DIR)/3_cts.odb
 $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_route.sum
 	$(call layout_stage,4_route,flow/route.tcl)
 
-$(LAYOUT_DIR)/5_final.sum: FORCE $(LAYOUT_DIR)/4_route.odb
+$(LAYOUT_DIR)/5_finish.sum: FORCE $(LAYOUT_DIR)/4_route.odb
 	$(call stamp,$(LAYOUT_DIR)/4_route.odb $(FLOW_SDC_ALL) $(FLOW_COMMON) $(FINAL_TCL) tools/flow.mk,$(PNR_VERSION))
 
-$(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/5_final.def &: $(LAYOUT_DIR)/5_final.sum
-	$(call layout_stage,5_final,flow/finish.tcl)
+$(LAYOUT_DIR)/5_finish.odb: $(LAYOUT_DIR)/5_finish.sum
+	$(call layout_stage,5_finish,flow/finish.tcl)
+
+# Repair rounds on the routed database, first against the flow constraints
+# and then against the shift mode's, where the pixel and core clocks come
+# from one tester source and the crossings between them must hold
+$(LAYOUT_DIR)/5_final.sum: FORCE $(LAYOUT_DIR)/5_finish.odb
+	$(call stamp,$(LAYOUT_DIR)/5_finish.odb $(FLOW_SDC_ALL) $(FLOW_COMMON) $(ECO_TCL) tools/flow.mk,$(PNR_VERSION))
+
+$(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.v &: $(LAYOUT_DIR)/5_final.sum
+	$(call layout_stage,5_eco,flow/eco.tcl)
+	$(call logged,env NETLIST=$(NETLIST) SDC=constraints/monsaraz_shift.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
+	  ECO_FROM=$(LAYOUT_DIR)/5_final.odb $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco_shift.log)
 
 # ============================================================================
 # GDS and hand-off views
 # ============================================================================
 
-GDS_LEFS  := $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+GDS_LEFS  := $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
              $(foreach cell,$(SRAM_CELLS),$(PDK_REF)/sg13g2_sram/lef/$(cell).lef)
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
-             $(PDK_REF)/sg13g2_io/gds/sg13g2_io.gds \
+             $(PDK_REF)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
              $(foreach cell,$(SRAM_CELLS),$(PDK_REF)/sg13g2_sram/gds/$(cell).gds)
 VIEWS_DIR := $(BUILD)/views
 
@@ -185,16 +197,14 @@ $(LAYOUT_DIR)/5_final.gds: $(LAYOUT_DIR)/5_final_merged.gds scripts/gds_sealring
 	$(call logged,python3 scripts/gds_sealring_fill.py --input $< --output $@ --top $(TOP) \
 	  --def $(LAYOUT_DIR)/5_final.def,$(LAYOUT_DIR)/logs/6_fill.log)
 
-# Repair rounds on the routed database with sign-off's parasitics, first
-# against the flow constraints and then against the shift mode's, where the
-# pixel and core clocks come from one tester source and the crossings
-# between them must hold. The GDS is then made again from the repaired
-# layout.
+# Further repair rounds on the final database with the parasitics of a
+# newer sign-off run, for a layout that sign-off has read. The GDS is then
+# made again from the repaired layout.
 .PHONY: eco
 eco: $(LAYOUT_DIR)/5_final.odb
-	$(call logged,$(LAYOUT_ENV) $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco.log)
+	$(call logged,$(LAYOUT_ENV) ECO_FROM=$(LAYOUT_DIR)/5_final.odb $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco_signoff.log)
 	$(call logged,env NETLIST=$(NETLIST) SDC=constraints/monsaraz_shift.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
-	  $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco_shift.log)
+	  ECO_FROM=$(LAYOUT_DIR)/5_final.odb $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco_signoff_shift.log)
 	rm -f $(LAYOUT_DIR)/5_final_merged.gds $(LAYOUT_DIR)/5_final.gds
 	$(MAKE) --no-print-directory gds
 

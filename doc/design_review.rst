@@ -125,3 +125,79 @@ testbench's run list.
        TAP refuses and clears the start while ready is 0; ``ready`` is
        readable in ``MBIST_STATUS``.
      - bench BIST run: start written during and right after ``rst_n``.
+
+2 Findings after the First Full Pass
+====================================
+
+The first full pass reached a routed, filled chip at W = 64 on a 2,000 um
+die. Its records showed three points on which the plan itself was wrong, and
+the amended plan was reviewed again (R13 to R15). The following table keeps
+these findings in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R10
+     - W = 64, chosen as the width nearest 31,000 cells, fills 67.2% of the
+       core after placement and 69.4% at sign-off against the 52% start, and
+       no width reaches 31,000 cells.
+     - high
+     - W is set so that the starting utilization comes nearest 52%, the
+       wider width taken on a tie within half a point. The cell count of the
+       chosen width replaces the estimate, and the RTL freeze is declared
+       again at the width change.
+     - width record (``runs/xpose_width_utilization.rst``) with the figure of
+       each placed width; the floorplan check, which judges 52% within
+       3 points and fails on the W = 64 database.
+   * - R11
+     - The pad cells have no bond opening, and the seal ring fills the
+       50 um between pads and die edge, so the die cannot be wire-bonded.
+     - high
+     - The kit's ``bondpad_70x70`` is placed against the outer edge of every
+       signal and supply pad, with the seal ring outside. The kit's 25 um
+       from pad opening to edge seal sets a 60 um allowance and a 2,160 um
+       die. The core keeps its size and its place in the ring.
+     - DRC and LVS of the full sign-off run with the bond pads in the GDS;
+       the floorplan check counts one bond pad per pad.
+   * - R12
+     - The core ring reached the pad ring's supply bands only on the east and
+       west sides, and the drop analysis was fed at strap ends, so the drop
+       figure left out up to 1 mm of pad-ring band.
+     - high
+     - Each of the eight core supply pads is joined to the core ring by its
+       own strap, and the drop analysis is fed at those eight pads only.
+     - the sign-off IR figure with sources generated from the routed
+       database; picture of a north pad strap with the run record; the
+       floorplan check counts the straps at each core supply pad.
+   * - R13
+     - The width rule was first defined on the synthesized netlist and the
+       check on the placed design, which select different widths.
+     - high
+     - The starting utilization is defined once, on the placed design after
+       the scan swap and placement repair and before the clock tree, where
+       the floorplan check measures it.
+     - width record with the check's figure for W = 16 and W = 32.
+   * - R14
+     - At W = 32 the corner-turn banks would fill about 86% of each pair
+       channel before collars, gates and buffers.
+     - medium
+     - The channels hold the transposer only at W = 16. A wider width would
+       move the banks out of the channels.
+     - placed density of each channel in the width record; global-routing
+       overflow of the chosen width.
+   * - R15
+     - A TopMetal1 strap from a VDD pad towards the core crosses the VSS
+       band, which lies nearest the core in every pad cell, and shorts the
+       two supplies.
+     - high
+     - VDD straps leave on TopMetal2 from the VDD pad's pin, VSS straps on
+       TopMetal1 from their band, and each changes layer only where it
+       crosses the other net's ring segment.
+     - LVS of the full sign-off run; the floorplan check counts the straps
+       per net and layer at each core supply pad.

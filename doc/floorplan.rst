@@ -9,17 +9,19 @@ Monsaraz-FSC Floorplan
 1 Die and Pad Ring
 ==================
 
-The die is 2,000 um square. Each side carries 19 pads of 80 um between two
-180 um corner cells, with a 1 um I/O filler in each of the 20 gaps, and a
-50 um seal-ring allowance at the die edge. The kit's seal ring reaches
-36.4 um in along the sides, but its corner steps reach 49 um in, which is
-what sets the allowance:
+The die is 2,160 um square. Each side carries 19 pads of 80 um between two
+180 um corner cells, with a 1 um I/O filler in each of the 20 gaps. Every
+signal and supply pad has the kit's 70 um bond pad (``bondpad_70x70``)
+against its outer edge, 5 um in from each side of the pad, as the kit's own
+pad frame places it. The seal ring lies outside the bond pads. Its Activ
+edge reaches 36.4 um in from the die edge, and the kit's rule of 25 um from
+pad opening to edge seal (the opening starts 2.135 um inside the bond pad)
+asks for at least 59.3 um, so the allowance is 60 um:
 
-    die = 2 x 50 + 2 x 180 + 19 x 80 + 20 x 1 = 2,000 um
+    die = 2 x (60 + 70 + 180) + 19 x 80 + 20 x 1 = 2,160 um
 
-Every gap holds a filler, so no two supply pads abut. Bond pads are not part
-of this die: a 70 um bond pad outside each pad cell would make the die
-2,140 um square.
+A 50 um allowance, for a 2,140 um die, would leave 15.7 um from opening to
+edge seal. Every gap holds a filler, so no two supply pads abut.
 
 The pads are placed by name in the following order. West and east run from
 south to north, north and south from west to east.
@@ -46,10 +48,12 @@ southeast corner from bit 15 to bit 0.
 2 Core
 ======
 
-The core starts 45 um inside the pads, at (260.16, 260.82) um, which lies on
+The core starts 45 um inside the pads, at (355.20, 355.32) um, which lies on
 the 0.48 um site grid and the 3.78 um row grid. It holds 383 rows of 3,020
-sites, 1,449.60 x 1,447.74 um. All positions below are in core coordinates,
-in um from the southwest core corner.
+sites, 1,449.60 x 1,447.74 um, as on the first 2,000 um die: the core kept
+its size and moved out with the pad ring by 80 um, to within the grids
+(0.16 um in x and 0.62 um less in y). All positions below are in core
+coordinates, in um from the southwest core corner.
 
 The 45 um margin holds the core ring: two 10 um rings 4 um apart, starting
 5 um from the core, so the ring ends 29 um out and leaves 16 um to the pads.
@@ -67,24 +71,38 @@ Role          Instance                            Master     Lower-left (um)    
 ============  ==================================  =========  ==================  ============
 Input FIFO    u_core/u_ififo/u_sram/u_macro       2P 256x32  (0.00, 1307.88)     N
 Error buffer  u_core/u_dith/u_ebuf/u_macro        1P 512x64  (0.00, 0.00)        FS
-Red 0         u_core/u_band/u_red_0/u_macro       1P 256x32  (504.96, 302.40)    FS
-Red 1         u_core/u_band/u_red_1/u_macro       1P 256x32  (504.96, 593.46)    N
-Green 0       u_core/u_band/u_green_0/u_macro     1P 256x32  (504.96, 748.44)    FS
+Red 0         u_core/u_band/u_red_0/u_macro       1P 256x32  (504.96, 340.20)    FS
+Red 1         u_core/u_band/u_red_1/u_macro       1P 256x32  (504.96, 612.36)    N
+Green 0       u_core/u_band/u_green_0/u_macro     1P 256x32  (504.96, 767.34)    FS
 Green 1       u_core/u_band/u_green_1/u_macro     1P 256x32  (504.96, 1039.50)   N
-Blue 0        u_core/u_band/u_blue_0/u_macro      1P 256x32  (1026.72, 321.30)   FS
-Blue 1        u_core/u_band/u_blue_1/u_macro      1P 256x32  (1026.72, 612.36)   N
-White 0       u_core/u_band/u_white_0/u_macro     1P 256x32  (1026.72, 767.34)   FS
+Blue 0        u_core/u_band/u_blue_0/u_macro      1P 256x32  (1026.72, 359.10)   FS
+Blue 1        u_core/u_band/u_blue_1/u_macro      1P 256x32  (1026.72, 631.26)   N
+White 0       u_core/u_band/u_white_0/u_macro     1P 256x32  (1026.72, 786.24)   FS
 White 1       u_core/u_band/u_white_1/u_macro     1P 256x32  (1026.72, 1058.40)  N
 ============  ==================================  =========  ==================  ============
 
-In each band-buffer pair the pin edges face each other across a channel of
-172.28 um, which holds the lane's transposer, write and read registers and
-collars. The two columns stand 105.12 um apart, because a 40.8 um gap
-overflowed in global routing with the vertical wires that pass between
-them, and the gap takes cells up to 20% density only. The east column sits
-21.3 um above the keep-out, so that wires pass between the two. The two
-pairs of a column stand 36.20 um apart. The FIFO ends 2.89 um below the top of the core, on the
-last row boundary that it fits under.
+The array is sized from the placed areas at W = 16. The transposer and the
+band-buffer write and read registers with their collars take 166,600 um2
+after the scan swap and placement repair (placed design, trial layout of
+the W = 16 netlist). Spread over the four pair channels at the planned 70%
+density, with the 4 um pin-edge halos, that gives channels of
+
+    166,600 / 4 / 0.70 / 416.64 + 2 x 4 = 150.8 um
+
+which the row grid sets at 153.38 um, against 172.28 um at W = 64. The two
+pairs of a column stand 36.20 um apart, enough for two 12 um halos and a
+TopMetal2 stripe pair between them. The two columns stand 105.12 um apart.
+That gap carries the north-south wires of the array (the MBIST broadcast,
+the read streams towards the output unit, and the clock and reset trunks),
+whose number does not depend on W. A 40.8 um gap overflowed in global
+routing with these wires at W = 64, so the gap keeps its width, and it takes
+cells up to 20% density only. The 38 um that the two channels of each column
+give back go to the error buffer's pin channel below the array, which grows
+from 111 to 149 um, so that the dither lanes sit closer to the error
+buffer's read pins. The east column stands 18.9 um higher than the west one,
+58.8 um above the keep-out, so that wires pass between the two. The FIFO
+ends 2.89 um below the top of the core, on the last row boundary that it
+fits under.
 
 The other regions are kept by the placement, not by fences: the output unit
 at x 703 to 1,450, y 1,160 to 1,450, and the SPI, TAP, MBIST and clock logic
@@ -119,7 +137,23 @@ exactly over the columns and reach them through via stacks, so Metal5 over a
 macro carries only via landings and stays free for signals. Every macro lies
 under at least one TopMetal2 stripe pair.
 
-Four ``VDD`` pads and four ``VSS`` pads feed the ring. ``IOVDD`` and
+Each of the four ``VDD`` and four ``VSS`` pads, one of each on every side,
+is joined to the core ring by a strap of its own, 24 um wide. In every pad
+cell the ``VSS`` band on TopMetal1 (160 to 178 um in from the pad's outer
+edge) lies nearest the core and the ``VDD`` band (140 to 158 um) outside it.
+A ``VDD`` strap therefore starts on the pad's TopMetal2 pin, 141.5 um in,
+and crosses the ``VSS`` band on TopMetal2. A ``VSS`` strap starts on its
+band on TopMetal1. The outer ring is ``VDD``. On the north and south sides
+the ring runs on TopMetal2, so a ``VDD`` strap joins it directly and a
+``VSS`` strap passes under it on TopMetal1 and joins the inner ring by
+vias. On the east and west sides the ring runs on TopMetal1, so a ``VDD``
+strap passes over the ``VSS`` ring on TopMetal2 and joins the outer ring by
+vias, and a ``VSS`` strap changes to TopMetal2 9 um ahead of the ``VDD``
+ring, passes over it, and joins the inner ring by vias. A strap moves along
+its pad, by half a micron at a time, until it keeps 3 um from every stripe
+of the other net on its layers. The strap script stops if it strands a pad.
+The sign-off drop analysis feeds each net at these eight straps, inside
+their pads, and nowhere else. ``IOVDD`` and
 ``IOVSS`` run through the pad ring by abutment. Signals are routed on
 Metal1 to Metal5 and clocks on Metal2 to Metal5.
 
@@ -158,15 +192,113 @@ is next to the scan input.
 6 Placement and Checks
 ======================
 
-Placement starts at the floorplan's utilization, with cells and macros
-against the core area, planned at 52% and reported at each stage. The
-global placement density is 0.62.
+Placement starts at the floorplan's utilization, which counts every placed
+standard cell and the ten macros against the core area. Pads, corner cells,
+I/O fillers, bond pads and filler cells are not counted. The utilization is
+planned at 52% and reported at each stage. The global placement density is
+0.62.
 
-``scripts/check_floorplan.tcl`` judges the placed DEF against the floorplan
-settings. It checks the die, utilization (at most 70%), the keep-out and its
-blockages, the pad sides and order, each macro's place, orientation and pin
-edge, the count and balance of the chains (at most 2%), each chain traced
-from pad to pad in the layout, and that no signal runs above Metal5. It ends
-on a line of passed and failed checks and exits with 1 on any failure. It
-runs as ``openroad -exit scripts/check_floorplan.tcl``, with ``CHECK_DEF``
-and ``CHECK_CHAINS`` naming other files than those of ``build/layout``.
+``scripts/check_floorplan.tcl`` judges the placed layout against the
+floorplan settings. The placed layout is taken after the scan swap,
+placement repair and legalization and before the clock tree, so its
+utilization is the starting utilization. The check runs as ``make
+floorplan-check`` or as ``openroad -exit scripts/check_floorplan.tcl``, and
+its inputs are named by the following variables.
+
+===================  ================================  ==========================
+Variable             Default                           Content
+===================  ================================  ==========================
+``CHECK_DEF``        ``$LAYOUT_DIR/2_place.def``       placed layout, judged
+``CHECK_CHAINS``     ``$LAYOUT_DIR/scan_chains.txt``   chains of that layout
+``CHECK_FINAL_DEF``  ``$LAYOUT_DIR/5_final.def``       final layout, reported
+===================  ================================  ==========================
+
+Each result is printed on one line that starts with ``PASS``, ``FAIL`` or
+``INFO`` and the name of the item. The last line counts the passed and
+failed items. The script exits with 1 on any failure, and a missing placed
+layout or chain file counts as a failure.
+
+6.1 Judged Items
+----------------
+
+The following table gives the condition under which each item passes.
+
+==================  ===========================================================
+Item                Pass condition
+==================  ===========================================================
+die                 The die is the square of section 1.
+utilization         The starting utilization lies within 3 points of the
+                    plan.
+placed              Every instance is placed.
+keepout_cells       No cell or macro overlaps the keep-out.
+keepout_wires       No signal or clock wire overlaps the keep-out.
+keepout_blockages   A hard placement blockage and routing blockages on Metal1
+                    to Metal5 cover the keep-out.
+pads_<side>         The side holds its pads in the order of section 1.
+pad_count           The ring holds every pad of section 1 and four corner
+                    cells.
+bond_pads           Exactly one bond pad stands against the outer edge of
+                    each pad, inset along it as in section 1, and no other
+                    bond pad is placed.
+seal_ring           No instance lies inside the seal-ring allowance of
+                    section 1.
+strap_<pad>         The straps of the core supply pad meet section 6.2.
+strap_pads          The ring holds the eight core supply pads of the plan.
+macro_<role>        The macro is fixed within one site and one row of its
+                    place in section 3, with its orientation and its pins
+                    on the edge that faces the logic.
+scan_count          The layout has the chains of section 5.
+scan_balance        The longest chain is at most 2% longer than the shortest.
+scan_domains        Each chain runs pixel registers, one lockup latch, then
+                    core registers.
+scan_traced         Each chain is traced in the layout from its scan-in pad
+                    to its scan-out pad through the listed registers.
+scan_ends           No chain ends on a synchronizer stage.
+signal_layers       No signal or clock wire runs above Metal5.
+==================  ===========================================================
+
+6.2 Supply Pad Straps
+---------------------
+
+At each core supply pad the check takes, for each net, the ring segment
+nearest in front of the pad. The strap shapes are the ``VDD`` and ``VSS``
+shapes on TopMetal1 and TopMetal2 that lie over the pad's run and start
+between the pad's outer edge and the ring segment of their net. The
+pad's line gives their count per net and layer. A pad fails when it has no
+strap of its own net or when that strap breaks one of the rules in the
+following table.
+
+============  =================================================================
+Rule          Condition
+============  =================================================================
+Start         A ``VDD`` strap starts on TopMetal2 within the pad's TopMetal2
+              pin, and a ``VSS`` strap on TopMetal1 within the pad's ``VSS``
+              band.
+Continuity    Each piece overlaps the next. Pieces on different layers are
+              joined by TopVia2 cuts inside their overlap.
+Layer change  A layer change lies at most 9 um ahead of or behind the other
+              net's ring segment, and the piece beyond the change crosses
+              that segment on the other layer.
+End           The strap reaches into the ring segment of its own net, through
+              TopVia2 cuts where the two lie on different layers.
+Clearance     No strap shape at the pad overlaps grid metal, a via landing or
+              a pad pin of the other net on the same layer.
+============  =================================================================
+
+6.3 Information Lines
+---------------------
+
+The following lines carry figures for the run records and are not judged.
+
+======================  =============================================================
+Item                    Content
+======================  =============================================================
+utilization_final       Utilization of the final layout over the core, or a note
+                        that no final layout exists.
+density_<lane>          Placed cell area in the channel of the red, green, blue or
+                        white band-buffer pair, as a percentage of the channel. The
+                        channel spans the width shared by the two macros, from the
+                        top of the FS macro to the bottom of the N macro.
+density_column_gap      Placed cell area in the column gap of section 3, as a
+                        percentage of the gap, beside the gap's placement limit.
+======================  =============================================================

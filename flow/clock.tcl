@@ -274,7 +274,7 @@ proc cell_area {pattern} {
   set area 0.0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad] || [$master isFiller]} {
+    if {[$master isBlock] || [$master isPad] || [$master isFiller] || [$master isCover]} {
       continue
     }
     if {[string match $pattern [$inst getName]]} {

@@ -5,10 +5,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Variable        Default                                Meaning
-# ECO_FROM        $LAYOUT_DIR/5_final.odb                routed database to repair
+# ECO_FROM        $LAYOUT_DIR/5_finish.odb               routed database to repair
 # PARASITICS_DIR  build/signoff/monsaraz/parasitics      sign-off SPEF, one file a corner
 # ECO_ROUNDS      3                                      most repair rounds
-set eco_from        [env_or ECO_FROM $::layout_dir/5_final.odb]
+set eco_from        [env_or ECO_FROM $::layout_dir/5_finish.odb]
 set parasitics_dir  [env_or PARASITICS_DIR $::project_dir/build/signoff/monsaraz/parasitics]
 set eco_rounds      [env_or ECO_ROUNDS 3]
 
@@ -60,7 +60,7 @@ proc standard_cells {} {
   set cells {}
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isPad] && ![$master isFiller]} {
+    if {![$master isBlock] && ![$master isPad] && ![$master isFiller] && ![$master isCover]} {
       lappend cells $inst
     }
   }
@@ -149,7 +149,7 @@ if {$signoff_spef} {
   }
   puts "eco: parasitics from $parasitics_dir"
 } else {
-  extract_parasitics -ext_model_file $rules_file -for_timing
+  extract_parasitics -ext_model_file $rules_file -allow_connection_faults
   puts "eco: no current sign-off SPEF, parasitics extracted with $rules_file"
 }
 timing_summary "eco start"
@@ -240,7 +240,7 @@ while {[misses] && $round < $eco_rounds && [miss_state] ne $last_state} {
     detailed_route_eco $drc_file
   }
 
-  extract_parasitics -ext_model_file $rules_file -for_timing
+  extract_parasitics -ext_model_file $rules_file -allow_connection_faults
   timing_summary "eco round $round"
 }
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl : filler cells, final checks and hand-off database
+# finish.tcl : filler cells and checks of the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -26,7 +26,7 @@ check_placement -verbose
 # Final checks
 # ----------------------------------------------------------------------------
 
-set drc_file $::report_dir/5_final_drc.rpt
+set drc_file $::report_dir/5_finish_drc.rpt
 detailed_route -check_only -output_drc $drc_file
 set violations 0
 if {[file exists $drc_file]} {
@@ -35,14 +35,13 @@ if {[file exists $drc_file]} {
   close $stream
 }
 puts "final: $violations router violations, see $drc_file"
-puts "final: [check_antennas -report_file $::report_dir/5_final_antennas.rpt] antenna violations"
+puts "final: [check_antennas -report_file $::report_dir/5_finish_antennas.rpt] antenna violations"
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
-save_stage 5_final
-write_verilog -remove_cells $fill_cells $::layout_dir/5_final.v
+save_stage 5_finish
 
 # Extraction drops the router's patches, so it follows the database. One
 # rule set is given for the kit, so the SPEF is nominal RC. Each port meets
@@ -50,12 +49,12 @@ write_verilog -remove_cells $fill_cells $::layout_dir/5_final.v
 # open, so such faults are allowed here; the router's check above and
 # sign-off's own trace cover real opens.
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
-write_spef $::layout_dir/5_final.spef
-read_spef -corner slow $::layout_dir/5_final.spef
-read_spef -corner fast $::layout_dir/5_final.spef
+write_spef $::layout_dir/5_finish.spef
+read_spef -corner slow $::layout_dir/5_finish.spef
+read_spef -corner fast $::layout_dir/5_finish.spef
 
 puts [format "final: setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns TNS %.2f ns (fast)" \
   [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
   [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/5_final_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/5_finish_electrical.rpt
 report_design_area

@@ -62,7 +62,7 @@ foreach inst [[block] getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![$master isPad]} {
+  } elseif {![$master isPad] && ![$master isCover]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }

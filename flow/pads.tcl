@@ -14,11 +14,11 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 make_fake_io_site -name IOLibSite  -width 1 -height $::plan(pad_height)
 make_fake_io_site -name IOLibCSite -width $::plan(pad_height) -height $::plan(pad_height)
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
-  -corner_site IOLibCSite -offset $::plan(seal_ring)
+  -corner_site IOLibCSite -offset $::plan(pad_ring_offset)
 
 set pad_insts [find_pads]
 set placed {}
-set row_start [expr {$::plan(seal_ring) + $::plan(pad_height) + $::plan(pad_gap)}]
+set row_start [expr {$::plan(pad_ring_offset) + $::plan(pad_height) + $::plan(pad_gap)}]
 set pad_pitch [expr {$::plan(pad_width) + $::plan(pad_gap)}]
 foreach {side row} {west IO_WEST north IO_NORTH east IO_EAST south IO_SOUTH} {
   set order $::plan(pads_$side)
@@ -56,6 +56,16 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$::plan(io_fillers)
 }
 connect_by_abutment
+
+# Bond pads against the outer edge of every signal and supply pad
+set bonded {}
+foreach inst [dict values $pad_insts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    lappend bonded [$inst getName]
+  }
+}
+place_bondpad -bond $::plan(bond_pad) \
+  -offset [list $::plan(bond_pad_inset) [expr {-$::plan(bond_pad_size)}]] $bonded
 place_io_terminals */pad
 
 # Each port is drawn on the bond pad's top layer; it moves down to the pad

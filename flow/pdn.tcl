@@ -22,7 +22,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} \
   -widths $::plan(ring_width) -spacings $::plan(ring_spacing) \
-  -core_offsets $::plan(ring_core_offset) -connect_to_pads
+  -core_offsets $::plan(ring_core_offset)
 add_pdn_stripe -grid core -layer Metal1 -width $::plan(rail_width) -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $::plan(stripe_width) \
   -pitch $::plan(stripe_pitch) -offset $::plan(stripe_offset) -extend_to_core_ring
@@ -123,3 +123,4 @@ foreach kind {fifo error band} {
 }
 
 pdngen
+source $::flow_dir/pad_straps.tcl

@@ -41,7 +41,7 @@ proc utilization {} {
   set used 0.0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isPad] || [$master isFiller]} {
+    if {[$master isPad] || [$master isFiller] || [$master isCover]} {
       continue
     }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]

@@ -420,10 +420,48 @@ proc take_scan_out {bit last} {
 # Stitching
 # ----------------------------------------------------------------------------
 
+# Whether a net reaches a clock pin, through the buffers, gates and
+# multiplexers that derive clocks
+proc drives_clock {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[$iterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {$depth < 4 && [regexp {^sg13g2_(buf|inv|dlygate|mux2|and2|or2|nand2|nor2)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [drives_clock [$output getNet] [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# A register whose output is a clock, such as a divider, passes its scan
+# data on through a buffer of its own, so that the next register's scan
+# input sits on a data net that hold repair can delay
+set ::clock_taps 0
 proc link_flop {flop previous enable} {
   [$flop findITerm SCD] connect $previous
   [$flop findITerm SCE] connect $enable
-  return [output_net $flop Q]
+  set output [output_net $flop Q]
+  if {![drives_clock $output]} {
+    return $output
+  }
+  set name scan_clock_tap_$::clock_taps
+  incr ::clock_taps
+  set tap [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_1] $name]
+  [$tap findITerm A] connect $output
+  set tapped [new_net ${name}_net]
+  [$tap findITerm X] connect $tapped
+  place_near $tap $flop
+  puts "scan_stitch: [plain_name [$flop getName]] drives a clock; its scan data leaves through $name"
+  return $tapped
 }
 
 set lockup_master [[ord::get_db] findMaster $::plan(scan_lockup)]

@@ -7,11 +7,16 @@
 # ----------------------------------------------------------------------------
 
 # All lengths in um. The ring is 19 pads of 80 um per side between 180 um
-# corners, with a 1 um I/O filler in each of the 20 gaps of a side.
-# The kit's seal ring reaches 36.4 um in from the die edge along the sides,
-# but its corner steps reach 49 um in diagonally, into the corner cells, so
-# the pads start 50 um in.
-set ::plan(seal_ring)       50.0
+# corners, with a 1 um I/O filler in each of the 20 gaps of a side. Each
+# signal and supply pad has a 70 um bond pad against its outer edge, 5 um in
+# from each side of the pad. The seal ring lies outside the bond pads: its
+# Activ edge reaches 36.4 um in from the die edge, and the kit's rule of
+# 25 um from pad opening to edge seal (the opening starts 2.135 um inside
+# the bond pad) asks for at least 59.3 um, so the allowance is 60 um.
+set ::plan(seal_ring)       60.0
+set ::plan(bond_pad)        bondpad_70x70
+set ::plan(bond_pad_size)   70.0
+set ::plan(bond_pad_inset)   5.0
 set ::plan(pad_width)       80.0
 set ::plan(pad_height)     180.0
 set ::plan(pad_gap)          1.0
@@ -51,10 +56,11 @@ set ::plan(pads_south) {
 # ----------------------------------------------------------------------------
 
 # Die and core follow from the ring
-set ::plan(die) [expr {2.0 * $::plan(seal_ring) + 2.0 * $::plan(pad_height) \
+set ::plan(pad_ring_offset) [expr {$::plan(seal_ring) + $::plan(bond_pad_size)}]
+set ::plan(die) [expr {2.0 * $::plan(pad_ring_offset) + 2.0 * $::plan(pad_height) \
     + $::plan(pads_per_side) * $::plan(pad_width) \
     + ($::plan(pads_per_side) + 1) * $::plan(pad_gap)}]
-set ::plan(core_offset) [expr {$::plan(seal_ring) + $::plan(pad_height) + $::plan(core_margin)}]
+set ::plan(core_offset) [expr {$::plan(pad_ring_offset) + $::plan(pad_height) + $::plan(core_margin)}]
 set ::plan(core) [expr {$::plan(die) - 2.0 * $::plan(core_offset)}]
 
 set ::plan(site)       CoreSite
@@ -63,30 +69,31 @@ set ::plan(row_height) 3.78
 
 # Macro places in core coordinates (um from the southwest core corner): role,
 # kind, instance pattern, x, y and orientation. The pins lie on the south
-# edge of each macro, so FS turns them north. The two band-buffer columns
-# stand 105 um apart, because a 41 um gap overflowed in global routing with
-# the vertical wires that pass between them; the east column sits 19 um
-# above the keep-out so that wires can pass between the two.
+# edge of each macro, so FS turns them north. The pair channels (153.38 um)
+# hold the W = 16 transposer and band registers at about 70%. The two
+# band-buffer columns stand 105 um apart, because a 41 um gap overflowed in
+# global routing with the vertical wires that pass between them; the east
+# column stands 19 um higher, so that wires can pass above the keep-out.
 set ::plan(macro_fifo)  RM_IHPSG13_2P_256x32_c2_bm_bist
 set ::plan(macro_error) RM_IHPSG13_1P_512x64_c2_bm_bist
 set ::plan(macro_band)  RM_IHPSG13_1P_256x32_c2_bm_bist
 set ::plan(macros) {
   fifo     fifo   u_core/u_ififo/*          0.00  1307.88  N
   error    error  u_core/u_dith/*           0.00     0.00  FS
-  red_0    band   u_core/u_band/*red_0*   504.96   302.40  FS
-  red_1    band   u_core/u_band/*red_1*   504.96   593.46  N
-  green_0  band   u_core/u_band/*green_0* 504.96   748.44  FS
+  red_0    band   u_core/u_band/*red_0*   504.96   340.20  FS
+  red_1    band   u_core/u_band/*red_1*   504.96   612.36  N
+  green_0  band   u_core/u_band/*green_0* 504.96   767.34  FS
   green_1  band   u_core/u_band/*green_1* 504.96  1039.50  N
-  blue_0   band   u_core/u_band/*blue_0* 1026.72   321.30  FS
-  blue_1   band   u_core/u_band/*blue_1* 1026.72   612.36  N
-  white_0  band   u_core/u_band/*white_0* 1026.72  767.34  FS
+  blue_0   band   u_core/u_band/*blue_0* 1026.72   359.10  FS
+  blue_1   band   u_core/u_band/*blue_1* 1026.72   631.26  N
+  white_0  band   u_core/u_band/*white_0* 1026.72  786.24  FS
   white_1  band   u_core/u_band/*white_1* 1026.72 1058.40  N
 }
 
 # Partial placement blockage in core coordinates {x0 y0 x1 y1} and the
 # highest cell density in it (percent): the gap between the two band-buffer
 # columns carries the vertical wires of the array, so it takes few cells.
-set ::plan(array_gap)         {933.60 302.40 1014.72 1177.18}
+set ::plan(array_gap)         {933.60 340.20 1014.72 1177.18}
 set ::plan(array_gap_density) 20.0
 
 # Placement halo around each macro: pin edge, then the other three edges
@@ -114,14 +121,30 @@ set ::plan(stripe_pitch)     151.2
 set ::plan(stripe_offset)     67.0
 set ::plan(macro_stripe_width) 2.8
 
+# Straps from each core supply pad to the core ring. Depths count from the
+# pad's outer edge: the VDD pad's TopMetal2 pin starts 141.5 um in, between
+# 7.5 and 72.5 um along the pad, and the VSS band on TopMetal1 160 um in.
+# Where a strap passes the other net's ring segment on the other top layer,
+# it changes layer 9 um ahead of the segment and keeps 3 um from it.
+set ::plan(pad_strap_width)      24.0
+set ::plan(pad_strap_space)       3.0
+set ::plan(pad_strap_step)        9.0
+set ::plan(pad_strap_via_pitch)   2.0
+set ::plan(pad_vdd_pin_depth)   141.5
+set ::plan(pad_vdd_pin_span)    {7.5 72.5}
+set ::plan(pad_vss_band_depth)  160.0
+
 # ----------------------------------------------------------------------------
 # Routing, placement and scan
 # ----------------------------------------------------------------------------
 
 set ::plan(signal_layers)  Metal1-Metal5
 set ::plan(clock_layers)   Metal2-Metal5
+
+# Utilization at placement in percent of the core, and the points by which
+# the placed design may differ from it
 set ::plan(utilization)    52.0
-set ::plan(util_limit)     70.0
+set ::plan(util_tolerance)  3.0
 set ::plan(place_density)  0.62
 
 set ::plan(scan_chains)    8

@@ -48,6 +48,7 @@ proc read_views {} {
   read_lef $::platform_dir/lef/sg13g2_tech.lef
   read_lef $::platform_dir/lef/sg13g2_stdcell.lef
   read_lef $::platform_dir/lef/sg13g2_io.lef
+  read_lef $::platform_dir/lef/$::plan(bond_pad).lef
   foreach master $::macro_masters {
     read_lef $::sram_dir/lef/$master.lef
   }

@@ -4,14 +4,18 @@
 
 # Usage: openroad -exit scripts/check_floorplan.tcl
 # CHECK_DEF (default $LAYOUT_DIR/2_place.def) and CHECK_CHAINS (default
-# $LAYOUT_DIR/scan_chains.txt) name the files judged.
+# $LAYOUT_DIR/scan_chains.txt) name the files judged. CHECK_FINAL_DEF
+# (default $LAYOUT_DIR/5_final.def) names the final layout, whose
+# utilization is reported when it exists.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-set def_file   [env_or CHECK_DEF    $::layout_dir/2_place.def]
-set chain_file [env_or CHECK_CHAINS $::layout_dir/scan_chains.txt]
+set def_file   [env_or CHECK_DEF       $::layout_dir/2_place.def]
+set chain_file [env_or CHECK_CHAINS    $::layout_dir/scan_chains.txt]
+set final_file [env_or CHECK_FINAL_DEF $::layout_dir/5_final.def]
 set ::passed 0
 set ::failed 0
+set ::tolerance 0.005
 
 proc verdict {name ok detail} {
   if {$ok} {
@@ -23,6 +27,10 @@ proc verdict {name ok detail} {
   }
 }
 
+proc note {name detail} {
+  puts "INFO $name: $detail"
+}
+
 proc overlaps {box x0 y0 x1 y1} {
   return [expr {[um [$box xMin]] < $x1 && [um [$box xMax]] > $x0 \
     && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0}]
@@ -30,6 +38,40 @@ proc overlaps {box x0 y0 x1 y1} {
 
 proc plain {name} {
   return [string map {. /} [string map {\\ ""} $name]]
+}
+
+# Boxes as lists {x0 y0 x1 y1} in um
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc box_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  if {$dx <= $::tolerance || $dy <= $::tolerance} {
+    return 0.0
+  }
+  return [expr {$dx * $dy}]
+}
+
+proc box_equal {a b} {
+  foreach p $a q $b {
+    if {abs($p - $q) > $::tolerance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc box_area {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {($x1 - $x0) * ($y1 - $y0)}]
+}
+
+proc is_standard_cell {master} {
+  return [expr {[$master isCore] && ![$master isFiller]}]
 }
 
 foreach file [list $def_file $chain_file] {
@@ -42,34 +84,170 @@ foreach file [list $def_file $chain_file] {
 read_views
 read_def $def_file
 
-# ----------------------------------------------------------------------------
-# Core and utilization
-# ----------------------------------------------------------------------------
-
 set core_x0 [expr {ceil($::plan(core_offset) / $::plan(site_width)) * $::plan(site_width)}]
 set core_y0 [expr {ceil($::plan(core_offset) / $::plan(row_height)) * $::plan(row_height)}]
 set die [[block] getDieArea]
-verdict die [expr {abs([um [$die dx]] - $::plan(die)) < 0.01 && abs([um [$die dy]] - $::plan(die)) < 0.01}] \
-  [format "%.2f x %.2f um, plan %.2f" [um [$die dx]] [um [$die dy]] $::plan(die)]
-
+set die_size [um [$die dx]]
 set core [[block] getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set pads [find_pads]
+
+proc find_macro {kind pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::plan(macro_$kind) && [string match $pattern [plain [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set macros [dict create]
+foreach {role kind pattern x y orient} $::plan(macros) {
+  dict set macros $role [find_macro $kind $pattern]
+}
+
+# ----------------------------------------------------------------------------
+# Die and utilization
+# ----------------------------------------------------------------------------
+
+verdict die [expr {abs($die_size - $::plan(die)) < 0.01 && abs([um [$die dy]] - $::plan(die)) < 0.01}] \
+  [format "%.2f x %.2f um, plan %.2f" $die_size [um [$die dy]] $::plan(die)]
+
+# Standard cells and macros only: pads, corners, I/O fillers and bond pads
+# stand outside the core, and filler cells come after routing
 set used 0.0
+set cells 0
+set blocks 0
 set unplaced 0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {![$inst isPlaced]} {
     incr unplaced
+    continue
   }
-  if {[$master isPad] || [$master isFiller] || [$master isCover]} {
+  if {[$master isBlock]} {
+    incr blocks
+  } elseif {[is_standard_cell $master]} {
+    incr cells
+  } else {
     continue
   }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-verdict utilization [expr {$utilization <= $::plan(util_limit)}] \
-  [format "%.1f%% of the core (plan %.1f%%, limit %.1f%%)" $utilization $::plan(utilization) $::plan(util_limit)]
+verdict utilization [expr {abs($utilization - $::plan(utilization)) <= $::plan(util_tolerance)}] \
+  [format "%.1f%% of the core with %d cells and %d macros, plan %.1f%% within %.1f points" \
+  $utilization $cells $blocks $::plan(utilization) $::plan(util_tolerance)]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
+
+# The final DEF is read as text, so that one database holds the judged design
+proc def_utilization {file core_area} {
+  set stream [open $file]
+  set units 1000.0
+  set die 0.0
+  set inside 0
+  set text ""
+  set used 0.0
+  set cells 0
+  set unknown {}
+  while {[gets $stream line] >= 0} {
+    if {!$inside} {
+      regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units
+      if {[regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+-?\d+\s*\)\s+\(\s*(-?\d+)} $line -> x0 x1]} {
+        set die [expr {($x1 - $x0) / double($units)}]
+      }
+      if {[regexp {^\s*COMPONENTS\s} $line]} {
+        set inside 1
+      }
+      continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      break
+    }
+    append text " " $line
+    if {[string first ";" $line] < 0} {
+      continue
+    }
+    if {[regexp {^\s*-\s+\S+\s+(\S+)(.*)$} $text -> name rest] && [regexp {\+\s*(PLACED|FIXED|COVER)} $rest]} {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        lappend unknown $name
+      } elseif {[$master isBlock] || [is_standard_cell $master]} {
+        set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr cells
+      }
+    }
+    set text ""
+  }
+  close $stream
+  return [list [expr {100.0 * $used / $core_area}] $cells $die [lsort -unique $unknown]]
+}
+
+if {[file exists $final_file]} {
+  lassign [def_utilization $final_file $core_area] final_utilization final_cells final_die unknown
+  note utilization_final [format "%.1f%% of the core with %d cells and macros in %s%s%s" \
+    $final_utilization $final_cells $final_file \
+    [expr {abs($final_die - $die_size) > 0.01 ? [format ", whose die of %.2f um differs" $final_die] : ""}] \
+    [expr {[llength $unknown] ? ", masters not found: [lrange $unknown 0 4]" : ""}]]
+} else {
+  note utilization_final "no final layout at $final_file, so no final figure"
+}
+
+# ----------------------------------------------------------------------------
+# Band-buffer channels and column gap
+# ----------------------------------------------------------------------------
+
+# Each band-buffer pair faces across its channel: the FS macro below, the
+# N macro above. The figures are the placed cell area in each region.
+set regions {}
+foreach {role kind pattern x y orient} $::plan(macros) {
+  if {![regexp {^(.+)_0$} $role -> lane]} {
+    continue
+  }
+  set lower [dict get $macros $role]
+  set upper [expr {[dict exists $macros ${lane}_1] ? [dict get $macros ${lane}_1] : {}}]
+  if {[llength $lower] != 1 || [llength $upper] != 1} {
+    note density_$lane "macros of the pair not found"
+    continue
+  }
+  lassign [box_um [$lower getBBox]] lx0 ly0 lx1 ly1
+  lassign [box_um [$upper getBBox]] ux0 uy0 ux1 uy1
+  lappend regions $lane channel [list [expr {max($lx0, $ux0)}] $ly1 [expr {min($lx1, $ux1)}] $uy0]
+}
+lassign $::plan(array_gap) gx0 gy0 gx1 gy1
+lappend regions column_gap gap [list [expr {$core_x0 + $gx0}] [expr {$core_y0 + $gy0}] \
+  [expr {$core_x0 + $gx1}] [expr {$core_y0 + $gy1}]]
+
+set filled [dict create]
+set counted [dict create]
+foreach inst [[block] getInsts] {
+  if {![is_standard_cell [$inst getMaster]] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [box_um [$inst getBBox]]
+  foreach {name kind region} $regions {
+    set area [box_overlap $box $region]
+    if {$area > 0.0} {
+      dict set filled $name [expr {[dict exists $filled $name] ? [dict get $filled $name] + $area : $area}]
+      dict incr counted $name
+    }
+  }
+}
+foreach {name kind region} $regions {
+  lassign $region x0 y0 x1 y1
+  set area [expr {[dict exists $filled $name] ? [dict get $filled $name] : 0.0}]
+  set count [expr {[dict exists $counted $name] ? [dict get $counted $name] : 0}]
+  set extent [format "core x %.2f to %.2f, y %.2f to %.2f" \
+    [expr {$x0 - $core_x0}] [expr {$x1 - $core_x0}] [expr {$y0 - $core_y0}] [expr {$y1 - $core_y0}]]
+  if {$y1 <= $y0 || $x1 <= $x0} {
+    note density_$name "empty region, $extent"
+    continue
+  }
+  set limit [expr {$kind eq "gap" ? [format ", placement limit %.0f%%" $::plan(array_gap_density)] : ""}]
+  note density_$name [format "%.1f%% of %.0f um2 by %d cells, %s%s" \
+    [expr {100.0 * $area / [box_area $region]}] [box_area $region] $count $extent $limit]
+}
 
 # ----------------------------------------------------------------------------
 # Keep-out
@@ -145,12 +323,12 @@ verdict keepout_blockages [expr {$hard && [llength $missing] == 0}] \
 # Pads
 # ----------------------------------------------------------------------------
 
-set pads [find_pads]
-set die_size [um [$die dx]]
+set pad_side [dict create]
 foreach side {west north east south} {
   set bad {}
   set previous -1
   foreach name $::plan(pads_$side) {
+    dict set pad_side $name $side
     if {![dict exists $pads $name]} {
       lappend bad "$name missing"
       continue
@@ -158,7 +336,7 @@ foreach side {west north east south} {
     set box [[dict get $pads $name] getBBox]
     set cx [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
     set cy [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-    set edge [expr {$::plan(seal_ring) + $::plan(pad_height)}]
+    set edge [expr {$::plan(pad_ring_offset) + $::plan(pad_height)}]
     switch $side {
       west  { set ok [expr {[um [$box xMax]] <= $edge + 0.01}];             set along $cy }
       east  { set ok [expr {[um [$box xMin]] >= $die_size - $edge - 0.01}]; set along $cy }
@@ -185,16 +363,361 @@ verdict pad_count [expr {[dict size $pads] == 4 * $::plan(pads_per_side) && $cor
   "[dict size $pads] pads, $corners corners"
 
 # ----------------------------------------------------------------------------
+# Bond pads and seal ring
+# ----------------------------------------------------------------------------
+
+set bonds {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq $::plan(bond_pad)} {
+    lappend bonds $inst [box_um [$inst getBBox]]
+  }
+}
+
+# Each bond pad abuts the outer edge of its pad, inset along the pad
+set size $::plan(bond_pad_size)
+set inset $::plan(bond_pad_inset)
+set bad {}
+set matched [dict create]
+dict for {name pad} $pads {
+  if {![dict exists $pad_side $name]} {
+    continue
+  }
+  lassign [box_um [$pad getBBox]] px0 py0 px1 py1
+  switch [dict get $pad_side $name] {
+    west  { set want [list [expr {$px0 - $size}] [expr {$py0 + $inset}] $px0 [expr {$py0 + $inset + $size}]] }
+    east  { set want [list $px1 [expr {$py0 + $inset}] [expr {$px1 + $size}] [expr {$py0 + $inset + $size}]] }
+    south { set want [list [expr {$px0 + $inset}] [expr {$py0 - $size}] [expr {$px0 + $inset + $size}] $py0] }
+    north { set want [list [expr {$px0 + $inset}] $py1 [expr {$px0 + $inset + $size}] [expr {$py1 + $size}]] }
+  }
+  set touching {}
+  foreach {bond box} $bonds {
+    if {[box_overlap $box $want] > 0.0} {
+      lappend touching $bond $box
+    }
+  }
+  if {[llength $touching] != 2} {
+    lappend bad "$name has [expr {[llength $touching] / 2}] bond pads"
+    continue
+  }
+  lassign $touching bond box
+  if {![box_equal $box $want] || ![[$bond getMaster] isCover]} {
+    lappend bad "$name bond pad [plain [$bond getName]] misplaced"
+    continue
+  }
+  dict set matched $bond $name
+}
+set stray [expr {[llength $bonds] / 2 - [dict size $matched]}]
+verdict bond_pads [expr {[llength $bad] == 0 && $stray == 0 && [dict size $matched] == 4 * $::plan(pads_per_side)}] \
+  [format "%d bond pads, %d against the outer edge of their pads, %d elsewhere%s" \
+  [expr {[llength $bonds] / 2}] [dict size $matched] $stray \
+  [expr {[llength $bad] ? ": [join [lrange $bad 0 5] {, }]" : ""}]]
+
+# Nothing may stand in the seal ring's allowance at the die edge
+set closest {}
+set closest_distance 1e9
+foreach inst [[block] getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set distance [expr {min($x0, $y0, $die_size - $x1, [um [$die dy]] - $y1)}]
+  if {$distance < $closest_distance} {
+    set closest_distance $distance
+    set closest [plain [$inst getName]]
+  }
+}
+verdict seal_ring [expr {$closest_distance >= $::plan(seal_ring) - $::tolerance}] \
+  [format "closest instance %s at %.2f um from the die edge, allowance %.2f um" \
+  $closest $closest_distance $::plan(seal_ring)]
+
+# ----------------------------------------------------------------------------
+# Supply pad straps
+# ----------------------------------------------------------------------------
+
+# Positions around a pad are given as depth t from the pad's outer edge
+# towards the core and run a along the side from the pad's lower x or y
+proc to_depth {side pad box} {
+  lassign $pad px0 py0 px1 py1
+  lassign $box x0 y0 x1 y1
+  switch -- $side {
+    west  { return [list [expr {$x0 - $px0}] [expr {$x1 - $px0}] [expr {$y0 - $py0}] [expr {$y1 - $py0}]] }
+    east  { return [list [expr {$px1 - $x1}] [expr {$px1 - $x0}] [expr {$y0 - $py0}] [expr {$y1 - $py0}]] }
+    south { return [list [expr {$y0 - $py0}] [expr {$y1 - $py0}] [expr {$x0 - $px0}] [expr {$x1 - $px0}]] }
+    north { return [list [expr {$py1 - $y1}] [expr {$py1 - $y0}] [expr {$x0 - $px0}] [expr {$x1 - $px0}]] }
+  }
+}
+
+proc other_net {net} {
+  return [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+}
+
+# Grid shapes of both supplies on the two top layers: metal as
+# {layer box kind}, kind being ring, stripe or via, and the cuts between
+# the two layers as boxes
+set strap_layers {TopMetal1 TopMetal2}
+set metal [dict create VDD {} VSS {}]
+set cuts [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  set db_net [[block] findNet $net]
+  if {$db_net eq "NULL"} {
+    continue
+  }
+  foreach swire [$db_net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+        foreach layer $layers {
+          if {$layer in $strap_layers} {
+            dict lappend metal $net [list $layer [box_um $sbox] via]
+          }
+        }
+        if {[lsort $layers] eq $strap_layers} {
+          dict lappend cuts $net [box_um $sbox]
+        }
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      if {$layer in $strap_layers} {
+        dict lappend metal $net [list $layer [box_um $sbox] [expr {[$sbox getWireShapeType] eq "RING" ? "ring" : "stripe"}]]
+      }
+    }
+  }
+}
+
+# Pin shapes of the pad ring, which meet the straps inside the pads
+set pins [dict create VDD {} VSS {}]
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isPad]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] in $strap_layers} {
+        dict lappend pins [$net getName] [list $inst [$layer getName] \
+          [list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]]
+      }
+    }
+  }
+}
+
+proc cuts_in {net box} {
+  lassign $box x0 y0 x1 y1
+  set count 0
+  foreach cut [dict get $::cuts $net] {
+    lassign $cut cx0 cy0 cx1 cy1
+    set cx [expr {($cx0 + $cx1) / 2.0}]
+    set cy [expr {($cy0 + $cy1) / 2.0}]
+    if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc intersection {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
+}
+
+# A layer change must lie within one step ahead of, or behind, a ring
+# segment of the other net that the strap crosses on the other layer
+proc change_at_crossing {before after zone segments} {
+  lassign $zone z0 z1
+  foreach segment $segments {
+    lassign $segment layer s0 s1
+    if {[lindex $after 0] ne $layer && [lindex $before 0] eq $layer \
+        && [lindex $after 1] <= $s0 + $::tolerance && [lindex $after 2] >= $s1 - $::tolerance \
+        && $z1 <= $s0 + $::tolerance && $s0 - $z0 <= $::plan(pad_strap_step) + $::tolerance} {
+      return 1
+    }
+    if {[lindex $before 0] ne $layer && [lindex $after 0] eq $layer \
+        && [lindex $before 1] <= $s0 + $::tolerance && [lindex $before 2] >= $s1 - $::tolerance \
+        && $z0 >= $s1 - $::tolerance && $z1 - $s1 <= $::plan(pad_strap_step) + $::tolerance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set supply_pads 0
+set first_layer [dict create VDD TopMetal2 VSS TopMetal1]
+foreach name [lsort [dict keys $pads]] {
+  set inst [dict get $pads $name]
+  switch -- [[$inst getMaster] getName] {
+    sg13g2_IOPadVdd { set net VDD }
+    sg13g2_IOPadVss { set net VSS }
+    default { continue }
+  }
+  incr supply_pads
+  if {![dict exists $pad_side $name]} {
+    verdict strap_$name 0 "pad not in the plan's pad order"
+    continue
+  }
+  set side [dict get $pad_side $name]
+  set pad [box_um [$inst getBBox]]
+  set problems {}
+
+  # Nearest ring segment of each net in front of the pad: layer, depth
+  # range and box
+  set segments [dict create]
+  foreach shape_net {VDD VSS} {
+    set nearest {}
+    foreach shape [dict get $metal $shape_net] {
+      lassign $shape layer box kind
+      lassign [to_depth $side $pad $box] t0 t1 a0 a1
+      if {$kind eq "ring" && $t0 > $::plan(pad_height) && $a0 <= $::tolerance && $a1 >= $::plan(pad_width) - $::tolerance \
+          && ($nearest eq {} || $t0 < [lindex $nearest 1])} {
+        set nearest [list $layer $t0 $t1 $box]
+      }
+    }
+    if {$nearest ne {}} {
+      dict set segments $shape_net $nearest
+    }
+  }
+  if {[dict size $segments] != 2} {
+    verdict strap_$name 0 "ring segment in front of the pad found for [join [dict keys $segments] { and }] only"
+    continue
+  }
+
+  # Strap shapes: over the pad's run, starting ahead of their own ring
+  set straps [dict create VDD {} VSS {}]
+  set counts {}
+  foreach shape_net {VDD VSS} {
+    set ring_t0 [lindex [dict get $segments $shape_net] 1]
+    set per_layer [dict create TopMetal1 0 TopMetal2 0]
+    foreach shape [dict get $metal $shape_net] {
+      lassign $shape layer box kind
+      lassign [to_depth $side $pad $box] t0 t1 a0 a1
+      if {$kind eq "stripe" && $t0 >= -$::tolerance && $t0 < $ring_t0 - $::tolerance \
+          && $a1 > $::tolerance && $a0 < $::plan(pad_width) - $::tolerance \
+          && [box_area $box] > 1.0} {
+        dict lappend straps $shape_net [list $layer $t0 $t1 $a0 $a1 $box]
+        dict incr per_layer $layer
+      }
+    }
+    lappend counts "$shape_net TopMetal1 [dict get $per_layer TopMetal1] TopMetal2 [dict get $per_layer TopMetal2]"
+  }
+
+  set own [lsort -real -index 1 [dict get $straps $net]]
+  if {[llength $own] == 0} {
+    verdict strap_$name 0 "straps [join $counts {, }], no $net strap"
+    continue
+  }
+
+  # Start on the pad's own pin or band
+  lassign [lindex $own 0] layer t0 t1 a0 a1 box
+  set on_pin 0
+  foreach pin [dict get $pins $net] {
+    lassign $pin pin_inst pin_layer pin_box
+    if {$pin_inst ne $inst || $pin_layer ne $layer} {
+      continue
+    }
+    lassign [to_depth $side $pad $pin_box] p0 p1 q0 q1
+    if {$t0 >= $p0 - $::tolerance && $t0 <= $p1 + $::tolerance \
+        && $a0 >= $q0 - $::tolerance && $a1 <= $q1 + $::tolerance} {
+      set on_pin 1
+    }
+  }
+  if {$t0 > $::plan(pad_height) || $layer ne [dict get $first_layer $net] || !$on_pin} {
+    lappend problems [format "starts on %s at depth %.2f, not on the pad's %s %s pin" \
+      $layer $t0 [dict get $first_layer $net] $net]
+  }
+
+  # Follow the strap to its ring segment
+  set other_segments [list [dict get $segments [other_net $net]]]
+  lassign [dict get $segments $net] ring_layer ring_t0 ring_t1 ring_box
+  set changes {}
+  set joined 1
+  set current [lindex $own 0]
+  foreach piece [lrange $own 1 end] {
+    lassign $current layer t0 t1 a0 a1 box
+    lassign $piece next_layer n0 n1 b0 b1 next_box
+    set zone [intersection $box $next_box]
+    if {$layer eq $next_layer} {
+      set touching [expr {$n0 <= $t1 + $::tolerance && $b0 < $a1 && $b1 > $a0}]
+    } else {
+      set touching [expr {[box_overlap $box $next_box] > 0.0}]
+    }
+    if {!$touching} {
+      lappend problems [format "gap between depth %.2f and %.2f" $t1 $n0]
+      set joined 0
+      break
+    }
+    if {$layer ne $next_layer} {
+      set zone_cuts [cuts_in $net $zone]
+      lappend changes [format "%s at %.1f um by %d vias" $next_layer $n0 $zone_cuts]
+      if {$zone_cuts == 0} {
+        lappend problems [format "no vias where it changes to %s at depth %.2f" $next_layer $n0]
+      }
+      if {![change_at_crossing [list $layer $t0 $t1] [list $next_layer $n0 $n1] \
+          [list [expr {max($t0, $n0)}] [expr {min($t1, $n1)}]] $other_segments]} {
+        lappend problems [format "changes to %s at depth %.2f, away from the %s ring" \
+          $next_layer $n0 [other_net $net]]
+      }
+    }
+    set current [expr {$n1 > $t1 ? $piece : [lreplace $current 2 2 [expr {max($t1, $n1)}]]}]
+  }
+
+  # Reach the ring segment, by vias where the layers differ
+  lassign $current layer t0 t1 a0 a1 box
+  set ring_vias 0
+  if {$joined && $t1 < $ring_t0 + $::tolerance} {
+    lappend problems [format "ends at depth %.2f, short of the %s ring at %.2f to %.2f" $t1 $net $ring_t0 $ring_t1]
+  } elseif {$joined && $layer ne $ring_layer} {
+    set ring_vias [cuts_in $net [intersection $box $ring_box]]
+    if {$ring_vias == 0} {
+      lappend problems "no vias onto the $net ring"
+    }
+  }
+
+  # No strap shape may overlap the other net on its own layer
+  foreach shape_net {VDD VSS} {
+    set against [dict get $metal [other_net $shape_net]]
+    foreach pin [dict get $pins [other_net $shape_net]] {
+      lappend against [list [lindex $pin 1] [lindex $pin 2] pin]
+    }
+    foreach strap [dict get $straps $shape_net] {
+      set strap_box [lindex $strap 5]
+      set strap_layer [lindex $strap 0]
+      foreach shape $against {
+        lassign $shape layer box kind
+        if {$layer eq $strap_layer && [box_overlap $strap_box $box] > 0.0} {
+          lappend problems [format "%s %s strap shape at depth %.2f overlaps %s" \
+            $shape_net $strap_layer [lindex $strap 1] [other_net $shape_net]]
+          break
+        }
+      }
+    }
+  }
+
+  verdict strap_$name [expr {[llength $problems] == 0}] \
+    [format "straps %s, layer change %s, onto the %s ring on %s%s%s" [join $counts {, }] \
+    [expr {[llength $changes] ? [join $changes {, }] : "none"}] $net $ring_layer \
+    [expr {$ring_vias ? " by $ring_vias vias" : ""}] \
+    [expr {[llength $problems] ? ": [join [lrange $problems 0 3] {, }]" : ""}]]
+}
+set planned 0
+foreach side {west north east south} {
+  incr planned [llength [lsearch -all -regexp $::plan(pads_$side) {^pad_v(dd|ss)_}]]
+}
+verdict strap_pads [expr {$supply_pads == $planned && $planned > 0}] "$supply_pads core supply pads, plan $planned"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
 foreach {role kind pattern x y orient} $::plan(macros) {
-  set found {}
-  foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::plan(macro_$kind) && [string match $pattern [plain [$inst getName]]]} {
-      lappend found $inst
-    }
-  }
+  set found [dict get $macros $role]
   if {[llength $found] != 1} {
     verdict macro_$role 0 "[llength $found] instances match $pattern"
     continue

@@ -27,7 +27,7 @@ set hold_area 0.0
 set hold_count 0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isPad] || [$master isFiller] \
+  if {[$master isBlock] || [$master isPad] || [$master isFiller] || [$master isCover] \
       || [string match {sg13g2_fill_*} [$master getName]] \
       || [string match {sg13g2_decap_*} [$master getName]] \
       || [$master getName] eq "sg13g2_antennanp"} {

@@ -3,11 +3,11 @@
 # ============================================================================
 
 # Prints the [power] sources of the sign-off configuration from a routed
-# DEF. The grid's ring reaches the pad ring's VDD and VSS bands through
-# straps that end inside the pad cells; each core supply pad is fed at the
-# end of the nearest strap of its net, in the pad it enters. IOVDD and IOVSS
-# are fed on the TopMetal1 band of each I/O supply pad's pin. The pad
-# ring's own bands between a supply pad and that strap are not modelled.
+# DEF. Each core supply pad is joined to the core ring by its own strap, and
+# each of the eight is fed on the part of its strap that lies inside the
+# pad: VDD on TopMetal2 over the pad's pin, VSS on TopMetal1 over its band.
+# No other point feeds the core grid. IOVDD and IOVSS are fed on the
+# TopMetal1 band of each I/O supply pad's pin.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 read_views
@@ -70,8 +70,8 @@ foreach inst [[block] getInsts] {
         set best_distance $distance
       }
     }
-    if {$best eq {}} {
-      error "power_sources: no $net strap reaches the pad ring"
+    if {$best eq {} || $best_distance > [dbu $::plan(pad_height)]} {
+      error "power_sources: no $net strap starts in [$inst getName]"
     }
     lassign $best layer x y
     if {[lsearch -exact [dict get $points $net] [list $layer [um2 $x] [um2 $y]]] < 0} {

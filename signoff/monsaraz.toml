@@ -32,13 +32,16 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Platform
 # ============================================================================
 
-# The kit's views with the pad cells added, which the pad ring needs
+# The kit's views with the pad cells and bond pads added, which the pad
+# ring needs
 [platform]
 lef     = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
            "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
-           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
            "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
@@ -198,14 +201,15 @@ reason = "lockup latches where each scan chain passes from the pixel to the core
 
 # Feed points at the supply pads, generated from the routed DEF by
 # scripts/power_sources.tcl (make power-sources): each core supply pad feeds
-# its net at the end of the nearest ring strap inside the pad ring, each I/O
-# supply pad on its own TopMetal1 band. Rerun the script when the pad ring
-# or the grid moves.
+# its net on its own strap inside the pad, VDD on TopMetal2 and VSS on
+# TopMetal1, and nothing else feeds the core grid; each I/O supply pad
+# feeds on its own TopMetal1 band. Rerun the script when the pad ring or
+# the grid moves.
 [power]
-sources.VDD = [["TopMetal2", 1790.00, 1222.99], ["TopMetal2", 210.00, 1708.99], ["TopMetal2", 210.00, 267.73], ["TopMetal2", 210.00, 818.00]]
-sources.VSS = [["TopMetal2", 1780.00, 844.65], ["TopMetal2", 1780.00, 1654.65], ["TopMetal2", 1780.00, 282.75], ["TopMetal2", 220.00, 1411.65]]
-sources.IOVDD = [["TopMetal1", 1872.00, 1486.00], ["TopMetal1", 514.00, 1872.00], ["TopMetal1", 128.00, 433.00], ["TopMetal1", 128.00, 1648.00]]
-sources.IOVSS = [["TopMetal1", 1930.00, 514.00], ["TopMetal1", 1162.00, 1930.00], ["TopMetal1", 1648.00, 1930.00], ["TopMetal1", 70.00, 1081.00]]
+sources.VDD = [["TopMetal2", 1869.25, 1242.00], ["TopMetal2", 918.00, 1869.25], ["TopMetal2", 1080.00, 290.75], ["TopMetal2", 290.75, 837.00]]
+sources.VSS = [["TopMetal1", 1860.00, 932.00], ["TopMetal1", 1485.00, 1860.00], ["TopMetal1", 1235.50, 300.00], ["TopMetal1", 300.00, 1485.00]]
+sources.IOVDD = [["TopMetal1", 1952.00, 1566.00], ["TopMetal1", 594.00, 1952.00], ["TopMetal1", 208.00, 513.00], ["TopMetal1", 208.00, 1728.00]]
+sources.IOVSS = [["TopMetal1", 2010.00, 594.00], ["TopMetal1", 1242.00, 2010.00], ["TopMetal1", 1728.00, 2010.00], ["TopMetal1", 150.00, 1161.00]]
 
 # ============================================================================
 # Register names
