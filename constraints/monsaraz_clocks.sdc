@@ -87,7 +87,7 @@ create_generated_clock -name clk_bp -source $half_mux -master_clock clk_half \
 
 # The flow's virtual tester clock has no tree and stays ideal
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [get_clocks -filter "is_virtual == false" *]
+  set_propagated_clock [get_clocks -filter "is_virtual == 0" *]
 }
 
 # ============================================================================

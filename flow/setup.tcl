@@ -57,9 +57,9 @@ proc read_views {} {
 proc read_timing_views {} {
   define_corners slow fast
   read_liberty -corner slow $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner slow $::platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  read_liberty -corner slow $::pdk_root/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
   read_liberty -corner fast $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  read_liberty -corner fast $::platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+  read_liberty -corner fast $::pdk_root/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
   foreach master $::macro_masters {
     read_liberty -corner slow $::sram_dir/lib/${master}_slow_1p08V_125C.lib
     read_liberty -corner fast $::sram_dir/lib/${master}_fast_1p32V_m55C.lib
