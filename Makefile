@@ -49,11 +49,18 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # ============================================================================
 
 # Each stage depends on a checksum file of its inputs, which is rewritten
-# only when a checksum changes, so dates alone never rerun a stage.
+# only when a checksum changes, so dates alone never rerun a stage. Scripts
+# and constraints are summed without their comments and blank lines, so that
+# a comment edited in the shared settings reruns nothing.
 # $(1): input files, $(2): settings that count as inputs
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) /dev/null; printf '%s\n' '$(2)'; } > $@.tmp
+	@{ for file in $(1); do \
+	     case $$file in \
+	       *.tcl|*.sdc|*.mk) grep -v -E '^[[:space:]]*(#|$$)' $$file | sha256sum | sed "s|-\$$|$$file|" ;; \
+	       *) sha256sum $$file ;; \
+	     esac; \
+	   done; printf '%s\n' '$(2)'; } > $@.tmp
 	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv -f $@.tmp $@; echo "inputs changed: $@"; fi
 endef
 
@@ -210,10 +217,19 @@ eco: $(LAYOUT_DIR)/5_final.odb
 
 # LEF, Liberty per corner, netlist, SPEF and SDC per mode, beside the GDS
 .PHONY: views
-views: $(LAYOUT_DIR)/5_final.gds
+views: $(LAYOUT_DIR)/5_final.gds $(LAYOUT_DIR)/5_final.def
 	$(call logged,$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl,$(VIEWS_DIR)/views.log)
 	cp $(LAYOUT_DIR)/5_final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp $(LAYOUT_DIR)/scan_chains.txt $(VIEWS_DIR)/$(TOP)_scan_chains.txt
+
+# Pad list of the integration notes, from the final layout
+.PHONY: pad-list
+pad-list: $(LAYOUT_DIR)/5_final.def
+	python3 scripts/pad_list.py --def $< \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	  --lib $(PDK_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	  --sdc constraints/monsaraz_environment.sdc --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --out doc/pad_list.rst
 
 # ============================================================================
 # Equivalence
@@ -309,7 +325,7 @@ signoff:
 .PHONY: own-checks check-clocks check-hold
 own-checks:
 	status=0; \
-	for check in equivalence floorplan-check check-clocks check-hold scan-sim xprop-sim netlist-bist-sim; do \
+	for check in equivalence floorplan-check check-clocks check-hold scan-sim xprop-sim netlist-bist-sim check-views; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -318,6 +334,13 @@ own-checks:
 .PHONY: power-sources
 power-sources: $(LAYOUT_DIR)/5_final.def
 	env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< openroad -no_splash -exit scripts/power_sources.tcl | grep '^sources\.'
+
+# The views read back into static timing against the sign-off run's slack
+.PHONY: check-views
+check-views:
+	$(call logged,python3 scripts/check_views.py --views $(VIEWS_DIR) --signoff $(BUILD)/signoff/$(TOP) \
+	  --work $(BUILD)/check_views,$(BUILD)/check_views/check_views.log)
+	tail -n 14 $(BUILD)/check_views/check_views.log
 
 check-clocks: $(LAYOUT_DIR)/5_final.def
 	$(call logged,env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< openroad -no_splash -exit scripts/check_clocks.tcl,$(LAYOUT_DIR)/logs/check_clocks.log)

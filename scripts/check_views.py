@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_views.py : hand-off views timed against the sign-off run
+# ============================================================================
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parent.parent
+TCL = PROJECT / "scripts" / "check_views.tcl"
+
+# Sign-off corner name and library suffixes (cells, pads, SRAMs)
+CORNERS = {
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C", "slow_1p08V_3p0V_125C", "slow_1p08V_125C"),
+    "typ": ("typ_1p20V_25C", "typ_1p20V_25C", "typ_1p2V_3p3V_25C", "typ_1p20V_25C"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m40C", "fast_1p32V_3p6V_m40C", "fast_1p32V_m55C"),
+}
+MODES = ["func", "shift", "bist", "tap"]
+
+# Bond pads have a layout but no timing view
+BLACK_BOXES = {"bondpad_70x70"}
+
+# Commands that a view SDC may hold, and the queries inside them
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty",
+    "set_clock_latency", "set_clock_transition", "set_propagated_clock", "set_clock_groups",
+    "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path",
+    "set_multicycle_path", "set_case_analysis", "set_disable_timing", "set_load",
+    "set_driving_cell", "set_input_transition", "set_timing_derate", "set_max_transition",
+    "set_max_capacitance", "set_max_fanout", "set_clock_gating_check", "set_units",
+    "set_operating_conditions", "set_sense", "set_logic_zero", "set_logic_one",
+}
+SDC_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "list",
+               "all_inputs", "all_outputs", "all_clocks", "all_registers"}
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+
+
+def libraries(corner, macros):
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+    _, cells, pads, srams = CORNERS[corner]
+    files = [platform / f"sg13g2_stdcell_{cells}.lib", kit / "sg13g2_io" / "lib" / f"sg13g2_io_{pads}.lib"]
+    files += [kit / "sg13g2_sram" / "lib" / f"{macro}_{srams}.lib" for macro in macros]
+    return [str(path) for path in files]
+
+
+def without_comments(text):
+    return [line for line in text.splitlines() if not line.startswith("//")]
+
+
+def run_timer(args, environment, log_file):
+    command = [args.sta, "-no_splash", "-exit", str(TCL)]
+    try:
+        result = subprocess.run(command, env={**os.environ, **environment}, capture_output=True,
+                                text=True, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"the timer ran over {args.timeout} s")
+    except OSError as error:
+        raise CheckError(f"cannot run {args.sta}: {error.strerror}")
+    output = result.stdout + result.stderr
+    log_file.write_text(output)
+
+    # Any warning of the reader means a view that does not fit the others
+    problems = []
+    for line in output.splitlines():
+        black_box = re.search(r"module (\S+) not found\. Creating black box", line)
+        if black_box and black_box.group(1) in BLACK_BOXES:
+            continue
+        if re.match(r"(Warning|Error)\b", line) or line.startswith("views-check: error"):
+            problems.append(line)
+    if result.returncode != 0 or problems:
+        raise CheckError(f"the views were not read cleanly, see {log_file}\n  " + "\n  ".join(problems[:10]))
+    return output
+
+
+# ----------------------------------------------------------------------------
+# Views on their own
+# ----------------------------------------------------------------------------
+
+# Ports of the netlist as {name: direction}, one entry a bit
+def netlist_ports(lines):
+    ports = {}
+    for line in lines:
+        found = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", line)
+        if not found:
+            continue
+        direction, high, low, name = found.groups()
+        if high is None:
+            ports[name] = direction
+            continue
+        for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+            ports[f"{name}[{bit}]"] = direction
+    return ports
+
+
+def lef_ports(text):
+    ports = {}
+    macro = text[text.find("MACRO monsaraz"):]
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", macro, re.M | re.S):
+        use = re.search(r"USE (\w+)", body)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        direction = re.search(r"DIRECTION (\w+)", body)
+        ports[name] = direction.group(1).lower() if direction else "none"
+    return ports
+
+
+def check_ports(args, netlist, work):
+    problems = []
+    try:
+        lef = lef_ports(read_text(args.views / "monsaraz.lef"))
+    except CheckError as error:
+        lef = None
+        problems.append(str(error))
+    if lef is not None and lef != netlist:
+        problems.append(f"LEF pins differ from the netlist ports: {sorted(set(lef.items()) ^ set(netlist.items()))[:4]}")
+    for corner in CORNERS:
+        model = args.views / f"monsaraz_{corner}.lib"
+        try:
+            output = run_timer(args, {"CHECK_MODEL": str(model)}, work / f"liberty_{corner}.log")
+        except CheckError as error:
+            problems.append(f"{model.name}: {error}")
+            continue
+        pins = dict(re.findall(r"^views-check: port (\S+) (\S+)$", output, re.M))
+        buses = {name.split("[")[0] for name in pins if "[" in name}
+        bits = {name: direction for name, direction in pins.items() if name not in buses}
+        if bits != netlist:
+            problems.append(f"{model.name} ports differ from the netlist: "
+                            f"{sorted(set(bits.items()) ^ set(netlist.items()))[:4]}")
+    return problems
+
+
+def check_sdc(path):
+    problems = []
+    text = read_text(path).replace("\\\n", " ")
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        command = line.split()[0]
+        if command not in SDC_COMMANDS:
+            problems.append(f"{path.name}: command {command} is not plain SDC")
+        # Names in braces are taken as they stand
+        bare = re.sub(r"\{[^{}]*\}", "{}", line)
+        for query in re.findall(r"\[(\S+)", bare):
+            if query not in SDC_QUERIES:
+                problems.append(f"{path.name}: query {query} is not plain SDC")
+        if "$" in bare:
+            problems.append(f"{path.name}: a Tcl variable in: {line[:80]}")
+        if command == "set_driving_cell" and "-library" in line:
+            problems.append(f"{path.name}: the driving cell names a library")
+    return sorted(set(problems))[:10]
+
+
+# ----------------------------------------------------------------------------
+# Sign-off side
+# ----------------------------------------------------------------------------
+
+def signoff_figures(signoff_dir):
+    report = signoff_dir / "report.json"
+    try:
+        return json.loads(read_text(report))["figures"]
+    except (ValueError, KeyError):
+        raise CheckError(f"{report} holds no figures")
+
+
+# Each endpoint's worst slack per side, from the run's per-endpoint table
+def signoff_endpoints(signoff_dir, mode, corner_name):
+    table = signoff_dir / "timing" / mode / corner_name / "sta.tsv"
+    ends = {"max": {}, "min": {}}
+    for line in read_text(table).splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) < 6:
+            raise CheckError(f"{table}: unexpected slack row: {line}")
+        side, slack, pin = fields[1], float(fields[4]), fields[5].replace("\\", "")
+        ends[side][pin] = min(slack, ends[side].get(pin, slack))
+    if not ends["max"] and not ends["min"]:
+        raise CheckError(f"{table} lists no endpoint")
+    return ends
+
+
+# ----------------------------------------------------------------------------
+# Timing of one mode and corner
+# ----------------------------------------------------------------------------
+
+def time_views(args, mode, corner, macros, work):
+    ends_file = work / f"{mode}_{corner}.tsv"
+    output = run_timer(args, {
+        "CHECK_LIBS": " ".join(libraries(corner, macros)),
+        "CHECK_NETLIST": str(args.views / "monsaraz.v"),
+        "CHECK_SPEF": str(args.views / f"monsaraz_{corner}.spef"),
+        "CHECK_SDC": str(args.views / f"monsaraz_{mode}.sdc"),
+        "CHECK_ENDS": str(ends_file),
+    }, work / f"{mode}_{corner}.log")
+    summary = re.search(r"^views-check: setup (\S+) (\S+) hold (\S+) (\S+)$", output, re.M)
+    if not summary:
+        raise CheckError(f"no slack in {work / f'{mode}_{corner}.log'}")
+
+    ends = {"max": {}, "min": {}}
+    for line in read_text(ends_file).splitlines():
+        side, slack, pin = line.split("\t")
+        ends[side][pin] = min(float(slack), ends[side].get(pin, float(slack)))
+    setup_wns, setup_tns, hold_wns, hold_tns = (float(value) for value in summary.groups())
+    return {"setup": (setup_wns, setup_tns), "hold": (hold_wns, hold_tns)}, ends
+
+
+def compare(mode, corner, figures, signoff_dir, view_result, tolerance):
+    corner_name = CORNERS[corner][0]
+    view_slack, view_ends = view_result
+    signoff_ends = signoff_endpoints(signoff_dir, mode, corner_name)
+    problems = []
+    row = [mode, corner]
+
+    for check, side in (("setup", "max"), ("hold", "min")):
+        key = f"{check}_slack_{mode}_{corner_name}_ns"
+        if key not in figures:
+            raise CheckError(f"the sign-off run has no figure {key}")
+        signoff_wns = float(figures[key])
+        failing = [slack for slack in signoff_ends[side].values() if slack < 0]
+        signoff_tns = sum(failing)
+        view_wns, view_tns = view_slack[check]
+
+        if abs(view_wns - signoff_wns) > tolerance:
+            problems.append(f"{check} WNS {view_wns:.3f} against {signoff_wns:.3f} ns")
+        # Each failing endpoint may differ by the tolerance
+        if abs(view_tns - signoff_tns) > tolerance * max(1, len(failing)):
+            problems.append(f"{check} TNS {view_tns:.3f} against {signoff_tns:.3f} ns")
+
+        missing = signoff_ends[side].keys() - view_ends[side].keys()
+        extra = view_ends[side].keys() - signoff_ends[side].keys()
+        if missing:
+            problems.append(f"{check}: {len(missing)} endpoints untimed in the views, e.g. {sorted(missing)[0]}")
+        if extra:
+            problems.append(f"{check}: {len(extra)} endpoints timed only in the views, e.g. {sorted(extra)[0]}")
+        shared = signoff_ends[side].keys() & view_ends[side].keys()
+        differences = {pin: abs(view_ends[side][pin] - signoff_ends[side][pin]) for pin in shared}
+        worst_pin = max(differences, key=differences.get, default="")
+        worst = differences.get(worst_pin, 0.0)
+        over = sum(1 for difference in differences.values() if difference > tolerance)
+        if over:
+            problems.append(f"{check}: {over} endpoints differ by more than {tolerance * 1000:.0f} ps, "
+                            f"worst {worst * 1000:.1f} ps at {worst_pin}")
+        row += [view_wns, signoff_wns, view_tns, signoff_tns, len(view_ends[side]), worst * 1000]
+    return row, problems
+
+
+def print_table(rows, tolerance_ps):
+    print()
+    print(f"Slack in ns, from the views and from sign-off; ends: endpoints timed; "
+          f"diff: largest endpoint difference in ps (tolerance {tolerance_ps:.0f})")
+    print(f"{'':12}{'setup WNS':^18}{'setup TNS':^20}{'':14}{'hold WNS':^18}{'hold TNS':^20}")
+    print(f"{'mode':6}{'corner':6}" + f"{'views':>9}{'signoff':>9}{'views':>10}{'signoff':>10}{'ends':>7}{'diff':>7}" * 2)
+    for row in rows:
+        line = f"{row[0]:6}{row[1]:6}"
+        for values in (row[2:8], row[8:14]):
+            line += "{:9.3f}{:9.3f}{:10.3f}{:10.3f}{:7d}{:7.1f}".format(*values)
+        print(line)
+    print()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Time the hand-off views and compare with sign-off")
+    parser.add_argument("--views", type=Path, default=PROJECT / "build" / "views")
+    parser.add_argument("--signoff", type=Path, default=PROJECT / "build" / "signoff" / "monsaraz",
+                        help="output folder of the sign-off run")
+    parser.add_argument("--work", type=Path, default=PROJECT / "build" / "check_views",
+                        help="folder for the timer logs and endpoint tables")
+    parser.add_argument("--tolerance-ps", type=float, default=20.0)
+    parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=list(CORNERS))
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+    tolerance = args.tolerance_ps / 1000.0
+    args.work.mkdir(parents=True, exist_ok=True)
+
+    passed = 0
+    failed = 0
+    rows = []
+
+    def judge(name, problems):
+        nonlocal passed, failed
+        for problem in problems:
+            print(f"FAIL {name}: {problem}")
+        if problems:
+            failed += 1
+        else:
+            print(f"PASS {name}")
+            passed += 1
+
+    try:
+        figures = signoff_figures(args.signoff)
+
+        # Views and sign-off must come from one layout
+        netlist = without_comments(read_text(args.views / "monsaraz.v"))
+        same = netlist == without_comments(read_text(args.signoff / "layout" / "final.v"))
+        judge("netlist", [] if same else ["the view netlist differs from the sign-off run's final netlist"])
+        macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", "\n".join(netlist), re.M)))
+
+        judge("ports", check_ports(args, netlist_ports(netlist), args.work))
+        for mode in args.modes:
+            judge(f"sdc {mode}", check_sdc(args.views / f"monsaraz_{mode}.sdc"))
+
+        cases = [(mode, corner) for mode in args.modes for corner in args.corners]
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            runs = {case: pool.submit(time_views, args, *case, macros, args.work) for case in cases}
+            for case, run in runs.items():
+                try:
+                    row, problems = compare(*case, figures, args.signoff, run.result(), tolerance)
+                    rows.append(row)
+                except CheckError as error:
+                    problems = [str(error)]
+                judge(f"slack {' '.join(case)}", problems)
+    except CheckError as error:
+        print(f"FAIL {error}")
+        failed += 1
+
+    if rows:
+        print_table(rows, args.tolerance_ps)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
