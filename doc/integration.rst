@@ -9,10 +9,12 @@ Monsaraz-FSC Integration Notes
 1 Design
 ========
 
-``monsaraz`` is a pad-limited die of 2,000 x 2,000 um in IHP SG13G2. A ring
+``monsaraz`` is a pad-limited die of 2,160 x 2,160 um in IHP SG13G2. A ring
 of 76 pads, 19 on each side, surrounds one flat core, ``fsc_core``, with ten
-SRAM macros. The core runs from a 1.2 V supply and the pads from 3.3 V. The
-function, the ports and the registers are given in Monsaraz-FSC
+SRAM macros. Each signal and supply pad carries a 70 um bond pad against its
+outer edge, and the seal ring lies in a 60 um allowance between the bond pads
+and the die edge. The core runs from a 1.2 V supply and the pads from 3.3 V.
+The function, the ports and the registers are given in Monsaraz-FSC
 Specification and Monsaraz-FSC Ports and Registers, and the timing in
 Monsaraz-FSC Timing Constraints. These notes cover what a team needs to place
 the chip on a board or in a package and to test it.
@@ -33,7 +35,7 @@ LEF abstract                  ``make views``            ``build/views/monsaraz.l
 Liberty per corner            ``make views``            ``build/views/monsaraz_slow.lib``, ``_typ``, ``_fast``
 SPEF per corner               ``make views``            ``build/views/monsaraz_slow.spef``, ``_typ``, ``_fast``
 SDC per mode                  ``make views``            ``build/views/monsaraz_func.sdc``, ``_shift``, ``_bist``, ``_tap``
-Scan chain definitions        ``make place``            ``build/layout/scan_chains.txt``
+Scan chain definitions        ``make views``            ``build/views/monsaraz_scan_chains.txt``
 TAP sequence for scan         none                      ``tests/cases/tap_scan.seq``
 TAP sequence for BIST         none                      ``tests/cases/tap_bist.seq``
 Pad list                      none                      section 3 of these notes
@@ -41,196 +43,254 @@ Pad list                      none                      section 3 of these notes
 
 ``make views`` runs the layout through to the final database and the GDS
 first. ``make signoff`` rebuilds from a clean tree through ``gds`` and
-``views`` and then runs the sign-off checks and the project's own checks.
-Views are build results and are not kept in the repository; a hand-off
-takes them from a ``make signoff`` of the released commit.
+``views`` and then runs the sign-off checks and the project's own checks,
+``make check-views`` among them. Views are build results and are not kept in
+the repository; a hand-off takes them from a ``make signoff`` of the
+released commit.
 
-The typical SPEF comes from the one nominal extraction rule set of the kit.
-The slow and fast SPEF are those of the sign-off extraction when it is newer
-than the layout, and copies of the nominal one otherwise, as the views log
-states. The netlist is written without filler cells. The scan chain file
-lists each chain with its scan-in and scan-out pad and length, then every
-register in shift order with its domain and clock edge. The TAP sequences
-give one ``tck`` cycle a line and are described in Monsaraz-FSC Test
-Sequences, section 2. ``make scan-sim`` and ``make netlist-bist-sim`` run them
-on the layout netlist.
+The scan chain file lists each chain with its scan-in and scan-out pad and
+length, then every register in shift order with its domain and clock edge.
+The TAP sequences give one ``tck`` cycle a line and are described in
+Monsaraz-FSC Test Sequences, section 2. ``make scan-sim`` and
+``make netlist-bist-sim`` run them on the layout netlist.
+
+2.1 View Generation
+-------------------
+
+``flow/views.tcl`` writes every view from the final DEF, each step in a
+session of its own, and keeps the session logs in ``build/views/sessions``.
+Each text view carries a first line that names its generator. The following
+table gives how each view is produced.
+
+===========  ==============================================================================================
+View         Production
+===========  ==============================================================================================
+GDS          copy of the merged GDS of ``make gds``, with bond pads, seal ring and fill
+Netlist      written by OpenROAD from the DEF without the cells that have no signal pin (standard-cell
+             and pad fillers, corner cells and supply pads). Bond pads stay, with no timing view.
+LEF          OpenROAD abstract with the port shapes as pins and every layer in use obstructed over the die
+SPEF         OpenROAD extraction with the kit's OpenRCX rules and the cut resistances of the technology
+             LEF. Typical is the nominal extraction. Slow and fast are the same file with every
+             capacitance scaled by 1.12 and 0.88 through the ``*C_UNIT`` line, resistance unchanged.
+SDC          the mode's constraint file read on the final layout with the slow Liberty and SPEF and the
+             tree taken as built, every real clock propagated, then written back by the timer
+Liberty      timing model of the router, one session for each corner with only that corner's Liberty
+             and SPEF loaded, against the ``func`` SDC without its ``set_driving_cell`` lines
+===========  ==============================================================================================
+
+The extraction and the capacitance scale are those of the sign-off run, so
+the three SPEF files carry the parasitics that sign-off times. The router's
+own extractor gives other figures and is not used for the views.
+
+Because the timer writes the SDC, the shared constraint files, their Tcl
+and the sign-off helper for port budgets appear as plain SDC commands, and
+the files source nothing. Times are in ns and loads in pF. The board driver
+(``sg13g2_buf_8``) is named without a library, so that each corner takes its
+own view of it.
+
+Each Liberty model is written with one corner loaded, so that its arcs
+take only that corner's cells and parasitics. The board driver is left out
+of the model's constraints, since it would be counted into every arc from
+an input. The models keep the clock uncertainty and the derates of
+``func``, so the next level should not derate them again. The model writer
+leaves out exceptions given with ``-through`` or ``-to``, so an arc that
+such an exception relaxes in the SDC (the SPI bounds among them) can be
+tighter in the models. The models have no supply pins.
+
+The views are timed as at sign-off, with on-chip variation analysis
+(``set_operating_conditions -analysis_type on_chip_variation``) and with
+recovery, removal and clock-gating checks enabled. The SDC files do not set
+these.
+
+2.2 Read-Back Check
+-------------------
+
+``make check-views`` (``scripts/check_views.py``) reads the view netlist,
+the SPEF of a corner and the SDC of a mode into OpenSTA, with the kit's
+Liberty of that corner, in one session for each mode at the slow and the
+fast corner. It compares the WNS of setup and hold with the figures of that
+mode and corner in the sign-off run (``build/signoff/monsaraz``), and TNS
+and every endpoint's slack with the run's table of endpoints. The check
+fails if any of the following holds:
+
+* a WNS or an endpoint's slack differs by more than 20 ps
+* a TNS differs by more than 20 ps for each failing endpoint
+* an endpoint is timed on one side only
+* the timer warns while reading the views, or a file cannot be read
+* the view netlist differs from the sign-off run's final netlist
+* the LEF, the three Liberty models and the netlist differ in signal ports
+  or directions
+* an SDC holds a command or query outside plain SDC, a Tcl variable, or a
+  library on the driving cell
+
+A WNS alone does not show a faulty view. With the typical SPEF given as
+the slow one, slow WNS moved by 15 ps while 8,481 setup endpoints moved by
+more than 20 ps, and an SDC without the TAP clock and its ports left WNS
+unchanged and 41 setup endpoints untimed. The check failed on both.
+
+The following table gives the slack of the views on the first layout of the
+2,160 um die, against a sign-off run of the slack check on the same DEF.
+Every endpoint agreed to within 0.1 ps, and the typical corner, run as well,
+agreed in the same way.
+
+======  ======  ================  ================  ================
+Mode    Corner  Setup WNS (ns)    Hold WNS (ns)     Endpoints timed
+======  ======  ================  ================  ================
+func    slow    0.871             0.249             13,204 / 13,095
+func    fast    2.633             0.076             13,204 / 13,095
+shift   slow    1.631             0.249             17,635 / 17,580
+shift   fast    6.228             0.076             17,635 / 17,580
+bist    slow    0.871             0.249             13,201 / 13,092
+bist    fast    2.633             0.076             13,201 / 13,092
+tap     slow    0.871             0.249             13,193 / 13,084
+tap     fast    2.633             0.076             13,193 / 13,084
+======  ======  ================  ================  ================
+
+TNS was 0 in every case. The endpoints are given for setup and hold. The
+Liberty models and the LEF abstract are checked only for their ports; their
+timing arcs and geometry are not compared with the layout.
 
 3 Pad List
 ==========
 
-The pads are ``sg13g2`` I/O cells of 80 um width on a pitch of 81 um, with an
-I/O filler in each gap and ``sg13g2_Corner`` cells at the corners. The tables
-below give the pads of each side in order, from position 1 to 19. Position 1
-is the southernmost pad on the west and east sides and the westernmost pad on
-the north and south sides. Each side has one core supply and one core ground
-pad. The four pad supply and four pad ground pads sit on the west, north and
-east sides, and the ring joins them by abutment, so the six output pads of
-the south side draw their current through the neighbouring sides.
+The pads are ``sg13g2`` I/O cells of 80 x 180 um on a pitch of 81 um. Each
+side holds 19 of them between two 180 um ``sg13g2_Corner`` cells, with an I/O
+filler in each of its 20 gaps. Every signal and supply pad carries the kit's
+bond pad ``bondpad_70x70`` (instance ``IO_BOND_<pad>``), centred on the pad
+and against its outer edge, and the seal ring lies in a 60 um allowance
+outside the bond pads. The die size follows from the ring:
 
-3.1 West Side
--------------
+    die = 2 x 60 + 2 x 70 + 2 x 180 + 19 x 80 + 20 x 1 = 2,160 um
 
-The west side carries ``vid_data[13:0]``, with the scan inputs at its south
-end.
+The bond pads stand on the pad pitch of 81 um, 11 um apart, and the
+passivation opening of each is 65.73 um square, 2.135 um inside its edge. The
+seal ring reaches 36.4 um in from the die edge, so the openings keep 25.7 um
+from it, against the kit's least distance of 25 um.
+Coordinates are in um from the southwest corner of the die, so every pad
+centre lies 220 um and every bond pad centre 95 um from its die edge.
 
-========  ====================  ==========================  ==============================
-Position  Instance              Cell                        Signal
-========  ====================  ==========================  ==============================
-1         ``pad_vid_data_0``    ``sg13g2_IOPadIn``          ``vid_data[0]``, scan-in 0
-2         ``pad_vid_data_1``    ``sg13g2_IOPadIn``          ``vid_data[1]``, scan-in 1
-3         ``pad_iovdd_w0``      ``sg13g2_IOPadIOVdd``       pad supply IOVDD
-4         ``pad_vid_data_2``    ``sg13g2_IOPadIn``          ``vid_data[2]``, scan-in 2
-5         ``pad_vid_data_3``    ``sg13g2_IOPadIn``          ``vid_data[3]``, scan-in 3
-6         ``pad_vid_data_4``    ``sg13g2_IOPadIn``          ``vid_data[4]``, scan-in 4
-7         ``pad_vdd_w``         ``sg13g2_IOPadVdd``         core supply VDD
-8         ``pad_vid_data_5``    ``sg13g2_IOPadIn``          ``vid_data[5]``, scan-in 5
-9         ``pad_vid_data_6``    ``sg13g2_IOPadIn``          ``vid_data[6]``, scan-in 6
-10        ``pad_vid_data_7``    ``sg13g2_IOPadIn``          ``vid_data[7]``, scan-in 7
-11        ``pad_iovss_w0``      ``sg13g2_IOPadIOVss``       pad ground IOVSS
-12        ``pad_vid_data_8``    ``sg13g2_IOPadIn``          ``vid_data[8]``
-13        ``pad_vid_data_9``    ``sg13g2_IOPadIn``          ``vid_data[9]``
-14        ``pad_vid_data_10``   ``sg13g2_IOPadIn``          ``vid_data[10]``
-15        ``pad_vss_w``         ``sg13g2_IOPadVss``         core ground VSS
-16        ``pad_vid_data_11``   ``sg13g2_IOPadIn``          ``vid_data[11]``
-17        ``pad_vid_data_12``   ``sg13g2_IOPadIn``          ``vid_data[12]``
-18        ``pad_iovdd_w1``      ``sg13g2_IOPadIOVdd``       pad supply IOVDD
-19        ``pad_vid_data_13``   ``sg13g2_IOPadIn``          ``vid_data[13]``
-========  ====================  ==========================  ==============================
+Position 1 is the southernmost pad on the west and east sides and the
+westernmost pad on the north and south sides. Each side has one core supply
+and one core ground pad. The four pad supply and four pad ground pads sit on
+the west, north and east sides, and the ring joins them by abutment, so the
+six output pads of the south side draw their current through the neighbouring
+sides.
 
-3.2 North Side
---------------
+In the tables, the domain "pad ring" stands for IOVDD and IOVSS at 3.3 V and
+"core" for VDD and VSS at 1.2 V. Every signal pad also takes VDD and VSS for
+its level shifter on the core side. The mode columns follow the modes of
+Monsaraz-FSC Specification, section 2.3. "as func" means that the pin keeps
+its functional use. A capture input is set by a scan pattern for its capture
+cycle, and a capture output follows scanned registers and may be strobed after
+capture. An input marked "any level" is ignored by the chip but must still be
+driven, and an output marked "undefined" toggles without meaning. The tables
+are written by ``scripts/pad_list.py`` from the final layout
+(``make pad-list``).
 
-The north side carries the video clock and sync inputs, with ``vid_clk``
-nearest the northwest corner, and ``vid_data[23:14]``.
+.. include:: pad_list.rst
 
-========  ====================  ==========================  ==============================
-Position  Instance              Cell                        Signal
-========  ====================  ==========================  ==============================
-1         ``pad_vid_clk``       ``sg13g2_IOPadIn``          ``vid_clk``
-2         ``pad_vid_de``        ``sg13g2_IOPadIn``          ``vid_de``
-3         ``pad_vid_hsync``     ``sg13g2_IOPadIn``          ``vid_hsync``
-4         ``pad_iovdd_n0``      ``sg13g2_IOPadIOVdd``       pad supply IOVDD
-5         ``pad_vid_vsync``     ``sg13g2_IOPadIn``          ``vid_vsync``
-6         ``pad_vid_data_23``   ``sg13g2_IOPadIn``          ``vid_data[23]``
-7         ``pad_vid_data_22``   ``sg13g2_IOPadIn``          ``vid_data[22]``
-8         ``pad_vdd_n``         ``sg13g2_IOPadVdd``         core supply VDD
-9         ``pad_vid_data_21``   ``sg13g2_IOPadIn``          ``vid_data[21]``
-10        ``pad_vid_data_20``   ``sg13g2_IOPadIn``          ``vid_data[20]``
-11        ``pad_vid_data_19``   ``sg13g2_IOPadIn``          ``vid_data[19]``
-12        ``pad_iovss_n0``      ``sg13g2_IOPadIOVss``       pad ground IOVSS
-13        ``pad_vid_data_18``   ``sg13g2_IOPadIn``          ``vid_data[18]``
-14        ``pad_vid_data_17``   ``sg13g2_IOPadIn``          ``vid_data[17]``
-15        ``pad_vss_n``         ``sg13g2_IOPadVss``         core ground VSS
-16        ``pad_vid_data_16``   ``sg13g2_IOPadIn``          ``vid_data[16]``
-17        ``pad_vid_data_15``   ``sg13g2_IOPadIn``          ``vid_data[15]``
-18        ``pad_iovss_n1``      ``sg13g2_IOPadIOVss``       pad ground IOVSS
-19        ``pad_vid_data_14``   ``sg13g2_IOPadIn``          ``vid_data[14]``
-========  ====================  ==========================  ==============================
+4 Supplies and Power-Up
+=======================
 
-3.3 East Side
--------------
+4.1 Supplies
+------------
 
-The east side carries the bitplane port, with ``bp_clk``, ``bp_valid`` and
-``bp_ready`` in the middle and the scan outputs at its north end.
+The following table gives the two supply pairs of the chip.
 
-========  ====================  ==========================  ==============================
-Position  Instance              Cell                        Signal
-========  ====================  ==========================  ==============================
-1         ``pad_bp_data_11``    ``sg13g2_IOPadOut16mA``     ``bp_data[11]``
-2         ``pad_bp_data_10``    ``sg13g2_IOPadOut16mA``     ``bp_data[10]``
-3         ``pad_bp_data_9``     ``sg13g2_IOPadOut16mA``     ``bp_data[9]``
-4         ``pad_iovss_e0``      ``sg13g2_IOPadIOVss``       pad ground IOVSS
-5         ``pad_bp_data_8``     ``sg13g2_IOPadOut16mA``     ``bp_data[8]``
-6         ``pad_bp_data_7``     ``sg13g2_IOPadOut16mA``     ``bp_data[7]``, scan-out 7
-7         ``pad_bp_data_6``     ``sg13g2_IOPadOut16mA``     ``bp_data[6]``, scan-out 6
-8         ``pad_vss_e``         ``sg13g2_IOPadVss``         core ground VSS
-9         ``pad_bp_ready``      ``sg13g2_IOPadIn``          ``bp_ready``
-10        ``pad_bp_clk``        ``sg13g2_IOPadOut16mA``     ``bp_clk``
-11        ``pad_bp_valid``      ``sg13g2_IOPadOut16mA``     ``bp_valid``
-12        ``pad_vdd_e``         ``sg13g2_IOPadVdd``         core supply VDD
-13        ``pad_bp_data_5``     ``sg13g2_IOPadOut16mA``     ``bp_data[5]``, scan-out 5
-14        ``pad_bp_data_4``     ``sg13g2_IOPadOut16mA``     ``bp_data[4]``, scan-out 4
-15        ``pad_bp_data_3``     ``sg13g2_IOPadOut16mA``     ``bp_data[3]``, scan-out 3
-16        ``pad_iovdd_e0``      ``sg13g2_IOPadIOVdd``       pad supply IOVDD
-17        ``pad_bp_data_2``     ``sg13g2_IOPadOut16mA``     ``bp_data[2]``, scan-out 2
-18        ``pad_bp_data_1``     ``sg13g2_IOPadOut16mA``     ``bp_data[1]``, scan-out 1
-19        ``pad_bp_data_0``     ``sg13g2_IOPadOut16mA``     ``bp_data[0]``, scan-out 0
-========  ====================  ==========================  ==============================
+=========  =======  ==============  ============================================  ===============================================
+Net        Nominal  Timed range     Pads                                          Supplies
+=========  =======  ==============  ============================================  ===============================================
+``VDD``    1.2 V    1.08 to 1.32 V  ``pad_vdd_w``, ``_n``, ``_e``, ``_s``         core logic, SRAM macros, core side of every pad
+``VSS``    0 V      --              ``pad_vss_w``, ``_n``, ``_e``, ``_s``         core ground
+``IOVDD``  3.3 V    3.0 to 3.6 V    ``pad_iovdd_w0``, ``_w1``, ``_n0``, ``_e0``   pad drivers and receivers
+``IOVSS``  0 V      --              ``pad_iovss_w0``, ``_n0``, ``_n1``, ``_e0``   pad ground
+=========  =======  ==============  ============================================  ===============================================
 
-3.4 South Side
---------------
+The chip is timed at three corners: slow at 1.08 V, 3.0 V and 125 C, typical
+at 1.20 V, 3.3 V and 25 C, and fast at 1.32 V, 3.6 V and -40 C. The SRAM
+macros take both their periphery supply (``VDD!``) and their array supply
+(``VDDARRAY!``) from ``VDD``, so there is no separate memory supply.
 
-The south side carries the SPI port, the TAP, the core clock, the reset, the
-test pins and ``bp_data[15:12]``.
+4.2 Core Supply Pads and Straps
+-------------------------------
 
-========  ====================  ==========================  ==============================
-Position  Instance              Cell                        Signal
-========  ====================  ==========================  ==============================
-1         ``pad_spi_sck``       ``sg13g2_IOPadIn``          ``spi_sck``
-2         ``pad_spi_cs_n``      ``sg13g2_IOPadIn``          ``spi_cs_n``
-3         ``pad_spi_mosi``      ``sg13g2_IOPadIn``          ``spi_mosi``
-4         ``pad_spi_miso``      ``sg13g2_IOPadTriOut16mA``  ``spi_miso``
-5         ``pad_tck``           ``sg13g2_IOPadIn``          ``tck``
-6         ``pad_tms``           ``sg13g2_IOPadIn``          ``tms``
-7         ``pad_tdi``           ``sg13g2_IOPadIn``          ``tdi``
-8         ``pad_tdo``           ``sg13g2_IOPadTriOut16mA``  ``tdo``
-9         ``pad_trst_n``        ``sg13g2_IOPadIn``          ``trst_n``
-10        ``pad_vdd_s``         ``sg13g2_IOPadVdd``         core supply VDD
-11        ``pad_clk_core``      ``sg13g2_IOPadIn``          ``clk_core``
-12        ``pad_vss_s``         ``sg13g2_IOPadVss``         core ground VSS
-13        ``pad_rst_n``         ``sg13g2_IOPadIn``          ``rst_n``
-14        ``pad_test_mode``     ``sg13g2_IOPadIn``          ``test_mode``
-15        ``pad_scan_en``       ``sg13g2_IOPadIn``          ``scan_en``
-16        ``pad_bp_data_15``    ``sg13g2_IOPadOut16mA``     ``bp_data[15]``
-17        ``pad_bp_data_14``    ``sg13g2_IOPadOut16mA``     ``bp_data[14]``
-18        ``pad_bp_data_13``    ``sg13g2_IOPadOut16mA``     ``bp_data[13]``
-19        ``pad_bp_data_12``    ``sg13g2_IOPadOut16mA``     ``bp_data[12]``
-========  ====================  ==========================  ==============================
+Each side carries one ``VDD`` pad and one ``VSS`` pad. Each of these eight
+pads is joined to the core ring by a strap of its own, 24 um wide, which runs
+straight from the pad to the ring segment of its net. A ``VDD`` strap leaves
+the pad on its TopMetal2 pin, and a ``VSS`` strap leaves the pad's ``VSS``
+band on TopMetal1. Where a strap has to pass the other net's ring segment on
+its own layer, it changes to the other top metal 9 um ahead of that segment
+and keeps 3 um from it. The core ring, two 10 um rings on
+TopMetal1 and TopMetal2, feeds the stripes and rails of the core grid
+(Monsaraz-FSC Floorplan, section 4). The grid is designed, and its drop
+analysed at sign-off, with current entering at all eight pads, so every core
+supply pad must be bonded.
 
-4 Board Requirements
-====================
+``IOVDD`` and ``IOVSS`` run around the ring through the pad cells, fillers and
+corners by abutment and have no connection to the core grid. Every pad supply
+pad must be bonded as well, because the south side has none and takes its pad
+current from the other three.
 
-4.1 Supplies and Loads
-----------------------
+4.3 Power-Up
+------------
 
-The core supply VDD is 1.2 V and the pad supply IOVDD 3.3 V. The chip is
-timed at three corners: slow at 1.08 V, 3.0 V and 125 C, typical at 1.20 V,
-3.3 V and 25 C, and fast at 1.32 V, 3.6 V and -40 C. Every output is timed
-into 10 pF, and every input with the slope of a strong driver
-(``sg13g2_buf_8``). A board that loads an output with more than 10 pF, or
-drives an input more slowly, leaves the timed conditions.
+The kit's pad documentation (the ``sg13g2_io`` library notes, Liberty and
+netlists) specifies no order for ``VDD`` and ``IOVDD``, no ramp rate and no
+state of the pads while one supply is within range and the other is not. This
+revision therefore specifies none either. The following holds as far as the
+design itself can say:
 
-4.2 Port Budgets
-----------------
+- The chip has no power-on reset and no supply monitor. Its state is unknown
+  until ``rst_n`` has been held low with both supplies within range and
+  ``clk_core`` running, as given in section 5.2.
 
-The following table gives the budget of each synchronous interface in
-operation, counted at the pins. The binding figures are those of
-Monsaraz-FSC Timing Constraints, section 4.1.
+- Every output, ``spi_miso`` and ``tdo`` included, must be taken as undefined
+  while either supply is out of range. A board that needs a defined level on
+  an output during power-up provides it outside the chip.
 
-==========================================  =================  =======================================================
-Ports                                       Reference          Requirement on the board
-==========================================  =================  =======================================================
-``vid_de vid_hsync vid_vsync vid_data``     ``vid_clk`` rise   change only from 2.0 ns to 12.0 ns after the edge
-``bp_ready``                                ``bp_clk`` rise    change only from 0 ns to 8.0 ns after the edge
-``bp_data bp_valid``                        ``bp_clk`` rise    receiver needs 7.5 ns of setup and 0 ns of hold
-``tms tdi``                                 ``tck`` rise       change only up to 40 ns (40% of ``tck``) after the edge
-``tdo``                                     ``tck`` rise       receiver needs 35 ns (35% of ``tck``) of setup
-==========================================  =================  =======================================================
+- Each input pad clamps to ``IOVDD`` and ``IOVSS`` through its protection
+  diodes, so an input driven high while ``IOVDD`` is off feeds current into
+  ``IOVDD``. The current that the pads tolerate is not specified.
 
-The chip changes ``bp_data`` and ``bp_valid`` a quarter ``bp_clk`` period
-(4.17 ns) after each rising edge of ``bp_clk``, so the beat is centred in the
-receiver's window when the three traces are matched in length. ``bp_clk`` is
-a forwarded clock and stays low while the output side is in reset.
+- The pad cells have no pull resistors. Every input must be driven or tied at
+  all times, and ``test_mode`` and ``scan_en`` are tied low on a board that
+  does not run scan.
 
-The SPI inputs have no budget against a clock. The core oversamples them,
-and the board must meet the phase times of Monsaraz-FSC Ports and Registers,
-section 5.2. ``rst_n`` is
-asserted asynchronously and released through synchronizers. ``trst_n`` is
-released while ``tms`` is high. ``test_mode`` and ``scan_en`` are static in
-operation and held low.
+5 Clocks and Reset
+==================
 
-5 Reset and Power-Up
-====================
+5.1 Clocks
+----------
+
+The board supplies three clocks, which are asynchronous to each other, and
+receives the forwarded bitplane clock. The following table gives them with
+the SPI clock, which the chip oversamples.
+
+==============  ==================  ===========  ================================================================
+Pin             Frequency           Period       Use
+==============  ==================  ===========  ================================================================
+``clk_core``    120 MHz             8.333 ns     core, SRAMs, MBIST, SPI oversampling; both edges used
+``vid_clk``     37.125 MHz at most  26.936 ns    video capture and the FIFO write side
+``tck``         10 MHz at most      100 ns       TAP; ``tdo`` changes on the falling edge
+``spi_sck``     10 MHz at most      100 ns       sampled by ``clk_core``, not a clock inside the chip
+``bp_clk``      60 MHz, output      16.667 ns    ``clk_core`` divided by 2, low while the output side is in reset
+==============  ==================  ===========  ================================================================
+
+Every clock is timed with a 50% duty cycle. ``clk_core`` and ``tck`` use both
+edges, so a duty-cycle error of the board clock comes out of the half-cycle
+paths, and the constraints allow for it only within the clock uncertainty of
+0.25 ns for setup and 0.05 ns for hold, which also has to cover the jitter of
+the board clock.
+
+A slower ``vid_clk`` only adds margin. ``clk_core`` must not fall much below
+120 MHz while full-size video runs. The bitplane port drains a line of 960
+pixels in 1,444 ``bp_clk`` cycles, which is 2,888 ``clk_core`` cycles, and
+such lines arrive as often as every 25.89 us at 37.125 MHz (Monsaraz-FSC
+Specification, section 7.1). Below about 111.6 MHz the port therefore falls
+behind on every line, and the input FIFO overflows.
+
+5.2 Reset Sequence
+------------------
 
 The chip has no power-on reset, so the board must hold ``rst_n`` low until the
 supplies and ``clk_core`` are stable. The reset synchronizers release only on
@@ -238,7 +298,7 @@ clock edges, so ``clk_core`` must run when ``rst_n`` rises, and ``vid_clk``
 must run before the video port is used. The sequence is as follows:
 
 1. Hold ``rst_n`` and ``trst_n`` low, ``test_mode`` and ``scan_en`` low, and
-   ``spi_cs_n`` high while VDD and IOVDD ramp.
+   ``spi_cs_n`` high while ``VDD`` and ``IOVDD`` ramp.
 
 2. Start ``clk_core`` and, if video is present, ``vid_clk``. Keep ``rst_n``
    low for at least 10 ``clk_core`` cycles after both supplies are stable.
@@ -259,14 +319,124 @@ must run before the video port is used. The sequence is as follows:
    first frame start finds no statistics, so the first frame is decomposed
    without white and the gain follows from the second frame on.
 
+``rst_n`` is asserted asynchronously and released through synchronizers.
 ``CTRL.PIX_RESET`` resets the video side alone, for instance while the video
 source changes its timing. Lines that are complete at that time still leave
-the chip.
+the chip. A board that does not use the TAP ties ``trst_n`` low, which holds
+the TAP in Test-Logic-Reset with ``tdo`` at high impedance.
 
-6 Scan Test
+6 Board Timing
+==============
+
+6.1 Drive and Load
+------------------
+
+Every output is timed into a board load of 10 pF, and every input with the
+slope of a strong driver (``sg13g2_buf_8``). A board that loads an output with
+more than 10 pF, or drives an input more slowly, leaves the timed conditions.
+The two-state outputs use ``sg13g2_IOPadOut16mA``, which the kit characterizes
+up to 15 pF.
+
+The two three-state pins, ``spi_miso`` and ``tdo``, use
+``sg13g2_IOPadTriOut16mA``, which the kit characterizes only up to 10 pF of
+total load. The cell's own pad capacitance is 0.25 pF, so with the 10 pF board
+load the pin sees 10.25 pF, beyond the characterized range, and its delays at
+that load are extrapolated. A board that keeps the load on these two pins at
+9.75 pF or less stays within the range. ``spi_miso`` is driven only while
+``spi_cs_n`` is low, and ``tdo`` only in Shift-IR and Shift-DR. A board that
+needs a defined level on either line while it floats holds it with its own
+resistor.
+
+6.2 Port Budgets
+----------------
+
+The following table gives the budget of each synchronous interface in
+operation, counted at the pins. The binding figures are those of
+Monsaraz-FSC Timing Constraints, section 4.1.
+
+==========================================  =================  =======================================================
+Ports                                       Reference          Requirement on the board
+==========================================  =================  =======================================================
+``vid_de vid_hsync vid_vsync vid_data``     ``vid_clk`` rise   change only from 2.0 ns to 12.0 ns after the edge
+``bp_ready``                                ``bp_clk`` rise    change only from 0 ns to 8.0 ns after the edge
+``bp_data bp_valid``                        ``bp_clk`` rise    receiver needs 7.5 ns of setup and 0 ns of hold
+``tms tdi``                                 ``tck`` rise       change only up to 40 ns (40% of ``tck``) after the edge
+``tdo``                                     ``tck`` rise       receiver needs 35 ns (35% of ``tck``) of setup
+==========================================  =================  =======================================================
+
+The chip changes ``bp_data`` and ``bp_valid`` a quarter ``bp_clk`` period
+(4.17 ns) after each rising edge of ``bp_clk``, so the beat is centred in the
+receiver's window when the three traces are matched in length. ``bp_clk`` is
+a forwarded clock and stays low while the output side is in reset. The
+inputs ``rst_n``, ``trst_n``, ``test_mode`` and ``scan_en`` have no budget
+against a clock in operation. ``trst_n`` is released while ``tms`` is high,
+and ``test_mode`` and ``scan_en`` are held low.
+
+6.3 SPI Port
+------------
+
+The SPI port is a slave in mode 0 with transactions of 40 bits, most
+significant bit first (Monsaraz-FSC Ports and Registers, section 5). It has
+no budget against a clock, because ``clk_core`` oversamples it. The master
+must meet the times of the following table.
+
+===================================================  ==============================
+Time                                                 Requirement
+===================================================  ==============================
+``spi_sck`` high, ``spi_sck`` low                    at least 50 ns each
+``spi_cs_n`` fall to the first ``spi_sck`` rise      at least 50 ns
+last ``spi_sck`` rise to ``spi_cs_n`` rise           at least 50 ns
+``spi_cs_n`` high between transactions               at least 100 ns
+``spi_sck`` fall to ``spi_miso`` valid               at most 40 ns
+``spi_cs_n`` fall to ``spi_miso`` driven             at most 25 ns plus pad delays
+``spi_cs_n`` rise to ``spi_miso`` at high impedance  at most 25 ns plus pad delays
+===================================================  ==============================
+
+With ``spi_sck`` at 10 MHz the master samples ``spi_miso`` 50 ns after the
+falling edge, 10 ns after it is valid. The register ``ID`` at address 0x00
+reads 0x4D53_4601 and identifies the chip over SPI.
+
+6.4 Test Access Port
+--------------------
+
+The TAP follows IEEE 1149.1 for its state machine, BYPASS and IDCODE. Its
+instruction register is 4 bits long, captures 0001 and holds IDCODE after a
+TAP reset. The following table gives the instructions.
+
+==========  ================  ========  =====================================================
+Code        Instruction       DR bits   Use
+==========  ================  ========  =====================================================
+0001        ``IDCODE``        32        identification, 0x14D5_3001
+1000        ``MBIST_CTRL``    1         start level of the memory BIST
+1001        ``MBIST_STATUS``  12        [0] done, [1] ready, [11:2] fail per macro
+others      ``BYPASS``        1         bypass, captures 0
+==========  ================  ========  =====================================================
+
+The following table gives the fields of the IDCODE.
+
+=========  ======================  ========
+Bits       Field                   Value
+=========  ======================  ========
+[31:28]    version                 0x1
+[27:12]    part number             0x4D53
+[11:1]     manufacturer            0x000
+[0]        fixed by the standard   1
+=========  ======================  ========
+
+The manufacturer field is not an assigned JEDEC code. It is a placeholder
+until a code is assigned, so board software must not identify the chip by that
+field.
+
+The TAP has no boundary-scan register and implements neither SAMPLE/PRELOAD
+nor EXTEST, so it does not meet IEEE 1149.1 as a whole, and no BSDL file is
+delivered. It serves memory test and identification only. In a board chain
+the chip is passed in BYPASS, with an instruction register of 4 bits, and the
+interconnect at its pins cannot be tested through the TAP.
+
+7 Scan Test
 ===========
 
-6.1 Test Pins
+7.1 Test Pins
 -------------
 
 Scan uses two dedicated pins and shares sixteen functional ones, as the
@@ -289,19 +459,18 @@ reset synchronizers are bypassed so that ``rst_n`` drives the resets
 directly, and ``CTRL.PIX_RESET`` no longer resets the pixel domain. The clock
 gates pass the clock while ``scan_en`` is 1.
 
-6.2 Chains
+7.2 Chains
 ----------
 
 There are eight chains, balanced to within 2% of each other. Every chain
 starts with registers of the pixel domain, crosses into the core domain once
 through a lockup latch (``sg13g2_dllrq_1``), and ends on an ordinary core
-register. The TAP
-registers are not scanned. The SRAM macros are not on the chains, and their
-read data registers capture unknown values unless the patterns model the
-macros, so pattern generation must treat the macro outputs as unknown. The
-scan chain file of section 2 gives the order of every chain.
+register. The TAP registers are not scanned. The SRAM macros are not on the
+chains, and their read data registers capture unknown values unless the
+patterns model the macros, so pattern generation must treat the macro outputs
+as unknown. The scan chain file of section 2 gives the order of every chain.
 
-6.3 Procedure
+7.3 Procedure
 -------------
 
 Both clock pads are pulsed together from one tester source at 25 MHz (40 ns).
@@ -324,10 +493,11 @@ follows:
 One load takes as many 40 ns cycles as the longest chain has registers, as
 given in the scan chain file. Test patterns are not part of this delivery.
 The gate-level scan run applies inputs 10 ns before the rising edge and
-strobes the outputs 10 ns after it (Monsaraz-FSC Test Sequences, section 3). That cycle is not the one that the shift-mode constraints time,
-so a tester program must follow the constraints.
+strobes the outputs 10 ns after it (Monsaraz-FSC Test Sequences, section 3).
+That cycle is not the one that the shift-mode constraints time, so a tester
+program must follow the constraints.
 
-7 Memory BIST
+8 Memory BIST
 =============
 
 The memory BIST runs in the functional configuration, with ``test_mode`` and
@@ -359,8 +529,50 @@ steps, with every data register shifted least significant bit first:
 The sign-off checks time this configuration as mode ``bist``, with the macros
 on their BIST ports.
 
-8 Known Gaps
-============
+9 Process Monitor Keep-Out
+==========================
+
+A square of 300 x 300 um at the southeast corner of the core is kept free for
+a process monitor. The following table gives its place in core and in die
+coordinates. The die coordinates are those of its blockages in the final DEF.
+
+==================  ==================  ================
+Coordinates         x (um)              y (um)
+==================  ==================  ================
+core                1,150 to 1,450      0 to 300
+die                 1,505.2 to 1,805.2  355.32 to 655.32
+==================  ==================  ================
+
+The area holds no standard cell, macro or row, and routing blockages on
+Metal1 to Metal5 keep every signal wire out of it. Only the TopMetal1 and
+TopMetal2 stripes of the power grid cross it, and the GDS step places no fill
+inside it. The monitor itself is not part of this design. Its cell, its
+supply connection and its access are left to chip integration, and all 76
+pads are in use, so the monitor has no pad of its own.
+
+10 Rebuilding the Views
+=======================
+
+Every view is rebuilt from a checkout with the tools named in
+``tools/README.rst`` and the kit under ``$PDK_ROOT``. The following table
+gives the commands.
+
+=================  ============================================================================
+Command            Rebuilds
+=================  ============================================================================
+``make views``     every stage whose inputs changed, the GDS with seal ring and fill, and the
+                   views of section 2 in ``build/views``
+``make signoff``   everything from a clean tree through ``gds`` and ``views``, then the
+                   sign-off checks and the project's own checks
+``make pad-list``  ``doc/pad_list.rst``, the tables of section 3, from the final DEF
+=================  ============================================================================
+
+The pad list is written from the same final DEF as the views and is kept in
+the repository, so it must be rebuilt and committed whenever the pad ring
+changes. Its first lines name the DEF that it was made from.
+
+11 Known Gaps
+=============
 
 This revision has the following limits, which the chip team must allow for:
 
@@ -371,6 +583,17 @@ This revision has the following limits, which the chip team must allow for:
 
 - The manufacturer field of the IDCODE (0x000) is a placeholder until a JEDEC
   code is assigned.
+
+- ``spi_miso`` and ``tdo`` see 10.25 pF at a 10 pF board load, beyond the
+  10 pF to which the kit characterizes its three-state pads (section 6.1).
+
+- The Liberty views of the output pads limit the pad pin to about 2.1 pF at
+  the slow corner, far below the 10 pF board load, while their delay tables
+  reach 10 pF or 15 pF. Sign-off times these pins from the tables and waives
+  that limit.
+
+- The kit specifies no power-up order for ``VDD`` and ``IOVDD`` and no pad
+  state while one of them is off (section 4.3).
 
 - The slow and fast SPEF are nominal unless a current sign-off extraction
   exists.
