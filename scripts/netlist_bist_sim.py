@@ -8,19 +8,63 @@ import re
 import sys
 from pathlib import Path
 
+from scan_sequence import SequenceError, read_netlist
 from scan_shift_sim import (TAP_NOTE, TCK_PERIOD_NS, CheckError, bench_lines, model_list,
-                            read_instances, read_tap_sequence, simulate, tap_player, write_words)
+                            read_tap_sequence, sdf_coverage, simulate, tap_player,
+                            timing_violations, verilog_name, write_words)
 
 CORE_PERIOD_NS = 8.333
 PIXEL_PERIOD_NS = 26.936
 RESET_CYCLES = 20
 SETTLE_CYCLES = 40
 
-MACROS = ["input FIFO", "error buffer", "red 0", "red 1", "green 0", "green 1",
-          "blue 0", "blue 1", "white 0", "white 1"]
+# Status bits 2 to 11 in order: name, macro instance, inner model and read port
+MACROS = [
+    ("input FIFO", "u_core/u_ififo/u_sram/u_macro", "i_SRAM_2P_behavioral_bm_bist", "B_DOUT"),
+    ("error buffer", "u_core/u_dith/u_ebuf/u_macro", "i_SRAM_1P_behavioral_bm_bist", "A_DOUT"),
+    ("red 0", "u_core/u_band/u_red_0/u_macro", "i_SRAM_1P_behavioral_bm_bist", "A_DOUT"),
+    ("red 1", "u_core/u_band/u_red_1/u_macro", "i_SRAM_1P_behavioral_bm_bist", "A_DOUT"),
+    ("green 0", "u_core/u_band/u_green_0/u_macro", "i_SRAM_1P_behavioral_bm_bist", "A_DOUT"),
+    ("green 1", "u_core/u_band/u_green_1/u_macro", "i_SRAM_1P_behavioral_bm_bist", "A_DOUT"),
+    ("blue 0", "u_core/u_band/u_blue_0/u_macro", "i_SRAM_1P_behavioral_bm_bist", "A_DOUT"),
+    ("blue 1", "u_core/u_band/u_blue_1/u_macro", "i_SRAM_1P_behavioral_bm_bist", "A_DOUT"),
+    ("white 0", "u_core/u_band/u_white_0/u_macro", "i_SRAM_1P_behavioral_bm_bist", "A_DOUT"),
+    ("white 1", "u_core/u_band/u_white_1/u_macro", "i_SRAM_1P_behavioral_bm_bist", "A_DOUT"),
+]
+
+# Registers watched, not driven, to count the march in core cycles
+PROBES = {
+    "start": re.compile(r"^u_core/u_tap/mbist_start\b"),
+    "bist_en": re.compile(r"^u_core/u_mbist/bist_en_q\b"),
+    "done": re.compile(r"^u_core/u_mbist/done\b"),
+}
 
 
-def write_bench(work, tap_words):
+def fault_key(name):
+    return name.replace(" ", "_").lower()
+
+
+def expected_status(fault):
+    """MBIST_STATUS as bits 0 to 11: done, ready, then one fail bit a macro."""
+    fails = ["1" if fault is not None and index == fault else "0" for index in range(len(MACROS))]
+    return "11" + "".join(fails)
+
+
+def status_word(bits):
+    return int(bits[::-1], 2) if set(bits) <= set("01") else None
+
+
+def find_probes(instances):
+    found = {}
+    for key, pattern in PROBES.items():
+        names = [name for name in instances if pattern.match(name)]
+        if len(names) != 1:
+            raise CheckError(f"{len(names)} registers match {pattern.pattern} in the netlist")
+        found[key] = f"dut.{verilog_name(instances[names[0]][1])}.Q"
+    return found
+
+
+def write_bench(work, tap_words, probes, fault_force):
     write_words(work / "tap_bist.mem", tap_words)
     bench = f"""`timescale 1ns/1ps
 
@@ -82,14 +126,43 @@ module netlist_bist_tb;
     .scan_en   (low_w)
   );
 {tap_player("bist-sim:", work / "tap_bist.mem", len(tap_words))}
+  // Fault of the run, if any
+{fault_force}
+
+  // March length in core cycles, from the first core edge that sees the
+  // TAP's start level to the edge that sets done, and the cycles with the
+  // BIST enable high. Values are taken as they stand at each edge.
+  int  march_cycles  = 0;
+  int  enable_cycles = 0;
+  bit  counting      = 1'b0;
+  bit  counted       = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (counting && {probes['done']} === 1'b1) begin
+      counting = 1'b0;
+      counted  = 1'b1;
+    end else if (counting) begin
+      march_cycles++;
+    end else if (!counted && {probes['start']} === 1'b1) begin
+      counting = 1'b1;
+      march_cycles = 1;
+    end
+    if ({probes['bist_en']} === 1'b1) begin
+      enable_cycles++;
+    end
+  end
+
   initial begin
     #({RESET_CYCLES} * 2.0 * CORE_HALF + 1.0);
     rst_n  = 1'b1;
     trst_n = 1'b1;
+    $display("bist-sim: reset released at %0.3f ns", $realtime);
     #({SETTLE_CYCLES} * 2.0 * CORE_HALF);
     run_tap_program();
     $display("bist-sim: tap steps %0d errors %0d", tap_steps, tap_errors);
     $display("bist-sim: status %b", tdo_history[11:0]);
+    $display("bist-sim: march %0d core cycles, enable %0d, counted %0d",
+             march_cycles, enable_cycles, counted);
     $display("bist-sim: end at %0.1f ns", $realtime);
     $finish;
   end
@@ -109,28 +182,63 @@ endmodule
 
 def main():
     parser = argparse.ArgumentParser(description="Runs the memory BIST of a netlist through the "
-                                     "TAP and checks that every macro passes.")
+                                     "TAP and checks the result of every macro, with or without "
+                                     "a fault forced into one macro's model.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--tap", required=True, help="TAP sequence of the BIST run")
     parser.add_argument("--models", nargs="+", required=True, help="cell, pad and SRAM models")
     parser.add_argument("--simulator", required=True,
-                        help="command with {files} and {top} in place of the file list and top")
+                        help="command with {files} and {top}, and {sdf}, {delays} and {checks} "
+                             "for a run with delays")
+    parser.add_argument("--sdf", help="delays of the netlist")
+    parser.add_argument("--corner", choices=["slow", "fast"], default="slow",
+                        help="the SDF's corner: slow takes its maximum, fast its minimum")
+    parser.add_argument("--check-columns", default="",
+                        help="columns of time, instance, check and shortfall in the "
+                             "simulator's timing-check report")
+    parser.add_argument("--fault", choices=[fault_key(m[0]) for m in MACROS],
+                        help="macro whose read data bit is held stuck in its model")
+    parser.add_argument("--fault-bit", type=int, default=5, help="read data bit held stuck")
+    parser.add_argument("--fault-value", type=int, choices=[0, 1], default=0)
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds")
     args = parser.parse_args()
 
+    fault = None
+    fault_force = "  // none"
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     try:
-        instances = read_instances(args.netlist)
+        try:
+            instances, _, _ = read_netlist(args.netlist)
+        except SequenceError as failure:
+            raise CheckError(str(failure)) from None
         if "pad_tdo" not in instances:
             raise CheckError(f"{args.netlist} has no pad_tdo")
-        tap_words = read_tap_sequence(args.tap)
-        bench = write_bench(work, tap_words)
+        for name, instance, _, _ in MACROS:
+            if instance not in instances:
+                raise CheckError(f"no macro {instance} ({name}) in {args.netlist}")
+        if args.fault:
+            fault = [fault_key(m[0]) for m in MACROS].index(args.fault)
+            name, instance, model, port = MACROS[fault]
+            raw = verilog_name(instances[instance][1])
+            fault_force = (f"  initial force dut.{raw}.{model}.{port}[{args.fault_bit}] = "
+                           f"1'b{args.fault_value};")
+        probes = find_probes(instances)
+        tap_words, tap_comments = read_tap_sequence(args.tap)
+        bench = write_bench(work, tap_words, probes, fault_force)
         sources = model_list(args.models) + [args.netlist, str(bench)]
         output = simulate(args.simulator, sources, "netlist_bist_tb", work, args.timeout,
-                          "bist_sim.log")
+                          "bist_sim.log", args.sdf, "max" if args.corner == "slow" else "min")
         own, problems = bench_lines(output, "bist-sim:")
+        reset_ns = 0.0
+        for line in own:
+            match = re.match(r"^reset released at ([0-9.]+) ns$", line)
+            if match:
+                reset_ns = float(match.group(1))
+        synchronizer_checks, other_checks = (
+            timing_violations(work, reset_ns, args.check_columns.split()) if args.sdf else ([], []))
+        annotation = sdf_coverage(args.sdf, instances) if args.sdf else []
     except CheckError as failure:
         print(f"bist-sim: FAIL: {failure}")
         return 1
@@ -140,6 +248,8 @@ def main():
     status = None
     polled = None
     ended = None
+    march = None
+    mismatch_lines = []
     notes = []
     unparsed = []
     for line in own:
@@ -155,27 +265,46 @@ def main():
         if match:
             polled = (match.group(1) == "passed", int(match.group(2)))
             continue
+        match = re.match(r"^march (\d+) core cycles, enable (\d+), counted ([01])$", line)
+        if match:
+            march = tuple(int(value) for value in match.groups())
+            continue
         match = re.match(r"^end at ([0-9.]+) ns$", line)
         if match:
             ended = float(match.group(1))
             continue
-        if not TAP_NOTE.match(line):
+        if re.match(r"^reset released at [0-9.]+ ns$", line):
+            continue
+        match = re.match(r"^tap line (\d+) tdo", line)
+        if match:
+            mismatch_lines.append(int(match.group(1)))
+            line = f"{line} ({tap_comments.get(int(match.group(1)), '')})"
+        elif not TAP_NOTE.match(line):
             unparsed.append(line)
         notes.append(line)
 
     print(f"bist-sim: netlist {args.netlist}")
     print(f"bist-sim: TAP sequence {args.tap}")
+    if args.sdf:
+        print(f"bist-sim: delays {args.sdf}, {args.corner} corner")
+        for line in annotation:
+            print(f"bist-sim: {line}")
+    else:
+        print("bist-sim: no delays, cell models untimed")
+    if fault is None:
+        print("bist-sim: no fault")
+    else:
+        print(f"bist-sim: fault: {MACROS[fault][0]}, read data bit {args.fault_bit} held at "
+              f"{args.fault_value} in {MACROS[fault][1]}")
     for note in notes:
         print(f"bist-sim: {note}")
     for line in problems[:10]:
         print(f"bist-sim: simulator reported: {line}")
+
     reasons = []
+    wanted = expected_status(fault)
     if ended is None:
         reasons.append("the bench did not reach its end")
-    if steps is None or errors is None:
-        reasons.append("no TAP result")
-    elif errors:
-        reasons.append(f"{errors} TDO mismatches in {steps} TCK cycles")
     if polled is None:
         reasons.append("no MBIST_STATUS poll result")
     elif not polled[0]:
@@ -183,25 +312,50 @@ def main():
     if status is None:
         reasons.append("no final MBIST_STATUS")
     else:
-        print(f"bist-sim: MBIST_STATUS done {status[0]} ready {status[1]}")
-        print(f"{'macro':<14} fail")
-        for name, bit in zip(MACROS, status[2:]):
-            print(f"{name:<14} {bit}")
-        if status[0] != "1":
-            reasons.append("done is not 1")
-        if status[1] != "1":
-            reasons.append("ready is not 1")
-        if status[2:] != "0" * 10:
-            reasons.append("a fail bit is not 0")
+        word = status_word(status)
+        print(f"bist-sim: MBIST_STATUS {'0x%03X' % word if word is not None else status}, "
+              f"expected 0x{status_word(wanted):03X}; done {status[0]} ready {status[1]}")
+        print(f"{'macro':<14} fail  expected")
+        for index, (name, _, _, _) in enumerate(MACROS):
+            print(f"{name:<14} {status[index + 2]:<4}  {wanted[index + 2]}")
+        if status != wanted:
+            reasons.append("MBIST_STATUS differs from the expected word")
+
+    # A good die matches every TDO bit. With a fault, only the failing
+    # macro's bit of the final read differs.
+    final_lines = {}
+    for number, comment in tap_comments.items():
+        for index, (name, _, _, _) in enumerate(MACROS):
+            if comment.endswith(f"fail {name}") or f"fail {name}," in comment:
+                final_lines[index] = number
+    allowed = [] if fault is None else [final_lines.get(fault)]
+    if steps is None or errors is None:
+        reasons.append("no TAP result")
+    elif sorted(mismatch_lines) != sorted(allowed) or errors != len(allowed):
+        reasons.append(f"{errors} TDO mismatches in {steps} TCK cycles, expected {len(allowed)}")
+    if march is None or not march[2]:
+        reasons.append("the march was not counted from start to done")
     if problems:
         reasons.append("the simulator reported problems")
     if unparsed:
         reasons.append(f"{len(unparsed)} bench lines not understood")
+    if args.sdf:
+        print(f"bist-sim: timing-check violations after reset: {len(other_checks)}, "
+              f"and {len(synchronizer_checks)} at synchronizer first stages")
+        for time, instance, check, short in (other_checks + synchronizer_checks)[:10]:
+            print(f"bist-sim: {check} at {time:.3f} ns on {instance}, short by {short} ps")
+        if other_checks:
+            reasons.append("timing checks were violated")
+    if march is not None and steps is not None:
+        print(f"bist-sim: march {march[0]} core cycles, {march[0] * CORE_PERIOD_NS / 1000.0:.1f} us "
+              f"at 120 MHz; BIST enable high for {march[1]} cycles")
+        print(f"bist-sim: TAP sequence {steps} TCK cycles, {steps * TCK_PERIOD_NS / 1000.0:.1f} us "
+              f"at 10 MHz, done seen at status read {polled[1] if polled else '-'}")
     if reasons:
         print(f"bist-sim: FAIL: {', '.join(reasons)}")
         return 1
-    print(f"bist-sim: march done after {polled[1]} status reads, {ended / 1000.0:.1f} us "
-          f"into the run; PASS")
+    verdict = "no macro failed" if fault is None else f"{MACROS[fault][0]} alone failed"
+    print(f"bist-sim: PASS, {verdict}, as expected")
     return 0
 
 

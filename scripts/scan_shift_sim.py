@@ -1,38 +1,29 @@
 #!/usr/bin/env python3
 # ============================================================================
-# scan_shift_sim.py : scan shift simulation of every chain
+# scan_shift_sim.py : scan test sequence run on a stitched netlist
 # ============================================================================
 
 import argparse
-import random
 import re
 import shlex
 import subprocess
 import sys
 from pathlib import Path
 
+from scan_sequence import SequenceError, load, read_netlist
+
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
 LOCKUP_LATCH = re.compile(r"^sg13g2_dllrq")
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(")
-KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 PROBLEM = re.compile(r"\b(error|fatal)\b", re.IGNORECASE)
-TAP_NOTE = re.compile(r"^tap (step \d+ tdo \S+ expected \S+|poll (passed|failed) after \d+ reads)$")
-LOAD_NOTE = re.compile(r"^chain \d+ position \d+ \S+ holds \S+, expected \S+$")
+TAP_NOTE = re.compile(r"^tap (line \d+ tdo \S+ expected \S+|poll (passed|failed) after \d+ reads)$")
+SYNCHRONIZER_STAGE = re.compile(r"u_sync\w*/stage1")
 
-CLOCK_PERIOD_NS = 40
 TCK_PERIOD_NS = 100
+SAMPLE_BEFORE_END_NS = 0.5
 
 
 class CheckError(Exception):
     pass
-
-
-# ============================================================================
-# Netlist
-# ============================================================================
-
-def plain_name(name):
-    return name.replace("\\", "").replace(".", "/")
 
 
 def verilog_name(name):
@@ -40,21 +31,18 @@ def verilog_name(name):
 
 
 def read_instances(netlist):
-    if not Path(netlist).is_file():
-        raise CheckError(f"missing netlist {netlist}")
-    instances = {}
-    with open(netlist, encoding="utf-8") as handle:
-        for line in handle:
-            match = INSTANCE.match(line)
-            if not match or match.group(1) in KEYWORDS:
-                continue
-            key = plain_name(match.group(2))
-            if key in instances:
-                raise CheckError(f"two instances read as {key} in {netlist}")
-            instances[key] = (match.group(1), match.group(2))
-    if not instances:
-        raise CheckError(f"no instance found in {netlist}")
-    return instances
+    """Instances of a netlist by plain name, as (cell, name as written)."""
+    try:
+        return read_netlist(netlist)[0]
+    except SequenceError as failure:
+        raise CheckError(str(failure)) from None
+
+
+def model_list(models):
+    sources = []
+    for item in models:
+        sources.extend(item.split())
+    return sources
 
 
 # ============================================================================
@@ -67,12 +55,22 @@ def check_files(paths):
             raise CheckError(f"missing file {path}")
 
 
-def simulate(simulator, sources, top, work, timeout_s, log_name):
-    """Runs the simulator on a file list and returns its output lines."""
+def simulate(simulator, sources, top, work, timeout_s, log_name, sdf=None, delays="max"):
+    """Runs the simulator on a file list and returns its output lines. The
+    command names the file list, top, SDF, delay set and timing-check report
+    as {files}, {top}, {sdf}, {delays} and {checks}."""
     check_files(sources)
+    if sdf is not None:
+        check_files([sdf])
+    if ("{sdf}" in simulator) != (sdf is not None):
+        raise CheckError("a simulator command with {sdf} and --sdf must come together")
     file_list = work / f"{top}.f"
     file_list.write_text("".join(f"{Path(source).resolve()}\n" for source in sources))
-    words = [word.format(files=file_list, top=top) for word in shlex.split(simulator)]
+    checks = work / "timing_checks.tsv"
+    checks.unlink(missing_ok=True)
+    fields = {"files": file_list, "top": top, "sdf": Path(sdf).resolve() if sdf else "",
+              "delays": delays, "checks": checks}
+    words = [word.format(**fields) for word in shlex.split(simulator)]
     log = work / log_name
     try:
         result = subprocess.run(words, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -104,11 +102,66 @@ def bench_lines(lines, prefix):
     return own, problems
 
 
+SDF_INSTANCE = re.compile(r"\(INSTANCE\s+([^()\s]+)\s*\)")
+
+
+def sdf_coverage(sdf, instances):
+    """Lines on the instances that the SDF gives delays for, and the masters
+    of the instances that it leaves out."""
+    named = set()
+    with open(sdf, encoding="utf-8") as handle:
+        for line in handle:
+            match = SDF_INSTANCE.search(line)
+            if match:
+                named.add(match.group(1).replace("\\", "").replace(".", "/"))
+    missing = {}
+    for name, (cell, _) in instances.items():
+        if name not in named:
+            missing[cell] = missing.get(cell, 0) + 1
+    covered = len(instances) - sum(missing.values())
+    if covered == 0:
+        raise CheckError(f"{sdf} names no instance of the netlist")
+    lines = [f"SDF gives delays for {covered} of {len(instances)} instances"]
+    if missing:
+        left = ", ".join(f"{cell} {count}" for cell, count in sorted(missing.items()))
+        lines.append(f"instances without delays: {left}")
+    return lines
+
+
+def timing_violations(work, after_ns, columns):
+    """Timing-check violations after a time, split into those at the first
+    stage of a synchronizer, which asynchronous clocks are expected to give,
+    and all others. The report is tab-separated with a header row, and
+    columns names its columns of time (ps), instance, check and shortfall
+    (ps)."""
+    checks = work / "timing_checks.tsv"
+    if not checks.is_file():
+        raise CheckError(f"no timing-check report {checks}")
+    rows = checks.read_text().splitlines()
+    header = rows[0].split("\t") if rows else []
+    if len(columns) != 4 or any(column not in header for column in columns):
+        raise CheckError(f"timing-check report {checks} lacks the columns {' '.join(columns)}")
+    time_at, instance_at, check_at, short_at = (header.index(column) for column in columns)
+    expected = []
+    other = []
+    for line in rows[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise CheckError(f"cannot read timing-check row '{line}'")
+        time = float(fields[time_at]) / 1000.0
+        if time < after_ns:
+            continue
+        row = (time, fields[instance_at].split(".dut.", 1)[-1], fields[check_at], fields[short_at])
+        (expected if SYNCHRONIZER_STAGE.search(row[1]) else other).append(row)
+    return expected, other
+
+
 # ============================================================================
 # TAP sequences
 # ============================================================================
 
-# Program words: kind [31:28], poll limit [27:8], TMS [4], TDI [3], TDO [1:0]
+# Program words: kind [31:28], poll limit or source line [27:8], TMS [4],
+# TDI [3], TDO [1:0]
 TAP_STEP = 0
 TAP_POLL = 1
 TAP_END_POLL = 2
@@ -116,33 +169,39 @@ TAP_DONE = 3
 TDO_CODES = {"0": 0, "1": 1, "x": 2, "z": 3}
 
 
+def tap_program(lines, where):
+    """Program words and the comment of each source line of a TAP sequence."""
+    words = []
+    comments = {}
+    in_poll = False
+    for number, raw in enumerate(lines, 1):
+        text, _, comment = raw.partition("#")
+        line = text.split()
+        if not line:
+            continue
+        if line[0] == "poll" and len(line) == 2 and line[1].isdigit() and not in_poll:
+            words.append(TAP_POLL << 28 | int(line[1]) << 8)
+            in_poll = True
+        elif line == ["end"] and in_poll:
+            words.append(TAP_END_POLL << 28)
+            in_poll = False
+        elif (len(line) == 3 and line[0] in ("0", "1") and line[1] in ("0", "1")
+              and line[2] in TDO_CODES):
+            words.append(TAP_STEP << 28 | number << 8 | int(line[0]) << 4 | int(line[1]) << 3
+                         | TDO_CODES[line[2]])
+            comments[number] = comment.strip()
+        else:
+            raise CheckError(f"{where}:{number}: cannot read '{raw.strip()}'")
+    if in_poll:
+        raise CheckError(f"{where}: poll without end")
+    words.append(TAP_DONE << 28)
+    return words, comments
+
+
 def read_tap_sequence(path):
     if not Path(path).is_file():
         raise CheckError(f"missing TAP sequence {path}")
-    words = []
-    in_poll = False
-    with open(path, encoding="utf-8") as handle:
-        for number, raw in enumerate(handle, 1):
-            line = raw.split("#", 1)[0].split()
-            where = f"{path}:{number}"
-            if not line:
-                continue
-            if line[0] == "poll" and len(line) == 2 and line[1].isdigit() and not in_poll:
-                words.append(TAP_POLL << 28 | int(line[1]) << 8)
-                in_poll = True
-            elif line == ["end"] and in_poll:
-                words.append(TAP_END_POLL << 28)
-                in_poll = False
-            elif (len(line) == 3 and line[0] in ("0", "1") and line[1] in ("0", "1")
-                  and line[2] in TDO_CODES):
-                words.append(TAP_STEP << 28 | int(line[0]) << 4 | int(line[1]) << 3
-                             | TDO_CODES[line[2]])
-            else:
-                raise CheckError(f"{where}: cannot read '{raw.strip()}'")
-    if in_poll:
-        raise CheckError(f"{path}: poll without end")
-    words.append(TAP_DONE << 28)
-    return words
+    return tap_program(Path(path).read_text(encoding="utf-8").splitlines(), path)
 
 
 def write_words(path, words):
@@ -184,8 +243,8 @@ def tap_player(prefix, program_path, length):
                 poll_ok = 1'b0;
               end else begin
                 tap_errors++;
-                if (tap_errors <= 10) begin
-                  $display("{prefix} tap step %0d tdo %b expected %b", tap_steps, tdo, expected);
+                if (tap_errors <= 20) begin
+                  $display("{prefix} tap line %0d tdo %b expected %b", word[27:8], tdo, expected);
                 end
               end
             end
@@ -232,339 +291,247 @@ def tap_player(prefix, program_path, length):
 """
 
 
-def model_list(models):
-    sources = []
-    for item in models:
-        sources.extend(item.split())
-    return sources
-
-
-# ============================================================================
-# Chain file
-# ============================================================================
-
-class Chain:
-    def __init__(self, index, scan_in, scan_out, length):
-        self.index = index
-        self.scan_in = scan_in
-        self.scan_out = scan_out
-        self.length = length
-        self.elements = []
-
-
-def read_chains(path):
-    if not Path(path).is_file():
-        raise CheckError(f"missing chain file {path}")
-    header = re.compile(r"^chain\s+(\d+)\s+(\S+)\s+(\S+)\s+(\d+)$")
-    flop = re.compile(r"^(\d+)\s+(pixel|core)\s+(rise|fall)\s+(\S+)$")
-    lockup = re.compile(r"^-\s+lockup\s+-\s+(\S+)$")
-    chains = []
-    with open(path, encoding="utf-8") as handle:
-        for number, raw in enumerate(handle, 1):
-            line = raw.strip()
-            if not line or line.startswith("#"):
-                continue
-            match = header.match(line)
-            if match:
-                chains.append(Chain(int(match.group(1)), match.group(2), match.group(3),
-                                    int(match.group(4))))
-                continue
-            if not chains:
-                raise CheckError(f"{path}:{number}: entry before the first chain line")
-            match = flop.match(line)
-            if match:
-                position = int(match.group(1))
-                count = sum(1 for element in chains[-1].elements if element[0] != "lockup")
-                if position != count + 1:
-                    raise CheckError(f"{path}:{number}: position {position} after {count}")
-                chains[-1].elements.append((match.group(2), match.group(3), match.group(4)))
-                continue
-            match = lockup.match(line)
-            if match:
-                chains[-1].elements.append(("lockup", None, match.group(1)))
-                continue
-            raise CheckError(f"{path}:{number}: cannot read '{line}'")
-    for chain in chains:
-        count = sum(1 for element in chain.elements if element[0] != "lockup")
-        if count != chain.length:
-            raise CheckError(f"chain {chain.index}: {count} registers listed, length {chain.length}")
-    return chains
-
-
-# ============================================================================
-# Shift model
-# ============================================================================
-
-# Each element captures on one clock edge: a register on its own, and the
-# lockup latch, open while its clock is low, on the edge opposite to the
-# register ahead of it. Cycles run: scan-in set, rising edge, strobe of
-# scan-out, falling edge.
-def element_edges(chain):
-    edges = []
-    previous = "rise"
-    for kind, edge, _ in chain.elements:
-        if kind == "lockup":
-            edge = "fall" if previous == "rise" else "rise"
-        edges.append(edge)
-        previous = edge
-    return edges
-
-
-def shift_model(edges, scan_in, load_cycle):
-    values = [None] * len(edges)
-    scan_out = []
-    load_state = None
-    for cycle, bit in enumerate(scan_in):
-        for edge in ("rise", "fall"):
-            before = [bit] + values[:-1]
-            values = [before[k] if edges[k] == edge else values[k] for k in range(len(edges))]
-            if edge == "rise":
-                scan_out.append(values[-1])
-                if cycle == load_cycle:
-                    load_state = list(values)
-    return scan_out, load_state
-
-
-def shift_cycles(edges):
-    """Clock pulses from the capture of a scan-in bit to its strobe at scan-out."""
-    start = 2
-    scan_in = [0] * (2 * len(edges) + 8)
-    scan_in[start] = 1
-    scan_out, _ = shift_model(edges, scan_in, -1)
-    for cycle, bit in enumerate(scan_out):
-        if bit == 1:
-            return cycle - start + 1
-    raise CheckError("shift model lost the marker bit")
-
-
-# Phases per chain: 0011 repeated, a walking one, a walking zero, a random
-# load that is checked register by register, and its unload. Each walking
-# bit enters a flushed chain, and each chain has its own offsets, so that a
-# chain that reaches another's scan-out shows.
-def scan_in_pattern(chain_index, longest, seed):
-    span = longest + 24
-    bits = [((cycle + chain_index) >> 1) & 1 for cycle in range(span)]
-    walk_one = len(bits) + span + 3 * chain_index
-    bits.extend([0] * (2 * span + 24))
-    bits[walk_one] = 1
-    walk_zero = len(bits) + span + 3 * chain_index
-    bits.extend([1] * (2 * span + 24))
-    bits[walk_zero] = 0
-    generator = random.Random(seed * 101 + chain_index)
-    bits.extend(generator.randint(0, 1) for _ in range(longest + 8))
-    load_cycle = len(bits) - 1
-    bits.extend(1 - (((cycle + chain_index) >> 1) & 1) for cycle in range(span))
-    return bits, walk_one, walk_zero, load_cycle
-
-
 # ============================================================================
 # Testbench
 # ============================================================================
 
-def bit_text(value):
-    return "x" if value is None else str(value)
+def port_declarations(ports):
+    lines = []
+    for name, (direction, width) in ports.items():
+        kind = "logic" if direction == "input" else "wire "
+        size = f"[{width - 1}:0] " if width else ""
+        lines.append(f"  {kind} {size}{name};")
+    return "\n".join(lines)
 
 
-def write_bench(work, chains, instances, patterns, tap_words):
-    cycles = len(patterns[0]["scan_in"])
-    chain_count = len(chains)
-    scan_in_rows = []
-    scan_out_rows = []
-    for cycle in range(cycles):
-        scan_in_rows.append("".join(str(patterns[i]["scan_in"][cycle])
-                                    for i in reversed(range(chain_count))))
-        scan_out_rows.append("".join(bit_text(patterns[i]["scan_out"][cycle])
-                                     for i in reversed(range(chain_count))))
-    (work / "scan_in.mem").write_text("\n".join(scan_in_rows) + "\n")
-    (work / "scan_out.mem").write_text("\n".join(scan_out_rows) + "\n")
-    write_words(work / "tap_scan.mem", tap_words)
+def write_bench(work, ports, instances, expansion, tap_words):
+    rows = expansion.rows
+    inputs = expansion.input_bits
+    clocks = expansion.clock_pins
+    (work / "drive.mem").write_text(
+        "".join("".join(row["drive"][bit] for bit in inputs) + "\n" for row in rows))
+    (work / "pulse.mem").write_text(
+        "".join("".join("1" if pin in row["pulse"] else "0" for pin in clocks) + "\n"
+                for row in rows))
+    (work / "sample.mem").write_text(
+        "".join(("1" if row["sample"] is not None else "0") + "\n" for row in rows))
+    write_words(work / "tap.mem", tap_words)
 
-    load_checks = []
-    for chain, pattern in zip(chains, patterns):
-        position = 0
-        for (kind, _, name), expected in zip(chain.elements, pattern["load_state"]):
-            if kind != "lockup":
-                position += 1
-            if expected is None:
-                continue
-            raw = instances[name][1]
-            load_checks.append(
-                f'    check_load({chain.index}, {position}, "{name}", '
-                f"dut.{verilog_name(raw)}.Q, 1'b{expected});")
-    load_cycle = patterns[0]["load_cycle"]
-    window = max(len(chain.elements) for chain in chains) + 24
-    walks = "\n".join(
-        f"    walk_one_at[{i}] = {p['walk_one']}; walk_zero_at[{i}] = {p['walk_zero']};"
-        for i, p in enumerate(patterns))
+    timing = {"input": 0.0, "fall": 0.0, "strobe": 0.0, "rise": 0.0, "period": 0.0}
+    timing.update(expansion.timing)
+    events = sorted([(timing["input"], "input"), (timing["fall"], "fall"),
+                     (timing["strobe"], "strobe"), (timing["rise"], "rise"),
+                     (timing["period"] - SAMPLE_BEFORE_END_NS, "sample")])
+    steps = []
+    now = 0.0
+    for time, event in events:
+        if time > now:
+            steps.append(f"      #({time - now:.3f});")
+            now = time
+        if event == "input":
+            steps.append("      {" + ", ".join(inputs) + "} = drive_rows[row];")
+        elif event in ("fall", "rise"):
+            level = "1'b0" if event == "fall" else "1'b1"
+            for index, pin in enumerate(clocks):
+                steps.append(f"      if (pulse_rows[row][{len(clocks) - 1 - index}]) "
+                             f"{pin} = {level};")
+        elif event == "strobe":
+            steps.append("      $fwrite(observed, \"%0d %b\\n\", row, {"
+                         + ", ".join(expansion.strobe_bits) + "});")
+        else:
+            steps.append("      if (sample_rows[row]) begin")
+            steps.append("        $fwrite(sampled, \"%0d %b\\n\", row, chain_q);")
+            steps.append("      end")
+    steps.append(f"      #({timing['period'] - now:.3f});")
+
+    registers = ",\n    ".join(f"dut.{verilog_name(instances[element.name][1])}.Q"
+                               for element in expansion.elements)
+    connections = ",\n    ".join(f".{name} ({name})" for name in ports)
+    tap_row = -1 if expansion.tap_row is None else expansion.tap_row
+
+    # Timing checks count from the last release of the chip reset
+    release_row = -1
+    for index in range(1, len(rows)):
+        if rows[index - 1]["drive"].get("rst_n") == "0" and rows[index]["drive"].get("rst_n") == "1":
+            release_row = index
+    total_ns = len(rows) * timing["period"] + (len(tap_words) * 40 + 100) * TCK_PERIOD_NS
+    initial = "".join(expansion.initial_drive[bit] for bit in inputs)
 
     bench = f"""`timescale 1ns/1ps
 
-module scan_shift_tb;
+module scan_test_tb;
 
-  localparam int  CHAINS     = {chain_count};
-  localparam int  CYCLES     = {cycles};
-  localparam int  LOAD_CYCLE = {load_cycle};
-  localparam int  WINDOW     = {window};
-  localparam real PERIOD     = {CLOCK_PERIOD_NS}.0;
-  localparam real TCK_HALF   = {TCK_PERIOD_NS / 2:.1f};
+  localparam int  ROWS     = {len(rows)};
+  localparam int  INPUTS   = {len(inputs)};
+  localparam int  CLOCKS   = {len(clocks)};
+  localparam int  ELEMENTS = {len(expansion.elements)};
+  localparam int  TAP_ROW  = {tap_row};
+  localparam int  RELEASE_ROW = {release_row};
+  localparam real TCK_HALF = {TCK_PERIOD_NS / 2:.1f};
 
-  logic        clk       = 1'b0;
-  logic        tck       = 1'b0;
-  logic        tms       = 1'b1;
-  logic        tdi       = 1'b0;
-  logic        trst_n    = 1'b0;
-  logic [7:0]  scan_in   = '0;
-  wire  [15:0] bp_data;
-  wire         bp_clk;
-  wire         bp_valid;
-  wire         spi_miso;
-  wire         tdo;
-
-  wire         clk_w       = clk;
-  wire         tck_w       = tck;
-  wire         tms_w       = tms;
-  wire         tdi_w       = tdi;
-  wire         trst_n_w    = trst_n;
-  wire  [23:0] vid_data_w  = {{16'd0, scan_in}};
-  wire         low_w       = 1'b0;
-  wire         high_w      = 1'b1;
+{port_declarations(ports)}
 
   monsaraz dut (
-    .vid_clk   (clk_w),
-    .vid_de    (low_w),
-    .vid_hsync (low_w),
-    .vid_vsync (low_w),
-    .vid_data  (vid_data_w),
-    .bp_clk    (bp_clk),
-    .bp_valid  (bp_valid),
-    .bp_data   (bp_data),
-    .bp_ready  (high_w),
-    .spi_sck   (low_w),
-    .spi_cs_n  (high_w),
-    .spi_mosi  (low_w),
-    .spi_miso  (spi_miso),
-    .tck       (tck_w),
-    .tms       (tms_w),
-    .tdi       (tdi_w),
-    .tdo       (tdo),
-    .trst_n    (trst_n_w),
-    .clk_core  (clk_w),
-    .rst_n     (high_w),
-    .test_mode (high_w),
-    .scan_en   (high_w)
+    {connections}
   );
 
-  logic [CHAINS-1:0] scan_in_rows  [CYCLES];
-  logic [CHAINS-1:0] scan_out_rows [CYCLES];
+  logic [INPUTS-1:0] drive_rows  [ROWS];
+  logic [CLOCKS-1:0] pulse_rows  [ROWS];
+  logic              sample_rows [ROWS];
 
-  initial $readmemb("{work / 'scan_in.mem'}", scan_in_rows);
-  initial $readmemb("{work / 'scan_out.mem'}", scan_out_rows);
+  initial $readmemb("{work / 'drive.mem'}", drive_rows);
+  initial $readmemb("{work / 'pulse.mem'}", pulse_rows);
+  initial $readmemb("{work / 'sample.mem'}", sample_rows);
 
-  // ==========================================================================
-  // TAP
-  // ==========================================================================
-{tap_player("scan-sim:", work / "tap_scan.mem", len(tap_words))}
-  // ==========================================================================
-  // Register checks after the load
-  // ==========================================================================
-
-  int load_errors [CHAINS];
-
-  task automatic check_load(int chain, int position, string name, logic value, logic expected);
-    if (value !== expected) begin
-      load_errors[chain]++;
-      if (load_errors[chain] <= 5) begin
-        $display("scan-sim: chain %0d position %0d %s holds %b, expected %b",
-                 chain, position, name, value, expected);
-      end
-    end
-  endtask
-
-  task automatic check_all_loads();
-{chr(10).join(load_checks)}
-  endtask
-
-  // ==========================================================================
-  // Shift
-  // ==========================================================================
-
-  int mismatches     [CHAINS];
-  int first_mismatch [CHAINS];
-  int walk_one_at    [CHAINS];
-  int walk_zero_at   [CHAINS];
-  int walk_one_seen  [CHAINS];
-  int walk_zero_seen [CHAINS];
-  int tdo_driven = 0;
+  // Chain elements in chain order, first chain first
+  wire [ELEMENTS-1:0] chain_q = {{
+    {registers}
+  }};
+{tap_player("scan-sim:", work / "tap.mem", len(tap_words))}
+  int observed;
+  int sampled;
 
   initial begin
-{walks}
-    for (int i = 0; i < CHAINS; i++) begin
-      mismatches[i] = 0;
-      first_mismatch[i] = -1;
-      walk_one_seen[i] = -1;
-      walk_zero_seen[i] = -1;
-      load_errors[i] = 0;
+    observed = $fopen("{work / 'observed.txt'}", "w");
+    sampled  = $fopen("{work / 'sampled.txt'}", "w");
+    {{{", ".join(inputs)}}} = {len(inputs)}'b{initial};
+    #(2.0 * TCK_HALF);
+
+    for (int row = 0; row < ROWS; row++) begin
+      if (row == TAP_ROW) begin
+        trst_n = 1'b1;
+        #(2.0 * TCK_HALF);
+        run_tap_program();
+        #(2.0 * TCK_HALF);
+        $display("scan-sim: tap steps %0d errors %0d", tap_steps, tap_errors);
+      end
+      if (row == RELEASE_ROW) begin
+        $display("scan-sim: reset released at %0.3f ns", $realtime);
+      end
+{chr(10).join(steps)}
     end
 
-    #(PERIOD);
-    trst_n = 1'b1;
-    #(PERIOD);
-    run_tap_program();
-    #(PERIOD);
-
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      scan_in = scan_in_rows[cycle];
-      #(PERIOD / 4.0);
-      clk = 1'b1;
-      #(PERIOD / 4.0);
-      for (int i = 0; i < CHAINS; i++) begin
-        if (scan_out_rows[cycle][i] !== 1'bx && bp_data[i] !== scan_out_rows[cycle][i]) begin
-          mismatches[i]++;
-          if (first_mismatch[i] < 0) begin
-            first_mismatch[i] = cycle;
-          end
-        end
-        if (cycle >= walk_one_at[i] && cycle < walk_one_at[i] + WINDOW && bp_data[i] === 1'b1
-            && walk_one_seen[i] < 0) begin
-          walk_one_seen[i] = cycle - walk_one_at[i] + 1;
-        end
-        if (cycle >= walk_zero_at[i] && cycle < walk_zero_at[i] + WINDOW && bp_data[i] === 1'b0
-            && walk_zero_seen[i] < 0) begin
-          walk_zero_seen[i] = cycle - walk_zero_at[i] + 1;
-        end
-      end
-      if (tdo !== 1'bz) begin
-        tdo_driven++;
-      end
-      if (cycle == LOAD_CYCLE) begin
-        check_all_loads();
-      end
-      #(PERIOD / 4.0);
-      clk = 1'b0;
-      #(PERIOD / 4.0);
-    end
-
-    $display("scan-sim: tap steps %0d errors %0d tdo_driven %0d", tap_steps, tap_errors, tdo_driven);
-    for (int i = 0; i < CHAINS; i++) begin
-      $display("scan-sim: chain %0d shift %0d %0d mismatches %0d first %0d load_errors %0d",
-               i, walk_one_seen[i], walk_zero_seen[i], mismatches[i], first_mismatch[i],
-               load_errors[i]);
-    end
-    $display("scan-sim: end");
+    $fclose(observed);
+    $fclose(sampled);
+    $display("scan-sim: end at %0.3f ns", $realtime);
     $finish;
   end
 
   initial begin
-    #({(cycles + 2000) * CLOCK_PERIOD_NS});
+    #({total_ns:.0f});
     $display("scan-sim: watchdog");
     $finish;
   end
 
 endmodule
 """
-    path = work / "scan_shift_tb.sv"
+    path = work / "scan_test_tb.sv"
     path.write_text(bench)
     return path
+
+
+# ============================================================================
+# Results
+# ============================================================================
+
+def read_rows(path, width):
+    """Lines of a row number and a bit string, by row."""
+    if not path.is_file():
+        raise CheckError(f"the bench wrote no {path.name}")
+    table = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2 or not fields[0].isdigit() or len(fields[1]) != width:
+            raise CheckError(f"cannot read '{line[:80]}' in {path.name}")
+        table[int(fields[0])] = fields[1].lower()
+    return table
+
+
+class ChainResult:
+    def __init__(self):
+        self.shift_compared = 0
+        self.shift_errors = 0
+        self.loaded = 0
+        self.load_errors = 0
+        self.response_compared = 0
+        self.response_unknown = 0
+        self.response_errors = 0
+        self.notes = []
+
+
+def compare(expansion, chains, pad_ports, observed, sampled):
+    """Compares every strobe and every register sample with the model."""
+    results = [ChainResult() for _ in chains]
+    out_chain = {pad_ports[chain.scan_out]: position for position, chain in enumerate(chains)}
+    element_chain = {}
+    for position, (chain, elements) in enumerate(zip(chains, expansion.chain_elements)):
+        registers = 0
+        for (kind, _, _), element in zip(chain.elements, elements):
+            registers += 0 if kind == "lockup" else 1
+            label = "lockup" if kind == "lockup" else f"position {registers}"
+            element_chain[element.index] = (position, label, element.name)
+    pin_errors = {}
+    missing_rows = 0
+
+    # Strobes
+    for index, row in enumerate(expansion.rows):
+        values = observed.get(index)
+        if values is None:
+            missing_rows += 1
+            continue
+        for bit, seen in zip(expansion.strobe_bits, values):
+            expected = row["expect"].get(bit, "x")
+            chain = out_chain.get(bit)
+            if isinstance(expected, tuple):
+                result = results[chain]
+                state = sampled.get(expansion.samples[expected[1]]["row"])
+                if state is None:
+                    missing_rows += 1
+                    continue
+                captured = state[expected[2]]
+                if captured not in "01":
+                    result.response_unknown += 1
+                    continue
+                result.response_compared += 1
+                if seen != captured:
+                    result.response_errors += 1
+                    if result.response_errors <= 3:
+                        result.notes.append(f"{row['call']}, cycle {index}: {bit} {seen}, "
+                                            f"captured {captured}")
+                continue
+            if expected == "x":
+                continue
+            if chain is not None:
+                result = results[chain]
+                result.shift_compared += 1
+                if seen != expected:
+                    result.shift_errors += 1
+                    if result.shift_errors <= 3:
+                        result.notes.append(f"{row['call']}, cycle {index}: {bit} {seen}, "
+                                            f"expected {expected}")
+            elif seen != expected:
+                pin_errors.setdefault(bit, []).append(index)
+
+    # Register states after each load
+    for sample in expansion.samples:
+        if sample["kind"] != "load":
+            continue
+        values = sampled.get(sample["row"])
+        if values is None:
+            missing_rows += 1
+            continue
+        for index, expected in enumerate(sample["state"]):
+            if not isinstance(expected, str) or expected == "x":
+                continue
+            chain, position, name = element_chain[index]
+            result = results[chain]
+            result.loaded += 1
+            if values[index] != expected:
+                result.load_errors += 1
+                if result.load_errors <= 3:
+                    result.notes.append(f"{sample['call']}: {position} {name} holds "
+                                        f"{values[index]}, expected {expected}")
+    return results, pin_errors, missing_rows
 
 
 # ============================================================================
@@ -572,29 +539,43 @@ endmodule
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Shifts patterns through every scan chain "
-                                     "of a stitched netlist and checks them at scan-out.")
+    parser = argparse.ArgumentParser(description="Runs the scan test sequence on a stitched "
+                                     "netlist and checks every chain at its scan-out and every "
+                                     "register after each load.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain file of the scan stitch")
-    parser.add_argument("--tap", required=True, help="TAP sequence run before the shift")
+    parser.add_argument("--sequence", required=True, help="scan test sequence")
     parser.add_argument("--models", nargs="+", required=True, help="cell, pad and SRAM models")
     parser.add_argument("--simulator", required=True,
-                        help="command with {files} and {top} in place of the file list and top")
+                        help="command with {files} and {top}, and {sdf}, {delays} and {checks} "
+                             "for a run with delays")
+    parser.add_argument("--sdf", help="delays of the netlist")
+    parser.add_argument("--corner", choices=["slow", "fast"], default="slow",
+                        help="the SDF's corner: slow takes its maximum, fast its minimum")
+    parser.add_argument("--check-columns", default="",
+                        help="columns of time, instance, check and shortfall in the "
+                             "simulator's timing-check report")
     parser.add_argument("--work", required=True)
     parser.add_argument("--chain-count", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=1200, help="seconds")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    for stale in ("observed.txt", "sampled.txt"):
+        (work / stale).unlink(missing_ok=True)
     try:
-        chains = read_chains(args.chains)
-        if sorted(chain.index for chain in chains) != list(range(args.chain_count)):
+        try:
+            sequence, chains, instances, ports, pad_ports, expansion = load(
+                args.sequence, args.chains, args.netlist, args.seed)
+        except SequenceError as failure:
+            raise CheckError(str(failure)) from None
+
+        # Chain file against the netlist
+        if [chain.index for chain in chains] != list(range(args.chain_count)):
             raise CheckError(f"chain file lists chains {[c.index for c in chains]}, "
                              f"expected 0 to {args.chain_count - 1}")
-        chains.sort(key=lambda chain: chain.index)
-        instances = read_instances(args.netlist)
         for chain in chains:
             if chain.scan_in != f"pad_vid_data_{chain.index}" or \
                chain.scan_out != f"pad_bp_data_{chain.index}":
@@ -609,91 +590,104 @@ def main():
         scanned = sum(1 for cell, _ in instances.values() if SCAN_FLOP.match(cell))
         listed = sum(chain.length for chain in chains)
 
-        edges = [element_edges(chain) for chain in chains]
-        expected_shift = [shift_cycles(chain_edges) for chain_edges in edges]
-        longest = max(expected_shift)
-        patterns = []
-        for chain, chain_edges in zip(chains, edges):
-            scan_in, walk_one, walk_zero, load_cycle = scan_in_pattern(chain.index, longest, args.seed)
-            scan_out, load_state = shift_model(chain_edges, scan_in, load_cycle)
-            patterns.append({"scan_in": scan_in, "scan_out": scan_out, "load_state": load_state,
-                             "walk_one": walk_one, "walk_zero": walk_zero,
-                             "load_cycle": load_cycle})
-
-        tap_words = read_tap_sequence(args.tap)
-        bench = write_bench(work, chains, instances, patterns, tap_words)
+        tap_words, tap_comments = tap_program(expansion.tap_lines, f"{args.sequence} (TAP)")
+        bench = write_bench(work, ports, instances, expansion, tap_words)
         sources = model_list(args.models) + [args.netlist, str(bench)]
-        output = simulate(args.simulator, sources, "scan_shift_tb", work, args.timeout, "scan_sim.log")
+        output = simulate(args.simulator, sources, "scan_test_tb", work, args.timeout,
+                          "scan_sim.log", args.sdf, "max" if args.corner == "slow" else "min")
         own, problems = bench_lines(output, "scan-sim:")
+        observed = read_rows(work / "observed.txt", len(expansion.strobe_bits))
+        sampled = read_rows(work / "sampled.txt", len(expansion.elements))
+        results, pin_errors, missing_rows = compare(expansion, chains, pad_ports, observed, sampled)
+        reset_ns = 0.0
+        for line in own:
+            match = re.match(r"^reset released at ([0-9.]+) ns$", line)
+            if match:
+                reset_ns = float(match.group(1))
+        synchronizer_checks, other_checks = (
+            timing_violations(work, reset_ns, args.check_columns.split()) if args.sdf else ([], []))
+        annotation = sdf_coverage(args.sdf, instances) if args.sdf else []
     except CheckError as failure:
         print(f"scan-sim: FAIL: {failure}")
         return 1
 
-    # Results
-    results = {}
+    # TAP and bench lines
     tap_ok = False
     ended = False
     notes = []
     unparsed = []
-    chain_line = re.compile(r"^chain (\d+) shift (-?\d+) (-?\d+) mismatches (\d+) first (-?\d+) "
-                            r"load_errors (\d+)$")
-    tap_line = re.compile(r"^tap steps (\d+) errors (\d+) tdo_driven (\d+)$")
     for line in own:
-        match = chain_line.match(line)
+        match = re.match(r"^tap steps (\d+) errors (\d+)$", line)
         if match:
-            results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+            tap_ok = int(match.group(1)) > 0 and match.group(2) == "0"
             continue
-        match = tap_line.match(line)
+        if re.match(r"^(end|reset released) at [0-9.]+ ns$", line):
+            ended = ended or line.startswith("end")
+            continue
+        match = re.match(r"^tap line (\d+) tdo", line)
         if match:
-            tap_ok = int(match.group(1)) > 0 and match.group(2) == "0" and match.group(3) == "0"
-            if not tap_ok:
-                notes.append(f"TAP: {line}")
-            continue
-        if line == "end":
-            ended = True
-            continue
-        if not TAP_NOTE.match(line) and not LOAD_NOTE.match(line):
+            line = f"{line} ({tap_comments.get(int(match.group(1)), '')})"
+        elif not TAP_NOTE.match(line):
             unparsed.append(line)
         notes.append(line)
 
+    # Report
     print(f"scan-sim: netlist {args.netlist}")
+    print(f"scan-sim: chains {args.chains}")
+    print(f"scan-sim: sequence {args.sequence}, {len(expansion.rows)} cycles of "
+          f"{sequence.timing['period']:g} ns")
+    if args.sdf:
+        print(f"scan-sim: delays {args.sdf}, {args.corner} corner")
+        for line in annotation:
+            print(f"scan-sim: {line}")
+    else:
+        print("scan-sim: no delays, cell models untimed")
     print(f"scan-sim: {listed} registers on chains, {scanned} scan flops in the netlist")
-    print(f"{'chain':>5}  {'length':>6}  {'shift':>5}  {'seen 1':>6}  {'seen 0':>6}  "
-          f"{'mismatches':>10}  {'load errors':>11}  result")
+    print(f"{'chain':>5}  {'length':>6}  {'shifted':>7}  {'errors':>6}  {'loaded':>6}  "
+          f"{'errors':>6}  {'response':>8}  {'unknown':>7}  {'errors':>6}  result")
     failed = 0
-    for chain, shift in zip(chains, expected_shift):
-        result = results.get(chain.index)
-        if result is None:
-            print(f"{chain.index:>5}  {chain.length:>6}  {shift:>5}  {'-':>6}  {'-':>6}  "
-                  f"{'-':>10}  {'-':>11}  FAIL (no result)")
-            failed += 1
-            continue
-        seen_one, seen_zero, mismatches, first, load_errors = result
-        passed = (seen_one == shift and seen_zero == shift and mismatches == 0
-                  and load_errors == 0 and shift == chain.length)
+    for chain, result in zip(chains, results):
+        passed = (result.shift_compared > 0 and result.shift_errors == 0 and result.loaded > 0
+                  and result.load_errors == 0 and result.response_errors == 0)
         failed += 0 if passed else 1
-        verdict = "pass" if passed else "FAIL"
-        if mismatches:
-            verdict += f" (first mismatch in cycle {first})"
-        print(f"{chain.index:>5}  {chain.length:>6}  {shift:>5}  {seen_one:>6}  {seen_zero:>6}  "
-              f"{mismatches:>10}  {load_errors:>11}  {verdict}")
+        print(f"{chain.index:>5}  {chain.length:>6}  {result.shift_compared:>7}  "
+              f"{result.shift_errors:>6}  {result.loaded:>6}  {result.load_errors:>6}  "
+              f"{result.response_compared:>8}  {result.response_unknown:>7}  "
+              f"{result.response_errors:>6}  {'pass' if passed else 'FAIL'}")
+    for chain, result in zip(chains, results):
+        for note in result.notes:
+            print(f"scan-sim: chain {chain.index}: {note}")
+    for bit, rows in pin_errors.items():
+        print(f"scan-sim: {bit} differs in {len(rows)} cycles, first {rows[0]}")
     for note in notes:
         print(f"scan-sim: {note}")
     for line in problems[:10]:
         print(f"scan-sim: simulator reported: {line}")
+    if args.sdf:
+        print(f"scan-sim: timing-check violations after reset: {len(other_checks)}, "
+              f"and {len(synchronizer_checks)} at synchronizer first stages")
+        for time, instance, check, short in (other_checks + synchronizer_checks)[:10]:
+            print(f"scan-sim: {check} at {time:.3f} ns on {instance}, short by {short} ps")
+
     reasons = []
     if failed:
         reasons.append(f"{failed} of {len(chains)} chains failed")
     if listed != scanned:
         reasons.append(f"{scanned - listed} scan flops are on no chain")
     if not tap_ok:
-        reasons.append("the TAP sequence failed or TDO was driven during the shift")
+        reasons.append("the TAP sequence failed")
+    if pin_errors:
+        reasons.append(f"{len(pin_errors)} other compared pins differ")
+    if missing_rows:
+        reasons.append(f"{missing_rows} cycles or samples were not written by the bench")
     if problems:
         reasons.append("the simulator reported problems")
     if not ended:
         reasons.append("the bench did not reach its end")
     if unparsed:
         reasons.append(f"{len(unparsed)} bench lines not understood")
+    if other_checks or synchronizer_checks:
+        reasons.append("timing checks were violated")
     if reasons:
         print(f"scan-sim: FAIL: {', '.join(reasons)}")
         return 1
