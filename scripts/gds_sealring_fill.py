@@ -33,6 +33,15 @@ SLIT = 24
 METAL_FILL = [(2.0, 2.0, 3.4, 3.4), (1.0, 1.0, 1.6, 1.6)]
 METAL2_FILL = [(2.0, 2.0, 2.42, 2.42), (1.0, 1.0, 1.42, 1.42)]
 GATPOLY_FILL = [(5.0, 4.2, 5.8, 5.0)]
+# Activ fill with GatPoly fill across it, as in a transistor: Activ 3.6 x
+# 5.0 um under GatPoly 4.4 x 4.2 um, which overhangs it by 0.4 um on either
+# side, on a 5.2 x 6.0 um lattice (0.8 um between GatPoly, 1.6 and 1.0 um
+# between Activ)
+CROSS_FILL = ((3.6, 5.0), (4.4, 4.2), (5.2, 6.0))
+
+# Activ fill keeps this far from a bond pad's outline: the kit asks 11.2 um
+# from the pad opening, which starts 2.135 um inside the bond pad
+BOND_PAD_KEEP = 9.1
 
 # Minimum global densities of the kit's density deck, in percent
 DENSITY_LIMITS = {"Activ": (ACTIV, 35.0, 55.0), "GatPoly": (GATPOLY, 15.0, 100.0),
@@ -171,8 +180,12 @@ def main():
     # under 25 %. Vias and the seal ring are no cells here.
     outlines = db.Region()
     blocks = db.Region()
+    bond_pads = db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
+        if name.startswith("bondpad_"):
+            bond_pads.insert(instance.bbox())
+            continue
         if not (name.startswith("sg13g2_") or name.startswith("RM_IHPSG13")):
             continue
         box = instance.bbox()
@@ -182,6 +195,7 @@ def main():
     outlines.merge()
     blocks.merge()
     feol_blocked = outlines.sized(um(2.0))
+    bond_keep = bond_pads.merged().sized(um(BOND_PAD_KEEP))
 
     patterns = {}
     for name, number in METALS.items():
@@ -190,6 +204,13 @@ def main():
                           for index, (w, h, px, py) in enumerate(shapes)]
     gatpoly_cells = [(fill_cell(layout, "fill_GatPoly", GATPOLY, um(w), um(h)), um(px), um(py))
                      for w, h, px, py in GATPOLY_FILL]
+    (activ_w, activ_h), (poly_w, poly_h), (cross_px, cross_py) = CROSS_FILL
+    cross = layout.create_cell("fill_ActivGatPoly")
+    cross.shapes(layer(layout, ACTIV, FILLER)).insert(
+        db.Box(um((poly_w - activ_w) / 2), 0, um((poly_w + activ_w) / 2), um(activ_h)))
+    cross.shapes(layer(layout, GATPOLY, FILLER)).insert(
+        db.Box(0, um((activ_h - poly_h) / 2), um(poly_w), um((activ_h + poly_h) / 2)))
+    cross_cells = [(cross, um(cross_px), um(cross_py))]
 
     # Fill tile by tile, on one lattice for the whole die. Each tile is shrunk
     # by half the largest spacing, so that fill of neighbouring tiles, which
@@ -197,7 +218,7 @@ def main():
     tile = um(arguments.tile)
     origin = die.p1
     margin = um(0.6)
-    counts = dict.fromkeys(list(METALS) + ["GatPoly"], 0)
+    counts = dict.fromkeys(list(METALS) + ["Activ", "GatPoly"], 0)
     for x in range(die.left, die.right, tile):
         for y in range(die.bottom, die.top, tile):
             box = db.Box(x, y, min(x + tile, die.right), min(y + tile, die.top))
@@ -207,7 +228,7 @@ def main():
             grow = db.Box(box.left - um(5), box.bottom - um(5), box.right + um(5), box.top + um(5))
 
             # Metal fill, 0.42 um from drawn metal, 1 um from TRANS
-            trans = shapes_in(layout, top, TRANS, 0, grow).sized(um(1.0))
+            trans = shapes_in(layout, top, TRANS, 0, grow).sized(um(1.2))
             for name, number in METALS.items():
                 blocked = shapes_in(layout, top, number, 0, grow).sized(um(0.42))
                 blocked += shapes_in(layout, top, number, NOFILL, grow)
@@ -224,10 +245,17 @@ def main():
             if free.is_empty():
                 continue
 
-            # GatPoly fill everywhere that no cell stands, and no Activ fill:
-            # the cells' own diffusion keeps Activ inside its limits, while
-            # GatPoly fell under its 15% with fill round the core alone
-            counts["GatPoly"] += fill_tile(top, free, gatpoly_cells, origin, margin)
+            # Activ and GatPoly fill wherever no cell stands and no bond pad
+            # is near, since the pad ring and its bond pads leave the die
+            # under the 35% of Activ and 15% of GatPoly that the cells give
+            # the core. The crosses lie on one lattice, so crosses of
+            # neighbouring tiles keep their spacing. Near the bond pads, where
+            # Activ may not go, GatPoly fill alone, 1.1 um clear of the
+            # crosses.
+            activ_free = free - bond_keep
+            counts["Activ"] += fill_tile(top, activ_free, cross_cells, origin, margin)
+            gatpoly_free = (free & bond_keep.sized(-um(1.1))) - bond_pads.sized(um(2.0))
+            counts["GatPoly"] += fill_tile(top, gatpoly_free, gatpoly_cells, origin, margin)
 
     print("gds_sealring_fill: fill shapes " + ", ".join(f"{name} {count}" for name, count in counts.items()))
 
