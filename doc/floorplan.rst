@@ -302,3 +302,47 @@ density_<lane>          Placed cell area in the channel of the red, green, blue 
 density_column_gap      Placed cell area in the column gap of section 3, as a
                         percentage of the gap, beside the gap's placement limit.
 ======================  =============================================================
+
+7 Clock Trees
+=============
+
+``clk_core`` enters at ``pad_clk_core``, position 11 of the south side,
+which lies below the south band of the core. The tree's root inverter stands
+at the core's south edge right above the pad (die x 1,160 um, y 359 um), so
+the clock crosses no part of the core before the tree starts. From there the
+tree builder lays a balanced tree of inverter pairs: the first eight levels
+are single ``sg13g2_inv_16`` and ``inv_8`` stages that branch in two at
+each level towards the quarters of the core, and the lower levels fan out
+through smaller inverters and buffers, eight loads at most each, to about
+800 leaf drivers. About 24 cell stages separate the pad from a register, and
+the 56 clock gates of the design sit in the lowest levels, one to five
+stages above their registers. The tree is built with a skew target of 0.2 ns, clusters of eight
+and buffers at most 160 um apart.
+
+The ten SRAM clock groups are taken off the tree before it is built and hung
+afterwards on the nearest tree net of the right polarity whose arrival lies
+0.15 to 0.45 ns ahead of the mean register arrival at the slow corner. The
+macros are thus clocked early, which gives the error buffer's read path that
+time and lowers the hold repair at the SRAM inputs. ``clk_pix`` enters at
+``pad_vid_clk`` in the northwest corner and drives the 225 capture
+registers there, and ``tck`` drives the 51 registers of the TAP. The
+divided clocks ``clk_half`` and ``clk_half_q`` branch from ``clk_core``
+after their divider registers and drive only the bitplane port registers.
+
+The following table gives the skew and insertion delay of each clock at the
+slow corner with sign-off's parasitics, as ``scripts/check_clocks.tcl``
+measures them, against the project's own limits.
+
+===============  ======  ===========  ===========  ===============  ===============
+Clock            Sinks   Skew (ns)    Limit (ns)   Insertion (ns)   Limit (ns)
+===============  ======  ===========  ===========  ===============  ===============
+``clk_core``     4,146   0.590        1.100        2.677            3.333
+``clk_pix``      226     0.456        1.577        1.041            10.774
+``tck``          51      0.009        4.000        1.664            40.000
+``clk_half``     3       0.016        0.667        3.340            6.666
+``clk_half_q``   20      0.007        0.667        3.644            6.666
+===============  ======  ===========  ===========  ===============  ===============
+
+At W = 64 the same tree drove 7,918 sinks and missed both own limits of
+``clk_core`` (1.117 ns skew, 3.556 ns insertion). At W = 16 the tree has
+about half the sinks, and both limits hold with margin.

@@ -36,9 +36,12 @@ Liberty per corner            ``make views``            ``build/views/monsaraz_s
 SPEF per corner               ``make views``            ``build/views/monsaraz_slow.spef``, ``_typ``, ``_fast``
 SDC per mode                  ``make views``            ``build/views/monsaraz_func.sdc``, ``_shift``, ``_bist``, ``_tap``
 Scan chain definitions        ``make views``            ``build/views/monsaraz_scan_chains.txt``
+Scan test sequence            none                      ``tests/cases/scan_test.seq``
+Scan tester cycles            ``make views``            ``build/views/monsaraz_scan_test.seq``
 TAP sequence for scan         none                      ``tests/cases/tap_scan.seq``
 TAP sequence for BIST         none                      ``tests/cases/tap_bist.seq``
-Pad list                      none                      section 3 of these notes
+SDF, slow and fast            ``make sdf``              ``build/layout/5_final_slow.sdf``, ``_fast``
+Pad list                      ``make pad-list``         section 3 of these notes (``doc/pad_list.rst``)
 ============================  ========================  ================================================
 
 ``make views`` runs the layout through to the final database and the GDS
@@ -50,9 +53,11 @@ released commit.
 
 The scan chain file lists each chain with its scan-in and scan-out pad and
 length, then every register in shift order with its domain and clock edge.
-The TAP sequences give one ``tck`` cycle a line and are described in
-Monsaraz-FSC Test Sequences, section 2. ``make scan-sim`` and
-``make netlist-bist-sim`` run them on the layout netlist.
+The scan test sequence and the TAP sequences, and the tester cycles written
+from them, are described in Monsaraz-FSC Test Sequences. ``make scan-sim``
+and ``make netlist-bist-sim`` apply them to the final netlist, and
+``make scan-sim-sdf`` and ``make netlist-bist-sim-sdf`` do the same with the
+final layout's delays.
 
 2.1 View Generation
 -------------------
@@ -492,10 +497,9 @@ follows:
 
 One load takes as many 40 ns cycles as the longest chain has registers, as
 given in the scan chain file. Test patterns are not part of this delivery.
-The gate-level scan run applies inputs 10 ns before the rising edge and
-strobes the outputs 10 ns after it (Monsaraz-FSC Test Sequences, section 3).
-That cycle is not the one that the shift-mode constraints time, so a tester
-program must follow the constraints.
+The scan test sequence writes this procedure out cycle by cycle, with the
+cycle timing of the shift-mode constraints (Monsaraz-FSC Test Sequences,
+section 4), and the gate-level scan runs apply that sequence as it stands.
 
 8 Memory BIST
 =============
@@ -521,7 +525,8 @@ steps, with every data register shifted least significant bit first:
 5. Load instruction 1001 and shift 12 bits. A pass reads 0x003. A fail bit
    set in bits 11 to 2 names the failing macro: the input FIFO, the error
    buffer, then the band buffers red 0, red 1, green 0, green 1, blue 0,
-   blue 1, white 0 and white 1.
+   blue 1, white 0 and white 1. Monsaraz-FSC Test Sequences, section 5.2,
+   gives the expected status for a good die and for each failing macro.
 
 6. Apply ``rst_n`` before returning to operation, because the video path is
    undefined while a march runs.
