@@ -83,15 +83,17 @@ testbench's run list.
      - With the die fixed by the pads, W chosen by cell count can move the
        starting utilization off 52%.
      - medium
-     - W is still chosen by cell count; the utilization that follows is
-       reported against 52%, and the die does not move.
-     - runs/ record of the first synthesis and placement for each W.
+     - W was first chosen by cell count, with the utilization reported
+       against 52%. Revised by R10: W is now chosen by the starting
+       utilization.
+     - runs/ record of the first synthesis and placement for each W, and the
+       width record of R10.
    * - R9
      - The locked cell ceiling is twice the estimate.
      - medium
-     - No change: the ceiling allows for synthesis settings; the count is held
-       to 31,000 by the project's own report at each synthesis.
-     - README cell count against 31,000 from each synthesis run.
+     - No change: the ceiling allows for synthesis settings. Since R10 the
+       count at the chosen width replaces the 31,000 estimate.
+     - README cell count from the synthesis of the released commit.
    * - C1
      - A 10 us ``bp_ready`` stall overflows the 256-word FIFO while the video
        port cannot stop, and a short or joined line would reach the port.

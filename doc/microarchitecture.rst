@@ -234,7 +234,7 @@ arrives, for a group that does not wait.
 Event               Cycle                   Note
 ==================  ======================  ====================================================
 first write         c+3                     ``wr_en`` high, plane 0 of word 0
-last write          c+2+6 x ceil(W/32)      c+14 at W = 64
+last write          c+2+6 x ceil(W/32)      c+8 at W = 16
 ==================  ======================  ====================================================
 
 ``line_done`` comes one cycle after the last write of the line and
@@ -414,7 +414,7 @@ pin register.
 =============
 
 Every clock gate is a ``crg_clock_gate`` with ``gate_test`` on its test
-enable. The following table lists them all. At W = 64 there are 200.
+enable. The following table lists them all. At W = 16 there are 56.
 
 ==================================================  =========  ==========================================================
 Instance                                            Count      Gated registers and enable

@@ -114,28 +114,30 @@ only through the wrappers ``crg_sync2``, ``crg_clock_gate``, ``crg_clock_mux``,
 ---------------------
 
 The transposer's parameter ``XPOSE_WIDTH`` (W) is a multiple of 16 from 16 to
-64 and is set to 64. The transposer collects W pixels into a group and writes
+64 and is set to 16. The transposer collects W pixels into a group and writes
 every bitplane of the group into the band buffer as ceil(W/32) whole words,
 with the bit mask selecting the half-words that belong to the group. Every
 group writes all 6 x ceil(W/32) words, padded with zeros beyond the line, so
-a group takes 12 writes at W = 64. Throughput does not depend on W.
+a group takes 6 writes at W = 16. Throughput does not depend on W.
 
-W was chosen by trial synthesis, as the width whose cell count comes nearest
-the planned 31,000 cells without exceeding it. The following table gives the
-trial counts.
+The pads fix the die, so W is what absorbs area. It is set so that the
+starting utilization (every placed standard cell and the ten macros over the
+core area, after the scan swap and placement repair and before the clock
+tree) comes nearest 52%, the wider width taken on a tie within half a point.
+The following table gives the trial of each width with the floorplan of the
+2,160 um die.
 
-=====  ==============
-W      Cells
-=====  ==============
-16     16,647
-32     19,265
-48     22,292
-64     24,613
-=====  ==============
+=====  ===============  ========================
+W      Cells            Starting utilization (%)
+=====  ===============  ========================
+16     16,840           51.8
+32     19,667           57.0
+64     25,265           67.1
+=====  ===============  ========================
 
-The count stays below 31,000 and is reported as it is. At W = 64 the
-corner-turn registers do not fit in the channels of the band-buffer array
-and are placed west of it.
+The cells are the standard cells of the synthesized netlist. The earlier
+estimate of 31,000 cells is replaced by the count at W = 16. At W = 16 the
+corner-turn registers fit in the channels of the band-buffer array.
 
 3.3 FIFO Word
 -------------
@@ -449,9 +451,9 @@ march.
 
 The following table gives the planned standard-cell count of each unit.
 The figures are estimates made before synthesis, with the transposer at
-W = 32. The design uses W = 64, which adds about 5,300 cells against the
-trial count at W = 32 (section 3.2). The synthesis report gives the actual
-counts.
+W = 32, and add up to about 30,100. The design uses W = 16, and its
+synthesized netlist holds 16,840 standard cells, which replace the estimate
+(section 3.2). The synthesis report gives the count of each unit.
 
 ==============================  ==============
 Unit                            Cells
