@@ -221,6 +221,17 @@ views: $(LAYOUT_DIR)/5_final.gds $(LAYOUT_DIR)/5_final.def
 	$(call logged,$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl,$(VIEWS_DIR)/views.log)
 	cp $(LAYOUT_DIR)/5_final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp $(LAYOUT_DIR)/scan_chains.txt $(VIEWS_DIR)/$(TOP)_scan_chains.txt
+	python3 scripts/scan_sequence.py --sequence tests/cases/scan_test.seq --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --netlist $(LAYOUT_DIR)/5_final.v --out $(VIEWS_DIR)/$(TOP)_scan_test.seq
+
+# Layout picture of the README and the close views of the north supply
+# pads for the sign-off record, from the final layout
+STRAP_PICTURE ?= runs/signoff_final_strap
+.PHONY: pictures
+pictures: $(LAYOUT_DIR)/5_final.def
+	env LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=$< PICTURE_PNG=doc/layout.png \
+	  STRAP_VDD_PNG=$(STRAP_PICTURE)_vdd_n.png STRAP_VSS_PNG=$(STRAP_PICTURE)_vss_n.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # Pad list of the integration notes, from the final layout
 .PHONY: pad-list
@@ -283,6 +294,9 @@ early: $(LAYOUT_DIR)/2_place.def
 # Gate-level scan, X-propagation and memory BIST runs
 -include scripts/tests.mk
 
+# Equivalence proofs of surviving mutants
+-include tools/mutants.mk
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -325,7 +339,8 @@ signoff:
 .PHONY: own-checks check-clocks check-hold
 own-checks:
 	status=0; \
-	for check in equivalence floorplan-check check-clocks check-hold scan-sim xprop-sim netlist-bist-sim check-views; do \
+	for check in equivalence floorplan-check check-clocks check-hold scan-sim xprop-sim netlist-bist-sim \
+	    scan-sim-sdf netlist-bist-sim-sdf check-views; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status

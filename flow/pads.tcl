@@ -56,6 +56,7 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$::plan(io_fillers)
 }
 connect_by_abutment
+place_io_terminals */pad
 
 # Bond pads against the outer edge of every signal and supply pad
 set bonded {}
@@ -66,23 +67,44 @@ foreach inst [dict values $pad_insts] {
 }
 place_bondpad -bond $::plan(bond_pad) \
   -offset [list $::plan(bond_pad_inset) [expr {-$::plan(bond_pad_size)}]] $bonded
-place_io_terminals */pad
 
-# Each port is drawn on the bond pad's top layer; it moves down to the pad
-# pin's Metal5 shape at the same place, since signals stay on Metal1 to
-# Metal5 and the pad cell joins its layers itself
+# Each port is drawn on the pad pin's and the bond pad's top layer. It keeps
+# only the pad pin's shape, on Metal5 at the same place, since the detailed
+# router takes one pin a port, signals stay on Metal1 to Metal5, and the pad
+# cell joins its layers itself.
+proc inside_pad {box} {
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isPad]} {
+      continue
+    }
+    set pad [$inst getBBox]
+    if {[$box xMin] >= [$pad xMin] && [$box xMax] <= [$pad xMax] \
+        && [$box yMin] >= [$pad yMin] && [$box yMax] <= [$pad yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Supply ports keep a pin on each of their bond pads, which no router reads.
 set port_layer [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [[block] getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  set boxes {}
   foreach bpin [$bterm getBPins] {
-    set boxes {}
     foreach box [$bpin getBoxes] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$supply || [inside_pad $box]} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
     odb::dbBPin_destroy $bpin
+  }
+  if {!$supply && [llength $boxes] != 1} {
+    error "pads: port [$bterm getName] has [llength $boxes] pad pin shapes, not 1"
+  }
+  foreach box $boxes {
     set moved [odb::dbBPin_create $bterm]
-    foreach box $boxes {
-      odb::dbBox_create $moved $port_layer {*}$box
-    }
+    odb::dbBox_create $moved $port_layer {*}$box
     $moved setPlacementStatus FIRM
   }
 }
