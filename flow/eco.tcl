@@ -149,7 +149,7 @@ if {$signoff_spef} {
   }
   puts "eco: parasitics from $parasitics_dir"
 } else {
-  extract_parasitics -ext_model_file $rules_file -allow_connection_faults
+  extract_parasitics -ext_model_file $rules_file -for_timing
   puts "eco: no current sign-off SPEF, parasitics extracted with $rules_file"
 }
 timing_summary "eco start"
@@ -240,7 +240,7 @@ while {[misses] && $round < $eco_rounds && [miss_state] ne $last_state} {
     detailed_route_eco $drc_file
   }
 
-  extract_parasitics -ext_model_file $rules_file -allow_connection_faults
+  extract_parasitics -ext_model_file $rules_file -for_timing
   timing_summary "eco round $round"
 }
 
@@ -265,7 +265,7 @@ puts "eco: [check_antennas -report_file $::report_dir/5_eco_antennas.rpt] antenn
 
 save_stage 5_final
 write_verilog -remove_cells $fill_cells $::layout_dir/5_final.v
-extract_parasitics -ext_model_file $rules_file -allow_connection_faults
+extract_parasitics -ext_model_file $rules_file -for_timing
 write_spef $::layout_dir/5_final.spef
 read_spef -corner slow $::layout_dir/5_final.spef
 read_spef -corner fast $::layout_dir/5_final.spef
