@@ -14,6 +14,7 @@ EQ_DIR     := $(BUILD)/equiv
 CI_DIR     := $(BUILD)/ci
 CONFIG     := signoff/monsaraz.toml
 SIGNOFF    := signoff
+SIGNOFF_JOBS ?= 12
 
 include tools/flow.mk
 
@@ -330,7 +331,7 @@ signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
