@@ -6,6 +6,8 @@
 # Usage: eqcheck.sh NETLIST OUT_DIR CONSTANTS
 #   CONSTANTS is a list such as "scan_en=0 test_mode=0".
 #   EQ_FILES names the RTL file list, EQ_STAGES the stages of synthesis.
+#   EQ_RESET, a list such as "rst_n=0 trst_n=0", limits the claim to the
+#   states after that reset, held for EQ_RESET_CYCLES ticks (default 4).
 
 set -euo pipefail
 
@@ -95,6 +97,11 @@ for pair in $constants; do
   const_map+="${const_map:+, }${pair%%=*}: ${pair#*=}"
 done
 
+reset_map=""
+for pair in ${EQ_RESET:-}; do
+  reset_map+="${reset_map:+, }${pair%%=*}: ${pair#*=}"
+done
+
 clock_list=""
 for clock in $EQ_CLOCKS; do
   clock_list+="${clock_list:+, }'$clock'"
@@ -118,6 +125,7 @@ done
   echo "clock: [$clock_list]"
   echo "control_rule: off"
   [[ -n $const_map ]] && echo "constants: {$const_map}"
+  [[ -n $reset_map ]] && echo "reset: {$reset_map}" && echo "reset_cycles: ${EQ_RESET_CYCLES:-4}"
   [[ -n $hints ]] && echo "$hints"
   echo "threads: $EQ_THREADS"
   echo "budget_wall_s: $EQ_BUDGET_S"
