@@ -331,12 +331,13 @@ after their divider registers and drive only the bitplane port registers.
 
 The following table gives the skew and insertion delay of each clock at the
 slow corner with sign-off's parasitics, as ``scripts/check_clocks.tcl``
-measures them, against the project's own limits.
+measured them in the release run (``runs/signoff_release.rst``), against the
+project's own limits.
 
 ===============  ======  ===========  ===========  ===============  ===============
 Clock            Sinks   Skew (ns)    Limit (ns)   Insertion (ns)   Limit (ns)
 ===============  ======  ===========  ===========  ===============  ===============
-``clk_core``     4,146   0.590        1.100        2.677            3.333
+``clk_core``     4,146   0.591        1.100        2.679            3.333
 ``clk_pix``      226     0.456        1.577        1.041            10.774
 ``tck``          51      0.009        4.000        1.664            40.000
 ``clk_half``     3       0.016        0.667        3.340            6.666

@@ -136,7 +136,9 @@ unchanged and 41 setup endpoints untimed. The check failed on both.
 The following table gives the slack of the views on the first layout of the
 2,160 um die, against a sign-off run of the slack check on the same DEF.
 Every endpoint agreed to within 0.1 ps, and the typical corner, run as well,
-agreed in the same way.
+agreed in the same way. The release run's layout has the same slack in every
+mode and corner, and ``make check-views`` passed there too
+(``runs/signoff_release.rst``).
 
 ======  ======  ================  ================  ================
 Mode    Corner  Setup WNS (ns)    Hold WNS (ns)     Endpoints timed

@@ -32,6 +32,10 @@ route_array_gap, final      4_route          -0.78      -0.80       -0.69   0   
 signoff_run1                sign-off         -1.65      --          -1.56   0         1      1,448,887
 signoff_run2                sign-off         -0.02      --          -1.33   0         1      1,451,786
 signoff_run3                sign-off         +0.79      0.00        +0.07   0         0      1,455,611
+xpose_width_util., W = 16   2_place          -1.84      -28.20      --      --        --     1,087,509
+xpose_width_util., W = 32   2_place          -2.23      -28.47      --      --        --     1,196,349
+signoff_bonded_first        sign-off         +0.048     0.00        +0.070  0         0      1,104,347
+signoff_release             sign-off         +0.871     0.00        +0.076  0         0      1,109,440
 ==========================  ===============  =========  ==========  ======  ========  =====  ===============
 
 Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
@@ -44,15 +48,20 @@ the clock tree and routing stages.
 
 The records are listed below.
 
-==============================  ===================================================
-Record                          Decision
-==============================  ===================================================
-``xpose_width_trial.rst``       corner-turn width nearest 31,000 cells (W = 64)
-``synth_scan_outputs.rst``      core built in place to keep the tied scan outputs
-``integration_first_runs.rst``  step times of ``make ci`` and its first findings
-``rtl_timing_w64.rst``          RTL fixes of the long paths at W = 64
-``route_array_gap.rst``         band-buffer columns 105 um apart, gap density 20%
-``signoff_run1.rst``            first full sign-off: budgets, lockup bound, feeds
-``signoff_run2.rst``            second full sign-off: ports, seal ring, fill
-``signoff_run3.rst``            third full sign-off: OPEN, only the three-state pads
-==============================  ===================================================
+=================================  ===================================================
+Record                             Decision
+=================================  ===================================================
+``xpose_width_trial.rst``          corner-turn width nearest 31,000 cells (W = 64)
+``synth_scan_outputs.rst``         core built in place to keep the tied scan outputs
+``integration_first_runs.rst``     step times of ``make ci`` and its first findings
+``rtl_timing_w64.rst``             RTL fixes of the long paths at W = 64
+``route_array_gap.rst``            band-buffer columns 105 um apart, gap density 20%
+``signoff_run1.rst``               first full sign-off: budgets, lockup bound, feeds
+``signoff_run2.rst``               second full sign-off: ports, seal ring, fill
+``signoff_run3.rst``               third full sign-off: OPEN, only the three-state pads
+``xpose_width_utilization.rst``    corner-turn width by starting utilization (W = 16)
+``tristate_load.rst``              three attempts at the three-state pads' load range
+``test_deliverables.rst``          scan and BIST runs on the final netlist, with delays
+``signoff_bonded_first.rst``       bonded die: DRC, LVS and drop pass; one pin a port
+``signoff_release.rst``            release 1.0: ``make signoff`` on a clean checkout
+=================================  ===================================================
