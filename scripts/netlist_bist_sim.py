@@ -9,9 +9,10 @@ import sys
 from pathlib import Path
 
 from scan_sequence import SequenceError, read_netlist
-from scan_shift_sim import (TAP_NOTE, TCK_PERIOD_NS, CheckError, bench_lines, model_list,
-                            read_tap_sequence, sdf_coverage, simulate, tap_player,
-                            timing_violations, verilog_name, write_words)
+from scan_shift_sim import (TAP_NOTE, TCK_PERIOD_NS, CheckError, add_simulation_options,
+                            delay_checks, read_tap_sequence, report_delays,
+                            report_timing_checks, run_bench, tap_player, verilog_name,
+                            write_words)
 
 CORE_PERIOD_NS = 8.333
 PIXEL_PERIOD_NS = 26.936
@@ -186,16 +187,7 @@ def main():
                                      "a fault forced into one macro's model.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--tap", required=True, help="TAP sequence of the BIST run")
-    parser.add_argument("--models", nargs="+", required=True, help="cell, pad and SRAM models")
-    parser.add_argument("--simulator", required=True,
-                        help="command with {files} and {top}, and {sdf}, {delays} and {checks} "
-                             "for a run with delays")
-    parser.add_argument("--sdf", help="delays of the netlist")
-    parser.add_argument("--corner", choices=["slow", "fast"], default="slow",
-                        help="the SDF's corner: slow takes its maximum, fast its minimum")
-    parser.add_argument("--check-columns", default="",
-                        help="columns of time, instance, check and shortfall in the "
-                             "simulator's timing-check report")
+    add_simulation_options(parser)
     parser.add_argument("--fault", choices=[fault_key(m[0]) for m in MACROS],
                         help="macro whose read data bit is held stuck in its model")
     parser.add_argument("--fault-bit", type=int, default=5, help="read data bit held stuck")
@@ -227,18 +219,8 @@ def main():
         probes = find_probes(instances)
         tap_words, tap_comments = read_tap_sequence(args.tap)
         bench = write_bench(work, tap_words, probes, fault_force)
-        sources = model_list(args.models) + [args.netlist, str(bench)]
-        output = simulate(args.simulator, sources, "netlist_bist_tb", work, args.timeout,
-                          "bist_sim.log", args.sdf, "max" if args.corner == "slow" else "min")
-        own, problems = bench_lines(output, "bist-sim:")
-        reset_ns = 0.0
-        for line in own:
-            match = re.match(r"^reset released at ([0-9.]+) ns$", line)
-            if match:
-                reset_ns = float(match.group(1))
-        synchronizer_checks, other_checks = (
-            timing_violations(work, reset_ns, args.check_columns.split()) if args.sdf else ([], []))
-        annotation = sdf_coverage(args.sdf, instances) if args.sdf else []
+        own, problems = run_bench(args, bench, "netlist_bist_tb", work, "bist_sim.log", "bist-sim:")
+        synchronizer_checks, other_checks, annotation = delay_checks(args, work, own, instances)
     except CheckError as failure:
         print(f"bist-sim: FAIL: {failure}")
         return 1
@@ -285,12 +267,7 @@ def main():
 
     print(f"bist-sim: netlist {args.netlist}")
     print(f"bist-sim: TAP sequence {args.tap}")
-    if args.sdf:
-        print(f"bist-sim: delays {args.sdf}, {args.corner} corner")
-        for line in annotation:
-            print(f"bist-sim: {line}")
-    else:
-        print("bist-sim: no delays, cell models untimed")
+    report_delays("bist-sim:", args, annotation)
     if fault is None:
         print("bist-sim: no fault")
     else:
@@ -339,13 +316,9 @@ def main():
         reasons.append("the simulator reported problems")
     if unparsed:
         reasons.append(f"{len(unparsed)} bench lines not understood")
-    if args.sdf:
-        print(f"bist-sim: timing-check violations after reset: {len(other_checks)}, "
-              f"and {len(synchronizer_checks)} at synchronizer first stages")
-        for time, instance, check, short in (other_checks + synchronizer_checks)[:10]:
-            print(f"bist-sim: {check} at {time:.3f} ns on {instance}, short by {short} ps")
-        if other_checks:
-            reasons.append("timing checks were violated")
+    report_timing_checks("bist-sim:", args, synchronizer_checks, other_checks)
+    if other_checks:
+        reasons.append("timing checks were violated")
     if march is not None and steps is not None:
         print(f"bist-sim: march {march[0]} core cycles, {march[0] * CORE_PERIOD_NS / 1000.0:.1f} us "
               f"at 120 MHz; BIST enable high for {march[1]} cycles")

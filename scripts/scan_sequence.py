@@ -392,24 +392,22 @@ def expand(sequence, ports, pad_ports, chains, data):
     longest = max(chain.length for chain in chains)
 
     # Held pins and compared outputs
+    def pin_values(statement, pin, value, where, direction, letters):
+        pin_list = checked_pin(pin, where)
+        if any(bits[bit] != direction for bit in pin_list):
+            raise SequenceError(f"{where}: {statement} names a pin that is not an {direction}")
+        values = value * len(pin_list) if len(value) == 1 else value
+        if len(values) != len(pin_list) or not set(values) <= set(letters):
+            raise SequenceError(f"{where}: {statement} value {value} does not fit {pin}")
+        return zip(pin_list, values)
+
     holds = {}
     for pin, value, where in sequence.holds:
-        pin_list = checked_pin(pin, where)
-        if any(bits[bit] != "input" for bit in pin_list):
-            raise SequenceError(f"{where}: hold names an output")
-        values = value * len(pin_list) if len(value) == 1 else value
-        if len(values) != len(pin_list) or not set(values) <= set("01"):
-            raise SequenceError(f"{where}: hold value {value} does not fit {pin}")
-        holds.update(zip(pin_list, values))
+        holds.update(pin_values("hold", pin, value, where, "input", "01"))
     expects = {}
     for pin, value, where in sequence.expects:
-        pin_list = checked_pin(pin, where)
-        if any(bits[bit] != "output" for bit in pin_list):
-            raise SequenceError(f"{where}: expect names an input")
-        values = value * len(pin_list) if len(value) == 1 else value
-        if len(values) != len(pin_list) or not set(values) <= set("LHXZ"):
-            raise SequenceError(f"{where}: expect value {value} does not fit {pin}")
-        expects.update((bit, EXPECTED_CODE[letter]) for bit, letter in zip(pin_list, values))
+        expects.update((bit, EXPECTED_CODE[letter])
+                       for bit, letter in pin_values("expect", pin, value, where, "output", "LHXZ"))
     columns = [checked_pin(pin, sequence.path) for pin in sequence.columns]
     expansion.columns = columns
     column_bits = [bit for pin_list in columns for bit in pin_list]

@@ -156,6 +156,62 @@ def timing_violations(work, after_ns, columns):
     return expected, other
 
 
+def add_simulation_options(parser):
+    """Options of the models, the simulator and the delays, which every
+    gate-level run takes."""
+    parser.add_argument("--models", nargs="+", required=True, help="cell, pad and SRAM models")
+    parser.add_argument("--simulator", required=True,
+                        help="command with {files} and {top}, and {sdf}, {delays} and {checks} "
+                             "for a run with delays")
+    parser.add_argument("--sdf", help="delays of the netlist")
+    parser.add_argument("--corner", choices=["slow", "fast"], default="slow",
+                        help="the SDF's corner: slow takes its maximum, fast its minimum")
+    parser.add_argument("--check-columns", default="",
+                        help="columns of time, instance, check and shortfall in the "
+                             "simulator's timing-check report")
+
+
+def run_bench(args, bench, top, work, log_name, prefix):
+    """Simulates the netlist with its bench, and returns the bench's own
+    lines and the simulator's problems."""
+    sources = model_list(args.models) + [args.netlist, str(bench)]
+    output = simulate(args.simulator, sources, top, work, args.timeout, log_name, args.sdf,
+                      "max" if args.corner == "slow" else "min")
+    return bench_lines(output, prefix)
+
+
+def delay_checks(args, work, own, instances):
+    """Timing-check violations after the reset release that the bench
+    reports, split as timing_violations does, and the SDF's coverage; all
+    empty for a run without delays."""
+    if not args.sdf:
+        return [], [], []
+    reset_ns = 0.0
+    for line in own:
+        match = re.match(r"^reset released at ([0-9.]+) ns$", line)
+        if match:
+            reset_ns = float(match.group(1))
+    synchronizer, other = timing_violations(work, reset_ns, args.check_columns.split())
+    return synchronizer, other, sdf_coverage(args.sdf, instances)
+
+
+def report_delays(prefix, args, annotation):
+    if args.sdf:
+        print(f"{prefix} delays {args.sdf}, {args.corner} corner")
+        for line in annotation:
+            print(f"{prefix} {line}")
+    else:
+        print(f"{prefix} no delays, cell models untimed")
+
+
+def report_timing_checks(prefix, args, synchronizer, other):
+    if args.sdf:
+        print(f"{prefix} timing-check violations after reset: {len(other)}, "
+              f"and {len(synchronizer)} at synchronizer first stages")
+        for time, instance, check, short in (other + synchronizer)[:10]:
+            print(f"{prefix} {check} at {time:.3f} ns on {instance}, short by {short} ps")
+
+
 # ============================================================================
 # TAP sequences
 # ============================================================================
@@ -545,16 +601,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain file of the scan stitch")
     parser.add_argument("--sequence", required=True, help="scan test sequence")
-    parser.add_argument("--models", nargs="+", required=True, help="cell, pad and SRAM models")
-    parser.add_argument("--simulator", required=True,
-                        help="command with {files} and {top}, and {sdf}, {delays} and {checks} "
-                             "for a run with delays")
-    parser.add_argument("--sdf", help="delays of the netlist")
-    parser.add_argument("--corner", choices=["slow", "fast"], default="slow",
-                        help="the SDF's corner: slow takes its maximum, fast its minimum")
-    parser.add_argument("--check-columns", default="",
-                        help="columns of time, instance, check and shortfall in the "
-                             "simulator's timing-check report")
+    add_simulation_options(parser)
     parser.add_argument("--work", required=True)
     parser.add_argument("--chain-count", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
@@ -592,21 +639,11 @@ def main():
 
         tap_words, tap_comments = tap_program(expansion.tap_lines, f"{args.sequence} (TAP)")
         bench = write_bench(work, ports, instances, expansion, tap_words)
-        sources = model_list(args.models) + [args.netlist, str(bench)]
-        output = simulate(args.simulator, sources, "scan_test_tb", work, args.timeout,
-                          "scan_sim.log", args.sdf, "max" if args.corner == "slow" else "min")
-        own, problems = bench_lines(output, "scan-sim:")
+        own, problems = run_bench(args, bench, "scan_test_tb", work, "scan_sim.log", "scan-sim:")
         observed = read_rows(work / "observed.txt", len(expansion.strobe_bits))
         sampled = read_rows(work / "sampled.txt", len(expansion.elements))
         results, pin_errors, missing_rows = compare(expansion, chains, pad_ports, observed, sampled)
-        reset_ns = 0.0
-        for line in own:
-            match = re.match(r"^reset released at ([0-9.]+) ns$", line)
-            if match:
-                reset_ns = float(match.group(1))
-        synchronizer_checks, other_checks = (
-            timing_violations(work, reset_ns, args.check_columns.split()) if args.sdf else ([], []))
-        annotation = sdf_coverage(args.sdf, instances) if args.sdf else []
+        synchronizer_checks, other_checks, annotation = delay_checks(args, work, own, instances)
     except CheckError as failure:
         print(f"scan-sim: FAIL: {failure}")
         return 1
@@ -636,12 +673,7 @@ def main():
     print(f"scan-sim: chains {args.chains}")
     print(f"scan-sim: sequence {args.sequence}, {len(expansion.rows)} cycles of "
           f"{sequence.timing['period']:g} ns")
-    if args.sdf:
-        print(f"scan-sim: delays {args.sdf}, {args.corner} corner")
-        for line in annotation:
-            print(f"scan-sim: {line}")
-    else:
-        print("scan-sim: no delays, cell models untimed")
+    report_delays("scan-sim:", args, annotation)
     print(f"scan-sim: {listed} registers on chains, {scanned} scan flops in the netlist")
     print(f"{'chain':>5}  {'length':>6}  {'shifted':>7}  {'errors':>6}  {'loaded':>6}  "
           f"{'errors':>6}  {'response':>8}  {'unknown':>7}  {'errors':>6}  result")
@@ -663,11 +695,7 @@ def main():
         print(f"scan-sim: {note}")
     for line in problems[:10]:
         print(f"scan-sim: simulator reported: {line}")
-    if args.sdf:
-        print(f"scan-sim: timing-check violations after reset: {len(other_checks)}, "
-              f"and {len(synchronizer_checks)} at synchronizer first stages")
-        for time, instance, check, short in (other_checks + synchronizer_checks)[:10]:
-            print(f"scan-sim: {check} at {time:.3f} ns on {instance}, short by {short} ps")
+    report_timing_checks("scan-sim:", args, synchronizer_checks, other_checks)
 
     reasons = []
     if failed:
