@@ -67,10 +67,12 @@ figure. "Release run" is `make signoff` on a clean checkout of commit
 - The three-state pads' load range, as above (`signoff/pending`).
 - Three mutants survive the bench. By reasoning none of them can show at
   the pins within the specification, but the equivalence checker proves
-  none of them, so `make mutant-proofs` fails (`doc/verification.rst`).
+  none of them, so `make mutant-proofs` fails (`doc/verification.rst`;
+  row `mutant_proofs` of `signoff/pending`).
 - The dither lane's q = 0 branch and its adder have no function in
   operation. Their removal could not be proved equal at the pins, since the
-  checker takes the error buffer as a black box, so they stay in the RTL.
+  checker takes the error buffer as a black box, so they stay in the RTL
+  (row `dead_logic` of `signoff/pending`).
 - There is no boundary-scan register; the TAP serves memory test and
   identification. The IDCODE manufacturer field is unassigned (0x000).
 - The keep-out for the process monitor is empty; the monitor is not part of
