@@ -30,8 +30,10 @@ bars, `signoff run signoff/monsaraz.toml --release` reports
 the same item, since no item may be open there. The RTL was frozen again at
 commit 5995167, when the corner-turn width went from 64 to 16 for the
 utilization target; later commits change layout, test and documents only.
-Commits after 25ce3bf add run records and documents, and build the same
-chip.
+Commits after 25ce3bf add run records, documents and the project's own
+pending rows, and merge repeated code of the gate-level test scripts (the
+scan and BIST runs pass as before on the release layout); they build the
+same chip.
 
 ## Targets and results
 
