@@ -130,13 +130,15 @@ The following table gives the trial of each width with the floorplan of the
 =====  ===============  ========================
 W      Cells            Starting utilization (%)
 =====  ===============  ========================
-16     16,840           51.8
+16     16,597           51.6
 32     19,667           57.0
 64     25,265           67.1
 =====  ===============  ========================
 
-The cells are the standard cells of the synthesized netlist. The earlier
-estimate of 31,000 cells is replaced by the count at W = 16. At W = 16 the
+The cells are the standard cells of the synthesized netlist. The rows of
+W = 32 and 64 were measured on the RTL of release 1.0, which also built the
+lower limit of q in the dither lanes (section 4.4), 243 cells at W = 16.
+The earlier estimate of 31,000 cells is replaced by the count at W = 16. At W = 16 the
 corner-turn registers fit in the channels of the band-buffer array.
 
 3.3 FIFO Word
@@ -249,6 +251,14 @@ each lane takes one pixel per cycle.
 The lower limit of e never acts. Every stored error is at least -128, so
 S is at least -2048 and d at least -128, and with v at least 0 this gives u
 of at least -128. The design does not build that limit.
+
+The lower limit of q never acts either, and the design does not build it.
+The terms of a line come from the same lane and the same frame, so they
+share one offset t. Every error that a lane stores is at least -t. Below the
+upper limit of q, e = ((u + t) mod 4) - t, and at q = 63, u + t is at least
+252, so e is at least -t. A term that is absent is 0. With every term at
+least -t, S is at least -16t, d at least -t and u + t at least v, which is
+never negative.
 
 4.5 Error Buffer
 ----------------
@@ -452,7 +462,7 @@ march.
 The following table gives the planned standard-cell count of each unit.
 The figures are estimates made before synthesis, with the transposer at
 W = 32, and add up to about 30,100. The design uses W = 16, and its
-synthesized netlist holds 16,840 standard cells, which replace the estimate
+synthesized netlist holds 16,597 standard cells, which replace the estimate
 (section 3.2). The synthesis report gives the count of each unit.
 
 ==============================  ==============
