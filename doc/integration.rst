@@ -73,14 +73,16 @@ View         Production
 GDS          copy of the merged GDS of ``make gds``, with bond pads, seal ring and fill
 Netlist      written by OpenROAD from the DEF without the cells that have no signal pin (standard-cell
              and pad fillers, corner cells and supply pads). Bond pads stay, with no timing view.
-LEF          OpenROAD abstract with the port shapes as pins and every layer in use obstructed over the die
+LEF          OpenROAD abstract with every layer in use obstructed over the die, each port's pin moved to
+             the opening of its bond pad (section 2.2)
 SPEF         OpenROAD extraction with the kit's OpenRCX rules and the cut resistances of the technology
              LEF. Typical is the nominal extraction. Slow and fast are the same file with every
              capacitance scaled by 1.12 and 0.88 through the ``*C_UNIT`` line, resistance unchanged.
 SDC          the mode's constraint file read on the final layout with the slow Liberty and SPEF and the
              tree taken as built, every real clock propagated, then written back by the timer
 Liberty      timing model of the router, one session for each corner with only that corner's Liberty
-             and SPEF loaded, against the ``func`` SDC without its ``set_driving_cell`` lines
+             and SPEF loaded, against the ``func`` SDC without its ``set_driving_cell`` lines, with a
+             comment on the exceptions that it cannot carry (section 2.3)
 ===========  ==============================================================================================
 
 The extraction and the capacitance scale are those of the sign-off run, so
@@ -93,21 +95,89 @@ the files source nothing. Times are in ns and loads in pF. The board driver
 (``sg13g2_buf_8``) is named without a library, so that each corner takes its
 own view of it.
 
-Each Liberty model is written with one corner loaded, so that its arcs
-take only that corner's cells and parasitics. The board driver is left out
-of the model's constraints, since it would be counted into every arc from
-an input. The models keep the clock uncertainty and the derates of
-``func``, so the next level should not derate them again. The model writer
-leaves out exceptions given with ``-through`` or ``-to``, so an arc that
-such an exception relaxes in the SDC (the SPI bounds among them) can be
-tighter in the models. The models have no supply pins.
-
 The views are timed as at sign-off, with on-chip variation analysis
 (``set_operating_conditions -analysis_type on_chip_variation``) and with
 recovery, removal and clock-gating checks enabled. The SDC files do not set
 these.
 
-2.2 Read-Back Check
+2.2 LEF Abstract
+----------------
+
+The LEF abstract places every port where the package connects to it, on
+the bond pad ``IO_BOND_<pad>`` of its pad. The following table gives the pin
+geometry.
+
+==============  ==========================================================================
+Item            Value
+==============  ==========================================================================
+Layer           ``TopMetal2``, the top metal of ``bondpad_70x70``
+Shape           the passivation opening of the bond pad, 65.725 um square, 2.135 um inside
+                the bond pad's edges on two sides and 2.14 um on the other two
+Signal port     one pin shape, on the bond pad of its pad
+Supply port     one pin shape (one ``PORT``) on each bond pad of the net, four each for
+                ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
+Obstruction     ``Metal1`` to ``TopMetal2`` from 60 um to 2,100 um on both axes, the die less
+                its seal ring allowance, pin shapes included
+==============  ==========================================================================
+
+The shape is the ``Passiv`` opening of the kit's bond pad layout, since the
+bond pad's LEF draws only the full 70 um square. The layout database, its
+DEF and the GDS keep each signal port on the pad cell's pin strip on
+``Metal5``, because the router takes one pin for each port. The pins are
+moved in the view session's own copy of the database after the netlist and
+the SPEF are written, so that no other view sees the change. On the release
+1.0 layout, the 76 pin shapes of the abstract matched the 76 passivation
+openings of the merged GDS exactly.
+
+2.3 Liberty Models
+------------------
+
+Each Liberty model is written with one corner loaded, so that its arcs
+take only that corner's cells and parasitics. The board driver is left out
+of the model's constraints, since it would be counted into every arc from
+an input. The models keep the clock uncertainty and the derates of
+``func``, so the next level should not derate them again. The supplies
+appear only as ``pg_pin`` groups.
+
+A Liberty model cannot carry a path exception given with ``-through`` or
+``-to``, and the model writer leaves such exceptions out. None of the four
+mode SDCs holds a ``-through`` exception. The two in the constraint sources,
+on ``rst_n`` and ``CTRL.PIX_RESET`` through the test bypass of the reset
+synchronizers, belong to the layout's own constraint mode and are handed
+off in no SDC. The following table gives the exceptions of ``func`` that
+touch a port and how each model treats them. Every bound in it ignores
+clock latency. The other exceptions of ``func`` bound paths between internal
+registers, which a model does not contain.
+
+=========================================  ===============================  ==================================================
+Exception in ``monsaraz_func.sdc``         Ports                            In the Liberty models
+=========================================  ===============================  ==================================================
+``set_max_delay 10``, to the port          ``spi_miso``                     left out
+``set_false_path -hold``, to the port      ``spi_miso``                     left out
+``set_max_delay 4``, from the ports        ``spi_cs_n spi_mosi spi_sck``    setup arcs to ``clk_core`` only
+``set_max_delay 8``, from the port         ``rst_n``                        setup arcs to ``clk_core`` and ``vid_clk`` only
+``set_max_delay 10``, from the port        ``trst_n``                       setup arcs to ``tck`` only
+``set_false_path -hold``, from the ports   ``rst_n trst_n spi_cs_n``        carried, no hold arcs
+                                           ``spi_mosi spi_sck``
+=========================================  ===============================  ==================================================
+
+On the release 1.0 layout, the slow model came out the same with the two
+``spi_miso`` exceptions removed from its SDC, and with the exceptions from
+the ports removed it only gained hold arcs on those ports.
+
+``spi_miso`` keeps its clock-to-output arcs from ``clk_core``. They are
+measured from the clock pin and include the insertion delay of the
+``clk_core`` tree, which the 10 ns bound leaves out, so a bound applied to
+them is pessimistic by that delay. Their early arcs also invite a hold check
+that the SDC does not ask for. The bounds on the inputs are not in the
+models at all: a setup arc against the capturing clock checks synchronous
+capture, not the length of the path from the pin. These paths are timed with
+the stand-alone SDC of the mode, ``monsaraz_func.sdc``, on the view netlist
+with the SPEF and the kit's Liberty of the corner, as the read-back check
+does. Each model names these exceptions in a comment under its generator
+line.
+
+2.4 Read-Back Check
 -------------------
 
 ``make check-views`` (``scripts/check_views.py``) reads the view netlist,
@@ -125,6 +195,12 @@ fails if any of the following holds:
 * the view netlist differs from the sign-off run's final netlist
 * the LEF, the three Liberty models and the netlist differ in signal ports
   or directions
+* a LEF pin shape lies off the bond pad of its own port or on a layer other
+  than the bond pad's top metal, or a bond pad of a port carries other than
+  exactly one shape (bond pads and their nets are taken from the sign-off
+  run's final DEF)
+* a Liberty model lacks the comment that names the ``-through`` exceptions
+  of the modes and the exceptions of ``func`` of section 2.3
 * an SDC holds a command or query outside plain SDC, a Tcl variable, or a
   library on the driving cell
 
@@ -154,8 +230,11 @@ tap     fast    2.633             0.076             13,193 / 13,084
 ======  ======  ================  ================  ================
 
 TNS was 0 in every case. The endpoints are given for setup and hold. The
-Liberty models and the LEF abstract are checked only for their ports; their
-timing arcs and geometry are not compared with the layout.
+timing arcs of the Liberty models and the obstructions of the LEF abstract
+are not compared with the layout. The check failed on the release 1.0 LEF,
+whose pins lie on the pad-pin strips on ``Metal5``, on copies of the new
+LEF with two signal pins swapped, a pin moved off its bond pad or one
+``VDD`` shape removed, and on a model whose comment left out one exception.
 
 3 Pad List
 ==========

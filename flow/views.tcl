@@ -106,14 +106,108 @@ proc read_layout {} {
 }
 
 # ----------------------------------------------------------------------------
-# LEF, netlist and SPEF
+# LEF pins on the bond pads
+# ----------------------------------------------------------------------------
+
+# Passivation opening of the kit's bond pad in its own coordinates, in um,
+# from the Passiv shape of the bondpad_70x70 layout. The LEF of the bond pad
+# draws only the full 70 um square.
+set bond_opening {2.135 2.135 67.86 67.86}
+
+# Point of a master's own coordinates turned by a placement orientation
+proc oriented_point {orient x y} {
+  switch -- $orient {
+    R0    {return [list $x $y]}
+    R90   {return [list [expr {-$y}] $x]}
+    R180  {return [list [expr {-$x}] [expr {-$y}]]}
+    R270  {return [list $y [expr {-$x}]]}
+    MY    {return [list [expr {-$x}] $y]}
+    MX    {return [list $x [expr {-$y}]]}
+    MXR90 {return [list $y $x]}
+    MYR90 {return [list [expr {-$y}] [expr {-$x}]]}
+  }
+  error "views: unknown orientation $orient"
+}
+
+proc oriented_box {orient box} {
+  lassign $box x1 y1 x2 y2
+  lassign [oriented_point $orient $x1 $y1] ax ay
+  lassign [oriented_point $orient $x2 $y2] bx by
+  return [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+}
+
+# Box of a master's own coordinates, in dbu, as placed with an instance
+proc placed_box {inst box} {
+  set master [$inst getMaster]
+  set orient [$inst getOrient]
+  set outline [oriented_box $orient [list 0 0 [$master getWidth] [$master getHeight]]]
+  set turned [oriented_box $orient $box]
+  set placed [$inst getBBox]
+  set dx [expr {[$placed xMin] - [lindex $outline 0]}]
+  set dy [expr {[$placed yMin] - [lindex $outline 1]}]
+  lassign $turned x1 y1 x2 y2
+  return [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+}
+
+proc bond_pad_top_layer {master} {
+  set top {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$top eq "" || [$layer getRoutingLevel] > [$top getRoutingLevel]} {
+          set top $layer
+        }
+      }
+    }
+  }
+  if {$top eq ""} {
+    error "views: bond pad [$master getName] has no pin shape"
+  }
+  return $top
+}
+
+# The database keeps each signal port on the pad cell's pin strip, which is
+# where the router joins it. The abstract instead gives every port the
+# opening of each bond pad on its net, on the bond pad's top metal, since
+# that is where the package connects. Only this session's copy of the
+# database changes.
+proc move_pins_to_bond_pads {} {
+  set master [[ord::get_db] findMaster $::plan(bond_pad)]
+  set layer [bond_pad_top_layer $master]
+  set opening [lmap value $::bond_opening {dbu $value}]
+
+  foreach bterm [[block] getBTerms] {
+    set bond_pads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq [$master getName]} {
+        lappend bond_pads [$inst getName]
+      }
+    }
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    if {[llength $bond_pads] == 0 || (!$supply && [llength $bond_pads] != 1)} {
+      error "views: port [$bterm getName] is on [llength $bond_pads] bond pads"
+    }
+
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    foreach name [lsort $bond_pads] {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer {*}[placed_box [[block] findInst $name] $opening]
+      $bpin setPlacementStatus FIRM
+    }
+  }
+  puts "views: [llength [[block] getBTerms]] ports on [$layer getName] bond pad openings"
+}
+
+# ----------------------------------------------------------------------------
+# Netlist, SPEF and LEF
 # ----------------------------------------------------------------------------
 
 if {$views_task eq "physical"} {
   read_layout
-
-  write_abstract_lef -bloat_occupied_layers [view_file .lef]
-  rewrite [view_file .lef] "# $generator"
 
   # Cells without a signal pin are left out: fillers, pad fillers, corners
   # and supply pads
@@ -144,6 +238,11 @@ if {$views_task eq "physical"} {
     scale_spef $nominal [view_file _$corner.spef] $scale
   }
   file delete $nominal
+
+  # Last, so that the netlist and the extraction see the layout's own pins
+  move_pins_to_bond_pads
+  write_abstract_lef -bloat_occupied_layers [view_file .lef]
+  rewrite [view_file .lef] "# $generator"
   puts "views: done"
   exit
 }
@@ -205,6 +304,69 @@ if {[string match sdc:* $views_task]} {
 # Liberty of one corner
 # ----------------------------------------------------------------------------
 
+# SDC commands of a file, one a statement, with runs of blanks reduced
+proc sdc_statements {file} {
+  set source [open $file]
+  set text [string map [list "\\\n" " "] [read $source]]
+  close $source
+  set statements {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lappend statements [regsub -all {\s+} [string trim $line] " "]
+  }
+  return $statements
+}
+
+proc indented {statements} {
+  if {[llength $statements] == 0} {
+    return [list "     none"]
+  }
+  return [lmap statement $statements {string cat "     " $statement}]
+}
+
+# The model writer leaves out every exception given with -through or -to,
+# and a bound on a path from a port ends up as a plain setup arc. Each
+# model names these exceptions of its SDC, and the -through exceptions of
+# every mode, in a comment under its generator line.
+proc model_note {} {
+  set through {}
+  foreach mode $::modes {
+    foreach statement [sdc_statements [view_file _$mode.sdc]] {
+      if {[string match {*-through *} $statement]} {
+        lappend through "$mode: $statement"
+      }
+    }
+  }
+  set left_out {}
+  set bounds {}
+  foreach statement [sdc_statements $::model_sdc] {
+    if {![regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $statement]} {
+      continue
+    }
+    if {[regexp {\-through |\-to (\[list )?\[get_ports } $statement]} {
+      lappend left_out $statement
+    } elseif {[regexp {^set_(max|min)_delay .*-from (\[list )?\[get_ports } $statement]} {
+      lappend bounds $statement
+    }
+  }
+
+  set note [list \
+    "/* Timing model of mode func. It carries no path exception given with" \
+    "   -through or -to, and no bound on a path from a port."]
+  if {[llength $through] == 0} {
+    lappend note "   No mode SDC ([join $::modes {, }]) holds a -through exception."
+  } else {
+    lappend note "   Exceptions with -through in the mode SDCs:" {*}[indented $through]
+  }
+  lappend note "   Left out here, so that these paths keep their plain arcs:" {*}[indented $left_out]
+  lappend note "   Held here only as setup arcs to the capturing clock:" {*}[indented $bounds]
+  lappend note "   These paths are timed with monsaraz_func.sdc and the netlist and SPEF" \
+    "   of the corner. */"
+  return [join $note "\n"]
+}
+
 # One corner is loaded, so that every arc takes that corner's own cells
 # and clock latency
 if {[string match liberty:* $views_task]} {
@@ -214,7 +376,7 @@ if {[string match liberty:* $views_task]} {
   read_spef [view_file _$corner.spef]
   read_sdc $model_sdc
   write_timing_model -library_name monsaraz_$corner -cell_name monsaraz [view_file _$corner.lib]
-  rewrite [view_file _$corner.lib] "/* $generator */"
+  rewrite [view_file _$corner.lib] "/* $generator */\n[model_note]"
   puts "views: done"
   exit
 }

@@ -51,8 +51,12 @@ def read_text(path):
         raise CheckError(f"cannot read {path}: {error.strerror}")
 
 
+def platform_dir():
+    return Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+
+
 def libraries(corner, macros):
-    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
+    platform = platform_dir() / "lib"
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     _, cells, pads, srams = CORNERS[corner]
     files = [platform / f"sg13g2_stdcell_{cells}.lib", kit / "sg13g2_io" / "lib" / f"sg13g2_io_{pads}.lib"]
@@ -143,6 +147,212 @@ def check_ports(args, netlist, work):
         if bits != netlist:
             problems.append(f"{model.name} ports differ from the netlist: "
                             f"{sorted(set(bits.items()) ^ set(netlist.items()))[:4]}")
+    return problems
+
+
+# ----------------------------------------------------------------------------
+# LEF pins on the bond pads
+# ----------------------------------------------------------------------------
+
+# Pins of the chip's macro as {name: (use, [(layer, box)])}, boxes in dbu
+def lef_pin_shapes(text, units):
+    start = text.find("MACRO monsaraz")
+    if start < 0:
+        raise CheckError("the LEF holds no macro monsaraz")
+    pins = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", text[start:], re.M | re.S):
+        use = re.search(r"USE (\w+)", body)
+        shapes = []
+        layer = None
+        for statement in re.findall(r"\b(LAYER\s+\S+|RECT\b[^;]*?)\s*;", body):
+            words = statement.split()
+            if words[0] == "LAYER":
+                layer = words[1]
+                continue
+            values = [round(float(value) * units) for value in words[1:] if value != "MASK"]
+            if len(values) != 4:
+                raise CheckError(f"pin {name}: a RECT that is not a plain box: {statement}")
+            shapes.append((layer, tuple(values)))
+        pins[name] = (use.group(1) if use else "SIGNAL", shapes)
+    return pins
+
+
+def routing_layers(tech_lef):
+    return re.findall(r"^LAYER (\S+)\s*\n\s*TYPE\s+ROUTING\s*;", read_text(tech_lef), re.M)
+
+
+# Size of a cell and the layer of the highest shape of its pins
+def cell_view(lef_file, cell, layers):
+    text = read_text(lef_file)
+    body = re.search(rf"^MACRO {cell}\n(.*?)^END {cell}", text, re.M | re.S)
+    if not body:
+        raise CheckError(f"{lef_file} holds no macro {cell}")
+    size = re.search(r"SIZE (\S+) BY (\S+) ;", body.group(1))
+    pin_layers = []
+    for pin in re.findall(r"^  PIN .*?^  END", body.group(1), re.M | re.S):
+        pin_layers += re.findall(r"LAYER (\S+) ;", pin)
+    known = [layer for layer in pin_layers if layer in layers]
+    if not size or not known:
+        raise CheckError(f"{lef_file}: {cell} has no size or no pin on a routing layer")
+    return float(size.group(1)), float(size.group(2)), max(known, key=layers.index)
+
+
+# Bond pads of the DEF as {name: (cell, x, y, orientation)} and, for each
+# port, the bond pads on its net
+def def_bond_pads(def_file):
+    units = None
+    placed = {}
+    ports = {}
+    section = None
+    port = None
+    members = []
+    collecting = False
+
+    def close_net():
+        if port is not None:
+            ports.setdefault(port, set()).update(members)
+
+    try:
+        source = open(def_file)
+    except OSError as error:
+        raise CheckError(f"cannot read {def_file}: {error.strerror}")
+    with source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS"):
+                section = words[0]
+            elif words[0] == "END":
+                close_net()
+                port = None
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-" and words[1].startswith("IO_BOND_"):
+                found = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+                if not found:
+                    raise CheckError(f"{def_file}: bond pad {words[1]} is not placed")
+                placed[words[1]] = (words[2], int(found.group(1)), int(found.group(2)), found.group(3))
+            elif section in ("NETS", "SPECIALNETS"):
+                if words[0] == "-":
+                    close_net()
+                    port = None
+                    members = []
+                    collecting = True
+                if not collecting:
+                    continue
+                connections = line.split("+")[0].split(";")[0]
+                collecting = connections == line
+                for instance, terminal in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
+                    if instance == "PIN":
+                        port = terminal.replace("\\", "")
+                    else:
+                        members.append(instance.replace("\\", ""))
+    if units is None:
+        raise CheckError(f"{def_file} gives no distance units")
+    ports = {name: sorted(pad for pad in pads if pad in placed) for name, pads in ports.items()}
+    return units, placed, ports
+
+
+def check_lef_pins(args):
+    platform = platform_dir() / "lef"
+    layers = routing_layers(platform / "sg13g2_tech.lef")
+    lef = read_text(args.views / "monsaraz.lef")
+    lef_units = re.search(r"DATABASE MICRONS (\d+)", lef)
+    if not lef_units:
+        raise CheckError("the LEF gives no database units")
+
+    def_file = args.def_file or args.signoff / "layout" / "final.def"
+    units, placed, ports = def_bond_pads(def_file)
+    if int(lef_units.group(1)) != units:
+        return [f"the LEF counts {lef_units.group(1)} and the DEF {units} units to the um"]
+    cells = sorted({cell for cell, *_ in placed.values()})
+    if len(cells) != 1:
+        return [f"{def_file}: bond pads of {len(cells)} cells, not 1: {', '.join(cells)}"]
+    width, height, top_layer = cell_view(platform / f"{cells[0]}.lef", cells[0], layers)
+
+    outlines = {}
+    for name, (cell, x, y, orient) in placed.items():
+        turned = orient in ("E", "W", "FE", "FW")
+        size_x, size_y = (height, width) if turned else (width, height)
+        outlines[name] = (x, y, x + round(size_x * units), y + round(size_y * units))
+
+    pins = lef_pin_shapes(lef, units)
+    problems = []
+    if set(pins) != set(ports):
+        problems.append(f"LEF pins and DEF ports differ: {sorted(set(pins) ^ set(ports))[:4]}")
+    for name in sorted(set(pins) & set(ports)):
+        use, shapes = pins[name]
+        own = ports[name]
+        supply = use in ("POWER", "GROUND")
+        if not own or (not supply and len(own) != 1):
+            problems.append(f"{name}: on {len(own)} bond pads in the DEF")
+            continue
+        found = {pad: 0 for pad in own}
+        for layer, box in shapes:
+            if layer != top_layer:
+                problems.append(f"{name}: a pin shape on {layer}, not on the bond pads' {top_layer}")
+                continue
+            inside = [pad for pad, outline in outlines.items()
+                      if outline[0] <= box[0] and outline[1] <= box[1]
+                      and box[2] <= outline[2] and box[3] <= outline[3]]
+            if not inside or inside[0] not in found:
+                where = f"on {inside[0]}" if inside else "off every bond pad"
+                problems.append(f"{name}: pin shape at {[value / units for value in box]} lies {where}")
+                continue
+            found[inside[0]] += 1
+        for pad, count in found.items():
+            if count != 1:
+                problems.append(f"{name}: {count} pin shapes on its bond pad {pad}")
+    if not problems:
+        print(f"lef pins: {len(pins)} ports on {len(placed)} bond pads, {top_layer}")
+    return problems[:10]
+
+
+# ----------------------------------------------------------------------------
+# Exceptions named in the Liberty models
+# ----------------------------------------------------------------------------
+
+def sdc_statements(path):
+    text = read_text(path).replace("\\\n", " ")
+    return [" ".join(line.split()) for line in text.splitlines()
+            if line.strip() and not line.lstrip().startswith("#")]
+
+
+# Each model must name, in a comment ahead of its library group, every
+# -through exception of the modes and every exception of func that the model
+# writer leaves out or holds only as a setup arc
+def check_liberty_notes(args):
+    expected = []
+    for mode in MODES:
+        expected += [line for line in sdc_statements(args.views / f"monsaraz_{mode}.sdc") if "-through " in line]
+    for line in sdc_statements(args.views / "monsaraz_func.sdc"):
+        if not re.match(r"set_(max_delay|min_delay|false_path|multicycle_path) ", line):
+            continue
+        to_port = re.search(r"-to (\[list )?\[get_ports ", line)
+        port_bound = re.match(r"set_(max|min)_delay .*-from (\[list )?\[get_ports ", line)
+        if to_port or port_bound:
+            expected.append(line)
+    expected = sorted(set(expected))
+
+    problems = []
+    for corner in CORNERS:
+        model = args.views / f"monsaraz_{corner}.lib"
+        text = read_text(model)
+        start = text.find("library (")
+        if start < 0:
+            problems.append(f"{model.name}: no library group")
+            continue
+        note = " ".join(" ".join(re.findall(r"/\*(.*?)\*/", text[:start], re.S)).split())
+        if "-through" not in note:
+            problems.append(f"{model.name}: no comment on the exceptions that the model cannot carry")
+            continue
+        missing = [line for line in expected if line not in note]
+        if missing:
+            problems.append(f"{model.name}: the comment leaves out {len(missing)} exceptions, e.g. {missing[0][:100]}")
+    if not problems:
+        print(f"liberty notes: {len(expected)} exceptions named in each model")
     return problems
 
 
@@ -280,6 +490,8 @@ def main():
     parser.add_argument("--views", type=Path, default=PROJECT / "build" / "views")
     parser.add_argument("--signoff", type=Path, default=PROJECT / "build" / "signoff" / "monsaraz",
                         help="output folder of the sign-off run")
+    parser.add_argument("--def", dest="def_file", type=Path,
+                        help="layout of the views, by default the sign-off run's final DEF")
     parser.add_argument("--work", type=Path, default=PROJECT / "build" / "check_views",
                         help="folder for the timer logs and endpoint tables")
     parser.add_argument("--tolerance-ps", type=float, default=20.0)
@@ -316,6 +528,11 @@ def main():
         macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", "\n".join(netlist), re.M)))
 
         judge("ports", check_ports(args, netlist_ports(netlist), args.work))
+        for name, check in (("lef pins", check_lef_pins), ("liberty notes", check_liberty_notes)):
+            try:
+                judge(name, check(args))
+            except CheckError as error:
+                judge(name, [str(error)])
         for mode in args.modes:
             judge(f"sdc {mode}", check_sdc(args.views / f"monsaraz_{mode}.sdc"))
 
