@@ -12,6 +12,7 @@
     "rtl/dec_stats.sv",
     "rtl/dith_lane.sv",
     "rtl/dith_sched.sv",
+    "rtl/dith_check.sv",
     "rtl/ififo_sram.sv",
     "rtl/dith_ebuf_sram.sv",
     "rtl/band_sram.sv",

@@ -130,14 +130,15 @@ The following table gives the trial of each width with the floorplan of the
 =====  ===============  ========================
 W      Cells            Starting utilization (%)
 =====  ===============  ========================
-16     16,597           51.6
+16     16,582           51.6
 32     19,667           57.0
 64     25,265           67.1
 =====  ===============  ========================
 
 The cells are the standard cells of the synthesized netlist. The rows of
 W = 32 and 64 were measured on the RTL of release 1.0, which also built the
-lower limit of q in the dither lanes (section 4.4), 243 cells at W = 16.
+lower limit of q in the dither lanes (section 4.4) and synthesized to 258
+cells more at W = 16.
 The earlier estimate of 31,000 cells is replaced by the count at W = 16. At W = 16 the
 corner-turn registers fit in the channels of the band-buffer array.
 
@@ -462,7 +463,7 @@ march.
 The following table gives the planned standard-cell count of each unit.
 The figures are estimates made before synthesis, with the transposer at
 W = 32, and add up to about 30,100. The design uses W = 16, and its
-synthesized netlist holds 16,597 standard cells, which replace the estimate
+synthesized netlist holds 16,582 standard cells, which replace the estimate
 (section 3.2). The synthesis report gives the count of each unit.
 
 ==============================  ==============

@@ -19,6 +19,35 @@ rises, a beat is held while ``bp_ready`` is low, ``spi_miso`` and ``tdo`` float
 outside their transfers, and ``bp_clk`` is stopped low in reset. Each run ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
 
+The error terms that enter the dither lanes cannot be seen at the pins, and
+the sign-off rules keep the bench from reaching inside the design. They are
+checked instead by assertions in the RTL (``rtl/dith_check.sv``, placed in
+the dither unit), which run in every RTL run of the bench and fail it with
+``$error``. The checker counts the place x of each pixel and the length of
+the line above from the unit's input stream, apart from the scheduler's own
+counters, and carries them to the window and loop stages. It asserts that
+every term is at least -t, with t the lane's threshold offset for that
+pixel, and that a term is 0 where Monsaraz-FSC Specification, section 4.4,
+makes it 0: every term of the line above on the first line of a frame and
+after a discarded line, the left and above-left terms at x = 0, and a term
+of the line above whose pixel lies beyond that line. It also asserts that
+the pipeline's valid and first flags keep step with the input stream. No
+output depends on the checker, so synthesis keeps none of it. The gate-level
+runs have no checker.
+
+The following table gives the runs made to see the checker act, each of
+``+test=ready +seed=1`` in the simulator from a copy of the RTL.
+
+==========================================  ==========================================
+RTL                                         Result
+==========================================  ==========================================
+as committed                                ``BENCH PASS``
+release 1.0 dither lane, with the checker   ``BENCH PASS``, and in all ten runs
+scheduler keeps a head word one pixel too   fails: ``dither lane 0, x 139, line above
+long (``keep_low`` with ``<=``)             140: above-right term 2``
+lane stores -t-1 in place of -t at t = 3    fails: ``dither lane 1, x 1: left term -4``
+==========================================  ==========================================
+
 A run is chosen with ``+test=NAME``, and ``+seed=N`` seeds the random
 choices. The following table lists the runs of ``design.json``.
 
@@ -53,8 +82,8 @@ on the RTL at W = 16.
 ==========  ===============  =======  =====
 Measure     Covered          Share    Bar
 ==========  ===============  =======  =====
-Lines       1,157 of 1,161   99.7 %   90 %
-Branches    527 of 533       98.9 %   90 %
+Lines       1,187 of 1,191   99.7 %   90 %
+Branches    542 of 548       98.9 %   90 %
 ==========  ===============  =======  =====
 
 The lines left out are the setting of a collar's fail bit, which a passing
