@@ -298,6 +298,9 @@ early: $(LAYOUT_DIR)/2_place.def
 # Equivalence proofs of surviving mutants
 -include tools/mutants.mk
 
+# Output ports timed with the bond pads' load
+-include scripts/port_load.mk
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -340,8 +343,8 @@ signoff:
 .PHONY: own-checks check-clocks check-hold
 own-checks:
 	status=0; \
-	for check in equivalence floorplan-check check-clocks check-hold scan-sim xprop-sim netlist-bist-sim \
-	    scan-sim-sdf netlist-bist-sim-sdf check-views; do \
+	for check in equivalence floorplan-check check-clocks check-hold check-port-load scan-sim xprop-sim \
+	    netlist-bist-sim scan-sim-sdf netlist-bist-sim-sdf check-views; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -13,5 +13,6 @@ set sdc_dir  [file dirname [info script]]
 # repairs the scan shift and capture paths together with the functional ones.
 source [file join $sdc_dir monsaraz_clocks.sdc]
 source [file join $sdc_dir monsaraz_environment.sdc]
+source [file join $sdc_dir monsaraz_bond_pad.sdc]
 source [file join $sdc_dir monsaraz_interfaces.sdc]
 source [file join $sdc_dir monsaraz_crossings.sdc]

@@ -45,6 +45,50 @@ The scan inputs ``vid_data[7:0]`` lie on the west side and the scan outputs
 ``bp_data[7:0]`` on the east side. ``bp_data`` continues around the
 southeast corner from bit 15 to bit 0.
 
+1.1 Bond Pad Capacitance
+------------------------
+
+The bond pad is drawn as six plates of 70 x 70 um, one on each layer from
+Metal2 to TopMetal2, joined by via arrays on every level from Via2 to
+TopVia2, under a passivation opening of 65.73 um square. It has no Metal1,
+no active area and no device. The plates form one node, so each plate above
+Metal2 faces only its own net, and only the Metal2 plate faces the
+substrate. Its capacitance is the area term of that plate and the fringe
+along its edge, with the Metal2 figures of the kit's technology LEF
+(``CAPACITANCE CPERSQDIST`` and ``EDGECAPACITANCE``). The following table
+gives the derivation.
+
+=======  ======  ===============  ========  ===========  ======
+Term     Layer   Size             Per unit  Unit         C (fF)
+=======  ======  ===============  ========  ===========  ======
+Area     Metal2  4,900 um2        18.1      aF/um2       88.7
+Fringe   Metal2  280 um           44.7      aF/um        12.5
+Total                                                    101.2
+=======  ======  ===============  ========  ===========  ======
+
+The bond pad adds 0.101 pF to its net. A parallel-plate estimate from the
+kit's typical layer stack, with 2.40 um of dielectric between the bottom of
+Metal2 and the substrate, gives 16.6 aF/um2, within 10% of the LEF
+figure. The sides of the upper plates add some fringe that the Metal2
+figure leaves out, but the Metal2 plate lies below them with the same
+outline and screens most of it. Sign-off scales extracted capacitance by
+1.12 at the slow corner and 0.88 at the fast one, which would move the
+figure by 0.012 pF, so one figure serves every corner.
+
+The figure does not include the pad cell's own pin capacitance, which the
+pad Liberty holds (0.22 pF for ``sg13g2_IOPadIn`` and 0.25 pF for
+``sg13g2_IOPadTriOut16mA``).
+
+The flow constraints add the figure to every output as outside wire, on top
+of the 10 pF board load, and the layout's extraction leaves the bond pads
+out, since the router's extractor would charge each with about 1.6 pF.
+Inputs get no added load. The edge at an input pin is set by the board's
+driver, which drives the board, the package and the bond pad together, and
+the input budgets are given at the pin. A 50 ohm board driver is slowed by
+about 5 ps by 0.1 pF, while the timing model's stand-in driver
+(``sg13g2_buf_8``) would turn the same load into up to 105 ps of slack at
+``bp_ready``.
+
 2 Core
 ======
 

@@ -45,10 +45,10 @@ save_stage 5_finish
 
 # Extraction drops the router's patches, so it follows the database. One
 # rule set is given for the kit, so the SPEF is nominal RC. Each port meets
-# its pad on the bond pad without a wire, which the extractor takes for an
-# open, so such faults are allowed here; the router's check above and
-# sign-off's own trace cover real opens.
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
+# its pad without a wire, which the extractor takes for an open, so such
+# faults are allowed here; the router's check above and sign-off's own trace
+# cover real opens.
+extract_without_bond_pads -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $::layout_dir/5_finish.spef
 read_spef -corner slow $::layout_dir/5_finish.spef
 read_spef -corner fast $::layout_dir/5_finish.spef

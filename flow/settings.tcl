@@ -154,3 +154,61 @@ set ::plan(scan_lockup)    sg13g2_dllrq_1
 set ::plan(scan_tie_high)  sg13g2_tiehi
 set ::plan(scan_unscanned) {u_core/u_tap}
 set ::plan(scan_sync_names) {u_sync stage1}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The extractor charges each signal bond pad with about 1.6 pF for the six
+# stacked plates of its pin, where the drawn pad has 0.10 pF. The bond pads
+# leave their nets while it runs, and the flow constraints add the bond pad
+# to the ports instead. Each pad net then reads as open, which only warns.
+# Joining a bond pad again drops any parasitics that the timer holds for its
+# net, with a warning per net, so that warning is held back meanwhile.
+proc extract_without_bond_pads {args} {
+  set joined {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::plan(bond_pad)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend joined $iterm $net
+        $iterm disconnect
+      }
+    }
+  }
+  extract_parasitics {*}$args
+  suppress_message STA 3192
+  foreach {iterm net} $joined {
+    $iterm connect $net
+  }
+  unsuppress_message STA 3192
+  puts "extraction: [expr {[llength $joined] / 2}] bond pads left out"
+}
+
+# Copies a SPEF with its capacitance unit scaled, which scales every
+# capacitance in it. The first line names the generator.
+proc scale_spef {source_file target_file scale generator} {
+  set source [open $source_file]
+  set target [open $target_file w]
+  puts $target "// $generator, capacitance scaled by $scale"
+  set found 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line whole unit name]} {
+      puts $target [format "*C_UNIT %.6g %s" [expr {$unit * $scale}] $name]
+      set found 1
+      break
+    }
+    puts $target $line
+  }
+  if {!$found} {
+    close $source
+    close $target
+    error "extraction: no *C_UNIT line in $source_file"
+  }
+  fcopy $source $target
+  close $source
+  close $target
+}

@@ -64,29 +64,6 @@ proc rewrite {file header {filter {}}} {
   file rename -force $file.tmp $file
 }
 
-# Copies a SPEF with its capacitance unit scaled, which scales every
-# capacitance in it
-proc scale_spef {source_file target_file scale} {
-  set source [open $source_file]
-  set target [open $target_file w]
-  puts $target "// $::generator, capacitance scaled by $scale"
-  set found 0
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line whole unit name]} {
-      puts $target [format "*C_UNIT %.6g %s" [expr {$unit * $scale}] $name]
-      set found 1
-      break
-    }
-    puts $target $line
-  }
-  if {!$found} {
-    error "views: no *C_UNIT line in $source_file"
-  }
-  fcopy $source $target
-  close $source
-  close $target
-}
-
 # Runs one task of this script in a session of its own
 proc run_session {task executable} {
   set log $::session_dir/[string map {: _} $task].log
@@ -230,12 +207,12 @@ if {$views_task eq "physical"} {
   # with every capacitance scaled by the corner's factor, through the
   # capacitance unit of the header.
   define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_without_bond_pads -ext_model_file $rcx_rules
   set nominal [view_file _nominal.spef]
   write_spef $nominal
   dict for {corner values} $corners {
     set scale [lindex $values 3]
-    scale_spef $nominal [view_file _$corner.spef] $scale
+    scale_spef $nominal [view_file _$corner.spef] $scale $generator
   }
   file delete $nominal
 
