@@ -301,11 +301,14 @@ early: $(LAYOUT_DIR)/2_place.def
 # Output ports timed with the bond pads' load
 -include scripts/port_load.mk
 
+# Formal proof of the output unit's surviving mutant
+-include scripts/bpout_proof.mk
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := tools front synth place layout-gate equivalence early floorplan-check
+CI_STEPS := tools front bpout-proof synth place layout-gate equivalence early floorplan-check
 
 # Every step runs in order and is timed. A failed step fails the run, but
 # the later steps still run, so that one run shows every finding.
@@ -373,7 +376,7 @@ check-hold: $(LAYOUT_DIR)/5_final.def
 
 .PHONY: tools
 tools:
-	@for command in $(TOOL_COMMANDS) $(SIGNOFF) openroad klayout python3; do \
+	@for command in $(TOOL_COMMANDS) $(SIGNOFF) openroad klayout python3 yosys sby; do \
 	  command -v $$command > /dev/null || { echo "missing command $$command"; exit 1; }; \
 	done
 	@echo "$(TOOL_VERSIONS)"

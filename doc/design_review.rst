@@ -203,3 +203,42 @@ these findings in the same form.
        crosses the other net's ring segment.
      - LVS of the full sign-off run; the floorplan check counts the straps
        per net and layer at each core supply pad.
+   * - R16
+     - The dither lanes of release 1.0 built a lower limit of q (the
+       ``z_full[13]`` branch, the ``z_low`` adder and the ``sum_low``
+       registers) that never acts, because every stored error is at least
+       -t, so those cells served no function.
+     - medium
+     - The limit is removed, and Monsaraz-FSC Specification, section 4.4,
+       states the invariant. The equivalence checker takes the error buffer
+       as a black box, so the removal is proved in two parts with the
+       buffer's read data held to the invariant's range.
+     - ``make lane-proofs`` (the invariant at the lane, and the unit of
+       release 1.0 equal to the revised one), and ``make
+       lane-proofs-negative``, which must fail with the range widened by
+       one; the RTL assertions on every error term in every bench run.
+   * - R17
+     - The flow's extraction charged every pad net with 1.64 pF of bond-pad
+       metal that sign-off leaves out, so the repair stage reported -1.16 ns
+       at ``bp_ready`` that sign-off never saw and looped without effect.
+     - medium
+     - The bond pad's own 0.101 pF is derived from its drawn Metal2 plate.
+       The flow extracts without the bond pads and adds the figure to every
+       output, and the repair stage extracts as sign-off does and logs each
+       mode's port slack.
+     - run record of the pad load (repair log against sign-off's port slack
+       within 50 ps); ``make check-port-load`` on every output with the
+       bond pad added, as an open ``tool:`` row beside sign-off.
+   * - R18
+     - The chip's LEF put each pin on the strip of the pad cell's pin, not
+       on the bond pad where the package connects.
+     - medium
+     - The view writer gives every signal port the opening of its bond pad
+       on TopMetal2, and every supply port one such pin per bond pad.
+     - ``make check-views``, which fails a LEF pin off its own bond pad.
+   * - R19
+     - The Liberty views did not say which exceptions they cannot carry.
+     - low
+     - Each model opens with a comment naming the exceptions that it leaves
+       out and how those paths are timed; the integration notes repeat it.
+     - ``make check-views``, which fails a model without that comment.

@@ -38,15 +38,15 @@ runs have no checker.
 The following table gives the runs made to see the checker act, each of
 ``+test=ready +seed=1`` in the simulator from a copy of the RTL.
 
-==========================================  ==========================================
-RTL                                         Result
-==========================================  ==========================================
-as committed                                ``BENCH PASS``
-release 1.0 dither lane, with the checker   ``BENCH PASS``, and in all ten runs
-scheduler keeps a head word one pixel too   fails: ``dither lane 0, x 139, line above
-long (``keep_low`` with ``<=``)             140: above-right term 2``
-lane stores -t-1 in place of -t at t = 3    fails: ``dither lane 1, x 1: left term -4``
-==========================================  ==========================================
+===============================================  ==============================================
+RTL                                              Result
+===============================================  ==============================================
+as committed                                     ``BENCH PASS``
+release 1.0 dither lane, with the checker        ``BENCH PASS``, and in all ten runs
+scheduler keeps a head word one pixel too long   fails: above-right term 2 at x 139 of lane 0,
+(``keep_low`` with ``<=``)                       line above 140 pixels
+lane stores -t-1 in place of -t at t = 3         fails: left term -4 at x 1 of lane 1
+===============================================  ==============================================
 
 A run is chosen with ``+test=NAME``, and ``+seed=N`` seeds the random
 choices. The following table lists the runs of ``design.json``.
@@ -100,15 +100,24 @@ the scan-out multiplexers of test mode and the saturation of
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant counts as caught when a bench run fails or hangs.
-Its run at W = 16 (``signoff run signoff/monsaraz.toml --only mutants``)
+Its run on the RTL of release 1.1 at W = 16
+(``signoff run signoff/monsaraz.toml --only lock,design,bench,coverage,mutants``)
 gave the following result.
 
 =========  ==========  ======  ==================  ===========  =====
 Draw       Mutants     Caught  Proved equivalent   Survivors    Bar
 =========  ==========  ======  ==================  ===========  =====
-All        30          27      2                   3            26
+All        30          28      2                   2            26
 Control    20          20      0                   0            14
 =========  ==========  ======  ==================  ===========  =====
+
+The survivor of release 1.0 in the dither lane (``rtl/dith_lane.sv:78``, in
+the adder of the q = 0 branch) is no longer drawn, because that branch and
+its adder were removed. The mutant drawn in its place
+(``rtl/dith_lane.sv:50``, bit 2 of ``sum_high`` in lane 0 stuck at 1) is
+caught by the ``workload`` run. Every other mutant of both draws is the same
+as in release 1.0 and has the same outcome, and no mutant falls in the
+assertions of the dither unit.
 
 3.2 Survivors
 -------------
@@ -134,8 +143,9 @@ proof (section 3.3).
        stays full until ``drain_done``, the sequencer leaves ``FINISH`` only
        on ``drain_done``, and at most two lines hold a claim on the two
        slots, so no line is written into a slot before it is released.
-     - No answer within 1,200 s (exit 2), nor with a budget of 3,600 s.
-       Stands.
+     - Proved at the output unit under the slot protocol of the band
+       buffers (section 3.4, ``make bpout-proof``, 6 s). At the chip, no
+       answer within 1,200 s (exit 2), nor with a budget of 3,600 s.
    * - 14
      - ``rtl/crg_sync2.sv:18``: ``stage1`` of
        ``u_ififo.u_sync_core_running`` never reset
@@ -154,23 +164,6 @@ proof (section 3.3).
      - Difference at the input FIFO's write enable (exit 1), in a trace
        where ``clk_core`` and ``vid_clk`` tick at one rate, so that the
        pixel reset ends before the core reset. Stands.
-   * - 19
-     - ``rtl/dith_lane.sv:78``: ``sum_low[8]`` stuck at 0 in lane 2, in the
-       adder ``z_low`` of the q = 0 branch
-     - The q = 0 branch is never taken in a valid cycle. With t the lane's
-       threshold offset, fixed for a frame, every error is at least -t: the
-       unclamped branch leaves (u + t) mod 4 - t, the upper clamp at least
-       1, and absent terms are 0. So S is at least -16t, d at least -t and
-       u + t at least v, which is never negative (Monsaraz-FSC
-       Specification, section 4.4).
-     - Difference at the error buffer's write data (exit 1), with the
-       buffer's read data free in the trace. Stands.
-
-The q = 0 branch and its adder are kept in the RTL. Their removal was
-synthesized and compared with the RTL in the same way, and the equivalence
-checker again found a difference at the error buffer's write data (exit 1).
-It compares the error buffer at its pins, so the buffer may return errors
-below -t that no lane writes, and only then does the branch act.
 
 3.3 Equivalence Proofs of Mutants
 ---------------------------------
@@ -185,8 +178,8 @@ their pins. A patch is proved only when both proofs end in exit 0, and the
 target fails if any patch is not proved. The tool settings are described in
 ``tools/README.rst``.
 
-The following table gives the result of ``make mutant-proofs`` on the three
-patches at W = 16, and on two one-line patches, not kept in ``tb/mutants``,
+The following table gives the result of ``make mutant-proofs`` on the
+patches at W = 16 in release 1.0, and on two one-line patches, not kept in ``tb/mutants``,
 that check the flow itself. The test-mode proof runs only after the
 functional one has passed.
 
@@ -195,7 +188,6 @@ Patch                            Functional mode                      Test mode 
 ===============================  ===================================  ===========  ==========
 ``bpout_even_beats_load``        no answer in 1,200 s (exit 2)        not run      not proved
 ``ififo_core_running_stage1``    difference (exit 1)                  not run      not proved
-``dith_lane2_sum_low_bit8``      difference (exit 1)                  not run      not proved
 ``even_beats_q`` never loaded    difference at a band buffer          not run      not proved
                                  address (exit 1)
 ``z_high`` operands swapped      equivalent (exit 0)                  equivalent   proved
@@ -203,3 +195,89 @@ Patch                            Functional mode                      Test mode 
 
 The target therefore ends with ``mutant-proofs: 0 proved, 3 not proved`` and
 fails, and the three survivors stand for the reasons of section 3.2.
+
+3.4 Proof of Survivor 3 at the Output Unit
+------------------------------------------
+
+Survivor 3 is proved at ``bpout_unit`` alone, with the behaviour of the band
+buffers written as assumptions on its inputs. The equivalence checker cannot
+serve here: its job takes inputs held at a constant and a reset, but no rule
+on how an input may change from cycle to cycle, and the mutant differs from
+the RTL as soon as ``drain_length`` may change in mid-line. The proof is
+therefore made with the open formal tools (Yosys and SymbiYosys) from the
+files in ``tb/formal/bpout``, and ``make bpout-proof`` runs it. It does not
+depend on synthesis or layout.
+
+The miter holds the RTL of ``bpout_unit`` and a copy with the patch
+``tb/mutants/bpout_even_beats_load.patch`` applied, fed with the same inputs.
+Its clocks and resets come from the RTL of ``crg_unit`` in functional mode
+(``test_mode`` and ``scan_en`` at 0), so ``clk_half`` and ``clk_half_q`` keep
+the phases of Monsaraz-FSC Specification, section 2.1. One solver step is
+half a ``clk_core`` period, and ``rst_n`` is low for the first seven steps.
+``bp_ready`` may change in every step, and ``rd_data``, ``drain_top`` and
+``drain_index`` may take any value. The kit cells of the clock unit and of
+the clock gates are replaced by models that follow their Liberty functions.
+
+The following table lists the assumptions on the inputs and where they come
+from. Nothing else is assumed.
+
+=====  =============================================  ==============================================
+No.    Assumption                                     Source
+=====  =============================================  ==============================================
+A1     ``drain_ready``, ``drain_length``,             ``band_unit`` drives them from registers on
+       ``drain_top``, ``drain_index`` and             ``clk_core``: slot state, line descriptors,
+       ``rd_data`` change only at a rising edge       the read-return select and the macro pin
+       of ``clk_core``                                registers (Monsaraz-FSC Specification,
+                                                      section 5)
+A2     Once ``drain_ready`` is high, it stays high    A slot stays full until the last beat of its
+       until the cycle after ``drain_done``           line has left the port (Monsaraz-FSC
+                                                      Specification, section 4.6). ``band_unit``
+                                                      clears ``full_q`` only on ``drain_done``.
+A3     While ``drain_ready`` is high, and until the   A slot holds one line (Monsaraz-FSC
+       cycle after ``drain_done``, ``drain_length``   Specification, section 4.6). ``band_unit``
+       holds its value                                writes a descriptor only on ``line_done``,
+                                                      into the fill slot, and at most two lines
+                                                      hold a claim (``slot_free`` is
+                                                      ``~claimed_q[1]``), so a full slot is never
+                                                      the fill slot.
+=====  =============================================  ==============================================
+
+The claim is that after the reset the six outputs of the two copies
+(``drain_done``, ``rd_en``, ``rd_lane``, ``rd_addr``, ``bp_valid`` and
+``bp_data``) are equal in every step. It is proved by induction over 12 steps
+together with invariants that are proved in the same run and assumed
+nowhere. Those of the RTL copy state that ``drain_done`` is high only in
+``FINISH``, that the line-end marker is at exactly one place of the read
+pipeline, the beat buffer or the port in ``FINISH`` and nowhere otherwise,
+that the buffer reservations match the entries and reads in flight, and how
+the two toggle handshakes stand in each phase of ``clk_half``. The others
+state that every register of the two copies is equal, except
+``even_beats_q`` outside ``READ`` and the pair bits of pipeline stages that
+hold no read, and that in ``READ`` the buffered length still gives the
+``even_beats_q`` loaded at start. Two control tasks run beside the proof and
+must fail, so that the assumptions are seen to matter and to leave the unit
+room to work.
+
+The following table gives the result of ``make bpout-proof`` on the RTL.
+
+=================  ==================================================  ========  ========
+Task               Result                                              Expected  Time
+=================  ==================================================  ========  ========
+``proof``          pass, induction over 12 steps                       pass      6 s
+``unheld_length``  A3 left out: outputs differ at step 31 (``rd_en``,  fail      7 s
+                   ``rd_lane``, ``rd_addr``)
+``line_drain``     a whole line reaches ``drain_done`` at step 119     fail      10 s
+=================  ==================================================  ========  ========
+
+In the trace of ``unheld_length`` a line of 4 pixels starts, and
+``drain_length`` then changes while the unit is in ``READ``. The mutant
+reloads ``even_beats_q`` from it, takes a single-beat word as a pair and holds
+its buffer entry for one more beat, so the RTL issues the first read of lane
+1 in a cycle in which the mutant does not. Assumption A3 rules this trace
+out.
+
+The proof covers functional mode after one reset. It does not cover test
+mode, a second assertion of ``rst_n``, or metastability at the two toggle
+crossings, which the model samples exactly at the clock edges. A2 and A3 are
+taken from the RTL of ``band_unit`` and the specification, and are not
+proved on ``band_unit`` itself.
