@@ -304,11 +304,14 @@ early: $(LAYOUT_DIR)/2_place.def
 # Formal proof of the output unit's surviving mutant
 -include scripts/bpout_proof.mk
 
+# Formal proofs of the dither lanes' error range
+-include scripts/proofs.mk
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := tools front bpout-proof synth place layout-gate equivalence early floorplan-check
+CI_STEPS := tools front bpout-proof lane-proofs lane-proofs-negative synth place layout-gate equivalence early floorplan-check
 
 # Every step runs in order and is timed. A failed step fails the run, but
 # the later steps still run, so that one run shows every finding.

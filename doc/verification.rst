@@ -281,3 +281,161 @@ mode, a second assertion of ``rst_n``, or metastability at the two toggle
 crossings, which the model samples exactly at the clock edges. A2 and A3 are
 taken from the RTL of ``band_unit`` and the specification, and are not
 proved on ``band_unit`` itself.
+
+4 Dither Lane Proofs
+====================
+
+4.1 Invariant
+-------------
+
+Every error that a dither lane stores is at least -t, where t is the lane's
+threshold offset (0 to 3, fixed for a frame, Monsaraz-FSC Specification,
+section 4.3). With every term of S at least -t, the lane's sum
+Z = 7 e(x-1) + ``sum_full`` is never negative, so ``z_full[13]`` is never
+set and the q = 0 branch of release 1.0 never acts (Monsaraz-FSC
+Specification, section 4.4). The revised lane is built without that branch.
+
+The equivalence checker compares the error buffer at its pins and takes the
+macro's read data as any word. It has no way to hold that data to the range
+that the lanes write, so it reported a difference at the error buffer's write
+data (section 3.2). The two proofs below cut the macro and hold its read data
+to that range. ``make lane-proofs`` runs them with SymbiYosys, reading the
+SystemVerilog with the slang front end of Yosys. The sources are in
+``tb/formal`` and the target in ``scripts/proofs.mk``. Every run uses one
+solver process.
+
+4.2 Lane Proof
+--------------
+
+The lane proof (``tb/formal/dith_lane_bounds.sv``) drives one lane alone.
+Its assumptions are listed below.
+
+* ``rst_n`` is asserted in the first cycle and free afterwards.
+* ``offset`` holds one value (any of 0 to 3) for the whole trace.
+* ``above_left``, ``above`` and ``above_right`` are at least -t as signed
+  8-bit values in every cycle.
+* ``value``, ``loop_valid`` and ``loop_first`` are free.
+
+The lane registers ``offset`` into ``offset_loop`` in the same cycle as
+``sum_full``, so the loop stage works with the offset of its own pixel. The
+proof holds the offset for the whole trace and does not depend on that
+alignment. Before the first clock edge the window-stage registers hold no
+value of the trace, so ``z_full`` is checked from the second cycle on.
+
+Three assertions are proved in every cycle:
+
+* ``error_q`` is at least -t,
+* ``error_next`` is at least -t where ``loop_valid`` is set and ``rst_n`` is
+  high,
+* ``z_full[13]`` is clear from the second cycle on.
+
+The feedback term is part of the proof because ``error_q`` is asserted, not
+assumed. The proof is run on the revised lane (``rtl/dith_lane.sv``) and on
+the lane of release 1.0 (``tb/formal/dith_lane_r10.sv``). The engine is
+k-induction with Yices 2 to a depth of 4, and both proofs close at the
+induction step.
+
+4.3 Unit Proof
+--------------
+
+The unit proof (``tb/formal/dith_unit_miter.sv``) compares two copies of
+``rtl/dith_unit.sv``, which holds the scheduler, the four lanes and the
+error-buffer wrapper. The reference copy has its lanes bound to the lane of
+release 1.0 by a configuration. The revised copy is the unit as it stands.
+Since release 1.0 the unit has changed only in the assertion module
+``dith_check``, which drives no output.
+
+Both copies take the same inputs. The error-buffer macro is replaced in both
+by ``tb/formal/ebuf_macro_cut.sv``, whose read data is one free 64-bit input
+of the miter, so both copies read the same word in every cycle. The
+assumptions are listed below.
+
+* ``rst_n`` is asserted in the first cycle and free afterwards.
+* ``in_offset`` holds one value for the whole trace (one frame).
+* Byte l and byte l + 4 of the read word are at least -t of lane l, with t
+  taken from ``in_offset``, in every cycle.
+* Every register that ``rst_n`` does not clear starts at 0 in both copies.
+* Every other input, the BIST inputs among them, is free.
+
+The assertions of ``dith_check`` are removed from the model, because they
+describe the input stream that the bench drives and the proof leaves the
+stream free. The following signals are compared in every cycle.
+
+=============================  ==================================================
+Group                          Signals
+=============================  ==================================================
+Unit outputs                   ``out_valid``, ``out_first``, ``out_last``,
+                               ``out_top``, ``out_line_index``, ``out_abort``,
+                               ``out_value``, ``bist_fail``
+Error-buffer macro inputs      ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``,
+                               ``A_DIN``
+Error-buffer macro BIST pins   ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+                               ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``
+=============================  ==================================================
+
+Helper assertions are proved with the outputs. They state that the
+scheduler's counters, window, head, pair and tail registers, the lanes'
+``error_q`` and the collar's fail flag are equal in both copies, that every
+error byte held in those registers is at least -t of its lane, and that
+``z_full[13]`` of every reference lane is clear. The engine is k-induction
+with Yices 2 to a depth of 6. Property-directed reachability (ABC ``pdr``)
+on the miter without the helper assertions gave no answer within 2,400 s
+and is not used.
+
+4.4 Seen-to-Fail Runs
+---------------------
+
+``make lane-proofs-negative`` runs each proof once with the read range
+widened to -t-1 and passes only if both runs fail. The unit run checks every
+cycle to a depth of 30 (bounded model check) without the helper assertions
+and narrows the stream to offset 0, value 0, every read byte at -1 and no
+BIST access. Each trace of that narrowed stream is also a trace of the
+widened range. Without the narrowing, no bounded run of the widened unit
+reached a counterexample within 3 minutes, and those runs were stopped. The
+following table gives the counterexamples of the run.
+
+==========================  ======  =============================================================
+Run                         Step    Failing check and trace
+==========================  ======  =============================================================
+Lane of release 1.0,        1       ``z_full[13]`` set. With t = 0, ``above`` at -1 and
+range -t-1                          ``above_right`` at 1, Z is -2 and the q = 0 branch gives an
+                                    error of -1.
+Unit, range -t-1            17      ``out_value`` differs. A read byte of -1 reaches
+                                    ``above_right`` of lane 0, Z is -3, and the reference gives
+                                    q = 0 where the revised unit gives q = 63 (``out_value``
+                                    0x000000 against 0xFFFFFF).
+==========================  ======  =============================================================
+
+A revised lane whose unclamped error was lowered by one (a copy of the RTL,
+not kept) failed both proofs: the lane proof at step 1 on ``error_next`` and
+the unit proof at step 5 on the equality of ``error_q``.
+
+4.5 Run Times
+-------------
+
+The following table gives the run times of ``make lane-proofs
+lane-proofs-negative`` on one core, 93 s in all.
+
+==============================  =====================================  ===========  ========
+Task                            Engine                                 Result       Time
+==============================  =====================================  ===========  ========
+Revised lane                    k-induction, depth 4                   pass         < 1 s
+Lane of release 1.0             k-induction, depth 4                   pass         < 1 s
+Unit miter                      k-induction, depth 6                   pass         78 s
+Lane, range -t-1                k-induction, depth 4                   fail         < 1 s
+Unit miter, range -t-1          bounded model check, depth 30          fail         10 s
+==============================  =====================================  ===========  ========
+
+4.6 Limits
+----------
+
+The unit proof starts from a state in which every register that ``rst_n``
+does not clear is 0. A power-up value below -t in a scheduler register that
+the stream reads before writing it is not covered. The read range is assumed
+in every cycle, including BIST reads, whose data reaches only the collar's
+comparator, and that is the same logic in both copies. A change of offsets
+between frames is not covered, because the offset is held for the whole
+trace. Across a change of offsets the invariant rests on the first line of
+a frame taking no terms from the line above (Monsaraz-FSC Specification,
+section 4.4), which the unit does when that line is marked with ``in_top``.
+That is not proved here.
