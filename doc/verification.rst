@@ -193,8 +193,11 @@ Patch                            Functional mode                      Test mode 
 ``z_high`` operands swapped      equivalent (exit 0)                  equivalent   proved
 ===============================  ===================================  ===========  ==========
 
-The target therefore ends with ``mutant-proofs: 0 proved, 3 not proved`` and
-fails, and the three survivors stand for the reasons of section 3.2.
+On the RTL of release 1.1 the target ends with ``mutant-proofs: 0 proved, 2
+not proved`` and fails. The output-buffer mutant again gave no answer
+(search budget used up at 880 s, exit 2), and the synchronizer-reset mutant
+a difference (exit 1). Both survivors stand at the chip for the reasons of
+section 3.2, and survivor 3 is proved at its unit (section 3.4).
 
 3.4 Proof of Survivor 3 at the Output Unit
 ------------------------------------------
