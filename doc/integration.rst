@@ -423,12 +423,23 @@ more than 10 pF, or drives an input more slowly, leaves the timed conditions.
 The two-state outputs use ``sg13g2_IOPadOut16mA``, which the kit characterizes
 up to 15 pF.
 
+The bond pad takes no part of the 10 pF board load. The 10 pF lies beyond
+the bond pad, on the package side of the bond wire, and the bond pad adds its
+own 0.101 pF to substrate on the die side (Monsaraz-FSC Floorplan, section
+1.1). An output pad therefore drives 10.101 pF plus its own pin
+capacitance, and the layout flow and the port-load check
+(``make check-port-load``) time every output that way. Sign-off's own
+timing leaves the bond pad out. An input presents the bond pad and the pad
+cell's input (0.22 pF) to the board's driver, 0.32 pF in all, which a 50 ohm
+driver meets in about 16 ps. The input budgets count from the edge at the
+pin.
+
 The two three-state pins, ``spi_miso`` and ``tdo``, use
 ``sg13g2_IOPadTriOut16mA``, which the kit characterizes only up to 10 pF of
-total load. The cell's own pad capacitance is 0.25 pF, so with the 10 pF board
-load the pin sees 10.25 pF, beyond the characterized range, and its delays at
-that load are extrapolated. A board that keeps the load on these two pins at
-9.75 pF or less stays within the range. ``spi_miso`` is driven only while
+total load. The cell's own pad capacitance is 0.25 pF, so with the bond pad
+and the 10 pF board load the pin sees 10.35 pF, beyond the characterized
+range, and its delays at that load are extrapolated. A board that keeps the
+load on these two pins at 9.65 pF or less stays within the range. ``spi_miso`` is driven only while
 ``spi_cs_n`` is low, and ``tdo`` only in Shift-IR and Shift-DR. A board that
 needs a defined level on either line while it floats holds it with its own
 resistor.

@@ -130,7 +130,7 @@ The following table gives the trial of each width with the floorplan of the
 =====  ===============  ========================
 W      Cells            Starting utilization (%)
 =====  ===============  ========================
-16     16,582           51.6
+16     16,582           51.5
 32     19,667           57.0
 64     25,265           67.1
 =====  ===============  ========================
