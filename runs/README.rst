@@ -36,6 +36,8 @@ xpose_width_util., W = 16   2_place          -1.84      -28.20      --      --  
 xpose_width_util., W = 32   2_place          -2.23      -28.47      --      --        --     1,196,349
 signoff_bonded_first        sign-off         +0.048     0.00        +0.070  0         0      1,104,347
 signoff_release             sign-off         +0.871     0.00        +0.076  0         0      1,109,440
+pad_load, 1.0 layout after  5_final          +0.755     0.00        +0.077  --        0      1,109,440
+signoff_release_1_1         sign-off         +0.990     0.00        +0.074  0         0      1,109,100
 ==========================  ===============  =========  ==========  ======  ========  =====  ===============
 
 Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
@@ -64,4 +66,6 @@ Record                             Decision
 ``test_deliverables.rst``          scan and BIST runs on the final netlist, with delays
 ``signoff_bonded_first.rst``       bonded die: DRC, LVS and drop pass; one pin a port
 ``signoff_release.rst``            release 1.0: ``make signoff`` on a clean checkout
+``pad_load.rst``                   bond pad load modelled once; repair log against sign-off
+``signoff_release_1_1.rst``        release 1.1: ``make signoff`` on a clean checkout
 =================================  ===================================================

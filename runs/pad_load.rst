@@ -200,15 +200,21 @@ for func at slow ended ``42 passed, 18 failed``, every two-state pad pin at
 30 pF against its 15 pF tables, and with a missing DEF every session failed
 on its input.
 
-6 Not Checked
+6 Release 1.1 Layout
+====================
+
+The full layout of release 1.1 was built from synthesis with the change.
+The repair stage ended on its own criterion in both runs, and its closing
+port lines agree with the output slack of the release run's sign-off
+within 28 ps in every mode (``runs/signoff_release_1_1.rst``, section 6).
+``make check-port-load`` on that layout with the sign-off parasitics ended
+``480 passed, 0 failed``, the two three-state pad pins open at 10.351 pF,
+and the least setup slack 1.192 ns at ``bp_data[0]`` (shift, slow).
+
+7 Not Checked
 =============
 
-The route and finish stages were not rerun with the change, and neither was
-a full layout from synthesis, which the new constraint file starts. The
-check was not run on the repaired scratch layout. The hand-off views'
-physical session was run on the scratch layout (its slow SPEF equals the
-repair stage's apart from the header), but the full views target was not
-run. The repair stage was seen to stop with the extraction program
-missing, and a mode session to fail with its SPEF missing, but a session
-that ends without its line was not forced. The clock reconvergence
-difference between the two timers is not closed.
+A session that ends without its port line was not forced. The clock
+reconvergence difference between the two timers is not closed. Sign-off
+itemizes no input slack, so on the release 1.1 layout only the outputs
+were compared with it.
