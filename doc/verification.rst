@@ -334,9 +334,11 @@ Three assertions are proved in every cycle:
 
 The feedback term is part of the proof because ``error_q`` is asserted, not
 assumed. The proof is run on the revised lane (``rtl/dith_lane.sv``) and on
-the lane of release 1.0 (``tb/formal/dith_lane_r10.sv``). The engine is
-k-induction with Yices 2 to a depth of 4, and both proofs close at the
-induction step.
+the lane of release 1.0. That lane is made at run time from the lane as it
+stands and the patch ``tb/formal/dith_lane_r10.patch``, which undoes the
+removal and renames the module, so the patch stops the target if the lane
+changes again. The engine is k-induction with Yices 2 to a depth of 4, and
+both proofs close at the induction step.
 
 4.3 Unit Proof
 --------------
