@@ -15,71 +15,35 @@
 # the period.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] check_verdicts.tcl]
 
 set def_file       [env_or CHECK_DEF $::layout_dir/5_final.def]
 set parasitics_dir [env_or PARASITICS_DIR $::project_dir/build/signoff/monsaraz/parasitics]
 set corner         [env_or CHECK_CORNER all]
-
-proc spef_for {corner name} {
-  set given [env_or CHECK_SPEF_[string toupper $corner] ""]
-  if {$given ne ""} {
-    return $given
-  }
-  if {[file exists $::parasitics_dir/$name.spef]} {
-    return $::parasitics_dir/$name.spef
-  }
-  return $::layout_dir/5_final.spef
-}
 
 # ----------------------------------------------------------------------------
 # Both corners, each in a session of its own
 # ----------------------------------------------------------------------------
 
 if {$corner eq "all"} {
-  set passed 0
-  set failed 0
   foreach name {slow fast} {
-    set status [catch {exec env CHECK_CORNER=$name [info nameofexecutable] -no_splash -exit \
-      [info script] 2>@1} output]
+    catch {exec env CHECK_CORNER=$name [info nameofexecutable] -no_splash -exit [info script] 2>@1} output
     foreach line [split $output "\n"] {
       if {[regexp {^(PASS|FAIL|CLOCK) } $line]} {
         puts $line
       }
-      if {[regexp {^(\d+) passed, (\d+) failed$} $line whole corner_passed corner_failed]} {
-        incr passed $corner_passed
-        incr failed $corner_failed
-      }
     }
-    if {$status != 0 && ![regexp -line {^\d+ passed, \d+ failed$} $output]} {
-      puts "FAIL $name: the session ended without a verdict"
-      incr failed
+    if {![add_session_tally $output]} {
+      verdict $name 0 "the session ended without a verdict"
     }
   }
-  puts "$passed passed, $failed failed"
-  exit [expr {$failed > 0 || $passed == 0}]
+  finish
 }
 
 # ----------------------------------------------------------------------------
 # One corner
 # ----------------------------------------------------------------------------
 
-set ::passed 0
-set ::failed 0
-
-proc verdict {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failed
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0 || $::passed == 0}]
-}
 
 set libraries {
   slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C slow_1p08V_125C}

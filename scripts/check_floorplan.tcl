@@ -9,23 +9,12 @@
 # utilization is reported when it exists.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] check_verdicts.tcl]
 
 set def_file   [env_or CHECK_DEF       $::layout_dir/2_place.def]
 set chain_file [env_or CHECK_CHAINS    $::layout_dir/scan_chains.txt]
 set final_file [env_or CHECK_FINAL_DEF $::layout_dir/5_final.def]
-set ::passed 0
-set ::failed 0
 set ::tolerance 0.005
-
-proc verdict {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failed
-  }
-}
 
 proc note {name detail} {
   puts "INFO $name: $detail"
@@ -900,7 +889,4 @@ foreach net [[block] getNets] {
 verdict signal_layers [expr {$::plan(signal_layers) eq "Metal1-Metal5" && [llength $high] == 0}] \
   "settings $::plan(signal_layers), [llength $high] signal nets above Metal5"
 
-puts "$::passed passed, $::failed failed"
-if {$::failed > 0 || $::passed == 0} {
-  exit 1
-}
+finish

@@ -16,6 +16,7 @@
 # and the pad's core-side inputs within their Liberty transition limit.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] check_verdicts.tcl]
 
 set def_file       [env_or CHECK_DEF $::layout_dir/5_final.def]
 set parasitics_dir [env_or PARASITICS_DIR $::project_dir/build/signoff/monsaraz/parasitics]
@@ -26,35 +27,6 @@ set session        [env_or CHECK_SESSION all]
 set modes   {func shift bist tap}
 set corners {slow fast}
 
-proc spef_for {corner name} {
-  set given [env_or CHECK_SPEF_[string toupper $corner] ""]
-  if {$given ne ""} {
-    return $given
-  }
-  if {[file exists $::parasitics_dir/$name.spef]} {
-    return $::parasitics_dir/$name.spef
-  }
-  return $::layout_dir/5_final.spef
-}
-
-set ::passed 0
-set ::failed 0
-
-proc verdict {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failed
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0 || $::passed == 0}]
-}
-
 # ----------------------------------------------------------------------------
 # Every mode and corner, each in a session of its own
 # ----------------------------------------------------------------------------
@@ -63,9 +35,8 @@ if {$session eq "all"} {
   set worst [dict create]
   foreach mode $modes {
     foreach corner $corners {
-      set status [catch {exec env CHECK_SESSION=$mode/$corner [info nameofexecutable] -no_splash -exit \
-        [info script] 2>@1} output]
-      set verdict 0
+      catch {exec env CHECK_SESSION=$mode/$corner [info nameofexecutable] -no_splash -exit \
+        [info script] 2>@1} output
       foreach line [split $output "\n"] {
         if {[regexp {^(PASS|FAIL|OPEN|LOAD|SLEW|INPUT) } $line]} {
           puts $line
@@ -83,15 +54,9 @@ if {$session eq "all"} {
             dict set worst $name {}
           }
         }
-        if {[regexp {^(\d+) passed, (\d+) failed$} $line whole session_passed session_failed]} {
-          incr ::passed $session_passed
-          incr ::failed $session_failed
-          set verdict 1
-        }
       }
-      if {!$verdict} {
-        puts "FAIL $mode/$corner: the session ended without a verdict"
-        incr ::failed
+      if {![add_session_tally $output]} {
+        verdict $mode/$corner 0 "the session ended without a verdict"
       }
     }
   }
