@@ -188,6 +188,17 @@ proc extract_without_bond_pads {args} {
   puts "extraction: [expr {[llength $joined] / 2}] bond pads left out"
 }
 
+# Nominal extraction with the kit's rules, and the factor by which each
+# corner's SPEF scales its capacitance, as sign-off extracts
+set ::plan(rcx_rules)  $::pdk_root/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set ::plan(spef_scale) {slow 1.12 typ 1.00 fast 0.88}
+
+proc extract_nominal {spef_file} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_without_bond_pads -ext_model_file $::plan(rcx_rules)
+  write_spef $spef_file
+}
+
 # Copies a SPEF with its capacitance unit scaled, which scales every
 # capacitance in it. The first line names the generator.
 proc scale_spef {source_file target_file scale generator} {
