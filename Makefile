@@ -379,7 +379,7 @@ check-hold: $(LAYOUT_DIR)/5_final.def
 
 .PHONY: tools
 tools:
-	@for command in $(TOOL_COMMANDS) $(SIGNOFF) openroad klayout python3 yosys sby; do \
+	@for command in $(TOOL_COMMANDS) $(SIGNOFF) openroad klayout python3 yosys sby yices-smt2 patch; do \
 	  command -v $$command > /dev/null || { echo "missing command $$command"; exit 1; }; \
 	done
 	@echo "$(TOOL_VERSIONS)"

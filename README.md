@@ -59,8 +59,11 @@ still builds the same layout from its own checkout).
 - The output unit's surviving mutant is proved at its unit under the band
   buffers' slot protocol (`make bpout-proof`).
 
-Commits after fc47d72 add the run records and this text; they build the same
-chip.
+Commits after fc47d72 add the run records and this text, and write repeated
+code of the proofs, the own checks and the extraction settings once. They
+build the same chip: the final DEF (sha256 c4d91ea7) and the views were
+rebuilt unchanged, the clock, port-load and floorplan checks print the same
+results, and the dither proofs pass as before.
 
 ## Targets and results
 
