@@ -28,6 +28,11 @@
     "rtl/regs_unit.sv",
     "rtl/mbist_unit.sv",
     "rtl/tap_unit.sv",
+    "rtl/bsc_observe.sv",
+    "rtl/bsc_input.sv",
+    "rtl/bsc_output.sv",
+    "rtl/bsc_control.sv",
+    "rtl/bsr_ring.sv",
     "rtl/fsc_core.sv",
     "rtl/monsaraz.sv"
   ],

@@ -267,26 +267,36 @@ counter at 0.
 7.1 Instructions
 ----------------
 
-The TAP follows IEEE 1149.1 for its state machine, BYPASS and IDCODE. The
-instruction register is 4 bits wide and captures 0001 in Capture-IR. After a
-TAP reset it holds IDCODE.
+The TAP follows IEEE 1149.1 for its state machine, BYPASS, IDCODE, EXTEST and
+SAMPLE/PRELOAD. The instruction register is 4 bits wide and captures 0001 in
+Capture-IR. A new instruction takes effect on the falling edge of ``tck`` in
+Update-IR. After a TAP reset the register holds IDCODE. The following table
+gives the instructions.
 
-==========  ================  ========  =====================================================
-Code        Instruction       DR bits   Data register
-==========  ================  ========  =====================================================
-0001        ``IDCODE``        32        0x14D5_3001
-1000        ``MBIST_CTRL``    1         start level of the memory BIST
-1001        ``MBIST_STATUS``  12        [0] done, [1] ready, [11:2] fail per macro
-1111        ``BYPASS``        1         bypass, captures 0
-others      ``BYPASS``        1         bypass, captures 0
-==========  ================  ========  =====================================================
+==========  ====================  ========  =====================================================
+Code        Instruction           DR bits   Data register
+==========  ====================  ========  =====================================================
+0000        ``EXTEST``            55        boundary-scan register, pins from its update stages
+0001        ``IDCODE``            32        0x24D5_3001
+0010        ``SAMPLE/PRELOAD``    55        boundary-scan register, pins functional
+1000        ``MBIST_CTRL``        1         start level of the memory BIST
+1001        ``MBIST_STATUS``      12        [0] done, [1] ready, [11:2] fail per macro
+1111        ``BYPASS``            1         bypass, captures 0
+others      ``BYPASS``            1         bypass, captures 0
+==========  ====================  ========  =====================================================
 
 Data registers shift least significant bit first. ``tdo`` changes on the
 falling edge of ``tck`` and is high impedance outside Shift-IR and Shift-DR.
 
-The IDCODE carries version 0x1, part number 0x4D53 and manufacturer field
-0x000. That field is not an assigned JEDEC code and is a placeholder until a
-code is assigned.
+The IDCODE carries version 0x2, part number 0x4D53 and manufacturer field
+0x000. The version tells this register set from that of releases 1.0 and 1.1,
+which carried version 0x1 and had no boundary-scan register. The manufacturer
+field is not an assigned JEDEC code and is a placeholder until a code is
+assigned.
+
+``test_mode`` is the compliance enable. It must be 0 for IEEE 1149.1
+operation. While it is 1, every pin keeps its function in scan test whatever
+instruction the TAP holds, and the boundary-scan register still shifts.
 
 7.2 Memory BIST
 ---------------
@@ -309,6 +319,140 @@ runs, the macros are on their BIST ports, so the video path keeps running
 without its memories and its output is undefined. ``rst_n`` after a march
 restores normal operation.
 
+7.3 Boundary-Scan Register
+--------------------------
+
+The boundary-scan register has one cell for each system pin, 55 in all. The
+TAP pins and ``test_mode`` have none. Cell 0 is next to ``tdo``, and the
+cells follow the pad ring counterclockwise, seen from above, round the chip to
+``tdi``, which enters cell 54. A shift therefore moves each bit from cell n+1
+to cell n, and cell 0 comes out on ``tdo`` first. Pad numbers are those of the
+Monsaraz-FSC Pad List.
+
+Each cell has a capture and shift stage. Output and control cells also have
+an update stage and a multiplexer in front of the pad. The following table
+gives what each kind of cell does.
+
+================  =======================================  ===================================================
+Kind              Capture-DR (rising edge of ``tck``)      Update-DR (falling edge of ``tck``)
+================  =======================================  ===================================================
+observe-only      the pad's input                          no update stage
+input             the pad's input                          no update stage, and the core always sees the pin
+output            the value that the core presents to the  the update stage loads the capture stage, and
+                  pin                                      drives the pin in ``EXTEST``
+control           the core's enable of ``spi_miso``        the update stage loads the capture stage, and
+                                                           drives the pad's enable in ``EXTEST``
+================  =======================================  ===================================================
+
+Both boundary-scan instructions capture, shift and update in the same way. In
+``SAMPLE/PRELOAD`` every pin keeps its function, so the register samples the
+running chip and can be preloaded. In ``EXTEST`` the outputs ``bp_clk``,
+``bp_valid``, ``bp_data[15:0]`` and ``spi_miso`` take the values of their update
+stages, and ``spi_miso`` is driven while cell 54 holds 1 and is high impedance
+while it holds 0. ``tdo`` stays the TAP's own output. The core keeps running
+in both instructions and reads the pins that the board drives.
+
+The following table gives every cell.
+
+.. boundary-scan cell table: begin
+.. Generated by scripts/bsr_gen.py from rtl/boundary_scan.csv. Do not edit.
+
+====  ===================  ===  ============  ========================  ==========================  ===============
+Cell  Pin                  Pad  Kind          Captures                  Drives in EXTEST            After TAP reset
+====  ===================  ===  ============  ========================  ==========================  ===============
+0     ``clk_core``         11   observe-only  the pad's input           --                          0
+1     ``rst_n``            13   input         the pad's input           --                          0
+2     ``scan_en``          15   input         the pad's input           --                          0
+3     ``bp_data[15]``      16   output        the core's output value   the pin                     0, update 0
+4     ``bp_data[14]``      17   output        the core's output value   the pin                     0, update 0
+5     ``bp_data[13]``      18   output        the core's output value   the pin                     0, update 0
+6     ``bp_data[12]``      19   output        the core's output value   the pin                     0, update 0
+7     ``bp_data[11]``      20   output        the core's output value   the pin                     0, update 0
+8     ``bp_data[10]``      21   output        the core's output value   the pin                     0, update 0
+9     ``bp_data[9]``       22   output        the core's output value   the pin                     0, update 0
+10    ``bp_data[8]``       24   output        the core's output value   the pin                     0, update 0
+11    ``bp_data[7]``       25   output        the core's output value   the pin                     0, update 0
+12    ``bp_data[6]``       26   output        the core's output value   the pin                     0, update 0
+13    ``bp_ready``         28   input         the pad's input           --                          0
+14    ``bp_clk``           29   output        the core's output value   the pin                     0, update 0
+15    ``bp_valid``         30   output        the core's output value   the pin                     0, update 0
+16    ``bp_data[5]``       32   output        the core's output value   the pin                     0, update 0
+17    ``bp_data[4]``       33   output        the core's output value   the pin                     0, update 0
+18    ``bp_data[3]``       34   output        the core's output value   the pin                     0, update 0
+19    ``bp_data[2]``       36   output        the core's output value   the pin                     0, update 0
+20    ``bp_data[1]``       37   output        the core's output value   the pin                     0, update 0
+21    ``bp_data[0]``       38   output        the core's output value   the pin                     0, update 0
+22    ``vid_data[14]``     39   input         the pad's input           --                          0
+23    ``vid_data[15]``     41   input         the pad's input           --                          0
+24    ``vid_data[16]``     42   input         the pad's input           --                          0
+25    ``vid_data[17]``     44   input         the pad's input           --                          0
+26    ``vid_data[18]``     45   input         the pad's input           --                          0
+27    ``vid_data[19]``     47   input         the pad's input           --                          0
+28    ``vid_data[20]``     48   input         the pad's input           --                          0
+29    ``vid_data[21]``     49   input         the pad's input           --                          0
+30    ``vid_data[22]``     51   input         the pad's input           --                          0
+31    ``vid_data[23]``     52   input         the pad's input           --                          0
+32    ``vid_vsync``        53   input         the pad's input           --                          0
+33    ``vid_hsync``        55   input         the pad's input           --                          0
+34    ``vid_de``           56   input         the pad's input           --                          0
+35    ``vid_clk``          57   observe-only  the pad's input           --                          0
+36    ``vid_data[13]``     58   input         the pad's input           --                          0
+37    ``vid_data[12]``     60   input         the pad's input           --                          0
+38    ``vid_data[11]``     61   input         the pad's input           --                          0
+39    ``vid_data[10]``     63   input         the pad's input           --                          0
+40    ``vid_data[9]``      64   input         the pad's input           --                          0
+41    ``vid_data[8]``      65   input         the pad's input           --                          0
+42    ``vid_data[7]``      67   input         the pad's input           --                          0
+43    ``vid_data[6]``      68   input         the pad's input           --                          0
+44    ``vid_data[5]``      69   input         the pad's input           --                          0
+45    ``vid_data[4]``      71   input         the pad's input           --                          0
+46    ``vid_data[3]``      72   input         the pad's input           --                          0
+47    ``vid_data[2]``      73   input         the pad's input           --                          0
+48    ``vid_data[1]``      75   input         the pad's input           --                          0
+49    ``vid_data[0]``      76   input         the pad's input           --                          0
+50    ``spi_sck``          1    input         the pad's input           --                          0
+51    ``spi_cs_n``         2    input         the pad's input           --                          0
+52    ``spi_mosi``         3    input         the pad's input           --                          0
+53    ``spi_miso``         4    output        the core's output value   the pin                     0, update 0
+54    ``spi_miso`` enable  4    control       the core's output enable  the pin's enable, 1 drives  0, update 0
+====  ===================  ===  ============  ========================  ==========================  ===============
+
+.. boundary-scan cell table: end
+
+The capture of an input, observe-only or output cell is asynchronous to
+``tck`` while the chip runs. A pin or core output that changes within a
+setup time of the Capture-DR edge can be captured at either value, and the
+capture stage settles within that ``tck`` cycle. A board test that compares
+samples holds the pins steady around Capture-DR.
+
+7.4 Entering and Leaving EXTEST
+-------------------------------
+
+The pins change at the following ``tck`` edges.
+
+====================================  ===================================================================
+Event                                 Pins
+====================================  ===================================================================
+``EXTEST`` loaded in Update-IR        from the update stages at the falling edge of ``tck`` in Update-IR
+Update-DR in ``EXTEST``               new update values at the falling edge of ``tck`` in Update-DR
+another instruction loaded            functional at the falling edge of ``tck`` in Update-IR
+``tms`` high for five ``tck`` cycles  functional at the first falling edge of ``tck`` in Test-Logic-Reset
+``trst_n`` low                        functional at once, asynchronously
+====================================  ===================================================================
+
+A TAP reset clears every capture and update stage to 0 and the EXTEST select
+to 0. ``rst_n``, ``CTRL.PIX_RESET`` and SPI traffic never touch the TAP or the
+boundary-scan register. In ``EXTEST`` the pins therefore stay driven by the
+update stages through a core reset, and the core's registers reset as usual
+behind them. In ``SAMPLE/PRELOAD`` a core reset acts on the pins as in normal
+operation.
+
+Because the core keeps running in ``EXTEST`` and reads the pins that the board
+drives, the bitplane and SPI ports are in an undefined state when ``EXTEST``
+ends, and a TAP reset can cut a ``bp_clk`` pulse short. ``rst_n`` must
+therefore be asserted after ``EXTEST`` ends and before either port is used. The
+first access after that reset ends works as after any ``rst_n``.
+
 8 Resets
 ========
 
@@ -327,8 +471,9 @@ Reset                            Effect
                                  start after release, both FIFO pointers are held at zero, the core discards its
                                  open line and clears the dither and transposer line state; lines already
                                  complete drain normally, and registers keep their values
-``trst_n``, or ``tms`` high      resets the TAP alone: IR holds IDCODE and the MBIST start level is 0; the video
-for five ``tck`` cycles          path, registers and a finished march's status are unchanged
+``trst_n``, or ``tms`` high      resets the TAP alone: IR holds IDCODE, the MBIST start level is 0, every
+for five ``tck`` cycles          boundary-scan stage is 0 and the pins are functional; the video path,
+                                 registers and a finished march's status are unchanged
 ===============================  ==============================================================================
 
 A reset ends, and its port may carry an access in the next cycle, as given in
