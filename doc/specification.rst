@@ -16,11 +16,12 @@ subfields, each subfield is dithered from 8 bits to six bitplanes by
 Floyd-Steinberg error diffusion, and the bitplanes are written line by line to
 the display driver over a 16-bit port with a forwarded clock and a ready input.
 Registers are reached over SPI. Production test uses full scan, one memory
-BIST controller for all ten SRAM macros, and an IEEE 1149.1 TAP.
+BIST controller for all ten SRAM macros, and an IEEE 1149.1 TAP with a
+boundary-scan register for board test.
 
 The chip is one sign-off level, ``monsaraz``, built in IHP SG13G2. The top
-module ``monsaraz`` holds the 76-pad ring and one instance of the flat core
-``fsc_core``. Ports and registers are specified in Monsaraz-FSC Ports and
+module ``monsaraz`` holds the 76-pad ring, the boundary-scan register
+``bsr_ring`` and one instance of the flat core ``fsc_core``. Ports and registers are specified in Monsaraz-FSC Ports and
 Registers.
 
 2 Clocks, Resets and Modes
@@ -37,7 +38,7 @@ Clock           Source                                          Period       Use
 ==============  ==============================================  ===========  ==========================================
 ``clk_core``    port ``clk_core``                               8.333 ns     core, SPI oversampling, MBIST, SRAMs
 ``clk_pix``     port ``vid_clk``                                26.936 ns    video capture, FIFO write port
-``tck``         port ``tck``                                    100 ns       TAP controller and data registers
+``tck``         port ``tck``                                    100 ns       TAP controller, data and boundary-scan registers
 ``clk_half``    divide-by-2 register on ``clk_core`` rise       16.666 ns    ``bp_ready`` register, forwarded clock
 ``clk_half_q``  ``clk_half`` resampled on ``clk_core`` fall     16.666 ns    ``bp_data`` and ``bp_valid`` registers
 ``clk_bp``      port ``bp_clk``, ``clk_half`` through a gate    16.666 ns    reference of the bitplane port budgets
@@ -55,14 +56,17 @@ so it stays low while that domain is in reset.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage reset
 synchronizer in each of the core, pixel and divided domains. The pixel-domain
-synchronizer also takes ``CTRL.PIX_RESET``. ``trst_n`` resets the TAP alone.
+synchronizer also takes ``CTRL.PIX_RESET``. ``trst_n`` resets the TAP and the
+boundary-scan register alone, and ``rst_n`` never reaches them.
 In test mode the synchronizers are bypassed and ``rst_n`` drives the resets
 directly.
 
 2.3 Modes
 ---------
 
-Four modes are timed. Every mode creates every clock.
+Five modes are timed. Every mode creates every clock, except ``clk_bp`` in
+``extest``, where the forwarded clock's path ends at a boundary-scan update
+stage.
 
 ==========  =============  ===========  ======================================================
 Mode        ``test_mode``  ``scan_en``  Clocks and purpose
@@ -71,7 +75,11 @@ Mode        ``test_mode``  ``scan_en``  Clocks and purpose
 ``shift``   1              free         ``clk_core`` and ``clk_pix`` at 40 ns from one source
 ``bist``    0              0            MBIST enable held at 1; march under TAP control
 ``tap``     0              0            MBIST enable held at 0; TAP access
+``extest``  0              0            EXTEST select held at 1; board test, every pin on ``tck``
 ==========  =============  ===========  ======================================================
+
+The EXTEST select is held at 0 in ``func``, ``bist`` and ``tap``, and
+``test_mode`` at 1 removes it in ``shift``.
 
 In ``shift`` the scan enable is left free, so that functional paths are also
 timed with the test clocks and scan capture gets hold checks with both divided
@@ -103,6 +111,7 @@ SPI             ``spi_unit``        ``clk_core``  oversampled SPI slave
 Registers       ``regs_unit``       ``clk_core``  register file, counters, status synchronizers
 MBIST           ``mbist_unit``      ``clk_core``  March C- controller; ``mbist_collar`` at each macro
 TAP             ``tap_unit``        ``tck``       IEEE 1149.1 controller and data registers
+Boundary scan   ``bsr_ring``        ``tck``       55 cells in pad ring order, at the top level
 Clocks, resets  ``crg_unit``        all           divider, reset synchronizers, test-mode multiplexers
 ==============  ==================  ============  =========================================================
 
@@ -363,7 +372,7 @@ over the shortest. In test mode ``vid_data[7:0]`` carry scan-in and
 ``bp_data[7:0]`` scan-out. Each chain starts with its pixel-domain registers,
 crosses into the core domain once through a lockup latch (``sg13g2_dllrq_1``),
 and ends on an ordinary core register, never on a synchronizer's first stage.
-TAP registers are not scanned. Clock gates are ``sg13g2_slgcp_1``, with their
+TAP and boundary-scan registers are not scanned. Clock gates are ``sg13g2_slgcp_1``, with their
 test enable driven by ``scan_en`` in test mode. Scan flops are
 ``sg13g2_sdfrbp_1``, swapped in after the floorplan.
 
@@ -385,6 +394,32 @@ synchronizer and an edge register that both reset to 1, and a march starts only
 on a rising edge of the synchronized level. A rising edge while a march runs
 is ignored, so the fail bits always belong to one whole march. The core's
 ready flag is set once the synchronized level has been seen at 0 after reset.
+
+6.3 Boundary Scan
+-----------------
+
+The TAP offers ``EXTEST`` and ``SAMPLE/PRELOAD`` over a boundary-scan register
+of 55 cells, one for each system pin (Monsaraz-FSC Ports and Registers,
+section 7.3). The TAP pins have no cell, and ``test_mode`` has none because it
+is the compliance enable, which must be 0 for IEEE 1149.1 operation. The cells
+follow the pad ring from ``tdo`` round the chip to ``tdi`` and stand at the
+core edge beside their pads. There are four kinds, each one wrapper module:
+``bsc_observe`` for the two clock inputs, ``bsc_input`` for the other 33
+inputs, ``bsc_output`` for the 19 outputs and ``bsc_control`` for the enable
+of ``spi_miso``. Input cells have no update stage, because INTEST is not
+offered and the core always sees its pins.
+
+The EXTEST select is a register in the TAP, set on the falling edge of
+``tck`` in Update-IR when ``EXTEST`` is loaded and cleared by the TAP reset.
+Each output multiplexer sits between the scan-out multiplexer and the pad,
+and its select is the EXTEST select gated by ``test_mode`` at 0, so scan test
+never depends on the TAP's state. The table of pads and cells,
+``rtl/boundary_scan.csv``, generates the register's RTL, its table in Ports and
+Registers, the pad list's cell column and the BSDL description.
+
+The core keeps running in ``EXTEST`` and reads the pins that the board
+drives, so the bitplane and SPI ports are undefined when ``EXTEST`` ends.
+``rst_n`` must be asserted after ``EXTEST`` and before either port is used.
 
 7 Sizes and Margins
 ===================
@@ -479,6 +514,7 @@ Output unit                     1,200
 SPI and registers               2,000
 MBIST                           3,500
 TAP                             600
+Boundary scan (release 1.2)     500
 Clocks and resets               400
 Pads and top                    200
 Total                           30,100
