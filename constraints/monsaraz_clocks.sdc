@@ -77,9 +77,13 @@ if {$sdc_mode eq "shift"} {
 # ============================================================================
 
 # The bitplane port's budgets count from the bp_clk pin, so the forwarded
-# clock is generated on the output port itself.
-create_generated_clock -name clk_bp -source $half_mux -master_clock clk_half \
-  -divide_by 1 [get_ports bp_clk]
+# clock is generated on the output port itself. Under EXTEST the pin is
+# driven by its boundary-scan update stage, so no clk_half path reaches it
+# and the clock is not created.
+if {$sdc_mode ne "extest"} {
+  create_generated_clock -name clk_bp -source $half_mux -master_clock clk_half \
+    -divide_by 1 [get_ports bp_clk]
+}
 
 # ============================================================================
 # Propagation

@@ -2,11 +2,12 @@
 # monsaraz_crossings.sdc : bounds on clock-domain crossings
 # ============================================================================
 #
-# Every crossing passes a two-stage synchronizer or is qualified by one. Each
-# keeps a maximum delay of 8 ns from its launching clock edge, shorter than
-# the fastest launching period (8.333 ns), so that no two successive values
-# of a source can overtake each other on the way. Hold is not checked,
-# because the capturing clock has no fixed phase to the launching one.
+# Every crossing but the boundary-scan captures passes a two-stage
+# synchronizer or is qualified by one. Each keeps a maximum delay of 8 ns
+# from its launching clock edge, shorter than the fastest launching period
+# (8.333 ns), so that no two successive values of a source can overtake each
+# other on the way. Hold is not checked, because the capturing clock has no
+# fixed phase to the launching one.
 
 set fifo u_core/u_ififo
 
@@ -102,6 +103,50 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] \
   -to [get_pins u_core/u_tap/dr_shift*/D]
 set_false_path -hold -from [get_clocks clk_core] \
   -to [get_pins u_core/u_tap/dr_shift*/D]
+
+# ============================================================================
+# Boundary-scan captures
+# ============================================================================
+
+# In Capture-DR the boundary-scan register takes the live pins and the
+# core's output values on the rising edge of tck, which has no phase to the
+# clocks that move them: under SAMPLE/PRELOAD the result is a snapshot by
+# definition. Under EXTEST the pins are timed against tck instead, and only
+# the clock pins and the core's output values still cross.
+set system_clocks [get_clocks -filter "name != tck" *]
+
+set pin_captures [get_pins {
+  u_bsr/cell_*_rst_n/capture_q*/D
+  u_bsr/cell_*_scan_en/capture_q*/D
+  u_bsr/cell_*_bp_ready/capture_q*/D
+  u_bsr/cell_*_vid_*/capture_q*/D
+  u_bsr/cell_*_spi_sck/capture_q*/D
+  u_bsr/cell_*_spi_cs_n/capture_q*/D
+  u_bsr/cell_*_spi_mosi/capture_q*/D
+  u_bsr/cell_*_clk_core/capture_q*/D
+  u_bsr/cell_*_bp_clk/capture_q*/D
+}]
+set core_captures [get_pins {
+  u_bsr/cell_*_bp_data_*/capture_q*/D
+  u_bsr/cell_*_bp_valid/capture_q*/D
+  u_bsr/cell_*_spi_miso/capture_q*/D
+  u_bsr/cell_*_spi_miso_en/capture_q*/D
+}]
+
+# A pin reaches its capture stage within 8 ns of the latest change that its
+# budget allows. That is bp_ready, 8 ns after the bp_clk edge, which itself
+# leaves its pad about 8 ns after the clk_core edge. This latency belongs to
+# the forwarded clock's path, which the bound does not ignore. Where the SPI
+# pins and rst_n carry a bound of their own, that tighter bound applies. The
+# clock pins, and the gated clk_half behind bp_clk, are taken as data after
+# their whole clock network, and keep the same bound.
+set_max_delay 25.0 -ignore_clock_latency -from $system_clocks -to $pin_captures
+set_false_path -hold -from $system_clocks -to $pin_captures
+
+# The core's output values reach their capture stages within the 8 ns of
+# the other crossings
+set_max_delay 8.0 -ignore_clock_latency -from $system_clocks -to $core_captures
+set_false_path -hold -from $system_clocks -to $core_captures
 
 # ============================================================================
 # Scan lockup latches

@@ -17,3 +17,10 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 
 # Board load of 10 pF on every output
 set_load 10.0 [all_outputs]
+
+# The bond pad lies between the pad and the board and is left out of the
+# extraction, so its capacitance is added to each output as outside wire.
+# Metal2 plate to substrate, area and fringe, in pF (Monsaraz-FSC
+# Floorplan, section 1.1).
+set bond_pad_load 0.101
+set_load -wire_load $bond_pad_load [all_outputs]

@@ -9,10 +9,15 @@
 set sdc_mode flow
 set sdc_dir  [file dirname [info script]]
 
-# No case analysis: test_mode and scan_en are left free, so that the layout
-# repairs the scan shift and capture paths together with the functional ones.
+# test_mode and scan_en are left free, so that the layout repairs the scan
+# shift and capture paths together with the functional ones.
 source [file join $sdc_dir monsaraz_clocks.sdc]
+
+# EXTEST not loaded: the boundary-scan update stages reach the pads only in
+# the extest mode, whose tck budgets leave them far more time than the
+# functional budgets on these pins would claim across unrelated clocks
+set_case_analysis 0 [get_pins u_core/u_tap/extest_select*/Q]
+
 source [file join $sdc_dir monsaraz_environment.sdc]
-source [file join $sdc_dir monsaraz_bond_pad.sdc]
 source [file join $sdc_dir monsaraz_interfaces.sdc]
 source [file join $sdc_dir monsaraz_crossings.sdc]

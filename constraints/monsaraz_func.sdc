@@ -18,6 +18,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable off: functional capture only
 set_case_analysis 0 [get_ports scan_en]
 
+# EXTEST not loaded: every output and enable multiplexer before the pads
+# passes the core's value, so no path from a boundary-scan update stage
+# reaches a pin budget of this mode
+set_case_analysis 0 [get_pins u_core/u_tap/extest_select*/Q]
+
 # ============================================================================
 # Environment, ports and crossings
 # ============================================================================

@@ -22,6 +22,11 @@ set_case_analysis 0 [get_ports scan_en]
 # at 0, the macros stay on their functional ports while the TAP is used.
 set_case_analysis 0 [get_pins u_core/u_mbist/bist_en_q*/Q]
 
+# EXTEST not loaded: every output and enable multiplexer before the pads
+# passes the core's value, so no path from a boundary-scan update stage
+# reaches a pin budget of this mode
+set_case_analysis 0 [get_pins u_core/u_tap/extest_select*/Q]
+
 # ============================================================================
 # Environment, ports and crossings
 # ============================================================================

@@ -9,19 +9,22 @@ Monsaraz-FSC Timing Constraints
 1 Design
 ========
 
-The chip is timed in four modes, ``func``, ``shift``, ``bist`` and ``tap``
-(Monsaraz-FSC Specification, section 2.3), each with its own constraint file,
-at the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The four
-files share one description of the clocks, the board environment, the port
-budgets and the clock-domain crossings, and differ in case analysis and in
-the tester clocks of ``shift``. A fifth file, ``monsaraz_flow.sdc``, serves
-synthesis and every layout stage with ``test_mode`` and ``scan_en`` left
-free.
+The chip is timed in five modes, ``func``, ``shift``, ``bist``, ``tap`` and
+``extest`` (Monsaraz-FSC Specification, section 2.3), each with its own
+constraint file, at the corners slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C. The files share one description of the clocks, the board
+environment and the clock-domain crossings. ``func``, ``bist``, ``tap`` and
+``shift`` share the port budgets of ``monsaraz_interfaces.sdc``, while the
+board test of ``extest`` has its own in ``monsaraz_extest_ports.sdc``. The
+modes differ further in case analysis and in the tester clocks of ``shift``.
+A further file, ``monsaraz_flow.sdc``, serves synthesis and every layout
+stage with ``test_mode`` and ``scan_en`` left free.
 
-Every mode creates every clock, so that no register is unclocked and every
-port budget has its reference. The three primary clocks are asynchronous to
-each other in ``func``, ``bist`` and ``tap``. In ``shift``, ``clk_core`` and
-``clk_pix`` come from one tester source and are timed together.
+Every mode creates every clock but ``clk_bp`` in ``extest``, so that no
+register is unclocked and every port budget has its reference. The three
+primary clocks are asynchronous to each other in every mode but ``shift``,
+where ``clk_core`` and ``clk_pix`` come from one tester source and are timed
+together.
 
 2 Clocks
 ========
@@ -29,8 +32,8 @@ each other in ``func``, ``bist`` and ``tap``. In ``shift``, ``clk_core`` and
 2.1 Functional Modes
 --------------------
 
-The following table gives the clocks of ``func``, ``bist``, ``tap`` and the
-flow.
+The following table gives the clocks of ``func``, ``bist``, ``tap``,
+``extest`` and the flow.
 
 ==============  =====================================  =========  ======================================
 Clock           Defined on                             Period     Waveform
@@ -40,7 +43,7 @@ Clock           Defined on                             Period     Waveform
 ``tck``         port ``tck``                           100 ns     rise 0, fall 50
 ``clk_half``    ``u_core/u_crg/u_mux_half/u_mux/X``    16.666 ns  ``clk_core`` divided by 2
 ``clk_half_q``  ``u_core/u_crg/u_mux_half_q/u_mux/X``  16.666 ns  ``clk_core`` edges 2, 4, 6: rise 4.167
-``clk_bp``      port ``bp_clk``                        16.666 ns  ``clk_half``, divided by 1
+``clk_bp``      port ``bp_clk``, not in ``extest``     16.666 ns  ``clk_half``, divided by 1
 ``clk_tester``  virtual, flow only                     40 ns      rise 0, fall 20
 ==============  =====================================  =========  ======================================
 
@@ -51,6 +54,12 @@ gate ``u_core/u_crg/u_gate_bp`` and the output pad, so its latency is seen
 only once ``clk_half`` is propagated. With ideal clocks, before the tree, the
 bitplane outputs therefore show up to 1.8 ns of negative setup slack at the
 slow corner after placement, which is not real.
+
+In ``extest`` the ``bp_clk`` pad is driven by its boundary-scan update
+stage, so no path from ``clk_half`` reaches the port and ``clk_bp`` cannot be
+created there. The specification's limits make the clock optional in that
+mode. The functional clocks are still created, because the core keeps
+running during the board test.
 
 ``clk_tester`` is the tester cycle that drives ``test_mode`` and ``scan_en``
 in the flow (section 7). It has no fixed phase to the functional clocks and
@@ -78,12 +87,18 @@ Clock           Defined on                             Period  Waveform
 ``clk_bp``      port ``bp_clk``                        40 ns   ``clk_half``, divided by 1
 ==============  =====================================  ======  ===================================
 
-2.3 Uncertainty and Derates
----------------------------
+2.3 Uncertainty, Derates and Board
+----------------------------------
 
 Every clock has an uncertainty of 0.25 ns for setup and 0.05 ns for hold.
 Cell and net delays are derated by 5% early and late. Every input is driven
-by ``sg13g2_buf_8`` and every output carries 10 pF.
+by ``sg13g2_buf_8``. Every output carries the 10 pF board load as pin load
+and the 0.101 pF of its bond pad as outside wire (Monsaraz-FSC Floorplan,
+section 1.1), in every mode and in the flow. The bond pad is added in the
+constraints because the extraction of the layout leaves the bond pads out.
+With the pad's own pin capacitance, each three-state output pin
+(``pad_spi_miso/pad`` and ``pad_tdo/pad``) then sees 10.35 pF (section 8.2),
+above the 10 pF to which the kit characterizes that pad.
 
 3 Modes
 =======
@@ -91,15 +106,31 @@ by ``sg13g2_buf_8`` and every output carries 10 pF.
 The modes differ in the following case analysis. Each line in the
 constraint files carries its reason.
 
-=========  =============  ===========  ===================================  ======================================
-Mode       ``test_mode``  ``scan_en``  ``u_core/u_mbist/bist_en_q`` output  Purpose
-=========  =============  ===========  ===================================  ======================================
-``func``   0              0            free                                 operation
-``shift``  1              free         free                                 scan shift and capture at 40 ns
-``bist``   0              0            1                                    march, macros on their BIST ports
-``tap``    0              0            0                                    TAP access, macros on functional ports
-flow       free           free         free                                 synthesis and layout
-=========  =============  ===========  ===================================  ======================================
+==========  =============  ===========  =================  =====================  ======================================
+Mode        ``test_mode``  ``scan_en``  ``bist_en_q`` (1)  ``extest_select`` (2)  Purpose
+==========  =============  ===========  =================  =====================  ======================================
+``func``    0              0            free               0                      operation
+``shift``   1              free         free               free                   scan shift and capture at 40 ns
+``bist``    0              0            1                  0                      march, macros on their BIST ports
+``tap``     0              0            0                  0                      TAP access, macros on functional ports
+``extest``  0              0            0                  1                      board test through the boundary scan
+flow        free           free         free               0                      synthesis and layout
+==========  =============  ===========  =================  =====================  ======================================
+
+(1) Output of ``u_core/u_mbist/bist_en_q``. (2) Output of
+``u_core/u_tap/extest_select``.
+
+The multiplexer before each output and enable pad passes its boundary-scan
+update stage when ``extest_select`` is 1 and ``test_mode`` is 0, and the
+core's value otherwise. With ``extest_select`` at 0 in ``func``, ``bist``,
+``tap`` and the flow, and with ``test_mode`` at 1 in ``shift``, no path from
+an update stage reaches a pin. In ``extest`` every pin is driven from its
+update stage and the core's output paths end at the multiplexers. Case
+analysis on the select cuts one of the two paths only if each multiplexer is
+a single cell whose select decides which input reaches the output, as the
+kit's ``sg13g2_mux2`` does. A multiplexer that synthesis builds from gates
+with the consensus term of core value and update stage keeps both paths
+open whatever the select.
 
 ``scan_en`` is free in ``shift`` so that both shift and capture are timed.
 Capture runs with ``test_mode`` at 1 and ``scan_en`` at 0, and only this mode
@@ -148,6 +179,25 @@ Ports                                                             Clock         
 ``bp_ready spi_sck spi_cs_n spi_mosi rst_n scan_en``              ``clk_core``  4.0 ns   10.0 ns
 ``bp_data bp_valid spi_miso`` (scan-out on bits 7 to 0), output   ``clk_core``  0.0 ns   10.0 ns
 ================================================================  ============  =======  =======
+
+4.3 Extest Mode
+---------------
+
+Under ``EXTEST`` the board tester drives and strobes every signal pin
+against ``tck``, at the TAP's own budgets. Inputs change up to 40% of the
+period after a rising edge, and the capture stages take them at the next
+one. Outputs leave their update stages on the falling edge and are strobed
+35% of the period before the next rising edge. ``scan_en`` carries a budget
+although it is held at 0. ``test_mode`` has none, since it is the compliance
+enable and held at 0. The following table gives the budgets of ``extest``.
+
+==========================================================================  =======  =======  =======  ============
+Ports                                                                       Clock    Minimum  Maximum  Kind
+==========================================================================  =======  =======  =======  ============
+``vid_de vid_hsync vid_vsync vid_data bp_ready spi_sck spi_cs_n spi_mosi``  ``tck``  0.0 ns   40.0 ns  input (40%)
+``rst_n scan_en tms tdi trst_n``                                            ``tck``  0.0 ns   40.0 ns  input (40%)
+``bp_data bp_valid bp_clk spi_miso tdo``                                    ``tck``  0.0 ns   35.0 ns  output (35%)
+==========================================================================  =======  =======  =======  ============
 
 5 Port Margins
 ==============
@@ -225,6 +275,34 @@ edge at which the next device samples it, which leaves 15 ns for the clock
 tree, the register and the tri-state output pad (4.7 ns at 10 pF at the slow
 corner) within the 35% output budget.
 
+The TAP's own paths, those of the boundary-scan register included, are
+timed on ``tck`` in every mode. The instruction register and
+``extest_select`` change on the falling edge in Update-IR, and the update
+stages on the falling edge in Update-DR, so half of these paths have half a
+period. The following table gives them.
+
+==================================================  ==============================================  ============  ======
+From                                                To                                              Edges         Time
+==================================================  ==============================================  ============  ======
+capture stage                                       next capture stage (Shift-DR)                   rise to rise  100 ns
+controller state                                    capture and shift enables of the cells          rise to rise  100 ns
+instruction register                                capture and shift enables, ``tdo`` select       fall to rise  50 ns
+capture stage                                       its update stage (Update-DR)                    rise to fall  50 ns
+controller state, instruction shift register        update enables, instruction, ``extest_select``  rise to fall  50 ns
+==================================================  ==============================================  ============  ======
+
+5.5 Boundary Scan in Extest
+---------------------------
+
+An output is launched by its update stage on the falling edge of ``tck``
+and strobed 35 ns before the next rising edge. Like ``tdo`` it has 15 ns for
+the clock tree, the update stage, the pad multiplexer and the output pad
+(4.6 ns for ``sg13g2_IOPadOut16mA`` and 4.7 ns for the three-state pad, at
+10 pF at the slow corner). An input changes up to 40 ns after a rising edge
+and is taken at the next one, which leaves 60 ns less the input pad (about
+0.7 ns at the slow corner), the wire to its capture stage and the setup
+time. Hold is checked on both with the minimum delays of 0.
+
 6 Exceptions
 ============
 
@@ -232,21 +310,42 @@ corner) within the 35% output budget.
 ----------------------
 
 Every asynchronous port keeps a maximum delay with clock latency ignored, and
-its hold check is removed. The following table gives each bound.
+its hold check is removed. The following table gives each bound of the modes
+``func``, ``shift``, ``bist`` and ``tap``.
 
-=============================  =======  =============  ================================================================================================
-Ports                          Bound    Modes          Reason
-=============================  =======  =============  ================================================================================================
-``spi_sck spi_cs_n spi_mosi``  4.0 ns   func bist tap  sampled by two-stage synchronizers, with skew far below the 50 ns SPI phases
-``spi_miso``                   10.0 ns  func bist tap  launched on ``clk_core``, sampled on the master's ``spi_sck`` at least 50 ns later (section 5.3)
-``rst_n``                      8.0 ns   func bist tap  asserted asynchronously, released through the reset synchronizers within one ``clk_core`` period
-``trst_n``                     10.0 ns  all            released with ``tms`` high, so the TAP stays in Test-Logic-Reset whichever ``tck`` edge sees it
-=============================  =======  =============  ================================================================================================
+=============================  =======  ====================  ================================================================================================
+Ports                          Bound    Modes                 Reason
+=============================  =======  ====================  ================================================================================================
+``spi_sck spi_cs_n spi_mosi``  4.0 ns   func bist tap         sampled by two-stage synchronizers, with skew far below the 50 ns SPI phases
+``spi_miso``                   10.0 ns  func bist tap         launched on ``clk_core``, sampled on the master's ``spi_sck`` at least 50 ns later (section 5.3)
+``rst_n``                      8.0 ns   func bist tap         asserted asynchronously, released through the reset synchronizers within one ``clk_core`` period
+``trst_n``                     10.0 ns  func shift bist tap   released with ``tms`` high, so the TAP stays in Test-Logic-Reset whichever ``tck`` edge sees it
+=============================  =======  ====================  ================================================================================================
 
 The test bypass of each reset synchronizer is a kit multiplexer, so with
 ``test_mode`` at 0 ``rst_n`` reaches only the synchronizer stages, and the
 8 ns bound covers just these. The paths of the flow, where the bypass is
-open, are given in section 6.3.
+open, are given in section 6.4.
+
+In ``extest`` every input is referenced to ``tck`` with its latest change at
+40 ns, so the bounds above would fail by more than 30 ns. Each of them counts
+from that budget instead, with the same reason. The bounds into the core end
+at the core's clocks (``clk_core``, ``clk_half``, ``clk_half_q``,
+``clk_pix``), so that the same pins keep their ``tck`` budget and hold check
+into the capture stages. The video pins and ``bp_ready`` also reach the core's
+own input registers, which run on ``clk_pix`` and ``clk_half`` with no phase
+to ``tck``, and are bounded as well. ``spi_miso`` keeps no bound of its own,
+because only its update stage drives it. The following table gives the bounds
+of ``extest``.
+
+========================================================  =======  ===========================  ============================================================================
+Ports                                                     Bound    To                           Reason
+========================================================  =======  ===========================  ============================================================================
+``spi_sck spi_cs_n spi_mosi``                             44.0 ns  ``clk_core`` registers       40 ns budget and the 4 ns of the synchronizers above
+``rst_n``                                                 48.0 ns  the core's clocks            40 ns budget and the 8 ns of the reset synchronizers above
+``trst_n``                                                50.0 ns  every register it resets     40 ns budget and the 10 ns above
+``vid_de vid_hsync vid_vsync vid_data bp_ready``          48.0 ns  the core's clocks            40 ns budget and the 8 ns of the crossings, for values the core does not use
+========================================================  =======  ===========================  ============================================================================
 
 6.2 Clock-Domain Crossings
 --------------------------
@@ -256,9 +355,9 @@ latency ignored, with hold removed. The bound is shorter than the fastest
 launching period, so successive values of a source cannot overtake each
 other, and the bits of a Gray-coded pointer stay within one code step. The
 crossings between ``clk_pix`` and ``clk_core`` are bounded in ``func``,
-``bist`` and ``tap``. In ``shift`` the two clocks are related, and these paths
-are timed like any other. The crossings with ``tck`` are bounded in every
-mode.
+``bist``, ``tap`` and ``extest``. In ``shift`` the two clocks are related, and
+these paths are timed like any other. The crossings with ``tck`` are bounded
+in every mode.
 
 ===========================  ===============================================  ====================================================================
 From                         To                                               Reason
@@ -290,7 +389,42 @@ With ``scan_en`` at 0 in ``func``, ``bist`` and ``tap`` there is nothing to
 bound, and ``shift`` times the path with the two clocks related. The bound
 is therefore kept in the flow alone, where ``scan_en`` is free.
 
-6.3 Test Paths in the Flow
+6.3 Boundary-Scan Captures
+--------------------------
+
+In Capture-DR every cell of the boundary-scan register takes a value on the
+rising edge of ``tck``: an input or observe cell its pin, an output or
+enable cell the core's value for its pad. Under ``SAMPLE/PRELOAD`` these
+values move on their own clocks, with no phase to ``tck``, so each capture
+is a snapshot by definition. The paths are declared as crossings and keep a
+bound from every clock but ``tck``, clock latency ignored, with hold
+removed. No false path covers them. In ``extest`` the pins are timed against
+``tck`` (section 4.3), so only the clock pins and the core's values still
+cross. The following table gives the bounds, which hold in every mode and
+in the flow.
+
+==========================================================  =======  ==============================================================================
+Capture stages of the cells of                              Bound    Reason
+==========================================================  =======  ==============================================================================
+``rst_n scan_en bp_ready vid_* spi_sck spi_cs_n spi_mosi``  25.0 ns  pin within 8 ns of the latest change its budget allows (below)
+``clk_core vid_clk`` (observe) and ``bp_clk``               25.0 ns  a clock taken as data after its whole clock network, bounded like the pins
+``bp_data bp_valid spi_miso``, ``spi_miso`` enable          8.0 ns   core value, within the 8 ns of the other crossings
+==========================================================  =======  ==============================================================================
+
+The latest change that a pin budget allows is that of ``bp_ready``, 8 ns
+after the ``bp_clk`` edge at the pin. That edge leaves the pad about 8 ns
+after the ``clk_core`` edge at the slow corner (``bp_ready`` reached its
+register 16.4 ns after it on the release 1.1 layout), through the divider,
+the clock gate and the output pad of section 5.2. This delay belongs to the
+forwarded clock's path and stays in the bound, so the latest change comes
+about 17 ns after the edge, and the 25 ns bound leaves 8 ns from there to
+the capture stage. Where a pin
+has a bound of its own (the SPI pins and ``rst_n`` in ``func``, ``bist``,
+``tap`` and the flow), that tighter bound takes precedence, since it names
+the port itself. The capture of ``bp_clk`` takes the gated ``clk_half`` that
+the core sends to the pad.
+
+6.4 Test Paths in the Flow
 --------------------------
 
 The flow leaves ``test_mode`` and ``scan_en`` free, so it also sees paths
@@ -314,7 +448,7 @@ From                               To                                 Bound     
 ``clk_half clk_half_q``            ``clk_half_test clk_half_q_test``  false, both ways  a register runs on its divided clock or its test copy, never one of each
 =================================  =================================  ================  =============================================================================
 
-6.4 Other Exceptions
+6.5 Other Exceptions
 --------------------
 
 The design needs no multicycle path, no false path inside one clock and no
@@ -327,8 +461,11 @@ The flow file holds the functional clocks and budgets with ``test_mode`` and
 ``scan_en`` free, so that the layout repairs scan shift and capture paths
 together with the functional ones. Both inputs have the tester's budget
 against ``clk_tester``, so their trees are built and repaired, and the paths
-of section 6.3 are bounded at the tester period. The file is read again
-after the clock tree with ``::clock_tree_built`` set to 1. The port budgets then refer to the
+of section 6.4 are bounded at the tester period. ``extest_select`` is held at
+0, as in ``func``, so no update stage reaches a pin. Those paths are timed
+only in ``extest``, against 15 ns from the falling edge of ``tck`` (section
+5.5). The file is read again after the clock
+tree with ``::clock_tree_built`` set to 1. The port budgets then refer to the
 register nearest the mean clock arrival, every clock is propagated, and each
 test multiplexer output gets a second, combinational copy of ``clk_core``
 (``clk_half_test`` and ``clk_half_q_test``). These copies time the test-mode
@@ -336,39 +473,118 @@ paths through the multiplexers, above all the capture hold between the
 divided-clock registers and the core registers. They are added only after
 the tree, because two clocks on one pin stop the tree builder.
 
+The 20 output pad pins drive the board load and the bond pad. Their
+Liberty limits of 2.1 pF and 1.2 ns lie far below that load, while their
+delay tables reach 15 pF (10 pF for the three-state pads). No buffer or
+sizing can change the load, so the layout leaves these nets out of repair
+and counts their misses as sign-off does: the load against the range of the
+tables, the slew not at all. Only the two three-state pins are then over
+their range, and no repair round is started for them. The pins and ranges
+are kept in the layout settings.
+
 8 Verification
 ==============
 
-The constraints were read with the placed, scan-stitched layout at the slow
-corner (standard cells slow_1p08V_125C, the three SRAM views and the pad view
-slow_1p08V_3p0V_125C) in each mode and in the flow, before and after
-``::clock_tree_built``, and the flow file also on a layout taken through the
-clock tree. ``check_setup`` finds no unclocked register, no generated clock
-without a path from its master and no loop. The only unconstrained endpoint
-is the forwarded clock port ``bp_clk``. Inputs without a port delay are
-``rst_n`` and ``trst_n``, and outputs ``spi_miso`` and ``bp_clk``, each
-bounded as in section 6.1. After the tree, the 23 registers below the test
-multiplexers carry both a divided clock and its test copy, as intended.
-Every path between two of ``clk_core``, ``clk_pix`` and ``tck`` falls under
-one of the bounds of section 6, in every mode but ``shift``, where
-``clk_core`` and ``clk_pix`` are timed together.
+8.1 Release 1.2 Netlist
+-----------------------
 
-The early sign-off run on the placed layout passes its checks in all four
-modes and at all three corners, and the layout gate passes with no
-unconstrained endpoint. The following table gives the early result.
+The constraints of all five modes and of the flow were read with OpenSTA on
+the synthesized netlist that holds the boundary-scan register (sha256
+a2b80c13), at the slow corner without parasitics. ``check_setup`` finds no
+unclocked register, no generated clock without a path from its master and
+no loop. In ``extest`` every signal port has its budget and no endpoint is
+unconstrained, the clock pins' observe cells included. In ``func``, ``bist``,
+``tap`` and the flow, the inputs without a port delay are ``rst_n`` and
+``trst_n``, the outputs ``spi_miso`` and ``bp_clk``, and the only
+unconstrained endpoint is ``bp_clk``, as before. In ``shift`` they are
+``trst_n`` and ``bp_clk``.
+
+The early sign-off run on the same netlist judges every mode at all three
+corners. The following table gives its result.
 
 ===========  ======  =====================
 Check        Result  Items
 ===========  ======  =====================
-lock         pass    2 of 2
-sdc          pass    40 of 40
-constrained  pass    33 of 33
-exceptions   pass    3 of 3, 39 exceptions
+lock         pass    1 of 1
+sdc          pass    49 of 49
+constrained  pass    40 of 40
+exceptions   pass    3 of 3, 58 exceptions
 ===========  ======  =====================
 
-The flow file was compared with its earlier form on one placement of the
-same netlist, at the slow corner for setup and the fast one for hold. The
-following table gives the worst and total negative slack.
+The early run does not judge whether an exception matches a path on a
+netlist without scan chains. With OpenSTA, the bounds of sections 6.1 and
+6.3 each end at the expected registers in ``func`` and ``extest``: the SPI
+pins at their synchronizers, ``rst_n`` at the reset synchronizers, the video
+pins and ``bp_ready`` at their input registers, ``trst_n`` at the resets of
+the TAP and the boundary-scan register, and every clock but ``tck`` at the
+capture stages.
+
+The same reading shows that the case analysis of section 3 does not yet
+hold on this netlist. Synthesis built nine of the pad multiplexers (those of
+``bp_data[7:0]`` and ``bp_clk``) from ``sg13g2_mux2_1``, and the other ten
+(``bp_data[15:8]``, ``bp_valid`` and the output and enable of ``spi_miso``)
+from gates with a consensus term. Through those ten, paths from the update
+stages still reach their pins in ``func``, ``bist``, ``tap`` and the flow, and
+paths from the core reach them in ``extest``, where ``spi_miso`` misses its
+``tck`` budget by 52.1 ns without parasitics. The early run does not judge
+slack, so it passes. Each multiplexer must be one kit cell that synthesis
+keeps before slack in these modes can be judged.
+
+Slack, the electrical limits and the crossings of ``extest`` and of the new
+paths need a layout of this netlist, and were not run.
+
+8.2 Release 1.1 Layout
+----------------------
+
+The bond pad load and the flow settings were checked on the routed layout
+of release 1.1, which has no boundary-scan register. The constraint files
+were read there with the lines that name its cells and ``extest_select`` left
+out, in the four modes of that release. The following table gives the
+result of that sign-off run (slack, sdc, constrained, exceptions and
+electrical at all three corners).
+
+===========  ======  ===========  =========================================================================
+Check        Result  Items        Note
+===========  ======  ===========  =========================================================================
+slack        pass    84 of 84     setup +0.990 ns, hold +0.074 ns, as in release 1.1
+constrained  pass    33 of 33
+exceptions   pass    3 of 3
+sdc          fail    39 of 40     only the ``extest`` port budget, which matches no mode of that layout
+electrical   fail    25 of 37     10.35 pF on ``pad_spi_miso/pad`` and ``pad_tdo/pad``, against 10 pF
+===========  ======  ===========  =========================================================================
+
+Sign-off now reads the bond pad on every output, 10.35 pF on both
+three-state pins at the slow corner (10.34 pF at the typical and fast ones)
+where it read 10.25 pF before. The bond pad moves the output port slack by
+at most 0.02 ns. The following table gives the worst output slack of
+``func`` at the slow corner, timed with OpenROAD on the same layout and the
+sign-off parasitics, without and with the bond pad.
+
+=============================  ===========  ===========
+Output, check                  Without      With
+=============================  ===========  ===========
+``bp_data[6]``, setup          +2.61 ns     +2.61 ns
+``bp_data[10]``, hold          +3.68 ns     +3.68 ns
+``spi_miso``, 10 ns bound      +4.04 ns     +4.02 ns
+``tdo``, setup                 +7.93 ns     +7.92 ns
+=============================  ===========  ===========
+
+The repair settings were read by the router on the same routed database
+with the flow constraints. The timer counts 20 slew and 20 capacitance
+misses, all on the output pad pins. Held as sign-off holds them, no slew
+or capacitance miss is left, and two pins (the three-state pads) are over
+the range of their tables. With the tables' range set to 5 pF and a slew
+limit of 0.3 ns on the design, the same count gave 20 pins over their range
+and 11,181 slew misses off the pad pins, so the count does see misses where
+there are some.
+
+8.3 Flow File
+-------------
+
+The flow file of release 1.1 was compared with its earlier form on one
+placement of that release's netlist, at the slow corner for setup and the
+fast one for hold. The following table gives the worst and total negative
+slack.
 
 =============================  ==================  ==================
 Point                          Earlier flow file   This flow file
@@ -378,14 +594,13 @@ after the tree, setup          -7.85 / -44.13 ns   -0.49 / -6.78 ns
 after the tree, hold           -1.25 / -71.31 ns   -0.39 / -52.19 ns
 =============================  ==================  ==================
 
-The earlier worst paths were the test-mode paths of section 6.3. What is
+The earlier worst paths were the test-mode paths of section 6.4. What is
 left after placement is the forwarded-clock latency of section 2.1 and
 ``clk_core`` paths in the dithering scheduler. After the tree only
 ``clk_core`` paths into the dithering scheduler miss setup, and the hold
 misses lie in the ``clk_core``, ``clk_pix`` and ``clk_half`` domains, mostly
 at SRAM inputs. All of these the layout must repair.
 
-Slack in the modes was not judged, since that needs a routed layout.
-Sign-off's crossing check was not run on this netlist. Its earlier failure of
-the reset scheme came from a gate-built test bypass, which the reset
-synchronizer wrapper now replaces by a kit multiplexer.
+The test bypass of each reset synchronizer is a kit multiplexer for the same
+reason as the pad multiplexers. A bypass built from gates once failed
+sign-off's check of the reset scheme.

@@ -65,6 +65,10 @@ sdc  = ["constraints/monsaraz_bist.sdc"]
 name = "tap"
 sdc  = ["constraints/monsaraz_tap.sdc"]
 
+[[mode]]
+name = "extest"
+sdc  = ["constraints/monsaraz_extest.sdc"]
+
 # ============================================================================
 # Macros
 # ============================================================================
@@ -87,14 +91,49 @@ name   = ["pad_bp_clk/pad", "pad_bp_valid/pad", "pad_bp_data_*/pad", "pad_spi_mi
 reason = "the 10 pF board load lies within the output pads' delay tables (to 15 pF) but above their 2.1 pF capacitance limit"
 
 # ============================================================================
+# Boundary-scan captures
+# ============================================================================
+
+# Capture-DR takes the live pins and the core's output values on the rising
+# edge of tck. These entries come first, so that the entries of the same
+# pins below keep their own paths.
+[[crossing]]
+scheme = "other"
+from   = ["clk_core", "vid_clk"]
+to     = ["u_bsr/cell_*_clk_core/capture_q", "u_bsr/cell_*_vid_clk/capture_q"]
+reason = "observe-only cells of the clock pins: SAMPLE/PRELOAD takes the clock itself as data on tck, a snapshot with no phase to it by definition"
+
+[[crossing]]
+scheme = "other"
+from   = ["spi_sck", "spi_cs_n", "spi_mosi", "rst_n"]
+to     = ["u_bsr/cell_*/capture_q"]
+modes  = ["func", "bist", "tap", "extest"]
+reason = "SAMPLE/PRELOAD takes the live pin on tck, asynchronous to it by definition; under EXTEST the board drives the pin within the tck input budget"
+
+# The video pins and bp_ready are clocked inputs, timed by their budgets
+# into their own input registers. Naming them here makes them count as
+# asynchronous, so the entry takes all their paths.
+[[crossing]]
+scheme = "other"
+from   = ["vid_data", "vid_de", "vid_hsync", "vid_vsync", "bp_ready"]
+modes  = ["func", "shift", "bist", "tap"]
+reason = "clocked inputs (clk_pix, clk_bp, clk_core in shift) whose input registers are timed by the port budgets; SAMPLE/PRELOAD also takes each live pin on tck, a snapshot with no phase to tck by definition"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core/*"]
+to     = ["u_bsr/cell_*_bp_data_*/capture_q", "u_bsr/cell_*_bp_clk/capture_q", "u_bsr/cell_*_bp_valid/capture_q", "u_bsr/cell_*_spi_miso/capture_q", "u_bsr/cell_*_spi_miso_en/capture_q"]
+reason = "output and enable cells take the core's value for the pin (the bitplane beat, the gated clk_half behind bp_clk, spi_miso and its enable, or a scan output in shift) on tck, a snapshot with no phase to the core's clocks by definition"
+
+# ============================================================================
 # Asynchronous inputs
 # ============================================================================
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["spi_sck", "spi_cs_n", "spi_mosi"]
-modes  = ["func", "bist", "tap"]
-reason = "SPI pins, oversampled by clk_core. In shift they are tester inputs on clk_core"
+modes  = ["func", "bist", "tap", "extest"]
+reason = "SPI pins, oversampled by clk_core. Under EXTEST the board drives them on tck and the same synchronizers take them. In shift they are tester inputs on clk_core"
 
 [[crossing]]
 scheme = "reset"
@@ -105,13 +144,13 @@ reason = "chip reset, asserted asynchronously and released through a two-stage s
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-modes  = ["shift", "bist", "tap"]
-reason = "bist and tap keep the reset structure of func (test_mode 0), where the reset scheme is checked. In shift the synchronizers are bypassed and the tester drives rst_n within its budget on clk_core"
+modes  = ["shift", "bist", "tap", "extest"]
+reason = "bist, tap and extest keep the reset structure of func (test_mode 0), where the reset scheme is checked. In shift the synchronizers are bypassed and the tester drives rst_n within its budget on clk_core. In every mode its boundary-scan cell also samples it on tck"
 
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "TAP reset (IEEE 1149.1), asserted and released asynchronously with tms high, so the controller stays in Test-Logic-Reset"
+reason = "TAP reset (IEEE 1149.1) of the controller and the boundary-scan register, asserted and released asynchronously with tms high, so the controller stays in Test-Logic-Reset"
 
 [[crossing]]
 scheme = "static"
@@ -121,8 +160,20 @@ reason = "held for a whole test or for operation, and by case analysis in every 
 [[crossing]]
 scheme = "static"
 from   = ["scan_en"]
-modes  = ["func", "bist", "tap"]
+modes  = ["func", "bist", "tap", "extest"]
 reason = "held low outside scan test, and timed as a tester input in shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_en", "spi_sck", "spi_cs_n", "spi_mosi"]
+modes  = ["shift"]
+reason = "tester inputs on clk_core in shift, timed by the tester budget like rst_n; their boundary-scan cells also sample them on tck, a snapshot with no phase to clk_core by definition"
+
+[[crossing]]
+scheme = "other"
+from   = ["vid_data", "vid_de", "vid_hsync", "vid_vsync", "bp_ready"]
+modes  = ["extest"]
+reason = "under EXTEST the board drives these pins against tck, for their capture stages, while the core's own input registers still run on clk_pix and clk_half; what the core takes from them during the board test is not used"
 
 # ============================================================================
 # Pixel and core crossings
@@ -146,7 +197,7 @@ reason = "each FIFO side's reset clears the other side's running-flag synchroniz
 [[crossing]]
 scheme = "reset"
 from   = ["u_core/u_regs/cfg_pix_reset"]
-modes  = ["func", "bist", "tap"]
+modes  = ["func", "bist", "tap", "extest"]
 reason = "CTRL.PIX_RESET asserts the pixel reset synchronizer asynchronously and is released through it"
 
 [[crossing]]
