@@ -100,12 +100,9 @@ read_timing_views
 read_db $eco_from
 set ::clock_tree_built 1
 read_constraints
-
-# A run with a sign-off mode's constraints reads no bond pad load, which the
-# flow constraints add
-read_sdc $::project_dir/constraints/monsaraz_bond_pad.sdc
 set_layers
 set_flow_dont_use
+hold_board_pads
 source_hook eco
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -115,11 +112,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ----------------------------------------------------------------------------
 
 proc timing_summary {stage} {
-  puts [format "%s: setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns TNS %.2f ns (fast), slew %d, cap %d, fanout %d" \
+  set misses [electrical_misses]
+  puts [format "%s: setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns TNS %.2f ns (fast), slew %d, cap %d, fanout %d, pads over their tables %d" \
     $stage [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
     [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
+    [dict get $misses slew] [dict get $misses capacitance] [dict get $misses fanout] \
+    [dict get $misses pads]]
   port_summary $stage
 }
 
@@ -147,18 +145,19 @@ proc port_summary {stage} {
 }
 
 proc misses {} {
+  set misses [electrical_misses]
   return [expr {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0 \
-    || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 \
-    || [sta::max_fanout_violation_count] > 0}]
+    || [dict get $misses slew] > 0 || [dict get $misses capacitance] > 0 \
+    || [dict get $misses fanout] > 0}]
 }
 
 # Misses that the repair could change, to see whether a round gained
 proc miss_state {} {
+  set misses [electrical_misses]
   return [format "%.3f %.2f %.3f %.2f %d %d %d" \
     [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
     [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
+    [dict get $misses slew] [dict get $misses capacitance] [dict get $misses fanout]]
 }
 
 proc standard_cells {} {
@@ -298,7 +297,7 @@ foreach inst [[block] getInsts] {
 }
 
 # Rounds go on while misses are left and the last round changed them. Misses
-# that no repair reaches, such as a pad's own load limit, end the loop then.
+# that no repair reaches end the loop then.
 set round 0
 set last_state {}
 while {[misses] && $round < $eco_rounds && [miss_state] ne $last_state} {
@@ -399,7 +398,7 @@ timing_summary "eco end"
 
 # Setup at the slow corner and hold at the fast one, from and to the data
 # ports, beside sign-off's port slack of each mode
-foreach mode {func shift bist tap} {
+foreach mode {func shift bist tap extest} {
   set log $::report_dir/5_eco_ports_$mode.log
   if {[catch {exec env ECO_TASK=ports:$mode [info nameofexecutable] -no_splash -threads 4 \
       -exit [info script] > $log 2>@1}]} {

@@ -10,6 +10,7 @@ read_db $::layout_dir/1_floorplan.odb
 read_constraints
 set_layers
 set_flow_dont_use
+hold_board_pads
 source_hook place
 
 # ----------------------------------------------------------------------------
@@ -24,6 +25,8 @@ source $::flow_dir/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 global_placement -skip_io -timing_driven -density $::plan(place_density)
+source $::flow_dir/bsr_place.tcl
+bsr_place
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -55,6 +58,7 @@ puts $report [format "utilization %.1f%% (plan %.1f%%), cells and macros over th
 close $report
 puts [format "place: utilization %.1f%% against a plan of %.1f%%" [utilization] $::plan(utilization)]
 report_design_area
+bsr_report $::report_dir/2_place_bsr.rpt
 save_stage 2_place
 
 # Congestion and timing after a trial global route; setup is worst at the

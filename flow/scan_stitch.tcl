@@ -370,7 +370,7 @@ proc remove_dead {net} {
 }
 
 proc scan_out_pins {bit} {
-  set pattern "scan_out(\\\[|_)$bit\\\]?\$"
+  set pattern "scan_out(_core)?(\\\[|_)$bit\\\]?\$"
   foreach net [[block] getNets] {
     if {[regexp $pattern [plain_name [$net getName]]] && [tied $net]} {
       set pins {}

@@ -104,6 +104,11 @@ set ::plan(halo_other)    12.0
 set ::plan(keepout)        {1150.0 0.0 1450.0 300.0}
 set ::plan(keepout_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
 
+# Boundary-scan cells stand this far inside the core edge by their pads, and
+# keep the margin from a macro's outline (beyond its halo) or the keep-out
+set ::plan(bsr_inset)   5.0
+set ::plan(bsr_margin) 15.0
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -152,8 +157,71 @@ set ::plan(scan_balance)   0.02
 set ::plan(scan_flop)      sg13g2_sdfrbp_1
 set ::plan(scan_lockup)    sg13g2_dllrq_1
 set ::plan(scan_tie_high)  sg13g2_tiehi
-set ::plan(scan_unscanned) {u_core/u_tap}
+set ::plan(scan_unscanned) {u_core/u_tap u_bsr}
 set ::plan(scan_sync_names) {u_sync stage1}
+
+# ----------------------------------------------------------------------------
+# Output pads in repair
+# ----------------------------------------------------------------------------
+
+# Each output pad pin drives the 10 pF board load and its bond pad. The
+# pad's delay tables reach 15 pF (10 pF for the three-state pads), but its
+# Liberty limits of 2.1 pF and 1.2 ns are far below the board load, so every
+# repair would count these pins as misses that no buffer or sizing can
+# mend. Their nets are kept out of repair, and the pins are held as
+# sign-off holds them: their load to the largest load of the tables
+# (pF, below), their slew not at all.
+set ::plan(board_pads) {
+  pad_bp_clk/pad     15.0
+  pad_bp_valid/pad   15.0
+  pad_bp_data_*/pad  15.0
+  pad_spi_miso/pad   10.0
+  pad_tdo/pad        10.0
+}
+
+proc hold_board_pads {} {
+  set pins [get_pins [dict keys $::plan(board_pads)]]
+  set_dont_touch [get_nets -of_objects $pins]
+  puts "repair: [llength $pins] output pad nets left out"
+}
+
+proc board_pad_range {pin} {
+  foreach {pattern range} $::plan(board_pads) {
+    if {[string match $pattern $pin]} {
+      return $range
+    }
+  }
+  return ""
+}
+
+# Slew, capacitance and fanout misses from the timer's report, with the
+# output pad pins held as above. The count "pads" gives the pad pins whose
+# load exceeds the range of their tables.
+proc electrical_misses {} {
+  set report_file $::report_dir/electrical_misses.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_file
+  set stream [open $report_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+
+  set misses [dict create slew 0 capacitance 0 fanout 0 pads 0]
+  set check ""
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance|fanout)\s*$} $line whole check]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line whole pin value]} {
+      continue
+    }
+    set range [board_pad_range $pin]
+    if {$range eq ""} {
+      dict incr misses $check
+    } elseif {$check eq "capacitance" && $value > $range} {
+      dict incr misses pads
+    }
+  }
+  return $misses
+}
 
 # ----------------------------------------------------------------------------
 # Extraction

@@ -15,7 +15,7 @@ set session_dir $views_dir/sessions
 set model_sdc   $session_dir/model_func.sdc
 file mkdir $views_dir $session_dir
 
-set modes {func shift bist tap}
+set modes {func shift bist tap extest}
 
 # Library file suffixes of each corner: cells, pads, SRAMs
 set corners {

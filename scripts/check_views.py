@@ -21,7 +21,7 @@ CORNERS = {
     "typ": ("typ_1p20V_25C", "typ_1p20V_25C", "typ_1p2V_3p3V_25C", "typ_1p20V_25C"),
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m40C", "fast_1p32V_3p6V_m40C", "fast_1p32V_m55C"),
 }
-MODES = ["func", "shift", "bist", "tap"]
+MODES = ["func", "shift", "bist", "tap", "extest"]
 
 # Bond pads have a layout but no timing view
 BLACK_BOXES = {"bondpad_70x70"}
