@@ -63,7 +63,9 @@
       "+test=sizes",
       "+test=saturation",
       "+test=spi",
-      "+test=tap"
+      "+test=tap",
+      "+test=sample",
+      "+test=extest"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,8 +16,10 @@ beat with the reference model ``model/fsc_model_pkg.sv`` through the
 scoreboard ``tb/fsc_scoreboard_pkg.sv``. Pin-level checks run in every run:
 ``bp_data`` and ``bp_valid`` move only half a core period after ``bp_clk``
 rises, a beat is held while ``bp_ready`` is low, ``spi_miso`` and ``tdo`` float
-outside their transfers, and ``bp_clk`` is stopped low in reset. Each run ends
-with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+outside their transfers, and ``bp_clk`` is stopped low in reset. The
+boundary-scan register suspends some of them where the specification lets it
+(see below). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a
+watchdog.
 
 The error terms that enter the dither lanes cannot be seen at the pins, and
 the sign-off rules keep the bench from reaching inside the design. They are
@@ -68,29 +70,129 @@ Run                         Content
 ``saturation``              full-scale subfields that drive the errors to their upper limit
 ``spi``                     reset values, field masks, read-only registers, short and long
                             transactions, ``rst_n`` during a transaction
-``tap``                     IDCODE, BYPASS, every unused code, Pause states, TAP resets
+``tap``                     IDCODE, BYPASS, every code that selects BYPASS, Pause states, TAP
+                            resets
+``sample``                  register length, counting patterns on every input with the clocks
+                            held, every output at 0 and 1 on a running chip, scans with random
+                            preloads during two frames of full lines
+``extest``                  PRELOAD and entry, register length, walking and complementary
+                            patterns on every output, counting patterns on every input, exit by
+                            instruction, ``trst_n`` and ``tms``, ``rst_n`` and
+                            ``CTRL.PIX_RESET`` in ``EXTEST``, ``EXTEST`` then a TAP reset then
+                            ``rst_n`` with the first beat and SPI access, ``test_mode`` high
 ==========================  ====================================================================
+
+``+part=NAME`` runs one part of ``sample`` (``length``, ``pins``, ``traffic``)
+or of ``extest`` (``patterns``, ``exits``, ``core_resets``, ``reset_order``,
+``test_mode``) alone.
+
+The bench follows the TAP with a model of its own: the state machine, the
+instruction register and the capture, shift and update stages of the
+boundary-scan register, whose 55 cells the reference model lists as in
+Monsaraz-FSC Ports and Registers, section 7.3. From this model alone the
+bench knows when ``EXTEST`` is in force. While it is, ``bp_clk``,
+``bp_valid``, ``bp_data`` and ``spi_miso`` must show the update stages at
+every rising edge of ``tck`` and 1 ns after every falling edge, and an output
+that moves at any other time fails the run, except at the fall of ``trst_n``
+and at a change of ``test_mode``. The bitplane checks and the check that
+``spi_miso`` floats are suspended while ``EXTEST`` is in force and from its
+end until the next ``rst_n``, because the specification leaves both ports
+undefined there (Monsaraz-FSC Ports and Registers, section 7.4). The bitplane
+checks also stop while ``test_mode`` is high, and the timing checks of
+``bp_clk`` while the bench holds a clock. In ``SAMPLE/PRELOAD`` every check
+stays active.
+
+A capture is compared with the pins as the bench sees them 2 ns before the
+Capture-DR edge and 1 ps after it. A pin that differs between the two is not
+compared, nor is ``spi_miso`` at high impedance or an output in ``EXTEST``,
+whose core value the update stage hides. Where a value must be compared, the
+runs hold the pins steady. The bench holds ``clk_core`` and ``vid_clk`` while
+it drives the input patterns, ``bp_ready`` low stalls the bitplane port on a
+beat, ``clk_core`` is held low once with ``bp_clk`` at 1 and once at 0, and a
+read of ``ID`` stops before bits 31 and 30 with ``spi_miso`` driven. The
+``sample`` run fails unless every cell was compared at 0 and at 1. The pins
+left out are the running clocks and ``bp_clk``, and the video and bitplane
+pins while traffic moves them.
+
+The input patterns are a counting sequence and its complement. Cell c takes
+bit k of c for k = 0 to 5, so that every input is captured at both values and
+no two cells see the same series. In ``extest`` the outputs take a walking
+one, a walking zero and two complementary patterns over the 19 outputs and
+the enable of ``spi_miso``, 42 scans in all, each checked at the pins after
+its Update-DR. The length is checked by shifting a 64-bit marker behind the
+captured bits, with a stop in Pause-DR while cell 0 holds a 1 of it.
+
+To tell the functional pins from update stages that a TAP reset has cleared,
+the idle chip is first given a white line of 16 pixels at full gain, which
+leaves ``bp_data`` at FFFF. The update stages are then loaded with the
+opposite of every idle output.
+
+``test_mode`` is driven high in the ``extest`` run with ``scan_en`` low, so
+the chip runs in scan capture. The core runs from the clock pins,
+``bp_clk`` follows ``clk_core`` and ``bp_data[7:0]`` carries scan-out. With
+``EXTEST`` loaded,
+``bp_valid`` low, ``spi_miso`` floating, ``bp_data[15:8]`` at FF and a
+running ``bp_clk`` show that the pins keep their function, and the update
+stages take the pins at once when ``test_mode`` falls. ``bp_data[7:0]`` is
+not compared, because its value in test mode depends on the scan chains,
+which are stitched after placement.
+
+The following table gives the runs made to see the boundary-scan checks act,
+each in the simulator on a copy of the RTL, with the first error of each.
+
+====================================  ==============================  ===============================================
+RTL                                   Run                             First error
+====================================  ==============================  ===============================================
+as committed                          all twelve                      ``BENCH PASS``
+``tdo`` taken from cell 1             ``sample``                      capture of cell 1 (``rst_n``) differs, and the
+                                                                      marker comes out after 54 bits
+cells 24 and 25 swapped               ``sample``, ``extest``          counting pattern 0: cell 24 (``vid_data[16]``)
+(``vid_data[16]`` and ``[17]``)                                       captured 1, expected 0
+cells 17 and 18 swapped               ``sample``                      stalled beat: cell 17 (``bp_data[4]``) captured
+(``bp_data[4]`` and ``[3]``)                                          1, expected 0
+                                      ``extest``                      output pattern 13: ``bp_data`` 0008, stages
+                                                                      give 0010
+update stage of the outputs on the    ``extest``                      after a falling ``tck`` edge: pins differ from
+rising edge of ``tck``                                                the stages
+EXTEST select set on the rising edge  ``extest``                      after the falling edge that loads ``EXTEST``:
+                                                                      pins differ from the stages
+EXTEST select not cleared in          ``extest``                      at the first falling edge in Test-Logic-Reset:
+Test-Logic-Reset                                                      ``bp_data`` 0000, expected FFFF
+                                      ``extest`` (``reset_order``)    ``spi_miso`` at high impedance in command bit 0
+                                                                      after the TAP reset and ``rst_n``
+select also set by SAMPLE/PRELOAD     ``sample``                      ``bp_data`` or ``bp_valid`` moved 12,812 ns
+                                                                      after ``bp_clk`` rose
+boundary-scan register reset by       ``extest`` (``core_resets``)    output pin moved in ``EXTEST`` away from a
+``rst_n``                                                             falling ``tck`` edge
+select not gated by ``test_mode``     ``extest``                      ``spi_miso`` 1 while ``spi_cs_n`` is high
+cell 0 loses its value when it holds  ``sample``, ``extest``          the marker never came out whole
+(mutant 29, section 3.1)
+====================================  ==============================  ===============================================
 
 2 Coverage
 ==========
 
 The sign-off command measures line and branch coverage of the RTL over all
-runs together. The following table gives the figures of its bench and
-coverage checks (``signoff run signoff/monsaraz.toml --only bench,coverage``)
-on the RTL at W = 16.
+runs together. The following table gives the figures of its coverage check
+(``signoff run signoff/monsaraz.toml --only lock,design,bench,coverage,mutants``)
+on the RTL at W = 16 of release 1.1 and of release 1.2, which adds the
+boundary-scan register and the ``sample`` and ``extest`` runs.
 
-==========  ===============  =======  =====
-Measure     Covered          Share    Bar
-==========  ===============  =======  =====
-Lines       1,187 of 1,191   99.7 %   90 %
-Branches    542 of 548       98.9 %   90 %
-==========  ===============  =======  =====
+==========  ===========================  ===========================  =====
+Measure     Release 1.1                  Release 1.2                  Bar
+==========  ===========================  ===========================  =====
+Lines       1,187 of 1,191 (99.7 %)      1,249 of 1,253 (99.7 %)      90 %
+Branches    542 of 548 (98.9 %)          576 of 581 (99.1 %)          90 %
+==========  ===========================  ===========================  =====
 
 The lines left out are the setting of a collar's fail bit, which a passing
 march never reaches, and the frame start marker that waits behind the last
 pixel of a line ended by ``vid_vsync``. The branches left out also include
-the scan-out multiplexers of test mode and the saturation of
-``LINE_PERIOD``.
+the saturation of ``LINE_PERIOD``, a store into the input FIFO's output
+buffer in a cycle that also shifts it (``rtl/ififo_unit.sv:195``) and one arm
+of the transposer's word toggle (``rtl/xpose_unit.sv:179``). The scan-out
+multiplexers of test mode, left out in release 1.1, are now reached by the
+``extest`` run. Coverage has no exclusion.
 
 3 Mutant Analysis
 =================
@@ -100,24 +202,43 @@ the scan-out multiplexers of test mode and the saturation of
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant counts as caught when a bench run fails or hangs.
-Its run on the RTL of release 1.1 at W = 16
+Its runs on the RTL at W = 16 of release 1.1 and of release 1.2
 (``signoff run signoff/monsaraz.toml --only lock,design,bench,coverage,mutants``)
 gave the following result.
 
-=========  ==========  ======  ==================  ===========  =====
-Draw       Mutants     Caught  Proved equivalent   Survivors    Bar
-=========  ==========  ======  ==================  ===========  =====
-All        30          28      2                   2            26
-Control    20          20      0                   0            14
-=========  ==========  ======  ==================  ===========  =====
+=========  =======  ==========  ======  ==================  ===========  =====
+Draw       Release  Mutants     Caught  Proved equivalent   Survivors    Bar
+=========  =======  ==========  ======  ==================  ===========  =====
+All        1.1      30          28      2                   2            26
+All        1.2      30          27      1                   3            26
+Control    1.1      20          20      0                   0            14
+Control    1.2      20          20      0                   0            14
+=========  =======  ==========  ======  ==================  ===========  =====
 
-The survivor of release 1.0 in the dither lane (``rtl/dith_lane.sv:78``, in
-the adder of the q = 0 branch) is no longer drawn, because that branch and
-its adder were removed. The mutant drawn in its place
-(``rtl/dith_lane.sv:50``, bit 2 of ``sum_high`` in lane 0 stuck at 1) is
-caught by the ``workload`` run. Every other mutant of both draws is the same
-as in release 1.0 and has the same outcome, and no mutant falls in the
-assertions of the dither unit.
+The boundary-scan register moved the draw of release 1.2. Seven mutants fall
+in its cells and select (12, 13, 24, 26 and 29 of the first draw, 98 and 106
+of the control draw). Mutant 12, in the multiplexer in front of
+``spi_miso``, is caught by ``ready``, and the others by ``sample`` or
+``extest``. Survivor 14 of release 1.1 is number 16 here. Mutant 18 is the
+one that the check proved equivalent in release 1.1, as number 16. On the
+larger design its proof did not end within the check's time, so it now
+counts as a survivor (section 3.2).
+
+In a first run of the check on release 1.2, mutant 29 survived as well
+(``rtl/bsc_observe.sv:26``, the hold path of cell 0's capture stage stuck at
+0, so that the cell clears whenever it neither captures nor shifts). Cell 0
+feeds ``tdo``, and between two shifts it holds only in Exit1-DR, Pause-DR and
+Exit2-DR, so the mutant shows only in a scan that stops in Pause-DR. The length check now
+stops there while cell 0 holds a 1. A copy of the RTL with the mutant on cell
+0 fails ``sample`` and ``extest`` (section 1), and the final run of the check
+catches it with ``sample``.
+
+In release 1.1 the survivor of release 1.0 in the dither lane
+(``rtl/dith_lane.sv:78``, in the adder of the q = 0 branch) was no longer
+drawn, because that branch and its adder were removed. The mutant drawn in
+its place (``rtl/dith_lane.sv:50``, bit 2 of ``sum_high`` in lane 0 stuck at
+1) is caught by the ``workload`` run. No mutant of either release falls in
+the assertions of the dither unit.
 
 3.2 Survivors
 -------------
@@ -146,7 +267,7 @@ proof (section 3.3).
      - Proved at the output unit under the slot protocol of the band
        buffers (section 3.4, ``make bpout-proof``, 6 s). At the chip, no
        answer within 1,200 s (exit 2), nor with a budget of 3,600 s.
-   * - 14
+   * - 16
      - ``rtl/crg_sync2.sv:18``: ``stage1`` of
        ``u_ififo.u_sync_core_running`` never reset
      - Its input is 1, so ``core_running`` rises at the first ``vid_clk``
@@ -164,6 +285,22 @@ proof (section 3.3).
      - Difference at the input FIFO's write enable (exit 1), in a trace
        where ``clk_core`` and ``vid_clk`` tick at one rate, so that the
        pixel reset ends before the core reset. Stands.
+   * - 18
+     - ``rtl/band_sram.sv:55``: ``rdata_q`` of ``u_band.u_white_1`` never
+       reset
+     - ``rdata_q`` takes the macro's output at every ``clk_core`` edge, so
+       it differs from the RTL only while ``rst_n`` holds the band unit in
+       reset, up to the first edge after it. By Monsaraz-FSC Ports and
+       Registers, section 8, ``rst_n`` empties the pipeline, and no beat
+       leaves before a line has arrived after the reset, so the value held
+       in reset cannot reach a pin. In the RTL the read-return flags of the
+       output unit and the compare flags of the collar, the only users of
+       ``rdata_q``, are cleared by the same reset, and the output unit
+       leaves reset no earlier than the band unit. A copy of the RTL with the patch
+       passes all twelve runs.
+     - Proved equivalent by the sign-off check in release 1.1. In release
+       1.2 its proof ran out of time. Patch
+       ``band_white_rdata_reset`` (section 3.3), not yet run.
 
 3.3 Equivalence Proofs of Mutants
 ---------------------------------
@@ -198,6 +335,9 @@ not proved`` and fails. The output-buffer mutant again gave no answer
 (search budget used up at 880 s, exit 2), and the synchronizer-reset mutant
 a difference (exit 1). Both survivors stand at the chip for the reasons of
 section 3.2, and survivor 3 is proved at its unit (section 3.4).
+
+The patch ``band_white_rdata_reset`` of survivor 18 was added for release 1.2
+and has not yet been run through the target.
 
 3.4 Proof of Survivor 3 at the Output Unit
 ------------------------------------------

@@ -38,13 +38,16 @@ package fsc_model_pkg;
   localparam int          CTRL_OFFSET_EN    = 1;
 
   // TAP instructions and data registers
+  localparam logic [3:0]  IR_EXTEST       = 4'b0000;
   localparam logic [3:0]  IR_IDCODE       = 4'b0001;
+  localparam logic [3:0]  IR_SAMPLE       = 4'b0010;
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h14D5_3001;
+  localparam logic [31:0] IDCODE_VALUE    = 32'h24D5_3001;
   localparam int          MBIST_DONE      = 0;
+  localparam int          BSR_LENGTH      = 55;
 
   typedef logic [23:0] pixel_t;
   typedef logic [15:0] beat_t;
@@ -139,6 +142,181 @@ package fsc_model_pkg;
       return high;
     end
     return value;
+  endfunction
+
+  // ==========================================================================
+  // Boundary-scan register
+  // ==========================================================================
+
+  typedef logic [BSR_LENGTH-1:0] bsr_t;
+
+  typedef enum logic [1:0] {CELL_OBSERVE, CELL_INPUT, CELL_OUTPUT, CELL_CONTROL} cell_kind_t;
+
+  typedef enum logic [4:0] {
+    PIN_CLK_CORE, PIN_RST_N, PIN_SCAN_EN, PIN_BP_DATA, PIN_BP_READY, PIN_BP_CLK,
+    PIN_BP_VALID, PIN_VID_DATA, PIN_VID_VSYNC, PIN_VID_HSYNC, PIN_VID_DE, PIN_VID_CLK,
+    PIN_SPI_SCK, PIN_SPI_CS_N, PIN_SPI_MOSI, PIN_SPI_MISO, PIN_SPI_MISO_EN
+  } pin_t;
+
+  typedef struct packed {
+    pin_t       pin;
+    logic [4:0] index;
+    cell_kind_t kind;
+  } bsr_cell_t;
+
+  // Cell 0 is next to tdo, tdi enters cell 54
+  function automatic bsr_cell_t bsr_cell(int c);
+    case (c)
+      0:       return '{PIN_CLK_CORE,    5'd0,  CELL_OBSERVE};
+      1:       return '{PIN_RST_N,       5'd0,  CELL_INPUT};
+      2:       return '{PIN_SCAN_EN,     5'd0,  CELL_INPUT};
+      3:       return '{PIN_BP_DATA,     5'd15, CELL_OUTPUT};
+      4:       return '{PIN_BP_DATA,     5'd14, CELL_OUTPUT};
+      5:       return '{PIN_BP_DATA,     5'd13, CELL_OUTPUT};
+      6:       return '{PIN_BP_DATA,     5'd12, CELL_OUTPUT};
+      7:       return '{PIN_BP_DATA,     5'd11, CELL_OUTPUT};
+      8:       return '{PIN_BP_DATA,     5'd10, CELL_OUTPUT};
+      9:       return '{PIN_BP_DATA,     5'd9,  CELL_OUTPUT};
+      10:      return '{PIN_BP_DATA,     5'd8,  CELL_OUTPUT};
+      11:      return '{PIN_BP_DATA,     5'd7,  CELL_OUTPUT};
+      12:      return '{PIN_BP_DATA,     5'd6,  CELL_OUTPUT};
+      13:      return '{PIN_BP_READY,    5'd0,  CELL_INPUT};
+      14:      return '{PIN_BP_CLK,      5'd0,  CELL_OUTPUT};
+      15:      return '{PIN_BP_VALID,    5'd0,  CELL_OUTPUT};
+      16:      return '{PIN_BP_DATA,     5'd5,  CELL_OUTPUT};
+      17:      return '{PIN_BP_DATA,     5'd4,  CELL_OUTPUT};
+      18:      return '{PIN_BP_DATA,     5'd3,  CELL_OUTPUT};
+      19:      return '{PIN_BP_DATA,     5'd2,  CELL_OUTPUT};
+      20:      return '{PIN_BP_DATA,     5'd1,  CELL_OUTPUT};
+      21:      return '{PIN_BP_DATA,     5'd0,  CELL_OUTPUT};
+      22:      return '{PIN_VID_DATA,    5'd14, CELL_INPUT};
+      23:      return '{PIN_VID_DATA,    5'd15, CELL_INPUT};
+      24:      return '{PIN_VID_DATA,    5'd16, CELL_INPUT};
+      25:      return '{PIN_VID_DATA,    5'd17, CELL_INPUT};
+      26:      return '{PIN_VID_DATA,    5'd18, CELL_INPUT};
+      27:      return '{PIN_VID_DATA,    5'd19, CELL_INPUT};
+      28:      return '{PIN_VID_DATA,    5'd20, CELL_INPUT};
+      29:      return '{PIN_VID_DATA,    5'd21, CELL_INPUT};
+      30:      return '{PIN_VID_DATA,    5'd22, CELL_INPUT};
+      31:      return '{PIN_VID_DATA,    5'd23, CELL_INPUT};
+      32:      return '{PIN_VID_VSYNC,   5'd0,  CELL_INPUT};
+      33:      return '{PIN_VID_HSYNC,   5'd0,  CELL_INPUT};
+      34:      return '{PIN_VID_DE,      5'd0,  CELL_INPUT};
+      35:      return '{PIN_VID_CLK,     5'd0,  CELL_OBSERVE};
+      36:      return '{PIN_VID_DATA,    5'd13, CELL_INPUT};
+      37:      return '{PIN_VID_DATA,    5'd12, CELL_INPUT};
+      38:      return '{PIN_VID_DATA,    5'd11, CELL_INPUT};
+      39:      return '{PIN_VID_DATA,    5'd10, CELL_INPUT};
+      40:      return '{PIN_VID_DATA,    5'd9,  CELL_INPUT};
+      41:      return '{PIN_VID_DATA,    5'd8,  CELL_INPUT};
+      42:      return '{PIN_VID_DATA,    5'd7,  CELL_INPUT};
+      43:      return '{PIN_VID_DATA,    5'd6,  CELL_INPUT};
+      44:      return '{PIN_VID_DATA,    5'd5,  CELL_INPUT};
+      45:      return '{PIN_VID_DATA,    5'd4,  CELL_INPUT};
+      46:      return '{PIN_VID_DATA,    5'd3,  CELL_INPUT};
+      47:      return '{PIN_VID_DATA,    5'd2,  CELL_INPUT};
+      48:      return '{PIN_VID_DATA,    5'd1,  CELL_INPUT};
+      49:      return '{PIN_VID_DATA,    5'd0,  CELL_INPUT};
+      50:      return '{PIN_SPI_SCK,     5'd0,  CELL_INPUT};
+      51:      return '{PIN_SPI_CS_N,    5'd0,  CELL_INPUT};
+      52:      return '{PIN_SPI_MOSI,    5'd0,  CELL_INPUT};
+      53:      return '{PIN_SPI_MISO,    5'd0,  CELL_OUTPUT};
+      54:      return '{PIN_SPI_MISO_EN, 5'd0,  CELL_CONTROL};
+      default: return '{PIN_CLK_CORE,    5'd0,  CELL_OBSERVE};
+    endcase
+  endfunction
+
+  function automatic bit bsr_reads_pin(int c);
+    return bsr_cell(c).kind == CELL_OBSERVE || bsr_cell(c).kind == CELL_INPUT;
+  endfunction
+
+  function automatic bit bsr_drives_pin(int c);
+    return bsr_cell(c).kind == CELL_OUTPUT || bsr_cell(c).kind == CELL_CONTROL;
+  endfunction
+
+  function automatic string bsr_cell_name(int c);
+    bsr_cell_t entry;
+    string     name;
+    entry = bsr_cell(c);
+    case (entry.pin)
+      PIN_CLK_CORE:    name = "clk_core";
+      PIN_RST_N:       name = "rst_n";
+      PIN_SCAN_EN:     name = "scan_en";
+      PIN_BP_DATA:     name = $sformatf("bp_data[%0d]", entry.index);
+      PIN_BP_READY:    name = "bp_ready";
+      PIN_BP_CLK:      name = "bp_clk";
+      PIN_BP_VALID:    name = "bp_valid";
+      PIN_VID_DATA:    name = $sformatf("vid_data[%0d]", entry.index);
+      PIN_VID_VSYNC:   name = "vid_vsync";
+      PIN_VID_HSYNC:   name = "vid_hsync";
+      PIN_VID_DE:      name = "vid_de";
+      PIN_VID_CLK:     name = "vid_clk";
+      PIN_SPI_SCK:     name = "spi_sck";
+      PIN_SPI_CS_N:    name = "spi_cs_n";
+      PIN_SPI_MOSI:    name = "spi_mosi";
+      PIN_SPI_MISO:    name = "spi_miso";
+      default:         name = "spi_miso enable";
+    endcase
+    return $sformatf("cell %0d (%s)", c, name);
+  endfunction
+
+  typedef struct packed {
+    logic        miso_enable;
+    logic        miso;
+    logic        valid;
+    logic        clock;
+    logic [15:0] data;
+  } bsr_pins_t;
+
+  // Output pins as the update stages drive them in EXTEST. Applied to a
+  // mask of known stages, it gives the mask of known pins.
+  function automatic bsr_pins_t bsr_output_pins(bsr_t update);
+    bsr_pins_t pins;
+    bsr_cell_t entry;
+    pins = '0;
+    for (int c = 0; c < BSR_LENGTH; c++) begin
+      entry = bsr_cell(c);
+      case (entry.pin)
+        PIN_BP_DATA:     pins.data[entry.index] = update[c];
+        PIN_BP_CLK:      pins.clock = update[c];
+        PIN_BP_VALID:    pins.valid = update[c];
+        PIN_SPI_MISO:    pins.miso = update[c];
+        PIN_SPI_MISO_EN: pins.miso_enable = update[c];
+        default: begin
+        end
+      endcase
+    end
+    return pins;
+  endfunction
+
+  // The register contents that drive the given output pins in EXTEST, with
+  // every input cell at 0
+  function automatic bsr_t bsr_outputs(logic [15:0] data, logic clock, logic valid,
+                                       logic miso, logic enable);
+    bsr_t      pattern;
+    bsr_cell_t entry;
+    for (int c = 0; c < BSR_LENGTH; c++) begin
+      entry = bsr_cell(c);
+      case (entry.pin)
+        PIN_BP_DATA:     pattern[c] = data[entry.index];
+        PIN_BP_CLK:      pattern[c] = clock;
+        PIN_BP_VALID:    pattern[c] = valid;
+        PIN_SPI_MISO:    pattern[c] = miso;
+        PIN_SPI_MISO_EN: pattern[c] = enable;
+        default:         pattern[c] = 1'b0;
+      endcase
+    end
+    return pattern;
+  endfunction
+
+  // Counting sequence: cell c takes bit k of its own number, so that every
+  // cell sees 0 and 1 and no two cells see the same series
+  function automatic bsr_t bsr_counting(int k, bit complement);
+    bsr_t pattern;
+    for (int c = 0; c < BSR_LENGTH; c++) begin
+      pattern[c] = ((c >> k) & 1) ^ complement;
+    end
+    return pattern;
   endfunction
 
   // ==========================================================================
