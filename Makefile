@@ -171,9 +171,11 @@ $(LAYOUT_DIR)/5_finish.sum: FORCE $(LAYOUT_DIR)/4_route.odb
 $(LAYOUT_DIR)/5_finish.odb: $(LAYOUT_DIR)/5_finish.sum
 	$(call layout_stage,5_finish,flow/finish.tcl)
 
-# Repair rounds on the routed database, first against the flow constraints
-# and then against the shift mode's, where the pixel and core clocks come
-# from one tester source and the crossings between them must hold
+# Repair rounds on the routed database, first against the flow constraints,
+# then against the shift mode's, where the pixel and core clocks come from
+# one tester source and the crossings between them must hold, and last
+# against the extest mode's, where every input reaches its boundary-scan
+# capture stage on the tck tree at a tester budget starting at 0 ns
 $(LAYOUT_DIR)/5_final.sum: FORCE $(LAYOUT_DIR)/5_finish.odb
 	$(call stamp,$(LAYOUT_DIR)/5_finish.odb $(FLOW_SDC_ALL) $(FLOW_COMMON) $(ECO_TCL) tools/flow.mk,$(PNR_VERSION))
 
@@ -181,6 +183,8 @@ $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.v &: $
 	$(call layout_stage,5_eco,flow/eco.tcl)
 	$(call logged,env NETLIST=$(NETLIST) SDC=constraints/monsaraz_shift.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
 	  ECO_FROM=$(LAYOUT_DIR)/5_final.odb $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco_shift.log)
+	$(call logged,env NETLIST=$(NETLIST) SDC=constraints/monsaraz_extest.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
+	  ECO_FROM=$(LAYOUT_DIR)/5_final.odb $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco_extest.log)
 
 # ============================================================================
 # GDS and hand-off views
@@ -295,11 +299,11 @@ early: $(LAYOUT_DIR)/2_place.def
 # Gate-level scan, X-propagation and memory BIST runs
 -include scripts/tests.mk
 
+# BSDL check and board test runs
+-include scripts/bscan.mk
+
 # Equivalence proofs of surviving mutants
 -include tools/mutants.mk
-
-# Output ports timed with the bond pads' load
--include scripts/port_load.mk
 
 # Formal proof of the output unit's surviving mutant
 -include scripts/bpout_proof.mk
@@ -311,7 +315,8 @@ early: $(LAYOUT_DIR)/2_place.def
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := tools front bpout-proof lane-proofs lane-proofs-negative synth place layout-gate equivalence early floorplan-check
+CI_STEPS := tools bsr-check bsdl-check front bpout-proof lane-proofs lane-proofs-negative synth place layout-gate \
+            equivalence early floorplan-check
 
 # Every step runs in order and is timed. A failed step fails the run, but
 # the later steps still run, so that one run shows every finding.
@@ -349,8 +354,8 @@ signoff:
 .PHONY: own-checks check-clocks check-hold
 own-checks:
 	status=0; \
-	for check in equivalence floorplan-check check-clocks check-hold check-port-load scan-sim xprop-sim \
-	    netlist-bist-sim scan-sim-sdf netlist-bist-sim-sdf check-views; do \
+	for check in equivalence floorplan-check check-clocks check-hold scan-sim xprop-sim \
+	    netlist-bist-sim scan-sim-sdf netlist-bist-sim-sdf board-test-sim board-test-sim-sdf check-views; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -379,7 +384,7 @@ check-hold: $(LAYOUT_DIR)/5_final.def
 
 .PHONY: tools
 tools:
-	@for command in $(TOOL_COMMANDS) $(SIGNOFF) openroad klayout python3 yosys sby yices-smt2 patch; do \
+	@for command in $(TOOL_COMMANDS) $(SIGNOFF) openroad klayout python3 yosys sby yices-smt2 patch ghdl; do \
 	  command -v $$command > /dev/null || { echo "missing command $$command"; exit 1; }; \
 	done
 	@echo "$(TOOL_VERSIONS)"

@@ -66,8 +66,11 @@ if {$sdc_mode eq "shift"} {
   set_input_delay 0.0 -clock clk_core $spi_inputs
 
   # The SPI pins are sampled by synchronizers. The bound keeps pad-to-sampler
-  # delay and the skew between sck and mosi far below the 50 ns phases.
-  set_max_delay 4.0 -ignore_clock_latency -from $spi_inputs
+  # delay and the skew between sck and mosi far below the 50 ns phases. It
+  # ends at the core's samplers, so that the boundary-scan captures of these
+  # pins keep the bound of the crossings file, with room for the hold delay
+  # that they need on tck in extest.
+  set_max_delay 4.0 -ignore_clock_latency -from $spi_inputs -to [get_clocks clk_core]
   set_false_path -hold -from $spi_inputs
 
   # spi_miso leaves a clk_core register but is sampled by the master on its

@@ -242,18 +242,21 @@ proc extract_without_bond_pads {args} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend joined $iterm $net
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        lappend joined $iterm $net $held
         $iterm disconnect
       }
     }
   }
   extract_parasitics {*}$args
   suppress_message STA 3192
-  foreach {iterm net} $joined {
+  foreach {iterm net held} $joined {
     $iterm connect $net
+    $net setDoNotTouch $held
   }
   unsuppress_message STA 3192
-  puts "extraction: [expr {[llength $joined] / 2}] bond pads left out"
+  puts "extraction: [expr {[llength $joined] / 3}] bond pads left out"
 }
 
 # Nominal extraction with the kit's rules, and the factor by which each
