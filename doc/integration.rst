@@ -26,23 +26,25 @@ The following table gives each deliverable, the make target that produces it
 and where it is found. Results go to ``build/``, which is not part of the
 repository.
 
-============================  ========================  ================================================
-Deliverable                   Target                    Result
-============================  ========================  ================================================
-GDS                           ``make views``            ``build/views/monsaraz.gds``
-Final netlist                 ``make views``            ``build/views/monsaraz.v``
-LEF abstract                  ``make views``            ``build/views/monsaraz.lef``
-Liberty per corner            ``make views``            ``build/views/monsaraz_slow.lib``, ``_typ``, ``_fast``
-SPEF per corner               ``make views``            ``build/views/monsaraz_slow.spef``, ``_typ``, ``_fast``
-SDC per mode                  ``make views``            ``build/views/monsaraz_func.sdc``, ``_shift``, ``_bist``, ``_tap``
-Scan chain definitions        ``make views``            ``build/views/monsaraz_scan_chains.txt``
-Scan test sequence            none                      ``tests/cases/scan_test.seq``
-Scan tester cycles            ``make views``            ``build/views/monsaraz_scan_test.seq``
-TAP sequence for scan         none                      ``tests/cases/tap_scan.seq``
-TAP sequence for BIST         none                      ``tests/cases/tap_bist.seq``
-SDF, slow and fast            ``make sdf``              ``build/layout/5_final_slow.sdf``, ``_fast``
-Pad list                      ``make pad-list``         section 3 of these notes (``doc/pad_list.rst``)
-============================  ========================  ================================================
+======================  ============================  ===============================================================================
+Deliverable             Target                        Result
+======================  ============================  ===============================================================================
+GDS                     ``make views``                ``build/views/monsaraz.gds``
+Final netlist           ``make views``                ``build/views/monsaraz.v``
+LEF abstract            ``make views``                ``build/views/monsaraz.lef``
+Liberty per corner      ``make views``                ``build/views/monsaraz_slow.lib``, ``_typ``, ``_fast``
+SPEF per corner         ``make views``                ``build/views/monsaraz_slow.spef``, ``_typ``, ``_fast``
+SDC per mode            ``make views``                ``build/views/monsaraz_func.sdc``, ``_shift``, ``_bist``, ``_tap``, ``_extest``
+Scan chain definitions  ``make views``                ``build/views/monsaraz_scan_chains.txt``
+Scan test sequence      none                          ``tests/cases/scan_test.seq``
+Scan tester cycles      ``make views``                ``build/views/monsaraz_scan_test.seq``
+TAP sequence for scan   none                          ``tests/cases/tap_scan.seq``
+TAP sequence for BIST   none                          ``tests/cases/tap_bist.seq``
+BSDL                    none                          ``doc/monsaraz.bsd``
+Board test sequence     ``make board-test-sequence``  ``build/tests/board_test.seq``
+SDF, slow and fast      ``make sdf``                  ``build/layout/5_final_slow.sdf``, ``_fast``
+Pad list                ``make pad-list``             section 3 of these notes (``doc/pad_list.rst``)
+======================  ============================  ===============================================================================
 
 ``make views`` runs the layout through to the final database and the GDS
 first. ``make signoff`` rebuilds from a clean tree through ``gds`` and
@@ -57,7 +59,8 @@ The scan test sequence and the TAP sequences, and the tester cycles written
 from them, are described in Monsaraz-FSC Test Sequences. ``make scan-sim``
 and ``make netlist-bist-sim`` apply them to the final netlist, and
 ``make scan-sim-sdf`` and ``make netlist-bist-sim-sdf`` do the same with the
-final layout's delays.
+final layout's delays. ``make board-test-sim`` and ``make board-test-sim-sdf``
+run the board test sequence of section 9 in the same way.
 
 2.1 View Generation
 -------------------
@@ -140,7 +143,7 @@ an input. The models keep the clock uncertainty and the derates of
 appear only as ``pg_pin`` groups.
 
 A Liberty model cannot carry a path exception given with ``-through`` or
-``-to``, and the model writer leaves such exceptions out. None of the four
+``-to``, and the model writer leaves such exceptions out. None of the five
 mode SDCs holds a ``-through`` exception. The two in the constraint sources,
 on ``rst_n`` and ``CTRL.PIX_RESET`` through the test bypass of the reset
 synchronizers, belong to the layout's own constraint mode and are handed
@@ -229,12 +232,14 @@ tap     slow    0.871             0.249             13,193 / 13,084
 tap     fast    2.633             0.076             13,193 / 13,084
 ======  ======  ================  ================  ================
 
-TNS was 0 in every case. The endpoints are given for setup and hold. The
-timing arcs of the Liberty models and the obstructions of the LEF abstract
-are not compared with the layout. The check failed on the release 1.0 LEF,
-whose pins lie on the pad-pin strips on ``Metal5``, on copies of the new
-LEF with two signal pins swapped, a pin moved off its bond pad or one
-``VDD`` shape removed, and on a model whose comment left out one exception.
+TNS was 0 in every case. The endpoints are given for setup and hold. The mode
+``extest`` came with release 1.2 and is not in the table, and its views are
+read back with the other modes from the first sign-off run of a release 1.2
+layout. The timing arcs of the Liberty models and the obstructions of the LEF
+abstract are not compared with the layout. The check failed on the release 1.0
+LEF, whose pins lie on the pad-pin strips on ``Metal5``, on copies of the new
+LEF with two signal pins swapped, a pin moved off its bond pad or one ``VDD``
+shape removed, and on a model whose comment left out one exception.
 
 3 Pad List
 ==========
@@ -256,7 +261,12 @@ Coordinates are in um from the southwest corner of the die, so every pad
 centre lies 220 um and every bond pad centre 95 um from its die edge.
 
 Position 1 is the southernmost pad on the west and east sides and the
-westernmost pad on the north and south sides. Each side has one core supply
+westernmost pad on the north and south sides. The pad number counts the 76
+pads counterclockwise, seen from above, from the west end of the south side:
+1 to 19 on the south side from west to east, 20 to 38 on the east side from
+south to north, 39 to 57 on the north side from east to west and 58 to 76 on
+the west side from north to south. The BSDL file names every pin by its pad
+number. Each side has one core supply
 and one core ground pad. The four pad supply and four pad ground pads sit on
 the west, north and east sides, and the ring joins them by abutment, so the
 six output pads of the south side draw their current through the neighbouring
@@ -264,14 +274,19 @@ sides.
 
 In the tables, the domain "pad ring" stands for IOVDD and IOVSS at 3.3 V and
 "core" for VDD and VSS at 1.2 V. Every signal pad also takes VDD and VSS for
-its level shifter on the core side. The mode columns follow the modes of
-Monsaraz-FSC Specification, section 2.3. "as func" means that the pin keeps
-its functional use. A capture input is set by a scan pattern for its capture
-cycle, and a capture output follows scanned registers and may be strobed after
-capture. An input marked "any level" is ignored by the chip but must still be
-driven, and an output marked "undefined" toggles without meaning. The tables
-are written by ``scripts/pad_list.py`` from the final layout
-(``make pad-list``).
+its level shifter on the core side. The cells column gives the pin's cells in
+the boundary-scan register, by number and kind (Monsaraz-FSC Ports and
+Registers, section 7.3). The mode columns follow the modes of Monsaraz-FSC
+Specification, section 2.3. "as func" means that the pin keeps its functional
+use. A capture input is set by a scan pattern for its capture cycle, and a
+capture output follows scanned registers and may be strobed after capture. An
+input marked "any level" is ignored by the chip but must still be driven, and
+an output marked "undefined" toggles without meaning. In the extest column,
+"captured" marks an input whose level its cell captures, and "update stage"
+an output that its cell drives. The tables are written by
+``scripts/pad_list.py`` from the final layout (``make pad-list``), which
+fails if the pads of the layout stand in another order than the pad and cell
+table ``rtl/boundary_scan.csv`` gives.
 
 .. include:: pad_list.rst
 
@@ -427,9 +442,8 @@ The bond pad takes no part of the 10 pF board load. The 10 pF lies beyond
 the bond pad, on the package side of the bond wire, and the bond pad adds its
 own 0.101 pF to substrate on the die side (Monsaraz-FSC Floorplan, section
 1.1). An output pad therefore drives 10.101 pF plus its own pin
-capacitance, and the layout flow and the port-load check
-(``make check-port-load``) time every output that way. Sign-off's own
-timing leaves the bond pad out. An input presents the bond pad and the pad
+capacitance, and every mode's constraints, which sign-off and the layout
+flow read alike, time every output that way. An input presents the bond pad and the pad
 cell's input (0.22 pF) to the board's driver, 0.32 pF in all, which a 50 ohm
 driver meets in about 16 ps. The input budgets count from the edge at the
 pin.
@@ -439,7 +453,8 @@ The two three-state pins, ``spi_miso`` and ``tdo``, use
 total load. The cell's own pad capacitance is 0.25 pF, so with the bond pad
 and the 10 pF board load the pin sees 10.35 pF, beyond the characterized
 range, and its delays at that load are extrapolated. A board that keeps the
-load on these two pins at 9.65 pF or less stays within the range. ``spi_miso`` is driven only while
+load on these two pins at 9.65 pF or less stays within the range.
+``spi_miso`` is driven only while
 ``spi_cs_n`` is low, and ``tdo`` only in Shift-IR and Shift-DR. A board that
 needs a defined level on either line while it floats holds it with its own
 resistor.
@@ -496,39 +511,38 @@ reads 0x4D53_4601 and identifies the chip over SPI.
 6.4 Test Access Port
 --------------------
 
-The TAP follows IEEE 1149.1 for its state machine, BYPASS and IDCODE. Its
-instruction register is 4 bits long, captures 0001 and holds IDCODE after a
-TAP reset. The following table gives the instructions.
+The TAP follows IEEE 1149.1 for its state machine, BYPASS, IDCODE, EXTEST
+and SAMPLE/PRELOAD. Its instruction register is 4 bits long, captures 0001
+and holds IDCODE after a TAP reset. The following table gives the
+instructions.
 
-==========  ================  ========  =====================================================
-Code        Instruction       DR bits   Use
-==========  ================  ========  =====================================================
-0001        ``IDCODE``        32        identification, 0x14D5_3001
-1000        ``MBIST_CTRL``    1         start level of the memory BIST
-1001        ``MBIST_STATUS``  12        [0] done, [1] ready, [11:2] fail per macro
-others      ``BYPASS``        1         bypass, captures 0
-==========  ================  ========  =====================================================
+==========  ====================  ========  =====================================================
+Code        Instruction           DR bits   Use
+==========  ====================  ========  =====================================================
+0000        ``EXTEST``            55        board test, pins driven from the boundary-scan register
+0001        ``IDCODE``            32        identification, 0x24D5_3001
+0010        ``SAMPLE/PRELOAD``    55        boundary-scan register, pins functional
+1000        ``MBIST_CTRL``        1         start level of the memory BIST
+1001        ``MBIST_STATUS``      12        [0] done, [1] ready, [11:2] fail per macro
+others      ``BYPASS``            1         bypass, captures 0
+==========  ====================  ========  =====================================================
 
 The following table gives the fields of the IDCODE.
 
 =========  ======================  ========
 Bits       Field                   Value
 =========  ======================  ========
-[31:28]    version                 0x1
+[31:28]    version                 0x2
 [27:12]    part number             0x4D53
 [11:1]     manufacturer            0x000
 [0]        fixed by the standard   1
 =========  ======================  ========
 
-The manufacturer field is not an assigned JEDEC code. It is a placeholder
-until a code is assigned, so board software must not identify the chip by that
-field.
-
-The TAP has no boundary-scan register and implements neither SAMPLE/PRELOAD
-nor EXTEST, so it does not meet IEEE 1149.1 as a whole, and no BSDL file is
-delivered. It serves memory test and identification only. In a board chain
-the chip is passed in BYPASS, with an instruction register of 4 bits, and the
-interconnect at its pins cannot be tested through the TAP.
+Version 0x2 tells this chip from releases 1.0 and 1.1, which read 0x14D5_3001
+and had no boundary-scan register. The manufacturer field is not an assigned
+JEDEC code. It is a placeholder until a code is assigned, so board software
+must not identify the chip by that field. The use of the boundary-scan
+register on a board is given in section 9.
 
 7 Scan Test
 ===========
@@ -626,8 +640,110 @@ steps, with every data register shifted least significant bit first:
 The sign-off checks time this configuration as mode ``bist``, with the macros
 on their BIST ports.
 
-9 Process Monitor Keep-Out
-==========================
+9 Boundary Scan
+===============
+
+9.1 BSDL File
+-------------
+
+The TAP and the boundary-scan register are described for board test tools in
+the BSDL file ``doc/monsaraz.bsd`` (entity ``monsaraz``, package
+``STD_1149_1_2001``). ``scripts/bsdl_gen.py`` writes it from the pad and cell
+table ``rtl/boundary_scan.csv`` and from the instruction codes and IDCODE of
+the TAP's RTL, and the file is kept in the repository. ``make bsdl-check``
+fails if the committed file differs from what they give, if GHDL cannot
+analyse it as VHDL, or if its contents read back differ from the table. Its
+pin names are the pad numbers of section 3, and the supplies are linkage
+pins. The following table gives what a board test tool takes from it.
+
+=======================  =================================================================
+Item                     Value
+=======================  =================================================================
+Compliance pattern       ``test_mode`` at 0
+``tck``                  up to 10 MHz, may stop high or low
+``trst_n``               TAP reset, active low
+Instruction register     4 bits, captures 0001
+Boundary-scan register   55 cells, cell 0 next to ``tdo``, ``tdi`` entering cell 54
+Public instructions      ``EXTEST`` 0000, ``SAMPLE`` and ``PRELOAD`` 0010, ``IDCODE`` 0001,
+                         ``BYPASS`` 1111 and every unused code
+Private instructions     ``MBIST_CTRL`` 1000, ``MBIST_STATUS`` 1001
+IDCODE                   0x24D5_3001
+=======================  =================================================================
+
+The following table gives the cells of each kind of pin as the BSDL file
+describes them.
+
+==============================  ============  ==========================================================
+Pins                            Cells         BSDL cell and function
+==============================  ============  ==========================================================
+``clk_core``, ``vid_clk``       0, 35         ``BC_4``, ``observe_only``
+every other input               34 cells      ``BC_4``, ``input``
+``bp_clk bp_valid bp_data``     18 cells      ``BC_1``, ``output2``, safe value X
+``spi_miso``                    53            ``BC_1``, ``output3``, control cell 54, high impedance at 0
+``spi_miso`` enable             54            ``BC_1``, ``control``, safe value 0
+==============================  ============  ==========================================================
+
+The TAP pins and ``test_mode`` have no cell, and ``tdo`` stays the TAP's
+output in every instruction. Section 3 gives the cells of every pin, and
+Monsaraz-FSC Ports and Registers, section 7.3, what each kind of cell does.
+
+9.2 Board Test Procedure
+------------------------
+
+A board tester uses the register in the following order:
+
+1. Hold ``test_mode`` at 0 and reset the TAP, with ``trst_n`` low or five
+   ``tck`` cycles with ``tms`` high.
+
+2. Load ``SAMPLE/PRELOAD`` and shift the first pattern into the register, so
+   that the update stages hold defined values before the pins follow them.
+
+3. Load ``EXTEST``. The outputs take the values of the update stages at the
+   falling edge of ``tck`` in Update-IR. Each Update-DR drives the next
+   pattern at the falling edge of ``tck``, and each Capture-DR captures the
+   inputs at the rising edge that leaves it.
+
+4. Leave ``EXTEST`` by a TAP reset, then assert ``rst_n``, and only then use
+   the bitplane or SPI port again.
+
+The order of step 4 is binding. The core keeps running in ``EXTEST`` and
+reads the pins that the board drives, so both ports are in an undefined
+state when ``EXTEST`` ends, and a TAP reset can cut a ``bp_clk`` pulse short
+(Monsaraz-FSC Ports and Registers, section 7.4). The first access after
+``rst_n`` ends works as after any chip reset. A core reset within
+``EXTEST`` leaves the pins driven by the update stages.
+
+``spi_miso`` is driven while cell 54 holds 1 and is at high impedance while
+it holds 0, whatever ``spi_cs_n`` does. While ``test_mode`` is 1 the pins
+keep their function whatever instruction the TAP holds, so a board that
+holds ``test_mode`` high cannot test through the register.
+
+``SAMPLE/PRELOAD`` leaves every pin functional. Its capture of live pins is
+asynchronous to ``tck``, so a pin that changes within a setup time of the
+Capture-DR edge can be captured at either value. A board test that compares
+samples holds the pins steady around Capture-DR, and a sample of a running
+``clk_core`` or ``vid_clk`` reads either level.
+
+In ``EXTEST`` every signal pin is timed against ``tck`` with the budgets of
+the TAP pins in section 6.2. The board changes an input up to 40 ns after a
+rising edge of ``tck``, and the outputs, which change after the falling edge,
+give the board's receiver 35 ns of setup before the next rising edge.
+
+9.3 Board Test Runs
+-------------------
+
+``scripts/board_test.py`` writes a board test sequence from the BSDL file
+alone, and ``scripts/board_test_sim.py`` runs it on a netlist (Monsaraz-FSC
+Test Sequences, section 6). The sequence checks the IDCODE, BYPASS, the
+length of the register, walking and alternating patterns on every output and
+on the ``spi_miso`` enable, the same patterns captured from every input, and
+the return of the pins to their function at Update-IR and at a TAP reset.
+``make board-test-sim`` runs it on the final netlist untimed, and
+``make board-test-sim-sdf`` with the slow and the fast SDF of the layout.
+Both belong to the project's own checks of ``make signoff``.
+
+10 Process Monitor Keep-Out
+===========================
 
 A square of 300 x 300 um at the southeast corner of the core is kept free for
 a process monitor. The following table gives its place in core and in die
@@ -647,36 +763,36 @@ inside it. The monitor itself is not part of this design. Its cell, its
 supply connection and its access are left to chip integration, and all 76
 pads are in use, so the monitor has no pad of its own.
 
-10 Rebuilding the Views
+11 Rebuilding the Views
 =======================
 
 Every view is rebuilt from a checkout with the tools named in
 ``tools/README.rst`` and the kit under ``$PDK_ROOT``. The following table
 gives the commands.
 
-=================  ============================================================================
-Command            Rebuilds
-=================  ============================================================================
-``make views``     every stage whose inputs changed, the GDS with seal ring and fill, and the
-                   views of section 2 in ``build/views``
-``make signoff``   everything from a clean tree through ``gds`` and ``views``, then the
-                   sign-off checks and the project's own checks
-``make pad-list``  ``doc/pad_list.rst``, the tables of section 3, from the final DEF
-=================  ============================================================================
+===============================  ============================================================================
+Command                          Rebuilds
+===============================  ============================================================================
+``make views``                   every stage whose inputs changed, the GDS with seal ring and fill, and the
+                                 views of section 2 in ``build/views``
+``make signoff``                 everything from a clean tree through ``gds`` and ``views``, then the
+                                 sign-off checks and the project's own checks
+``make pad-list``                ``doc/pad_list.rst``, the tables of section 3, from the final DEF
+``python3 scripts/bsdl_gen.py``  ``doc/monsaraz.bsd``, the BSDL file of section 9, from the pad and cell
+                                 table and the TAP's RTL
+===============================  ============================================================================
 
 The pad list is written from the same final DEF as the views and is kept in
 the repository, so it must be rebuilt and committed whenever the pad ring
 changes. Its first lines name the DEF that it was made from.
+The BSDL file is kept in the repository as well and must be rewritten and
+committed whenever the pad and cell table or the TAP's instructions change.
+``make bsdl-check`` fails until it is.
 
-11 Known Gaps
+12 Known Gaps
 =============
 
 This revision has the following limits, which the chip team must allow for:
-
-- The TAP has no boundary-scan register and implements neither SAMPLE/PRELOAD
-  nor EXTEST. Every instruction code other than IDCODE, ``MBIST_CTRL`` and
-  ``MBIST_STATUS`` selects BYPASS, so board interconnect cannot be tested
-  through the TAP.
 
 - The manufacturer field of the IDCODE (0x000) is a placeholder until a JEDEC
   code is assigned.

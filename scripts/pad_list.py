@@ -5,9 +5,14 @@
 
 import argparse
 import hashlib
+import os
 import re
 import sys
 import textwrap
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import bsr_table
 
 SIDES = ("west", "north", "east", "south")
 
@@ -22,8 +27,10 @@ class PadListError(Exception):
 # ----------------------------------------------------------------------------
 
 # Function of each pin in the modes func, shift, bist and tap. "as func"
-# means the pin keeps its functional role in that mode.
+# means the pin keeps its functional role in that mode. The extest column
+# follows from the pin's boundary-scan cells.
 SAME = "as func"
+MODES = ("func", "shift", "bist", "tap", "extest")
 
 FUNCTIONS = {
     "vid_clk":   ("pixel clock, 37.125 MHz", "scan clock of pixel chains, 40 ns", "may run or stop", SAME),
@@ -214,12 +221,25 @@ def read_liberty_pads(path, cells):
 
 
 def read_board_load(path):
+    """Board load and bond pad capacitance of every output, in pF."""
+    board = None
+    bond = None
+    wire_load = False
     with open(path) as sdc:
         for line in sdc:
             match = re.match(r"\s*set_load\s+([0-9.]+)\s+\[all_outputs\]", line)
             if match:
-                return float(match.group(1))
-    raise PadListError(f"{path}: no set_load on all_outputs")
+                board = float(match.group(1))
+            match = re.match(r"\s*set\s+bond_pad_load\s+([0-9.]+)", line)
+            if match:
+                bond = float(match.group(1))
+            if re.match(r"\s*set_load\s+-wire_load\s+\$bond_pad_load\s+\[all_outputs\]", line):
+                wire_load = True
+    if board is None:
+        raise PadListError(f"{path}: no set_load on all_outputs")
+    if bond is None or not wire_load:
+        raise PadListError(f"{path}: no bond pad load on all_outputs")
+    return board, bond
 
 
 def read_chains(path):
@@ -360,6 +380,48 @@ def check_chains(rows, chains):
         raise PadListError(f"{listed} scan pads listed against {len(chains)} chains in the chain file")
 
 
+def check_numbering(rows, pads):
+    """Gives each row its pad number from its place in the DEF, counting
+    counterclockwise seen from above from the west end of the south side,
+    and checks it against the pad and cell table."""
+    counts = {side: sum(1 for row in rows if row["side"] == side) for side in SIDES}
+    first = {"south": 0, "east": counts["south"], "north": counts["south"] + counts["east"],
+             "west": counts["south"] + counts["east"] + counts["north"]}
+    for row in rows:
+        side = row["side"]
+        if side in ("south", "east"):
+            row["number"] = first[side] + row["position"]
+        else:
+            row["number"] = first[side] + counts[side] + 1 - row["position"]
+    if sorted(pads) != sorted(row["number"] for row in rows):
+        raise PadListError(f"the DEF holds {len(rows)} pads and the table {len(pads)}")
+    for row in rows:
+        pad = pads[row["number"]]
+        if (pad.instance, pad.pin) != (row["instance"], row["pin"]):
+            raise PadListError(f"pad {row['number']} is {row['instance']} ({row['pin']}) in the "
+                               f"DEF and {pad.instance} ({pad.pin}) in {bsr_table.TABLE}")
+        row["cells"] = pad.cells
+
+
+def cell_text(cells):
+    if not cells:
+        return "--"
+    return ", ".join(f"{cell.number} {cell.kind.replace('observe', 'observe-only')}"
+                     for cell in cells)
+
+
+def extest_function(row):
+    """Use of a pin in EXTEST, from its boundary-scan cells."""
+    kinds = {cell.kind for cell in row.get("cells", [])}
+    if "output" in kinds:
+        return "update stage"
+    if kinds:
+        return "captured"
+    if row["pin"] == "test_mode":
+        return "0"
+    return SAME
+
+
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
@@ -401,11 +463,11 @@ def electrical(row, board_load, liberty):
 
     direction = "three-state" if "Tri" in cell else "output"
     own, limit = liberty[cell]
-    total = board_load + own
+    total = sum(board_load) + own
     if total > limit + 1e-9:
-        load = f"{load_text(board_load)}, {load_text(total)} at pin"
+        load = f"{load_text(board_load[0])}, {load_text(total)} at pin"
     else:
-        load = load_text(board_load)
+        load = load_text(board_load[0])
     return direction, drive, SUPPLY_DOMAINS["IOVDD"], load
 
 
@@ -427,15 +489,22 @@ def write_list(rows, die, board_load, liberty, section, def_path, def_hash):
                f"on a die of {width} x {height} um, with "
                + ", ".join(f"{counts[side]} on the {side} side" for side in SIDES[:-1])
                + f" and {counts['south']} on the south side. "
-               f"Every output is timed into a board load of {load_text(board_load)}.")
+               f"Every output is timed into a board load of {load_text(board_load[0])} "
+               f"and the {board_load[1]:g} pF of its bond pad. "
+               f"Pads are numbered from 1 to {len(rows)} counterclockwise, seen from above, "
+               f"from the west end of the south side, and these numbers are the pin names in "
+               f"the BSDL file. The cells column gives the boundary-scan cells of each pin "
+               f"as ``{bsr_table.TABLE}`` numbers them, and the extest column what they do "
+               f"with the pin in EXTEST.")
     over = sorted({row["cell"] for row in rows if row["cell"] in liberty
-                   and board_load + liberty[row["cell"]][0] > liberty[row["cell"]][1] + 1e-9})
+                   and sum(board_load) + liberty[row["cell"]][0] > liberty[row["cell"]][1] + 1e-9})
     for cell in over:
         own, limit = liberty[cell]
         pins = [f"``{row['pin']}``" for row in rows if row["cell"] == cell]
         pins = " and ".join([", ".join(pins[:-1]), pins[-1]]) if len(pins) > 1 else pins[0]
         summary += (f" The pad capacitance of ``{cell}`` ({pins}) is {load_text(own)}, "
-                    f"so each of these pins sees {load_text(board_load + own)}, while the kit "
+                    f"so each of these pins sees {load_text(sum(board_load) + own)} with the "
+                    f"board and the bond pad, while the kit "
                     f"characterizes the cell up to {load_text(limit)} in total.")
     out.extend(textwrap.wrap(summary, 78, break_on_hyphens=False))
     out.append("")
@@ -456,24 +525,25 @@ def write_list(rows, die, board_load, liberty, section, def_path, def_hash):
         place_rows = []
         for row in on_side:
             place_rows.append([
-                row["position"], f"``{row['instance']}``", f"``{row['pin']}``", f"``{row['cell']}``",
-                number(row["pad"][0]), number(row["pad"][1]),
+                row["position"], row["number"], f"``{row['instance']}``", f"``{row['pin']}``",
+                f"``{row['cell']}``", number(row["pad"][0]), number(row["pad"][1]),
                 number(row["bond"][0]), number(row["bond"][1]),
             ])
-        out.extend(table(["Position", "Instance", "Pin", "Pad cell",
+        out.extend(table(["Position", "Pad", "Instance", "Pin", "Pad cell",
                           "Pad x (um)", "Pad y (um)", "Bond x (um)", "Bond y (um)"], place_rows))
         out.append("")
         out.extend(textwrap.wrap(
-            f"The following table gives the electrical data of the {side} side and "
-            f"the use of each pin in the four modes.", 78))
+            f"The following table gives the electrical data of the {side} side, the "
+            f"boundary-scan cells and the use of each pin in every mode.", 78, break_on_hyphens=False))
         out.append("")
         use_rows = []
         for row in on_side:
             direction, drive, domain, load = electrical(row, board_load, liberty)
-            use_rows.append([row["position"], f"``{row['pin']}``", direction, drive, domain, load,
-                             *pin_functions(row["pin"])])
-        out.extend(table(["Position", "Pin", "Direction", "Drive", "Domain", "Board load",
-                          "func", "shift", "bist", "tap"], use_rows))
+            use_rows.append([row["position"], row["number"], f"``{row['pin']}``", direction, drive,
+                             domain, load, cell_text(row["cells"]), *pin_functions(row["pin"]),
+                             extest_function(row)])
+        out.extend(table(["Position", "Pad", "Pin", "Direction", "Drive", "Domain", "Board load",
+                          "Cells", *MODES], use_rows))
         out.append("")
 
     return "\n".join(out).rstrip() + "\n"
@@ -491,6 +561,9 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraint file with the board load")
     parser.add_argument("--chains", help="scan chain file to check the scan pads against")
     parser.add_argument("--section", default="3", help="section number of the pad list")
+    parser.add_argument("--table", default=bsr_table.TABLE, help="pad and boundary-scan cell table")
+    parser.add_argument("--settings", default=bsr_table.SETTINGS,
+                        help="floorplan settings with the pad ring")
     parser.add_argument("--out", help="output file, standard output if absent")
     args = parser.parse_args()
 
@@ -498,6 +571,8 @@ def main():
         macros = read_lef(args.lef)
         design = read_def(args.def_path)
         rows, die = collect_pads(design, macros)
+        pads, _ = bsr_table.read(args.table, args.settings)
+        check_numbering(rows, pads)
         for row in rows:
             if row["use"] == "SIGNAL":
                 pin_functions(row["pin"])
@@ -509,7 +584,7 @@ def main():
         with open(args.def_path, "rb") as source:
             def_hash = hashlib.sha256(source.read()).hexdigest()
         text = write_list(rows, die, board_load, liberty, args.section, args.def_path, def_hash)
-    except (PadListError, OSError) as error:
+    except (PadListError, bsr_table.TableError, OSError) as error:
         print(f"pad_list: {error}", file=sys.stderr)
         return 1
 
