@@ -242,3 +242,56 @@ these findings in the same form.
      - Each model opens with a comment naming the exceptions that it leaves
        out and how those paths are timed; the integration notes repeat it.
      - ``make check-views``, which fails a model without that comment.
+   * - R20
+     - In ``extest`` every input is referenced to ``tck`` at 40 ns, so the
+       functional bounds on the asynchronous pins fail by about 30 ns
+       (``spi_sck`` at 41.2 ns against 4 ns, ``rst_n`` and ``trst_n`` by 33
+       and 31 ns), ``spi_miso`` misses its 10 ns bound by 31 ns from its
+       update stage, and the functional port file calls on ``clk_bp``,
+       which does not exist in that mode, so the mode's constraints would
+       not be read.
+     - medium
+     - ``extest`` has a port file of its own: every pin on ``tck`` at the
+       locked budgets, each asynchronous bound counted from the ``tck``
+       budget with its reason, bounds of their own from the video pins and
+       ``bp_ready`` into the core, none to ``spi_miso``, and no ``clk_bp``.
+     - sign-off's sdc, constrained, exceptions and slack checks in
+       ``extest`` at slow and fast, in the release run of release 1.2.
+   * - R21
+     - The error buffer stands flush with the west and south core edges,
+       the input FIFO with the north edge, and the keep-out fills the
+       southeast corner, so 22 boundary-scan cells placed literally beside
+       their pads would land under macros, 7 of them in the keep-out.
+     - low
+     - Each cell goes to the core edge opposite its pad, or, where a macro
+       or the keep-out covers that spot, to the nearest free point just
+       outside it, by query in the placement script. No cell is placed in
+       the keep-out.
+     - the floorplan check's keep-out item on the release 1.2 layout, and
+       the placement record of the 55 cells in the runs folder.
+   * - R22
+     - The core keeps running in ``EXTEST`` and reads the pins the tester
+       drives, so with ``bp_ready`` high the output unit counts beats that
+       never reached a driver, and a TAP reset switches ``bp_clk``,
+       ``bp_valid`` and ``bp_data`` at an arbitrary instant and can cut a
+       clock pulse short.
+     - low
+     - Monsaraz-FSC Ports and Registers, section 7.4, requires ``rst_n``
+       after ``EXTEST`` before the bitplane or SPI port is used, and the
+       integration notes and the BSDL give that order. The bench's codes
+       that select BYPASS lose 0000 and 0010.
+     - bench run ``extest`` (part ``reset_order``): ``EXTEST``, TAP reset,
+       ``rst_n``, then a first correct beat and SPI access; run ``tap``
+       with the shortened list of BYPASS codes.
+   * - R23
+     - The ``tool:`` row on the bond pad's load blamed the sign-off command
+       for a load that the project's own mode constraints left out, since
+       only the flow's constraints added the bond pad's 0.101 pF.
+     - medium
+     - The environment file that every mode reads adds the 0.101 pF to the
+       10 pF board load (Monsaraz-FSC Floorplan, section 1.1). The row and
+       ``make check-port-load`` are gone, and the flow's repair holds the
+       output pad pins as sign-off does.
+     - sign-off's electrical and slack checks with the load in every mode,
+       in the release run of release 1.2 (10.35 pF on the three-state
+       pads, on the pending list).

@@ -347,6 +347,29 @@ density_column_gap      Placed cell area in the column gap of section 3, as a
                         percentage of the gap, beside the gap's placement limit.
 ======================  =============================================================
 
+6.4 Boundary-Scan Cells
+-----------------------
+
+The 55 cells of the boundary-scan register stand at the core edge beside
+their pads, in pad ring order. ``flow/bsr_place.tcl`` finds each cell's
+instances by name (``u_bsr/cell_NN_PIN``) and its pad (``pad_PIN``) after
+the timing-driven global placement. The target is the point on the core edge
+opposite the pad's centre, 5 um inside the core. Where a macro or the
+keep-out covers that point, widened by a margin of 15 um, the target moves
+to the point just outside the covering box, beside or beyond it, that is
+free, inside the core and nearest to the pad's centre. The instances are set
+there, and detailed placement gives them sites with the rest of the design.
+
+Three places take the cells whose pads face a macro or the keep-out. The
+west and south pads in front of the error buffer (``vid_data[1:0]`` and the
+SPI pins) put their cells above it. The north pads in front of the input FIFO
+put theirs below it, and ``vid_data[22:20]``, nearer its east end, beside
+it on the north edge. The pads of ``bp_data[15:9]`` in front of the keep-out
+put theirs west of it on the south edge or above it on the east edge. The
+script reports each cell's place, its distance from its pad and whether any
+of its instances lies in the keep-out (``2_place_bsr.rpt``), and the
+floorplan check's keep-out item judges every cell.
+
 7 Clock Trees
 =============
 

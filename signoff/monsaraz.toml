@@ -100,8 +100,8 @@ reason = "the 10 pF board load lies within the output pads' delay tables (to 15 
 [[crossing]]
 scheme = "other"
 from   = ["clk_core", "vid_clk"]
-to     = ["u_bsr/cell_*_clk_core/capture_q", "u_bsr/cell_*_vid_clk/capture_q"]
-reason = "observe-only cells of the clock pins: SAMPLE/PRELOAD takes the clock itself as data on tck, a snapshot with no phase to it by definition"
+to     = ["u_bsr/cell_*_clk_core/capture_q", "u_bsr/cell_*_vid_clk/capture_q", "u_bsr/cell_*_bp_clk/capture_q"]
+reason = "observe-only cells of the clock pins, and the bp_clk output cell, whose core value is clk_core itself in shift: SAMPLE/PRELOAD takes the clock as data on tck, a snapshot with no phase to it by definition"
 
 [[crossing]]
 scheme = "other"
@@ -165,9 +165,9 @@ reason = "held low outside scan test, and timed as a tester input in shift"
 
 [[crossing]]
 scheme = "other"
-from   = ["scan_en", "spi_sck", "spi_cs_n", "spi_mosi"]
+from   = ["spi_sck", "spi_cs_n", "spi_mosi"]
 modes  = ["shift"]
-reason = "tester inputs on clk_core in shift, timed by the tester budget like rst_n; their boundary-scan cells also sample them on tck, a snapshot with no phase to clk_core by definition"
+reason = "tester inputs on clk_core in shift, timed by the tester budget like rst_n; their boundary-scan cells also sample them on tck, a snapshot with no phase to clk_core by definition. scan_en, which its cell samples alike, is held at 0 by the crossing search"
 
 [[crossing]]
 scheme = "other"
