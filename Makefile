@@ -305,8 +305,9 @@ early: $(LAYOUT_DIR)/2_place.def
 # Equivalence proofs of surviving mutants
 -include tools/mutants.mk
 
-# Formal proof of the output unit's surviving mutant
+# Formal proofs of the output unit's and the band unit's surviving mutants
 -include scripts/bpout_proof.mk
+-include scripts/band_proof.mk
 
 # Formal proofs of the dither lanes' error range
 -include scripts/proofs.mk
@@ -315,8 +316,8 @@ early: $(LAYOUT_DIR)/2_place.def
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := tools bsr-check bsdl-check front bpout-proof lane-proofs lane-proofs-negative synth place layout-gate \
-            equivalence early floorplan-check
+CI_STEPS := tools bsr-check bsdl-check front bpout-proof band-rdata-proof lane-proofs lane-proofs-negative synth place \
+            layout-gate equivalence early floorplan-check
 
 # Every step runs in order and is timed. A failed step fails the run, but
 # the later steps still run, so that one run shows every finding.

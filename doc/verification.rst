@@ -293,14 +293,15 @@ proof (section 3.3).
        reset, up to the first edge after it. By Monsaraz-FSC Ports and
        Registers, section 8, ``rst_n`` empties the pipeline, and no beat
        leaves before a line has arrived after the reset, so the value held
-       in reset cannot reach a pin. In the RTL the read-return flags of the
-       output unit and the compare flags of the collar, the only users of
-       ``rdata_q``, are cleared by the same reset, and the output unit
-       leaves reset no earlier than the band unit. A copy of the RTL with the patch
-       passes all twelve runs.
-     - Proved equivalent by the sign-off check in release 1.1. In release
-       1.2 its proof ran out of time. Patch
-       ``band_white_rdata_reset`` (section 3.3), not yet run.
+       in reset cannot reach a pin. In the RTL the read select of the band
+       unit and the compare flag of the collar, the only users of
+       ``rdata_q``, are cleared by the same reset. A copy of the RTL with
+       the patch passes all twelve runs.
+     - Proved at the band unit with no assumption on its inputs (section
+       3.5, ``make band-rdata-proof``, 5 s). The sign-off check proved it
+       equivalent in release 1.1, and in release 1.2 its proof ran out of
+       time. At the chip, ``make mutant-proofs`` gave no answer within
+       914 s (exit 2).
 
 3.3 Equivalence Proofs of Mutants
 ---------------------------------
@@ -336,8 +337,11 @@ not proved`` and fails. The output-buffer mutant again gave no answer
 a difference (exit 1). Both survivors stand at the chip for the reasons of
 section 3.2, and survivor 3 is proved at its unit (section 3.4).
 
-The patch ``band_white_rdata_reset`` of survivor 18 was added for release 1.2
-and has not yet been run through the target.
+The patch ``band_white_rdata_reset`` of survivor 18 was added for release
+1.2. Through the target, its proof in functional mode gave no answer: the
+search for a relation between the registers used up its share at 914 s
+(exit 2), so the target reports it ``not proved``. It is proved at the band
+unit instead (section 3.5).
 
 3.4 Proof of Survivor 3 at the Output Unit
 ------------------------------------------
@@ -424,6 +428,116 @@ mode, a second assertion of ``rst_n``, or metastability at the two toggle
 crossings, which the model samples exactly at the clock edges. A2 and A3 are
 taken from the RTL of ``band_unit`` and the specification, and are not
 proved on ``band_unit`` itself.
+
+3.5 Proof of Survivor 18 at the Band Unit
+-----------------------------------------
+
+Survivor 18 is proved at ``band_unit`` alone, with no assumption on its
+inputs. The band unit is the smallest scope that holds every user of the pin
+register ``rdata_q`` of ``u_white_1``: the read-return multiplexer in front
+of ``rd_data`` and the MBIST collar of the same macro wrapper. The wrapper
+alone is too small, because ``rdata_q`` is its output and differs there. The
+output unit is not needed either. ``pick_pin_q`` is reset to 0, so
+``rd_data`` carries the pin register of ``u_red_0`` while the band unit is
+held in reset and until the second clock edge after it, and by then both pin
+registers of ``u_white_1`` have loaded the same macro output. The proof is
+made with the open formal tools (Yosys and SymbiYosys) from the files in
+``tb/formal/band``, and ``make band-rdata-proof`` runs it. It does not
+depend on synthesis or layout.
+
+The miter holds the RTL of ``band_unit`` and a copy with the patch
+``tb/mutants/band_white_rdata_reset.patch`` applied, fed with the same
+inputs. One solver step is half a ``clk_core`` period. ``rst_n`` is low in
+the first step, which resets both copies alike, and free in every later
+step, so the reset can be asserted and released any number of times, in
+either phase of the clock or with its rising edge. Every other input can
+take any value in every step. The pin register of the mutant starts at any
+value, as it does at power-up.
+
+The eight band-buffer macros are cut at their pins. The macro at one place
+in both copies returns one free word of the miter, which can change in every
+step. The pins of the two macros (enables, address, data, mask and the BIST
+pins driven by the collar) are compared in every step, so the shared word
+stands for any contents and read timing of one macro.
+
+The following table lists what the model takes from outside the RTL. No
+assumption is made on an input or an internal signal.
+
+=====  =============================================  ==============================================
+No.    Model                                          Reason
+=====  =============================================  ==============================================
+M1     Both copies start from one reset (``rst_n``    A design comparison needs a common start.
+       low in step 0)                                 Every register of ``band_unit``, its wrappers
+                                                      and collars has an asynchronous reset, but
+                                                      the mutated pin register.
+M2     The macros of one place in both copies         Equal pins on one macro give equal data. The
+       return the same word                           pins are proved equal (C2).
+M3     ``rst_n`` and the inputs change at most        ``band_unit`` has one clock, so only the order
+       twice per ``clk_core`` period                  of reset edges and clock edges matters, and
+                                                      every order is reachable in the model.
+=====  =============================================  ==============================================
+
+The following table lists the checks. C1 and C2 are the claim, and C3 and C4
+are invariants that let the induction close. All four are proved in the same
+run, and none of them is assumed.
+
+=====  ===========================================================================================
+No.    Check, in every step, in reset as well
+=====  ===========================================================================================
+C1     The outputs of the two copies are equal: ``slot_free``, ``drain_ready``, ``drain_length``,
+       ``drain_top``, ``drain_index``, ``rd_data`` and ``bist_fail`` (bit 7 is the collar of
+       ``u_white_1``)
+C2     The pins of the two macros at each of the eight places are equal
+C3     Every register of the two copies is equal, but for ``rdata_q`` of ``u_white_1``
+C4     While the two ``rdata_q`` of ``u_white_1`` differ, ``pick_pin_q`` is 0 and ``check_pin`` of
+       the collar of ``u_white_1`` is clear
+=====  ===========================================================================================
+
+C1 and C2 are proved by induction over 8 steps, and the induction step closes
+at a depth of one. Without C3 and C4 the induction fails at 8 steps, because
+free inputs can keep a difference in a register such as ``claimed_q`` out of
+sight for any number of steps. Three control tasks run beside the proof and
+must fail. Each counts only if its first failed check is the one on the
+signal that it is meant to reach. Two of them change the reset of one user
+of ``rdata_q`` in both copies, through a patch in ``tb/formal/band``, so that
+the user reads the pin register of ``u_white_1`` in the reset window.
+
+The following table gives the result of ``make band-rdata-proof`` on the RTL
+of release 1.2. The whole target took 8 s.
+
+================  ============================================  ==========================================  ========  ====
+Task              Change                                        Result                                      Expected  Time
+================  ============================================  ==========================================  ========  ====
+``proof``         none                                          pass, induction over 8 steps                pass      5 s
+``rdata``         ``rdata_q`` of ``u_white_1`` compared once    ``rdata_q`` differs at step 3               fail      4 s
+                  a clock edge has passed out of reset
+``select_reset``  ``pick_pin_q`` reset to 7 (``u_white_1``)     ``rd_data`` differs at step 0               fail      5 s
+``collar_reset``  ``check_pin`` of every collar set by reset    ``bist_fail`` differs at step 3             fail      6 s
+================  ============================================  ==========================================  ========  ====
+
+In the trace of ``rdata`` the reset is released after one clock edge and
+asserted again with the next rising edge. The RTL clears its pin register,
+while the mutant loads the macro word, so the pin registers differ and every
+output stays equal. In ``select_reset`` the read return shows the pin
+register of ``u_white_1`` in the first reset, where the mutant holds its
+power-up value. In ``collar_reset`` the collar of ``u_white_1`` compares, at
+the first edge after the release, the word that the mutant's pin register
+took in reset against an expected 0, and sets bit 7 of ``bist_fail``.
+
+The target was seen to fail on four bad inputs, each run once from a copy
+outside the repository. With a mutant whose pin register of ``u_white_1``
+stays in reset for good, the proof fails at step 5 on C4. With the control
+patch of ``select_reset`` rewritten to keep the reset value 0,
+``select_reset`` passes where it must fail. With ``collar_reset`` expected
+on ``rd_data``, its failure on ``bist_fail`` is not counted. Without ``sby``
+on the path, no task leaves a result. The target ends with exit 1 in each
+case.
+
+The proof covers the RTL in every mode, because ``band_unit`` has no test
+input and its outputs are its only connection to the rest of the core. It
+does not cover the scan chain of the netlist, in which the pin register is
+a scan cell, nor recovery and removal of the reset release, which the model
+resolves to whole steps and static timing checks.
 
 4 Dither Lane Proofs
 ====================
