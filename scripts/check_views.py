@@ -475,10 +475,10 @@ def print_table(rows, tolerance_ps):
     print()
     print(f"Slack in ns, from the views and from sign-off; ends: endpoints timed; "
           f"diff: largest endpoint difference in ps (tolerance {tolerance_ps:.0f})")
-    print(f"{'':12}{'setup WNS':^18}{'setup TNS':^20}{'':14}{'hold WNS':^18}{'hold TNS':^20}")
-    print(f"{'mode':6}{'corner':6}" + f"{'views':>9}{'signoff':>9}{'views':>10}{'signoff':>10}{'ends':>7}{'diff':>7}" * 2)
+    print(f"{'':14}{'setup WNS':^18}{'setup TNS':^20}{'':14}{'hold WNS':^18}{'hold TNS':^20}")
+    print(f"{'mode':7}{'corner':7}" + f"{'views':>9}{'signoff':>9}{'views':>10}{'signoff':>10}{'ends':>7}{'diff':>7}" * 2)
     for row in rows:
-        line = f"{row[0]:6}{row[1]:6}"
+        line = f"{row[0]:7}{row[1]:7}"
         for values in (row[2:8], row[8:14]):
             line += "{:9.3f}{:9.3f}{:10.3f}{:10.3f}{:7d}{:7.1f}".format(*values)
         print(line)
