@@ -392,8 +392,9 @@ afterwards on the nearest tree net of the right polarity whose arrival lies
 macros are thus clocked early, which gives the error buffer's read path that
 time and lowers the hold repair at the SRAM inputs. ``clk_pix`` enters at
 ``pad_vid_clk`` in the northwest corner and drives the 225 capture
-registers there, and ``tck`` drives the 51 registers of the TAP. The
-divided clocks ``clk_half`` and ``clk_half_q`` branch from ``clk_core``
+registers there, and ``tck`` drives the 52 registers of the TAP and the 75
+of the boundary-scan cells round the core edge, 27 of them on its falling
+edge. The divided clocks ``clk_half`` and ``clk_half_q`` branch from ``clk_core``
 after their divider registers and drive only the bitplane port registers.
 
 The following table gives the skew and insertion delay of each clock at the

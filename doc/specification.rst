@@ -134,12 +134,14 @@ starting utilization (every placed standard cell and the ten macros over the
 core area, after the scan swap and placement repair and before the clock
 tree) comes nearest 52%, the wider width taken on a tie within half a point.
 The following table gives the trial of each width with the floorplan of the
-2,160 um die.
+2,160 um die. The W = 16 row is the design of release 1.2, with the
+boundary-scan register (about 500 cells, 0.5 points). The other rows are the
+trial of release 1.1, before that register, and would gain the same.
 
 =====  ===============  ========================
 W      Cells            Starting utilization (%)
 =====  ===============  ========================
-16     16,582           51.5
+16     17,077           52.0
 32     19,667           57.0
 64     25,265           67.1
 =====  ===============  ========================
@@ -497,9 +499,9 @@ march.
 
 The following table gives the planned standard-cell count of each unit.
 The figures are estimates made before synthesis, with the transposer at
-W = 32, and add up to about 30,100. The design uses W = 16, and its
-synthesized netlist holds 16,582 standard cells, which replace the estimate
-(section 3.2). The synthesis report gives the count of each unit.
+W = 32, and add up to about 30,600 with the boundary scan of release 1.2.
+The design uses W = 16, and its synthesized netlist holds 17,077 standard
+cells in release 1.2, which replace the estimate (section 3.2). The synthesis report gives the count of each unit.
 
 ==============================  ==============
 Unit                            Cells
@@ -517,5 +519,5 @@ TAP                             600
 Boundary scan (release 1.2)     500
 Clocks and resets               400
 Pads and top                    200
-Total                           30,100
+Total                           30,600
 ==============================  ==============
