@@ -212,33 +212,30 @@ the slow one, slow WNS moved by 15 ps while 8,481 setup endpoints moved by
 more than 20 ps, and an SDC without the TAP clock and its ports left WNS
 unchanged and 41 setup endpoints untimed. The check failed on both.
 
-The following table gives the slack of the views on the first layout of the
-2,160 um die, against a sign-off run of the slack check on the same DEF.
-Every endpoint agreed to within 0.1 ps, and the typical corner, run as well,
-agreed in the same way. The release run's layout has the same slack in every
-mode and corner, and ``make check-views`` passed there too
-(``runs/signoff_release.rst``).
+The following table gives the slack of the views of release 1.2 in the
+release run (``runs/signoff_release_1_2.rst``), against that run's sign-off
+slack on the same DEF. Every endpoint agreed to within 0.1 ps.
 
 ======  ======  ================  ================  ================
 Mode    Corner  Setup WNS (ns)    Hold WNS (ns)     Endpoints timed
 ======  ======  ================  ================  ================
-func    slow    0.871             0.249             13,204 / 13,095
-func    fast    2.633             0.076             13,204 / 13,095
-shift   slow    1.631             0.249             17,635 / 17,580
-shift   fast    6.228             0.076             17,635 / 17,580
-bist    slow    0.871             0.249             13,201 / 13,092
-bist    fast    2.633             0.076             13,201 / 13,092
-tap     slow    0.871             0.249             13,193 / 13,084
-tap     fast    2.633             0.076             13,193 / 13,084
+func    slow    0.852             0.198             13,247 / 13,067
+func    fast    2.871             0.076             13,247 / 13,067
+shift   slow    1.072             0.198             17,631 / 17,500
+shift   fast    6.063             0.076             17,631 / 17,500
+bist    slow    0.852             0.198             13,244 / 13,064
+bist    fast    2.871             0.076             13,244 / 13,064
+tap     slow    0.852             0.198             13,236 / 13,056
+tap     fast    2.871             0.076             13,236 / 13,056
+extest  slow    0.852             0.198             13,233 / 13,022
+extest  fast    2.871             0.076             13,233 / 13,022
 ======  ======  ================  ================  ================
 
-TNS was 0 in every case. The endpoints are given for setup and hold. The mode
-``extest`` came with release 1.2 and is not in the table, and its views are
-read back with the other modes from the first sign-off run of a release 1.2
-layout. The timing arcs of the Liberty models and the obstructions of the LEF
-abstract are not compared with the layout. The check failed on the release 1.0
-LEF, whose pins lie on the pad-pin strips on ``Metal5``, on copies of the new
-LEF with two signal pins swapped, a pin moved off its bond pad or one ``VDD``
+TNS was 0 in every case. The endpoints are given for setup and hold. The
+timing arcs of the Liberty models and the obstructions of the LEF abstract
+are not compared with the layout. The check failed on the release 1.0 LEF,
+whose pins lie on the pad-pin strips on ``Metal5``, on copies of the LEF
+with two signal pins swapped, a pin moved off its bond pad or one ``VDD``
 shape removed, and on a model whose comment left out one exception.
 
 3 Pad List

@@ -174,15 +174,15 @@ cell 0 loses its value when it holds  ``sample``, ``extest``          the marker
 
 The sign-off command measures line and branch coverage of the RTL over all
 runs together. The following table gives the figures of its coverage check
-(``signoff run signoff/monsaraz.toml --only lock,design,bench,coverage,mutants``)
-on the RTL at W = 16 of release 1.1 and of release 1.2, which adds the
-boundary-scan register and the ``sample`` and ``extest`` runs.
+in the release runs of release 1.1 and of release 1.2, which adds the
+boundary-scan register and the ``sample`` and ``extest`` runs, on the RTL at
+W = 16.
 
 ==========  ===========================  ===========================  =====
 Measure     Release 1.1                  Release 1.2                  Bar
 ==========  ===========================  ===========================  =====
-Lines       1,187 of 1,191 (99.7 %)      1,249 of 1,253 (99.7 %)      90 %
-Branches    542 of 548 (98.9 %)          576 of 581 (99.1 %)          90 %
+Lines       1,187 of 1,191 (99.7 %)      1,248 of 1,252 (99.7 %)      90 %
+Branches    542 of 548 (98.9 %)          574 of 579 (99.1 %)          90 %
 ==========  ===========================  ===========================  =====
 
 The lines left out are the setting of a collar's fail bit, which a passing
@@ -191,8 +191,8 @@ pixel of a line ended by ``vid_vsync``. The branches left out also include
 the saturation of ``LINE_PERIOD``, a store into the input FIFO's output
 buffer in a cycle that also shifts it (``rtl/ififo_unit.sv:195``) and one arm
 of the transposer's word toggle (``rtl/xpose_unit.sv:179``). The scan-out
-multiplexers of test mode, left out in release 1.1, are now reached by the
-``extest`` run. Coverage has no exclusion.
+multiplexers of test mode, left out in release 1.1, are kit cells in release
+1.2 and no longer count as RTL branches. Coverage has no exclusion.
 
 3 Mutant Analysis
 =================
@@ -202,36 +202,44 @@ multiplexers of test mode, left out in release 1.1, are now reached by the
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant counts as caught when a bench run fails or hangs.
-Its runs on the RTL at W = 16 of release 1.1 and of release 1.2
-(``signoff run signoff/monsaraz.toml --only lock,design,bench,coverage,mutants``)
-gave the following result.
+The following table gives its result in the release runs of release 1.1 and
+1.2 (``make signoff`` on a clean checkout, ``runs/signoff_release_1_2.rst``),
+and in a development run on the RTL of release 1.2 before its scan-out and
+pad multiplexers became kit cells
+(``signoff run signoff/monsaraz.toml --only lock,design,bench,coverage,mutants``).
 
-=========  =======  ==========  ======  ==================  ===========  =====
-Draw       Release  Mutants     Caught  Proved equivalent   Survivors    Bar
-=========  =======  ==========  ======  ==================  ===========  =====
-All        1.1      30          28      2                   2            26
-All        1.2      30          27      1                   3            26
-Control    1.1      20          20      0                   0            14
-Control    1.2      20          20      0                   0            14
-=========  =======  ==========  ======  ==================  ===========  =====
+=========  ==============  =======  ======  ==================  ==========  ===========  =====
+Draw       Run             Mutants  Caught  Proved equivalent   Set aside   Survivors    Bar
+=========  ==============  =======  ======  ==================  ==========  ===========  =====
+All        1.1 release     30       28      2                   0           2            26
+All        1.2 release     30       28      1                   1           2            26
+All        1.2 before      30       27      1                   0           3            26
+Control    1.1 release     20       20      0                   0           0            14
+Control    1.2 release     20       20      0                   0           0            14
+Control    1.2 before      20       20      0                   0           0            14
+=========  ==============  =======  ======  ==================  ==========  ===========  =====
 
-The boundary-scan register moved the draw of release 1.2. Seven mutants fall
-in its cells and select (12, 13, 24, 26 and 29 of the first draw, 98 and 106
-of the control draw). Mutant 12, in the multiplexer in front of
-``spi_miso``, is caught by ``ready``, and the others by ``sample`` or
-``extest``. Survivor 14 of release 1.1 is number 16 here. Mutant 18 is the
-one that the check proved equivalent in release 1.1, as number 16. On the
-larger design its proof did not end within the check's time, so it now
-counts as a survivor (section 3.2).
+The boundary-scan register moved the draw of release 1.2. In the release
+run, seven mutants fall in its cells and select (12, 13, 24, 26 and 29 of
+the first draw, 98 and 106 of the control draw), and one at the pad of
+``clk_core`` (15). Mutant 12, in the multiplexer in front of ``spi_miso``,
+is caught by ``ready``, mutant 15 by ``tap``, and the others by ``sample``
+or ``extest``. The survivors are 3 and 16, which is survivor 14 of release
+1.1. Mutant 18 (``rtl/band_sram.sv:55``) is the one that the check proved
+equivalent in release 1.1, as number 16. The release run set it aside by
+the check's rule for changes that touch only a RAM's idle pins, unused reads
+or scan mode, and drew another in its place. In the development run its
+proof did not end within the check's time, so it counted as a survivor
+there. It is proved at the band unit (section 3.5).
 
-In a first run of the check on release 1.2, mutant 29 survived as well
+In a first development run on release 1.2, mutant 29 survived as well
 (``rtl/bsc_observe.sv:26``, the hold path of cell 0's capture stage stuck at
 0, so that the cell clears whenever it neither captures nor shifts). Cell 0
 feeds ``tdo``, and between two shifts it holds only in Exit1-DR, Pause-DR and
-Exit2-DR, so the mutant shows only in a scan that stops in Pause-DR. The length check now
-stops there while cell 0 holds a 1. A copy of the RTL with the mutant on cell
-0 fails ``sample`` and ``extest`` (section 1), and the final run of the check
-catches it with ``sample``.
+Exit2-DR, so the mutant shows only in a scan that stops in Pause-DR. The
+length check now stops there while cell 0 holds a 1. A copy of the RTL with
+the mutant on cell 0 fails ``sample`` and ``extest`` (section 1), and both
+later runs of the check catch it with ``sample``.
 
 In release 1.1 the survivor of release 1.0 in the dither lane
 (``rtl/dith_lane.sv:78``, in the adder of the q = 0 branch) was no longer
