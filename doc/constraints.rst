@@ -316,7 +316,7 @@ its hold check is removed. The following table gives each bound of the modes
 =============================  =======  ====================  ================================================================================================
 Ports                          Bound    Modes                 Reason
 =============================  =======  ====================  ================================================================================================
-``spi_sck spi_cs_n spi_mosi``  4.0 ns   func bist tap         sampled by two-stage synchronizers, with skew far below the 50 ns SPI phases
+``spi_sck spi_cs_n spi_mosi``  4.0 ns   func bist tap         to the core's two-stage synchronizers, with skew far below the 50 ns SPI phases
 ``spi_miso``                   10.0 ns  func bist tap         launched on ``clk_core``, sampled on the master's ``spi_sck`` at least 50 ns later (section 5.3)
 ``rst_n``                      8.0 ns   func bist tap         asserted asynchronously, released through the reset synchronizers within one ``clk_core`` period
 ``trst_n``                     10.0 ns  func shift bist tap   released with ``tms`` high, so the TAP stays in Test-Logic-Reset whichever ``tck`` edge sees it
@@ -419,9 +419,11 @@ the clock gate and the output pad of section 5.2. This delay belongs to the
 forwarded clock's path and stays in the bound, so the latest change comes
 about 17 ns after the edge, and the 25 ns bound leaves 8 ns from there to
 the capture stage. Where a pin
-has a bound of its own (the SPI pins and ``rst_n`` in ``func``, ``bist``,
+has a bound of its own to every register (``rst_n`` in ``func``, ``bist``,
 ``tap`` and the flow), that tighter bound takes precedence, since it names
-the port itself. The capture of ``bp_clk`` takes the gated ``clk_half`` that
+the port itself. The SPI pins' bound ends at the core's synchronizers, so
+their capture stages keep the 25 ns, which leaves room for the hold delay
+that these paths need on ``tck`` in ``extest``. The capture of ``bp_clk`` takes the gated ``clk_half`` that
 the core sends to the pad.
 
 6.4 Test Paths in the Flow
