@@ -521,19 +521,24 @@ pins and ``bp_ready`` at their input registers, ``trst_n`` at the resets of
 the TAP and the boundary-scan register, and every clock but ``tck`` at the
 capture stages.
 
-The same reading shows that the case analysis of section 3 does not yet
-hold on this netlist. Synthesis built nine of the pad multiplexers (those of
-``bp_data[7:0]`` and ``bp_clk``) from ``sg13g2_mux2_1``, and the other ten
+That reading also showed that the case analysis of section 3 did not hold
+on that netlist. Synthesis had built ten of the pad multiplexers
 (``bp_data[15:8]``, ``bp_valid`` and the output and enable of ``spi_miso``)
-from gates with a consensus term. Through those ten, paths from the update
-stages still reach their pins in ``func``, ``bist``, ``tap`` and the flow, and
-paths from the core reach them in ``extest``, where ``spi_miso`` misses its
-``tck`` budget by 52.1 ns without parasitics. The early run does not judge
-slack, so it passes. Each multiplexer must be one kit cell that synthesis
-keeps before slack in these modes can be judged.
+from gates with a consensus term, so paths from the update stages still
+reached those pins in ``func``, ``bist``, ``tap`` and the flow, and paths from
+the core reached them in ``extest``, where ``spi_miso`` missed its ``tck``
+budget by 52.1 ns without parasitics. A first layout showed the same fault
+at the scan-out multiplexers: the chain ends reached ``bp_data[7:0]`` in
+``func`` and missed the bitplane budget by 4.55 ns. Each of these
+multiplexers is now one kit cell that synthesis keeps, and the case analysis
+cuts the other path.
 
-Slack, the electrical limits and the crossings of ``extest`` and of the new
-paths need a layout of this netlist, and were not run.
+On the release layout (``runs/signoff_release_1_2.rst``), sign-off's sdc,
+constrained, exceptions, slack, clocks and crossings checks pass in all five
+modes at the three corners, and the electrical check passes but for the load
+range of the two three-state pads. The worst setup slack of ``extest`` at
+the slow corner is that of the core's own paths, +0.852 ns, and its pins on
+``tck`` have 2.124 ns of input setup and 0.449 ns of input hold.
 
 8.2 Release 1.1 Layout
 ----------------------
