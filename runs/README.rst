@@ -38,6 +38,7 @@ signoff_bonded_first        sign-off         +0.048     0.00        +0.070  0   
 signoff_release             sign-off         +0.871     0.00        +0.076  0         0      1,109,440
 pad_load, 1.0 layout after  5_final          +0.755     0.00        +0.077  --        0      1,109,440
 signoff_release_1_1         sign-off         +0.990     0.00        +0.074  0         0      1,109,100
+signoff_release_1_2         sign-off         +0.852     0.00        +0.076  0         0      1,118,827
 ==========================  ===============  =========  ==========  ======  ========  =====  ===============
 
 Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
@@ -68,4 +69,6 @@ Record                             Decision
 ``signoff_release.rst``            release 1.0: ``make signoff`` on a clean checkout
 ``pad_load.rst``                   bond pad load modelled once; repair log against sign-off
 ``signoff_release_1_1.rst``        release 1.1: ``make signoff`` on a clean checkout
+``boundary_scan_placement.rst``    release 1.2: the 55 boundary-scan cells by their pads
+``signoff_release_1_2.rst``        release 1.2: ``make signoff`` on a clean checkout
 =================================  ===================================================
