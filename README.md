@@ -66,8 +66,9 @@ still builds the same layout from its own checkout).
 
 Commits after f0f0dd3 add the run records and this text, and bring the
 specification, floorplan, constraint, verification and integration notes,
-the pad list and the pictures to the release layout. They change no file
-that the build reads, so they build the same chip.
+the pad list and the pictures to the release layout, and reword the
+mutant row of `signoff/pending`. They change no file that the build reads,
+so they build the same chip.
 
 ## Targets and results
 
