@@ -674,7 +674,7 @@ describes them.
 Pins                            Cells         BSDL cell and function
 ==============================  ============  ==========================================================
 ``clk_core``, ``vid_clk``       0, 35         ``BC_4``, ``observe_only``
-every other input               34 cells      ``BC_4``, ``input``
+every other input               33 cells      ``BC_4``, ``input``
 ``bp_clk bp_valid bp_data``     18 cells      ``BC_1``, ``output2``, safe value X
 ``spi_miso``                    53            ``BC_1``, ``output3``, control cell 54, high impedance at 0
 ``spi_miso`` enable             54            ``BC_1``, ``control``, safe value 0
