@@ -322,12 +322,13 @@ restores normal operation.
 7.3 Boundary-Scan Register
 --------------------------
 
-The boundary-scan register has one cell for each system pin, 55 in all. The
-TAP pins and ``test_mode`` have none. Cell 0 is next to ``tdo``, and the
-cells follow the pad ring counterclockwise, seen from above, round the chip to
-``tdi``, which enters cell 54. A shift therefore moves each bit from cell n+1
-to cell n, and cell 0 comes out on ``tdo`` first. Pad numbers are those of the
-Monsaraz-FSC Pad List.
+The boundary-scan register has one cell for each of the 54 system pins and
+one more for the enable of ``spi_miso``, 55 in all. The TAP pins and
+``test_mode`` have none. Cell 0 is next to ``tdo``, and the cells follow the
+pad ring counterclockwise, seen from above, round the chip to ``tdi``, which
+enters cell 54. A shift therefore moves each bit from cell n+1 to cell n, and
+cell 0 comes out on ``tdo`` first. Pad numbers are those of the pad list in
+Monsaraz-FSC Integration Notes, section 3.
 
 Each cell has a capture and shift stage. Output and control cells also have
 an update stage and a multiplexer in front of the pad. The following table

@@ -401,8 +401,8 @@ ready flag is set once the synchronized level has been seen at 0 after reset.
 -----------------
 
 The TAP offers ``EXTEST`` and ``SAMPLE/PRELOAD`` over a boundary-scan register
-of 55 cells, one for each system pin (Monsaraz-FSC Ports and Registers,
-section 7.3). The TAP pins have no cell, and ``test_mode`` has none because it
+of 55 cells, one for each of the 54 system pins and one for the enable of
+``spi_miso`` (Monsaraz-FSC Ports and Registers, section 7.3). The TAP pins have no cell, and ``test_mode`` has none because it
 is the compliance enable, which must be 0 for IEEE 1149.1 operation. The cells
 follow the pad ring from ``tdo`` round the chip to ``tdi`` and stand at the
 core edge beside their pads. There are four kinds, each one wrapper module:
