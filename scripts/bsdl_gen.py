@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import difflib
 import os
 import re
 import shutil
@@ -438,23 +437,8 @@ def main():
         print(f"bsdl_gen: FAIL: {error}", file=sys.stderr)
         return 1
 
-    try:
-        with open(args.out) as current:
-            old = current.read()
-    except FileNotFoundError:
-        old = ""
-    if old != text and args.check:
-        diff = difflib.unified_diff(old.splitlines(), text.splitlines(), args.out, "generated",
-                                    lineterm="")
-        print("\n".join(list(diff)[:40]))
-        print(f"FAIL {args.out} differs from what {args.table} and {args.tap} generate")
+    if not bsr_table.refresh(args.out, text, args.check, "bsdl_gen", f"{args.table} and {args.tap}"):
         return 1
-    if old != text:
-        with open(args.out, "w") as output:
-            output.write(text)
-        print(f"bsdl_gen: wrote {args.out}")
-    elif not args.check:
-        print(f"bsdl_gen: {args.out} up to date")
 
     try:
         if args.vhdl_work:

@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import difflib
 import os
 import sys
 
@@ -203,23 +202,8 @@ def main():
 
     status = 0
     for path, text in outputs.items():
-        try:
-            with open(path) as current:
-                old = current.read()
-        except FileNotFoundError:
-            old = ""
-        if old == text:
-            print(f"bsr_gen: {path} up to date")
-            continue
-        if args.check:
-            diff = difflib.unified_diff(old.splitlines(), text.splitlines(), path, "generated", lineterm="")
-            print("\n".join(list(diff)[:40]))
-            print(f"FAIL {path} differs from what {bsr_table.TABLE} generates")
+        if not bsr_table.refresh(path, text, args.check, "bsr_gen", args.table):
             status = 1
-        else:
-            with open(path, "w") as output:
-                output.write(text)
-            print(f"bsr_gen: wrote {path}")
     if args.check and status == 0:
         print(f"PASS {len(cells)} boundary-scan cells on {len(pads)} pads, ring and table up to date")
     return status

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import csv
+import difflib
 import re
 
 TABLE = "rtl/boundary_scan.csv"
@@ -170,3 +171,25 @@ def buses(pads):
         if bits is not None:
             bits.sort()
     return groups
+
+
+def refresh(path, text, check, program, sources):
+    """Write a generated file, or with check compare it and change nothing.
+    Returns False where check finds the committed file differing."""
+    try:
+        with open(path) as current:
+            old = current.read()
+    except FileNotFoundError:
+        old = ""
+    if old == text:
+        print(f"{program}: {path} up to date")
+        return True
+    if check:
+        diff = difflib.unified_diff(old.splitlines(), text.splitlines(), path, "generated", lineterm="")
+        print("\n".join(list(diff)[:40]))
+        print(f"FAIL {path} differs from the file generated from {sources}")
+        return False
+    with open(path, "w") as output:
+        output.write(text)
+    print(f"{program}: wrote {path}")
+    return True
