@@ -227,8 +227,9 @@ these findings in the same form.
        output, and the repair stage extracts as sign-off does and logs each
        mode's port slack.
      - run record of the pad load (repair log against sign-off's port slack
-       within 50 ps); ``make check-port-load`` on every output with the
-       bond pad added, as an open ``tool:`` row beside sign-off.
+       within 50 ps); in release 1.1 ``make check-port-load`` on every
+       output with the bond pad added, as an open ``tool:`` row beside
+       sign-off, replaced in release 1.2 by the load in every mode (R23).
    * - R18
      - The chip's LEF put each pin on the strip of the pad cell's pin, not
        on the bond pad where the package connects.

@@ -67,8 +67,11 @@ still builds the same layout from its own checkout).
 Commits after f0f0dd3 add the run records and this text, and bring the
 specification, floorplan, constraint, verification and integration notes,
 the pad list and the pictures to the release layout, and reword the
-mutant row of `signoff/pending`. They change no file that the build reads,
-so they build the same chip.
+mutant row of `signoff/pending`. Two of them write repeated code once: the
+generators' compare step, and one bench check that both EXTEST pin checks
+use, with the bench's runs and sign-off's front checks passing again in CI.
+None changes a file that synthesis or layout reads, so they build the same
+chip.
 
 ## Targets and results
 
