@@ -19,6 +19,10 @@ Specification and Monsaraz-FSC Ports and Registers, and the timing in
 Monsaraz-FSC Timing Constraints. These notes cover what a team needs to place
 the chip on a board or in a package and to test it.
 
+The notes describe revision 1.3, which is built as an ECO on the routed
+layout of release 1.2 (Monsaraz-FSC Specification, section 8.2). Section 13
+gives what an integration of release 1.2 must change for it.
+
 2 Deliverables
 ==============
 
@@ -38,8 +42,8 @@ SDC per mode            ``make views``                ``build/views/monsaraz_fun
 Scan chain definitions  ``make views``                ``build/views/monsaraz_scan_chains.txt``
 Scan test sequence      none                          ``tests/cases/scan_test.seq``
 Scan tester cycles      ``make views``                ``build/views/monsaraz_scan_test.seq``
-TAP sequence for scan   none                          ``tests/cases/tap_scan.seq``
-TAP sequence for BIST   none                          ``tests/cases/tap_bist.seq``
+TAP sequence for scan   ``make eco-source``           ``build/eco/source/tests/cases/tap_scan.seq``
+TAP sequence for BIST   ``make eco-source``           ``build/eco/source/tests/cases/tap_bist.seq``
 BSDL                    none                          ``doc/monsaraz.bsd``
 Board test sequence     ``make board-test-sequence``  ``build/tests/board_test.seq``
 SDF, slow and fast      ``make sdf``                  ``build/layout/5_final_slow.sdf``, ``_fast``
@@ -61,6 +65,18 @@ and ``make netlist-bist-sim`` apply them to the final netlist, and
 ``make scan-sim-sdf`` and ``make netlist-bist-sim-sdf`` do the same with the
 final layout's delays. ``make board-test-sim`` and ``make board-test-sim-sdf``
 run the board test sequence of section 9 in the same way.
+
+The RTL, the testbench, the reference model and the test cases in the
+repository stay those of release 1.2, so that the layout flow still
+rebuilds the release 1.2 database exactly. The changes of revision 1.3 are
+held as two patches, ``eco/rtl.patch`` and ``eco/tests.patch``, which
+``make eco-source`` applies to a copy in ``build/eco/source``. The ECO stage
+builds the final database, the GDS and the views of revision 1.3 from that
+copy and the release 1.2 database, and ``signoff/monsaraz_eco.toml`` is its
+sign-off configuration. The TAP sequences of the revision 1.3 hand-off are
+the patched copies, which read bit 28 of the IDCODE as 1. The committed
+``tests/cases/tap_scan.seq`` and ``tap_bist.seq`` belong to release 1.2 and
+expect 0 at that bit.
 
 2.1 View Generation
 -------------------
@@ -503,7 +519,9 @@ last ``spi_sck`` rise to ``spi_cs_n`` rise           at least 50 ns
 
 With ``spi_sck`` at 10 MHz the master samples ``spi_miso`` 50 ns after the
 falling edge, 10 ns after it is valid. The register ``ID`` at address 0x00
-reads 0x4D53_4601 and identifies the chip over SPI.
+reads 0x4D53_4602 and identifies the chip over SPI. Its low byte is the
+revision of the register set, 0x02 in revision 1.3 and 0x01 in release 1.2
+(Monsaraz-FSC Ports and Registers, section 6.2).
 
 6.4 Test Access Port
 --------------------
@@ -517,7 +535,7 @@ instructions.
 Code        Instruction           DR bits   Use
 ==========  ====================  ========  =====================================================
 0000        ``EXTEST``            55        board test, pins driven from the boundary-scan register
-0001        ``IDCODE``            32        identification, 0x24D5_3001
+0001        ``IDCODE``            32        identification, 0x34D5_3001
 0010        ``SAMPLE/PRELOAD``    55        boundary-scan register, pins functional
 1000        ``MBIST_CTRL``        1         start level of the memory BIST
 1001        ``MBIST_STATUS``      12        [0] done, [1] ready, [11:2] fail per macro
@@ -529,16 +547,17 @@ The following table gives the fields of the IDCODE.
 =========  ======================  ========
 Bits       Field                   Value
 =========  ======================  ========
-[31:28]    version                 0x2
+[31:28]    version                 0x3
 [27:12]    part number             0x4D53
 [11:1]     manufacturer            0x000
 [0]        fixed by the standard   1
 =========  ======================  ========
 
-Version 0x2 tells this chip from releases 1.0 and 1.1, which read 0x14D5_3001
-and had no boundary-scan register. The manufacturer field is not an assigned
-JEDEC code. It is a placeholder until a code is assigned, so board software
-must not identify the chip by that field. The use of the boundary-scan
+Version 0x3 is new in revision 1.3. It tells this chip from release 1.2,
+which read 0x24D5_3001, and from releases 1.0 and 1.1, which read
+0x14D5_3001 and had no boundary-scan register. The manufacturer field is not
+an assigned JEDEC code. It is a placeholder until a code is assigned, so
+board software must not identify the chip by that field. The use of the boundary-scan
 register on a board is given in section 9.
 
 7 Scan Test
@@ -588,8 +607,8 @@ outputs are strobed in the last 10 ns before the next rising edge
 follows:
 
 1. Run the TAP sequence for scan, which resets the TAP, reads the IDCODE
-   and leaves the TAP in Test-Logic-Reset with ``tdo`` at high impedance.
-   Hold ``test_mode`` at 1 and ``rst_n`` high.
+   (0x34D5_3001) and leaves the TAP in Test-Logic-Reset with ``tdo`` at high
+   impedance. Hold ``test_mode`` at 1 and ``rst_n`` high.
 
 2. With ``scan_en`` at 1, shift the longest chain's length in clock pulses,
    driving ``vid_data[7:0]`` and strobing ``bp_data[7:0]``.
@@ -614,7 +633,8 @@ Specification, section 7.4). The TAP sequence for BIST holds the following
 steps, with every data register shifted least significant bit first:
 
 1. Release ``rst_n`` and reset the TAP, with ``trst_n`` low or five ``tck``
-   cycles with ``tms`` high. The sequence then reads the IDCODE.
+   cycles with ``tms`` high. The sequence then reads the IDCODE
+   (0x34D5_3001).
 
 2. Load instruction 1001 (``MBIST_STATUS``) and shift 12 bits. The status must
    read 0x002, ``ready`` set and ``done`` clear.
@@ -647,11 +667,12 @@ The TAP and the boundary-scan register are described for board test tools in
 the BSDL file ``doc/monsaraz.bsd`` (entity ``monsaraz``, package
 ``STD_1149_1_2001``). ``scripts/bsdl_gen.py`` writes it from the pad and cell
 table ``rtl/boundary_scan.csv`` and from the instruction codes and IDCODE of
-the TAP's RTL, and the file is kept in the repository. ``make bsdl-check``
-fails if the committed file differs from what they give, if GHDL cannot
-analyse it as VHDL, or if its contents read back differ from the table. Its
-pin names are the pad numbers of section 3, and the supplies are linkage
-pins. The following table gives what a board test tool takes from it.
+the TAP's RTL, and the file is kept in the repository. The file of revision
+1.3 is written from the patched TAP of section 2 and gives version 0x3,
+where that of release 1.2 gave 0x2. ``make bsdl-check`` fails if the
+committed file differs from what they give, if GHDL cannot analyse it as
+VHDL, or if its contents read back differ from the table. Its pin names are
+the pad numbers of section 3, and the supplies are linkage pins. The following table gives what a board test tool takes from it.
 
 =======================  =================================================================
 Item                     Value
@@ -664,7 +685,7 @@ Boundary-scan register   55 cells, cell 0 next to ``tdo``, ``tdi`` entering cell
 Public instructions      ``EXTEST`` 0000, ``SAMPLE`` and ``PRELOAD`` 0010, ``IDCODE`` 0001,
                          ``BYPASS`` 1111 and every unused code
 Private instructions     ``MBIST_CTRL`` 1000, ``MBIST_STATUS`` 1001
-IDCODE                   0x24D5_3001
+IDCODE                   0x34D5_3001
 =======================  =================================================================
 
 The following table gives the cells of each kind of pin as the BSDL file
@@ -784,7 +805,9 @@ the repository, so it must be rebuilt and committed whenever the pad ring
 changes. Its first lines name the DEF that it was made from.
 The BSDL file is kept in the repository as well and must be rewritten and
 committed whenever the pad and cell table or the TAP's instructions change.
-``make bsdl-check`` fails until it is.
+``make bsdl-check`` fails until it is. For revision 1.3 the generator reads
+the patched TAP, given with ``--tap build/eco/source/rtl/tap_unit.sv``
+after ``make eco-source``.
 
 12 Known Gaps
 =============
@@ -807,3 +830,33 @@ This revision has the following limits, which the chip team must allow for:
 
 - The slow and fast SPEF are nominal unless a current sign-off extraction
   exists.
+
+13 Changes from Release 1.2
+===========================
+
+Revision 1.3 keeps the pins, the pad ring, the modes, the port budgets and
+the register map of release 1.2. Its scan chains keep their registers, order
+and balance, so the scan chain file and the scan tester cycles are those of
+release 1.2. The following table gives what an integration of release 1.2
+must change.
+
+=======================  =====================  =====================  =================================================
+Item                     Release 1.2            Revision 1.3           Change in the integration
+=======================  =====================  =====================  =================================================
+IDCODE                   0x24D5_3001            0x34D5_3001            the test program's IDCODE compare, bit 28
+TAP sequences, scan and  bit 28 of the IDCODE   bit 28 read as 1       take the sequences of the revision 1.3 hand-off
+BIST                     read as 0                                     (section 2)
+BSDL                     version 0010           version 0011           load the file of revision 1.3 into the board
+                                                                       test tool
+``ID``                   0x4D53_4601            0x4D53_4602            software that compares ``ID`` read over SPI
+``GAIN_MIN`` and         target the smaller     target 256             none, since a setting with either field at 256
+``GAIN_MAX`` above 256   field, gain above                             or below gives the same gain as before
+                         256, decomposition
+                         undefined
+=======================  =====================  =====================  =================================================
+
+The board test sequence is written from the BSDL file, so the one of
+revision 1.3 checks the new IDCODE without further change. Each gain field
+above 256 is taken as 256 before the two are compared (Monsaraz-FSC Ports
+and Registers, section 6.2), so a setting that left the decomposition
+undefined on release 1.2 gives a gain of 256 on revision 1.3.

@@ -15,6 +15,10 @@ port, the TAP, and the behaviour of each reset. A testbench is written from it
 and from the processing rules in the specification (Monsaraz-FSC
 Specification, section 4). All multi-bit values are unsigned unless stated.
 
+The document describes revision 1.3. Its changes from release 1.2 are the
+limit of the gain fields (section 6.2), the value of ``ID`` (section 6.1)
+and the IDCODE (section 7.1), and each is marked where it is given.
+
 2 Ports
 =======
 
@@ -210,7 +214,7 @@ Addresses not listed read 0 and ignore writes.
 ========  ==================  ======  ===============================================================
 Address   Name                Access  Content
 ========  ==================  ======  ===============================================================
-0x00      ``ID``              RO      0x4D53_4601
+0x00      ``ID``              RO      0x4D53_4602
 0x01      ``CTRL``            RW      [0] ``PIX_RESET`` (reset 0), [1] ``OFFSET_EN`` (reset 1)
 0x02      ``GAIN_LIMITS``     RW      [8:0] ``GAIN_MIN`` (reset 0), [24:16] ``GAIN_MAX`` (reset 256)
 0x03      ``SMOOTH``          RW      [2:0] smoothing shift k (reset 2)
@@ -227,14 +231,26 @@ Address   Name                Access  Content
 6.2 Field Rules
 ---------------
 
+``ID`` reads 0x4D53_4602. Bits [31:8] identify the chip, and the low byte,
+bits [7:0], gives the revision of the register set, which is 0x02 in
+revision 1.3. Releases 1.0 to 1.2 read 0x4D53_4601, with 0x01 in the low
+byte. Revision 1.3 is the first to define the low byte as the revision.
+
 ``PIX_RESET`` holds the pixel domain in reset while it is 1. ``GAIN_MIN`` and
-``GAIN_MAX`` are stored and read back as written, 9 bits each. They must hold
-values 0 to 256, with ``GAIN_MIN`` not above ``GAIN_MAX``, but the chip
-enforces neither rule. With ``GAIN_MIN`` above ``GAIN_MAX`` the solver uses
-``GAIN_MAX`` (Monsaraz-FSC Specification, section 4.2). A ``GAIN_MIN`` above
-256 lets the gain exceed 256, and the decomposition is then undefined. A new
-``GAIN_LIMITS`` or ``SMOOTH`` value is used by the next run of the gain
+``GAIN_MAX`` are stored and read back as written, 9 bits each. The solver
+takes each field above 256 as 256 before it compares the two. When the
+limited ``GAIN_MIN`` is above the limited ``GAIN_MAX``, the solver uses the
+limited ``GAIN_MAX`` (Monsaraz-FSC Specification, section 4.2). With
+``GAIN_MIN`` at 300 and ``GAIN_MAX`` at 280 the target is therefore 256.
+Every setting gives a gain of 0 to 256, and ``GAIN`` never reads above 256.
+A new ``GAIN_LIMITS`` or ``SMOOTH`` value is used by the next run of the gain
 solver.
+
+The limit of 256 is new in revision 1.3. In release 1.2 the solver compared
+the fields as written. With both fields above 256 its target was the smaller
+field, so the gain could exceed 256 and the decomposition was undefined, and
+the pair (300, 280) gave 280. A setting with either field at 256 or below
+gives the same gain in both.
 
 ``STATUS`` bits are set by events in the pixel domain and reach the register
 within 10 core cycles. When an event and a write of 1 to its bit meet in one
@@ -277,7 +293,7 @@ gives the instructions.
 Code        Instruction           DR bits   Data register
 ==========  ====================  ========  =====================================================
 0000        ``EXTEST``            55        boundary-scan register, pins from its update stages
-0001        ``IDCODE``            32        0x24D5_3001
+0001        ``IDCODE``            32        0x34D5_3001
 0010        ``SAMPLE/PRELOAD``    55        boundary-scan register, pins functional
 1000        ``MBIST_CTRL``        1         start level of the memory BIST
 1001        ``MBIST_STATUS``      12        [0] done, [1] ready, [11:2] fail per macro
@@ -288,11 +304,11 @@ others      ``BYPASS``            1         bypass, captures 0
 Data registers shift least significant bit first. ``tdo`` changes on the
 falling edge of ``tck`` and is high impedance outside Shift-IR and Shift-DR.
 
-The IDCODE carries version 0x2, part number 0x4D53 and manufacturer field
-0x000. The version tells this register set from that of releases 1.0 and 1.1,
-which carried version 0x1 and had no boundary-scan register. The manufacturer
-field is not an assigned JEDEC code and is a placeholder until a code is
-assigned.
+The IDCODE carries version 0x3, part number 0x4D53 and manufacturer field
+0x000. Version 0x3 is new in revision 1.3. Release 1.2 carried version 0x2
+(0x24D5_3001), and releases 1.0 and 1.1 carried version 0x1 and had no
+boundary-scan register. The manufacturer field is not an assigned JEDEC code
+and is a placeholder until a code is assigned.
 
 ``test_mode`` is the compliance enable. It must be 0 for IEEE 1149.1
 operation. While it is 1, every pin keeps its function in scan test whatever

@@ -15,7 +15,9 @@ one active-low reset named ``clk`` and ``rst_n`` unless a table says otherwise.
 A pulse is high for one cycle. Lane l of a packed lane bus sits at bits
 [8l+7:8l] for 8-bit values, [6l+5:6l] for 6-bit values and [2l+1:2l] for
 offsets. ``gate_test`` is ``test_mode`` AND ``scan_en`` and drives the test
-enable of every clock gate.
+enable of every clock gate. The document describes revision 1.3, whose
+changes from release 1.2 lie in the gain solver (section 3.4), the register
+file (section 3.10) and the TAP (section 3.11).
 
 2 Pixel Stream
 ==============
@@ -173,6 +175,33 @@ even after a line of one pixel the next first pixel is held for 3 cycles.
 accept logic, so that a pixel that waits and is not taken shows in the ratio
 (Monsaraz-FSC Ports and Registers, section 6.2). The only clock gates of the unit are those of the
 frame sums and of the solver's working registers.
+
+The gain solver ``dec_solver`` (instance ``u_dec/u_solver``) runs once for
+each frame start marker and steps through the states of the following
+table. Cycles count from the pop of the marker in cycle a, as in
+Monsaraz-FSC Specification, section 4.2.
+
+==========  ==============  ==================================================================
+State       Cycles          Action
+==========  ==============  ==================================================================
+``IDLE``    up to a+3       waits for the start, then loads the sums into ``remainder`` and
+                            ``divisor``
+``DIVIDE``  a+4 to a+21     restoring division, one quotient bit in each pair of cycles, the
+                            subtraction registered in the first cycle of the pair
+``LIMIT``   a+22            ``target`` loads the quotient limited by the two gain fields
+``UPDATE``  a+23            ``gain`` moves towards ``target`` by the smoothing shift, unless
+                            the sum of maxima was 0
+==========  ==============  ==================================================================
+
+The solver's inputs ``gain_min`` and ``gain_max`` come from
+``cfg_gain_min`` and ``cfg_gain_max``. In ``LIMIT`` each of them is first
+taken as 256 if it is above 256 (``gain_min_limited``,
+``gain_max_limited``). The quotient is then raised to the limited
+``gain_min`` and lowered to the limited ``gain_max``, in that order, and the
+result is loaded into ``target``. The two limits are combinational logic
+ahead of the same register ``target``, so the solver keeps its states and
+cycle counts and gains no register. They are new in revision 1.3. Release
+1.2 compared the fields as written, so ``target`` could exceed 256.
 
 3.5 Dither Lanes (``dith_unit``)
 --------------------------------
@@ -349,6 +378,11 @@ Signal              Dir    Width  Meaning
 ``active_cycle``    in     1
 ==================  =====  =====  ===============================================================
 
+A read loads ``reg_rdata`` from the read multiplexer. For ``ID`` the
+multiplexer selects the constant ``CHIP_ID``, 0x4D53_4602 in revision 1.3,
+whose low byte is the revision of the register set. Release 1.2 held
+0x4D53_4601, so the change reaches bits 1 and 0 of ``reg_rdata`` alone.
+
 3.11 TAP (``tap_unit``, clock ``tck``, reset ``trst_n``)
 --------------------------------------------------------
 
@@ -377,6 +411,9 @@ The unit has no other clock or reset. Its synchronizers of ``mbist_ready`` and
 register and the EXTEST select change on the falling edge of ``tck`` in
 Update-IR and return to IDCODE and 0 in Test-Logic-Reset. ``tdo`` takes
 ``bsr_tdo`` in Shift-DR while either boundary-scan instruction is loaded.
+In Capture-DR with ``IDCODE`` loaded, the data shift register loads the
+constant ``IDCODE``, 0x34D5_3001 in revision 1.3 (version 0x3). Release 1.2
+held 0x24D5_3001, so the change reaches bit 28 of that register alone.
 
 3.12 Boundary-Scan Register (``bsr_ring``, clock ``tck``, reset ``trst_n``)
 ---------------------------------------------------------------------------

@@ -24,6 +24,10 @@ module ``monsaraz`` holds the 76-pad ring, the boundary-scan register
 ``bsr_ring`` and one instance of the flat core ``fsc_core``. Ports and registers are specified in Monsaraz-FSC Ports and
 Registers.
 
+This specification describes revision 1.3, which is built as an ECO
+(engineering change order) on the routed layout of release 1.2. Section 8
+gives what each revision changed.
+
 2 Clocks, Resets and Modes
 ==========================
 
@@ -209,15 +213,27 @@ line that ended normally, giving S_min and S_max; pixels of a discarded line
 are not counted. At the next frame start marker the solver computes, before
 any pixel of the new frame is decomposed:
 
-    target = min(max(floor(256 x S_min / S_max), GAIN_MIN), GAIN_MAX)
+    target = min(max(floor(256 x S_min / S_max), GAIN_MIN), GAIN_MAX, 256)
 
     g_new = g + ((target - g) >> k)
 
 where >> is an arithmetic shift of the signed difference (rounding towards
 minus infinity) and k is ``SMOOTH``. If S_max is 0 (no line or only black),
 g is unchanged. The sums are then cleared. After ``rst_n``, g is 0 and the
-sums are 0. ``GAIN`` reads g. With ``GAIN_MIN`` above ``GAIN_MAX`` the target
-is ``GAIN_MAX``.
+sums are 0. ``GAIN`` reads g.
+
+``GAIN_MIN`` and ``GAIN_MAX`` are 9-bit fields. Each field above 256 is
+taken as 256 before the two are compared. When the limited ``GAIN_MIN`` is
+above the limited ``GAIN_MAX``, the target is the limited ``GAIN_MAX``, as
+before. ``GAIN_MIN`` at 300 and ``GAIN_MAX`` at 280 therefore give a target
+of 256. The quotient is at most 256, because S_min is at most S_max, so the
+target and g always lie within 0 to 256.
+
+The limit of 256 is new in revision 1.3. Release 1.2 compared the fields as
+written, without the third term of the minimum. With both fields above 256
+its target was the smaller field, so g could exceed 256 and the
+decomposition was undefined, and the pair (300, 280) gave 280. A setting
+with either field at 256 or below gives the same target in both.
 
 The frame start marker is popped from the FIFO in cycle a. The solver loads
 the sums in cycle a+3 and computes one quotient bit every two cycles, because
@@ -521,3 +537,97 @@ Clocks and resets               400
 Pads and top                    200
 Total                           30,600
 ==============================  ==============
+
+8 Revisions
+===========
+
+8.1 Revision History
+--------------------
+
+The following table gives each revision of the design, the values that it
+reads at the IDCODE and at the register ``ID``, and its changes from the
+revision before.
+
+========  ============  ============  ==================================================================
+Revision  IDCODE        ``ID``        Changes
+========  ============  ============  ==================================================================
+1.0       0x14D5_3001   0x4D53_4601   first release
+1.1       0x14D5_3001   0x4D53_4601   the dither lanes no longer build the lower limit of q, which
+                                      never acts (section 4.4)
+1.2       0x24D5_3001   0x4D53_4601   boundary-scan register of 55 cells with ``EXTEST`` and
+                                      ``SAMPLE/PRELOAD`` (section 6.3), the ``extest`` mode
+                                      (section 2.3), IDCODE version 0x2
+1.3       0x34D5_3001   0x4D53_4602   gain target limited to 256 (section 4.2), IDCODE version 0x3,
+                                      revision byte of ``ID`` at 0x02, built as an ECO on the
+                                      release 1.2 layout (section 8.2)
+========  ============  ============  ==================================================================
+
+8.2 Revision 1.3
+----------------
+
+Revision 1.3 removes the one undefined register state of release 1.2, a
+white gain above 256. The following table gives its changes, which are the
+only ones.
+
+=============  ===============================================================  ======================
+Unit           Change                                                           Seen at
+=============  ===============================================================  ======================
+Gain solver    each gain limit above 256 taken as 256 before the compare,       ``GAIN``, the
+               so g stays within 0 to 256 (section 4.2)                         subfield values
+TAP            IDCODE version 0x3, 0x34D5_3001                                  IDCODE, the BSDL
+Registers      ``ID`` reads 0x4D53_4602, its low byte the register set's        ``ID``
+               revision
+=============  ===============================================================  ======================
+
+No register, port, clock, reset or mode is added. Only three registers have
+a new next state: the solver's target register, bit 28 of the TAP's data
+shift register, which captures the IDCODE, and bits 1 and 0 of the register
+file's read data register, behind the read multiplexer of ``ID``. No
+flip-flop is added, so the scan chains, their order and balance, and the
+scan tester cycles of release 1.2 stay as they are.
+
+Revision 1.3 is built as an ECO on the routed database of release 1.2. The
+sources of release 1.2 stay unchanged, so that the layout flow still
+rebuilds that database exactly, and the changes are kept as patches that
+the build applies to a copy. The patched copy is synthesized with the
+release's synthesis script. The next-state logic of the three changed
+registers is copied into the final database of release 1.2, gates left
+without a load are removed, and the new cells are placed in free sites
+with every other cell fixed. The changed nets are then routed
+incrementally, and timing is repaired on those nets alone. The ECO has a
+sign-off configuration of its own, with the limits and modes of the
+release.
+
+8.3 ECO Targets
+---------------
+
+The ECO has targets of its own, derived from the patch. Synthesis of the
+patched copy, compared register by register with the release 1.2 netlist,
+changes the next state of eleven register bits: bits 7 to 0 of the target
+register, bits 1 and 0 of the read data register and bit 28 of the TAP's
+data shift register. Bit 8 of the target keeps its logic, because it is 1
+in both revisions exactly when the first limited value and ``GAIN_MAX``
+are both at least 256. The cones of the eleven bits hold 195 cells in the
+patched netlist (110 for the target, 60 for the read data and 25 for the
+IDCODE bit), joined by 269 nets. In the release 1.2 netlist the same
+cones hold 165 cells and 235 nets. The following table gives the targets
+and their derivation.
+
+=====================  ==============  ================================================================
+Figure                 Target          Derivation
+=====================  ==============  ================================================================
+Registers              4,459           no flip-flop added, the count of release 1.2
+Start cells moved      0               every cell of release 1.2 that stays keeps its place
+Start cells resized    0               every cell of release 1.2 that stays keeps its size
+Cells added            at most 215     the 195 cells of the new cones, and 10% more for the buffers
+                                       of repair on the changed nets and for antenna diodes
+Cells removed          at most 185     the 165 cells of the old cones, and 10% more for the repair
+                                       buffers that the release 1.2 layout added to them. Cells that
+                                       also feed an unchanged register stay.
+Nets rerouted          at most 1,008   the 504 nets of both cones, twice over, because the router
+                                       also moves the wires of neighbouring nets to make room
+Setup and hold slack   0 or more       in every mode at the slow and the fast corner
+=====================  ==============  ================================================================
+
+A target that moves is a change of this specification, recorded with its
+reason in the ECO's run record.
