@@ -13,6 +13,7 @@ LAYOUT_DIR := $(BUILD)/layout
 EQ_DIR     := $(BUILD)/equiv
 CI_DIR     := $(BUILD)/ci
 CONFIG     := signoff/monsaraz.toml
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF    := signoff
 SIGNOFF_JOBS ?= 12
 
@@ -226,7 +227,7 @@ views: $(LAYOUT_DIR)/5_final.gds $(LAYOUT_DIR)/5_final.def
 	$(call logged,$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl,$(VIEWS_DIR)/views.log)
 	cp $(LAYOUT_DIR)/5_final.gds $(VIEWS_DIR)/$(TOP).gds
 	cp $(LAYOUT_DIR)/scan_chains.txt $(VIEWS_DIR)/$(TOP)_scan_chains.txt
-	python3 scripts/scan_sequence.py --sequence tests/cases/scan_test.seq --chains $(LAYOUT_DIR)/scan_chains.txt \
+	python3 scripts/scan_sequence.py --sequence $(SCAN_TEST) --chains $(LAYOUT_DIR)/scan_chains.txt \
 	  --netlist $(LAYOUT_DIR)/5_final.v --out $(VIEWS_DIR)/$(TOP)_scan_test.seq
 
 # Layout picture of the README and the close views of the north supply
@@ -284,8 +285,9 @@ layout-gate: $(LAYOUT_DIR)/2_place.odb
 	  $(LAYOUT_DIR)/logs/2_place_gate.log
 
 .PHONY: floorplan-check
-floorplan-check: $(LAYOUT_DIR)/2_place.def
-	$(call logged,$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/2_place.def openroad -no_splash -exit scripts/check_floorplan.tcl,$(LAYOUT_DIR)/logs/check_floorplan.log)
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/2_place.def
+floorplan-check: $(FLOORPLAN_DEF)
+	$(call logged,$(LAYOUT_ENV) CHECK_DEF=$(FLOORPLAN_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl,$(LAYOUT_DIR)/logs/check_floorplan.log)
 	tail -n 5 $(LAYOUT_DIR)/logs/check_floorplan.log
 
 .PHONY: front
@@ -295,6 +297,9 @@ front:
 .PHONY: early
 early: $(LAYOUT_DIR)/2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def
+
+# Revision 1.3 as an ECO on the release 1.2 layout
+-include scripts/eco.mk
 
 # Gate-level scan, X-propagation and memory BIST runs
 -include scripts/tests.mk
@@ -316,7 +321,7 @@ early: $(LAYOUT_DIR)/2_place.def
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := tools bsr-check bsdl-check front bpout-proof band-rdata-proof lane-proofs lane-proofs-negative synth place \
+CI_STEPS := tools bsr-check bsdl-check eco-front bpout-proof band-rdata-proof lane-proofs lane-proofs-negative synth place \
             layout-gate equivalence early floorplan-check
 
 # Every step runs in order and is timed. A failed step fails the run, but
@@ -340,23 +345,28 @@ ci:
 # Sign-off
 # ============================================================================
 
-# A clean rebuild to GDS, the whole sign-off run and the project's checks
+# A clean rebuild of the release 1.2 layout, the revision 1.3 ECO on it to
+# GDS and views, the ECO's whole sign-off run and the project's checks of
+# the ECO layout
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory release-def-check
+	$(MAKE) --no-print-directory eco-layout eco-except-check
+	$(MAKE) --no-print-directory eco-views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # The project's own checks of what the sign-off command does not measure.
 # The clock and hold-buffer checks read the sign-off run's parasitics.
 .PHONY: own-checks check-clocks check-hold
+OWN_CHECKS ?= equivalence floorplan-check check-clocks check-hold scan-sim xprop-sim netlist-bist-sim \
+              scan-sim-sdf netlist-bist-sim-sdf board-test-sim board-test-sim-sdf check-views
 own-checks:
 	status=0; \
-	for check in equivalence floorplan-check check-clocks check-hold scan-sim xprop-sim \
-	    netlist-bist-sim scan-sim-sdf netlist-bist-sim-sdf board-test-sim board-test-sim-sdf check-views; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -369,12 +379,13 @@ power-sources: $(LAYOUT_DIR)/5_final.def
 # The views read back into static timing against the sign-off run's slack
 .PHONY: check-views
 check-views:
-	$(call logged,python3 scripts/check_views.py --views $(VIEWS_DIR) --signoff $(BUILD)/signoff/$(TOP) \
+	$(call logged,python3 scripts/check_views.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_REPORT) \
 	  --work $(BUILD)/check_views,$(BUILD)/check_views/check_views.log)
 	tail -n 14 $(BUILD)/check_views/check_views.log
 
 check-clocks: $(LAYOUT_DIR)/5_final.def
-	$(call logged,env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< openroad -no_splash -exit scripts/check_clocks.tcl,$(LAYOUT_DIR)/logs/check_clocks.log)
+	$(call logged,env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< PARASITICS_DIR=$(SIGNOFF_REPORT)/parasitics \
+	  openroad -no_splash -exit scripts/check_clocks.tcl,$(LAYOUT_DIR)/logs/check_clocks.log)
 
 check-hold: $(LAYOUT_DIR)/5_final.def
 	$(call logged,env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< openroad -no_splash -exit scripts/check_hold_buffers.tcl,$(LAYOUT_DIR)/logs/check_hold.log)
@@ -394,4 +405,4 @@ tools:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/synth_w,$(XPOSE_TRIAL)) $(BUILD)/xpose_trial.txt \
-	  $(LAYOUT_DIR) $(VIEWS_DIR) $(EQ_DIR) $(CI_DIR)
+	  $(LAYOUT_DIR) $(VIEWS_DIR) $(EQ_DIR) $(CI_DIR) $(ECO_DIR)
