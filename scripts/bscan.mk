@@ -3,6 +3,8 @@
 # ============================================================================
 
 BSDL        := doc/monsaraz.bsd
+BSDL_TAP    := $(ECO_SOURCE)/rtl/tap_unit.sv
+BSDL_NAME   := rtl/tap_unit.sv with eco/rtl.patch
 BSCAN_DIR   := $(BUILD)/bscan
 BOARD_TEST  := $(TESTS_DIR)/board_test.seq
 
@@ -17,11 +19,11 @@ BOARD_TEST  := $(TESTS_DIR)/board_test.seq
 bsr-check:
 	python3 scripts/bsr_gen.py --check
 
-# The committed file against the table and the TAP's RTL, its VHDL analysed,
-# and its content read back as the board test reads it
-bsdl-check:
+# The committed file against the table and the TAP's RTL of revision 1.3,
+# its VHDL analysed, and its content read back as the board test reads it
+bsdl-check: $(ECO_DESIGN)
 	@mkdir -p $(BSCAN_DIR)
-	python3 scripts/bsdl_gen.py --check --out $(BSDL) --vhdl-work $(BSCAN_DIR)/vhdl
+	python3 scripts/bsdl_gen.py --check --tap $(BSDL_TAP) --tap-name "$(BSDL_NAME)" --out $(BSDL) --vhdl-work $(BSCAN_DIR)/vhdl
 
 # ============================================================================
 # Board test
