@@ -260,18 +260,54 @@ foreach inst [[block] getInsts] {
 verdict keepout_cells [expr {[llength $inside] == 0}] \
   "[llength $inside] cells or macros inside [lrange $inside 0 4]"
 
-set wires 0
+# Routed wires are read from the DEF's net section, since the database
+# gives no shapes of a routed wire to a script. Points follow DEF's rule
+# that * repeats the coordinate before.
+proc routed_segments_inside {file_name x0 y0 x1 y1} {
+  set stream [open $file_name]
+  set text [read $stream]
+  close $stream
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text whole units]} {
+    error "no DEF units in $file_name"
+  }
+  set start [string first "\nNETS " $text]
+  if {$start < 0} {
+    return 0
+  }
+  set end [string first "\nEND NETS" $text $start]
+  set inside 0
+  set last {}
+  foreach token [regexp -all -inline {ROUTED|NEW|\(\s*[-0-9*]+\s+[-0-9*]+(?:\s+[-0-9]+)?\s*\)|;} \
+      [string range $text $start $end]] {
+    if {$token in {ROUTED NEW ;}} {
+      set last {}
+      continue
+    }
+    lassign [string trim $token "() "] x y
+    if {$x eq "*"} {
+      set x [expr {[lindex $last 0] * $units}]
+    }
+    if {$y eq "*"} {
+      set y [expr {[lindex $last 1] * $units}]
+    }
+    set point [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    set from [expr {$last eq {} ? $point : $last}]
+    set left   [expr {min([lindex $from 0], [lindex $point 0])}]
+    set right  [expr {max([lindex $from 0], [lindex $point 0])}]
+    set bottom [expr {min([lindex $from 1], [lindex $point 1])}]
+    set top    [expr {max([lindex $from 1], [lindex $point 1])}]
+    if {$right > $x0 && $left < $x1 && $top > $y0 && $bottom < $y1} {
+      incr inside
+    }
+    set last $point
+  }
+  return $inside
+}
+
+set wires [routed_segments_inside $def_file $kx0 $ky0 $kx1 $ky1]
 foreach net [[block] getNets] {
   if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
     continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach box [$wire getGeometry] {
-      if {[overlaps $box $kx0 $ky0 $kx1 $ky1]} {
-        incr wires
-      }
-    }
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -771,9 +807,11 @@ if {$count > 0} {
 verdict scan_domains [expr {[llength $order_bad] == 0}] \
   "pixel registers, one lockup latch, then core registers[expr {[llength $order_bad] ? ": [lrange $order_bad 0 3]" : ""}]"
 
-# Each chain is traced in the layout from its scan-in pad through SCD pins,
-# buffers and the lockup latch, and must reach its scan-out pad
-proc next_stage {net} {
+# Each chain is traced in the layout from its scan-in pad through SCD pins
+# of scan flops of any drive, buffers, the delay cells and inverter pairs of
+# repair and the lockup latch, and must reach its scan-out pad. A register
+# reached through an odd number of inverters does not count.
+proc next_stage {net {inverted 0} {depth 0}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -781,16 +819,21 @@ proc next_stage {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {$master eq $::plan(scan_flop) && $pin eq "SCD"} {
+    if {[regsub {_\d+$} $master ""] eq [regsub {_\d+$} $::plan(scan_flop) ""] && $pin eq "SCD" && !$inverted} {
       return [list flop $inst]
     }
-    if {$master eq $::plan(scan_lockup) && $pin eq "D"} {
+    if {$master eq $::plan(scan_lockup) && $pin eq "D" && !$inverted} {
       return [list lockup $inst]
     }
-    if {[regexp {^sg13g2_buf} $master]} {
-      set next [next_stage [[$inst findITerm X] getNet]]
-      if {$next ne {}} {
-        return $next
+    if {$depth < 8 && [regexp {^sg13g2_(buf|dlygate|dlyb|inv)} $master]} {
+      set flip [expr {[string match sg13g2_inv* $master] ? !$inverted : $inverted}]
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set next [next_stage [$out getNet] $flip [expr {$depth + 1}]]
+          if {$next ne {}} {
+            return $next
+          }
+        }
       }
     }
   }
@@ -869,23 +912,27 @@ verdict scan_ends [expr {[llength $end_bad] == 0}] \
 # Routing layers
 # ----------------------------------------------------------------------------
 
-set high {}
-foreach net [[block] getNets] {
-  if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
-    continue
+# Routed layers come from the DEF's net section, as for the keep-out
+proc routed_nets_above {file_name} {
+  set stream [open $file_name]
+  set text [read $stream]
+  close $stream
+  set start [string first "\nNETS " $text]
+  if {$start < 0} {
+    return {}
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach box [$wire getGeometry] {
-    set layer [[$box getTechLayer] getName]
-    if {[string match TopMetal* $layer] || [string match TopVia* $layer]} {
-      lappend high [plain [$net getName]]
-      break
+  set end [string first "\nEND NETS" $text $start]
+  set high {}
+  foreach statement [split [string range $text $start $end] ";"] {
+    if {[regexp {^\s*-\s+(\S+)} $statement whole name]
+        && [regexp {(?:ROUTED|NEW)\s+Top(?:Metal|Via)} $statement]} {
+      lappend high [plain $name]
     }
   }
+  return $high
 }
+
+set high [routed_nets_above $def_file]
 verdict signal_layers [expr {$::plan(signal_layers) eq "Metal1-Metal5" && [llength $high] == 0}] \
   "settings $::plan(signal_layers), [llength $high] signal nets above Metal5"
 
