@@ -706,3 +706,241 @@ trace. Across a change of offsets the invariant rests on the first line of
 a frame taking no terms from the line above (Monsaraz-FSC Specification,
 section 4.4), which the unit does when that line is marked with ``in_top``.
 That is not proved here.
+
+5 Revision 1.3
+==============
+
+5.1 Gain-Range Test
+-------------------
+
+Revision 1.3 takes each gain limit above 256 as 256 before the solver
+compares the two (Monsaraz-FSC Specification, section 4.2), and changes the
+values of ``ID`` and the IDCODE. Its testbench is that of release 1.2 with
+the patch ``eco/tests.patch``, which ``make eco-source`` applies to the
+copied sources together with the RTL patch. The patch gives the reference
+model the new ``ID`` (0x4D53_4602), the new IDCODE (0x34D5_3001) and the
+limit on each field, sets bit 28 of the IDCODE in the two TAP test
+sequences, and adds the part ``gain_range`` to the ``saturation`` run. The
+sign-off configuration keeps its twelve runs. ``+part=subfields`` runs the
+release 1.2 content of ``saturation`` alone, and ``+part=gain_range`` the
+new part.
+
+The part sets both fields above 256 in eight cases, each of four pairs at
+``SMOOTH`` 0 and at ``SMOOTH`` 2. Every frame has two lines of 64 pixels of
+either bright greys or flat colours. A grey pixel has equal minimum and
+maximum, so after a grey frame the solver's quotient is 256. After a frame
+of flat colours it is 81, and the target then comes from the limited
+``GAIN_MIN``. A case runs a grey, a flat and a grey frame at its limits,
+then two flat frames with the limits back at 0 and 256. A gain that rises
+at ``SMOOTH`` 2 stops up to 3 below 256, because a quarter of the remaining
+step rounds to 0. The cases at ``SMOOTH`` 2 therefore add one frame at
+``SMOOTH`` 0, which brings the gain to 256, and then a grey and a flat frame
+at ``SMOOTH`` 2, in which it must stay at 256. Two flat frames with the
+limits at 0 and 256 open the part, so that the first case starts from a
+gain of 81.
+
+The part makes the following checks, all at the pins.
+
+* ``GAIN_LIMITS`` reads back each pair as written, 9 bits per field.
+* ``GAIN`` is read over SPI in every frame, after the frame start and
+  before the first line. A value above 256 fails the run at once. The value
+  is compared with the model's gain when the frame's first header leaves
+  the bitplane port, ahead of the frame's data beats.
+* Every beat of every line is compared with the model through the
+  scoreboard, so the four subfields are checked at every gain of the part.
+* After the last case, ``GAIN`` and ``FRAME_COUNT`` are compared with the
+  model once the port is idle, ``ID`` is read over SPI and the IDCODE
+  through the TAP.
+
+The following table gives the cases and the ``GAIN`` values read in them,
+frame by frame, in the sign-off run of the ECO's bench checks
+(``signoff run signoff/monsaraz_eco.toml --only
+lock,design,bench,coverage,mutants,faults``). Each value equals the
+model's.
+
+============  ============  ========================  ========================================
+``GAIN_MIN``  ``GAIN_MAX``  ``SMOOTH`` 0              ``SMOOTH`` 2
+============  ============  ========================  ========================================
+257           257           256 256 256 256 81        124 157 181 256 256 256 212 179
+384           511           256 256 256 256 81        198 212 223 256 256 256 212 179
+511           384           256 256 256 256 81        198 212 223 256 256 256 212 179
+300           280           256 256 256 256 81        198 212 223 256 256 256 212 179
+============  ============  ========================  ========================================
+
+All twelve runs passed in that sign-off run, and again in the simulator
+with seed 1. The ``saturation`` run now ends at 1,502 us of simulated time,
+where it ended at 768 us in release 1.2. The following table gives the
+simulated time and the wall time of each run in the sign-off run, 16.6 s in
+all against a limit of 7 s per run.
+
+========================  ==============  =========
+Run                       Simulated (us)  Wall (s)
+========================  ==============  =========
+``workload``              488             1.19
+``bist``                  556             1.28
+``resets``                507             1.41
+``ready`` (seed 1)        226             0.60
+``ready`` (seed 2)        254             0.59
+``backlog``               533             1.29
+``sizes``                 1,101           2.88
+``saturation``            1,502           3.49
+``spi``                   368             0.81
+``tap``                   98              0.22
+``sample``                438             0.85
+``extest``                840             1.98
+========================  ==============  =========
+
+5.2 Seen-to-Fail Runs
+---------------------
+
+The sign-off configuration of the ECO plants the release 1.2 solver
+(``eco/faults/solver_1_2.patch``) in the patched sources, and its faults
+check passes only if the bench fails on it. The following table gives the
+result of that check and of the runs made by hand in the simulator, each on
+a copy of the RTL, with the first error of each failing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - RTL
+     - Failing run
+     - First error
+   * - release 1.2 solver, planted by the sign-off faults check
+     - ``saturation``
+     - ``GAIN_MIN 257, GAIN_MAX 257, SMOOTH 0, grey frame after flat
+       colours: GAIN 257 is above 256``
+   * - quotient limited to 256, fields compared as written
+     - ``saturation``
+     - the same
+   * - release 1.2 as released
+     - ``saturation``
+     - the same
+   * -
+     - ``spi``
+     - ``ID reads 4d534601, expected 4d534602``
+   * -
+     - ``tap``
+     - ``IDCODE after trst_n: read a524d53001``
+   * -
+     - ``resets``
+     - ``IDCODE on the first edge after trst_n: read a524d53001``
+   * -
+     - ``sample``
+     - ``ID read across SAMPLE scans: 4d534601``
+
+The faults check names the ``saturation`` run, and in the simulator the
+planted solver passes the other eleven runs. The quotient never exceeds
+256, so a limit on the quotient alone leaves the solver of release 1.2 as it
+was. With the RTL of release 1.2 the other seven runs pass, because they set
+no field above 256 and compare neither identification value.
+
+The release 1.2 solver was also run against each case alone, in a copy of
+the testbench that runs one case after the same two opening frames (not
+kept). Every case failed in its first frame. At ``SMOOTH`` 0 ``GAIN`` read
+257, 384, 384 and 280, each reported above 256. At ``SMOOTH`` 2 it read
+125, 156, 156 and 130, where the model gives 124.
+
+5.3 Coverage and Mutant Draw
+----------------------------
+
+The following table gives the coverage of release 1.2 (section 2) and of
+revision 1.3 in the sign-off run of section 5.1.
+
+==========  ===========================  ===========================  =====
+Measure     Release 1.2                  Revision 1.3                 Bar
+==========  ===========================  ===========================  =====
+Lines       1,248 of 1,252 (99.7 %)      1,250 of 1,254 (99.7 %)      90 %
+Branches    574 of 579 (99.1 %)          578 of 583 (99.1 %)          90 %
+==========  ===========================  ===========================  =====
+
+The two lines and four branches that the limits add to the solver are
+covered. The lines and branches left out are those of release 1.2 (section
+2), and coverage has no exclusion.
+
+The following table gives the mutant draw of the same run beside the release
+run of release 1.2 (section 3.1).
+
+=========  ==============  =======  ======  ==================  ==========  ===========  =====
+Draw       Run             Mutants  Caught  Proved equivalent   Set aside   Survivors    Bar
+=========  ==============  =======  ======  ==================  ==========  ===========  =====
+All        1.2 release     30       28      1                   1           2            26
+All        1.3 ECO         30       27      1                   0           3            26
+Control    1.2 release     20       20      0                   0           0            14
+Control    1.3 ECO         20       20      0                   0           0            14
+=========  ==============  =======  ======  ==================  ==========  ===========  =====
+
+The check drew the mutants of release 1.2 under the same numbers. It caught
+90 % of the first draw and 100 % of the control draw, against bars of 85 %
+and 70 %. Mutants 1, 100 and
+103 fall in the solver's divider, which revision 1.3 leaves as it was, and
+none falls in the limits, the IDCODE or the register ``ID``. Mutant 19
+(``strobe_last`` of the register file never reset) is again proved
+equivalent. The survivors are 3, 16 and 18 of section 3.2. Mutant 18 counts
+as a survivor, as in the development run of release 1.2, because its proof
+at the chip ended without an answer. It is proved at the band unit (section
+3.5).
+
+5.4 Mutants of the Changed Logic
+--------------------------------
+
+Since the draw has no mutant in the changed logic, mutants of that logic
+were made by hand, each in a copy of the patched RTL, and run in the
+simulator with ``+test=saturation +part=gain_range``. The following table
+gives the results. Where another run was tried on a mutant, the table names
+it when it fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Change
+     - Result
+     - First error
+   * - limited ``GAIN_MIN`` 0 in place of 256
+     - fails
+     - (257, 257) at ``SMOOTH`` 0, grey frame after flat colours:
+       ``GAIN 81, expected 256``
+   * - limited ``GAIN_MAX`` 255 in place of 256
+     - fails
+     - the same frame: ``GAIN 255, expected 256``
+   * - compare of the ``GAIN_MIN`` limit inverted, so that a field below
+       256 counts as 256
+     - fails
+     - second opening frame: ``GAIN 256, expected 81``, and ``workload``
+       fails
+   * - limited ``GAIN_MIN`` 257 in place of 256
+     - passes
+     - none
+   * - ``GAIN_MIN`` not limited
+     - passes
+     - none
+   * - ``GAIN_MAX`` not limited
+     - passes
+     - none
+   * - ``ID`` read as 0x4D53_4603
+     - fails
+     - ``ID after the gain range reads 4d534603, expected 4d534602``, and
+       ``spi`` fails
+   * - IDCODE bit 28 at 0
+     - fails
+     - ``IDCODE after the gain range: read a524d53001``, and ``tap`` fails
+
+The three mutants that pass cannot be seen at the pins. The quotient is at
+most 256, and so is the limited ``GAIN_MIN``, so the value compared with the
+limited ``GAIN_MAX`` never exceeds 256. Either limit alone then gives the
+target of Monsaraz-FSC Specification, section 4.2. A comparison of the
+target over every quotient from 0 to 256 and every pair of 9-bit fields,
+made outside the simulator, found no difference for any of the three.
+Without the limit on ``GAIN_MAX`` the target differs only for quotients
+above 256, which the divider cannot produce.
+
+5.5 Limits
+----------
+
+The part runs no pair with one field above 256 and the other at 256 or
+below, because both revisions give that pair the same target. ``GAIN`` is
+read about 1 us after the frame start, and the read relies on the solver's
+24 cycles of section 4.2 of the specification. The hand-made mutants and
+bad solvers were run in the simulator only, not through the sign-off
+command.
