@@ -296,3 +296,72 @@ these findings in the same form.
      - sign-off's electrical and slack checks with the load in every mode,
        in the release run of release 1.2 (10.35 pF on the three-state
        pads, on the pending list).
+
+3 Findings on the Gain-Range ECO
+================================
+
+Revision 1.3 (Monsaraz-FSC Specification, section 8) was reviewed against
+the requirements, the release 1.2 RTL, test inputs and sign-off
+configuration before the ECO was built. The following table keeps its
+findings in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R24
+     - Release 1.2 goes wrong only with both gain fields above 256. A test
+       that keeps one field at or below 256 gives the same target in both
+       revisions in every case, so the unpatched RTL passes it, and so does
+       a wrong patch that limits only the quotient (``GAIN_MIN`` 384 and
+       ``GAIN_MAX`` 511 still give g = 384 at ``SMOOTH`` 0). A thirteenth
+       run would break sign-off's limit of twelve bench runs.
+     - high
+     - The test sets both fields above 256, (257, 257), (384, 511),
+       (511, 384) and (300, 280), each at ``SMOOTH`` 0 and 2, as a part of
+       the existing ``saturation`` run. The ECO's configuration plants the
+       release 1.2 solver as a fault that must fail the bench.
+     - bench run ``saturation`` (part ``gain_range``); sign-off's faults
+       check, in which the planted 1.2 solver fails the bench; the mutant
+       draw on the patched copy.
+   * - R25
+     - The scan and BIST TAP sequences read IDCODE bit 28 as 0. Version 0x3
+       sets it, so the scan and BIST simulations of the ECO netlist fail at
+       the IDCODE read, a tester rejects every good die of revision 1.3,
+       and the BSDL check, which reads the TAP's RTL of release 1.2, fails
+       on a BSDL of version 0x3.
+     - high
+     - The test patch of the ECO carries both sequences with bit 28 read as
+       1. The BSDL generator and its check, the board-test sequence, the
+       netlist simulations and the views read the patched copy of the TAP
+       and the sequences.
+     - the scan, BIST and board-test simulations of the ECO's final
+       netlist, untimed and at the slow and fast corners, in the release
+       run of revision 1.3; ``make bsdl-check`` on the patched TAP.
+   * - R26
+     - With ``GAIN_MIN`` at 300 and ``GAIN_MAX`` at 280, the rule that a
+       ``GAIN_MIN`` above ``GAIN_MAX`` gives ``GAIN_MAX`` gives 280, while
+       the limit gives 256, so a bench written from the register rules
+       would expect 280.
+     - low
+     - Each field above 256 is taken as 256 before the two are compared
+       (Monsaraz-FSC Ports and Registers, section 6.2).
+     - the (300, 280) case of the gain-range test.
+   * - R27
+     - A bound on added cells set as a goal in the ECO's configuration could
+       be raised there after an antenna repair adds diodes, and the lock
+       would not notice.
+     - medium
+     - No change. The targets of a late change are the specification's
+       own, derived there from the patch (Monsaraz-FSC Specification,
+       section 8.3), and the locked limits, which the ECO's configuration
+       includes unchanged, hold only the requirements' targets. A bound
+       that moves is a specification change with its reason, recorded in
+       the ECO's run record and the README.
+     - the ECO's run record, which lists each target with its derivation
+       and the figure reached.
