@@ -240,13 +240,14 @@ pictures: $(LAYOUT_DIR)/5_final.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # Pad list of the integration notes, from the final layout
+REVISION ?= 1.3
 .PHONY: pad-list
 pad-list: $(LAYOUT_DIR)/5_final.def
 	python3 scripts/pad_list.py --def $< \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
 	  --lib $(PDK_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	  --sdc constraints/monsaraz_environment.sdc --chains $(LAYOUT_DIR)/scan_chains.txt \
-	  --out doc/pad_list.rst
+	  --revision $(REVISION) --out doc/pad_list.rst
 
 # ============================================================================
 # Equivalence

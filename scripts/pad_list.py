@@ -471,7 +471,7 @@ def electrical(row, board_load, liberty):
     return direction, drive, SUPPLY_DOMAINS["IOVDD"], load
 
 
-def write_list(rows, die, board_load, liberty, section, def_path, def_hash):
+def write_list(rows, die, board_load, liberty, section, def_path, def_hash, revision):
     out = []
     out.append(".. " + "=" * 75)
     out.append(".. pad_list.rst : pad list of monsaraz, generated")
@@ -485,7 +485,8 @@ def write_list(rows, die, board_load, liberty, section, def_path, def_hash):
     counts = {side: sum(1 for row in rows if row["side"] == side) for side in SIDES}
     width = prose(die[2] - die[0])
     height = prose(die[3] - die[1])
-    summary = (f"These tables were generated from ``{def_path}``. It holds {len(rows)} pads "
+    summary = (f"These tables give the pads of revision {revision} and were generated from "
+               f"``{def_path}``. It holds {len(rows)} pads "
                f"on a die of {width} x {height} um, with "
                + ", ".join(f"{counts[side]} on the {side} side" for side in SIDES[:-1])
                + f" and {counts['south']} on the south side. "
@@ -561,6 +562,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraint file with the board load")
     parser.add_argument("--chains", help="scan chain file to check the scan pads against")
     parser.add_argument("--section", default="3", help="section number of the pad list")
+    parser.add_argument("--revision", required=True, help="revision of the design that the layout holds")
     parser.add_argument("--table", default=bsr_table.TABLE, help="pad and boundary-scan cell table")
     parser.add_argument("--settings", default=bsr_table.SETTINGS,
                         help="floorplan settings with the pad ring")
@@ -583,7 +585,7 @@ def main():
         board_load = read_board_load(args.sdc)
         with open(args.def_path, "rb") as source:
             def_hash = hashlib.sha256(source.read()).hexdigest()
-        text = write_list(rows, die, board_load, liberty, args.section, args.def_path, def_hash)
+        text = write_list(rows, die, board_load, liberty, args.section, args.def_path, def_hash, args.revision)
     except (PadListError, bsr_table.TableError, OSError) as error:
         print(f"pad_list: {error}", file=sys.stderr)
         return 1
