@@ -18,6 +18,10 @@ class EcoError(Exception):
     pass
 
 
+class NoChange(Exception):
+    pass
+
+
 # ----------------------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------------------
@@ -342,6 +346,8 @@ def main():
         old_signatures = signatures(old_sinks, old_sources, old_drivers)
         new_signatures = signatures(new_sinks, new_sources, new_drivers)
         candidates = sorted(label for label in new_sinks if old_signatures[label] != new_signatures[label])
+        if not candidates:
+            raise NoChange(f"{len(new_sinks)} cone ends compared, every one built alike")
         write_cut(os.path.join(args.work, "old_cut.v"), "old_cut", candidates, old_sources, old_sinks,
                   old_drivers, "a")
         write_cut(os.path.join(args.work, "new_cut.v"), "new_cut", candidates, new_sources, new_sinks,
@@ -372,6 +378,8 @@ def main():
             raise EcoError(f"{unproven} unproven points but {len(changed)} named, see {log}")
         total = len(new_sinks)
         proven = total - unproven
+        if not changed:
+            raise NoChange(f"{total} cone ends compared, every one equal")
 
         # The cones of the changed ends in the new netlist
         seen = set()
@@ -414,6 +422,9 @@ def main():
             handle.write("}\n")
         print(f"eco_cones: {total} cone ends compared, {proven} equal, {unproven} changed, "
               f"{sum(len(found) for label, net, found in cones)} cells in their cones")
+    except NoChange as message:
+        print(f"eco_cones: {message}, so there is no change to make", file=sys.stderr)
+        sys.exit(1)
     except (EcoError, OSError) as error:
         print(f"eco_cones: {error}", file=sys.stderr)
         sys.exit(1)
