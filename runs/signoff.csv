@@ -14,3 +14,18 @@ monsaraz,setup_slack_ns,0.852079
 monsaraz,synth_cells,17137
 monsaraz,timed_endpoints,70591
 monsaraz,wire_length_um,1.48857e+06
+monsaraz-eco,bench_bist_cycles,5274
+monsaraz-eco,bench_pixels_per_kcycle,1000
+monsaraz-eco,cell_area_um2,477129
+monsaraz-eco,core_area_um2,2.09864e+06
+monsaraz-eco,die_area_um2,4.6656e+06
+monsaraz-eco,excepted_endpoints,2655
+monsaraz-eco,exceptions,60
+monsaraz-eco,hold_slack_ns,0.075868
+monsaraz-eco,max_delays_ns,189
+monsaraz-eco,period_ns,8.333
+monsaraz-eco,power_mw,44.0438
+monsaraz-eco,setup_slack_ns,0.852079
+monsaraz-eco,synth_cells,17235
+monsaraz-eco,timed_endpoints,70591
+monsaraz-eco,wire_length_um,1.49218e+06

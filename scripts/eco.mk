@@ -167,12 +167,20 @@ ECO_MAKE       = $(MAKE) --no-print-directory $(ECO_OVERRIDES) $(ECO_HELD)
 ECO_OWN_CHECKS := floorplan-check check-clocks check-hold scan-sim xprop-sim netlist-bist-sim scan-sim-sdf \
                   netlist-bist-sim-sdf board-test-sim board-test-sim-sdf check-views
 
-.PHONY: eco-gds eco-views eco-own-checks eco-front eco-signoff
+.PHONY: eco-gds eco-views eco-own-checks eco-front eco-signoff eco-pad-list eco-pictures
 eco-gds: $(ECO_LAYOUT)/5_final.odb $(ECO_DESIGN)
 	$(ECO_MAKE) gds
 
 eco-views: eco-gds
 	$(ECO_MAKE) views
+
+# The pad list and the README's picture of the product, the ECO layout;
+# the close views of the supply pads stay with their release records
+eco-pad-list: $(ECO_LAYOUT)/5_final.odb
+	$(ECO_MAKE) pad-list
+
+eco-pictures: $(ECO_LAYOUT)/5_final.odb
+	$(ECO_MAKE) pictures STRAP_PICTURE=$(ECO_DIR)/strap
 
 # Make passes no -o to a further make, so each check is called from here
 eco-own-checks: $(ECO_LAYOUT)/5_final.odb $(ECO_DESIGN)
