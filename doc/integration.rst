@@ -30,32 +30,34 @@ The following table gives each deliverable, the make target that produces it
 and where it is found. Results go to ``build/``, which is not part of the
 repository.
 
-======================  ============================  ===============================================================================
+======================  ============================  ================================================================================
 Deliverable             Target                        Result
-======================  ============================  ===============================================================================
-GDS                     ``make views``                ``build/views/monsaraz.gds``
-Final netlist           ``make views``                ``build/views/monsaraz.v``
-LEF abstract            ``make views``                ``build/views/monsaraz.lef``
-Liberty per corner      ``make views``                ``build/views/monsaraz_slow.lib``, ``_typ``, ``_fast``
-SPEF per corner         ``make views``                ``build/views/monsaraz_slow.spef``, ``_typ``, ``_fast``
-SDC per mode            ``make views``                ``build/views/monsaraz_func.sdc``, ``_shift``, ``_bist``, ``_tap``, ``_extest``
-Scan chain definitions  ``make views``                ``build/views/monsaraz_scan_chains.txt``
-Scan test sequence      none                          ``tests/cases/scan_test.seq``
-Scan tester cycles      ``make views``                ``build/views/monsaraz_scan_test.seq``
+======================  ============================  ================================================================================
+GDS                     ``make eco-views``            ``build/eco/views/monsaraz.gds``
+Final netlist           ``make eco-views``            ``build/eco/views/monsaraz.v``
+LEF abstract            ``make eco-views``            ``build/eco/views/monsaraz.lef``
+Liberty per corner      ``make eco-views``            ``build/eco/views/monsaraz_slow.lib``, ``_typ``, ``_fast``
+SPEF per corner         ``make eco-views``            ``build/eco/views/monsaraz_slow.spef``, ``_typ``, ``_fast``
+SDC per mode            ``make eco-views``            ``build/eco/views/monsaraz_func.sdc``, ``_shift``, ``_bist``, ``_tap``, ``_extest``
+Scan chain definitions  ``make eco-views``            ``build/eco/views/monsaraz_scan_chains.txt``
+Scan test sequence      ``make eco-source``           ``build/eco/source/tests/cases/scan_test.seq``
+Scan tester cycles      ``make eco-views``            ``build/eco/views/monsaraz_scan_test.seq``
 TAP sequence for scan   ``make eco-source``           ``build/eco/source/tests/cases/tap_scan.seq``
 TAP sequence for BIST   ``make eco-source``           ``build/eco/source/tests/cases/tap_bist.seq``
 BSDL                    none                          ``doc/monsaraz.bsd``
 Board test sequence     ``make board-test-sequence``  ``build/tests/board_test.seq``
-SDF, slow and fast      ``make sdf``                  ``build/layout/5_final_slow.sdf``, ``_fast``
-Pad list                ``make pad-list``             section 3 of these notes (``doc/pad_list.rst``)
-======================  ============================  ===============================================================================
+SDF, slow and fast      ``make eco-own-checks``       ``build/eco/layout/5_final_slow.sdf``, ``_fast``
+Pad list                ``make eco-pad-list``         section 3 of these notes (``doc/pad_list.rst``)
+======================  ============================  ================================================================================
 
-``make views`` runs the layout through to the final database and the GDS
-first. ``make signoff`` rebuilds from a clean tree through ``gds`` and
-``views`` and then runs the sign-off checks and the project's own checks,
-``make check-views`` among them. Views are build results and are not kept in
-the repository; a hand-off takes them from a ``make signoff`` of the
-released commit.
+``make eco-views`` rebuilds release 1.2 to its final database where needed,
+runs the ECO stage on it and writes the GDS and views of revision 1.3.
+``make signoff`` does so from a clean tree and then runs the ECO's sign-off
+checks and the project's own checks on the ECO layout, ``make check-views``
+among them. ``make views`` still writes the views of release 1.2 to
+``build/views``. Views are build results and are not kept in the
+repository; a hand-off takes them from a ``make signoff`` of the released
+commit.
 
 The scan chain file lists each chain with its scan-in and scan-out pad and
 length, then every register in shift order with its domain and clock edge.
