@@ -82,9 +82,10 @@ Run                         Content
                             ``rst_n`` with the first beat and SPI access, ``test_mode`` high
 ==========================  ====================================================================
 
-``+part=NAME`` runs one part of ``sample`` (``length``, ``pins``, ``traffic``)
-or of ``extest`` (``patterns``, ``exits``, ``core_resets``, ``reset_order``,
-``test_mode``) alone.
+``+part=NAME`` runs one part of ``sample`` (``length``, ``pins``, ``traffic``),
+of ``extest`` (``patterns``, ``exits``, ``core_resets``, ``reset_order``,
+``test_mode``) or, in revision 1.3, of ``saturation`` (``subfields``,
+``gain_range``, section 5) alone.
 
 The bench follows the TAP with a model of its own: the state machine, the
 instruction register and the capture, shift and update stages of the
