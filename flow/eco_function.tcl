@@ -48,6 +48,14 @@ proc new_cells {} {
   return $cells
 }
 
+# Each step after the first starts from the database of the step before,
+# with the tree taken as built
+proc open_step {database} {
+  read_db $::layout_dir/$database
+  set ::clock_tree_built 1
+  read_constraints
+}
+
 proc write_list {file_name items} {
   set stream [open $file_name w]
   puts $stream "# $::generator"
@@ -207,9 +215,7 @@ if {$eco_step eq "cones"} {
 # moves them alone into free sites. Fillers leave first and come back in
 # the finish step where no new cell stands.
 if {$eco_step eq "place"} {
-  read_db $::layout_dir/eco_1_cones.odb
-  set ::clock_tree_built 1
-  read_constraints
+  open_step eco_1_cones.odb
   hold_board_pads
 
   set fillers {}
@@ -358,9 +364,7 @@ if {$eco_step eq "place"} {
 # Only the wires of changed nets are destroyed. The router then routes
 # those nets again and leaves the others as they are.
 if {$eco_step eq "route"} {
-  read_db $::layout_dir/eco_2_place.odb
-  set ::clock_tree_built 1
-  read_constraints
+  open_step eco_2_place.odb
   set_layers
 
   global_route -start_incremental
@@ -397,9 +401,7 @@ if {$eco_step eq "route"} {
 # Fillers come back where no new cell stands, with new fillers in the gaps
 # that the new cells leave
 if {$eco_step eq "finish"} {
-  read_db $::layout_dir/eco_3_route.odb
-  set ::clock_tree_built 1
-  read_constraints
+  open_step eco_3_route.odb
   set_layers
 
   set boxes {}
