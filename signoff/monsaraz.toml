@@ -1,5 +1,5 @@
 # ============================================================================
-# monsaraz.toml : sign-off configuration of the Monsaraz-FSC chip
+# monsaraz.toml : sign-off of the release 1.2 layout
 # ============================================================================
 
 include = ["signoff/monsaraz.limits.toml", "signoff/monsaraz_chip.toml"]
