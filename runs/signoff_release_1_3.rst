@@ -243,7 +243,8 @@ a routed DEF, stopped at a database call that has no shapes of routed
 wires, and traced the chains only through buffers and through scan flops of
 the first drive. It now reads routed wires from the DEF and follows delay
 cells, inverter pairs and resized scan flops. An injected wire in the
-keep-out and one on TopMetal1 each fail it.
+keep-out and one on TopMetal1 each fail it, and so does a chain with one of
+its buffers turned into an inverter (chain 3 traced to 243 of 541).
 
 8 Release Bars
 ==============
