@@ -448,33 +448,9 @@ if {$eco_step eq "finish"} {
   puts "eco: [regexp -all -line {^\s*violation type} [read $stream]] router violations, see $drc_file"
   close $stream
 
-  save_stage 5_final
-  write_verilog -remove_cells $fill_cells $::layout_dir/5_final.v
-
-  # Extraction and port slack by mode, in sessions of their own, as the
-  # release's repair stage does them
-  set repair_script $::flow_dir/eco.tcl
-  set log $::report_dir/eco_4_extraction.log
-  if {[catch {exec env ECO_TASK=extract:5_final openroad -no_splash -threads 4 -exit $repair_script > $log 2>@1}]} {
-    error "eco: extraction failed, see $log"
-  }
-  dict for {corner scale} [dict filter $::plan(spef_scale) key slow fast] {
-    scale_spef $::layout_dir/5_final.spef $::layout_dir/5_final_$corner.spef $scale $generator
-  }
-  foreach mode {func shift bist tap extest} {
-    set log $::report_dir/eco_4_ports_$mode.log
-    if {[catch {exec env ECO_TASK=ports:$mode [info nameofexecutable] -no_splash -threads 4 \
-        -exit $repair_script > $log 2>@1}]} {
-      error "eco: port timing of mode $mode failed, see $log"
-    }
-    set stream [open $log]
-    set found [regexp -line -inline "^eco ports $mode: .*\$" [read $stream]]
-    close $stream
-    if {$found eq ""} {
-      error "eco: port timing of mode $mode ended early, see $log"
-    }
-    puts [lindex $found 0]
-  }
+  # The release's repair stage, with no round, writes the final database,
+  # netlist, extraction and port slack from this one
+  save_stage eco_4_finish
   exit
 }
 

@@ -135,10 +135,16 @@ $(ECO_LAYOUT)/5_final.sum: FORCE $(ECO_LAYOUT)/eco_3_route.odb
 
 # The second make takes the final files as they are, so what was built
 # from an older ECO layout goes with them
+# The release's repair stage ends the ECO with no repair round: it writes
+# the final database, netlist and extraction and each mode's port slack.
+# Its extraction is its own, since no sign-off run has read this layout.
 $(ECO_LAYOUT)/5_final.odb $(ECO_LAYOUT)/5_final.def $(ECO_LAYOUT)/5_final.v &: $(ECO_LAYOUT)/5_final.sum
 	rm -f $(ECO_LAYOUT)/5_final_merged.gds $(ECO_LAYOUT)/5_final.gds $(ECO_LAYOUT)/5_final_slow.sdf \
 	  $(ECO_LAYOUT)/5_final_fast.sdf
 	$(call eco_step,finish)
+	$(call logged,$(ECO_ENV) ECO_FROM=$(ECO_LAYOUT)/eco_4_finish.odb ECO_ROUNDS=0 \
+	  PARASITICS_DIR=$(ECO_LAYOUT)/no_signoff_parasitics $(PNR) flow/eco.tcl,$(ECO_LAYOUT)/logs/eco_final.log)
+	grep -E '^eco (ports|end|: nothing)' $(ECO_LAYOUT)/logs/eco_final.log
 	cp $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt
 
 endif
