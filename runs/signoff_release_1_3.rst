@@ -142,7 +142,9 @@ extest  +0.852, +2.312, +2.871          +0.198, +0.127, +0.076
 ======  ==============================  ==============================
 
 The port slack of each mode, from the ECO's own extraction (setup at slow,
-hold at fast), is that of release 1.2::
+hold at fast), is that of release 1.2. After the release commit the ECO
+ends with the release's repair stage run with no round, which prints the
+same lines and writes the same DEF and netlist::
 
     eco ports func: input setup 1.106 hold 0.450, output setup 2.880 hold 3.796
     eco ports shift: input setup 7.570 hold 0.450, output setup 1.074 hold 2.111

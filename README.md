@@ -72,10 +72,12 @@ still builds its own layout from its own checkout).
 
 Commits after 883164b add the run record and this text, bring the
 integration and verification notes to the release, reword the mutant row
-of `signoff/pending`, and open the ECO's later steps with one procedure of
-`flow/eco_function.tcl`, after which the ECO stage writes the same final
-DEF (sha256 3dc20d16). None changes what synthesis, the release 1.2 flow or
-the sign-off configuration reads.
+of `signoff/pending`, open the ECO's later steps with one procedure of
+`flow/eco_function.tcl`, and end the ECO with the release's repair stage
+run with no round, in place of a copy of its extraction and port-slack
+loop. The ECO stage then writes the same final DEF (sha256 3dc20d16) and
+netlist. None changes what synthesis, the release 1.2 flow or the
+sign-off configuration reads.
 
 ## Targets and results
 
