@@ -27,6 +27,7 @@
     "rtl/spi_unit.sv",
     "rtl/regs_unit.sv",
     "rtl/mbist_unit.sv",
+    "rtl/tap_revision.sv",
     "rtl/tap_unit.sv",
     "rtl/bsc_observe.sv",
     "rtl/bsc_input.sv",

@@ -13,6 +13,7 @@ package fsc_model_pkg;
   localparam int LANES          = 4;
   localparam int PLANES         = 6;
   localparam int OFFSET_DEFAULT = 2;
+  localparam int GAIN_UNITY     = 256;
 
   // Register map
   localparam logic [6:0] ADDR_ID            = 7'h00;
@@ -28,7 +29,7 @@ package fsc_model_pkg;
   localparam logic [6:0] ADDR_COUNT_CLEAR   = 7'h0A;
   localparam logic [6:0] ADDR_FRAME_COUNT   = 7'h0B;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4D53_4601;
+  localparam logic [31:0] ID_VALUE          = 32'h4D53_4602;
   localparam logic [31:0] CTRL_RESET        = 32'h0000_0002;
   localparam logic [31:0] CTRL_MASK         = 32'h0000_0003;
   localparam logic [31:0] GAIN_LIMITS_RESET = 32'h0100_0000;
@@ -45,7 +46,7 @@ package fsc_model_pkg;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h24D5_3001;
+  localparam logic [31:0] IDCODE_VALUE    = 32'h44D5_3001;
   localparam int          MBIST_DONE      = 0;
   localparam int          BSR_LENGTH      = 55;
 
@@ -87,19 +88,24 @@ package fsc_model_pkg;
   // Gain solver
   // ==========================================================================
 
+  // Each limit above unity counts as unity before the two are compared
   function automatic int solve_gain(int gain, longint sum_min, longint sum_max,
                                     int gain_min, int gain_max, int smooth);
     longint target;
+    int     low;
+    int     high;
     int     step;
     if (sum_max == 0) begin
       return gain;
     end
+    low    = (gain_min > GAIN_UNITY) ? GAIN_UNITY : gain_min;
+    high   = (gain_max > GAIN_UNITY) ? GAIN_UNITY : gain_max;
     target = (longint'(256) * sum_min) / sum_max;
-    if (target < longint'(gain_min)) begin
-      target = longint'(gain_min);
+    if (target < longint'(low)) begin
+      target = longint'(low);
     end
-    if (target > longint'(gain_max)) begin
-      target = longint'(gain_max);
+    if (target > longint'(high)) begin
+      target = longint'(high);
     end
     step = (int'(target) - gain) >>> smooth;
     return gain + step;
