@@ -44,6 +44,10 @@ set_keep_hierarchy -all -across
 # every module then got guessed times at its ports.
 set_keep_hierarchy -in_place fsc_core
 
+# The revision-tie group is built where it stands, so that no constant of
+# its tie cells reaches the TAP's logic
+set_keep_hierarchy -in_place tap_revision
+
 # Registers keep their names and polarity, so that the RTL and equivalence
 # checks can pair them, and constant and equal registers stay as well
 set_design_rules -same_polarity
@@ -93,6 +97,15 @@ if {[llength $clock_cells] > 0} {
 
 # The tied scan outputs keep their name at the pad multiplexers
 set_dont_touch [get_nets scan_out_core*]
+
+# The revision-tie group's tie cells all stay, wired or not, so that a
+# metal change can move one connection. They are the only tie cells that
+# the RTL instantiates.
+set revision_ties [get_cells -hierarchical * -filter "ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo"]
+if {[llength $revision_ties] != 8} {
+  error "synth: [llength $revision_ties] tie cells in the revision-tie group, not 8"
+}
+set_dont_touch $revision_ties
 
 # ============================================================================
 # Synthesis
