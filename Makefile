@@ -240,7 +240,7 @@ pictures: $(LAYOUT_DIR)/5_final.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # Pad list of the integration notes, from the final layout
-REVISION ?= 1.3
+REVISION ?= 1.4
 .PHONY: pad-list
 pad-list: $(LAYOUT_DIR)/5_final.def
 	python3 scripts/pad_list.py --def $< \
@@ -293,13 +293,13 @@ floorplan-check: $(FLOORPLAN_DEF)
 
 .PHONY: front
 front:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/front
 
 .PHONY: early
 early: $(LAYOUT_DIR)/2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def
 
-# Revision 1.3 as an ECO on the release 1.2 layout
+# Functional ECO on a routed layout, for a later revision
 -include scripts/eco.mk
 
 # Gate-level scan, X-propagation and memory BIST runs
@@ -322,7 +322,7 @@ early: $(LAYOUT_DIR)/2_place.def
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := tools bsr-check bsdl-check eco-front bpout-proof band-rdata-proof lane-proofs lane-proofs-negative synth place \
+CI_STEPS := tools bsr-check bsdl-check front bpout-proof band-rdata-proof lane-proofs lane-proofs-negative synth place \
             layout-gate equivalence early floorplan-check
 
 # Every step runs in order and is timed. A failed step fails the run, but
@@ -346,18 +346,15 @@ ci:
 # Sign-off
 # ============================================================================
 
-# A clean rebuild of the release 1.2 layout, the revision 1.3 ECO on it to
-# GDS and views, the ECO's whole sign-off run and the project's checks of
-# the ECO layout
+# A clean build to GDS and hand-off views, the whole sign-off run and the
+# project's own checks of the final layout
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory release-def-check
-	$(MAKE) --no-print-directory eco-layout eco-except-check
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory gds views
 	status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # The project's own checks of what the sign-off command does not measure.

@@ -2,11 +2,11 @@
 # bscan.mk : BSDL check and board test runs
 # ============================================================================
 
-BSDL        := doc/monsaraz.bsd
-BSDL_TAP    := $(ECO_SOURCE)/rtl/tap_unit.sv
-BSDL_NAME   := rtl/tap_unit.sv with eco/rtl.patch
-BSCAN_DIR   := $(BUILD)/bscan
-BOARD_TEST  := $(TESTS_DIR)/board_test.seq
+BSDL          := doc/monsaraz.bsd
+BSDL_TAP      := rtl/tap_unit.sv
+BSDL_REVISION := rtl/tap_revision.sv
+BSCAN_DIR     := $(BUILD)/bscan
+BOARD_TEST    := $(TESTS_DIR)/board_test.seq
 
 .PHONY: bsr-check bsdl-check board-test-sequence board-test-sim board-test-sim-sdf
 
@@ -19,11 +19,15 @@ BOARD_TEST  := $(TESTS_DIR)/board_test.seq
 bsr-check:
 	python3 scripts/bsr_gen.py --check
 
-# The committed file against the table and the TAP's RTL of revision 1.3,
-# its VHDL analysed, and its content read back as the board test reads it
-bsdl-check: $(ECO_DESIGN)
+# The committed file against the table and the TAP's RTL of revision 1.4,
+# its VHDL analysed, and its content read back as the board test reads it.
+# The first line of the file names the sources in the tree, so a TAP or
+# revision-tie file given from elsewhere is compared on its content alone.
+bsdl-check:
 	@mkdir -p $(BSCAN_DIR)
-	python3 scripts/bsdl_gen.py --check --tap $(BSDL_TAP) --tap-name "$(BSDL_NAME)" --out $(BSDL) --vhdl-work $(BSCAN_DIR)/vhdl
+	python3 scripts/bsdl_gen.py --check --tap $(BSDL_TAP) --revision $(BSDL_REVISION) \
+	  --tap-name rtl/tap_unit.sv --revision-name rtl/tap_revision.sv \
+	  --out $(BSDL) --vhdl-work $(BSCAN_DIR)/vhdl
 
 # ============================================================================
 # Board test

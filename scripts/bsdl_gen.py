@@ -17,6 +17,7 @@ import bsr_table
 
 BSDL = "doc/monsaraz.bsd"
 TAP = "rtl/tap_unit.sv"
+REVISION = "rtl/tap_revision.sv"
 ENTITY = "monsaraz"
 PIN_MAP_NAME = "BOND_PADS_76"
 
@@ -54,10 +55,67 @@ class BsdlError(Exception):
 # TAP facts from the RTL
 # ----------------------------------------------------------------------------
 
-def tap_facts(path):
-    """Instruction codes, capture value and IDCODE of the TAP module."""
+def source_text(path):
+    """The file's text without its comments."""
     with open(path) as source:
         text = source.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", "", text)
+
+
+def revision_version(path, width):
+    """Version bits of the revision-tie group, from which of each bit's tie
+    cells drives it."""
+    text = source_text(path)
+    module = re.search(r"\bmodule\s+tap_revision\b(.*?)\bendmodule\b", text, re.S)
+    if not module:
+        raise BsdlError(f"{path}: no module tap_revision")
+    body = module.group(1)
+    port = re.search(r"\boutput\s+(?:logic\s+|wire\s+)?\[(\d+):0\]\s*version\b", body)
+    if not port:
+        raise BsdlError(f"{path}: tap_revision has no output version[N:0]")
+    if int(port.group(1)) + 1 != width:
+        raise BsdlError(f"{path}: version is {int(port.group(1)) + 1} bits, the IDCODE takes {width}")
+    if re.search(r"\bassign\b", body):
+        raise BsdlError(f"{path}: tap_revision has an assign, the version must come from tie cells only")
+
+    # Tie cells and their connections
+    pins = {"sg13g2_tiehi": ("L_HI", "1"), "sg13g2_tielo": ("L_LO", "0")}
+    instances = re.findall(r"\b(sg13g2_tie(?:hi|lo))\s+(\w+)\s*\(\s*\.(\w+)\s*\(([^()]*)\)\s*\)\s*;", body)
+    if len(instances) != len(re.findall(r"\bsg13g2_tie(?:hi|lo)\b", body)):
+        raise BsdlError(f"{path}: a tie cell is not of the form cell name (.pin (net));")
+    drivers = {bit: [] for bit in range(width)}
+    counts = {cell: 0 for cell in pins}
+    for cell, name, pin, net in instances:
+        counts[cell] += 1
+        if pin != pins[cell][0]:
+            raise BsdlError(f"{path}: {name} ({cell}) has pin {pin}, not {pins[cell][0]}")
+        net = net.strip()
+        if not net:
+            continue
+        match = re.fullmatch(r"version\s*\[\s*(\d+)\s*\]", net)
+        if not match or int(match.group(1)) >= width:
+            raise BsdlError(f"{path}: {name} drives {net}, which is not a version bit")
+        drivers[int(match.group(1))].append((name, pins[cell][1]))
+
+    # One tie cell of each pair wired
+    for cell, count in counts.items():
+        if count != width:
+            raise BsdlError(f"{path}: {count} {cell} cells, one per version bit expected")
+    bits = ""
+    for bit in range(width - 1, -1, -1):
+        if not drivers[bit]:
+            raise BsdlError(f"{path}: version[{bit}] is wired to neither tie cell")
+        if len(drivers[bit]) > 1:
+            names = " and ".join(name for name, _ in drivers[bit])
+            raise BsdlError(f"{path}: version[{bit}] is wired to both {names}")
+        bits += drivers[bit][0][1]
+    return int(bits, 2)
+
+
+def tap_facts(path, revision):
+    """Instruction codes, capture value and IDCODE of the TAP module."""
+    text = source_text(path)
     codes = {}
     for name, width, value in re.findall(
             r"localparam\s+logic\s+\[(?:\d+):0\]\s+IR_(\w+)\s*=\s*(\d+)'b([01_]+)\s*;", text):
@@ -77,10 +135,25 @@ def tap_facts(path):
     if len(set(codes.values())) != len(codes):
         raise BsdlError(f"{path}: two instructions share a code")
 
-    match = re.search(r"localparam\s+logic\s+\[31:0\]\s+IDCODE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", text)
+    # IDCODE
+    if re.search(r"localparam\s+logic\s+\[31:0\]\s+IDCODE\s*=", text):
+        raise BsdlError(f"{path}: IDCODE is one 32-bit localparam, the TAP of revision 1.3 or "
+                        "earlier. From revision 1.4 the version comes from tap_revision "
+                        "and the rest from IDCODE_PART.")
+    match = re.search(r"localparam\s+logic\s+\[27:0\]\s+IDCODE_PART\s*=\s*28'h([0-9A-Fa-f_]+)\s*;", text)
     if not match:
-        raise BsdlError(f"{path}: no 32-bit IDCODE localparam")
-    idcode = int(match.group(1).replace("_", ""), 16)
+        raise BsdlError(f"{path}: no 28-bit IDCODE_PART localparam")
+    part = int(match.group(1).replace("_", ""), 16)
+    match = re.search(r"\btap_revision\s+\w+\s*\(\s*\.version\s*\(\s*(\w+)\s*\)\s*\)\s*;", text)
+    if not match:
+        raise BsdlError(f"{path}: no tap_revision instance driving the version")
+    version_net = match.group(1)
+    if not re.search(rf"dr_shift\s*<=\s*\{{\s*{version_net}\s*,\s*IDCODE_PART\s*\}}\s*;", text):
+        raise BsdlError(f"{path}: no {{{version_net}, IDCODE_PART}} loaded in Capture-DR")
+    if revision is None:
+        raise BsdlError(f"{path} takes its version from tap_revision, whose file must be given "
+                        "with --revision")
+    idcode = revision_version(revision, 4) << 28 | part
     if idcode & 1 != 1:
         raise BsdlError(f"{path}: IDCODE 0x{idcode:08X} does not end in 1")
 
@@ -156,7 +229,7 @@ def bsdl_port(pin):
     return re.sub(r"\[(\d+)\]$", r"(\1)", pin)
 
 
-def bsdl_text(pads, cells, codes, length, capture, idcode, tap_name=TAP):
+def bsdl_text(pads, cells, codes, length, capture, idcode, tap_name=TAP, revision_name=REVISION):
     ports = ports_of(pads)
     tap = {pad.pin: pad for pad in pads.values() if pad.role == "tap"}
     if set(tap) != set(TAP_ATTRIBUTES):
@@ -165,7 +238,8 @@ def bsdl_text(pads, cells, codes, length, capture, idcode, tap_name=TAP):
                   if pad.role == "compliance"]
 
     lines = [
-        f"-- Generated by scripts/bsdl_gen.py from {bsr_table.TABLE} and {tap_name}. Do not edit.",
+        f"-- Generated by scripts/bsdl_gen.py from {bsr_table.TABLE}, {tap_name} and {revision_name}. "
+        "Do not edit.",
         "-- ============================================================================",
         f"-- {os.path.basename(BSDL)} : BSDL of the Monsaraz-FSC die",
         "-- ============================================================================",
@@ -420,11 +494,14 @@ def read_back(path, pads, cells):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the BSDL of monsaraz from the pad and "
-                                     "cell table and the TAP's RTL.")
+                                     "cell table and the TAP's RTL with its revision-tie group.")
     parser.add_argument("--table", default=bsr_table.TABLE)
     parser.add_argument("--settings", default=bsr_table.SETTINGS)
     parser.add_argument("--tap", default=TAP)
     parser.add_argument("--tap-name", help="how the file's first line names the TAP's RTL (default: --tap)")
+    parser.add_argument("--revision", help=f"revision-tie group of the TAP ({REVISION})")
+    parser.add_argument("--revision-name",
+                        help="how the file's first line names the revision-tie group (default: --revision)")
     parser.add_argument("--out", default=BSDL)
     parser.add_argument("--check", action="store_true",
                         help="compare with the committed file and change nothing")
@@ -433,12 +510,15 @@ def main():
 
     try:
         pads, cells = bsr_table.read(args.table, args.settings)
-        text = bsdl_text(pads, cells, *tap_facts(args.tap), tap_name=args.tap_name or args.tap)
+        text = bsdl_text(pads, cells, *tap_facts(args.tap, args.revision),
+                         tap_name=args.tap_name or args.tap,
+                         revision_name=args.revision_name or args.revision)
     except (bsr_table.TableError, BsdlError, OSError) as error:
         print(f"bsdl_gen: FAIL: {error}", file=sys.stderr)
         return 1
 
-    if not bsr_table.refresh(args.out, text, args.check, "bsdl_gen", f"{args.table} and {args.tap}"):
+    sources = f"{args.table}, {args.tap} and {args.revision}"
+    if not bsr_table.refresh(args.out, text, args.check, "bsdl_gen", sources):
         return 1
 
     try:
@@ -451,7 +531,7 @@ def main():
         return 1
     if args.check:
         print(f"PASS {args.out}: {len(bsdl.cells)} boundary-scan cells on {len(pads)} pads, as "
-              f"{args.table} and {args.tap} give them")
+              f"{sources} give them")
     return 0
 
 

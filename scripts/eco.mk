@@ -1,23 +1,23 @@
 # ============================================================================
-# eco.mk : revision 1.3, a functional ECO on the release 1.2 layout
+# eco.mk : functional ECO of patched sources on a routed layout
 # ============================================================================
 
-# The release 1.2 sources stay as they are, so that the layout flow still
-# builds the 1.2 database. The patches of eco/ are applied to a copy of the
-# sources in the build folder, and the copy is synthesized, compared with
-# the 1.2 netlist and merged into the 1.2 final database.
+# The sources stay as they are, so that the layout flow still builds the
+# base database. The patches named in ECO_PATCHES are applied to a copy of
+# the sources in the build folder, and the copy is synthesized, compared
+# with the base netlist and merged into the base's final database. ECO_CONFIG
+# names the ECO's sign-off configuration. Release 1.3 was made so, with its
+# patches and configuration in its own commit.
 ECO_DIR      := $(BUILD)/eco
 ECO_SOURCE   := $(ECO_DIR)/source
-ECO_PATCHES  := eco/rtl.patch eco/tests.patch
+ECO_PATCHES  ?=
 ECO_COPIED   := $(sort $(wildcard rtl/*.sv rtl/*.csv tb/*.sv model/*.sv tests/cases/*.seq)) design.json
 ECO_DESIGN   := $(ECO_SOURCE)/design.json
 ECO_RTL      := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_CONFIG   := signoff/monsaraz_eco.toml
+ECO_CONFIG   ?=
+ECO_NAME     ?= $(TOP)-eco
 
-# Release 1.2's final DEF, which the ECO starts from
-RELEASE_DEF_SHA256 := 04de5e0d7f52adc10e3bd59bff42760989bf99f7d5fe539d3cd1c8a5ac5e7ca7
-
-.PHONY: eco-source eco-synth release-def-check
+.PHONY: eco-source eco-synth
 
 # ============================================================================
 # Patched copy
@@ -29,6 +29,7 @@ $(ECO_DIR)/source.sum: FORCE
 # The copy's design file names the copied sources, the specification and
 # the rest stay as in the release
 $(ECO_DESIGN): $(ECO_DIR)/source.sum
+	@test -n "$(ECO_PATCHES)" || { echo "eco: name the patches in ECO_PATCHES"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp --parents $(ECO_COPIED) $(ECO_SOURCE)
@@ -98,7 +99,7 @@ eco-cones: $(ECO_CONES)
 # ============================================================================
 
 # Each step saves its database, and the next step starts from it. The
-# chains are those of release 1.2, since no flip-flop is added or moved.
+# chains are those of the base, since no flip-flop is added or moved.
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_ENV     = env NETLIST=$(ECO_NETLIST) SDC=$(FLOW_SDC) LAYOUT_DIR=$(ECO_LAYOUT)
 
@@ -154,13 +155,14 @@ eco-layout: $(ECO_LAYOUT)/5_final.odb
 
 # The configuration's list of removed cells against the ECO's own
 eco-except-check: $(ECO_LAYOUT)/5_final.odb
+	@test -n "$(ECO_CONFIG)" || { echo "eco: name the configuration in ECO_CONFIG"; exit 1; }
 	python3 scripts/eco_except.py --removed $(ECO_LAYOUT)/eco_removed.txt --config $(ECO_CONFIG) --check
 
 # ============================================================================
 # GDS, views and checks of the ECO layout
 # ============================================================================
 
-ECO_SIGNOFF   := $(BUILD)/signoff/monsaraz-eco
+ECO_SIGNOFF   := $(BUILD)/signoff/$(ECO_NAME)
 ECO_OVERRIDES := LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_DIR)/views TESTS_DIR=$(ECO_DIR)/tests \
                  NETLIST=$(ECO_NETLIST) SIGNOFF_REPORT=$(ECO_SIGNOFF) FLOORPLAN_DEF=$(ECO_LAYOUT)/5_final.def \
                  SCAN_TEST=$(ECO_SOURCE)/tests/cases/scan_test.seq TAP_BIST=$(ECO_SOURCE)/tests/cases/tap_bist.seq
@@ -196,16 +198,9 @@ eco-own-checks: $(ECO_LAYOUT)/5_final.odb $(ECO_DESIGN)
 	done; \
 	exit $$status
 
-# The front checks of the patched copy, as CI runs them
+# The front checks of the patched copy, and its whole sign-off run
 eco-front: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/eco-front
 
 eco-signoff: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
-
-# ============================================================================
-# Release 1.2 start
-# ============================================================================
-
-release-def-check: $(LAYOUT_DIR)/5_final.def
-	@echo "$(RELEASE_DEF_SHA256)  $<" | sha256sum --check

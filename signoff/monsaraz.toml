@@ -1,5 +1,5 @@
 # ============================================================================
-# monsaraz.toml : sign-off of the release 1.2 layout
+# monsaraz.toml : sign-off of the release 1.4 layout
 # ============================================================================
 
 include = ["signoff/monsaraz.limits.toml", "signoff/monsaraz_chip.toml"]
@@ -9,3 +9,12 @@ design  = "design.json"
 synth = "build/synth/monsaraz.v"
 def   = "build/layout/5_final.def"
 gds   = "build/layout/5_final.gds"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# The bench's gain-range test must catch the release 1.2 solver
+[[fault]]
+patch = "tests/faults/solver_1_2.patch"
+fails = "bench"

@@ -2,8 +2,8 @@
 # monsaraz_chip.toml : corners, modes, macros and crossings of the chip
 # ============================================================================
 
-# Shared by the release configuration and the ECO's, which differ only in
-# design, files and the ECO's own checks
+# Shared by the release configuration and any ECO configuration, which
+# differ only in design, files and the ECO's own checks
 
 # ============================================================================
 # Corners
