@@ -124,7 +124,7 @@ LAYOUT_ENV = env NETLIST=$(NETLIST) SDC=$(FLOW_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
 
 FLOW_COMMON    := flow/setup.tcl $(wildcard flow/*.cfg flow/settings*.tcl tools/pnr_*.tcl)
 FLOORPLAN_TCL  := flow/floorplan.tcl $(wildcard flow/pads.tcl flow/macros.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_swap.tcl)
-PLACE_TCL      := flow/place.tcl $(wildcard flow/scan_stitch.tcl)
+PLACE_TCL      := flow/place.tcl $(wildcard flow/spares.tcl flow/scan_stitch.tcl)
 CTS_TCL        := flow/clock.tcl
 ROUTE_TCL      := flow/route.tcl
 FINAL_TCL      := flow/finish.tcl

@@ -14,10 +14,11 @@ hold_board_pads
 source_hook place
 
 # ----------------------------------------------------------------------------
-# First placement and scan chains
+# First placement, spare cells and scan chains
 # ----------------------------------------------------------------------------
 
 global_placement -skip_io -density $::plan(place_density)
+source $::flow_dir/spares.tcl
 source $::flow_dir/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------

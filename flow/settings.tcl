@@ -161,6 +161,65 @@ set ::plan(scan_unscanned) {u_core/u_tap u_bsr}
 set ::plan(scan_sync_names) {u_sync stage1}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Islands on a staggered grid: rows of islands every pitch, each row shifted
+# by half a pitch against the one before. On that grid no point of the open
+# core lies more than 112.5 um (routed, x plus y) from an island, and every
+# point has at least three islands, 42 spare cells, within 200 um, the reach
+# of an ECO wire at the slow corner. A grid point with no room within a
+# quarter pitch is dropped, and a standard cell that is then further than
+# the bound from every island gets an island near it.
+set ::plan(spare_pitch)  150.0
+set ::plan(spare_reach)  200.0
+set ::plan(spare_bound)  150.0
+set ::plan(spare_edge)    20.0
+
+# The mix of each island: name, cell, count. Two rows: the flip-flops and
+# a tie of each polarity in the first, the gates and the second pair of ties
+# in the second.
+set ::plan(spare_mix) {
+  ff    sg13g2_sdfrbp_1 2
+  nand2 sg13g2_nand2_1  2
+  nor2  sg13g2_nor2_1   2
+  inv   sg13g2_inv_1    2
+  buf   sg13g2_buf_1    2
+  a21oi sg13g2_a21oi_1  1
+  o21ai sg13g2_o21ai_1  1
+  mux2  sg13g2_mux2_1   1
+  xor2  sg13g2_xor2_1   1
+}
+set ::plan(spare_rows) {
+  {ff_0 ff_1 tielo_0 tiehi_0}
+  {nand2_0 nand2_1 nor2_0 nor2_1 inv_0 inv_1 buf_0 buf_1 a21oi_0 o21ai_0 mux2_0 xor2_0 tielo_1 tiehi_1}
+}
+
+# Each input's tie cell, at most eight loads a tie as the kit's fanout limit
+# asks: lo and hi for tie-low and tie-high, then the tie's number. Scan data
+# and scan enable of the flip-flops are left to the scan stitch.
+set ::plan(spare_ties) {
+  ff_0    {D lo_0 RESET_B hi_0}
+  ff_1    {D lo_0 RESET_B hi_0}
+  nor2_0  {A lo_0 B lo_0}
+  nor2_1  {A lo_0 B lo_0}
+  inv_0   {A lo_0}
+  inv_1   {A lo_0}
+  nand2_0 {A hi_0 B hi_0}
+  nand2_1 {A hi_0 B hi_0}
+  buf_0   {A lo_1}
+  buf_1   {A lo_1}
+  xor2_0  {A lo_1 B lo_1}
+  mux2_0  {A0 lo_1 A1 lo_1 S lo_1}
+  a21oi_0 {A1 hi_1 A2 hi_1 B1 hi_1}
+  o21ai_0 {A1 hi_1 A2 hi_1 B1 hi_1}
+}
+
+# The revision-tie group: its cells by name, placed in one row in this order
+set ::plan(revision_group) u_core/u_tap/u_revision
+set ::plan(revision_cells) {u_bit3_hi u_bit3_lo u_bit2_hi u_bit2_lo u_bit1_hi u_bit1_lo u_bit0_hi u_bit0_lo}
+
+# ----------------------------------------------------------------------------
 # Output pads in repair
 # ----------------------------------------------------------------------------
 
