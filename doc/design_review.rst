@@ -365,3 +365,63 @@ findings in the same form.
        the ECO's run record and the README.
      - the ECO's run record, which lists each target with its derivation
        and the figure reached.
+
+4 Findings on Revision 1.4
+==========================
+
+Revision 1.4 (Monsaraz-FSC Specification, sections 8.4 and 9) folds the
+function of release 1.3 into the sources and adds the spare-cell islands
+and the revision-tie group. The following table keeps the findings on its
+plan in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R28
+     - The lock held the RTL of release 1.2, so sources with the function
+       of release 1.3 folded in would fail it, and sign-off of revision 1.4
+       could not pass.
+     - high
+     - During revision 1.4 the lock holds only the limits. It takes the
+       sources of revision 1.4 at the release.
+     - the lock check in CI and in sign-off.
+   * - R29
+     - A spare flip-flop on ``tck`` cannot join a scan chain, because the
+       TAP's registers are not scanned and no chain runs on ``tck``.
+     - high
+     - Spare flip-flops are clocked by the core or the pixel clock
+       (Monsaraz-FSC Specification, section 9.4).
+     - the floorplan check's chain item; the scan shift simulation through
+       every chain of the final netlist.
+   * - R30
+     - Islands left out of the pair channels between the band buffers
+       leave the cells there beyond the reach of an ECO wire.
+     - high
+     - Islands cover every part of the core that holds standard cells, the
+       pair channels included, and a cell beyond the bound gets an island
+       near it.
+     - the floorplan check's largest-distance item.
+   * - R31
+     - A spare flip-flop on a gated clock is clocked only while its gate is
+       open, so a change that uses it works only part of the time.
+     - medium
+     - Spare clocks come from the ungated net of the core or the pixel
+       clock as it leaves its pad.
+     - the floorplan check's clock trace, seen to fail on a spare
+       flip-flop hung on a gated clock.
+   * - R32
+     - The pitch, the island count and the capacity of the plan disagreed
+       with each other.
+     - medium
+     - The pitch is derived from the capacity needed within the reach of an
+       ECO wire, on a staggered grid, at 150 um. The count and the share
+       are stated from the placement (Monsaraz-FSC Specification, sections
+       9.3 and 9.5).
+     - the floorplan check's island count and largest distance; the
+       derivation of Monsaraz-FSC Specification, section 9.3.

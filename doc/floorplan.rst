@@ -206,10 +206,12 @@ Metal1 to Metal5 and clocks on Metal2 to Metal5.
 
 Every register outside the TAP is replaced by ``sg13g2_sdfrbp_1`` after the
 macros are placed and before the grid is built. The chains are stitched
-after a first global placement, in eight chains of equal length to within
-one register. The domain of each register is found by tracing its clock pin
-back to a clock pad with ``test_mode`` at 1, so that the divided clocks
-count as ``clk_core``.
+after a first global placement and after the spare-cell islands of section
+8 are added, in eight chains whose lengths differ by at most 2%. The spare
+flip-flops are ``sg13g2_sdfrbp_1`` from the start and are chained like the
+other registers of their domain. The domain of each register is found by
+tracing its clock pin back to a clock pad with ``test_mode`` at 1, so that
+the divided clocks count as ``clk_core``.
 
 Each chain starts at ``vid_data[N]``, runs through its share of the
 ``clk_pix`` registers, passes one lockup latch (``sg13g2_dllrq_1``, enable on
@@ -238,9 +240,9 @@ is next to the scan input.
 
 Placement starts at the floorplan's utilization, which counts every placed
 standard cell and the ten macros against the core area. Pads, corner cells,
-I/O fillers, bond pads and filler cells are not counted. The utilization is
-planned at 52% and reported at each stage. The global placement density is
-0.62.
+I/O fillers, bond pads and filler cells are not counted. The spare cells
+of section 8 are counted. The utilization is planned at 52% and reported
+at each stage. The global placement density is 0.62.
 
 ``scripts/check_floorplan.tcl`` judges the placed layout against the
 floorplan settings. The placed layout is taken after the scan swap,
@@ -299,6 +301,21 @@ scan_traced         Each chain is traced in the layout from its scan-in pad
                     to its scan-out pad through the listed registers.
 scan_ends           No chain ends on a synchronizer stage.
 signal_layers       No signal or clock wire runs above Metal5.
+spare_islands       Every island holds the cells of its mix, fixed. The line
+                    gives the islands and the cells by kind.
+spare_distance      No standard cell lies more than 150 um from the centre of
+                    its nearest island. The line gives the largest distance.
+spare_places        No spare cell lies in the keep-out, a macro halo or the
+                    column gap, or within 20 um of the core edge.
+spare_ties          Every tied spare input is tied through a tie cell of its
+                    own island, and no tie cell drives more than 8 inputs.
+spare_chains        Every spare flip-flop is in a chain.
+spare_clocks        The clock of every spare flip-flop traces back to the
+                    ``clk_core`` or ``vid_clk`` pad through buffers and
+                    inverters only.
+revision_ties       Each version bit has a tie-high and a tie-low cell of the
+                    revision-tie group, and exactly one of the two is wired.
+                    The line gives the version that the wired cells set.
 ==================  ===========================================================
 
 6.2 Supply Pad Straps
@@ -370,6 +387,24 @@ script reports each cell's place, its distance from its pad and whether any
 of its instances lies in the keep-out (``2_place_bsr.rpt``), and the
 floorplan check's keep-out item judges every cell.
 
+6.5 Spare-Cell Items
+--------------------
+
+The spare-cell items of section 6.1 are new in revision 1.4. Distances are
+routed lengths, x plus y, from a cell's centre to the centre of an island.
+The tied inputs are those of Monsaraz-FSC Specification, section 9.2, every
+spare input but the flip-flops' scan data, scan enable and clock. The clock
+trace of ``spare_clocks`` passes buffers and inverters and fails on any
+other cell, so a spare flip-flop behind a clock gate or the clock divider
+fails it. A spare flip-flop on ``tck`` fails it as well, because its trace
+ends at the wrong pad.
+
+``make floorplan-check-faults`` runs the check on copies of the placed
+layout with one fault each, a spare flip-flop on a gated clock, an island
+in the keep-out and an open spare input, and each copy must fail its item
+(Monsaraz-FSC Verification, section 6.2). The results of the check and of
+its fault runs come from the release run.
+
 7 Clock Trees
 =============
 
@@ -384,7 +419,9 @@ through smaller inverters and buffers, eight loads at most each, to about
 800 leaf drivers. About 24 cell stages separate the pad from a register, and
 the 56 clock gates of the design sit in the lowest levels, one to five
 stages above their registers. The tree is built with a skew target of 0.2 ns, clusters of eight
-and buffers at most 160 um apart.
+and buffers at most 160 um apart. The spare flip-flops of section 8 are
+leaves of the ``clk_core`` and ``clk_pix`` trees like any register, with
+no clock gate or divider between them and their pad.
 
 The ten SRAM clock groups are taken off the tree before it is built and hung
 afterwards on the nearest tree net of the right polarity whose arrival lies
@@ -392,7 +429,8 @@ afterwards on the nearest tree net of the right polarity whose arrival lies
 macros are thus clocked early, which gives the error buffer's read path that
 time and lowers the hold repair at the SRAM inputs. ``clk_pix`` enters at
 ``pad_vid_clk`` in the northwest corner and drives the 225 capture
-registers there, and ``tck`` drives the 52 registers of the TAP and the 75
+registers there and the spare flip-flops of the islands that take the pixel
+clock, and ``tck`` drives the 52 registers of the TAP and the 75
 of the boundary-scan cells round the core edge, 27 of them on its falling
 edge. The divided clocks ``clk_half`` and ``clk_half_q`` branch from ``clk_core``
 after their divider registers and drive only the bitplane port registers.
@@ -414,4 +452,89 @@ Clock            Sinks   Skew (ns)    Limit (ns)   Insertion (ns)   Limit (ns)
 
 At W = 64 the same tree drove 7,918 sinks and missed both own limits of
 ``clk_core`` (1.117 ns skew, 3.556 ns insertion). At W = 16 the tree has
-about half the sinks, and both limits hold with margin.
+about half the sinks, and both limits hold with margin. The table predates
+the spare flip-flops of revision 1.4, which add their number of sinks to
+``clk_core`` and ``clk_pix`` (Monsaraz-FSC Specification, section 9.5). The
+release run of revision 1.4 gives its own figures.
+
+8 Spare Cells and Revision Ties
+===============================
+
+``flow/spares.tcl`` adds the spare-cell islands and places the
+revision-tie group after the first global placement and before the scan
+stitch. Its settings stand in the spare-cell block of ``flow/settings.tcl``.
+Monsaraz-FSC Specification, section 9, gives the content of an island, the
+derivation of the pitch and the bound, and the figures of the first
+placement. Both provisions are new in revision 1.4.
+
+8.1 Free Places
+---------------
+
+A place for an island is free when rows stand under both of its rows over
+its whole width, when no placement blockage and no fixed cell lies under
+it, and when it keeps 20 um from the core edge. The blockages are those of
+the keep-out and the column gap. Rows are cut under macros and their
+halos, so a free place never lies in a halo. The pad straps end at the core
+ring, outside the rows. A search for the place nearest to a wanted centre
+tries places in order of routed distance, along each row in steps of five
+sites, within a given radius, and takes the first that is free.
+
+8.2 Grid
+--------
+
+The grid rows lie half a pitch above the south core edge and one pitch
+apart. The points of a row lie half a pitch from the west core edge and
+one pitch apart, shifted by another half pitch in every second row. Each
+point takes the free place nearest to it within a quarter pitch (37.5 um),
+and a point without one is dropped. The record marks an island that lies
+more than five sites from its point as moved.
+
+8.3 Bound
+---------
+
+After the grid the script finds the standard cell whose nearest island
+lies furthest away, centre to centre. While that distance exceeds the
+bound of 150 um, it adds an island at the free place nearest to that cell,
+within 150 um, and looks again. The script stops with an error when no such place exists or after
+40 added islands.
+
+8.4 Cells and Clocks
+--------------------
+
+The cells of an island are created, wired to their tie cells as the
+settings list them, and set in two rows from the lower-left corner of the
+island's place, each cell in the orientation of its row. Every cell is
+fixed. Gates, tie cells and tie nets get the don't-touch mark, and the
+flip-flops do not.
+
+The clock of the spare flip-flops is the output net of the ``clk_core`` or
+the ``vid_clk`` pad. The script stops if the core clock's net feeds no
+clock gate, which would show that it is not the net of the core domain.
+The domain of an island is that of the majority of the 16 scan registers
+nearest to its centre, the pixel clock only when more than 8 of them have
+it.
+
+8.5 Revision-Tie Group
+----------------------
+
+The eight cells of the group are found by name under
+``u_core/u_tap/u_revision``. The centre of the TAP's other cells is the
+mean of their places, and the group is set in one row, in the order of the
+settings, at the free place nearest to that centre within 300 um. The
+cells are fixed, and they and the nets of their outputs get the
+don't-touch mark. The group's place is taken before the islands are
+placed, so no island can claim it.
+
+8.6 Record
+----------
+
+The script writes ``spare_islands.txt`` into the layout folder. Its header
+gives the pitch, the number of islands and of cells per island, the bound
+and the distance of the furthest standard cell. Each following line gives
+one island:
+
+    INDEX X Y CLOCK PLACE
+
+``X`` and ``Y`` are the island's centre in die coordinates, in um.
+``CLOCK`` is ``core`` or ``pixel``, and ``PLACE`` is ``grid``, ``moved``
+or ``added``.

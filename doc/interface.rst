@@ -15,9 +15,10 @@ port, the TAP, and the behaviour of each reset. A testbench is written from it
 and from the processing rules in the specification (Monsaraz-FSC
 Specification, section 4). All multi-bit values are unsigned unless stated.
 
-The document describes revision 1.3. Its changes from release 1.2 are the
-limit of the gain fields (section 6.2), the value of ``ID`` (section 6.1)
-and the IDCODE (section 7.1), and each is marked where it is given.
+The document describes revision 1.4. Its one change from release 1.3 is
+the version of the IDCODE (section 7.1). Release 1.3 changed the limit of
+the gain fields (section 6.2), the value of ``ID`` (section 6.1) and the
+IDCODE from release 1.2. Each change is marked where it is given.
 
 2 Ports
 =======
@@ -232,9 +233,10 @@ Address   Name                Access  Content
 ---------------
 
 ``ID`` reads 0x4D53_4602. Bits [31:8] identify the chip, and the low byte,
-bits [7:0], gives the revision of the register set, which is 0x02 in
-revision 1.3. Releases 1.0 to 1.2 read 0x4D53_4601, with 0x01 in the low
-byte. Revision 1.3 is the first to define the low byte as the revision.
+bits [7:0], gives the revision of the register set, which is 0x02 since
+revision 1.3. Revision 1.4 keeps the register set and its value. Releases
+1.0 to 1.2 read 0x4D53_4601, with 0x01 in the low byte. Revision 1.3 is the
+first to define the low byte as the revision.
 
 ``PIX_RESET`` holds the pixel domain in reset while it is 1. ``GAIN_MIN`` and
 ``GAIN_MAX`` are stored and read back as written, 9 bits each. The solver
@@ -293,7 +295,7 @@ gives the instructions.
 Code        Instruction           DR bits   Data register
 ==========  ====================  ========  =====================================================
 0000        ``EXTEST``            55        boundary-scan register, pins from its update stages
-0001        ``IDCODE``            32        0x34D5_3001
+0001        ``IDCODE``            32        0x44D5_3001
 0010        ``SAMPLE/PRELOAD``    55        boundary-scan register, pins functional
 1000        ``MBIST_CTRL``        1         start level of the memory BIST
 1001        ``MBIST_STATUS``      12        [0] done, [1] ready, [11:2] fail per macro
@@ -304,11 +306,14 @@ others      ``BYPASS``            1         bypass, captures 0
 Data registers shift least significant bit first. ``tdo`` changes on the
 falling edge of ``tck`` and is high impedance outside Shift-IR and Shift-DR.
 
-The IDCODE carries version 0x3, part number 0x4D53 and manufacturer field
-0x000. Version 0x3 is new in revision 1.3. Release 1.2 carried version 0x2
-(0x24D5_3001), and releases 1.0 and 1.1 carried version 0x1 and had no
-boundary-scan register. The manufacturer field is not an assigned JEDEC code
-and is a placeholder until a code is assigned.
+The IDCODE carries version 0x4, part number 0x4D53 and manufacturer field
+0x000. Version 0x4 is new in revision 1.4. Release 1.3 carried version 0x3
+(0x34D5_3001), release 1.2 version 0x2 (0x24D5_3001), and releases 1.0 and
+1.1 carried version 0x1 and had no boundary-scan register. The version
+bits come from tie cells, so a later revision made in metal and vias alone
+can set its own version (Monsaraz-FSC Specification, section 9.1). The
+manufacturer field is not an assigned JEDEC code and is a placeholder until
+a code is assigned.
 
 ``test_mode`` is the compliance enable. It must be 0 for IEEE 1149.1
 operation. While it is 1, every pin keeps its function in scan test whatever

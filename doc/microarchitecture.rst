@@ -15,9 +15,12 @@ one active-low reset named ``clk`` and ``rst_n`` unless a table says otherwise.
 A pulse is high for one cycle. Lane l of a packed lane bus sits at bits
 [8l+7:8l] for 8-bit values, [6l+5:6l] for 6-bit values and [2l+1:2l] for
 offsets. ``gate_test`` is ``test_mode`` AND ``scan_en`` and drives the test
-enable of every clock gate. The document describes revision 1.3, whose
-changes from release 1.2 lie in the gain solver (section 3.4), the register
-file (section 3.10) and the TAP (section 3.11).
+enable of every clock gate. The document describes revision 1.4. Its one
+change from release 1.3 is the revision-tie group of the TAP (section
+3.11). Release 1.3 changed the gain solver (section 3.4), the register file
+(section 3.10) and the TAP's IDCODE from release 1.2. The spare-cell
+islands of revision 1.4 are added by the layout flow, have no RTL and are
+not described here (Monsaraz-FSC Specification, section 9.2).
 
 2 Pixel Stream
 ==============
@@ -379,8 +382,8 @@ Signal              Dir    Width  Meaning
 ==================  =====  =====  ===============================================================
 
 A read loads ``reg_rdata`` from the read multiplexer. For ``ID`` the
-multiplexer selects the constant ``CHIP_ID``, 0x4D53_4602 in revision 1.3,
-whose low byte is the revision of the register set. Release 1.2 held
+multiplexer selects the constant ``CHIP_ID``, 0x4D53_4602 since revision
+1.3, whose low byte is the revision of the register set. Release 1.2 held
 0x4D53_4601, so the change reaches bits 1 and 0 of ``reg_rdata`` alone.
 
 3.11 TAP (``tap_unit``, clock ``tck``, reset ``trst_n``)
@@ -412,8 +415,21 @@ register and the EXTEST select change on the falling edge of ``tck`` in
 Update-IR and return to IDCODE and 0 in Test-Logic-Reset. ``tdo`` takes
 ``bsr_tdo`` in Shift-DR while either boundary-scan instruction is loaded.
 In Capture-DR with ``IDCODE`` loaded, the data shift register loads the
-constant ``IDCODE``, 0x34D5_3001 in revision 1.3 (version 0x3). Release 1.2
-held 0x24D5_3001, so the change reaches bit 28 of that register alone.
+four bits ``version`` of the revision-tie group above the constant
+``IDCODE_PART`` (0x4D5_3001), which gives 0x44D5_3001 in revision 1.4.
+Revision 1.3 held the whole IDCODE as one constant, 0x34D5_3001, so the
+change of version reaches bits 30 to 28 of that register. Release 1.2 held
+0x24D5_3001.
+
+The revision-tie group ``tap_revision`` (instance ``u_revision``) is new in
+revision 1.4. It has one output port, ``version`` (4 bits), and no input.
+For each bit it holds a tie-high cell ``u_bitN_hi`` (``sg13g2_tiehi``) and
+a tie-low cell ``u_bitN_lo`` (``sg13g2_tielo``), of which only one drives
+the bit and the other's output is left open. Monsaraz-FSC Specification,
+section 9.1, gives which cell drives each bit in revision 1.4. Synthesis
+builds the module in place and keeps all eight cells, so that the constant
+does not reach into the TAP's logic and a change of metal can move a bit's
+connection to the other cell of its pair.
 
 3.12 Boundary-Scan Register (``bsr_ring``, clock ``tck``, reset ``trst_n``)
 ---------------------------------------------------------------------------

@@ -24,9 +24,11 @@ module ``monsaraz`` holds the 76-pad ring, the boundary-scan register
 ``bsr_ring`` and one instance of the flat core ``fsc_core``. Ports and registers are specified in Monsaraz-FSC Ports and
 Registers.
 
-This specification describes revision 1.3, which is built as an ECO
-(engineering change order) on the routed layout of release 1.2. Section 8
-gives what each revision changed.
+This specification describes revision 1.4, the full-mask revision that
+follows release 1.3. Its sources hold the function of revision 1.3, and its
+layout carries spare cells and a revision-tie group, so that a later
+revision can be made by a change of metal and vias alone (section 9).
+Section 8 gives what each revision changed.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -114,14 +116,15 @@ Output unit     ``bpout_unit``      core, half    drain sequencer, header, port 
 SPI             ``spi_unit``        ``clk_core``  oversampled SPI slave
 Registers       ``regs_unit``       ``clk_core``  register file, counters, status synchronizers
 MBIST           ``mbist_unit``      ``clk_core``  March C- controller; ``mbist_collar`` at each macro
-TAP             ``tap_unit``        ``tck``       IEEE 1149.1 controller and data registers
+TAP             ``tap_unit``        ``tck``       IEEE 1149.1 controller, data registers, revision ties
 Boundary scan   ``bsr_ring``        ``tck``       55 cells in pad ring order, at the top level
 Clocks, resets  ``crg_unit``        all           divider, reset synchronizers, test-mode multiplexers
 ==============  ==================  ============  =========================================================
 
 Synchronizers, clock gates, clock multiplexers and SRAMs are instantiated
 only through the wrappers ``crg_sync2``, ``crg_clock_gate``, ``crg_clock_mux``,
-``crg_reset_sync`` and one SRAM wrapper per macro role.
+``crg_reset_sync`` and one SRAM wrapper per macro role. The tie cells of the
+IDCODE version are instantiated only in ``tap_revision`` (section 9.1).
 
 3.2 Corner-Turn Width
 ---------------------
@@ -153,7 +156,9 @@ W      Cells            Starting utilization (%)
 The cells are the standard cells of the synthesized netlist. The rows of
 W = 32 and 64 were measured on the RTL of release 1.0, which also built the
 lower limit of q in the dither lanes (section 4.4) and synthesized to 258
-cells more at W = 16.
+cells more at W = 16. The spare cells of revision 1.4 (section 9.2) are
+placed standard cells as well, and its first placement starts about one
+point above the plan (section 9.5), within the floorplan check's 3 points.
 The earlier estimate of 31,000 cells is replaced by the count at W = 16. At W = 16 the
 corner-turn registers fit in the channels of the band-buffer array.
 
@@ -390,9 +395,11 @@ over the shortest. In test mode ``vid_data[7:0]`` carry scan-in and
 ``bp_data[7:0]`` scan-out. Each chain starts with its pixel-domain registers,
 crosses into the core domain once through a lockup latch (``sg13g2_dllrq_1``),
 and ends on an ordinary core register, never on a synchronizer's first stage.
-TAP and boundary-scan registers are not scanned. Clock gates are ``sg13g2_slgcp_1``, with their
-test enable driven by ``scan_en`` in test mode. Scan flops are
-``sg13g2_sdfrbp_1``, swapped in after the floorplan.
+TAP and boundary-scan registers are not scanned. The spare flip-flops of
+section 9.2 join the chains like every other scanned register. Clock gates
+are ``sg13g2_slgcp_1``, with their test enable driven by ``scan_en`` in
+test mode. Scan flops are ``sg13g2_sdfrbp_1``, swapped in after the
+floorplan.
 
 6.2 Memory BIST
 ---------------
@@ -517,7 +524,9 @@ The following table gives the planned standard-cell count of each unit.
 The figures are estimates made before synthesis, with the transposer at
 W = 32, and add up to about 30,600 with the boundary scan of release 1.2.
 The design uses W = 16, and its synthesized netlist holds 17,077 standard
-cells in release 1.2, which replace the estimate (section 3.2). The synthesis report gives the count of each unit.
+cells in release 1.2 and 17,148 in revision 1.4, which replace the estimate
+(section 3.2). The synthesis report gives the count of each unit. The table
+leaves out the spare cells, which the layout flow adds (section 9).
 
 ==============================  ==============
 Unit                            Cells
@@ -560,13 +569,16 @@ Revision  IDCODE        ``ID``        Changes
 1.3       0x34D5_3001   0x4D53_4602   gain target limited to 256 (section 4.2), IDCODE version 0x3,
                                       revision byte of ``ID`` at 0x02, built as an ECO on the
                                       release 1.2 layout (section 8.2)
+1.4       0x44D5_3001   0x4D53_4602   full-mask revision with the function of 1.3 in its sources,
+                                      IDCODE version 0x4 from a revision-tie group, spare-cell
+                                      islands for metal-only changes (sections 8.4 and 9)
 ========  ============  ============  ==================================================================
 
 8.2 Revision 1.3
 ----------------
 
-Revision 1.3 removes the one undefined register state of release 1.2, a
-white gain above 256. The following table gives its changes, which are the
+Revision 1.3 removed the one undefined register state of release 1.2, a
+white gain above 256. The following table gives its changes, which were the
 only ones.
 
 =============  ===============================================================  ======================
@@ -579,39 +591,39 @@ Registers      ``ID`` reads 0x4D53_4602, its low byte the register set's        
                revision
 =============  ===============================================================  ======================
 
-No register, port, clock, reset or mode is added. Only three registers have
-a new next state: the solver's target register, bit 28 of the TAP's data
-shift register, which captures the IDCODE, and bits 1 and 0 of the register
-file's read data register, behind the read multiplexer of ``ID``. No
-flip-flop is added, so the scan chains, their order and balance, and the
-scan tester cycles of release 1.2 stay as they are.
+No register, port, clock, reset or mode was added. Only three registers
+had a new next state: the solver's target register, bit 28 of the TAP's
+data shift register, which captures the IDCODE, and bits 1 and 0 of the
+register file's read data register, behind the read multiplexer of ``ID``.
+No flip-flop was added, so the scan chains, their order and balance, and
+the scan tester cycles of release 1.2 stayed as they were.
 
-Revision 1.3 is built as an ECO on the routed database of release 1.2. The
-sources of release 1.2 stay unchanged, so that the layout flow still
-rebuilds that database exactly, and the changes are kept as patches that
-the build applies to a copy. The patched copy is synthesized with the
+Release 1.3 was built as an ECO on the routed database of release 1.2. The
+sources of release 1.2 stayed unchanged, so that the layout flow still
+rebuilt that database exactly, and the changes were kept as patches that
+the build applied to a copy. The patched copy was synthesized with the
 release's synthesis script. The next-state logic of the three changed
-registers is copied into the final database of release 1.2, gates left
-without a load are removed, and the new cells are placed in free sites
-with every other cell fixed. The changed nets are then routed
-incrementally, and timing is repaired on those nets alone. The ECO has a
+registers was copied into the final database of release 1.2, gates left
+without a load were removed, and the new cells were placed in free sites
+with every other cell fixed. The changed nets were then routed
+incrementally, and timing was repaired on those nets alone. The ECO had a
 sign-off configuration of its own, with the limits and modes of the
-release.
+release. Releases 1.2 and 1.3 are each rebuilt from their own commit.
 
 8.3 ECO Targets
 ---------------
 
-The ECO has targets of its own, derived from the patch. Synthesis of the
-patched copy, compared register by register with the release 1.2 netlist,
-changes the next state of eleven register bits: bits 7 to 0 of the target
-register, bits 1 and 0 of the read data register and bit 28 of the TAP's
-data shift register. Bit 8 of the target keeps its logic, because it is 1
-in both revisions exactly when the first limited value and ``GAIN_MAX``
-are both at least 256. The cones of the eleven bits hold 195 cells in the
-patched netlist (110 for the target, 60 for the read data and 25 for the
-IDCODE bit), joined by 269 nets. In the release 1.2 netlist the same
-cones hold 165 cells and 235 nets. The following table gives the targets
-and their derivation.
+The ECO of release 1.3 had targets of its own, derived from the patch.
+Synthesis of the patched copy, compared register by register with the
+release 1.2 netlist, changed the next state of eleven register bits: bits 7
+to 0 of the target register, bits 1 and 0 of the read data register and bit
+28 of the TAP's data shift register. Bit 8 of the target kept its logic,
+because it is 1 in both revisions exactly when the first limited value and
+``GAIN_MAX`` are both at least 256. The cones of the eleven bits held 195
+cells in the patched netlist (110 for the target, 60 for the read data and
+25 for the IDCODE bit), joined by 269 nets. In the release 1.2 netlist the
+same cones held 165 cells and 235 nets. The following table gives the
+targets and their derivation.
 
 =====================  ==============  ================================================================
 Figure                 Target          Derivation
@@ -629,5 +641,273 @@ Nets rerouted          at most 1,008   the 504 nets of both cones, twice over, b
 Setup and hold slack   0 or more       in every mode at the slow and the fast corner
 =====================  ==============  ================================================================
 
-A target that moves is a change of this specification, recorded with its
-reason in the ECO's run record.
+A later ECO derives its own targets in the same way. A target that moves
+is a change of this specification, recorded with its reason in the ECO's
+run record.
+
+8.4 Revision 1.4
+----------------
+
+Revision 1.4 is the next full-mask revision. Its sources hold the function
+of release 1.3, and its layout is prepared for later revisions that change
+metal and vias alone (section 9). The following table gives its changes
+from release 1.3.
+
+=============  ===============================================================  ======================
+Unit           Change                                                           Seen at
+=============  ===============================================================  ======================
+Sources        the changes of revision 1.3 (section 8.2) are part of the RTL,   nothing, the function
+               the testbench, the model and the test cases                      is that of release 1.3
+TAP            IDCODE version 0x4, 0x44D5_3001, taken from the revision-tie     IDCODE, the BSDL
+               group (section 9.1)
+Layout         spare-cell islands over the core (section 9.2)                   nothing at the pins
+Scan chains    the spare flip-flops join the eight chains (section 9.4)         scan chain file, scan
+                                                                                tester cycles
+=============  ===============================================================  ======================
+
+The register set does not change, so ``ID`` keeps 0x4D53_4602. No
+functional register, port, clock, reset or mode is added. Of the TAP's data
+shift register only bits 30 to 28 capture a new IDCODE value, because
+version 0x3 (0011) becomes 0x4 (0100). The spare flip-flops hold no
+function, and they capture 0 in scan test.
+
+9 Spare Cells and Revision Ties
+===============================
+
+Revision 1.4 adds two provisions for a later revision that changes metal
+and vias alone: a group of tie cells that sets the version of the IDCODE,
+and islands of unused cells spread over the core. Both are new in revision
+1.4. Neither takes part in operation, and neither is seen at the pins
+except through the IDCODE and the scan chains.
+
+9.1 Revision-Tie Group
+----------------------
+
+The four version bits of the IDCODE come from the revision-tie group
+``tap_revision`` (instance ``u_core/u_tap/u_revision``). Each bit has a
+tie-high cell (``sg13g2_tiehi``) and a tie-low cell (``sg13g2_tielo``) side
+by side, and only one of the two drives the bit. The output of the other is
+left open. The following table gives the group of revision 1.4.
+
+==========  ===========  ==============================  ==========  =====
+IDCODE bit  Version bit  Cells                           Wired       Value
+==========  ===========  ==============================  ==========  =====
+31          3            ``u_bit3_hi``, ``u_bit3_lo``    tie-low     0
+30          2            ``u_bit2_hi``, ``u_bit2_lo``    tie-high    1
+29          1            ``u_bit1_hi``, ``u_bit1_lo``    tie-low     0
+28          0            ``u_bit0_hi``, ``u_bit0_lo``    tie-low     0
+==========  ===========  ==============================  ==========  =====
+
+Synthesis keeps the wrapper in place and all eight cells, wired or not, so
+the constant cannot spread into the TAP's logic and every bit keeps a cell
+of each value. The layout flow places the eight cells in one row, in the
+order bit 3 tie-high, bit 3 tie-low, bit 2 tie-high and so on, at the free
+place nearest the centre of the TAP's cells. The cells are fixed there, and
+they and their nets are kept out of repair. A later revision changes a
+version bit by moving its one connection from one cell of the pair to the
+other. The BSDL description is generated from the same wiring.
+
+9.2 Spare-Cell Islands
+----------------------
+
+An island is a fixed group of 18 cells in two rows: 14 spare cells and the
+four tie cells that hold their inputs. The first row holds the two
+flip-flops and one tie cell of each polarity, and the second row the gates
+and the second pair of tie cells. An island measures 40.32 x 7.56 um. The
+following table gives its content.
+
+======================  ===================  =====  ==========  ==========================================
+Cell                    Kit cell             Count  Area (um2)  Inputs
+======================  ===================  =====  ==========  ==========================================
+Scan flip-flop          ``sg13g2_sdfrbp_1``  2      68.95       ``D`` low, ``RESET_B`` high, ``SCD`` and
+                                                                ``SCE`` from the chain
+Two-input NAND          ``sg13g2_nand2_1``   2      7.26        both high
+Two-input NOR           ``sg13g2_nor2_1``    2      7.26        both low
+Inverter                ``sg13g2_inv_1``     2      5.44        low
+Buffer                  ``sg13g2_buf_1``     2      7.26        low
+AND-OR-invert           ``sg13g2_a21oi_1``   1      9.07        all three high
+OR-AND-invert           ``sg13g2_o21ai_1``   1      9.07        all three high
+Two-input multiplexer   ``sg13g2_mux2_1``    1      18.14       both data inputs and the select low
+Two-input XOR           ``sg13g2_xor2_1``    1      14.52       both low
+Tie high                ``sg13g2_tiehi``     2      7.26        none
+Tie low                 ``sg13g2_tielo``     2      7.26        none
+Island                                       18     272.16
+======================  ===================  =====  ==========  ==========================================
+
+The reset of each spare flip-flop is tied inactive, and its data input low,
+so that it captures 0. Its clock is given in section 9.4. The outputs of
+every spare cell are left open.
+
+An island has 27 tied inputs, 12 high and 15 low. The kit's Liberty sets a
+default maximum fanout of 8, so a single tie cell of each polarity would
+drive up to 15 inputs, and each island has two of each. The following table
+gives the load of each tie cell.
+
+============  ========  =====  ==================================================================
+Tie cell      Level     Loads  Inputs
+============  ========  =====  ==================================================================
+``tielo_0``   low       8      ``D`` of both flip-flops, both NOR2 gates, both inverters
+``tiehi_0``   high      6      ``RESET_B`` of both flip-flops, both NAND2 gates
+``tielo_1``   low       7      both buffers, the XOR2, the multiplexer
+``tiehi_1``   high      6      the AND-OR-invert and the OR-AND-invert gates
+============  ========  =====  ==================================================================
+
+The cells of island n are named ``spare_n_`` followed by the cell's role
+(``spare_12_nand2_0``, ``spare_12_tielo_1``). The spare gates, their tie
+cells and the tie nets carry the don't-touch mark, so that repair,
+resizing and buffering leave them alone. The spare flip-flops do not carry
+it, because the clock tree builder must connect their clock pins, and they
+stay fixed in place.
+
+9.3 Island Pitch
+----------------
+
+The pitch of the islands is derived from the size of a late change and the
+reach of a wire that it adds. The following table gives the derivation.
+Distances are routed lengths, x plus y.
+
+======================  ==========  ===========================================================
+Figure                  Value       Derivation
+======================  ==========  ===========================================================
+Reach of an ECO wire    200 um      at the slow corner
+Cells for one change    about 40    a change of the size of revision 1.3: about 30 gates, more
+                                    once mapped to two-input cells, and the 8 buffers that its
+                                    repair added
+Spare cells per island  14          12 gates and 2 flip-flops
+Islands within reach    3           42 spare cells within 200 um of any point of the core
+Grid                    staggered   rows of islands one pitch apart, each row shifted by half a
+                                    pitch
+Pitch                   150 um      at most 160 um for three islands within 200 um
+Furthest point          112.5 um    0.75 pitch from its nearest island, on an unobstructed grid
+Bound                   150 um      from any standard cell to its nearest island
+======================  ==========  ===========================================================
+
+On a square grid of pitch p the worst point lies midway between two
+islands. Those two are p/2 away and the next ones 1.5p, so above a pitch of
+133 um that point has only two islands within 200 um. On the staggered grid
+the third nearest island of any point lies at most 1.25p away, which is
+200 um at a pitch of 160 um and 187.5 um at 150 um.
+
+The macros, their halos, the keep-out and the column gap take grid points
+away, so the layout is held to a bound rather than to the ideal 112.5 um.
+No standard cell may lie more than 150 um from the centre of its nearest
+island, measured from the cell's centre. The layout flow and the floorplan
+check both hold this bound.
+
+9.4 Placement, Clocks and Chains
+--------------------------------
+
+The layout flow adds the islands after the first global placement and
+before the scan chains are stitched, places them by query and fixes them.
+Islands stand in every part of the core that holds standard cells, the pair
+channels between the band buffers included. They never stand in the
+keep-out, a macro halo or the column gap, nor within 20 um of the core
+edge, where the boundary-scan cells stand. The pad straps end at the core
+ring, outside the rows, so no island lies under one. A grid point with no
+room for an island within a quarter pitch is dropped, and each standard
+cell that is still beyond the bound then gets an island near it, the
+furthest cell first. Monsaraz-FSC Floorplan, section 8, gives the
+procedure.
+
+Each spare flip-flop is clocked by the core or the pixel clock as it leaves
+its pad. For the core clock that is the net that feeds the 55 clock gates
+of the domain, and the pixel clock has no clock gate. A spare flip-flop is
+never on a gated or divided clock and never on ``tck``. An
+island takes the pixel clock where most of the 16 scan registers nearest
+to it have that clock, and the core clock otherwise. The TAP's registers
+are not scanned, so the islands beside the TAP and the MBIST controller
+carry core-clock flip-flops.
+
+Every spare flip-flop joins the chains in the order that the scan stitch
+gives it, with a lockup latch where its chain crosses from the pixel to the
+core domain, as for any other scanned register. The chains stay within 2%
+of each other.
+
+9.5 Count and Share
+-------------------
+
+The number of islands follows from the placement. The plan's estimate of
+50 to 60 islands took the open core as one area. The pair channels between
+the band buffers, 153 um tall, the cells on either side of the column gap
+and the core edges needed islands beyond those of the grid. The following
+table gives the figures of the first placement of revision 1.4. The release
+run gives the final figures, which replace these here.
+
+=============================================  ==========================================
+Figure                                         First placement of revision 1.4
+=============================================  ==========================================
+Islands from the grid                          57
+Islands added for cells beyond the bound       25
+Islands                                        82, 80 on the core clock and 2 on the
+                                               pixel clock
+Spare cells with their ties                    1,476
+Spare flip-flops                               164
+Spare-cell area                                22,317 um2
+Furthest standard cell from an island          149.7 um
+Revision-tie group from the TAP's centre       30.8 um
+Standard cells of the placed layout            21,629
+Standard-cell area of the placed layout        472,482 um2
+Starting utilization                           53.1%
+Spare cells by count                           6.8% of the placed standard cells
+Spare cells by area                            4.7% of the placed standard-cell area
+Chains                                         8 of 560 to 564 registers, 0.71% apart
+=============================================  ==========================================
+
+The island figures, the distances and the chains come from the placement's
+log and its record of the islands. The standard cells are counted in the
+placed layout, after the scan swap, placement repair and legalization, with
+the spare cells, the repair buffers and the boundary-scan cells and without
+fillers. Their area, with the macros' 642,277 um2 over the core's
+2,098,644 um2, gives the starting utilization that the placement report
+states. Against the synthesized netlist of section 7.5, of 334,983.5 um2,
+the spare cells would be 8.6% by count and 6.7% by area.
+
+9.6 Spare Cells Added by the Layout Flow
+----------------------------------------
+
+The spare cells are added by the layout flow and not by an RTL wrapper per
+island, because their number and places follow from the placement. The
+islands added for cells beyond the bound (section 9.5) are known only once
+those cells are placed. The flow adds them with the same kind of database
+edit that swaps in the scan flip-flops, after synthesis, so the equivalence
+checks of sign-off must accept cells that the RTL does not hold.
+
+A probe on the routed database of release 1.3 showed that they do. Four
+spare scan flip-flops were added after synthesis, all clocked from the
+core clock's pad net: three with data, scan data and scan enable tied low
+and reset tied high, and one spliced into a scan chain after
+``u_core/u_band/u_blue_0/rdata_q[20]``. A NAND2, an inverter and a
+multiplexer with tied inputs were added as well. The following table gives
+sign-off's two equivalence checks on that database.
+
+=======  ======  ===========================================================  ======
+Check    Result  Items                                                        Time
+=======  ======  ===========================================================  ======
+equiv    pass    6 of 6, and 4,460 of 4,460 registers' next states proved     20 s
+rtl      pass    7 of 7                                                       179 s
+=======  ======  ===========================================================  ======
+
+Neither check needed an exception or an entry for the added cells. No
+exception covers a functional register.
+
+9.7 Metal-Only Changes
+----------------------
+
+A later revision made on the layout of revision 1.4 keeps to the following
+rules:
+
+- Only metal and via layers change. No cell is added, removed, moved or
+  resized, and the fill stays as it is.
+
+- New logic is made from spare cells, which are connected by moving wires.
+  An input that a change uses is taken off its tie cell.
+
+- An unused spare flip-flop stays in its chain, so the chains and the scan
+  tester cycles keep their length.
+
+- An IDCODE version bit changes by moving the one connection of its pair in
+  the revision-tie group.
+
+The ECO stage of release 1.3 and its comparison of register cones stay in
+the flow as tools for a later revision, which derives its targets as
+section 8.3 did.

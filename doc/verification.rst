@@ -84,8 +84,8 @@ Run                         Content
 
 ``+part=NAME`` runs one part of ``sample`` (``length``, ``pins``, ``traffic``),
 of ``extest`` (``patterns``, ``exits``, ``core_resets``, ``reset_order``,
-``test_mode``) or, in revision 1.3, of ``saturation`` (``subfields``,
-``gain_range``, section 5) alone.
+``test_mode``) or of ``saturation`` (``subfields``, ``gain_range``,
+section 5) alone.
 
 The bench follows the TAP with a model of its own: the state machine, the
 instruction register and the capture, shift and update stages of the
@@ -708,23 +708,26 @@ a frame taking no terms from the line above (Monsaraz-FSC Specification,
 section 4.4), which the unit does when that line is marked with ``in_top``.
 That is not proved here.
 
-5 Revision 1.3
-==============
+5 Gain Range
+============
 
 5.1 Gain-Range Test
 -------------------
 
-Revision 1.3 takes each gain limit above 256 as 256 before the solver
-compares the two (Monsaraz-FSC Specification, section 4.2), and changes the
-values of ``ID`` and the IDCODE. Its testbench is that of release 1.2 with
-the patch ``eco/tests.patch``, which ``make eco-source`` applies to the
-copied sources together with the RTL patch. The patch gives the reference
-model the new ``ID`` (0x4D53_4602), the new IDCODE (0x34D5_3001) and the
-limit on each field, sets bit 28 of the IDCODE in the two TAP test
-sequences, and adds the part ``gain_range`` to the ``saturation`` run. The
-sign-off configuration keeps its twelve runs. ``+part=subfields`` runs the
-release 1.2 content of ``saturation`` alone, and ``+part=gain_range`` the
-new part.
+The solver takes each gain limit above 256 as 256 before it compares the
+two (Monsaraz-FSC Specification, section 4.2). The test of this limit came
+with revision 1.3. In release 1.3 it was part of the patch of the
+testbench that the ECO applied to a copy of the sources. Since revision 1.4
+it is part of the testbench and the reference model in the repository. The
+bench of revision 1.4 is that of the patched copy of release 1.3 apart from
+the IDCODE, which it expects as 0x44D5_3001. The reference model holds
+``ID`` as 0x4D53_4602 and the limit on each field, and the ``saturation``
+run holds the part ``gain_range``. The sign-off configuration keeps its
+twelve runs. ``+part=subfields`` runs the content of ``saturation`` that
+came before the gain range alone, and ``+part=gain_range`` the gain range.
+
+The figures of this section come from the runs of release 1.3 on its
+patched copy. The release run of revision 1.4 gives its own.
 
 The part sets both fields above 256 in eight cases, each of four pairs at
 ``SMOOTH`` 0 and at ``SMOOTH`` 2. Every frame has two lines of 64 pixels of
@@ -754,10 +757,10 @@ The part makes the following checks, all at the pins.
   through the TAP.
 
 The following table gives the cases and the ``GAIN`` values read in them,
-frame by frame, in the sign-off run of the ECO's bench checks
-(``signoff run signoff/monsaraz_eco.toml --only
-lock,design,bench,coverage,mutants,faults``). Each value equals the
-model's.
+frame by frame, in the sign-off run of the ECO's bench checks of release
+1.3 (``signoff run signoff/monsaraz_eco.toml --only
+lock,design,bench,coverage,mutants,faults`` in the commit of release 1.3).
+Each value equals the model's.
 
 ============  ============  ========================  ========================================
 ``GAIN_MIN``  ``GAIN_MAX``  ``SMOOTH`` 0              ``SMOOTH`` 2
@@ -769,7 +772,7 @@ model's.
 ============  ============  ========================  ========================================
 
 All twelve runs passed in that sign-off run, and again in the simulator
-with seed 1. The ``saturation`` run now ends at 1,502 us of simulated time,
+with seed 1. The ``saturation`` run ended at 1,502 us of simulated time,
 where it ended at 768 us in release 1.2. The following table gives the
 simulated time and the wall time of each run in the sign-off run, 16.6 s in
 all against a limit of 7 s per run.
@@ -794,11 +797,13 @@ Run                       Simulated (us)  Wall (s)
 5.2 Seen-to-Fail Runs
 ---------------------
 
-The sign-off configuration of the ECO plants the release 1.2 solver
-(``eco/faults/solver_1_2.patch``) in the patched sources, and its faults
-check passes only if the bench fails on it. The following table gives the
-result of that check and of the runs made by hand in the simulator, each on
-a copy of the RTL, with the first error of each failing run.
+The release configuration plants the release 1.2 solver
+(``tests/faults/solver_1_2.patch``) in a copy of the sources, and its
+faults check passes only if the bench fails on it. In release 1.3 the ECO's
+configuration planted the same change in the patched copy. The following
+table gives the result of that check in release 1.3 and of the runs made by
+hand in the simulator, each on a copy of the RTL, with the first error of
+each failing run.
 
 .. list-table::
    :header-rows: 1
@@ -846,10 +851,10 @@ kept). Every case failed in its first frame. At ``SMOOTH`` 0 ``GAIN`` read
 ----------------------------
 
 The following table gives the coverage of release 1.2 (section 2) and of
-revision 1.3 in the sign-off run of section 5.1.
+release 1.3 in the sign-off run of section 5.1.
 
 ==========  ===========================  ===========================  =====
-Measure     Release 1.2                  Revision 1.3                 Bar
+Measure     Release 1.2                  Release 1.3                  Bar
 ==========  ===========================  ===========================  =====
 Lines       1,248 of 1,252 (99.7 %)      1,250 of 1,254 (99.7 %)      90 %
 Branches    574 of 579 (99.1 %)          578 of 583 (99.1 %)          90 %
@@ -886,10 +891,10 @@ at the chip ended without an answer. It is proved at the band unit (section
 --------------------------------
 
 Since the draw has no mutant in the changed logic, mutants of that logic
-were made by hand, each in a copy of the patched RTL, and run in the
-simulator with ``+test=saturation +part=gain_range``. The following table
-gives the results. Where another run was tried on a mutant, the table names
-it when it fails.
+were made by hand in release 1.3, each in a copy of the patched RTL, and
+run in the simulator with ``+test=saturation +part=gain_range``. The
+following table gives the results. Where another run was tried on a
+mutant, the table names it when it fails.
 
 .. list-table::
    :header-rows: 1
@@ -945,3 +950,65 @@ read about 1 us after the frame start, and the read relies on the solver's
 24 cycles of section 4.2 of the specification. The hand-made mutants and
 bad solvers were run in the simulator only, not through the sign-off
 command.
+
+6 Revision 1.4
+==============
+
+6.1 Identification
+------------------
+
+Revision 1.4 takes the version of its IDCODE from the revision-tie group
+(Monsaraz-FSC Specification, section 9.1), and every sequence that reads
+the IDCODE expects 0x44D5_3001. The following table gives where it is read.
+
+==============================  =============================================  ==============================
+Sequence or check               IDCODE from                                    Run
+==============================  =============================================  ==============================
+bench runs                      the reference model                            ``tap``, ``resets``,
+                                                                               ``saturation``, ``sample``
+TAP sequence for scan           ``tests/cases/tap_scan.seq``                   ``make scan-sim``,
+                                                                               ``make scan-sim-sdf``
+TAP sequence for BIST           ``tests/cases/tap_bist.seq``                   ``make netlist-bist-sim``,
+                                                                               ``make netlist-bist-sim-sdf``
+board test sequence             the BSDL file, version 0100                    ``make board-test-sim``,
+                                                                               ``make board-test-sim-sdf``
+BSDL file                       the TAP's RTL and its revision-tie group       ``make bsdl-check``
+==============================  =============================================  ==============================
+
+In the final netlist the version comes from the tie cells of the group, so
+the runs on that netlist check the wiring of the group after layout as
+well. Their results come from the release run.
+
+6.2 Floorplan Check of the Spare Cells
+--------------------------------------
+
+The floorplan check judges the spare cells and the revision-tie group in
+the placed layout with the items of Monsaraz-FSC Floorplan, sections 6.1
+and 6.5. No bench run reaches the spare cells, because they have no RTL
+and no function, so these items and the scan runs are their only checks.
+The scan runs shift through every chain of the final netlist and so pass
+through every spare flip-flop.
+
+Each new item is seen to fail on a bad input. ``make
+floorplan-check-faults`` runs the check on three copies of the placed
+layout, each with one fault, as the following table gives.
+
+===========================================================  ==================  ==================
+Fault                                                        Item that fails     Result
+===========================================================  ==================  ==================
+a spare flip-flop's clock moved to a gated clock net         ``spare_clocks``    the release run
+an island moved into the keep-out                            ``spare_places``    the release run
+a spare input taken off its tie cell and left open           ``spare_ties``      the release run
+===========================================================  ==================  ==================
+
+The results of the check on the layout of revision 1.4 and of its fault
+runs come from the release run.
+
+6.3 Limits
+----------
+
+No run uses a spare cell in a change. The rule for a metal-only revision
+(Monsaraz-FSC Specification, section 9.7) rests on sign-off's equivalence
+checks accepting spare cells that the layout flow adds, which a probe on
+the layout of release 1.3 showed (Monsaraz-FSC Specification, section
+9.6), and not on a metal change carried through to sign-off.
