@@ -74,6 +74,16 @@ EQUIV = env TMPDIR=/tmp \
           EQ_BUDGET_S=1200 \
           $(1) bash tools/eqcheck.sh $(2)
 
+# Changed cone ends of two netlists with the state cut at every register,
+# pad and macro. The rule adds the netlists, the table and the run folder.
+ECO_COMPARE = env TMPDIR=/tmp \
+                python3 tools/eco_cones_eq.py \
+                --top $(TOP) \
+                $(addprefix --lib ,$(LIBS_SLOW)) \
+                $(addprefix --clock ,clk_core vid_clk tck) \
+                --threads $(THREADS) \
+                --budget 1200
+
 # ============================================================================
 # Simulation
 # ============================================================================
