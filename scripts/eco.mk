@@ -76,18 +76,22 @@ eco-synth: $(ECO_NETLIST)
 # Changed cones
 # ============================================================================
 
-# Every register, pad and macro input of the two netlists is compared with
-# the state cut at those cells. The ones that differ are the ECO's ends.
+# Every register, pad and macro input of the two netlists is compared by
+# the equivalence checker with the state cut at those cells. The ones that
+# differ are the ECO's ends, and their cones are taken from the new netlist.
 ECO_CONES_DIR := $(ECO_DIR)/cones
 ECO_CONES     := $(ECO_CONES_DIR)/cones.tcl
 
 $(ECO_CONES_DIR)/inputs.sum: FORCE $(ECO_NETLIST) $(NETLIST)
-	$(call stamp,$(NETLIST) $(ECO_NETLIST) scripts/eco_cones.py,$(LIBS_SLOW))
+	$(call stamp,$(NETLIST) $(ECO_NETLIST) scripts/eco_cones.py tools/eco_cones_eq.py,$(ECO_COMPARE) | $(EQ_VERSION))
 
 $(ECO_CONES): $(ECO_CONES_DIR)/inputs.sum
+	$(call logged,$(ECO_COMPARE) --old $(NETLIST) --new $(ECO_NETLIST) \
+	  --report $(ECO_CONES_DIR)/changed_ends.txt --work $(ECO_CONES_DIR)/compare,$(ECO_CONES_DIR)/compare.log)
+	cat $(ECO_CONES_DIR)/compare.log
 	$(call logged,python3 scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) \
-	  $(addprefix --lib ,$(LIBS_SLOW)) --work $(ECO_CONES_DIR) --report $(ECO_CONES_DIR)/changed.txt \
-	  --tcl $@,$(ECO_CONES_DIR)/cones.log)
+	  $(addprefix --lib ,$(LIBS_SLOW)) --changed $(ECO_CONES_DIR)/changed_ends.txt \
+	  --report $(ECO_CONES_DIR)/changed.txt --tcl $@,$(ECO_CONES_DIR)/cones.log)
 	tail -n 1 $(ECO_CONES_DIR)/cones.log
 	cat $(ECO_CONES_DIR)/changed.txt
 

@@ -4,11 +4,7 @@
 # ============================================================================
 
 import argparse
-import hashlib
-import json
-import os
 import re
-import subprocess
 import sys
 
 SEQUENTIAL = re.compile(r"\b(ff|latch|statetable)\s*\(|clock_gating_integrated_cell")
@@ -164,17 +160,12 @@ def read_netlist(path):
 
 
 # ----------------------------------------------------------------------------
-# Cut netlist
+# Cone ends
 # ----------------------------------------------------------------------------
-
-def point_name(instance, pin, bit, width):
-    label = f"{instance}/{pin}" + (f"[{width - 1 - bit}]" if width > 1 else "")
-    return label, "p_" + hashlib.sha1(label.encode()).hexdigest()[:20]
-
 
 def classify(instances, cells):
     """Splits instances into logic and the state, pad and macro cells at
-    which the cones end, and lists each end's driven and read points."""
+    which the cones end, and lists each end's driven and read nets."""
     logic, sources, sinks = [], {}, {}
     for inst in instances:
         cell = cells.get(inst["master"])
@@ -186,23 +177,26 @@ def classify(instances, cells):
         for pin, bits in inst["pins"].items():
             direction = cell["pins"].get(pin)
             for bit, net in enumerate(bits):
-                label, point = point_name(inst["name"], pin, bit, len(bits))
+                label = f"{inst['name']}/{pin}" + (f"[{len(bits) - 1 - bit}]" if len(bits) > 1 else "")
                 if direction == "output":
-                    sources[net] = (label, point)
+                    sources[net] = label
                 elif direction == "input":
-                    sinks[label] = (point, net)
+                    sinks[label] = net
     return logic, sources, sinks
 
 
 def cone_ends(ports, instances, cells):
     logic, sources, sinks = classify(instances, cells)
     for net in ports["input"]:
-        sources.setdefault(net, (net, "p_" + hashlib.sha1(net.encode()).hexdigest()[:20]))
+        sources.setdefault(net, net)
     for net in ports["output"]:
-        label = "port " + net
-        sinks.setdefault(label, ("p_" + hashlib.sha1(label.encode()).hexdigest()[:20], net))
+        sinks.setdefault("port " + net, net)
     return logic, sources, sinks
 
+
+# ----------------------------------------------------------------------------
+# Cones
+# ----------------------------------------------------------------------------
 
 def drivers_of(instances, cells):
     drivers = {}
@@ -214,81 +208,6 @@ def drivers_of(instances, cells):
                 drivers[net] = inst
     return drivers
 
-
-def signatures(sinks, sources, drivers):
-    """A structural signature of each cone end, blind to buffers, so that
-    equal cones need no proof."""
-    memo = {}
-
-    def signature(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in memo:
-                stack.pop()
-                continue
-            if current in sources:
-                memo[current] = "source " + sources[current][0]
-            elif current.startswith("1'b") or current not in drivers:
-                memo[current] = current if current.startswith("1'b") else "undriven"
-            else:
-                inst = drivers[current]
-                inputs = [(pin, bits[0]) for pin, bits in sorted(inst["pins"].items())
-                          if pin not in inst["outputs"] and bits]
-                missing = [child for pin, child in inputs if child not in memo]
-                if missing:
-                    stack.extend(missing)
-                    continue
-                if inst["master"].startswith("sg13g2_buf_"):
-                    memo[current] = memo[inputs[0][1]]
-                else:
-                    output = next(pin for pin in inst["outputs"] if current in inst["pins"][pin])
-                    text = "|".join([inst["master"], output] + [f"{pin}={memo[child]}" for pin, child in inputs])
-                    memo[current] = hashlib.sha1(text.encode()).hexdigest()
-            stack.pop()
-        return memo[net]
-
-    return {label: signature(net) for label, (point, net) in sinks.items()}
-
-
-def write_cut(path, module, labels, sources, sinks, drivers, prefix):
-    """The cones of these ends alone, with every cone end as a port."""
-    names = {}
-
-    def wire(net):
-        if net.startswith("1'b"):
-            return net
-        if net in sources:
-            return sources[net][1]
-        if net not in names:
-            names[net] = f"{prefix}{len(names)}"
-        return names[net]
-
-    seen = set()
-    lines = []
-    outputs = []
-    for label in labels:
-        point, net = sinks[label]
-        for inst in cone(net, drivers, sources, seen):
-            connections = ", ".join(f".{pin}({wire(bits[0])})" for pin, bits in inst["pins"].items() if bits)
-            lines.append(f"  {inst['master']} {prefix}cell{len(lines)} ({connections});")
-        lines.append(f"  assign {point} = {wire(net)};")
-        outputs.append(point)
-    inputs = sorted({point for label, point in sources.values()})
-    with open(path, "w", encoding="utf-8") as handle:
-        handle.write(f"module {module} (\n  " + ",\n  ".join(inputs + outputs) + "\n);\n")
-        for point in inputs:
-            handle.write(f"  input {point};\n")
-        for point in outputs:
-            handle.write(f"  output {point};\n")
-        for name in names.values():
-            handle.write(f"  wire {name};\n")
-        handle.write("\n".join(lines) + "\nendmodule\n")
-
-
-# ----------------------------------------------------------------------------
-# Cones
-# ----------------------------------------------------------------------------
 
 def cone(net, drivers, sources, seen):
     """Logic instances in the fan-in of a net, up to the cone ends."""
@@ -315,83 +234,97 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+# ----------------------------------------------------------------------------
+# Changed ends
+# ----------------------------------------------------------------------------
+
+def read_changed(path):
+    """Cone ends and new-cell counts of the equivalence checker's list of
+    changed cone ends, with the number of ends that it compared."""
+    compared = None
+    changed = None
+    rows = {}
+    with open(path, encoding="utf-8") as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        summary = re.fullmatch(r"#\s*(\d+) cone ends compared, (\d+) equal, (\d+) changed", line.strip())
+        if summary:
+            compared, equal, changed = (int(value) for value in summary.groups())
+            if equal + changed != compared:
+                raise EcoError(f"{path}:{number}: {compared} compared is not {equal} equal and {changed} changed")
+            continue
+        if not line.strip() or line.startswith("#") or re.fullmatch(r"cone end\s+new cells", line.strip()):
+            continue
+        row = re.fullmatch(r"(\S.*?)\s+(\d+)", line.strip())
+        if not row:
+            raise EcoError(f"{path}:{number}: line not understood: {line.strip()[:80]}")
+        if row.group(1) in rows:
+            raise EcoError(f"{path}:{number}: {row.group(1)} is named twice")
+        rows[row.group(1)] = int(row.group(2))
+    if compared is None:
+        raise EcoError(f"{path}: no line with the number of cone ends compared")
+    if changed != len(rows):
+        raise EcoError(f"{path}: {changed} changed cone ends counted, {len(rows)} listed")
+    return compared, rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="changed next-state cones between two netlists")
     parser.add_argument("--old", required=True, help="netlist of the frozen design")
     parser.add_argument("--new", required=True, help="netlist of the changed design")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, standard cells first")
-    parser.add_argument("--work", required=True, help="folder of the cut netlists and the proof")
+    parser.add_argument("--changed", required=True,
+                        help="the equivalence checker's list of changed cone ends")
     parser.add_argument("--report", required=True, help="table of the changed cone ends")
     parser.add_argument("--tcl", required=True, help="cones of the new netlist, as Tcl lists")
     args = parser.parse_args()
 
     try:
         cells = read_liberty(args.lib)
-        os.makedirs(args.work, exist_ok=True)
         old_ports, old_instances = read_netlist(args.old)
         new_ports, new_instances = read_netlist(args.new)
         old_logic, old_sources, old_sinks = cone_ends(old_ports, old_instances, cells)
         new_logic, new_sources, new_sinks = cone_ends(new_ports, new_instances, cells)
         only_old = sorted(set(old_sinks) - set(new_sinks))
         only_new = sorted(set(new_sinks) - set(old_sinks))
-        source_labels = lambda sources: {label for label, point in sources.values()}
-        if only_old or only_new or source_labels(old_sources) != source_labels(new_sources):
+        if only_old or only_new or set(old_sources.values()) != set(new_sources.values()):
             raise EcoError(f"the netlists differ in their cone ends: {len(only_old)} only in the old, "
                            f"{len(only_new)} only in the new; a register, pad or macro was added or removed")
 
-        # Ends whose cones are built alike are equal. The others are proved
-        # combinationally, with the state cut at the cone ends.
-        old_drivers = drivers_of(old_logic, cells)
-        new_drivers = drivers_of(new_logic, cells)
-        old_signatures = signatures(old_sinks, old_sources, old_drivers)
-        new_signatures = signatures(new_sinks, new_sources, new_drivers)
-        candidates = sorted(label for label in new_sinks if old_signatures[label] != new_signatures[label])
-        if not candidates:
-            raise NoChange(f"{len(new_sinks)} cone ends compared, every one built alike")
-        write_cut(os.path.join(args.work, "old_cut.v"), "old_cut", candidates, old_sources, old_sinks,
-                  old_drivers, "a")
-        write_cut(os.path.join(args.work, "new_cut.v"), "new_cut", candidates, new_sources, new_sinks,
-                  new_drivers, "b")
-        script = os.path.join(args.work, "proof.ys")
-        with open(script, "w", encoding="utf-8") as handle:
-            handle.write(f"read_liberty -ignore_miss_func {args.lib[0]}\n")
-            handle.write(f"read_verilog {args.work}/old_cut.v {args.work}/new_cut.v\n")
-            handle.write("hierarchy -check\nflatten\nequiv_make old_cut new_cut equiv\nhierarchy -top equiv\n")
-            handle.write("equiv_simple\nequiv_status\n")
-        log = os.path.join(args.work, "proof.log")
-        status = subprocess.run(["yosys", "-q", "-l", log, "-s", script], stdout=subprocess.DEVNULL,
-                                stderr=subprocess.STDOUT).returncode
-        with open(log, encoding="utf-8") as handle:
-            text = handle.read()
-        if status != 0:
-            raise EcoError(f"the proof stopped, see {log}")
-        summary = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and "
-                            r"(\d+) are unproven", text)
-        if not summary:
-            raise EcoError(f"no proof summary in {log}")
-        total, proven, unproven = (int(value) for value in summary.groups())
-        if total != len(candidates):
-            raise EcoError(f"{total} compared points for {len(candidates)} cone ends, see {log}")
-        point_of = {new_sinks[label][0]: label for label in candidates}
-        changed = sorted(point_of[point] for point in re.findall(r"Unproven \$equiv \S+ \\?(p_\w+)_gold", text))
-        if len(changed) != unproven:
-            raise EcoError(f"{unproven} unproven points but {len(changed)} named, see {log}")
+        # Changed ends
         total = len(new_sinks)
-        proven = total - unproven
+        compared, listed = read_changed(args.changed)
+        if compared != total:
+            raise EcoError(f"{args.changed} compared {compared} cone ends, the netlists have {total}")
+        for label in sorted(listed):
+            if label not in old_sinks:
+                raise EcoError(f"{args.changed} names {label}, which is not a cone end of {args.old}")
+            if label not in new_sinks:
+                raise EcoError(f"{args.changed} names {label}, which is not a cone end of {args.new}")
+        outputs = {"port " + net for net in new_ports["output"]}
+        ports = sorted(label for label in listed if label in outputs)
+        if ports:
+            raise EcoError(f"{args.changed} names {ports[0]} as changed, and the ECO stage does not "
+                           f"handle a changed output port")
+        changed = sorted(listed)
         if not changed:
             raise NoChange(f"{total} cone ends compared, every one equal")
 
         # The cones of the changed ends in the new netlist
+        new_drivers = drivers_of(new_logic, cells)
         seen = set()
         cones = []
         for label in changed:
-            point, net = new_sinks[label]
+            net = new_sinks[label]
             found = cone(net, new_drivers, new_sources, seen)
+            if len(found) != listed[label]:
+                raise EcoError(f"{label}: {len(found)} cells in its cone, {listed[label]} in {args.changed}; "
+                               f"the list was written for other netlists")
             cones.append((label, net, found))
 
         with open(args.report, "w", encoding="utf-8") as handle:
-            handle.write(f"# generated by scripts/eco_cones.py from {args.old} and {args.new}\n")
-            handle.write(f"# {total} cone ends compared, {proven} equal, {unproven} changed\n")
+            handle.write(f"# generated by scripts/eco_cones.py from {args.old}, {args.new} and {args.changed}\n")
+            handle.write(f"# {total} cone ends compared, {total - len(changed)} equal, {len(changed)} changed\n")
             handle.write(f"{'cone end':60s} {'new cells':>9s}\n")
             for label, net, found in cones:
                 handle.write(f"{label:60s} {len(found):9d}\n")
@@ -413,14 +346,14 @@ def main():
                     if bits} | {net for label, net, found in cones}
             for net in sorted(used):
                 if net in new_sources:
-                    label = new_sources[net][0]
+                    label = new_sources[net]
                     if "/" in label:
                         instance, pin = label.rsplit("/", 1)
                     else:
                         instance, pin = "", label
                     handle.write(f"  {{{tcl_word(net)} {tcl_word(instance) if instance else '{}'} {tcl_word(pin)}}}\n")
             handle.write("}\n")
-        print(f"eco_cones: {total} cone ends compared, {proven} equal, {unproven} changed, "
+        print(f"eco_cones: {total} cone ends compared, {total - len(changed)} equal, {len(changed)} changed, "
               f"{sum(len(found) for label, net, found in cones)} cells in their cones")
     except NoChange as message:
         print(f"eco_cones: {message}, so there is no change to make", file=sys.stderr)
