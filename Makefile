@@ -291,6 +291,14 @@ floorplan-check: $(FLOORPLAN_DEF)
 	$(call logged,$(LAYOUT_ENV) CHECK_DEF=$(FLOORPLAN_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl,$(LAYOUT_DIR)/logs/check_floorplan.log)
 	tail -n 5 $(LAYOUT_DIR)/logs/check_floorplan.log
 
+# The spare-cell items on three faults, each of which must fail its item
+-include scripts/floorplan_faults.mk
+
+# The final layout, with the faults, for the own checks of a sign-off
+.PHONY: floorplan-check-final
+floorplan-check-final: $(LAYOUT_DIR)/5_final.def
+	$(MAKE) --no-print-directory floorplan-check floorplan-check-faults FLOORPLAN_DEF=$<
+
 .PHONY: front
 front:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/front
@@ -360,7 +368,7 @@ signoff:
 # The project's own checks of what the sign-off command does not measure.
 # The clock and hold-buffer checks read the sign-off run's parasitics.
 .PHONY: own-checks check-clocks check-hold
-OWN_CHECKS ?= equivalence floorplan-check check-clocks check-hold scan-sim xprop-sim netlist-bist-sim \
+OWN_CHECKS ?= equivalence floorplan-check-final check-clocks check-hold scan-sim xprop-sim netlist-bist-sim \
               scan-sim-sdf netlist-bist-sim-sdf board-test-sim board-test-sim-sdf check-views
 own-checks:
 	status=0; \

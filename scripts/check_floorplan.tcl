@@ -6,7 +6,10 @@
 # CHECK_DEF (default $LAYOUT_DIR/2_place.def) and CHECK_CHAINS (default
 # $LAYOUT_DIR/scan_chains.txt) name the files judged. CHECK_FINAL_DEF
 # (default $LAYOUT_DIR/5_final.def) names the final layout, whose
-# utilization is reported when it exists.
+# utilization is reported when it exists. CHECK_ISLANDS (default
+# $LAYOUT_DIR/spare_islands.txt) is the placement's list of spare-cell
+# islands, and CHECK_VERSION (default 4) the version that the revision-tie
+# group must wire.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] check_verdicts.tcl]
@@ -862,6 +865,7 @@ proc reaches_pad {net pad depth} {
 
 set traced_bad {}
 set end_bad {}
+set chained [dict create]
 for {set i 0} {$i < $::plan(scan_chains)} {incr i} {
   if {![dict exists $pads pad_vid_data_$i] || ![dict exists $pads pad_bp_data_$i]} {
     lappend traced_bad "chain $i: scan pads missing"
@@ -884,6 +888,7 @@ for {set i 0} {$i < $::plan(scan_chains)} {incr i} {
     if {$kind eq "flop"} {
       incr flops
       set last $inst
+      dict set chained $inst $i
     }
     set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL"} {
@@ -935,5 +940,541 @@ proc routed_nets_above {file_name} {
 set high [routed_nets_above $def_file]
 verdict signal_layers [expr {$::plan(signal_layers) eq "Metal1-Metal5" && [llength $high] == 0}] \
   "settings $::plan(signal_layers), [llength $high] signal nets above Metal5"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set absent {}
+foreach key {spare_mix spare_rows spare_ties spare_bound spare_reach spare_edge revision_group revision_cells} {
+  if {![info exists ::plan($key)]} {
+    lappend absent $key
+  }
+}
+if {[llength $absent] > 0} {
+  foreach item {spare_islands spare_mix spare_bound spare_clear spare_ties spare_chains spare_clocks revision_group} {
+    verdict $item 0 "settings lack [join $absent {, }]"
+  }
+  finish
+}
+
+proc spare_kind {cell} {
+  return [lindex [split $cell _] 0]
+}
+
+proc net_drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  return $drivers
+}
+
+proc output_loads {inst} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach term [[$iterm getNet] getITerms] {
+      incr loads [$term isInputSignal]
+    }
+    incr loads [llength [[$iterm getNet] getBTerms]]
+  }
+  return $loads
+}
+
+proc problem_text {problems} {
+  if {[llength $problems] == 0} {
+    return ""
+  }
+  set text ": [join [lrange $problems 0 4] {, }]"
+  if {[llength $problems] > 5} {
+    append text " and [expr {[llength $problems] - 5}] more"
+  }
+  return $text
+}
+
+# Wanted cells of an island, name to master
+set spare_master [dict create tielo sg13g2_tielo tiehi sg13g2_tiehi]
+foreach {kind cell count} $::plan(spare_mix) {
+  dict set spare_master $kind $cell
+}
+set spare_wanted [dict create]
+foreach cell [concat {*}$::plan(spare_rows)] {
+  set kind [spare_kind $cell]
+  dict set spare_wanted $cell [expr {[dict exists $spare_master $kind] ? [dict get $spare_master $kind] : "none"}]
+}
+
+# Islands in the layout, index to cell name to instance
+set islands [dict create]
+foreach inst [[block] getInsts] {
+  if {[regexp {^spare_(\d+)_(.+)$} [plain [$inst getName]] whole index cell]} {
+    dict set islands $index $cell $inst
+  }
+}
+
+# Island centres, the middle of the box around the island's cells
+set centres [dict create]
+dict for {index cells} $islands {
+  set boxes [lmap inst [dict values $cells] {box_um [$inst getBBox]}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  dict set centres $index [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+# Islands as the placement listed them: index to {x y clock how}
+set island_file [env_or CHECK_ISLANDS $::layout_dir/spare_islands.txt]
+set listed [dict create]
+set problems {}
+set lines 0
+if {[file exists $island_file]} {
+  set stream [open $island_file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    incr lines
+    if {[regexp {^\s*(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+(core|pixel)\s+(\S+)\s*$} $line whole index x y clock how]} {
+      dict set listed $index [list $x $y $clock $how]
+    } else {
+      lappend problems "unread line \"[string trim $line]\""
+    }
+  }
+  close $stream
+}
+
+# Island count and list
+set island_count [dict size $islands]
+if {[file exists $island_file]} {
+  set ways [dict create]
+  dict for {index entry} $listed {
+    lassign $entry x y clock how
+    dict incr ways $how
+    if {![dict exists $centres $index]} {
+      lappend problems "island $index listed but absent"
+      continue
+    }
+    lassign [dict get $centres $index] cx cy
+    if {abs($cx - $x) > 0.01 || abs($cy - $y) > 0.01} {
+      lappend problems [format "island %d at (%.2f, %.2f), listed at (%.2f, %.2f)" $index $cx $cy $x $y]
+    }
+  }
+  foreach index [dict keys $islands] {
+    if {![dict exists $listed $index]} {
+      lappend problems "island $index not listed"
+    }
+  }
+  set ways_text [join [lmap {how count} $ways {string cat $count " " $how}] {, }]
+  verdict spare_islands [expr {$island_count > 0 && $island_count == $lines && [llength $problems] == 0}] \
+    [format "%d islands in the layout, %d lines in %s (%s), centres as listed%s" \
+    $island_count $lines [file tail $island_file] $ways_text [problem_text $problems]]
+} else {
+  verdict spare_islands 0 "$island_count islands in the layout, no island list at $island_file"
+}
+
+# Mix of each island
+set problems {}
+set kinds [dict create]
+foreach {kind cell count} $::plan(spare_mix) {
+  set rows_count [llength [lsearch -all [lmap name [dict keys $spare_wanted] {spare_kind $name}] $kind]]
+  if {$rows_count != $count} {
+    lappend problems "settings: the rows hold $rows_count $kind, the mix $count"
+  }
+  dict set kinds $kind 0
+}
+dict set kinds tielo 0
+dict set kinds tiehi 0
+dict for {index cells} $islands {
+  dict for {cell master} $spare_wanted {
+    if {![dict exists $cells $cell]} {
+      lappend problems "spare_${index}_$cell missing"
+    } elseif {[[[dict get $cells $cell] getMaster] getName] ne $master} {
+      lappend problems "spare_${index}_$cell is [[[dict get $cells $cell] getMaster] getName], not $master"
+    } else {
+      dict incr kinds [spare_kind $cell]
+    }
+  }
+  foreach cell [dict keys $cells] {
+    if {![dict exists $spare_wanted $cell]} {
+      lappend problems "spare_${index}_$cell not in the mix"
+    }
+  }
+}
+set kinds_text [join [lmap {kind count} $kinds {string cat $kind " " $count " " [dict get $spare_master $kind]}] {, }]
+verdict spare_mix [expr {$island_count > 0 && [llength $problems] == 0}] \
+  [format "%d islands of %d cells: %s%s" $island_count [dict size $spare_wanted] $kinds_text [problem_text $problems]]
+
+# Distance from every standard cell to the nearest island
+set centre_list [dict values $centres]
+set centre_index [dict keys $centres]
+set worst -1.0
+set worst_at {}
+set fewest -1
+set fewest_at {}
+set cell_count 0
+set beyond 0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {![is_standard_cell $master] || ![$inst isPlaced] || [regexp {^spare_\d+_} [plain [$inst getName]]]} {
+    continue
+  }
+  incr cell_count
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  set nearest 1e9
+  set nearest_index -1
+  set within 0
+  foreach centre $centre_list index $centre_index {
+    lassign $centre cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set nearest_index $index
+    }
+    if {$distance <= $::plan(spare_reach)} {
+      incr within
+    }
+  }
+  if {$nearest > $::plan(spare_bound) + $::tolerance} {
+    incr beyond
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_at [list [plain [$inst getName]] [expr {$x - $core_x0}] [expr {$y - $core_y0}] $nearest_index]
+  }
+  if {$fewest < 0 || $within < $fewest} {
+    set fewest $within
+    set fewest_at [list [plain [$inst getName]] [expr {$x - $core_x0}] [expr {$y - $core_y0}]]
+  }
+}
+if {$island_count > 0 && $cell_count > 0} {
+  verdict spare_bound [expr {$worst <= $::plan(spare_bound) + $::tolerance}] \
+    [format "furthest of %d cells %.1f um from island %d (%s at core (%.1f, %.1f)), %d cells beyond the bound of %.1f um" \
+    $cell_count $worst [lindex $worst_at 3] {*}[lrange $worst_at 0 2] $beyond $::plan(spare_bound)]
+  note spare_reach [format "every cell has at least %d islands within %.0f um (fewest at %s, core (%.1f, %.1f))" \
+    $fewest $::plan(spare_reach) {*}$fewest_at]
+} else {
+  verdict spare_bound 0 "$island_count islands and $cell_count standard cells, no distance"
+}
+
+# Forbidden regions: keep-out, column gap and each macro with its halo. The
+# halo is the pin-edge width on an edge that holds signal pins.
+set regions [list keep-out [list $kx0 $ky0 $kx1 $ky1] "column gap" \
+  [list [expr {$core_x0 + $gx0}] [expr {$core_y0 + $gy0}] [expr {$core_x0 + $gx1}] [expr {$core_y0 + $gy1}]]]
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set pin_edges {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
+    foreach edge {west south east north} near [list [expr {$px0 - $x0}] [expr {$py0 - $y0}] [expr {$x1 - $px1}] [expr {$y1 - $py1}]] {
+      if {$near < 1.0 && $edge ni $pin_edges} {
+        lappend pin_edges $edge
+      }
+    }
+  }
+  set halo [dict create]
+  foreach edge {west south east north} {
+    dict set halo $edge [expr {$edge in $pin_edges ? $::plan(halo_pin_edge) : $::plan(halo_other)}]
+  }
+  lappend regions "halo of [plain [$inst getName]]" [list [expr {$x0 - [dict get $halo west]}] \
+    [expr {$y0 - [dict get $halo south]}] [expr {$x1 + [dict get $halo east]}] [expr {$y1 + [dict get $halo north]}]]
+}
+
+# Every spare cell against the regions and the core edge margin
+lassign [box_um [[block] getCoreArea]] ex0 ey0 ex1 ey1
+set problems {}
+set closest [dict create keep-out 1e9 "column gap" 1e9 halo 1e9 edge 1e9]
+set spare_cells 0
+dict for {index cells} $islands {
+  dict for {cell inst} $cells {
+    incr spare_cells
+    set box [box_um [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
+    foreach {name region} $regions {
+      lassign $region rx0 ry0 rx1 ry1
+      set apart [expr {max($rx0 - $x1, $x0 - $rx1, $ry0 - $y1, $y0 - $ry1)}]
+      set group [expr {[string match halo* $name] ? "halo" : $name}]
+      dict set closest $group [expr {min([dict get $closest $group], $apart)}]
+      if {[box_overlap $box $region] > 0.0} {
+        lappend problems "spare_${index}_$cell in the $name"
+      }
+    }
+    set margin [expr {min($x0 - $ex0, $y0 - $ey0, $ex1 - $x1, $ey1 - $y1)}]
+    dict set closest edge [expr {min([dict get $closest edge], $margin)}]
+    if {$margin < $::plan(spare_edge) - $::tolerance} {
+      lappend problems [format "spare_%s_%s %.2f um from the core edge" $index $cell $margin]
+    }
+  }
+}
+if {$spare_cells == 0} {
+  verdict spare_clear 0 "no spare cells"
+} else {
+  verdict spare_clear [expr {[llength $problems] == 0}] \
+    [format "%d spare cells, closest %.2f um to the keep-out, %.2f um to a macro halo, %.2f um to the column gap, %.2f um from the core edge (margin %.1f um)%s" \
+    $spare_cells [dict get $closest keep-out] [dict get $closest halo] [dict get $closest "column gap"] \
+    [dict get $closest edge] $::plan(spare_edge) [problem_text $problems]]
+}
+
+# Ties: every input but the flip-flops' clock and scan pins on a tie of its
+# own island, of the settings' polarity
+set polarity [dict create]
+foreach {cell pins} $::plan(spare_ties) {
+  foreach {pin tie} $pins {
+    dict set polarity $cell $pin [lindex [split $tie _] 0]
+  }
+}
+set tie_fanout 8
+set problems {}
+set inputs 0
+set by_polarity [dict create lo 0 hi 0]
+set largest 0
+dict for {index cells} $islands {
+  dict for {cell inst} $cells {
+    set kind [spare_kind $cell]
+    if {$kind in {tielo tiehi}} {
+      set loads [output_loads $inst]
+      set largest [expr {max($largest, $loads)}]
+      if {$loads > $tie_fanout} {
+        lappend problems "spare_${index}_$cell drives $loads pins"
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$kind eq "ff" && $pin in {CLK SCD SCE}} {
+        continue
+      }
+      incr inputs
+      set where "spare_${index}_$cell $pin"
+      if {![dict exists $polarity $cell $pin]} {
+        lappend problems "$where has no tie in the settings"
+        continue
+      }
+      set want [dict get $polarity $cell $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend problems "$where open"
+        continue
+      }
+      set drivers [lmap term [net_drivers $net] {plain [[$term getInst] getName]}]
+      set driver [lindex $drivers 0]
+      if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0 || ![regexp "^spare_${index}_tie${want}_\\d+\$" $driver]} {
+        lappend problems "$where on [plain [$net getName]], driven by [expr {[llength $drivers] ? $drivers : "nothing"}], not a tie$want of island $index"
+        continue
+      }
+      dict incr by_polarity $want
+    }
+  }
+}
+verdict spare_ties [expr {$inputs > 0 && [llength $problems] == 0}] \
+  [format "%d inputs tied within their islands (%d low, %d high), at most %d pins on a tie net (limit %d)%s" \
+  $inputs [dict get $by_polarity lo] [dict get $by_polarity hi] $largest $tie_fanout [problem_text $problems]]
+
+# Spare flip-flops on the traced chains
+set flops {}
+dict for {index cells} $islands {
+  dict for {cell inst} $cells {
+    if {[spare_kind $cell] eq "ff"} {
+      lappend flops $index $cell $inst
+    }
+  }
+}
+set problems {}
+set per_chain [dict create]
+foreach {index cell inst} $flops {
+  if {[dict exists $chained $inst]} {
+    dict incr per_chain [dict get $chained $inst]
+  } else {
+    lappend problems "spare_${index}_$cell"
+  }
+}
+set chain_text {}
+for {set chain 0} {$chain < $::plan(scan_chains)} {incr chain} {
+  lappend chain_text [expr {[dict exists $per_chain $chain] ? [dict get $per_chain $chain] : 0}]
+}
+verdict spare_chains [expr {[llength $flops] > 0 && [llength $problems] == 0}] \
+  [format "%d of %d spare flip-flops reached by the chain trace (per chain %s)%s" \
+  [expr {[llength $flops] / 3 - [llength $problems]}] [expr {[llength $flops] / 3}] $chain_text \
+  [expr {[llength $problems] ? ", not reached: [join [lrange $problems 0 4] {, }]" : ""}]]
+
+# Clock of each spare flip-flop, traced back from its CLK pin to a pad
+# through buffers, inverters and delay cells only. Returns {pad stages
+# inverted}, or {{} reason} where something else is met.
+proc clock_origin {net} {
+  set stages 0
+  set inverted 0
+  while {$stages < 64} {
+    if {$net eq "NULL"} {
+      return [list {} "an open pin"]
+    }
+    set drivers [net_drivers $net]
+    if {[llength $drivers] != 1} {
+      return [list {} "[llength $drivers] drivers on [plain [$net getName]]"]
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isPad]} {
+      return [list [pad_key [$inst getName]] $stages $inverted]
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master]} {
+      return [list {} "$master [plain [$inst getName]]"]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [list {} "[llength $inputs] inputs on [plain [$inst getName]]"]
+    }
+    incr stages
+    set inverted [expr {$inverted ^ [string match sg13g2_inv* $master]}]
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [list {} "more than 64 cells"]
+}
+
+set domain_pad [dict create core pad_clk_core pixel pad_vid_clk]
+set problems {}
+set from [dict create pad_clk_core 0 pad_vid_clk 0]
+set deepest 0
+set inverted_count 0
+foreach {index cell inst} $flops {
+  lassign [clock_origin [[$inst findITerm CLK] getNet]] pad stages inverted
+  if {$pad eq {}} {
+    lappend problems "spare_${index}_$cell reaches $stages"
+    continue
+  }
+  if {![dict exists $from $pad]} {
+    lappend problems "spare_${index}_$cell reaches $pad"
+    continue
+  }
+  dict incr from $pad
+  set deepest [expr {max($deepest, $stages)}]
+  incr inverted_count $inverted
+  if {[dict exists $listed $index] && [dict get $domain_pad [lindex [dict get $listed $index] 2]] ne $pad} {
+    lappend problems "spare_${index}_$cell on $pad, listed [lindex [dict get $listed $index] 2]"
+  }
+}
+verdict spare_clocks [expr {[llength $flops] > 0 && [llength $problems] == 0}] \
+  [format "%d spare flip-flops, %d from pad_clk_core and %d from pad_vid_clk, through at most %d buffers, inverters or delay cells, %d inverted%s" \
+  [expr {[llength $flops] / 3}] [dict get $from pad_clk_core] [dict get $from pad_vid_clk] $deepest \
+  $inverted_count [problem_text $problems]]
+
+# Revision-tie group: pairs of tie-high and tie-low per version bit in one
+# row, each pair abutting, with the loads on exactly one cell of a pair
+set expected_version [env_or CHECK_VERSION 4]
+set group [dict create]
+set tap_x 0.0
+set tap_y 0.0
+set tap_count 0
+foreach inst [[block] getInsts] {
+  set name [plain [$inst getName]]
+  if {[string first $::plan(revision_group)/ $name] == 0} {
+    set cell [string range $name [string length $::plan(revision_group)/] end]
+    if {$cell in $::plan(revision_cells)} {
+      dict set group $cell $inst
+    }
+  } elseif {[string first [file dirname $::plan(revision_group)]/ $name] == 0} {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set tap_x [expr {$tap_x + ($x0 + $x1) / 2.0}]
+    set tap_y [expr {$tap_y + ($y0 + $y1) / 2.0}]
+    incr tap_count
+  }
+}
+set problems {}
+foreach cell $::plan(revision_cells) {
+  if {![dict exists $group $cell]} {
+    lappend problems "$cell missing"
+  }
+}
+set version 0
+set wired {}
+set pairs [dict create]
+set place "found"
+if {[llength $problems] == 0} {
+  set row_y {}
+  set order {}
+  foreach cell $::plan(revision_cells) {
+    set inst [dict get $group $cell]
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    lappend row_y $y0
+    lappend order [list $x0 $cell [[$inst getMaster] getName]]
+    if {![regexp {^u_bit(\d+)_(hi|lo)$} $cell whole bit side]} {
+      lappend problems "$cell not named by bit"
+      continue
+    }
+    set loads [output_loads $inst]
+    if {[[$inst getMaster] getName] ne "sg13g2_tie$side"} {
+      lappend problems "$cell is [[$inst getMaster] getName]"
+    }
+    dict set pairs $bit $side [list $x0 $x1 $loads]
+  }
+  if {[llength [lsort -unique $row_y]] != 1} {
+    lappend problems "cells in [llength [lsort -unique $row_y]] rows"
+  }
+  set order [lsort -real -index 0 $order]
+  set masters [lmap item $order {lindex $item 2}]
+  set x0 [lindex $order 0 0]
+  set y0 [tcl::mathfunc::min {*}$row_y]
+  if {$tap_count > 0} {
+    set place [format "at core (%.2f, %.2f), %.1f um from the TAP's centre" [expr {$x0 - $core_x0}] \
+      [expr {$y0 - $core_y0}] [expr {abs($x0 - $tap_x / $tap_count) + abs($y0 - $tap_y / $tap_count)}]]
+  } else {
+    set place [format "at core (%.2f, %.2f), no TAP cell found" [expr {$x0 - $core_x0}] [expr {$y0 - $core_y0}]]
+  }
+  foreach this [lrange $masters 0 end-1] next [lrange $masters 1 end] {
+    if {$this eq $next} {
+      lappend problems "not alternating: [join $masters { }]"
+      break
+    }
+  }
+  foreach bit [lsort -integer -decreasing [dict keys $pairs]] {
+    if {![dict exists $pairs $bit hi] || ![dict exists $pairs $bit lo]} {
+      lappend problems "bit $bit without a pair"
+      continue
+    }
+    lassign [dict get $pairs $bit hi] hx0 hx1 high_loads
+    lassign [dict get $pairs $bit lo] lx0 lx1 low_loads
+    if {abs($hx1 - $lx0) > $::tolerance && abs($lx1 - $hx0) > $::tolerance} {
+      lappend problems "bit $bit pair apart"
+    }
+    if {($high_loads > 0) == ($low_loads > 0)} {
+      lappend problems "bit $bit with loads on [expr {$high_loads > 0 ? "both" : "neither"}]"
+      append wired ?
+      continue
+    }
+    append wired [expr {$high_loads > 0 ? 1 : 0}]
+    set version [expr {$version | (($high_loads > 0) << $bit)}]
+  }
+}
+if {[catch {expr {int($expected_version)}} expected]} {
+  lappend problems "CHECK_VERSION $expected_version is not a number"
+  set expected_text $expected_version
+} else {
+  set expected_text [format 0x%X $expected]
+  if {$version != $expected || [string length $wired] == 0 || [string first ? $wired] >= 0} {
+    lappend problems "version differs"
+  }
+}
+verdict revision_group [expr {[llength $problems] == 0}] \
+  [format "%d of %d cells %s, version 0x%X (%s) wired, expected %s%s" [dict size $group] \
+  [llength $::plan(revision_cells)] $place $version $wired $expected_text [problem_text $problems]]
 
 finish
