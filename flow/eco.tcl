@@ -103,6 +103,10 @@ read_constraints
 set_layers
 set_flow_dont_use
 hold_board_pads
+
+# Repair options that the router adds to OpenROAD's own, set by the hook
+set setup_repair_options {}
+set hold_repair_options {}
 source_hook eco
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -309,8 +313,8 @@ while {[misses] && $round < $eco_rounds && [miss_state] ne $last_state} {
 
   repair_design
   set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
-  repair_timing -setup -setup_margin 0.0 -skip_cell_moves
-  repair_timing -hold -hold_margin 0.03 -skip_cell_moves
+  repair_timing -setup -setup_margin 0.0 {*}$setup_repair_options
+  repair_timing -hold -hold_margin 0.03 {*}$hold_repair_options
   unset_clock_uncertainty -hold $macro_clock_pins
 
   # Only new and resized cells may move in legalization

@@ -167,14 +167,16 @@ set ::plan(scan_sync_names) {u_sync stage1}
 # Islands on a staggered grid: rows of islands every pitch, each row shifted
 # by half a pitch against the one before. On that grid no point of the open
 # core lies more than 112.5 um (routed, x plus y) from an island, and every
-# point has at least three islands, 42 spare cells, within 200 um, the reach
-# of an ECO wire at the slow corner. A grid point with no room within a
+# point away from macros and the core edge has at least three islands, 42
+# spare cells, within 200 um, the reach of an ECO wire at the slow corner. A grid point with no room within a
 # quarter pitch is dropped, and a standard cell that is then further than
-# the bound from every island gets an island near it.
+# the bound, less a margin for legalization and repair, from every island
+# gets an island near it.
 set ::plan(spare_pitch)  150.0
 set ::plan(spare_reach)  200.0
 set ::plan(spare_bound)  150.0
 set ::plan(spare_edge)    20.0
+set ::plan(spare_margin)  10.0
 
 # The mix of each island: name, cell, count. Two rows: the flip-flops and
 # a tie of each polarity in the first, the gates and the second pair of ties

@@ -157,6 +157,16 @@ proc spare_rows_width {rows} {
 }
 
 # ----------------------------------------------------------------------------
+# Boundary-scan cells
+# ----------------------------------------------------------------------------
+
+# The boundary-scan cells go to their pads now, as they will after the
+# timing-driven placement, so that the bound below counts them where they
+# end rather than where the first placement left them
+source $::flow_dir/bsr_place.tcl
+bsr_place
+
+# ----------------------------------------------------------------------------
 # Clock domains
 # ----------------------------------------------------------------------------
 
@@ -232,9 +242,9 @@ foreach inst [[block] getInsts] {
   if {[string first u_core/u_tap/ $name] != 0 || [string first $::plan(revision_group)/ $name] == 0} {
     continue
   }
-  lassign [$inst getLocation] x y
-  incr tap_x $x
-  incr tap_y $y
+  set box [$inst getBBox]
+  incr tap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr tap_y [expr {([$box yMin] + [$box yMax]) / 2}]
   incr tap_count
 }
 if {$tap_count == 0} {
@@ -314,7 +324,7 @@ proc build_island {x y why} {
   set tie_nets [dict create]
   foreach tie {lo_0 lo_1 hi_0 hi_1} {
     set inst [dict get $insts tie$tie]
-    set net [odb::dbNet_create [block] ${prefix}_tie$tie]
+    set net [odb::dbNet_create [block] ${prefix}_tied_$tie]
     [$inst findITerm [expr {[string match lo* $tie] ? "L_LO" : "L_HI"}]] connect $net
     dict set tie_nets $tie $net
   }
@@ -403,7 +413,9 @@ proc spare_furthest {} {
   return [list $worst $worst_at]
 }
 
-set bound [dbu $::plan(spare_bound)]
+# Cells still move a little in legalization, and repair adds buffers, so
+# the islands are added against a bound that keeps a margin
+set bound [dbu [expr {$::plan(spare_bound) - $::plan(spare_margin)}]]
 set added 0
 while 1 {
   lassign [spare_furthest] worst worst_at
@@ -412,7 +424,7 @@ while 1 {
   }
   lassign $worst_at x y name
   set place [spare_find $x $y $::island_widths $bound]
-  if {$place eq {} || $added >= 40} {
+  if {$place eq {} || $added >= 60} {
     error [format "spares: %s at (%.1f, %.1f) lies %.1f um from the nearest island, and no island could be added" \
       $name [um $x] [um $y] [um $worst]]
   }
@@ -423,7 +435,7 @@ while 1 {
   incr added
 }
 puts [format "spares: %d islands added for cells beyond %.0f um; the furthest cell now lies %.1f um from an island" \
-  $added $::plan(spare_bound) [um $worst]]
+  $added [um $bound] [um $worst]]
 
 # ----------------------------------------------------------------------------
 # Record
