@@ -239,6 +239,9 @@ pictures: $(LAYOUT_DIR)/5_final.def
 	  STRAP_VDD_PNG=$(STRAP_PICTURE)_vdd_n.png STRAP_VSS_PNG=$(STRAP_PICTURE)_vss_n.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
+# Picture of the spare-cell islands for the run record
+-include scripts/island_picture.mk
+
 # Pad list of the integration notes, from the final layout
 REVISION ?= 1.4
 .PHONY: pad-list
