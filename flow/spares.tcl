@@ -446,8 +446,8 @@ foreach row $::plan(spare_rows) {
   incr per_island [llength $row]
 }
 set record [open $::layout_dir/spare_islands.txt w]
-puts $record "# spare-cell islands written by flow/spares.tcl: INDEX X Y (um, centre) CLOCK PLACE"
-puts $record [format "# pitch %.1f um staggered, %d islands of %d cells, bound %.1f um, furthest cell %.1f um" \
+puts $record "# spare-cell islands written by flow/spares.tcl: INDEX X Y (centre, um from the die origin) CLOCK PLACE"
+puts $record [format "# pitch %.1f um staggered, %d islands of %d cells, bound %.1f um, furthest cell at the spare stage %.1f um" \
   $::plan(spare_pitch) [llength $::islands] $per_island $::plan(spare_bound) [um $worst]]
 foreach island $::islands {
   lassign $island index x y domain why
