@@ -169,14 +169,16 @@ set ::plan(scan_sync_names) {u_sync stage1}
 # core lies more than 112.5 um (routed, x plus y) from an island, and every
 # point away from macros and the core edge has at least three islands, 42
 # spare cells, within 200 um, the reach of an ECO wire at the slow corner. A grid point with no room within a
-# quarter pitch is dropped, and a standard cell that is then further than
-# the bound, less a margin for legalization and repair, from every island
-# gets an island near it.
+# quarter pitch is dropped. Then every standard cell, and every point along
+# the rows at the sample step, that is further than the bound from every
+# island, less a margin for the sample step and for cells that later stages
+# move or add, gets an island near it.
 set ::plan(spare_pitch)  150.0
 set ::plan(spare_reach)  200.0
 set ::plan(spare_bound)  150.0
 set ::plan(spare_edge)    20.0
 set ::plan(spare_margin)  10.0
+set ::plan(spare_sample)  20.0
 
 # The mix of each island: name, cell, count. Two rows: the flip-flops and
 # a tie of each polarity in the first, the gates and the second pair of ties

@@ -384,37 +384,68 @@ for {set j 0} {$cy0 + $half + $j * $pitch < $cy1} {incr j} {
 }
 puts "spares: [llength $::islands] islands on the grid, $moved of them moved, $dropped grid points without room"
 
-# Standard cells further than the bound from every island get an island
-# near them, the furthest first
+# Every place where a standard cell can stand is measured: the cells as
+# placed, and points along every row at the sample step, so that cells that
+# later stages move or add are counted too. A point further than the bound,
+# less the margin, from every island gets an island near it, the furthest
+# first.
+set step [dbu $::plan(spare_sample)]
+set ::spare_points {}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isPad] || [$master isBlock] || [$master isCover] || [$master isFiller]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend ::spare_points [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
+}
+set cells [llength $::spare_points]
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+    lappend ::spare_points [list $x $y "row [$row getName]"]
+  }
+}
+set ::spare_nearest {}
+foreach point $::spare_points {
+  lassign $point x y
+  set nearest -1
+  foreach island $::islands {
+    lassign $island index ix iy
+    set d [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$nearest < 0 || $d < $nearest} {
+      set nearest $d
+    }
+  }
+  lappend ::spare_nearest $nearest
+}
+puts "spares: $cells cells and [expr {[llength $::spare_points] - $cells}] row points measured"
+
 proc spare_furthest {} {
   set worst 0
   set worst_at {}
-  foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isPad] || [$master isBlock] || [$master isCover] || [$master isFiller]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest -1
-    foreach island $::islands {
-      lassign $island index ix iy
-      set d [expr {abs($ix - $x) + abs($iy - $y)}]
-      if {$nearest < 0 || $d < $nearest} {
-        set nearest $d
-      }
-    }
+  foreach point $::spare_points nearest $::spare_nearest {
     if {$nearest > $worst} {
       set worst $nearest
-      set worst_at [list $x $y [$inst getName]]
+      set worst_at $point
     }
   }
   return [list $worst $worst_at]
 }
 
-# Cells still move a little in legalization, and repair adds buffers, so
-# the islands are added against a bound that keeps a margin
+proc spare_update {} {
+  lassign [lindex $::islands end] index ix iy
+  set updated {}
+  foreach point $::spare_points nearest $::spare_nearest {
+    lassign $point x y
+    set d [expr {abs($ix - $x) + abs($iy - $y)}]
+    lappend updated [expr {$d < $nearest ? $d : $nearest}]
+  }
+  set ::spare_nearest $updated
+}
+
 set bound [dbu [expr {$::plan(spare_bound) - $::plan(spare_margin)}]]
 set added 0
 while 1 {
@@ -424,17 +455,21 @@ while 1 {
   }
   lassign $worst_at x y name
   set place [spare_find $x $y $::island_widths $bound]
-  if {$place eq {} || $added >= 60} {
-    error [format "spares: %s at (%.1f, %.1f) lies %.1f um from the nearest island, and no island could be added" \
-      $name [um $x] [um $y] [um $worst]]
+  if {$place eq {}} {
+    error [format "spares: %s at (%.1f, %.1f) lies %.1f um from the nearest island, and no room for one lies within %.1f um" \
+      $name [um $x] [um $y] [um $worst] [um $bound]]
+  }
+  if {$added >= 80} {
+    error "spares: $added islands added, and $name still lies [um $worst] um from the nearest"
   }
   lassign $place ix iy distance
   build_island $ix $iy added
+  spare_update
   puts [format "spares: island added %.1f um from %s at (%.1f, %.1f), which lay %.1f um from the nearest" \
     [um $distance] $name [um $x] [um $y] [um $worst]]
   incr added
 }
-puts [format "spares: %d islands added for cells beyond %.0f um; the furthest cell now lies %.1f um from an island" \
+puts [format "spares: %d islands added for places beyond %.0f um; the furthest now lies %.1f um from an island" \
   $added [um $bound] [um $worst]]
 
 # ----------------------------------------------------------------------------
