@@ -116,9 +116,9 @@ reason = "clocked inputs (clk_pix, clk_bp, clk_core in shift) whose input regist
 
 [[crossing]]
 scheme = "other"
-from   = ["u_core/*"]
+from   = ["u_core/*", "spare_*_ff_*"]
 to     = ["u_bsr/cell_*_bp_data_*/capture_q", "u_bsr/cell_*_bp_clk/capture_q", "u_bsr/cell_*_bp_valid/capture_q", "u_bsr/cell_*_spi_miso/capture_q", "u_bsr/cell_*_spi_miso_en/capture_q"]
-reason = "output and enable cells take the core's value for the pin (the bitplane beat, the gated clk_half behind bp_clk, spi_miso and its enable, or a scan output in shift) on tck, a snapshot with no phase to the core's clocks by definition"
+reason = "output and enable cells take the core's value for the pin (the bitplane beat, the gated clk_half behind bp_clk, spi_miso and its enable, or a scan output in shift, where a chain may end on a spare flip-flop) on tck, a snapshot with no phase to the core's clocks by definition"
 
 # ============================================================================
 # Asynchronous inputs
