@@ -404,8 +404,10 @@ plan in the same form.
        leave the cells there beyond the reach of an ECO wire.
      - high
      - Islands cover every part of the core that holds standard cells, the
-       pair channels included, and a cell beyond the bound gets an island
-       near it.
+       pair channels included. With the boundary-scan cells at their pads,
+       every placed cell and every point along the rows that lies beyond
+       the bound less a 10 um margin gets an island near it, so that cells
+       moved or added by later stages stay within the bound.
      - the floorplan check's largest-distance item.
    * - R31
      - A spare flip-flop on a gated clock is clocked only while its gate is

@@ -148,11 +148,29 @@ buffer's read pins. The east column stands 18.9 um higher than the west one,
 ends 2.89 um below the top of the core, on the last row boundary that it
 fits under.
 
-The other regions are kept by the placement, not by fences: the output unit
-at x 703 to 1,450, y 1,160 to 1,450, and the SPI, TAP, MBIST and clock logic
-in the south band at x 784 to 1,150, y 0 to 300. Each macro has a placement
-halo of 4 um on its pin edge and 12 um on the other edges, and rows are cut
-under macros and halos.
+The other units are kept by the placement, not by fences, and have no
+region of their own. The following table gives where the placement of the
+release layout puts the output unit and the SPI, TAP, MBIST and clock
+logic: the mean of their cells' centres and the extent of those centres.
+
+===========  ==============  =====  ============  ============  ==============
+Unit         Instance        Cells  Centre (um)   x (um)        y (um)
+===========  ==============  =====  ============  ============  ==============
+Output unit  u_core/u_bpout  710    (1,074, 994)  867 to 1,306  902 to 1,193
+TAP          u_core/u_tap    244    (652, 1,062)  545 to 773    992 to 1,208
+MBIST        u_core/u_mbist  173    (469, 985)    407 to 781    943 to 1,030
+SPI          u_core/u_spi    225    (275, 1,068)  111 to 410    1,023 to 1,128
+Clock logic  u_core/u_crg    23     (920, 1,070)  376 to 1,305  985 to 1,178
+===========  ==============  =====  ============  ============  ==============
+
+The TAP's count leaves out its revision-tie group. Of the TAP's cells, 172
+stand in the top rows of the pair channel of the green band buffers and
+the other 72 above the green 1 buffer, below the input FIFO. The MBIST
+controller lies west of the TAP, around the west end of the same channel,
+and the SPI slave west of the array.
+
+Each macro has a placement halo of 4 um on its pin edge and 12 um on the
+other edges, and rows are cut under macros and halos.
 
 The keep-out at x 1,150 to 1,450, y 0 to 300 has a hard placement blockage,
 routing blockages on Metal1 to Metal5 and no rows. Only the TopMetal1 and
@@ -301,11 +319,15 @@ scan_traced         Each chain is traced in the layout from its scan-in pad
                     to its scan-out pad through the listed registers.
 scan_ends           No chain ends on a synchronizer stage.
 signal_layers       No signal or clock wire runs above Metal5.
-spare_islands       Every island holds the cells of its mix, fixed. The line
+spare_islands       The layout has as many islands as the flow's island list,
+                    each at its listed centre.
+spare_mix           Every island holds exactly the cells of its mix. The line
                     gives the islands and the cells by kind.
-spare_distance      No standard cell lies more than 150 um from the centre of
+spare_bound         No standard cell lies more than 150 um from the centre of
                     its nearest island. The line gives the largest distance.
-spare_places        No spare cell lies in the keep-out, a macro halo or the
+spare_reach         Not judged: the fewest islands that any standard cell has
+                    within 200 um.
+spare_clear         No spare cell lies in the keep-out, a macro halo or the
                     column gap, or within 20 um of the core edge.
 spare_ties          Every tied spare input is tied through a tie cell of its
                     own island, and no tie cell drives more than 8 inputs.
@@ -313,7 +335,7 @@ spare_chains        Every spare flip-flop is in a chain.
 spare_clocks        The clock of every spare flip-flop traces back to the
                     ``clk_core`` or ``vid_clk`` pad through buffers and
                     inverters only.
-revision_ties       Each version bit has a tie-high and a tie-low cell of the
+revision_group      Each version bit has a tie-high and a tie-low cell of the
                     revision-tie group, and exactly one of the two is wired.
                     The line gives the version that the wired cells set.
 ==================  ===========================================================
@@ -463,9 +485,12 @@ release run of revision 1.4 gives its own figures.
 ``flow/spares.tcl`` adds the spare-cell islands and places the
 revision-tie group after the first global placement and before the scan
 stitch. Its settings stand in the spare-cell block of ``flow/settings.tcl``.
-Monsaraz-FSC Specification, section 9, gives the content of an island, the
-derivation of the pitch and the bound, and the figures of the first
-placement. Both provisions are new in revision 1.4.
+It first runs the boundary-scan placement of section 6.4, so that the
+boundary-scan cells stand at their pads while the islands are placed, as
+they will after the timing-driven placement. Monsaraz-FSC Specification,
+section 9, gives the content of an island, the derivation of the pitch and
+the bound, and the figures of the release layout. Both provisions are new
+in revision 1.4.
 
 8.1 Free Places
 ---------------
@@ -492,11 +517,18 @@ more than five sites from its point as moved.
 8.3 Bound
 ---------
 
-After the grid the script finds the standard cell whose nearest island
-lies furthest away, centre to centre. While that distance exceeds the
-bound of 150 um, it adds an island at the free place nearest to that cell,
-within 150 um, and looks again. The script stops with an error when no such place exists or after
-40 added islands.
+After the grid the script measures the distance to the nearest island,
+centre to centre, at two sets of points: the centre of every placed
+standard cell, and points along the middle of every row at a step of 20 um
+(``spare_sample``), the first half a step from the row's west end. The row
+points stand for the cells that the clock tree, repair and legalization
+move or add after the islands are fixed. While the furthest point lies
+more than 140 um from its nearest island, the bound of 150 um less a
+margin of 10 um (``spare_margin``), the script adds an island at the free
+place nearest to that point, within 140 um, and measures again. The margin
+covers the step between row points and the moves of the later stages. The
+script stops with an error when no such place exists or after 80 added
+islands.
 
 8.4 Cells and Clocks
 --------------------
@@ -530,8 +562,8 @@ placed, so no island can claim it.
 
 The script writes ``spare_islands.txt`` into the layout folder. Its header
 gives the pitch, the number of islands and of cells per island, the bound
-and the distance of the furthest standard cell. Each following line gives
-one island:
+and the largest distance that the script left, over the cells and the row
+points. Each following line gives one island:
 
     INDEX X Y CLOCK PLACE
 

@@ -157,8 +157,9 @@ The cells are the standard cells of the synthesized netlist. The rows of
 W = 32 and 64 were measured on the RTL of release 1.0, which also built the
 lower limit of q in the dither lanes (section 4.4) and synthesized to 258
 cells more at W = 16. The spare cells of revision 1.4 (section 9.2) are
-placed standard cells as well, and its first placement starts about one
-point above the plan (section 9.5), within the floorplan check's 3 points.
+placed standard cells as well. The release layout of revision 1.4 starts at
+53.3%, 1.3 points above the plan (section 9.5) and within the floorplan
+check's 3 points.
 The earlier estimate of 31,000 cells is replaced by the count at W = 16. At W = 16 the
 corner-turn registers fit in the channels of the band-buffer array.
 
@@ -753,11 +754,13 @@ Tie cell      Level     Loads  Inputs
 ============  ========  =====  ==================================================================
 
 The cells of island n are named ``spare_n_`` followed by the cell's role
-(``spare_12_nand2_0``, ``spare_12_tielo_1``). The spare gates, their tie
-cells and the tie nets carry the don't-touch mark, so that repair,
-resizing and buffering leave them alone. The spare flip-flops do not carry
-it, because the clock tree builder must connect their clock pins, and they
-stay fixed in place.
+(``spare_12_nand2_0``, ``spare_12_tielo_1``). Each tie net is named
+``spare_n_tied_`` followed by the level and number of the tie cell that
+drives it (``spare_12_tied_lo_1`` is driven by ``spare_12_tielo_1``). The
+spare gates, their tie cells and the tie nets carry the don't-touch mark,
+so that repair, resizing and buffering leave them alone. The spare
+flip-flops do not carry it, because the clock tree builder must connect
+their clock pins, and they stay fixed in place.
 
 9.3 Island Pitch
 ----------------
@@ -774,7 +777,8 @@ Cells for one change    about 40    a change of the size of revision 1.3: about 
                                     once mapped to two-input cells, and the 8 buffers that its
                                     repair added
 Spare cells per island  14          12 gates and 2 flip-flops
-Islands within reach    3           42 spare cells within 200 um of any point of the core
+Islands within reach    3           42 spare cells within 200 um of any point away from macros
+                                    and the core edge
 Grid                    staggered   rows of islands one pitch apart, each row shifted by half a
                                     pitch
 Pitch                   150 um      at most 160 um for three islands within 200 um
@@ -792,7 +796,8 @@ The macros, their halos, the keep-out and the column gap take grid points
 away, so the layout is held to a bound rather than to the ideal 112.5 um.
 No standard cell may lie more than 150 um from the centre of its nearest
 island, measured from the cell's centre. The layout flow and the floorplan
-check both hold this bound.
+check both hold this bound. Near macros and the core edge fewer than three
+islands can lie within 200 um of a cell (section 9.5).
 
 9.4 Placement, Clocks and Chains
 --------------------------------
@@ -803,11 +808,17 @@ Islands stand in every part of the core that holds standard cells, the pair
 channels between the band buffers included. They never stand in the
 keep-out, a macro halo or the column gap, nor within 20 um of the core
 edge, where the boundary-scan cells stand. The pad straps end at the core
-ring, outside the rows, so no island lies under one. A grid point with no
-room for an island within a quarter pitch is dropped, and each standard
-cell that is still beyond the bound then gets an island near it, the
-furthest cell first. Monsaraz-FSC Floorplan, section 8, gives the
-procedure.
+ring, outside the rows, so no island lies under one. Before the islands
+are placed, the boundary-scan cells are moved to their pads, as the flow
+places them again after the timing-driven placement, so that the cells
+along the core edge are measured where they end. A grid point with no room
+for an island within a quarter pitch is dropped. The bound is then
+measured at every placed standard cell and at points 20 um apart along
+every row, so that cells that the clock tree, repair and legalization move
+or add later are covered as well. Every point that lies further than
+140 um from every island, the bound less a margin of 10 um, gets an island
+near it, the furthest point first. Monsaraz-FSC Floorplan, section 8,
+gives the procedure.
 
 Each spare flip-flop is clocked by the core or the pixel clock as it leaves
 its pad. For the core clock that is the net that feeds the 55 clock gates
@@ -823,52 +834,80 @@ gives it, with a lockup latch where its chain crosses from the pixel to the
 core domain, as for any other scanned register. The chains stay within 2%
 of each other.
 
+The boundary-scan step, the margin and the row points were added while
+revision 1.4 was laid out. Its first placement measured only the cells as
+placed, and its placed layout left 87 cells beyond 150 um, the furthest a
+boundary-scan cell at 202.3 um. The second, with the boundary-scan cells at
+their pads and the margin, held the bound in its final layout (149.0 um),
+but two cells of its placed layout lay beyond it, the further at 156.7 um.
+With the row points as well, the release layout holds the bound in both
+(section 9.5).
+
 9.5 Count and Share
 -------------------
 
 The number of islands follows from the placement. The plan's estimate of
-50 to 60 islands took the open core as one area. The pair channels between
-the band buffers, 153 um tall, the cells on either side of the column gap
-and the core edges needed islands beyond those of the grid. The following
-table gives the figures of the first placement of revision 1.4. The release
-run gives the final figures, which replace these here.
+50 to 60 islands took the open core as one area. The grid points without
+room for an island, the pair channels between the band buffers, 153 um
+tall, the cells on either side of the column gap and the core edges needed
+islands beyond those of the grid. The following table gives the figures of
+the release layout, from the placement of the release run, which the
+release run record lists.
 
 =============================================  ==========================================
-Figure                                         First placement of revision 1.4
+Figure                                         Release layout of revision 1.4
 =============================================  ==========================================
-Islands from the grid                          57
-Islands added for cells beyond the bound       25
-Islands                                        82, 80 on the core clock and 2 on the
+Islands from the grid                          57, 48 at their grid point and 9 moved
+                                               within a quarter pitch
+Grid points without room                       38
+Islands added for points beyond 140 um         40
+Islands                                        97, 94 on the core clock and 3 on the
                                                pixel clock
-Spare cells with their ties                    1,476
-Spare flip-flops                               164
-Spare-cell area                                22,317 um2
-Furthest standard cell from an island          149.7 um
-Revision-tie group from the TAP's centre       30.8 um
-Standard cells of the placed layout            21,629
-Standard-cell area of the placed layout        472,482 um2
-Starting utilization                           53.1%
-Spare cells by count                           6.8% of the placed standard cells
-Spare cells by area                            4.7% of the placed standard-cell area
-Chains                                         8 of 560 to 564 registers, 0.71% apart
+Spare cells with their ties                    1,746 (97 x 18)
+Spare flip-flops                               194
+Spare-cell area                                26,399.5 um2 (97 x 272.16 um2)
+Furthest point from an island, spare stage     139.1 um, over the cells and the row points
+Furthest standard cell from an island          142.1 um in the placed layout and in the
+                                               final layout
+Fewest islands within 200 um of a cell         1
+Revision-tie group, lower-left corner          die (983.52, 1383.48)
+Revision-tie group from the TAP's centre       32.7 um at the spare stage, 58.2 um in the
+                                               placed layout, 57.2 um in the final layout
+Standard cells of the placed layout            21,891
+Standard-cell area of the placed layout        476,421.5 um2
+Starting utilization                           53.3%
+Final utilization                              54.4%
+Spare cells by count                           8.0% of the placed standard cells
+Spare cells by area                            5.5% of the placed standard-cell area
+Chains                                         8 of 564 to 566 registers, 0.35% apart
 =============================================  ==========================================
 
-The island figures, the distances and the chains come from the placement's
-log and its record of the islands. The standard cells are counted in the
-placed layout, after the scan swap, placement repair and legalization, with
-the spare cells, the repair buffers and the boundary-scan cells and without
-fillers. Their area, with the macros' 642,277 um2 over the core's
-2,098,644 um2, gives the starting utilization that the placement report
-states. Against the synthesized netlist of section 7.5, of 334,983.5 um2,
-the spare cells would be 8.6% by count and 6.7% by area.
+The island counts, the spare stage's distances and the chains come from the
+placement's log and its record of the islands. The distances in the placed
+and the final layout, the fewest islands within reach, the final
+utilization and the check's distances of the revision-tie group come from
+the floorplan check of each layout (Monsaraz-FSC Floorplan, section 6). The
+check measures from the group's lower-left corner to the centre of the
+TAP's cells in the layout that it reads, so its distance differs from that
+of the spare stage. The cell with a single island within 200 um stands on
+the east core edge, at the end of the pair channel of the white band
+buffers.
+
+The standard cells are counted in the placed layout, after the scan swap,
+placement repair and legalization, with the spare cells, the repair
+buffers and the boundary-scan cells and without fillers. Their area, with
+the macros' 642,277 um2 over the core's 2,098,644 um2, gives the starting
+utilization that the placement report states. Against the synthesized
+netlist of section 7.5, 17,148 standard cells of 334,983.5 um2, the spare
+cells would be 10.2% by count and 7.9% by area.
 
 9.6 Spare Cells Added by the Layout Flow
 ----------------------------------------
 
 The spare cells are added by the layout flow and not by an RTL wrapper per
 island, because their number and places follow from the placement. The
-islands added for cells beyond the bound (section 9.5) are known only once
-those cells are placed. The flow adds them with the same kind of database
+islands added for places beyond the bound (section 9.4) are known only once
+the cells are placed. The flow adds them with the same kind of database
 edit that swaps in the scan flip-flops, after synthesis, so the equivalence
 checks of sign-off must accept cells that the RTL does not hold.
 

@@ -990,15 +990,16 @@ The scan runs shift through every chain of the final netlist and so pass
 through every spare flip-flop.
 
 Each new item is seen to fail on a bad input. ``make
-floorplan-check-faults`` runs the check on three copies of the placed
-layout, each with one fault, as the following table gives.
+floorplan-check-faults`` runs the check on three copies of the final
+layout, each with one fault, after the unchanged layout has passed the
+three items. The following table gives the results on the release layout.
 
 ===========================================================  ==================  ==================
 Fault                                                        Item that fails     Result
 ===========================================================  ==================  ==================
-a spare flip-flop's clock moved to a gated clock net         ``spare_clocks``    the release run
-an island moved into the keep-out                            ``spare_places``    the release run
-a spare input taken off its tie cell and left open           ``spare_ties``      the release run
+a spare flip-flop's clock moved to a gated clock net         ``spare_clocks``    fails
+an island moved into the keep-out                            ``spare_clear``     fails
+a spare input taken off its tie cell and left open           ``spare_ties``      fails
 ===========================================================  ==================  ==================
 
 The results of the check on the layout of revision 1.4 and of its fault
