@@ -1,19 +1,19 @@
 name,figure,value
 monsaraz,bench_bist_cycles,5274
 monsaraz,bench_pixels_per_kcycle,1000
-monsaraz,cell_area_um2,476550
+monsaraz,cell_area_um2,499787
 monsaraz,core_area_um2,2.09864e+06
 monsaraz,die_area_um2,4.6656e+06
 monsaraz,excepted_endpoints,2655
 monsaraz,exceptions,60
-monsaraz,hold_slack_ns,0.075867
+monsaraz,hold_slack_ns,0.064888
 monsaraz,max_delays_ns,189
 monsaraz,period_ns,8.333
-monsaraz,power_mw,44.0418
-monsaraz,setup_slack_ns,0.852079
-monsaraz,synth_cells,17137
-monsaraz,timed_endpoints,70591
-monsaraz,wire_length_um,1.48857e+06
+monsaraz,power_mw,45.7876
+monsaraz,setup_slack_ns,1.01017
+monsaraz,synth_cells,17208
+monsaraz,timed_endpoints,71755
+monsaraz,wire_length_um,1.53189e+06
 monsaraz-eco,bench_bist_cycles,5274
 monsaraz-eco,bench_pixels_per_kcycle,1000
 monsaraz-eco,cell_area_um2,477129
