@@ -727,7 +727,11 @@ twelve runs. ``+part=subfields`` runs the content of ``saturation`` that
 came before the gain range alone, and ``+part=gain_range`` the gain range.
 
 The figures of this section come from the runs of release 1.3 on its
-patched copy. The release run of revision 1.4 gives its own.
+patched copy. On the sources of revision 1.4 the front checks of CI gave
+the same: lines 1,250 of 1,254 and branches 578 of 583 covered, mutants 27
+of 30 caught with one proved equivalent (survivors 3, 16 and 18) and 20 of
+20 in control logic, and the planted release 1.2 solver caught by the
+``saturation`` run (GAIN 257 after a grey frame at limits of 257).
 
 The part sets both fields above 256 in eight cases, each of four pairs at
 ``SMOOTH`` 0 and at ``SMOOTH`` 2. Every frame has two lines of 64 pixels of

@@ -40,6 +40,7 @@ pad_load, 1.0 layout after  5_final          +0.755     0.00        +0.077  --  
 signoff_release_1_1         sign-off         +0.990     0.00        +0.074  0         0      1,109,100
 signoff_release_1_2         sign-off         +0.852     0.00        +0.076  0         0      1,118,827
 signoff_release_1_3 (ECO)   sign-off         +0.852     0.00        +0.076  0         0      1,119,406
+signoff_release_1_4         sign-off         +1.010     0.00        +0.065  0         0      1,142,064
 ==========================  ===============  =========  ==========  ======  ========  =====  ===============
 
 Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
@@ -73,4 +74,5 @@ Record                             Decision
 ``boundary_scan_placement.rst``    release 1.2: the 55 boundary-scan cells by their pads
 ``signoff_release_1_2.rst``        release 1.2: ``make signoff`` on a clean checkout
 ``signoff_release_1_3.rst``        revision 1.3: the gain-range ECO on the 1.2 layout
+``signoff_release_1_4.rst``        release 1.4: spare-cell islands, ``make signoff``
 =================================  ===================================================
