@@ -101,6 +101,36 @@ def cone_end_labels(points, masters, roles, sinks):
 
 
 # ----------------------------------------------------------------------------
+# Declared pairing with a spare flip-flop
+# ----------------------------------------------------------------------------
+
+def pair_spare(old_text, new_text, register, spare):
+    """The new netlist's register takes the spare's name, and the spare joins
+    the old netlist as the layout wires it in functional mode: data low,
+    reset inactive, on the register's clock. The other spares and the tie
+    cells are not in the synthesized netlist, so they stay out."""
+    pattern = re.compile(r"^(\s*)(\w+)\s+\\" + re.escape(register) + r"(?:\$\S*)?\s+\(", re.M)
+    found = list(pattern.finditer(new_text))
+    if len(found) != 1:
+        raise EcoError(f"register {register}: {len(found)} instances in the new netlist")
+    match = found[0]
+    master = match.group(2)
+    body_end = new_text.index(";", match.end())
+    clock = re.search(r"\.CLK\(\s*([^)]*?)\s*\)", new_text[match.end():body_end])
+    if not clock:
+        raise EcoError(f"register {register} has no clock pin")
+    new_text = new_text[:match.start()] + f"{match.group(1)}{master} {spare} (" + new_text[match.end():]
+    if re.search(r"\b" + re.escape(spare) + r"\b", old_text):
+        raise EcoError(f"{spare} is in the old netlist already")
+    if clock.group(1) not in old_text:
+        raise EcoError(f"clock net {clock.group(1)} of {register} is not in the old netlist")
+    added = (f"  wire {spare}_Q ;\n"
+             f"  {master} {spare} (.CLK({clock.group(1)}), .D(1'b0), .RESET_B(1'b1), .Q({spare}_Q));\n")
+    position = old_text.rindex("endmodule")
+    return old_text[:position] + added + old_text[position:], new_text
+
+
+# ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
 
@@ -171,10 +201,27 @@ def main():
     parser.add_argument("--report", required=True, help="table of the changed cone ends")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1200, help="wall time budget in seconds")
+    parser.add_argument("--pair", help="REGISTER=SPARE: a new register paired with a spare flip-flop")
     args = parser.parse_args()
 
     try:
         cells = eco_cones.read_liberty(args.lib)
+        if args.pair:
+            register, spare = args.pair.split("=")
+            with open(args.old, encoding="utf-8") as handle:
+                old_text = handle.read()
+            with open(args.new, encoding="utf-8") as handle:
+                new_text = handle.read()
+            old_text, new_text = pair_spare(old_text, new_text, register, spare)
+            work = os.path.realpath(args.work)
+            os.makedirs(work, exist_ok=True)
+            args.old = os.path.join(work, "old_paired.v")
+            args.new = os.path.join(work, "new_paired.v")
+            with open(args.old, "w", encoding="utf-8") as handle:
+                handle.write(old_text)
+            with open(args.new, "w", encoding="utf-8") as handle:
+                handle.write(new_text)
+            print(f"eco_cones_eq: {register} paired with {spare}")
         new_ports, new_instances = eco_cones.read_netlist(args.new)
         new_logic, new_sources, new_sinks = eco_cones.cone_ends(new_ports, new_instances, cells)
         masters = {inst["name"]: inst["master"] for inst in new_instances}
