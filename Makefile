@@ -310,8 +310,9 @@ front:
 early: $(LAYOUT_DIR)/2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def
 
-# Functional ECO on a routed layout, for a later revision
+# Revision 1.5, a metal-only ECO on the release 1.4 layout
 -include scripts/eco.mk
+-include scripts/eco_checks.mk
 
 # Gate-level scan, X-propagation and memory BIST runs
 -include scripts/tests.mk
@@ -333,7 +334,7 @@ early: $(LAYOUT_DIR)/2_place.def
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := tools bsr-check bsdl-check front bpout-proof band-rdata-proof lane-proofs lane-proofs-negative synth place \
+CI_STEPS := tools bsr-check bsdl-check front eco-front bpout-proof band-rdata-proof lane-proofs lane-proofs-negative synth place \
             layout-gate equivalence early floorplan-check
 
 # Every step runs in order and is timed. A failed step fails the run, but
@@ -357,10 +358,22 @@ ci:
 # Sign-off
 # ============================================================================
 
-# A clean build to GDS and hand-off views, the whole sign-off run and the
-# project's own checks of the final layout
-.PHONY: signoff
+# A clean rebuild of the release 1.4 layout, checked byte for byte, the
+# revision 1.5 ECO on it to GDS and hand-off views, the ECO's whole
+# sign-off run and the project's own checks of the ECO layout
+.PHONY: signoff signoff-base
 signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory release-def-check gds
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-views
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# The release 1.4 layout alone, as its release signed it off
+signoff-base:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds views
 	status=0; \

@@ -1,23 +1,25 @@
 # ============================================================================
-# eco.mk : functional ECO of patched sources on a routed layout
+# eco.mk : revision 1.5, a metal-only ECO on the release 1.4 layout
 # ============================================================================
 
-# The sources stay as they are, so that the layout flow still builds the
-# base database. The patches named in ECO_PATCHES are applied to a copy of
-# the sources in the build folder, and the copy is synthesized, compared
-# with the base netlist and merged into the base's final database. ECO_CONFIG
-# names the ECO's sign-off configuration. Release 1.3 was made so, with its
-# patches and configuration in its own commit.
+# The sources stay those of release 1.4, so that the layout flow still
+# builds its database, which is checked byte for byte. The patches named in
+# ECO_PATCHES are applied to a copy of the sources in the build folder. The
+# change is then mapped onto the layout's spare cells and routed in metal
+# alone. ECO_CONFIG names the ECO's sign-off configuration.
 ECO_DIR      := $(BUILD)/eco
 ECO_SOURCE   := $(ECO_DIR)/source
-ECO_PATCHES  ?=
+ECO_PATCHES  ?= eco/rtl.patch eco/tests.patch
 ECO_COPIED   := $(sort $(wildcard rtl/*.sv rtl/*.csv tb/*.sv model/*.sv tests/cases/*.seq)) design.json
 ECO_DESIGN   := $(ECO_SOURCE)/design.json
 ECO_RTL      := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_CONFIG   ?=
+ECO_CONFIG   ?= signoff/monsaraz_eco.toml
 ECO_NAME     ?= $(TOP)-eco
 
-.PHONY: eco-source eco-synth
+# Final DEF of release 1.4, which the ECO starts from
+RELEASE_DEF_SHA256 := cb607d396809ea6ae7b20ed943af2b173b25746dab6b1a7b825735844749244d
+
+.PHONY: eco-source eco-synth release-def-check
 
 # ============================================================================
 # Patched copy
@@ -73,94 +75,122 @@ endif
 eco-synth: $(ECO_NETLIST)
 
 # ============================================================================
+# Release 1.4 layout
+# ============================================================================
+
+release-def-check: $(LAYOUT_DIR)/5_final.def
+	@echo "$(RELEASE_DEF_SHA256)  $<" | sha256sum --check
+
+# ============================================================================
+# Spare flip-flop, reset and reused nets
+# ============================================================================
+
+# The change is written over signals that the release 1.4 layout carries,
+# in eco/limited.v with its bindings in eco/limited.bind. It is synthesized
+# onto the spare kinds alone, first with its named wires kept, so that they
+# can be matched against the layout's nets, then with the matched ones as
+# inputs.
+ECO_CHANGE    := eco/limited.v
+ECO_BIND      := eco/limited.bind
+ECO_REGISTER  := u_core/u_regs/limited
+ECO_MAP_DIR   := $(ECO_DIR)/map
+ECO_STATE     := $(ECO_MAP_DIR)/state.txt
+SPARE_MIX     := $(shell sed -n '/^set ::plan(spare_mix) {/,/^}/p' flow/settings.tcl | grep -v '[{}]' | awk '{print $$1, $$2}')
+SPARE_CELLS   := $(filter sg13g2_%,$(SPARE_MIX))
+LIB_CELLS     := $(shell grep -o '^ *cell *. *"\?sg13g2_[a-z0-9_]*' $(word 1,$(LIBS_SLOW)) 2>/dev/null | grep -o 'sg13g2_[a-z0-9_]*')
+ECO_DONT_USE  := $(filter-out $(SPARE_CELLS),$(LIB_CELLS))
+ECO_LIBS      := $(addprefix --lib ,$(LIBS_SLOW))
+ECO_BASE      := --netlist $(LAYOUT_DIR)/5_final.v --def $(LAYOUT_DIR)/5_final.def \
+                 --islands $(LAYOUT_DIR)/spare_islands.txt $(ECO_LIBS) --mix "$(SPARE_MIX)" \
+                 --bind $(ECO_BIND) --state $(ECO_STATE)
+
+$(ECO_MAP_DIR)/inputs.sum: FORCE $(LAYOUT_DIR)/5_final.def
+	$(call stamp,$(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.v $(ECO_CHANGE) $(ECO_BIND) \
+	  scripts/eco_spares.py scripts/eco_cones.py scripts/eco.mk tools/flow.mk,$(SYNTH_VERSION) | $(SPARE_MIX))
+
+$(ECO_STATE) $(ECO_MAP_DIR)/second.v &: $(ECO_MAP_DIR)/inputs.sum
+	$(call logged,$(call SPARE_SYNTH,eco_limited,$(ECO_DONT_USE),$(ECO_MAP_DIR)/first.v,$(ECO_CHANGE)),$(ECO_MAP_DIR)/first.log)
+	python3 scripts/eco_spares.py choose $(ECO_BASE) --change $(ECO_CHANGE) --first $(ECO_MAP_DIR)/first.v \
+	  --write-change $(ECO_MAP_DIR)/second.v --report $(ECO_MAP_DIR)/choose.txt
+
+# ============================================================================
 # Changed cones
 # ============================================================================
 
-# Every register, pad and macro input of the two netlists is compared by
-# the equivalence checker with the state cut at those cells. The ones that
-# differ are the ECO's ends, and their cones are taken from the new netlist.
+# The patched copy's netlist against the release's, with the new register
+# paired with the chosen spare. The ends that differ must be exactly those
+# that the change drives: the spare's data and reset, read data bits 3 and
+# 0, and IDCODE bit 28.
 ECO_CONES_DIR := $(ECO_DIR)/cones
-ECO_CONES     := $(ECO_CONES_DIR)/cones.tcl
+ECO_ENDS       = $(ECO_FLOP)/D $(ECO_FLOP)/RESET_B u_core/u_regs/reg_rdata[0]$$_DFFE_PN0P_/D \
+                 u_core/u_regs/reg_rdata[3]$$_DFFE_PN0P_/D u_core/u_tap/dr_shift[28]$$_DFFE_PN0P_/D
+ECO_FLOP       = $(shell awk '$$1 == "@flop" {print $$3}' $(ECO_STATE) 2>/dev/null)
 
-$(ECO_CONES_DIR)/inputs.sum: FORCE $(ECO_NETLIST) $(NETLIST)
-	$(call stamp,$(NETLIST) $(ECO_NETLIST) scripts/eco_cones.py tools/eco_cones_eq.py,$(ECO_COMPARE) | $(EQ_VERSION))
+$(ECO_CONES_DIR)/inputs.sum: FORCE $(ECO_NETLIST) $(NETLIST) $(ECO_STATE)
+	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(ECO_STATE) scripts/eco_cones.py tools/eco_cones_eq.py,$(ECO_COMPARE) | $(EQ_VERSION))
 
-$(ECO_CONES): $(ECO_CONES_DIR)/inputs.sum
-	$(call logged,$(ECO_COMPARE) --old $(NETLIST) --new $(ECO_NETLIST) \
-	  --report $(ECO_CONES_DIR)/changed_ends.txt --work $(ECO_CONES_DIR)/compare,$(ECO_CONES_DIR)/compare.log)
+$(ECO_CONES_DIR)/changed_ends.txt: $(ECO_CONES_DIR)/inputs.sum
+	$(call logged,$(ECO_COMPARE) --old $(NETLIST) --new $(ECO_NETLIST) --pair $(ECO_REGISTER)=$(ECO_FLOP) \
+	  --report $@.tmp --work $(ECO_CONES_DIR)/compare,$(ECO_CONES_DIR)/compare.log)
 	cat $(ECO_CONES_DIR)/compare.log
-	$(call logged,python3 scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) \
-	  $(addprefix --lib ,$(LIBS_SLOW)) --changed $(ECO_CONES_DIR)/changed_ends.txt \
-	  --report $(ECO_CONES_DIR)/changed.txt --tcl $@,$(ECO_CONES_DIR)/cones.log)
-	tail -n 1 $(ECO_CONES_DIR)/cones.log
-	cat $(ECO_CONES_DIR)/changed.txt
+	diff <(awk 'NR > 3 {print $$1}' $@.tmp | sort) <(printf '%s\n' $(foreach end,$(ECO_ENDS),'$(end)') | sort) \
+	  || { echo "eco: the changed ends are not those that the change drives"; exit 1; }
+	mv $@.tmp $@
+	cat $@
 
-.PHONY: eco-cones
-eco-cones: $(ECO_CONES)
+.PHONY: eco-cones eco-map
+eco-cones: $(ECO_CONES_DIR)/changed_ends.txt
+
+# ============================================================================
+# Spare mapping
+# ============================================================================
+
+$(ECO_MAP_DIR)/edits.txt $(ECO_MAP_DIR)/spares_used.txt $(ECO_MAP_DIR)/changed_nets.txt &: \
+    $(ECO_MAP_DIR)/second.v $(ECO_CONES_DIR)/changed_ends.txt
+	$(call logged,$(call SPARE_SYNTH,eco_limited,$(ECO_DONT_USE),$(ECO_MAP_DIR)/change.v,$(ECO_MAP_DIR)/second.v),$(ECO_MAP_DIR)/second.log)
+	python3 scripts/eco_spares.py map $(ECO_BASE) --change-netlist $(ECO_MAP_DIR)/change.v --out $(ECO_MAP_DIR)
+
+eco-map: $(ECO_MAP_DIR)/edits.txt
 
 # ============================================================================
 # ECO layout
 # ============================================================================
 
 # Each step saves its database, and the next step starts from it. The
-# chains are those of the base, since no flip-flop is added or moved.
+# chains are those of release 1.4: the used flip-flop keeps its place in
+# its chain.
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_ENV     = env NETLIST=$(ECO_NETLIST) SDC=$(FLOW_SDC) LAYOUT_DIR=$(ECO_LAYOUT)
-
-# $(1): step
-define eco_step
-	$(call logged,$(ECO_ENV) ECO_STEP=$(1) ECO_START=$(LAYOUT_DIR)/5_final.odb ECO_CONES=$(ECO_CONES) \
-	  $(PNR) flow/eco_function.tcl,$(ECO_LAYOUT)/logs/eco_$(1).log)
-endef
 
 # The checks of the ECO layout run in a second make with the layout folder
 # set to the ECO's, where these rules must not stand
 ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT)))
 
-$(ECO_LAYOUT)/eco_1_cones.sum: FORCE $(ECO_CONES) $(LAYOUT_DIR)/5_final.def
-	$(call stamp,$(ECO_CONES) $(LAYOUT_DIR)/5_final.def flow/eco_function.tcl $(FLOW_COMMON) tools/flow.mk,$(PNR_VERSION))
+$(ECO_LAYOUT)/eco_1_connect.odb: $(ECO_MAP_DIR)/edits.txt flow/eco_metal.tcl $(LAYOUT_DIR)/5_final.odb
+	$(call logged,$(ECO_ENV) ECO_STEP=connect ECO_START=$(LAYOUT_DIR)/5_final.odb ECO_EDITS=$< \
+	  $(PNR) flow/eco_metal.tcl,$(ECO_LAYOUT)/logs/eco_1_connect.log)
 
-$(ECO_LAYOUT)/eco_1_cones.odb: $(ECO_LAYOUT)/eco_1_cones.sum
-	$(call eco_step,cones)
+$(ECO_LAYOUT)/eco_2_route.odb: $(ECO_LAYOUT)/eco_1_connect.odb $(ECO_MAP_DIR)/changed_nets.txt
+	$(call logged,$(ECO_ENV) ECO_STEP=route ECO_NETS=$(ECO_MAP_DIR)/changed_nets.txt \
+	  $(PNR) flow/eco_metal.tcl,$(ECO_LAYOUT)/logs/eco_2_route.log)
+	grep -E '^eco:' $(ECO_LAYOUT)/logs/eco_2_route.log
 
-$(ECO_LAYOUT)/eco_2_place.sum: FORCE $(ECO_LAYOUT)/eco_1_cones.odb
-	$(call stamp,$(ECO_LAYOUT)/eco_1_cones.def flow/eco_function.tcl $(FLOW_COMMON) tools/flow.mk,$(PNR_VERSION))
-
-$(ECO_LAYOUT)/eco_2_place.odb: $(ECO_LAYOUT)/eco_2_place.sum
-	$(call eco_step,place)
-
-$(ECO_LAYOUT)/eco_3_route.sum: FORCE $(ECO_LAYOUT)/eco_2_place.odb
-	$(call stamp,$(ECO_LAYOUT)/eco_2_place.def flow/eco_function.tcl $(FLOW_COMMON) tools/flow.mk,$(PNR_VERSION))
-
-$(ECO_LAYOUT)/eco_3_route.odb: $(ECO_LAYOUT)/eco_3_route.sum
-	$(call eco_step,route)
-
-$(ECO_LAYOUT)/5_final.sum: FORCE $(ECO_LAYOUT)/eco_3_route.odb
-	$(call stamp,$(ECO_LAYOUT)/eco_3_route.def flow/eco_function.tcl flow/eco.tcl $(FLOW_COMMON) tools/flow.mk,$(PNR_VERSION))
-
-# The second make takes the final files as they are, so what was built
-# from an older ECO layout goes with them
 # The release's repair stage ends the ECO with no repair round: it writes
 # the final database, netlist and extraction and each mode's port slack.
 # Its extraction is its own, since no sign-off run has read this layout.
-$(ECO_LAYOUT)/5_final.odb $(ECO_LAYOUT)/5_final.def $(ECO_LAYOUT)/5_final.v &: $(ECO_LAYOUT)/5_final.sum
+$(ECO_LAYOUT)/5_final.odb $(ECO_LAYOUT)/5_final.def $(ECO_LAYOUT)/5_final.v &: $(ECO_LAYOUT)/eco_2_route.odb
 	rm -f $(ECO_LAYOUT)/5_final_merged.gds $(ECO_LAYOUT)/5_final.gds $(ECO_LAYOUT)/5_final_slow.sdf \
 	  $(ECO_LAYOUT)/5_final_fast.sdf
-	$(call eco_step,finish)
-	$(call logged,$(ECO_ENV) ECO_FROM=$(ECO_LAYOUT)/eco_4_finish.odb ECO_ROUNDS=0 \
+	$(call logged,$(ECO_ENV) ECO_FROM=$(ECO_LAYOUT)/eco_2_route.odb ECO_ROUNDS=0 \
 	  PARASITICS_DIR=$(ECO_LAYOUT)/no_signoff_parasitics $(PNR) flow/eco.tcl,$(ECO_LAYOUT)/logs/eco_final.log)
-	grep -E '^eco (ports|end|: nothing)' $(ECO_LAYOUT)/logs/eco_final.log
+	grep -E '^eco (start|end|ports|: nothing)' $(ECO_LAYOUT)/logs/eco_final.log
 	cp $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt
+	cp $(LAYOUT_DIR)/spare_islands.txt $(ECO_LAYOUT)/spare_islands.txt
 
 endif
 
-.PHONY: eco-layout eco-except-check
+.PHONY: eco-layout
 eco-layout: $(ECO_LAYOUT)/5_final.odb
-
-# The configuration's list of removed cells against the ECO's own
-eco-except-check: $(ECO_LAYOUT)/5_final.odb
-	@test -n "$(ECO_CONFIG)" || { echo "eco: name the configuration in ECO_CONFIG"; exit 1; }
-	python3 scripts/eco_except.py --removed $(ECO_LAYOUT)/eco_removed.txt --config $(ECO_CONFIG) --check
 
 # ============================================================================
 # GDS, views and checks of the ECO layout
