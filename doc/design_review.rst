@@ -427,3 +427,86 @@ plan in the same form.
        9.3 and 9.5).
      - the floorplan check's island count and largest distance; the
        derivation of Monsaraz-FSC Specification, section 9.3.
+
+5 Findings on Revision 1.5
+==========================
+
+Revision 1.5 (Monsaraz-FSC Specification, sections 8.5 to 8.7) adds the
+status bit ``LIMITED`` as a change of metal and vias alone on the layout
+of release 1.4. The following table keeps the findings on its plan in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R33
+     - The comparison of register cones stops on the added register. The
+       release 1.4 synthesized netlist has no partner for ``LIMITED``, and
+       against the release 1.4 final netlist the comparison stops on the
+       194 spare flip-flops.
+     - high
+     - The spare flip-flop for ``LIMITED`` is chosen first. The comparison
+       runs before mapping, with the new register paired by declaration
+       with that spare's name and the unused spare and tie cells left out
+       of the 1.4 side, and it must give four changed data ends: the
+       spare's ``D``, bits 3 and 0 of ``reg_rdata`` and IDCODE bit 28 of
+       the TAP's data register. The spare's ``RESET_B``, which moves from
+       its tie to the core-domain reset, is the fifth end it lists.
+     - the comparison log of the ECO stage in the run record of revision
+       1.5.
+   * - R34
+     - A clause on order, which would also set ``LIMITED`` when the limited
+       ``GAIN_MAX`` was used because the limited ``GAIN_MIN`` was above
+       it, sets the bit for (100, 50), where nothing was limited. It also
+       needs a 9-bit compare of 17 to 27 cells of XOR2, MUX2 or OAI21, of
+       which an island holds one of each.
+     - high
+     - ``LIMITED`` is set only by a run in which a field above 256 was
+       taken as 256 (Monsaraz-FSC Specification, section 4.2). The cells
+       are counted by kind against the free spares in reach before
+       mapping, about 22 cells, about 17 of them NAND2 or NOR2, of which an
+       island holds 4.
+     - bench case (100, 50), which must leave ``LIMITED`` at 0; the list
+       of used spares by kind and island.
+   * - R35
+     - A tapped net that already drives 8 loads cannot be repaired in a
+       change of metal alone. The first ECO layout of release 1.3 failed
+       five fanout items and needed 8 added buffers.
+     - high
+     - The load count of each tap is read first. Only nets with 7 loads or
+       fewer are tapped. Otherwise the signal is taken from a sibling leaf
+       of the same buffer tree or a free inverted output, or existing loads
+       move behind a spare buffer.
+     - sign-off's electrical check on the ECO layout in every mode and
+       corner.
+   * - R36
+     - A set formed from ``done`` and the live fields could take values
+       that the run did not use. An SPI write of (300, 400) that lands on
+       that edge would set ``LIMITED``, though the run used (0, 256).
+     - medium
+     - The set is formed in the limit cycle from the field values that
+       load the target.
+     - bench case that writes ``GAIN_LIMITS`` in the cycle after the limit
+       cycle.
+   * - R37
+     - Mapping to the nearest free spare could put ``LIMITED`` on a
+       pixel-clock flip-flop.
+     - medium
+     - Only core-clock spare flip-flops are candidates, and the reset pin
+       goes to the core-domain reset alone.
+     - the floorplan check's item on the used flip-flop's clock and reset.
+   * - R38
+     - An AOI21 or OAI21 used as a two-input gate needs an unused input
+       tied to the other level, and the tie-low cells of an island already
+       drive 7 or 8 inputs, so the new tie can exceed a tie cell's fanout.
+     - low
+     - The mapping counts tie loads and prefers uses that keep each
+       input's tie level.
+     - the floorplan check's tie item on the ECO layout; sign-off's
+       electrical check.

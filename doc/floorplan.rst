@@ -427,6 +427,10 @@ in the keep-out and an open spare input, and each copy must fail its item
 (Monsaraz-FSC Verification, section 6.2). The results of the check and of
 its fault runs come from the release run.
 
+On the ECO layout of revision 1.5 the check also reads the ECO's list of
+used spares. The tie item then leaves out the inputs that the list names
+as used, and section 9.6 gives the further conditions on the used spares.
+
 7 Clock Trees
 =============
 
@@ -570,3 +574,160 @@ points. Each following line gives one island:
 ``X`` and ``Y`` are the island's centre in die coordinates, in um.
 ``CLOCK`` is ``core`` or ``pixel``, and ``PLACE`` is ``grid``, ``moved``
 or ``added``.
+
+9 Metal-Only ECO of Revision 1.5
+================================
+
+Revision 1.5 is built on the routed database of release 1.4 by a change of
+metal and vias alone (Monsaraz-FSC Specification, sections 8.6 and 8.7).
+Every cell, filler and decap cell keeps its place, size and orientation,
+and the clock tree, the ports and the pins stay as they are. The ECO stage
+starts from the final database of release 1.4, which the build first
+rebuilds byte for byte (final DEF sha256 cb607d39).
+
+9.1 Spare Flip-Flop and Changed Ends
+------------------------------------
+
+The spare flip-flop for ``LIMITED`` is chosen before anything else,
+because the comparison of changed ends pairs the new register with it by
+name. The candidates are the spare flip-flops of core-clock islands, never
+those of a pixel-clock island, and the stage takes the one nearest to the
+cells of the register unit. Its ``RESET_B`` is taken off its tie cell and
+connected to the core-domain reset of the register unit and to no other
+reset.
+
+The equivalence checker then compares the netlist of the patched copy
+with the release 1.4 netlist. The new register is paired by declaration
+with the spare's name, and the unused spare and tie cells are left out of
+the 1.4 side. The comparison must give the changed ends of the following
+table and no other.
+
+=====================================  ==========================================
+Changed end                            New next state
+=====================================  ==========================================
+``D`` of the chosen spare flip-flop    ``LIMITED``
+``reg_rdata[3]``                       ``STATUS`` bit 3 in the read multiplexer
+``reg_rdata[0]``                       ``ID`` bit 0 at 1
+bit 28 of the TAP's data register      IDCODE version bit 0 at 1
+=====================================  ==========================================
+
+9.2 Mapping onto Spares
+-----------------------
+
+Only the changed logic is synthesized again, onto the kinds of the spare
+mix: NAND2, NOR2, INV, BUF, AOI21, OAI21, MUX2, XOR2 and the scan
+flip-flop with reset. Where a net of the 1.4 netlist already carries a
+needed signal, that net is taken as an input. Before mapping, the cells are
+counted by kind against the free spares in reach, and the stage stops when
+a kind runs short. Each new gate then takes the free spare of its kind
+nearest to the nets that it connects.
+
+The inputs that a gate uses are taken off their tie cells. An unused input
+keeps its tie when its level suits the function. Where it must change
+level, as when an AOI21 or OAI21 serves as a two-input gate, it moves to a
+tie cell of the other level in the same island, which must then drive no
+more than 8 inputs. The tie-low cells of an island already drive 7 and 8
+inputs (Monsaraz-FSC Specification, section 9.2), so the mapping counts tie
+loads and prefers uses that keep each input's level.
+
+The flip-flop's ``D`` and ``RESET_B`` are connected. Its clock, scan input
+and scan enable stay as release 1.4 wired them, so it keeps its place in
+its chain, and the chains and the scan tester cycles keep their lengths.
+In scan capture it takes its functional next state in place of 0.
+
+Bit 28 of the IDCODE moves from ``u_bit0_lo`` to ``u_bit0_hi`` of the
+revision-tie group, whose cells stay in place (section 8.5).
+
+9.3 Tapped Nets
+---------------
+
+Each net that the change taps is read for its load count before it is
+used, and no net is taken past 8 loads, sign-off's fanout limit. A net
+that already has 8 loads is not tapped, because no buffer can be added.
+The signal is then taken in one of the following ways:
+
+- from a sibling leaf of the same buffer tree
+
+- from a free inverted output, such as ``Q_N`` of a scan flip-flop
+  (``sg13g2_sdfrbp_1``)
+
+- from the net itself, once some of its existing loads have moved behind a
+  spare buffer
+
+The core-domain reset that ``RESET_B`` of the chosen flip-flop takes is a
+tapped net as well.
+
+9.4 Routing and Timing
+----------------------
+
+The changed nets are routed incrementally on Metal1 to Metal5 alone. An
+antenna violation is fixed by a change of layer only, because a diode is a
+cell. A wire too long for its driver is buffered only with a spare buffer.
+The GDS step redoes the metal fill, and the active and poly fill must come
+out identical to release 1.4.
+
+The layout is extracted and timed in ``func``, ``shift``, ``bist``,
+``tap`` and ``extest`` at the slow and the fast corner. The repair stage
+runs with no round that can add, remove, move or resize a cell.
+
+9.5 Used Spares
+---------------
+
+The ECO stage lists the spares that it uses, one line for each cell, with
+the instance, its kind, its island and its function in the change. The
+following table gives the spares used, by kind and island.
+
+======  =====  =====  =====  =====  =====  ==  =====
+Island  NAND2  NOR2   INV    AOI21  OAI21  FF  Total
+======  =====  =====  =====  =====  =====  ==  =====
+30      1      2      0      0      1      0   4
+31      2      2      0      1      1      0   6
+32      2      2      1      1      0      0   6
+39      1      0      0      0      0      0   1
+40      2      2      2      1      1      1   9
+Total   8      8      3      3      3      1   26
+======  =====  =====  =====  =====  =====  ==  =====
+
+The flip-flop is ``spare_40_ff_0``, on the core clock, 70.7 um from the
+centre of the register unit. Its ``RESET_B`` takes a leaf of the register
+unit's own reset tree, which had 6 loads. Two signals are taken from free
+``Q_N`` outputs: ``GAIN_MAX`` bit 8, which its flip-flop holds inverted
+because the field resets to 256, and the write strobe, in place of an
+inverter. Two decodes of the 1.4 netlist are reused, ``reg_addr`` equal to
+``STATUS`` and to ``ID``. Every tapped net ends at 8 loads or fewer, and
+every tie cell of the islands used drives fewer loads than before. The
+run record of release 1.5 lists each tapped net's loads before and
+after.
+
+9.6 Checks of the ECO Layout
+----------------------------
+
+The floorplan check judges the final layout of the ECO with the items of
+section 6.1 and with the following conditions on the list of used spares.
+
+=================  ==============================================================
+Condition          Pass
+=================  ==============================================================
+Unused inputs      Every spare input that the list does not name as used is
+                   still tied through a tie cell of its own island, and no tie
+                   cell drives more than 8 inputs.
+Place and kind     Each used spare stands at its island's place and is of the
+                   kind that the list gives.
+Used flip-flop     The flip-flop that holds ``LIMITED`` is clocked from the
+                   ``clk_core`` pad through buffers and inverters only, and its
+                   ``RESET_B`` traces to the core-domain reset.
+=================  ==============================================================
+
+The scan chain file and the scan tester cycles of the ECO must equal those
+of release 1.4.
+
+A mask comparison reads the GDS of release 1.4 and that of revision 1.5
+into KLayout and takes the XOR of the two on every layer. Every front-end
+layer must show no difference. The layers that differ are listed as the
+masks to be remade, and they must lie within Metal1 to Metal5 and Via1 to
+Via4.
+
+Both checks must be seen to fail on a bad input: the mask comparison on a
+GDS with one cell moved, and the floorplan check on an ECO layout whose
+``LIMITED`` flip-flop is a pixel-clock spare. Their results come from the
+run record of revision 1.5.

@@ -19,10 +19,11 @@ Specification and Monsaraz-FSC Ports and Registers, and the timing in
 Monsaraz-FSC Timing Constraints. These notes cover what a team needs to place
 the chip on a board or in a package and to test it.
 
-The notes describe revision 1.4, the full-mask revision that follows
-release 1.3 (Monsaraz-FSC Specification, section 8.4). Section 13 gives
-what an integration of release 1.3 or 1.2 must change for it, and section
-14 what a later revision made in metal alone may change.
+The notes describe revision 1.5, which is built as a change of metal and
+vias alone on the layout of release 1.4 (Monsaraz-FSC Specification,
+section 8.5). Section 13 gives what an integration of release 1.4, 1.3 or
+1.2 must change for it, and section 14 what a revision made in metal alone
+may change.
 
 2 Deliverables
 ==============
@@ -34,29 +35,31 @@ repository.
 ======================  ============================  ===============================================================================
 Deliverable             Target                        Result
 ======================  ============================  ===============================================================================
-GDS                     ``make views``                ``build/views/monsaraz.gds``
-Final netlist           ``make views``                ``build/views/monsaraz.v``
-LEF abstract            ``make views``                ``build/views/monsaraz.lef``
-Liberty per corner      ``make views``                ``build/views/monsaraz_slow.lib``, ``_typ``, ``_fast``
-SPEF per corner         ``make views``                ``build/views/monsaraz_slow.spef``, ``_typ``, ``_fast``
-SDC per mode            ``make views``                ``build/views/monsaraz_func.sdc``, ``_shift``, ``_bist``, ``_tap``, ``_extest``
-Scan chain definitions  ``make views``                ``build/views/monsaraz_scan_chains.txt``
-Scan test sequence      none                          ``tests/cases/scan_test.seq``
-Scan tester cycles      ``make views``                ``build/views/monsaraz_scan_test.seq``
-TAP sequence for scan   none                          ``tests/cases/tap_scan.seq``
-TAP sequence for BIST   none                          ``tests/cases/tap_bist.seq``
+GDS                     ``make eco-views``            ``build/eco/views/monsaraz.gds``
+Final netlist           ``make eco-views``            ``build/eco/views/monsaraz.v``
+LEF abstract            ``make eco-views``            ``build/eco/views/monsaraz.lef``
+Liberty per corner      ``make eco-views``            ``build/eco/views/monsaraz_slow.lib``, ``_typ``, ``_fast``
+SPEF per corner         ``make eco-views``            ``build/eco/views/monsaraz_slow.spef``, ``_typ``, ``_fast``
+SDC per mode            ``make eco-views``            ``build/eco/views/monsaraz_func.sdc``, ``_shift``, ``_bist``, ``_tap``, ``_extest``
+Scan chain definitions  ``make eco-views``            ``build/eco/views/monsaraz_scan_chains.txt``
+Scan test sequence      ``make eco-source``           ``build/eco/source/tests/cases/scan_test.seq``
+Scan tester cycles      ``make eco-views``            ``build/eco/views/monsaraz_scan_test.seq``
+TAP sequence for scan   ``make eco-source``           ``build/eco/source/tests/cases/tap_scan.seq``
+TAP sequence for BIST   ``make eco-source``           ``build/eco/source/tests/cases/tap_bist.seq``
 BSDL                    none                          ``doc/monsaraz.bsd``
 Board test sequence     ``make board-test-sequence``  ``build/tests/board_test.seq``
-SDF, slow and fast      ``make sdf``                  ``build/layout/5_final_slow.sdf``, ``_fast``
-Pad list                ``make pad-list``             section 3 of these notes (``doc/pad_list.rst``)
+SDF, slow and fast      ``make eco-own-checks``       ``build/eco/layout/5_final_slow.sdf``, ``_fast``
+Pad list                ``make eco-pad-list``         section 3 of these notes (``doc/pad_list.rst``)
 ======================  ============================  ===============================================================================
 
-``make views`` runs the layout through to the final database and the GDS
-first. ``make signoff`` rebuilds from a clean tree through ``gds`` and
-``views`` and then runs the sign-off checks and the project's own checks,
-``make check-views`` among them. Views are build results and are not kept
-in the repository; a hand-off takes them from a ``make signoff`` of the
-released commit.
+``make eco-views`` rebuilds release 1.4 to its final database where
+needed, runs the ECO stage on it and writes the GDS and views of revision
+1.5. ``make signoff`` does so from a clean tree and then runs the ECO's
+sign-off checks and the project's own checks on the ECO layout, ``make
+check-views`` among them. ``make views`` still writes the views of release
+1.4 to ``build/views``. Views are build results and are not kept in the
+repository; a hand-off takes them from a ``make signoff`` of the released
+commit.
 
 The scan chain file lists each chain with its scan-in and scan-out pad and
 length, then every register in shift order with its domain and clock edge.
@@ -68,14 +71,18 @@ final layout's delays. ``make board-test-sim`` and ``make board-test-sim-sdf``
 run the board test sequence of section 9 in the same way.
 
 The RTL, the testbench, the reference model and the test cases in the
-repository are those of revision 1.4, with the function of revision 1.3
-in them. The layout flow builds revision 1.4 from them in full, and
-``signoff/monsaraz.toml`` is its sign-off configuration. The TAP sequences
-read the IDCODE 0x44D5_3001. Releases 1.2 and 1.3 are rebuilt from their
-own commits. The ECO stage that built release 1.3 stays in the flow for a
-later revision. ``scripts/eco.mk`` applies the patches named by
-``ECO_PATCHES`` to a copy of the sources, builds the change into the final
-database and signs it off with the configuration named by ``ECO_CONFIG``.
+repository stay those of release 1.4, so that the layout flow still
+rebuilds the release 1.4 database exactly, and ``signoff/monsaraz.toml``
+stays its sign-off configuration. The changes of revision 1.5 are held as
+two patches, ``eco/rtl.patch`` and ``eco/tests.patch``, which ``make
+eco-source`` applies to a copy in ``build/eco/source``. The ECO stage
+builds the final database, the GDS and the views of revision 1.5 from that
+copy and the release 1.4 database, and ``signoff/monsaraz_eco.toml`` is
+its sign-off configuration. The TAP sequences of the revision 1.5 hand-off
+are the patched copies, which read the IDCODE 0x54D5_3001. The committed
+``tests/cases/tap_scan.seq`` and ``tap_bist.seq`` belong to release 1.4
+and read 0x44D5_3001. Releases 1.2 and 1.3 are rebuilt from their own
+commits.
 
 2.1 View Generation
 -------------------
@@ -518,9 +525,10 @@ last ``spi_sck`` rise to ``spi_cs_n`` rise           at least 50 ns
 
 With ``spi_sck`` at 10 MHz the master samples ``spi_miso`` 50 ns after the
 falling edge, 10 ns after it is valid. The register ``ID`` at address 0x00
-reads 0x4D53_4602 and identifies the chip over SPI. Its low byte is the
-revision of the register set, 0x02 since revision 1.3 and 0x01 in release
-1.2 (Monsaraz-FSC Ports and Registers, section 6.2).
+reads 0x4D53_4603 and identifies the chip over SPI. Its low byte is the
+revision of the register set, 0x03 since revision 1.5, 0x02 in revisions
+1.3 and 1.4 and 0x01 in release 1.2 (Monsaraz-FSC Ports and Registers,
+section 6.2).
 
 6.4 Test Access Port
 --------------------
@@ -534,7 +542,7 @@ instructions.
 Code        Instruction           DR bits   Use
 ==========  ====================  ========  =====================================================
 0000        ``EXTEST``            55        board test, pins driven from the boundary-scan register
-0001        ``IDCODE``            32        identification, 0x44D5_3001
+0001        ``IDCODE``            32        identification, 0x54D5_3001
 0010        ``SAMPLE/PRELOAD``    55        boundary-scan register, pins functional
 1000        ``MBIST_CTRL``        1         start level of the memory BIST
 1001        ``MBIST_STATUS``      12        [0] done, [1] ready, [11:2] fail per macro
@@ -546,20 +554,20 @@ The following table gives the fields of the IDCODE.
 =========  ======================  ========
 Bits       Field                   Value
 =========  ======================  ========
-[31:28]    version                 0x4
+[31:28]    version                 0x5
 [27:12]    part number             0x4D53
 [11:1]     manufacturer            0x000
 [0]        fixed by the standard   1
 =========  ======================  ========
 
-Version 0x4 is new in revision 1.4. It tells this chip from release 1.3,
-which read 0x34D5_3001, from release 1.2, which read 0x24D5_3001, and from
-releases 1.0 and 1.1, which read 0x14D5_3001 and had no boundary-scan
-register. A later revision made in metal alone sets its own version
-(section 14). The manufacturer field is not
-an assigned JEDEC code. It is a placeholder until a code is assigned, so
-board software must not identify the chip by that field. The use of the boundary-scan
-register on a board is given in section 9.
+Version 0x5 is new in revision 1.5. It tells this chip from revision 1.4,
+which read 0x44D5_3001, from release 1.3, which read 0x34D5_3001, from
+release 1.2, which read 0x24D5_3001, and from releases 1.0 and 1.1, which
+read 0x14D5_3001 and had no boundary-scan register. Each revision made in
+metal alone sets its own version (section 14). The manufacturer field is
+not an assigned JEDEC code. It is a placeholder until a code is assigned,
+so board software must not identify the chip by that field. The use of the
+boundary-scan register on a board is given in section 9.
 
 7 Scan Test
 ===========
@@ -595,9 +603,11 @@ starts with registers of the pixel domain, crosses into the core domain once
 through a lockup latch (``sg13g2_dllrq_1``), and ends on an ordinary core
 register. The TAP registers are not scanned. The chains also hold the
 spare flip-flops of the spare-cell islands (Monsaraz-FSC Specification,
-section 9.2), which have no function. Their data input is tied low and
-their reset high, so they capture 0 in every capture cycle. The SRAM
-macros are not on the chains, and their read data registers capture
+section 9.2). In revision 1.5 one of them holds ``STATUS.LIMITED`` and
+captures its next state. The others have no function. Their data input is
+tied low and their reset high, so they capture 0 in every capture cycle.
+The chains, their order and their lengths are those of revision 1.4. The
+SRAM macros are not on the chains, and their read data registers capture
 unknown values unless the patterns model the macros, so pattern generation
 must treat the macro outputs as unknown. The scan chain file of section 2
 gives the order of every chain.
@@ -612,7 +622,7 @@ outputs are strobed in the last 10 ns before the next rising edge
 follows:
 
 1. Run the TAP sequence for scan, which resets the TAP, reads the IDCODE
-   (0x44D5_3001) and leaves the TAP in Test-Logic-Reset with ``tdo`` at high
+   (0x54D5_3001) and leaves the TAP in Test-Logic-Reset with ``tdo`` at high
    impedance. Hold ``test_mode`` at 1 and ``rst_n`` high.
 
 2. With ``scan_en`` at 1, shift the longest chain's length in clock pulses,
@@ -639,7 +649,7 @@ steps, with every data register shifted least significant bit first:
 
 1. Release ``rst_n`` and reset the TAP, with ``trst_n`` low or five ``tck``
    cycles with ``tms`` high. The sequence then reads the IDCODE
-   (0x44D5_3001).
+   (0x54D5_3001).
 
 2. Load instruction 1001 (``MBIST_STATUS``) and shift 12 bits. The status must
    read 0x002, ``ready`` set and ``done`` clear.
@@ -674,9 +684,10 @@ the BSDL file ``doc/monsaraz.bsd`` (entity ``monsaraz``, package
 table ``rtl/boundary_scan.csv`` and from the instruction codes and IDCODE of
 the TAP's RTL, and the file is kept in the repository. The generator reads
 the version from the revision-tie group of the TAP's RTL, from which cell
-of each pair drives the bit. The file of revision 1.4 gives version 0100,
-where that of release 1.3 gave 0011 and that of release 1.2 gave 0010.
-``make bsdl-check`` fails if the
+of each pair drives the bit. The file of revision 1.5 is written from the
+patched revision-tie group of section 2 and gives version 0101, where that
+of revision 1.4 gave 0100, that of release 1.3 0011 and that of release
+1.2 0010. ``make bsdl-check`` fails if the
 committed file differs from what they give, if GHDL cannot analyse it as
 VHDL, or if its contents read back differ from the table. Its pin names are
 the pad numbers of section 3, and the supplies are linkage pins. The following table gives what a board test tool takes from it.
@@ -692,7 +703,7 @@ Boundary-scan register   55 cells, cell 0 next to ``tdo``, ``tdi`` entering cell
 Public instructions      ``EXTEST`` 0000, ``SAMPLE`` and ``PRELOAD`` 0010, ``IDCODE`` 0001,
                          ``BYPASS`` 1111 and every unused code
 Private instructions     ``MBIST_CTRL`` 1000, ``MBIST_STATUS`` 1001
-IDCODE                   0x44D5_3001
+IDCODE                   0x54D5_3001
 =======================  =================================================================
 
 The following table gives the cells of each kind of pin as the BSDL file
@@ -814,7 +825,10 @@ changes. Its first lines name the DEF that it was made from.
 The BSDL file is kept in the repository as well and must be rewritten and
 committed whenever the pad and cell table or the TAP's instructions change.
 ``make bsdl-check`` fails until it is. The revision-tie group is one of
-its sources, so a change of a version bit also asks for a new file.
+its sources, so a change of a version bit also asks for a new file. For
+revision 1.5 the generator and the check read the patched group, given
+with ``--revision build/eco/source/rtl/tap_revision.sv`` after ``make
+eco-source``.
 
 12 Known Gaps
 =============
@@ -841,7 +855,40 @@ This revision has the following limits, which the chip team must allow for:
 13 Changes from Earlier Releases
 ================================
 
-13.1 From Release 1.3
+13.1 From Release 1.4
+---------------------
+
+Revision 1.5 keeps the pins, the pad ring, the bond pads, the power grid,
+the modes, the port budgets and the scan chains of release 1.4. The
+following table gives what an integration of release 1.4 must change.
+
+=======================  =====================  =====================  ==============================================
+Item                     Release 1.4            Revision 1.5           Change in the integration
+=======================  =====================  =====================  ==============================================
+IDCODE                   0x44D5_3001            0x54D5_3001            the test program's IDCODE compare, bit 28
+Scan and BIST sequences  version 0100           version 0101           take the sequences of the revision 1.5
+                                                                       hand-off (section 2)
+BSDL                     version 0100           version 0101           load the file of revision 1.5 into the board
+                                                                       test tool
+``ID``                   0x4D53_4602            0x4D53_4603            software that compares ``ID`` read over SPI
+``STATUS`` bit 3         reads 0                ``LIMITED``            software that reads ``STATUS`` whole or
+                                                                       clears it with all ones
+Scan chains              the chains of          the same chains        take the netlist of the revision 1.5
+                         release 1.4                                   hand-off and generate the patterns again
+=======================  =====================  =====================  ==============================================
+
+``LIMITED`` is set when the gain solver takes a gain field above 256 as
+256 (Monsaraz-FSC Ports and Registers, section 6.2). Software that wrote
+limits for release 1.2, where such a field was used as written, can read
+from it that the chip limited the field. A driver that clears ``STATUS``
+by writing all ones now clears ``LIMITED`` with the other bits, and a
+driver that treats any set bit as a video fault must mask bit 3.
+
+The spare flip-flop that holds ``LIMITED`` captures its next state in
+place of 0, so the patterns are generated again, on the scan chain file
+and tester cycles of release 1.4.
+
+13.2 From Release 1.3
 ---------------------
 
 Revision 1.4 keeps the pins, the pad ring, the modes, the port budgets,
@@ -862,17 +909,17 @@ Scan chains               the registers of       the same registers     take the
                                                  flip-flops             generate the patterns again
 ========================  =====================  =====================  ==============================================
 
-The scan chains gain the spare flip-flops (section 7.2), so every chain is
-longer and the order of its registers changes. The scan chain file of the
-release run gives the new lengths. ``ID`` and the handling of the gain
-fields are those of release 1.3.
+The scan chains of revision 1.4 gain the spare flip-flops (section 7.2),
+so every chain is longer and the order of its registers changes. The scan
+chain file of the release run gives the new lengths. ``ID`` and the
+handling of the gain fields are those of release 1.3.
 
-13.2 From Release 1.2
+13.3 From Release 1.2
 ---------------------
 
-Revision 1.3 changed the following from release 1.2. Revision 1.4 keeps
-these changes, apart from the IDCODE, the sequences and the BSDL, which
-section 13.1 gives.
+Revision 1.3 changed the following from release 1.2. Revisions 1.4 and
+1.5 keep these changes, apart from the IDCODE, the sequences, the BSDL and
+``ID``, which sections 13.1 and 13.2 give.
 
 =======================  =====================  =====================  =================================================
 Item                     Release 1.2            Revision 1.3           Change in the integration
@@ -893,18 +940,19 @@ The board test sequence is written from the BSDL file, so the one of each
 revision checks its own IDCODE without further change. Each gain field
 above 256 is taken as 256 before the two are compared (Monsaraz-FSC Ports
 and Registers, section 6.2), so a setting that left the decomposition
-undefined on release 1.2 gives a gain of 256 on revisions 1.3 and 1.4.
+undefined on release 1.2 gives a gain of 256 on revisions 1.3 to 1.5.
 
 14 Metal-Only Revisions
 =======================
 
-A later revision can be made on the layout of revision 1.4 by a change of
-metal and vias alone (Monsaraz-FSC Specification, section 9.7). The
-following rules hold for such a revision:
+A revision can be made on the layout of revision 1.4 by a change of metal
+and vias alone (Monsaraz-FSC Specification, section 9.7), and revision 1.5
+is the first made so. The following rules hold for such a revision:
 
 - Only metal and via layers change. No cell is added, removed, moved or
-  resized, and the fill stays as it is, so every base layer of the GDS
-  stays that of revision 1.4.
+  resized, and the active and poly fill stay as they are, so every
+  front-end layer of the GDS stays that of revision 1.4. The metal fill
+  of the changed layers is made again.
 
 - New logic is made from spare cells, which are connected by moving wires.
 

@@ -15,10 +15,12 @@ port, the TAP, and the behaviour of each reset. A testbench is written from it
 and from the processing rules in the specification (Monsaraz-FSC
 Specification, section 4). All multi-bit values are unsigned unless stated.
 
-The document describes revision 1.4. Its one change from release 1.3 is
-the version of the IDCODE (section 7.1). Release 1.3 changed the limit of
-the gain fields (section 6.2), the value of ``ID`` (section 6.1) and the
-IDCODE from release 1.2. Each change is marked where it is given.
+The document describes revision 1.5. Its changes from revision 1.4 are
+the status bit ``LIMITED`` and the value of ``ID`` (sections 6.1 and 6.2)
+and the version of the IDCODE (section 7.1). Revision 1.4 changed only the
+version of the IDCODE from release 1.3. Release 1.3 changed the limit of
+the gain fields (section 6.2), the value of ``ID`` and the IDCODE from
+release 1.2. Each change is marked where it is given.
 
 2 Ports
 =======
@@ -215,11 +217,11 @@ Addresses not listed read 0 and ignore writes.
 ========  ==================  ======  ===============================================================
 Address   Name                Access  Content
 ========  ==================  ======  ===============================================================
-0x00      ``ID``              RO      0x4D53_4602
+0x00      ``ID``              RO      0x4D53_4603
 0x01      ``CTRL``            RW      [0] ``PIX_RESET`` (reset 0), [1] ``OFFSET_EN`` (reset 1)
 0x02      ``GAIN_LIMITS``     RW      [8:0] ``GAIN_MIN`` (reset 0), [24:16] ``GAIN_MAX`` (reset 256)
 0x03      ``SMOOTH``          RW      [2:0] smoothing shift k (reset 2)
-0x04      ``STATUS``          RO/W1C  [0] ``OVERFLOW``, [1] ``WIDE``, [2] ``TALL``; write 1 to clear a bit
+0x04      ``STATUS``          RO/W1C  [0] ``OVERFLOW``, [1] ``WIDE``, [2] ``TALL``, [3] ``LIMITED``; write 1 to clear a bit
 0x05      ``FRAME_SIZE``      RO      [9:0] accepted pixels of the last line, [25:16] accepted lines of the last frame
 0x06      ``LINE_PERIOD``     RO      [15:0] ``vid_clk`` cycles between the last two ``vid_hsync`` rising edges
 0x07      ``GAIN``            RO      [8:0] white gain in use
@@ -232,11 +234,12 @@ Address   Name                Access  Content
 6.2 Field Rules
 ---------------
 
-``ID`` reads 0x4D53_4602. Bits [31:8] identify the chip, and the low byte,
-bits [7:0], gives the revision of the register set, which is 0x02 since
-revision 1.3. Revision 1.4 keeps the register set and its value. Releases
-1.0 to 1.2 read 0x4D53_4601, with 0x01 in the low byte. Revision 1.3 is the
-first to define the low byte as the revision.
+``ID`` reads 0x4D53_4603. Bits [31:8] identify the chip, and the low byte,
+bits [7:0], gives the revision of the register set, which is 0x03 since
+revision 1.5, where ``STATUS`` gained ``LIMITED``. Revisions 1.3 and 1.4
+read 0x4D53_4602, and releases 1.0 to 1.2 read 0x4D53_4601, with 0x01 in
+the low byte. Revision 1.3 is the first to define the low byte as the
+revision.
 
 ``PIX_RESET`` holds the pixel domain in reset while it is 1. ``GAIN_MIN`` and
 ``GAIN_MAX`` are stored and read back as written, 9 bits each. The solver
@@ -254,9 +257,19 @@ field, so the gain could exceed 256 and the decomposition was undefined, and
 the pair (300, 280) gave 280. A setting with either field at 256 or below
 gives the same gain in both.
 
-``STATUS`` bits are set by events in the pixel domain and reach the register
-within 10 core cycles. When an event and a write of 1 to its bit meet in one
-cycle, the bit stays set.
+``OVERFLOW``, ``WIDE`` and ``TALL`` are set by events in the pixel domain
+and reach the register within 10 core cycles. ``LIMITED`` is set by a run
+of the gain solver in which ``GAIN_MIN`` or ``GAIN_MAX`` was above 256 and
+was taken as 256, in the run's limit cycle, one core cycle before the run
+ends (Monsaraz-FSC Specification, section 4.2). When an event and a write
+of 1 to its bit meet in one cycle, the bit stays set.
+``LIMITED`` is cleared only by a write of 1 and by the core-domain reset,
+which ``rst_n`` asserts. The pixel-domain reset and ``CTRL.PIX_RESET``
+leave it.
+
+``LIMITED`` is new in revision 1.5. Software that wrote limits for release
+1.2, where a field above 256 was used as written, can read from it that
+the chip limited a field.
 
 ``FRAME_SIZE`` reports accepted counts, at most 960 pixels and 540 lines.
 Its width is updated at the end of each line that the video input writes
@@ -295,7 +308,7 @@ gives the instructions.
 Code        Instruction           DR bits   Data register
 ==========  ====================  ========  =====================================================
 0000        ``EXTEST``            55        boundary-scan register, pins from its update stages
-0001        ``IDCODE``            32        0x44D5_3001
+0001        ``IDCODE``            32        0x54D5_3001
 0010        ``SAMPLE/PRELOAD``    55        boundary-scan register, pins functional
 1000        ``MBIST_CTRL``        1         start level of the memory BIST
 1001        ``MBIST_STATUS``      12        [0] done, [1] ready, [11:2] fail per macro
@@ -306,14 +319,15 @@ others      ``BYPASS``            1         bypass, captures 0
 Data registers shift least significant bit first. ``tdo`` changes on the
 falling edge of ``tck`` and is high impedance outside Shift-IR and Shift-DR.
 
-The IDCODE carries version 0x4, part number 0x4D53 and manufacturer field
-0x000. Version 0x4 is new in revision 1.4. Release 1.3 carried version 0x3
-(0x34D5_3001), release 1.2 version 0x2 (0x24D5_3001), and releases 1.0 and
-1.1 carried version 0x1 and had no boundary-scan register. The version
-bits come from tie cells, so a later revision made in metal and vias alone
-can set its own version (Monsaraz-FSC Specification, section 9.1). The
-manufacturer field is not an assigned JEDEC code and is a placeholder until
-a code is assigned.
+The IDCODE carries version 0x5, part number 0x4D53 and manufacturer field
+0x000. Version 0x5 is new in revision 1.5. Revision 1.4 carried version 0x4
+(0x44D5_3001), release 1.3 version 0x3 (0x34D5_3001), release 1.2 version
+0x2 (0x24D5_3001), and releases 1.0 and 1.1 carried version 0x1 and had no
+boundary-scan register. The version bits come from tie cells, so a
+revision made in metal and vias alone, such as revision 1.5, sets its own
+version (Monsaraz-FSC Specification, section 9.1). The manufacturer field
+is not an assigned JEDEC code and is a placeholder until a code is
+assigned.
 
 ``test_mode`` is the compliance enable. It must be 0 for IEEE 1149.1
 operation. While it is 1, every pin keeps its function in scan test whatever

@@ -15,12 +15,18 @@ one active-low reset named ``clk`` and ``rst_n`` unless a table says otherwise.
 A pulse is high for one cycle. Lane l of a packed lane bus sits at bits
 [8l+7:8l] for 8-bit values, [6l+5:6l] for 6-bit values and [2l+1:2l] for
 offsets. ``gate_test`` is ``test_mode`` AND ``scan_en`` and drives the test
-enable of every clock gate. The document describes revision 1.4. Its one
-change from release 1.3 is the revision-tie group of the TAP (section
-3.11). Release 1.3 changed the gain solver (section 3.4), the register file
-(section 3.10) and the TAP's IDCODE from release 1.2. The spare-cell
-islands of revision 1.4 are added by the layout flow, have no RTL and are
-not described here (Monsaraz-FSC Specification, section 9.2).
+enable of every clock gate.
+
+The document describes revision 1.5, whose RTL is the release 1.4 sources
+with the revision's patch applied (Monsaraz-FSC Specification, section
+8.5). Its changes from revision 1.4 are the solver's output ``limited``
+(section 3.4), the register ``limited`` and the value of ``ID`` in the
+register file (section 3.10) and version bit 0 of the revision-tie group
+(section 3.11). Revision 1.4 changed only the revision-tie group of the
+TAP from release 1.3. Release 1.3 changed the gain solver, the register
+file and the TAP's IDCODE from release 1.2. The spare-cell islands of
+revision 1.4 are added by the layout flow, have no RTL and are not
+described here (Monsaraz-FSC Specification, section 9.2).
 
 2 Pixel Stream
 ==============
@@ -163,6 +169,7 @@ Signal              Dir    Width  Meaning
 ``frame_count``     out    32     F
 ``pixel_accept``    out    1      pulse per pixel accepted
 ``active_cycle``    out    1      pulse per cycle counted by ``ACTIVE_CYCLES``
+``gain_limited``    out    1      pulse: the solver took a gain field above 256 as 256
 ``out_*``           out    --     pixel stream, values 32 bits, offsets 8 bits
 ``gate_test``       in     1
 ==================  =====  =====  ===============================================================
@@ -205,6 +212,14 @@ result is loaded into ``target``. The two limits are combinational logic
 ahead of the same register ``target``, so the solver keeps its states and
 cycle counts and gains no register. They are new in revision 1.3. Release
 1.2 compared the fields as written, so ``target`` could exceed 256.
+
+The solver's output ``limited``, which ``dec_unit`` passes on as
+``gain_limited``, is high in ``LIMIT`` while ``gain_min`` or ``gain_max``
+is above 256. It is combinational and is formed in the cycle in which
+``target`` loads, from the same field values, so a field written in a later
+cycle of the run cannot reach it. It does not depend on ``black``, so a
+run whose sum of maxima was 0 sets it on the same condition. The output is
+new in revision 1.5.
 
 3.5 Dither Lanes (``dith_unit``)
 --------------------------------
@@ -379,12 +394,25 @@ Signal              Dir    Width  Meaning
 ``frame_count``     in     32
 ``pixel_accept``    in     1
 ``active_cycle``    in     1
+``gain_limited``    in     1      from ``dec_unit``, sets ``limited``
 ==================  =====  =====  ===============================================================
 
 A read loads ``reg_rdata`` from the read multiplexer. For ``ID`` the
-multiplexer selects the constant ``CHIP_ID``, 0x4D53_4602 since revision
-1.3, whose low byte is the revision of the register set. Release 1.2 held
-0x4D53_4601, so the change reaches bits 1 and 0 of ``reg_rdata`` alone.
+multiplexer selects the constant ``CHIP_ID``, 0x4D53_4603 since revision
+1.5, whose low byte is the revision of the register set. Revisions 1.3 and
+1.4 held 0x4D53_4602, so the change of revision 1.5 reaches bit 0 of
+``reg_rdata`` alone. Release 1.2 held 0x4D53_4601.
+
+The register ``limited`` is new in revision 1.5. It holds ``STATUS``
+bit 3 and takes the following next state:
+
+    limited = (limited AND NOT (write of ``STATUS`` AND ``reg_wdata[3]``)) OR ``gain_limited``
+
+A set therefore beats a clear in the same cycle, as for the other
+``STATUS`` bits. The register is on the ungated core clock and is reset by
+the unit's ``rst_n``, the core-domain reset, alone. For ``STATUS`` the read
+multiplexer selects ``limited`` above the three event bits, so the change
+reaches bit 3 of ``reg_rdata``.
 
 3.11 TAP (``tap_unit``, clock ``tck``, reset ``trst_n``)
 --------------------------------------------------------
@@ -416,17 +444,18 @@ Update-IR and return to IDCODE and 0 in Test-Logic-Reset. ``tdo`` takes
 ``bsr_tdo`` in Shift-DR while either boundary-scan instruction is loaded.
 In Capture-DR with ``IDCODE`` loaded, the data shift register loads the
 four bits ``version`` of the revision-tie group above the constant
-``IDCODE_PART`` (0x4D5_3001), which gives 0x44D5_3001 in revision 1.4.
-Revision 1.3 held the whole IDCODE as one constant, 0x34D5_3001, so the
-change of version reaches bits 30 to 28 of that register. Release 1.2 held
-0x24D5_3001.
+``IDCODE_PART`` (0x4D5_3001), which gives 0x54D5_3001 in revision 1.5.
+Revision 1.4 gave 0x44D5_3001, so the change of version reaches bit 28 of
+that register alone. Revision 1.3 held the whole IDCODE as one constant,
+0x34D5_3001, and release 1.2 held 0x24D5_3001.
 
 The revision-tie group ``tap_revision`` (instance ``u_revision``) is new in
 revision 1.4. It has one output port, ``version`` (4 bits), and no input.
 For each bit it holds a tie-high cell ``u_bitN_hi`` (``sg13g2_tiehi``) and
 a tie-low cell ``u_bitN_lo`` (``sg13g2_tielo``), of which only one drives
 the bit and the other's output is left open. Monsaraz-FSC Specification,
-section 9.1, gives which cell drives each bit in revision 1.4. Synthesis
+section 9.1, gives which cell drives each bit in revision 1.5, in which
+bit 0 is driven by ``u_bit0_hi`` in place of ``u_bit0_lo``. Synthesis
 builds the module in place and keeps all eight cells, so that the constant
 does not reach into the TAP's logic and a change of metal can move a bit's
 connection to the other cell of its pair.

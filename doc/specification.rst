@@ -24,11 +24,13 @@ module ``monsaraz`` holds the 76-pad ring, the boundary-scan register
 ``bsr_ring`` and one instance of the flat core ``fsc_core``. Ports and registers are specified in Monsaraz-FSC Ports and
 Registers.
 
-This specification describes revision 1.4, the full-mask revision that
-follows release 1.3. Its sources hold the function of revision 1.3, and its
-layout carries spare cells and a revision-tie group, so that a later
-revision can be made by a change of metal and vias alone (section 9).
-Section 8 gives what each revision changed.
+This specification describes revision 1.5, a change of metal and vias
+alone on the layout of release 1.4. It adds the status bit ``LIMITED``
+(section 4.2) and raises the IDCODE version and the register set's
+revision (section 8.5). Revision 1.4, the full-mask revision that follows
+release 1.3, holds the function of revision 1.3 in its sources and carries
+spare cells and a revision-tie group, so that a later revision can be made
+in metal alone (section 9). Section 8 gives what each revision changed.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -240,6 +242,19 @@ written, without the third term of the minimum. With both fields above 256
 its target was the smaller field, so g could exceed 256 and the
 decomposition was undefined, and the pair (300, 280) gave 280. A setting
 with either field at 256 or below gives the same target in both.
+
+A run in which ``GAIN_MIN`` or ``GAIN_MAX`` is above 256, and is therefore
+taken as 256, sets ``STATUS.LIMITED``. The set is formed in the cycle in
+which the target loads, cycle a+22 in the count below, from the same field
+values. A ``GAIN_LIMITS`` write that lands in a later cycle of the run
+therefore cannot set the bit for values that the run did not use. A run
+with S_max at 0 sets it on the same condition, although g stays unchanged.
+A setting with both fields at 256 or below never sets it, whatever their
+order. The pair (100, 50) gives a target of 50, as in every release, and
+leaves ``LIMITED`` at 0, and so does (256, 256). ``LIMITED`` is new in
+revision 1.5. Software that wrote limits for release 1.2, where a field
+above 256 was used as written, can read from it that revision 1.3 or later
+limited the field.
 
 The frame start marker is popped from the FIFO in cycle a. The solver loads
 the sums in cycle a+3 and computes one quotient bit every two cycles, because
@@ -573,6 +588,9 @@ Revision  IDCODE        ``ID``        Changes
 1.4       0x44D5_3001   0x4D53_4602   full-mask revision with the function of 1.3 in its sources,
                                       IDCODE version 0x4 from a revision-tie group, spare-cell
                                       islands for metal-only changes (sections 8.4 and 9)
+1.5       0x54D5_3001   0x4D53_4603   status bit ``LIMITED`` (section 4.2), IDCODE version 0x5,
+                                      revision byte of ``ID`` at 0x03, built as a metal-only ECO on
+                                      the release 1.4 layout (sections 8.5 to 8.7)
 ========  ============  ============  ==================================================================
 
 8.2 Revision 1.3
@@ -672,6 +690,166 @@ shift register only bits 30 to 28 capture a new IDCODE value, because
 version 0x3 (0011) becomes 0x4 (0100). The spare flip-flops hold no
 function, and they capture 0 in scan test.
 
+8.5 Revision 1.5
+----------------
+
+Revision 1.5 lets software see whether the gain solver has limited a
+field, and it is the first revision made in metal alone on the layout of
+release 1.4. The following table gives its changes from release 1.4.
+
+=============  ===============================================================  ======================
+Unit           Change                                                           Seen at
+=============  ===============================================================  ======================
+Gain solver    a set pulse in the limit cycle of a run that takes a field       ``STATUS.LIMITED``
+               above 256 as 256 (section 4.2)
+Registers      ``STATUS`` bit 3, ``LIMITED``, RO/W1C (Monsaraz-FSC Ports and    ``STATUS``
+               Registers, section 6.2)
+Registers      ``ID`` reads 0x4D53_4603, register set 0x03                      ``ID``
+TAP            IDCODE version 0x5, 0x54D5_3001, by moving version bit 0 to      IDCODE, the BSDL
+               its tie-high cell (section 9.1)
+Layout         the change is made of spare cells and of wires and vias on       nothing at the pins
+               Metal1 to Metal5 (section 8.6)
+=============  ===============================================================  ======================
+
+One register is added, ``LIMITED``, and a spare flip-flop holds it, so the
+scan chains, their order and balance, and the scan tester cycles of release
+1.4 stay as they were. No port, clock, reset or mode is added. Four
+register inputs have a new next state: the data input of that spare
+flip-flop, bits 3 and 0 of the register file's read data register
+(``reg_rdata``), behind the read multiplexer of ``STATUS`` and ``ID``, and
+bit 28 of the TAP's data shift register, which captures the IDCODE. The
+reset input of the spare flip-flop changes as well, from its tie cell to
+the core-domain reset.
+Version 0x4 (0100) becomes 0x5 (0101), so bit 28 is the only IDCODE bit
+that changes.
+
+The sources of release 1.4 stay unchanged, so that the layout flow still
+rebuilds its database exactly. The changes are kept as an RTL patch and a
+test patch, which the build applies to a copy of the sources, as in release
+1.3.
+
+8.6 Metal-Only ECO
+------------------
+
+Revision 1.5 reuses the front-end masks of release 1.4 and remakes only
+the lower metal and via masks. The following table gives the mask layers.
+
+==============================================================  ===============
+Layers                                                          Revision 1.5
+==============================================================  ===============
+wells, active, poly, implants, contacts, active and poly fill   reused from 1.4
+Metal1 to Metal5 and Via1 to Via4, with their fill              remade
+TopVia1, TopMetal1, TopVia2 and TopMetal2, with their fill      reused from 1.4
+==============================================================  ===============
+
+Filler and decap cells stay where they are. The GDS step redoes the metal
+fill, and every reused layer, the active and poly fill included, must come
+out identical to release 1.4.
+
+The ECO is a scripted stage on the routed database of release 1.4, which
+the build first rebuilds byte for byte (final DEF sha256 cb607d39). It
+takes the following steps:
+
+1. The spare flip-flop for ``LIMITED`` is chosen first, a core-clock spare
+   in an island near the register unit. The equivalence checker then
+   compares the netlist of the patched copy with the release 1.4 netlist,
+   with the new register paired by declaration with that spare's name and
+   the unused spare and tie cells left out of the 1.4 side. The 1.4 side
+   is the release's synthesized netlist, which holds no spare cell, with
+   the chosen spare added as the layout wires it in functional mode (data
+   low, reset inactive, on the core clock). It must give exactly the four
+   changed ends of section 8.5 and the spare's reset, or the stage stops.
+
+2. Only the changed logic is synthesized again, onto the spare mix. Nets
+   of the 1.4 netlist that already carry a needed signal are taken as
+   inputs, and the cells are counted by kind against the free spares in
+   reach before mapping.
+
+3. Each new gate is mapped to the nearest free spare of its kind. Its used
+   inputs are taken off their tie cells. The flip-flop's ``D`` and
+   ``RESET_B`` are connected, and its clock, scan input and scan enable
+   stay as release 1.4 wired them.
+
+4. Bit 28 of the IDCODE is moved to ``u_bit0_hi``.
+
+5. The changed nets are routed incrementally on Metal1 to Metal5.
+
+6. The layout is extracted and timed in ``func``, ``shift``, ``bist``,
+   ``tap`` and ``extest`` at the slow and the fast corner, with no repair
+   round that can add, remove, move or resize a cell.
+
+Monsaraz-FSC Floorplan, section 9, gives the rules of these steps on the
+layout, among them the load limits of tapped nets and tie cells.
+
+8.7 ECO Targets and Sign-Off
+----------------------------
+
+The targets of revision 1.5 are derived from the patch, as section 8.3
+derived those of release 1.3. The following table gives them.
+
+=====================  ======================================  =======================================================
+Figure                 Target                                  Derivation
+=====================  ======================================  =======================================================
+Changed ends           5                                       the four ends of section 8.5 and the spare's reset
+Registers              the count of release 1.4                ``LIMITED`` is held by a spare flip-flop
+Cells added            0                                       a change of metal and vias alone
+Cells removed          0                                       the same
+Cells moved            0                                       the same
+Cells resized          0                                       the same
+Spare cells used       about 22, an estimate                   the changed logic mapped without reuse of existing
+                                                               nets, about 17 of them NAND2 or NOR2
+Nets rerouted          at most 76                              the 69 nets whose pins the mapping changes, and a tenth
+                                                               more for neighbours that the router moves
+Loads of a tapped net  at most 8                               sign-off's fanout limit, since no buffer can be added
+Loads of a tie cell    at most 8                               the kit's default maximum fanout
+Setup and hold slack   0 or more                               in every mode at the slow and the fast corner
+=====================  ======================================  =======================================================
+
+Most of the changed logic compares each 9-bit field with 256. A field is
+above 256 when bit 8 is set and any of bits 7 to 0 is set. An island holds
+four NAND2 and NOR2 cells, so these gates alone take at least five islands,
+more than the three that a cell away from macros has within 200 um
+(section 9.3). The count
+by kind is therefore made against the free spares in reach before mapping,
+and a net of the 1.4 netlist that already carries a compare or a decode is
+used in place of new gates.
+
+Revision 1.5 has a sign-off configuration of its own with the same locked
+limits. Its frozen table starts from the final database of release 1.4 and
+keeps the base layers (the same cells in the same places, fill included),
+the clock tree, the ports, the pins, the pin order and the outline. The
+layers that may change are Metal1 to Metal5 and Via1 to Via4. The goals
+hold cells added, removed, moved and resized at 0 and the nets rerouted at
+the bound of the table. The check equiv compares the ECO netlist with the
+patched copy synthesized again, and the check rtl compares it with the
+patched RTL. The configuration plants the release 1.4 register unit, which
+has no ``LIMITED``, as a fault that must fail the bench.
+
+The spare flip-flop that holds ``LIMITED`` keeps its spare name in the ECO
+netlist, where the patched copy names the register ``limited`` in the
+register unit. How equiv and rtl match the two is found by a probe on a
+first version connected by hand, with the following result.
+
+- The first version failed equiv and rtl. Neither check found a partner
+  for the spare or for ``limited``, and read data bit 3 differed. The
+  cause was in the change, not in the matching: it took ``GAIN_MAX``
+  bit 8 from ``Q`` of a flip-flop that holds the bit inverted, because
+  the field resets to 256 and the flip-flop resets to 0.
+
+- On that version the spare was also renamed to the register's name.
+  equiv then paired the two by name, and ``base_layers`` passed, since it
+  compares cells and places, not names. But ``clock_tree`` failed on a
+  sink removed and a sink added, and the cell goals counted one cell
+  added and two removed.
+
+- With the bit taken from the flip-flop's free ``Q_N``, equiv (6 of 6
+  items) and rtl (7 of 7) pass with the spare under its own name, and the
+  frozen table passes with all four cell figures at 0. Both checks pair a
+  renamed register by its function, so the spare keeps its name and no
+  entry of the configuration names it.
+
+No exception covers a functional register.
+
 9 Spare Cells and Revision Ties
 ===============================
 
@@ -688,7 +866,8 @@ The four version bits of the IDCODE come from the revision-tie group
 ``tap_revision`` (instance ``u_core/u_tap/u_revision``). Each bit has a
 tie-high cell (``sg13g2_tiehi``) and a tie-low cell (``sg13g2_tielo``) side
 by side, and only one of the two drives the bit. The output of the other is
-left open. The following table gives the group of revision 1.4.
+left open. The following table gives the group of revision 1.5, in which
+version bit 0 has moved from its tie-low to its tie-high cell.
 
 ==========  ===========  ==============================  ==========  =====
 IDCODE bit  Version bit  Cells                           Wired       Value
@@ -696,7 +875,7 @@ IDCODE bit  Version bit  Cells                           Wired       Value
 31          3            ``u_bit3_hi``, ``u_bit3_lo``    tie-low     0
 30          2            ``u_bit2_hi``, ``u_bit2_lo``    tie-high    1
 29          1            ``u_bit1_hi``, ``u_bit1_lo``    tie-low     0
-28          0            ``u_bit0_hi``, ``u_bit0_lo``    tie-low     0
+28          0            ``u_bit0_hi``, ``u_bit0_lo``    tie-high    1
 ==========  ===========  ==============================  ==========  =====
 
 Synthesis keeps the wrapper in place and all eight cells, wired or not, so
@@ -737,7 +916,8 @@ Island                                       18     272.16
 
 The reset of each spare flip-flop is tied inactive, and its data input low,
 so that it captures 0. Its clock is given in section 9.4. The outputs of
-every spare cell are left open.
+every spare cell are left open in revision 1.4. Revision 1.5 connects the
+spares of its change (section 8.6) and leaves the others as they were.
 
 An island has 27 tied inputs, 12 high and 15 low. The kit's Liberty sets a
 default maximum fanout of 8, so a single tie cell of each polarity would
@@ -893,6 +1073,9 @@ of the spare stage. The cell with a single island within 200 um stands on
 the east core edge, at the end of the pair channel of the white band
 buffers.
 
+Revision 1.5 adds, removes and moves no cell, so these figures hold for
+its layout as well.
+
 The standard cells are counted in the placed layout, after the scan swap,
 placement repair and legalization, with the spare cells, the repair
 buffers and the boundary-scan cells and without fillers. Their area, with
@@ -936,7 +1119,7 @@ A later revision made on the layout of revision 1.4 keeps to the following
 rules:
 
 - Only metal and via layers change. No cell is added, removed, moved or
-  resized, and the fill stays as it is.
+  resized, and the active and poly fill stay as they are.
 
 - New logic is made from spare cells, which are connected by moving wires.
   An input that a change uses is taken off its tie cell.
@@ -947,6 +1130,7 @@ rules:
 - An IDCODE version bit changes by moving the one connection of its pair in
   the revision-tie group.
 
-The ECO stage of release 1.3 and its comparison of register cones stay in
-the flow as tools for a later revision, which derives its targets as
-section 8.3 did.
+Revision 1.5 is the first revision made under these rules (section 8.6).
+It keeps the comparison of register cones from the ECO stage of release
+1.3 and derives its targets as section 8.3 did, but it maps its logic onto
+spare cells where release 1.3 placed new cells.
