@@ -361,7 +361,7 @@ ci:
 # A clean rebuild of the release 1.4 layout, checked byte for byte, the
 # revision 1.5 ECO on it to GDS and hand-off views, the ECO's whole
 # sign-off run and the project's own checks of the ECO layout
-.PHONY: signoff signoff-base
+.PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory release-def-check gds
@@ -370,15 +370,6 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	exit $$status
-
-# The release 1.4 layout alone, as its release signed it off
-signoff-base:
-	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory gds views
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # The project's own checks of what the sign-off command does not measure.
