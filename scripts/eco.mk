@@ -152,6 +152,33 @@ $(ECO_MAP_DIR)/edits.txt $(ECO_MAP_DIR)/spares_used.txt $(ECO_MAP_DIR)/changed_n
 
 eco-map: $(ECO_MAP_DIR)/edits.txt
 
+# Each check of the stage on a bad input, which must stop it: a tap on a
+# net that already has 8 loads (reg_addr[1] in place of the write data
+# bit), a reach too short for the spares that the change needs, and the
+# comparison with the register paired with the wrong spare
+ECO_FAULT_DIR := $(ECO_DIR)/faults
+
+.PHONY: eco-faults
+eco-faults: $(ECO_MAP_DIR)/edits.txt
+	rm -rf $(ECO_FAULT_DIR)
+	mkdir -p $(ECO_FAULT_DIR)/full_net $(ECO_FAULT_DIR)/short_reach
+	sed 's|u_core/u_spi/shift\[3\]|u_core/u_spi/header[1]|' $(ECO_BIND) > $(ECO_FAULT_DIR)/full_net.bind
+	python3 scripts/eco_spares.py choose $(subst $(ECO_BIND),$(ECO_FAULT_DIR)/full_net.bind,$(subst $(ECO_STATE),$(ECO_FAULT_DIR)/full_net.state,$(ECO_BASE))) \
+	  --change $(ECO_CHANGE) --first $(ECO_MAP_DIR)/first.v --write-change $(ECO_FAULT_DIR)/full_net.v \
+	  --report $(ECO_FAULT_DIR)/full_net_choose.txt > /dev/null
+	! python3 scripts/eco_spares.py map $(subst $(ECO_BIND),$(ECO_FAULT_DIR)/full_net.bind,$(subst $(ECO_STATE),$(ECO_FAULT_DIR)/full_net.state,$(ECO_BASE))) \
+	  --change-netlist $(ECO_MAP_DIR)/change.v --out $(ECO_FAULT_DIR)/full_net > $(ECO_FAULT_DIR)/full_net.log 2>&1
+	grep -H 'would drive 9 loads' $(ECO_FAULT_DIR)/full_net.log
+	! python3 scripts/eco_spares.py map $(ECO_BASE) --reach 40 --change-netlist $(ECO_MAP_DIR)/change.v \
+	  --out $(ECO_FAULT_DIR)/short_reach > $(ECO_FAULT_DIR)/short_reach.log 2>&1
+	grep -H 'too few free spares' $(ECO_FAULT_DIR)/short_reach.log
+	$(ECO_COMPARE) --old $(NETLIST) --new $(ECO_NETLIST) --pair $(ECO_REGISTER)=$(subst _ff_0,_ff_1,$(ECO_FLOP)) \
+	  --report $(ECO_FAULT_DIR)/wrong_pair.txt --work $(ECO_FAULT_DIR)/wrong_pair > $(ECO_FAULT_DIR)/wrong_pair.log 2>&1
+	! diff <(awk 'NR > 3 {print $$1}' $(ECO_FAULT_DIR)/wrong_pair.txt | sort) \
+	  <(printf '%s\n' $(foreach end,$(ECO_ENDS),'$(end)') | sort) > $(ECO_FAULT_DIR)/wrong_pair.diff
+	cat $(ECO_FAULT_DIR)/wrong_pair.diff
+	@echo "eco-faults: each bad input stops the stage, as it must"
+
 # ============================================================================
 # ECO layout
 # ============================================================================
