@@ -232,8 +232,10 @@ ECO_HELD      := $(addprefix -o ,$(ECO_LAYOUT)/5_final.odb $(ECO_LAYOUT)/5_final
 ECO_MAKE       = $(MAKE) --no-print-directory $(ECO_OVERRIDES) $(ECO_HELD)
 
 # Equivalence with the RTL is sign-off's check here: the ECO has no
-# placed netlist of its own
-ECO_OWN_CHECKS := floorplan-check check-clocks check-hold scan-sim xprop-sim netlist-bist-sim scan-sim-sdf \
+# placed netlist of its own. The floorplan check takes the list of used
+# spares, and the masks are compared with release 1.4's.
+ECO_OWN_CHECKS := floorplan-check-eco floorplan-check-eco-faults mask-compare mask-compare-fault \
+                  check-clocks check-hold scan-sim xprop-sim netlist-bist-sim scan-sim-sdf \
                   netlist-bist-sim-sdf board-test-sim board-test-sim-sdf check-views
 
 .PHONY: eco-gds eco-views eco-own-checks eco-front eco-signoff eco-pad-list eco-pictures
@@ -254,6 +256,7 @@ eco-pictures: $(ECO_LAYOUT)/5_final.odb
 # Make passes no -o to a further make, so each check is called from here
 eco-own-checks: $(ECO_LAYOUT)/5_final.odb $(ECO_DESIGN)
 	status=0; \
+	$(MAKE) --no-print-directory eco-faults || { echo "own check failed: eco-faults"; status=1; }; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(ECO_MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
