@@ -243,7 +243,7 @@ pictures: $(LAYOUT_DIR)/5_final.def
 -include scripts/island_picture.mk
 
 # Pad list of the integration notes, from the final layout
-REVISION ?= 1.4
+REVISION ?= 1.5
 .PHONY: pad-list
 pad-list: $(LAYOUT_DIR)/5_final.def
 	python3 scripts/pad_list.py --def $< \
