@@ -16,16 +16,16 @@ monsaraz,timed_endpoints,71755
 monsaraz,wire_length_um,1.53189e+06
 monsaraz-eco,bench_bist_cycles,5274
 monsaraz-eco,bench_pixels_per_kcycle,1000
-monsaraz-eco,cell_area_um2,477129
+monsaraz-eco,cell_area_um2,499787
 monsaraz-eco,core_area_um2,2.09864e+06
 monsaraz-eco,die_area_um2,4.6656e+06
 monsaraz-eco,excepted_endpoints,2655
 monsaraz-eco,exceptions,60
-monsaraz-eco,hold_slack_ns,0.075868
+monsaraz-eco,hold_slack_ns,0.064888
 monsaraz-eco,max_delays_ns,189
 monsaraz-eco,period_ns,8.333
-monsaraz-eco,power_mw,44.0438
-monsaraz-eco,setup_slack_ns,0.852079
-monsaraz-eco,synth_cells,17235
-monsaraz-eco,timed_endpoints,70591
-monsaraz-eco,wire_length_um,1.49218e+06
+monsaraz-eco,power_mw,45.6175
+monsaraz-eco,setup_slack_ns,1.01017
+monsaraz-eco,synth_cells,17234
+monsaraz-eco,timed_endpoints,71765
+monsaraz-eco,wire_length_um,1.53651e+06
