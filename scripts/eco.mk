@@ -211,6 +211,9 @@ $(ECO_LAYOUT)/5_final.odb $(ECO_LAYOUT)/5_final.def $(ECO_LAYOUT)/5_final.v &: $
 	$(call logged,$(ECO_ENV) ECO_FROM=$(ECO_LAYOUT)/eco_2_route.odb ECO_ROUNDS=0 \
 	  PARASITICS_DIR=$(ECO_LAYOUT)/no_signoff_parasitics $(PNR) flow/eco.tcl,$(ECO_LAYOUT)/logs/eco_final.log)
 	grep -E '^eco (start|end|ports|: nothing)' $(ECO_LAYOUT)/logs/eco_final.log
+	$(call logged,$(ECO_ENV) ECO_STEP=report ECO_NETS=$(ECO_MAP_DIR)/changed_nets.txt \
+	  $(PNR) flow/eco_metal.tcl,$(ECO_LAYOUT)/logs/eco_report.log)
+	grep -E '^eco: longest' $(ECO_LAYOUT)/logs/eco_report.log
 	cp $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt
 	cp $(LAYOUT_DIR)/spare_islands.txt $(ECO_LAYOUT)/spare_islands.txt
 
