@@ -372,17 +372,10 @@ signoff:
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-# The project's own checks of what the sign-off command does not measure.
-# The clock and hold-buffer checks read the sign-off run's parasitics.
-.PHONY: own-checks check-clocks check-hold
-OWN_CHECKS ?= equivalence floorplan-check-final check-clocks check-hold scan-sim xprop-sim netlist-bist-sim \
-              scan-sim-sdf netlist-bist-sim-sdf board-test-sim board-test-sim-sdf check-views
-own-checks:
-	status=0; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
-	done; \
-	exit $$status
+# The project's own checks of what the sign-off command does not measure,
+# which eco-own-checks runs on the ECO layout. The clock and hold-buffer
+# checks read the sign-off run's parasitics.
+.PHONY: check-clocks check-hold
 
 # Feed points of the supplies at the pads, for the sign-off configuration
 .PHONY: power-sources
