@@ -675,7 +675,8 @@ runs with no round that can add, remove, move or resize a cell.
 
 The ECO stage lists the spares that it uses, one line for each cell, with
 the instance, its kind, its island and its function in the change. The
-following table gives the spares used, by kind and island.
+following table gives the spares used, by kind and island, as the ECO
+stage of release 1.5 (commit 62bb7fa) mapped them.
 
 ======  =====  =====  =====  =====  =====  ==  =====
 Island  NAND2  NOR2   INV    AOI21  OAI21  FF  Total

@@ -84,8 +84,10 @@ Run                         Content
 
 ``+part=NAME`` runs one part of ``sample`` (``length``, ``pins``, ``traffic``),
 of ``extest`` (``patterns``, ``exits``, ``core_resets``, ``reset_order``,
-``test_mode``) or of ``saturation`` (``subfields``, ``gain_range``,
-section 5) alone.
+``test_mode``) or of ``saturation`` (``subfields`` and ``gain_range`` of
+section 5, and ``limited`` of section 7) alone. The ``limited`` part belongs
+to the bench of revision 1.5, which the ECO's test patch makes from this one
+in a copy of the sources.
 
 The bench follows the TAP with a model of its own: the state machine, the
 instruction register and the capture, shift and update stages of the
@@ -983,6 +985,11 @@ In the final netlist the version comes from the tie cells of the group, so
 the runs on that netlist check the wiring of the group after layout as
 well. Their results come from the release run.
 
+The BSDL file of release 1.4 carries version 0100. The file in the tree
+carries version 0101 since revision 1.5, and ``make bsdl-check`` compares
+it with the TAP and the revision-tie group of the patched copy (section
+7.7).
+
 6.2 Floorplan Check of the Spare Cells
 --------------------------------------
 
@@ -1012,8 +1019,307 @@ runs come from the release run.
 6.3 Limits
 ----------
 
-No run uses a spare cell in a change. The rule for a metal-only revision
-(Monsaraz-FSC Specification, section 9.7) rests on sign-off's equivalence
-checks accepting spare cells that the layout flow adds, which a probe on
-the layout of release 1.3 showed (Monsaraz-FSC Specification, section
-9.6), and not on a metal change carried through to sign-off.
+No run of revision 1.4 used a spare cell in a change. The rule for a
+metal-only revision (Monsaraz-FSC Specification, section 9.7) rested on
+sign-off's equivalence checks accepting spare cells that the layout flow
+adds, which a probe on the layout of release 1.3 showed (Monsaraz-FSC
+Specification, section 9.6), and not on a metal change carried through to
+sign-off. Revision 1.5 is the first change made of spare cells. It uses 26
+of them (Monsaraz-FSC Floorplan, section 9.5), and section 7 gives its
+runs.
+
+7 Revision 1.5
+==============
+
+7.1 Status Test
+---------------
+
+Revision 1.5 adds the status bit ``LIMITED`` (Monsaraz-FSC Specification,
+section 4.2, and Monsaraz-FSC Ports and Registers, section 6.2). Its test
+is part of the test patch that the ECO applies to a copy of the sources,
+together with the reference model and the TAP sequences, as in release
+1.3. The ``saturation`` run gains a third part, ``limited``, and
+``+test=saturation +part=limited`` runs it alone. The sign-off
+configuration keeps its twelve runs, and the watchdog of ``saturation``
+rises from 2.5 ms to 4.0 ms.
+
+The reference model of the copy holds ``ID`` as 0x4D53_4603, the IDCODE as
+0x54D5_3001 and a ``LIMITED`` flag that a solver run sets when either field
+is above 256, whatever the sums. A write of 1 to the bit clears the flag in
+the model between frames. Every check of the model's registers, which
+compares ``GAIN`` and ``FRAME_COUNT`` with the model, now compares
+``LIMITED`` as well, so a bit set or cleared out of turn fails any run that
+makes such a check.
+
+The part runs at ``SMOOTH`` 0. Its cases use frames of one flat line of
+16 pixels, so each solver run after the first takes a quotient of 81. The
+cases of the following table each start from ``LIMITED`` at 0 and run once
+at their limits, and ``STATUS`` is read after the run. A case that sets the
+bit clears it again with a write of 1 before the next case.
+
+=============================================  ===========
+Limits (``GAIN_MIN``, ``GAIN_MAX``) of a run   ``LIMITED``
+=============================================  ===========
+(300, 200), (257, 100), (100, 400), (50, 257)  1
+(511, 511)                                     1
+(100, 50), (256, 256), (256, 0), (0, 256)      0
+=============================================  ===========
+
+Around these cases the part checks how the bit holds and clears. The
+following table gives its steps in order.
+
+===============================================================  ====================================
+Step                                                             ``STATUS`` read after it
+===============================================================  ====================================
+limits (300, 256) written, 200 core cycles with no solver run    ``LIMITED`` 0
+a run at (300, 256)                                              ``LIMITED`` 1
+a run at (0, 256)                                                ``LIMITED`` 1
+``STATUS`` written with 0                                        ``LIMITED`` 1
+``STATUS`` written with 1 in every bit but bit 3                 ``LIMITED`` 1
+``STATUS`` written with 1 in bit 3 alone                         0
+the cases of the table above                                     as the table gives
+a frame without lines, then a run on its sums at (384, 256)      ``LIMITED`` 1, ``GAIN`` unchanged
+a run at (0, 256)                                                ``LIMITED`` 1
+``STATUS`` written with all ones                                 0
+===============================================================  ====================================
+
+7.2 Resets
+----------
+
+The part applies each reset in mid-line with ``LIMITED`` set and limits of
+(0, 256), which set nothing more. At the pins, ``CTRL.PIX_RESET`` is the
+only way to reset the pixel domain alone, and ``rst_n`` the only core reset,
+so the following table covers every reset that the pins can apply.
+
+==================  ===============================================================================
+Reset               Check
+==================  ===============================================================================
+``trst_n``          the IDCODE is read from the first ``tck`` edge after the reset, then ``STATUS``
+                    reads ``LIMITED`` 1
+``CTRL.PIX_RESET``  ``LIMITED`` reads 1 while ``PIX_RESET`` is 1, and again in the first SPI access
+                    after the write that clears it
+``rst_n``           a read of ``STATUS`` begun three core cycles after the release reads 0, and
+                    ``GAIN_LIMITS`` reads its reset value
+==================  ===============================================================================
+
+After each reset the traffic drains and the model's registers are
+compared. The part ends with a read of ``ID`` over SPI and of the IDCODE
+through the TAP. Section 7.7 gives the other runs that read them.
+
+7.3 Limit-Cycle Timing
+----------------------
+
+The set of ``LIMITED`` is formed in the limit cycle, from the same field
+values from which the target loads (Monsaraz-FSC Specification, section
+4.2). Whatever cycle a ``GAIN_LIMITS`` write lands in, the bit must
+therefore follow the limits that the run used. The bench
+cannot reach inside the design, because sign-off's design check forbids
+it, so it finds the limit cycle from the pins.
+
+The bench first measures the core period over 1,000 cycles and chooses a
+phase of the pixel clock to the core clock that keeps the pixel clock
+edges from 2 before to 16 after the frame start as far as possible from
+any core edge. Each run of this test starts its frame at a pixel clock
+edge within a quarter of that distance of the chosen phase, so that the
+frame start marker reaches the solver in the same core cycle of every run,
+counted from the first core edge after that pixel clock edge. The write
+under test is held before its last bit, and its last rising ``spi_sck``
+edge is placed k and a half core cycles after that core edge. A write of
+``STATUS`` takes its strobe from the same edge as one of ``GAIN_LIMITS``,
+so k counts the same cycles for both.
+
+A search on k from 0 to 96 writes (300, 256) over (0, 256) in each run.
+The two settings give different targets, so ``GAIN`` after the run shows
+which limits the run used. It found 28 as the last k whose write the run still
+uses. A write at k = 29 then lands in the limit cycle, and one at k = 30 in
+the cycle after it. Every point checks that ``GAIN`` reads the target of
+one of the two settings and that ``LIMITED`` follows the limits that
+``GAIN`` shows the run used. The following table gives the points around
+the limit cycle.
+
+=====================================  ==============  ================  ===============
+Write                                  k               Used by the run   ``LIMITED``
+=====================================  ==============  ================  ===============
+(300, 256) over (0, 256)               28, 29, 30      at 28 alone       1, 0, 0
+(0, 256) over (300, 256)               28, 29, 30      at 28 alone       0, 1, 1
+(100, 50) over (100, 400)              29              no                1
+1 to bit 3 of ``STATUS``, in runs at   28, 29, 30, 31  --                1, 1, 0, 0
+(300, 256)
+=====================================  ==============  ================  ===============
+
+The last row checks the order of set and clear. A clear that lands before
+the set cycle or in it leaves the bit set, because a set beats a clear in
+the same cycle, and a clear after it leaves the bit at 0. The point at
+(100, 400) takes ``GAIN_MAX`` alone above 256.
+
+7.4 Results
+-----------
+
+The figures of this section come from ``make eco-front``, which runs the
+lock, design, bench, coverage, mutants and faults checks of sign-off on the
+ECO's configuration (``signoff/monsaraz_eco.toml``) over the patched copy,
+with the patches as released in commit 62bb7fa. It took 8 min 27 s. The
+same step of CI passed on that commit in 464 s, and the release run's
+bench, coverage, mutants and faults checks gave the same figures.
+
+All twelve runs printed ``BENCH PASS`` in Verilator and in the simulator.
+The bench took 17.7 s in all, where it took 14.9 s before the ``limited``
+part was added. ``saturation`` took 5.9 s, within the limit of 7 s per run.
+
+7.5 Seen-to-Fail Runs
+---------------------
+
+The ECO's configuration plants two faults in the patched copy, and its
+faults check passes only if the bench fails on each. The check passed,
+with 2 of 2 caught. The following table gives the first error of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Fault
+     - Failing run
+     - First error
+   * - release 1.4 register unit (``eco/faults/regs_1_4.patch``)
+     - ``saturation``
+     - ``gain range: STATUS.LIMITED``, then the value of ``STATUS`` and
+       ``LIMITED expected 1``
+   * - release 1.2 solver (``eco/faults/solver_1_2.patch``)
+     - ``saturation``
+     - ``GAIN 257 is above 256``
+
+The register unit of release 1.4 has no ``LIMITED``, and ``STATUS`` bit 3
+reads 0 whatever the solver does. The fault keeps the port list and the
+``ID`` of revision 1.5, so that the copy builds and only the checks of
+``LIMITED`` can catch it. The ``gain_range`` part catches it first,
+because its runs take fields above 256 and its check of the model's
+registers now reads the bit.
+
+No mutant of the draw (section 7.6) fell in the logic of ``LIMITED``, so
+variants of that logic were made by hand, each in a copy of the patched
+RTL, and run in the simulator. The bench failed on each of those in the
+following table.
+
+=================================================================  ======
+Change                                                             Result
+=================================================================  ======
+a clear beats a set in the same cycle                              fails
+the set one cycle late                                             fails
+the set formed in ``UPDATE`` in place of the limit cycle           fails
+the set formed in every state of the solver                        fails
+the fields compared one cycle late                                 fails
+fields at 256 or above counted as limited                          fails
+no compare of ``GAIN_MAX``                                         fails
+the clear taken from another bit of the write data                 fails
+``LIMITED`` cleared by ``CTRL.PIX_RESET``                          fails
+``LIMITED`` with no reset                                          fails
+=================================================================  ======
+
+7.6 Coverage and Mutant Draw
+----------------------------
+
+The following table gives the coverage of the sources of revision 1.4
+(section 5.1) and of the patched copy of revision 1.5.
+
+==========  ===========================  ===========================  =====
+Measure     Revision 1.4                 Revision 1.5                 Bar
+==========  ===========================  ===========================  =====
+Lines       1,250 of 1,254 (99.7 %)      1,255 of 1,259 (99.7 %)      90 %
+Branches    578 of 583 (99.1 %)          580 of 585 (99.1 %)          90 %
+==========  ===========================  ===========================  =====
+
+The five lines and two branches that revision 1.5 adds are covered. The
+lines and branches left out are those of section 2, at
+``rtl/ififo_unit.sv:195``, ``rtl/mbist_collar.sv:108``,
+``rtl/vin_unit.sv:112``, ``rtl/vin_unit.sv:249`` and
+``rtl/xpose_unit.sv:179``.
+
+The following table gives the mutant draw of the same run beside that of
+the sources of revision 1.4 (section 5.1).
+
+=========  ==============  =======  ======  ==================  ==========  ===========  =====
+Draw       Run             Mutants  Caught  Proved equivalent   Set aside   Survivors    Bar
+=========  ==============  =======  ======  ==================  ==========  ===========  =====
+All        1.4 sources     30       27      1                   0           3            26
+All        1.5 ECO         30       28      2                   0           2            26
+Control    1.4 sources     20       20      0                   0           0            14
+Control    1.5 ECO         20       20      0                   0           0            14
+=========  ==============  =======  ======  ==================  ==========  ===========  =====
+
+The check caught 93.3 % of the first draw and 100 % of the control draw.
+Mutant 19 (``rtl/regs_unit.sv:64``, ``strobe_last`` of the register file
+never reset) is proved equivalent as in release 1.3, and mutant 18
+(``rtl/band_sram.sv:55``) is proved equivalent by the check this time, as
+in release 1.1. The survivors are 3 (``rtl/bpout_unit.sv:80``) and 16
+(``rtl/crg_sync2.sv:18``), for the reasons of section 3.2.
+
+7.7 Identification
+------------------
+
+Every sequence that reads an identification value in revision 1.5 expects
+the IDCODE 0x54D5_3001 and ``ID`` 0x4D53_4603. The TAP sequences of the
+tree keep 0x44D5_3001, the value of release 1.4, and the test patch moves
+bit 28 in the copy. The following table gives where the IDCODE is read.
+
+==============================  ===============================================  ==============================
+Sequence or check               IDCODE from                                      Run
+==============================  ===============================================  ==============================
+bench runs                      the reference model of the patched copy          ``tap``, ``resets``,
+                                                                                 ``saturation``, ``sample``
+TAP sequence for scan           ``tests/cases/tap_scan.seq`` of the copy         ``scan-sim``, ``scan-sim-sdf``
+TAP sequence for BIST           ``tests/cases/tap_bist.seq`` of the copy         ``netlist-bist-sim``,
+                                                                                 ``netlist-bist-sim-sdf``
+board test sequence             the BSDL file, version 0101                      ``board-test-sim``,
+                                                                                 ``board-test-sim-sdf``
+BSDL file                       the TAP and revision-tie group of the copy       ``make bsdl-check``
+==============================  ===============================================  ==============================
+
+``ID`` is read from the model by ``spi``, ``sample`` and ``saturation``.
+In the ECO netlist, version bit 0 comes from ``u_bit0_hi`` of the
+revision-tie group, so the gate-level runs check the moved connection.
+
+7.8 Gate-Level Runs
+-------------------
+
+``make eco-own-checks`` runs the gate-level runs on the ECO layout, with
+the sequences of the patched copy. The change uses 26 spare cells, and the
+flip-flop among them, ``spare_40_ff_0``, holds ``LIMITED``. It stays in its
+chain where release 1.4 placed it, so the chain file and the scan tester
+cycles are those of release 1.4. The following table gives the runs.
+
+========================  ==================================================================
+Run                       Content
+========================  ==================================================================
+``scan-sim``              scan test sequence and its tester cycles on the final netlist,
+                          IDCODE read first
+``scan-sim-sdf``          the same with the slow and the fast SDF
+``xprop-sim``             four-state run through reset, no unknown control output after
+                          it, on the patched copy's synthesized netlist and the final
+                          netlist
+``netlist-bist-sim``      good die, then an injected fault in each macro, IDCODE read first
+``netlist-bist-sim-sdf``  good die and the FIFO fault with the slow and the fast SDF
+``board-test-sim``        board test from the BSDL of version 0101, untimed
+``board-test-sim-sdf``    the same with the slow and the fast SDF
+========================  ==================================================================
+
+Every run passed on the ECO netlist of the release 1.5 build (commit
+62bb7fa, Release 1.5 Sign-off Run). The scan test
+shifted and captured all 8 chains of 564 to 566 registers in its 1,707
+tester cycles, untimed and with the slow and the fast SDF, after reading
+0x54D5_3001. The BIST run read the same IDCODE, saw no fail on the good
+die and each macro's injected fault flagged that macro alone, in 5,127
+core cycles of march. The board test from the BSDL of version 0101
+compared 2,259 pin values and 4,840 TDO values with none differing,
+untimed and at slow and fast. The four-state run left no unknown control
+output after reset on the patched copy's synthesized netlist and on the
+ECO netlist.
+
+7.9 Limits
+----------
+
+The limit cycle is found at the bench's own clock periods and at one phase
+of the two clocks, and the result holds for the RTL alone. The hand-made
+variants of section 7.5 were run in the simulator only, not through the
+sign-off command. No bench run reads the ECO netlist. Its match with the
+patched copy rests on sign-off's equivalence checks (Monsaraz-FSC
+Specification, section 8.7).
