@@ -17,108 +17,135 @@ Integration Notes). The BSDL description is `doc/monsaraz.bsd`.
 
 ![Routed layout](doc/layout.png)
 
-**Release 1.4 is commit cd1cc5a.** It is the next full-mask revision:
-the function of release 1.3 built from the sources, with spare-cell islands
-spread over the core, so that the revision after it can be made in metal
-alone, and an IDCODE version set by a revision-tie group (Monsaraz-FSC
-Specification, sections 8.4 and 9).
+**Revision 1.5 is a metal-only ECO on release 1.4** (commit cd1cc5a). It
+adds the status bit `LIMITED`, set by a gain-solver run that took a limit
+field above 256 as 256, moves `ID` to 0x4D53_4603 and the IDCODE to
+0x54D5_3001, and is made of release 1.4's spare cells and of new wires and
+vias on Metal1 to Metal5 alone, so that its front-end masks are reused
+(Monsaraz-FSC Specification, sections 8.5 to 8.7).
 
-`make signoff` on a clean checkout of cd1cc5a built the chip to GDS and
-views, and ran the full sign-off and the own checks. It ended
-`SIGNOFF OPEN monsaraz (not signed off): 30 passed; open: electrical`,
-with equiv and rtl passing with no exception on a functional register, DRC
-and LVS clean, and every own check passing, so make exited 0. The chip is
-not signed off. The one open check is still the load range of the two
-three-state output pads (`spi_miso`, `tdo`), 10.35 pF against the 10 pF to
-which the kit characterizes every three-state pad, listed in
-`signoff/pending`.
-Under the release bars, `signoff run signoff/monsaraz.toml --release`
+**Release 1.5 is commit 62bb7fa.** `make signoff` on a clean checkout of
+it rebuilt release 1.4's final DEF byte for byte, made the ECO to GDS and
+views, and ran the ECO's full sign-off and the own checks. It ended
+`SIGNOFF OPEN monsaraz-eco (not signed off): 31 passed; open: electrical`,
+with the frozen table and its four cell goals of 0 passing, equiv and rtl
+passing with no exception on a functional register, DRC and LVS clean, the
+mask comparison finding no front-end change, and every own check passing,
+so make exited 0. The chip is not signed off. The one open check is still
+the load range of the two three-state output pads (`spi_miso`, `tdo`),
+10.35 pF against the 10 pF to which the kit characterizes every
+three-state pad, listed in `signoff/pending`.
+Under the release bars, `signoff run signoff/monsaraz_eco.toml --release`
 on the same build reports
-`SIGNOFF FAIL monsaraz (not signed off): 30 passed; failed: electrical`
-for the same item, since no item may be open there. The runs are recorded in
-`runs/signoff_release_1_4.rst`, with a picture of the islands.
+`SIGNOFF FAIL monsaraz-eco (not signed off): 31 passed; failed: electrical`
+for the same item, since no item may be open there. The runs are recorded
+in `runs/signoff_release_1_5.rst`,
+with a picture of the change over the islands.
 
-Revision 1.4 changes the following from release 1.3 (commit 883164b, whose
-own checkout still builds its ECO layout byte for byte, sha256 3dc20d16).
+Revision 1.5 changes the following from release 1.4.
 
-- `rtl/`, `tb/`, `model/` and `tests/cases/` hold revision 1.3's function:
-  the gain target limited to 256, `ID` 0x4D53_4602. The 1.3 patches, its
-  ECO configuration and the 1.2 rebuild check have left the default build.
-  The ECO stage and its cone comparison (`scripts/eco.mk`, `make eco-*`
-  with `ECO_PATCHES` and `ECO_CONFIG`) stay as the tools for a later
-  revision; the cone comparison now runs in the equivalence checker
-  (`tools/README.rst`).
-- The IDCODE is 0x44D5_3001, version 0x4. Its four version bits come from
-  `rtl/tap_revision.sv`: a tie-high and a tie-low cell per bit, side by
-  side beside the TAP, of which only one is wired, so that a metal change
-  moves one connection to change a bit. The BSDL (version 0100), the board
-  test and the scan and BIST TAP sequences read it.
-- 97 islands of spare cells (two NAND2, NOR2, inverters, buffers and scan
-  flip-flops, an AOI21, OAI21, multiplexer and XOR2, and four tie cells
-  each), 1,746 cells, on a staggered 150 um grid and wherever a standard
-  cell or a row point would otherwise lie more than 150 um from one, the
-  pair channels included. The flow places them by query after the first
-  global placement (`flow/spares.tcl`), fixes them and keeps them out of
-  repair. Their flip-flops run on the ungated core or pixel clock and sit
-  in the scan chains. A probe on release 1.3's database showed that
-  sign-off's equiv and rtl checks accept such cells with no entry, so the
-  flow adds them and no RTL wrapper holds them.
-- The floorplan check judges the islands: their count and mix, the largest
-  distance from any standard cell (142.1 um against 150 um), none in the
-  keep-out, halos, column gap or edge margin, every input tied within its
-  island, every spare flip-flop in a chain, each spare clock traced to its
-  pad through buffers and inverters only, and the version that the
-  revision-tie group wires. `make floorplan-check-faults` shows each new
-  item failing on a bad copy of the layout.
-- The repair stage's hold repair pads only the ends that miss their
-  margin. Release 1.2's extest pass had kept padding ends that already
-  passed, about twice the delay that the pins' paths into the
-  boundary-scan cells lacked; it now adds 160 cells, 5 a pin, and the hold
-  buffers fall from 4.10% to 2.96% of the cell area.
+- `rtl/`, `tb/`, `model/` and `tests/cases/` stay those of release 1.4,
+  whose RTL the lock holds. The change is `eco/rtl.patch` and
+  `eco/tests.patch`, which make applies to a copy in `build/eco/source`.
+  The bench's `saturation` run gains the part `limited`, and the 1.4
+  register unit with no `LIMITED`, planted, fails it.
+- `make signoff` rebuilds the release 1.4 layout from the sources and
+  checks its final DEF byte for byte (sha256 cb607d39), then runs the ECO
+  stage on it (`scripts/eco.mk`, `flow/eco_metal.tcl`,
+  `scripts/eco_spares.py`). The stage picks a core-clock spare flip-flop
+  beside the register unit and a reset leaf with room, compares the
+  patched netlist with the release's with the new register paired with
+  that spare, synthesizes the change of `eco/limited.v` onto the spare
+  kinds alone, reusing two address decodes of the release netlist and two
+  free `Q_N` outputs, maps 25 gates and the flip-flop onto the nearest
+  free spares of five islands with no net past 8 loads, moves IDCODE bit
+  28 to its tie-high cell, routes only the changed nets again and times
+  all five modes with no repair round.
+- The ECO's sign-off configuration, `signoff/monsaraz_eco.toml`, keeps
+  the release 1.4 cells in their places, fill included, with its clock
+  tree, ports, pins and outline, holds the cells added, removed, moved
+  and resized to 0, and lets only Metal1 to Metal5 and Via1 to Via4
+  change. equiv and rtl pair the used spare, under its own name, with the
+  RTL's `limited`, with no entry.
+- The own checks gain a mask comparison of the 1.4 and 1.5 GDS, layer by
+  layer, and the floorplan check's items on the list of used spares, each
+  seen to fail on a bad copy. The BSDL is at version 0101.
+
+The following table compares release 1.4 and revision 1.5 (release run of 62bb7fa for 1.5, of cd1cc5a for 1.4).
+
+| Figure | 1.4 | 1.5 |
+|---|---|---|
+| Cells added, removed, moved, resized | (base) | 0, 0, 0, 0 |
+| Spare cells used | 0 of 1,746 | 26 in islands 30, 31, 32, 39 and 40: 8 NAND2, 8 NOR2, 3 INV, 3 AOI21, 3 OAI21, 1 flip-flop |
+| Nets rerouted | (base) | 71 (69 whose pins change, 3 neighbours) against the goal of 76 |
+| Longest ECO wire | | new net 248.6 um, setup +6.247 ns, hold +0.433 ns; a tapped net 446.4 um, +5.004 ns, +0.495 ns |
+| Setup slack, func, bist, tap, extest (slow, typ, fast) | +1.010, +2.304, +2.876 ns | the same |
+| Setup slack, shift | +1.185, +4.399, +6.066 ns | the same |
+| Hold slack, every mode (slow, typ, fast) | +0.239, +0.134, +0.065 ns | the same |
+| Static IR drop, VDD and VSS | 0.23% (2.72 mV), 0.25% (3.02 mV) | 0.23% (2.71 mV), 0.25% (3.01 mV) |
+| Power on the workload | 45.8 mW | 45.6 mW |
+| DRC, LVS | pass, 22 of 22 | pass, 22 of 22 |
+| Masks | all | Metal1 to Metal5 and Via1 to Via4 remade; every front-end layer, its fill and TopMetal1, TopMetal2 with their vias reused |
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
 figure. "Release run" is `make signoff` on a clean checkout of commit
-cd1cc5a (`runs/signoff_release_1_4.rst`), whose sign-off figures are in
-`runs/signoff.csv` under `monsaraz`.
+62bb7fa (`runs/signoff_release_1_5.rst`), whose sign-off figures are in
+`runs/signoff.csv` under `monsaraz-eco`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, every mode | setup slack +1.010 ns in func, bist, tap and extest, +1.185 ns in shift | release run, cd1cc5a |
-| Hold | closed at the fast corner, every mode | hold slack +0.065 ns | release run, cd1cc5a |
-| Port budgets, uncertainty, derates | as the locked limits | sdc, constrained and exceptions pass in all five modes | release run, cd1cc5a |
-| Board test (`extest`) | every pin on `tck` at 40% in, 35% out | input setup +2.123 ns, hold +0.098 ns; output setup +5.811 ns | repair stage's port slack, cd1cc5a |
-| Gain range | g within 0 to 256 for every setting | bench part `gain_range` passes; the release 1.2 solver, planted, fails it | release run (bench, faults), cd1cc5a |
-| IDCODE | 0x44D5_3001, version from the revision-tie group | read by the bench, the scan, BIST and board test runs on the final netlist; the floorplan check reads version 0x4 from the wired ties | release run; own checks, cd1cc5a |
-| Spare cells | islands of the plan's mix, no standard cell more than 150 um from one | 97 islands, 1,746 cells (26,400 um2); furthest cell 142.1 um; 194 flip-flops, all in chains, 188 on the core and 6 on the pixel clock | `make floorplan-check-final`, cd1cc5a |
+| Metal-only change | no cell added, removed, moved or resized; front-end masks reused | frozen passes with base_layers, clock tree, ports, pins, pin order and outline; the four cell goals are 0; the mask comparison finds every front-end layer identical and remakes Metal1 to Metal5 and Via1 to Via4 | release run; `make mask-compare`, 62bb7fa |
+| Core clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, every mode | setup slack +1.010 ns in func, bist, tap and extest, +1.185 ns in shift | release run, 62bb7fa |
+| Hold | closed at the fast corner, every mode | hold slack +0.065 ns | release run, 62bb7fa |
+| Port budgets, uncertainty, derates | as the locked limits | sdc, constrained and exceptions pass in all five modes | release run, 62bb7fa |
+| Board test (`extest`) | every pin on `tck` at 40% in, 35% out | input setup +2.118 ns, hold +0.098 ns; output setup +5.811 ns | repair stage's port slack, 62bb7fa |
+| `LIMITED` | set by a run that took a field above 256 as 256, never by fields at or below 256, write 1 to clear, core reset only | bench part `limited` passes; the 1.4 register unit, planted, fails it | release run (bench, faults), 62bb7fa |
+| Gain range | g within 0 to 256 for every setting | bench part `gain_range` passes; the release 1.2 solver, planted, fails it | release run (bench, faults), 62bb7fa |
+| `ID`, IDCODE | 0x4D53_4603; 0x54D5_3001, version from the revision-tie group | read by the bench, the scan, BIST and board test runs on the ECO netlist; the floorplan check reads version 0x5 from the wired ties | release run; own checks, 62bb7fa |
+| Spare cells | free spares of the plan's mix within reach of the change | 26 used in 5 islands, every tapped net at 8 loads or fewer, every unused input still tied; 97 islands, 1,746 cells in all | `make floorplan-check-eco`, 62bb7fa |
 | Throughput | 1,000 pixels per 1,000 cycles | 1,000 | bench `test=workload`, release run |
-| Memory BIST | one march under 20,000 core cycles | 5,274 cycles from start request to done (bench); each macro's injected fault flagged alone on the final netlist | release run; `make netlist-bist-sim`, cd1cc5a |
-| Boundary scan | 55 cells, EXTEST and SAMPLE/PRELOAD | bench runs `sample` and `extest` pass; the board test from the BSDL of version 0100 passes on the final netlist, untimed and at slow and fast | release run; `make board-test-sim`, `board-test-sim-sdf`, cd1cc5a |
-| Scan chains | 8, longest at most 2% over the shortest | 8 chains of 564 to 566 (0.35%); the scan test sequence (1,707 tester cycles) passes on the final netlist, untimed and with slow and fast delays | `make scan-sim`, `scan-sim-sdf`, cd1cc5a |
-| Starting utilization | 52% within 3 points, spare cells included | 53.3% (54.4% at the end) | `make floorplan-check`, cd1cc5a |
-| Cell count | the count at the chosen width, at most 34,000 | 17,148 standard cells after synthesis (17,208 as sign-off counts) | synthesis, cd1cc5a |
-| Hold buffers | under 8% of cell area | 2.96% (1,028 cells) | `check_hold_buffers.tcl`, cd1cc5a |
-| Clock skew, insertion | own limits: 1.10 ns, 40% of the period | clk_core 0.899 ns and 2.781 ns at slow over 4,282 sinks; tck 0.238 ns and 2.945 ns over 127 sinks | `check_clocks.tcl`, cd1cc5a |
-| Static IR drop | 1.6% per rail, fed at the 8 core supply pads | 0.23% on VDD (2.72 mV), 0.25% on VSS (3.02 mV) | release run, cd1cc5a |
-| Power | (for the drop) | 45.8 mW on the workload | release run, cd1cc5a |
-| Routing, DRC, LVS | Metal1 to Metal5, no violation | routing, antenna, DRC (density included) and LVS pass | release run, cd1cc5a |
-| Die | 19 pads a side with bond pads, seal ring outside, at most 2,180 um square | 2,160 um square (4.67 mm2), core 1,449.6 x 1,447.7 um | release run, cd1cc5a |
-| Keep-out | 300 x 300 um, southeast core corner, empty | no cell, macro or signal wire, no island | `make floorplan-check-final`, cd1cc5a |
-| Output load | 10 pF on every output, with the bond pad's 0.101 pF | passes on the two-state pads; 10.35 pF on the three-state pads against 10 pF (open) | release run, cd1cc5a; `runs/tristate_load.rst` |
-| Bench | self-checking, mutants, coverage | 12 runs pass on RTL and netlists; mutants 27/30 (survivors 3, 16 and 18) and 20/20; lines 99.7%, branches 99.1% | release run, cd1cc5a; `doc/verification.rst` |
-| Equivalence | final netlist equal to RTL, no exception on a functional register | equiv and rtl pass with the spare cells and no entry for them | release run, cd1cc5a |
-| Hand-off views | stand-alone, giving sign-off's slack | every endpoint of every mode within 20 ps of sign-off in all five modes at slow and fast | `make check-views`, cd1cc5a |
+| Memory BIST | one march under 20,000 core cycles | 5,274 cycles from start request to done (bench); each macro's injected fault flagged alone on the ECO netlist | release run; `make netlist-bist-sim`, 62bb7fa |
+| Boundary scan | 55 cells, EXTEST and SAMPLE/PRELOAD | bench runs `sample` and `extest` pass; the board test from the BSDL of version 0101 passes on the ECO netlist, untimed and at slow and fast | release run; `make board-test-sim`, `board-test-sim-sdf`, 62bb7fa |
+| Scan chains | 8, longest at most 2% over the shortest | those of release 1.4: 8 chains of 564 to 566 (0.35%); the scan test (1,707 tester cycles) passes on the ECO netlist, untimed and with slow and fast delays | `make scan-sim`, `scan-sim-sdf`, 62bb7fa |
+| Cell count | the count at the chosen width, at most 34,000 | 17,234 as sign-off counts the patched copy's synthesis; 23,802 placed cells, as in release 1.4 | release run, 62bb7fa |
+| Hold buffers | under 8% of cell area | 2.96% (1,028 cells) | `check_hold_buffers.tcl`, 62bb7fa |
+| Clock skew, insertion | own limits: 1.10 ns, 40% of the period | clk_core 0.899 ns and 2.781 ns at slow; tck 0.238 ns and 2.945 ns | `check_clocks.tcl`, 62bb7fa |
+| Static IR drop | 1.6% per rail, fed at the 8 core supply pads | 0.23% on VDD (2.71 mV), 0.25% on VSS (3.01 mV) | release run, 62bb7fa |
+| Power | (for the drop) | 45.6 mW on the workload | release run, 62bb7fa |
+| Routing, DRC, LVS | Metal1 to Metal5, no violation | routing, antenna, DRC (density included) and LVS pass | release run, 62bb7fa |
+| Die | 19 pads a side with bond pads, seal ring outside, at most 2,180 um square | 2,160 um square (4.67 mm2), core 1,449.6 x 1,447.7 um | release run, 62bb7fa |
+| Keep-out | 300 x 300 um, southeast core corner, empty | no cell, macro or signal wire, no island | `make floorplan-check-eco`, 62bb7fa |
+| Output load | 10 pF on every output, with the bond pad's 0.101 pF | passes on the two-state pads; 10.35 pF on the three-state pads against 10 pF (open) | release run, 62bb7fa; `runs/tristate_load.rst` |
+| Bench | self-checking, mutants, coverage | 12 runs pass on RTL and netlists; mutants 28/30 (survivors 3 and 16) and 20/20; lines 99.7%, branches 99.1% | release run, 62bb7fa; `doc/verification.rst` |
+| Equivalence | ECO netlist equal to the patched RTL, no exception on a functional register | equiv and rtl pass, the used spare paired with `limited` under its own name, no entry | release run, 62bb7fa |
+| Hand-off views | stand-alone, giving sign-off's slack | every endpoint of every mode within 20 ps of sign-off in all five modes at slow and fast | `make check-views` on the ECO views, 62bb7fa |
 
 ## Open items and known weaknesses
 
 - The three-state pads' load range, as above (`signoff/pending`).
-- Three mutants survive the bench, the same as in releases 1.2 and 1.3. By
-  reasoning none can show at the pins within the specification. The output
-  unit's one is proved at its unit under the band buffers' slot protocol
-  taken from their RTL, and the band unit's one at the band unit with no
-  assumption on its inputs, but `make mutant-proofs` proves none of them at
-  the chip (row `mutant_proofs` of `signoff/pending`; `doc/verification.rst`).
+- Two mutants survive the bench on the patched copy, 3 and 16 of the
+  three that survive releases 1.2 to 1.4; sign-off's own check proves the
+  third (18) equivalent there. By reasoning neither can show at the pins
+  within the specification. The output unit's one is proved at its unit
+  under the band buffers' slot protocol taken from their RTL, but `make
+  mutant-proofs` proves none of them at the chip (row `mutant_proofs` of
+  `signoff/pending`; `doc/verification.rst`).
+- The change of `eco/limited.v`, written over the release netlist's
+  signals, is the ECO's own statement of the patch. Sign-off's equiv and
+  rtl prove the ECO netlist equal to the patched copy and its RTL; the
+  cone comparison before mapping only lists the ends that differ.
+- The longest new ECO wire is 248.6 um, beyond the 200 um reach that the
+  plan assumed for an ECO wire, with 6.2 ns of setup slack left.
+- The router moved three nets that the change does not touch. The goal of
+  76 rerouted nets allows a tenth more than the 69 whose pins change; a
+  flow that holds every other wire was not tried.
+- The bench cannot reach inside the design, so the cycle after the limit
+  cycle is found from the pins, by a search on the write time against
+  `GAIN`.
+- `runs/signoff.csv` was written by `signoff run --record` on a
+  development build whose ECO DEF is identical to the release build's.
 - The islands number 97 where the plan estimated 50 to 60: the pair
   channels, the strips beside the column gap and the core edges need
   islands of their own to keep every row point within the bound. They are
@@ -136,9 +163,9 @@ cd1cc5a (`runs/signoff_release_1_4.rst`), whose sign-off figures are in
   still adds 5 delay cells a pin, because `tck` reaches those stages about
   2.8 ns after its pad at slow while a tester input may change at the
   rising edge; a shallower `tck` tree to the ring was not tried.
-- The ECO stage, kept for a later revision, copies whole cones, and its
-  cone comparison stops where only one of a clock gate's enable and test
-  pins differs, since the equivalence checker's report names both alike.
+- The cone comparison stops where only one of a clock gate's enable and
+  test pins differs, since the equivalence checker's report names both
+  alike.
 - The BSDL is analysed as VHDL and read back by the project's own reader;
   no independent BSDL checker was run.
 - The dither proofs hold the threshold offset for a whole trace and start
@@ -158,12 +185,12 @@ Yices for the formal proofs, with the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the boundary-scan table and BSDL checks, the front sign-off checks (lock, design, bench, coverage, mutants, the planted fault), the formal proofs, synthesis, placement with spare cells and scan, layout gate, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: the boundary-scan table and BSDL checks, the front sign-off checks (lock, design, bench, coverage, mutants, the planted faults) of release 1.4's sources and of the revision 1.5 patched copy, the formal proofs, synthesis, placement with spare cells and scan, layout gate, equivalence, early sign-off and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow, stage by stage; each stage reruns when the content of its inputs changes, and `final` includes the repair rounds against the flow, shift and extest constraints |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, stand-alone SDC per mode, scan chains and tester cycles |
-| `make own-checks` | the project's own checks: equivalence, floorplan with the spare cells and their fault runs, clock skew and insertion, hold buffers, scan, BIST and board test simulations (untimed and with the layout's delays), four-state reset, and the views read back against sign-off |
-| `make signoff` | a clean build to GDS and views, the full sign-off run and the own checks |
-| `make eco-source`, `eco-synth`, `eco-cones`, `eco-layout`, `eco-views`, `eco-own-checks` with `ECO_PATCHES` and `ECO_CONFIG` | a functional ECO on the final database: the patched copy in `build/eco/source`, its synthesis, the changed cones, the ECO stage, its GDS and views, and the own checks on it |
+| `make signoff` | a clean rebuild of release 1.4 checked byte for byte, the revision 1.5 ECO on it to GDS and views, its full sign-off run and the own checks of the ECO layout |
+| `make eco-source`, `eco-synth`, `eco-cones`, `eco-map`, `eco-layout`, `eco-views`, `eco-own-checks`, `eco-front` | the metal-only ECO: the patched copy in `build/eco/source`, its synthesis, the changed cones with the paired spare, the spare mapping, the ECO layout, its GDS and views, its front sign-off checks, and the project's own checks on it (the stage's fault runs, the floorplan check of the used spares and its fault runs, the mask comparison and its fault runs, clock skew and insertion, hold buffers, scan, BIST and board test simulations untimed and with the layout's delays, four-state reset, and the views read back against sign-off) |
+| `make eco-faults`, `mask-compare`, `mask-compare-fault`, `floorplan-check-eco`, `floorplan-check-eco-faults`, `eco-island-picture` | the ECO stage's checks on bad inputs, the mask comparison with release 1.4 and its fault runs, the floorplan check of the used spares and its fault runs, and the picture of the change |
 | `make bsr-check`, `bsdl-check`, `board-test-sequence` | the ring's RTL and the interface table, and the BSDL, against the pad and cell table; the board test sequence from the BSDL |
 | `make pad-list`, `pictures`, `island-picture`, `power-sources` | the pad table, the layout pictures, the picture of the spare-cell islands and the sign-off feed points, each from the final layout |
 | `make mutant-proofs` | equivalence proofs of the mutants that survive the bench |
