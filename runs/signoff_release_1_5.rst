@@ -129,24 +129,24 @@ clock, 70.7 um from the register unit's centre, and its reset takes
 The following table gives the load count of every tapped net before and
 after the change. No net passes 8.
 
-=================================================  ======  =====  =====
-Net                                                1.4     Added  1.5
-=================================================  ======  =====  =====
-``u_core/u_dec/u_solver/state[1]``                 7       1      8
-``u_core/u_dec/u_solver/state[0]``                 5       1      6
+==================================================  ======  =====  ======
+Net                                                 1.4     Added  1.5
+==================================================  ======  =====  ======
+``u_core/u_dec/u_solver/state[1]``                  7       1      8
+``u_core/u_dec/u_solver/state[0]``                  5       1      6
 ``u_core/_0311_`` to ``_0318_`` (``GAIN_MIN`` 0-7)  4 to 6  1      5 to 7
-``u_core/_0319_`` (``GAIN_MIN`` bit 8)             7       1      8
+``u_core/_0319_`` (``GAIN_MIN`` bit 8)              7       1      8
 ``u_core/_0320_`` to ``_0327_`` (``GAIN_MAX`` 0-7)  5 to 6  1      6 to 7
-``cfg_gain_max[8]`` ``Q_N`` (new net)              0       1      1
-``u_core/_0425_`` (``reg_rd``)                     6       2      8
-``u_spi/reg_wr`` ``Q_N`` (new net)                 0       1      1
-``u_core/_0065_`` (``reg_wdata[3]``)               5       1      6
-``u_core/u_regs/_0022_`` (``STATUS`` decode)       4       2      6
-``u_core/u_regs/_0228_`` (``ID`` decode)           6       1      7
-``spare_40_ff_0_Q`` (``LIMITED``)                  1       2      3
-``net2564`` (core-domain reset leaf)               6       1      7
-``u_core/u_regs/_0173_``, ``_0145_`` (old data)    1       1      1
-=================================================  ======  =====  =====
+``cfg_gain_max[8]`` ``Q_N`` (new net)               0       1      1
+``u_core/_0425_`` (``reg_rd``)                      6       2      8
+``u_spi/reg_wr`` ``Q_N`` (new net)                  0       1      1
+``u_core/_0065_`` (``reg_wdata[3]``)                5       1      6
+``u_core/u_regs/_0022_`` (``STATUS`` decode)        4       2      6
+``u_core/u_regs/_0228_`` (``ID`` decode)            6       1      7
+``spare_40_ff_0_Q`` (``LIMITED``)                   1       2      3
+``net2564`` (core-domain reset leaf)                6       1      7
+``u_core/u_regs/_0173_``, ``_0145_`` (old data)     1       1      1
+==================================================  ======  =====  ======
 
 ``reg_addr[1]`` has 8 loads in release 1.4, so the reused decodes kept the
 change off it. ``make eco-faults`` binds the write-data bit to it and the
