@@ -77,7 +77,7 @@ The following table compares release 1.4 and revision 1.5 (release run of 62bb7f
 |---|---|---|
 | Cells added, removed, moved, resized | (base) | 0, 0, 0, 0 |
 | Spare cells used | 0 of 1,746 | 26 in islands 30, 31, 32, 39 and 40: 8 NAND2, 8 NOR2, 3 INV, 3 AOI21, 3 OAI21, 1 flip-flop |
-| Nets rerouted | (base) | 71 (69 whose pins change, 3 neighbours) against the goal of 76 |
+| Nets rerouted | (base) | 71 as sign-off counts them, against the goal of 76; the mapping changes the pins of 69 nets, and the router moved 3 neighbours |
 | Longest ECO wire | | new net 248.6 um, setup +6.247 ns, hold +0.433 ns; a tapped net 446.4 um, +5.004 ns, +0.495 ns |
 | Setup slack, func, bist, tap, extest (slow, typ, fast) | +1.010, +2.304, +2.876 ns | the same |
 | Setup slack, shift | +1.185, +4.399, +6.066 ns | the same |
