@@ -74,21 +74,6 @@ EQUIV = env TMPDIR=/tmp \
           EQ_BUDGET_S=1200 \
           $(1) bash tools/eqcheck.sh $(2)
 
-# The change of a metal-only ECO onto the spare kinds alone. $(1): top,
-# $(2): cells barred, $(3): netlist, $(4): source
-SPARE_SYNTH = env TMPDIR=/tmp gatesyn --top $(1) --lib $(word 1,$(LIBS_SLOW)) --lef $(TECH_LEF) \
-                $(addprefix --dont-use ,$(2)) --same-polarity -o $(3) $(4)
-
-# Changed cone ends of two netlists with the state cut at every register,
-# pad and macro. The rule adds the netlists, the table and the run folder.
-ECO_COMPARE = env TMPDIR=/tmp \
-                python3 tools/eco_cones_eq.py \
-                --top $(TOP) \
-                $(addprefix --lib ,$(LIBS_SLOW)) \
-                $(addprefix --clock ,clk_core vid_clk tck) \
-                --threads $(THREADS) \
-                --budget 1200
-
 # ============================================================================
 # Simulation
 # ============================================================================
