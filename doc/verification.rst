@@ -85,9 +85,8 @@ Run                         Content
 ``+part=NAME`` runs one part of ``sample`` (``length``, ``pins``, ``traffic``),
 of ``extest`` (``patterns``, ``exits``, ``core_resets``, ``reset_order``,
 ``test_mode``) or of ``saturation`` (``subfields`` and ``gain_range`` of
-section 5, and ``limited`` of section 7) alone. The ``limited`` part belongs
-to the bench of revision 1.5, which the ECO's test patch makes from this one
-in a copy of the sources.
+section 5, and ``limited`` of section 7) alone. The ``limited`` part came
+with revision 1.5.
 
 The bench follows the TAP with a model of its own: the state machine, the
 instruction register and the capture, shift and update stages of the
@@ -1031,19 +1030,26 @@ runs.
 7 Revision 1.5
 ==============
 
+Release 1.5 was a metal-only ECO on the release 1.4 layout. Its changes to
+the RTL, the testbench, the reference model and the TAP sequences were
+patches that the ECO applied to a copy of the sources, and revision 2.0
+holds them in the sources. The ECO flow of release 1.5 builds from commit
+62bb7fa, and the runs of this section on revision 1.5 were made with it.
+
 7.1 Status Test
 ---------------
 
 Revision 1.5 adds the status bit ``LIMITED`` (Monsaraz-FSC Specification,
-section 4.2, and Monsaraz-FSC Ports and Registers, section 6.2). Its test
-is part of the test patch that the ECO applies to a copy of the sources,
-together with the reference model and the TAP sequences, as in release
-1.3. The ``saturation`` run gains a third part, ``limited``, and
-``+test=saturation +part=limited`` runs it alone. The sign-off
-configuration keeps its twelve runs, and the watchdog of ``saturation``
-rises from 2.5 ms to 4.0 ms.
+section 4.2, and Monsaraz-FSC Ports and Registers, section 6.2). In release
+1.5 its test was part of the test patch that the ECO applied to a copy of
+the sources, together with the reference model and the TAP sequences, as in
+release 1.3. Since revision 2.0 it is part of the testbench and the
+reference model in the repository. The ``saturation`` run gains a third
+part, ``limited``, and ``+test=saturation +part=limited`` runs it alone.
+The sign-off configuration keeps its twelve runs, and the watchdog of
+``saturation`` rises from 2.5 ms to 4.0 ms.
 
-The reference model of the copy holds ``ID`` as 0x4D53_4603, the IDCODE as
+The reference model of the copy held ``ID`` as 0x4D53_4603, the IDCODE as
 0x54D5_3001 and a ``LIMITED`` flag that a solver run sets when either field
 is above 256, whatever the sums. A write of 1 to the bit clears the flag in
 the model between frames. Every check of the model's registers, which
@@ -1155,12 +1161,11 @@ the same cycle, and a clear after it leaves the bit at 0. The point at
 7.4 Results
 -----------
 
-The figures of this section come from ``make eco-front``, which runs the
-lock, design, bench, coverage, mutants and faults checks of sign-off on the
-ECO's configuration (``signoff/monsaraz_eco.toml``) over the patched copy,
-with the patches as released in commit 62bb7fa. It took 8 min 27 s. The
-same step of CI passed on that commit in 464 s, and the release run's
-bench, coverage, mutants and faults checks gave the same figures.
+The figures of this section come from ``make eco-front`` at commit 62bb7fa,
+which ran the lock, design, bench, coverage, mutants and faults checks of
+sign-off on the ECO's configuration over the patched copy. It took 8 min
+27 s. The same step of CI passed on that commit in 464 s, and the release
+run's bench, coverage, mutants and faults checks gave the same figures.
 
 All twelve runs printed ``BENCH PASS`` in Verilator and in the simulator.
 The bench took 17.7 s in all, where it took 14.9 s before the ``limited``
@@ -1169,9 +1174,11 @@ part was added. ``saturation`` took 5.9 s, within the limit of 7 s per run.
 7.5 Seen-to-Fail Runs
 ---------------------
 
-The ECO's configuration plants two faults in the patched copy, and its
-faults check passes only if the bench fails on each. The check passed,
-with 2 of 2 caught. The following table gives the first error of each.
+The ECO's configuration planted two faults in the patched copy, and its
+faults check passed only if the bench failed on each. The check passed,
+with 2 of 2 caught. Since revision 2.0 the release configuration plants the
+same two faults in the sources. The following table gives the first error
+of each.
 
 .. list-table::
    :header-rows: 1
@@ -1180,11 +1187,11 @@ with 2 of 2 caught. The following table gives the first error of each.
    * - Fault
      - Failing run
      - First error
-   * - release 1.4 register unit (``eco/faults/regs_1_4.patch``)
+   * - release 1.4 register unit (``tests/faults/regs_1_4.patch``)
      - ``saturation``
      - ``gain range: STATUS.LIMITED``, then the value of ``STATUS`` and
        ``LIMITED expected 1``
-   * - release 1.2 solver (``eco/faults/solver_1_2.patch``)
+   * - release 1.2 solver (``tests/faults/solver_1_2.patch``)
      - ``saturation``
      - ``GAIN 257 is above 256``
 
@@ -1256,10 +1263,10 @@ in release 1.1. The survivors are 3 (``rtl/bpout_unit.sv:80``) and 16
 7.7 Identification
 ------------------
 
-Every sequence that reads an identification value in revision 1.5 expects
+In revision 1.5 every sequence that read an identification value expected
 the IDCODE 0x54D5_3001 and ``ID`` 0x4D53_4603. The TAP sequences of the
-tree keep 0x44D5_3001, the value of release 1.4, and the test patch moves
-bit 28 in the copy. The following table gives where the IDCODE is read.
+tree kept 0x44D5_3001, the value of release 1.4, and the test patch moved
+bit 28 in the copy. The following table gives where the IDCODE was read.
 
 ==============================  ===============================================  ==============================
 Sequence or check               IDCODE from                                      Run
@@ -1281,11 +1288,12 @@ revision-tie group, so the gate-level runs check the moved connection.
 7.8 Gate-Level Runs
 -------------------
 
-``make eco-own-checks`` runs the gate-level runs on the ECO layout, with
-the sequences of the patched copy. The change uses 26 spare cells, and the
-flip-flop among them, ``spare_40_ff_0``, holds ``LIMITED``. It stays in its
-chain where release 1.4 placed it, so the chain file and the scan tester
-cycles are those of release 1.4. The following table gives the runs.
+``make eco-own-checks`` at commit 62bb7fa ran the gate-level runs on the
+ECO layout, with the sequences of the patched copy. The change uses 26
+spare cells, and the flip-flop among them, ``spare_40_ff_0``, holds
+``LIMITED``. It stays in its chain where release 1.4 placed it, so the
+chain file and the scan tester cycles are those of release 1.4. The
+following table gives the runs.
 
 ========================  ==================================================================
 Run                       Content

@@ -29,7 +29,7 @@ package fsc_model_pkg;
   localparam logic [6:0] ADDR_COUNT_CLEAR   = 7'h0A;
   localparam logic [6:0] ADDR_FRAME_COUNT   = 7'h0B;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4D53_4602;
+  localparam logic [31:0] ID_VALUE          = 32'h4D53_4603;
   localparam logic [31:0] CTRL_RESET        = 32'h0000_0002;
   localparam logic [31:0] CTRL_MASK         = 32'h0000_0003;
   localparam logic [31:0] GAIN_LIMITS_RESET = 32'h0100_0000;
@@ -37,6 +37,7 @@ package fsc_model_pkg;
   localparam logic [31:0] SMOOTH_RESET      = 32'h0000_0002;
   localparam logic [31:0] SMOOTH_MASK       = 32'h0000_0007;
   localparam int          CTRL_OFFSET_EN    = 1;
+  localparam int          STATUS_LIMITED    = 3;
 
   // TAP instructions and data registers
   localparam logic [3:0]  IR_EXTEST       = 4'b0000;
@@ -46,7 +47,7 @@ package fsc_model_pkg;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h44D5_3001;
+  localparam logic [31:0] IDCODE_VALUE    = 32'h64D5_3001;
   localparam int          MBIST_DONE      = 0;
   localparam int          BSR_LENGTH      = 55;
 
@@ -109,6 +110,12 @@ package fsc_model_pkg;
     end
     step = (int'(target) - gain) >>> smooth;
     return gain + step;
+  endfunction
+
+  // Revision 1.5: a run that takes either limit above unity as unity sets
+  // STATUS.LIMITED, whatever the sums, a run with S_max at 0 included
+  function automatic bit gain_limited(int gain_min, int gain_max);
+    return (gain_min > GAIN_UNITY) || (gain_max > GAIN_UNITY);
   endfunction
 
   // ==========================================================================
@@ -343,6 +350,7 @@ package fsc_model_pkg;
     bit     top_pending;
     int     above_width;
     int     above_error[LANES][MAX_WIDTH];
+    bit     limited;
 
     function new();
       reset();
@@ -356,11 +364,13 @@ package fsc_model_pkg;
       offset_en   = 1'b1;
       top_pending = 1'b1;
       above_width = 0;
+      limited     = 1'b0;
     endfunction
 
     // Solver run and offset sampling at a frame start marker
     function void frame_start(bit offset_en_cfg, int gain_min, int gain_max, int smooth);
       gain        = solve_gain(gain, sum_min, sum_max, gain_min, gain_max, smooth);
+      limited     = limited | gain_limited(gain_min, gain_max);
       sum_min     = 0;
       sum_max     = 0;
       frame_count = frame_count + 1;

@@ -3,12 +3,12 @@
 # ============================================================================
 
 BSDL          := doc/monsaraz.bsd
-BSDL_TAP      := $(ECO_SOURCE)/rtl/tap_unit.sv
-BSDL_REVISION := $(ECO_SOURCE)/rtl/tap_revision.sv
+BSDL_TAP      := rtl/tap_unit.sv
+BSDL_REVISION := rtl/tap_revision.sv
 BSCAN_DIR     := $(BUILD)/bscan
 BOARD_TEST    := $(TESTS_DIR)/board_test.seq
 
-.PHONY: bsr-check bsdl-check board-test-sequence board-test-sim board-test-sim-sdf
+.PHONY: bsr-check bsdl-check bsdl board-test-sequence board-test-sim board-test-sim-sdf
 
 # ============================================================================
 # Boundary-scan register and BSDL
@@ -19,19 +19,18 @@ BOARD_TEST    := $(TESTS_DIR)/board_test.seq
 bsr-check:
 	python3 scripts/bsr_gen.py --check
 
-# The committed file against the table and the TAP's RTL of revision 1.5,
-# the patched copy, its VHDL analysed, and its content read back as the
-# board test reads it. The first line of the file names the sources in the
-# tree and the patch.
-BSDL_NAMES := --tap-name rtl/tap_unit.sv --revision-name 'rtl/tap_revision.sv with eco/rtl.patch'
+# The committed file against the table and the TAP's RTL, its VHDL
+# analysed, and its content read back as the board test reads it. The first
+# line of the file names the sources in the tree, so a TAP or revision-tie
+# file given from elsewhere is compared on its content alone.
+BSDL_NAMES := --tap-name rtl/tap_unit.sv --revision-name rtl/tap_revision.sv
 
-bsdl-check: $(ECO_DESIGN)
+bsdl-check:
 	@mkdir -p $(BSCAN_DIR)
 	python3 scripts/bsdl_gen.py --check --tap $(BSDL_TAP) --revision $(BSDL_REVISION) $(BSDL_NAMES) \
 	  --out $(BSDL) --vhdl-work $(BSCAN_DIR)/vhdl
 
-.PHONY: bsdl
-bsdl: $(ECO_DESIGN)
+bsdl:
 	python3 scripts/bsdl_gen.py --tap $(BSDL_TAP) --revision $(BSDL_REVISION) $(BSDL_NAMES) --out $(BSDL)
 
 # ============================================================================

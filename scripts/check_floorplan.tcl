@@ -8,16 +8,8 @@
 # (default $LAYOUT_DIR/5_final.def) names the final layout, whose
 # utilization is reported when it exists. CHECK_ISLANDS (default
 # $LAYOUT_DIR/spare_islands.txt) is the placement's list of spare-cell
-# islands, and CHECK_VERSION (default 4) the version that the revision-tie
+# islands, and CHECK_VERSION (default 6) the version that the revision-tie
 # group must wire.
-#
-# An ECO layout of a metal-only revision is judged with CHECK_USED_SPARES,
-# the ECO stage's list of the spare cells it uses (INSTANCE KIND ISLAND
-# FUNCTION a line, # for comments), and CHECK_BASE_DEF, the final DEF of the
-# release whose front-end masks it reuses. Then the used spares may leave
-# their ties, every unused one must stay tied as in the release, and the
-# items spare_used, spare_used_inputs and spare_used_flops judge the used
-# ones. A list that is missing or has a line that cannot be read fails.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] check_verdicts.tcl]
@@ -788,7 +780,6 @@ foreach {role kind pattern x y orient} $::plan(macros) {
 
 set lengths {}
 set listed {}
-set ::chain_of [dict create]
 set order_bad {}
 set chain -1
 set stream [open $chain_file]
@@ -804,7 +795,6 @@ while {[gets $stream line] >= 0} {
     }
     set phase $domain
     dict set listed $chain [concat [expr {[dict exists $listed $chain] ? [dict get $listed $chain] : {}}] [list $name]]
-    dict set ::chain_of $name $chain
   }
 }
 close $stream
@@ -962,11 +952,7 @@ foreach key {spare_mix spare_rows spare_ties spare_bound spare_reach spare_edge 
   }
 }
 if {[llength $absent] > 0} {
-  set items {spare_islands spare_mix spare_bound spare_clear spare_ties spare_chains spare_clocks revision_group}
-  if {[env_or CHECK_USED_SPARES ""] ne ""} {
-    lappend items spare_used spare_used_inputs spare_used_flops
-  }
-  foreach item $items {
+  foreach item {spare_islands spare_mix spare_bound spare_clear spare_ties spare_chains spare_clocks revision_group} {
     verdict $item 0 "settings lack [join $absent {, }]"
   }
   finish
@@ -1241,169 +1227,8 @@ if {$spare_cells == 0} {
     [dict get $closest edge] $::plan(spare_edge) [problem_text $problems]]
 }
 
-# ----------------------------------------------------------------------------
-# Used spares of an ECO layout
-# ----------------------------------------------------------------------------
-
-# The release's spare cells from its final DEF, read as text so that one
-# database holds the judged design: name to {master x y orient} in um and
-# DEF orientation, and "name pin" to net for every spare pin on a net
-proc read_base_spares {file} {
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  set units 1000.0
-  regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text whole units
-  set start [string first "\nCOMPONENTS " $text]
-  set end [string first "\nEND COMPONENTS" $text [expr {max($start, 0)}]]
-  if {$start < 0 || $end < 0} {
-    error "no COMPONENTS section"
-  }
-  set places [dict create]
-  foreach {whole name master x y orient} [regexp -all -inline -- \
-      {-\s+(spare_\d+_\w+)\s+(\S+)\s[^;]*?\+\s*(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
-      [string range $text $start $end]] {
-    dict set places $name [list $master [expr {$x / double($units)}] [expr {$y / double($units)}] $orient]
-  }
-  set start [string first "\nNETS " $text]
-  set end [string first "\nEND NETS" $text [expr {max($start, 0)}]]
-  if {$start < 0 || $end < 0} {
-    error "no NETS section"
-  }
-  set pins [dict create]
-  foreach statement [split [string range $text $start $end] ";"] {
-    if {[string first "spare_" $statement] < 0 || ![regexp {^\s*-\s+(\S+)} $statement whole net]} {
-      continue
-    }
-    foreach {whole inst pin} [regexp -all -inline {\(\s*(spare_\d+_\w+)\s+([^\s)]+)\s*\)} $statement] {
-      dict set pins "$inst $pin" [plain $net]
-    }
-  }
-  return [list $places $pins]
-}
-
-# The used list: name to {kind island function line}; problems with it
-set used_file [env_or CHECK_USED_SPARES ""]
-set base_file [env_or CHECK_BASE_DEF ""]
-set ::eco_mode [expr {$used_file ne ""}]
-set ::used_spares [dict create]
-set used_problems {}
-set base_places [dict create]
-set base_pins [dict create]
-set base_read 0
-if {$::eco_mode} {
-  if {![file exists $used_file]} {
-    lappend used_problems "used-spare list $used_file missing"
-  } else {
-    set stream [open $used_file]
-    set number 0
-    while {[gets $stream line] >= 0} {
-      incr number
-      if {[regexp {^\s*(#|$)} $line]} {
-        continue
-      }
-      set fields [regexp -all -inline {\S+} $line]
-      if {[llength $fields] != 4 || ![regexp {^\d+$} [lindex $fields 2]]} {
-        lappend used_problems "line $number of [file tail $used_file] unread: \"[string trim $line]\""
-        continue
-      }
-      lassign $fields name kind island function
-      if {[dict exists $::used_spares $name]} {
-        lappend used_problems "$name listed twice"
-        continue
-      }
-      dict set ::used_spares $name [list $kind [scan $island %d] $function $number]
-    }
-    close $stream
-  }
-  if {$base_file eq ""} {
-    lappend used_problems "no release DEF given (CHECK_BASE_DEF)"
-  } elseif {![file exists $base_file]} {
-    lappend used_problems "release DEF $base_file missing"
-  } elseif {[catch {read_base_spares $base_file} base]} {
-    lappend used_problems "release DEF $base_file unread: $base"
-  } else {
-    lassign $base base_places base_pins
-    set base_read 1
-    if {[dict size $base_places] == 0} {
-      lappend used_problems "no spare cells in the release DEF $base_file"
-      set base_read 0
-    }
-  }
-}
-
-proc is_used {name} {
-  return [dict exists $::used_spares $name]
-}
-
-# Each used spare exists, is of its kind and in its island, and stands
-# where the release placed it; no other spare cell moved either
-if {$::eco_mode} {
-  set problems $used_problems
-  set def_orient {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
-  set by_kind [dict create]
-  dict for {name entry} $::used_spares {
-    lassign $entry kind island function number
-    if {![dict exists $spare_master $kind] || $kind in {tielo tiehi}} {
-      lappend problems "$name: kind $kind not in the spare mix"
-      continue
-    }
-    if {![regexp {^spare_(\d+)_(.+)$} $name whole index cell] || $index != $island} {
-      lappend problems "$name not named spare_${island}_, the island listed"
-      continue
-    }
-    if {![dict exists $islands $index $cell]} {
-      lappend problems "$name not in the layout"
-      continue
-    }
-    set inst [dict get $islands $index $cell]
-    set master [[$inst getMaster] getName]
-    if {[spare_kind $cell] ne $kind || $master ne [dict get $spare_master $kind]} {
-      lappend problems "$name is $master, listed $kind ([dict get $spare_master $kind])"
-      continue
-    }
-    dict incr by_kind $kind
-  }
-  set moved 0
-  set compared 0
-  if {$base_read} {
-    dict for {index cells} $islands {
-      dict for {cell inst} $cells {
-        set name spare_${index}_$cell
-        if {![dict exists $base_places $name]} {
-          lappend problems "$name not in the release DEF"
-          continue
-        }
-        incr compared
-        lassign [dict get $base_places $name] master x y orient
-        lassign [$inst getLocation] lx ly
-        set want [expr {[dict exists $def_orient $orient] ? [dict get $def_orient $orient] : $orient}]
-        if {abs([um $lx] - $x) > $::tolerance || abs([um $ly] - $y) > $::tolerance || [$inst getOrient] ne $want \
-            || [[$inst getMaster] getName] ne $master} {
-          incr moved
-          lappend problems [format "%s%s %s at (%.3f, %.3f) %s, release %s at (%.3f, %.3f) %s" $name \
-            [expr {[is_used $name] ? "" : " (unused)"}] [[$inst getMaster] getName] [um $lx] [um $ly] \
-            [$inst getOrient] $master $x $y $want]
-        }
-      }
-    }
-    dict for {name place} $base_places {
-      if {![regexp {^spare_(\d+)_(.+)$} $name whole index cell] || ![dict exists $islands $index $cell]} {
-        lappend problems "$name of the release missing"
-      }
-    }
-  }
-  set kind_text [join [lmap {kind count} $by_kind {string cat $count " " $kind}] {, }]
-  verdict spare_used [expr {[llength $problems] == 0}] \
-    [format "%d used spares listed in %s (%s), each of its kind in its island; %d spare cells against %s, %d moved%s" \
-    [dict size $::used_spares] [file tail $used_file] [expr {$kind_text eq "" ? "none" : $kind_text}] \
-    $compared [expr {$base_read ? [file tail $base_file] : "no release DEF"}] $moved [problem_text $problems]]
-}
-
 # Ties: every input but the flip-flops' clock and scan pins on a tie of its
-# own island, of the settings' polarity. In an ECO layout this holds for
-# every unused spare, on the very net that the release gave the pin, while
-# the used ones are judged below; every tie net keeps to the fanout limit.
+# own island, of the settings' polarity
 set polarity [dict create]
 foreach {cell pins} $::plan(spare_ties) {
   foreach {pin tie} $pins {
@@ -1413,8 +1238,6 @@ foreach {cell pins} $::plan(spare_ties) {
 set tie_fanout 8
 set problems {}
 set inputs 0
-set used_inputs 0
-set unused_cells 0
 set by_polarity [dict create lo 0 hi 0]
 set largest 0
 set tie_loads [dict create]
@@ -1434,18 +1257,12 @@ dict for {index cells} $islands {
       }
       continue
     }
-    set used [is_used spare_${index}_$cell]
-    incr unused_cells [expr {!$used}]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set pin [[$iterm getMTerm] getName]
       if {$kind eq "ff" && $pin in {CLK SCD SCE}} {
-        continue
-      }
-      if {$used} {
-        incr used_inputs
         continue
       }
       incr inputs
@@ -1466,52 +1283,21 @@ dict for {index cells} $islands {
         lappend problems "$where on [plain [$net getName]], driven by [expr {[llength $drivers] ? $drivers : "nothing"}], not a tie$want of island $index"
         continue
       }
-      if {$::eco_mode && $base_read} {
-        set release [expr {[dict exists $base_pins $where] ? [dict get $base_pins $where] : "no net"}]
-        if {$release ne [plain [$net getName]]} {
-          lappend problems "$where on [plain [$net getName]], in the release on $release"
-          continue
-        }
-      }
       dict incr by_polarity $want
     }
   }
 }
 
-# Loads on each tie net: how many nets carry each count, and in an ECO
-# layout each net whose count differs from the release's
+# Tie nets by their number of loads
 set counts [dict create]
 dict for {net loads} $tie_loads {
   dict incr counts $loads
 }
 set count_text [join [lmap loads [lsort -integer [dict keys $counts]] {string cat [dict get $counts $loads] "x" $loads}] " "]
-set eco_text ""
-if {$::eco_mode} {
-  if {!$base_read} {
-    lappend problems "no release DEF read, so no unused spare is known to be tied as in the release"
-  }
-  set release_loads [dict create]
-  if {$base_read} {
-    dict for {key net} $base_pins {
-      if {[regexp {^spare_\d+_tied_(lo|hi)_\d+$} $net] && [lindex $key 1] ni {L_LO L_HI}} {
-        dict incr release_loads $net
-      }
-    }
-  }
-  set changed {}
-  dict for {net loads} $tie_loads {
-    set before [expr {[dict exists $release_loads $net] ? [dict get $release_loads $net] : 0}]
-    if {$loads != $before} {
-      lappend changed "$net $loads (release $before)"
-    }
-  }
-  set eco_text [format ", %d unused spares held as in the release, %d inputs of used spares left to spare_used_inputs, tie nets changed: %s" \
-    $unused_cells $used_inputs [expr {[llength $changed] ? [join $changed {, }] : "none"}]]
-}
 note spare_tie_loads "[dict size $tie_loads] tie nets, pins per net (nets x pins): $count_text"
 verdict spare_ties [expr {$inputs > 0 && [llength $problems] == 0}] \
-  [format "%d inputs tied within their islands (%d low, %d high), at most %d pins on a tie net (limit %d)%s%s" \
-  $inputs [dict get $by_polarity lo] [dict get $by_polarity hi] $largest $tie_fanout $eco_text [problem_text $problems]]
+  [format "%d inputs tied within their islands (%d low, %d high), at most %d pins on a tie net (limit %d)%s" \
+  $inputs [dict get $by_polarity lo] [dict get $by_polarity hi] $largest $tie_fanout [problem_text $problems]]
 
 # Spare flip-flops on the traced chains
 set flops {}
@@ -1605,195 +1391,9 @@ verdict spare_clocks [expr {[llength $flops] > 0 && [llength $problems] == 0}] \
   [expr {[llength $flops] / 3}] [dict get $from pad_clk_core] [dict get $from pad_vid_clk] $deepest \
   $inverted_count [problem_text $problems]]
 
-# ----------------------------------------------------------------------------
-# Used spares: inputs and flip-flops
-# ----------------------------------------------------------------------------
-
-# The source of a net, traced back through buffers, inverters and delay
-# cells: {instance pin stages inverted}, or {{} reason} where the net is open
-# or has other than one driver
-proc trace_source {net} {
-  set stages 0
-  set inverted 0
-  while {$stages < 64} {
-    if {$net eq "NULL"} {
-      return [list {} "an open pin"]
-    }
-    set drivers [net_drivers $net]
-    if {[llength $drivers] != 1} {
-      return [list {} "[llength $drivers] drivers on [plain [$net getName]]"]
-    }
-    set driver [lindex $drivers 0]
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[[$inst getMaster] isPad] || ![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master] || [llength $inputs] != 1} {
-      return [list $inst [[$driver getMTerm] getName] $stages $inverted]
-    }
-    incr stages
-    set inverted [expr {$inverted ^ [string match sg13g2_inv* $master]}]
-    set net [[lindex $inputs 0] getNet]
-  }
-  return [list {} "more than 64 cells"]
-}
-
-proc is_tie {inst} {
-  return [regexp {^sg13g2_tie(lo|hi)} [[$inst getMaster] getName]]
-}
-
-# What a traced source is, for the reports
-proc source_text {source} {
-  lassign $source inst pin stages inverted
-  if {$inst eq {}} {
-    return $pin
-  }
-  set text "[plain [$inst getName]] $pin ([[$inst getMaster] getName])"
-  if {[is_tie $inst]} {
-    set text "a tie, $text"
-  }
-  return [format "%s after %d stages%s" $text $stages [expr {$inverted ? ", inverted" : ""}]]
-}
-
-if {$::eco_mode} {
-  # Inputs: each on a net; one left on a tie only on a tie of its own
-  # island; a gate with at least one input off its ties; every used cell
-  # driving a load other than a scan input
-  set problems {}
-  set used_cells 0
-  set driven 0
-  set on_ties 0
-  set loads_total 0
-  dict for {name entry} $::used_spares {
-    if {![regexp {^spare_(\d+)_(.+)$} $name whole index cell] || ![dict exists $islands $index $cell]} {
-      continue
-    }
-    set inst [dict get $islands $index $cell]
-    set kind [spare_kind $cell]
-    incr used_cells
-    set off 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      if {$kind eq "ff" && $pin in {CLK SCD SCE}} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        lappend problems "$name $pin open"
-        continue
-      }
-      if {[llength [net_drivers $net]] == 0 && [llength [$net getBTerms]] == 0} {
-        lappend problems "$name $pin on [plain [$net getName]], driven by nothing"
-        continue
-      }
-      set ties {}
-      foreach term [net_drivers $net] {
-        if {[is_tie [$term getInst]]} {
-          lappend ties [plain [[$term getInst] getName]]
-        }
-      }
-      if {[llength $ties] == 0} {
-        incr off
-        incr driven
-        continue
-      }
-      incr on_ties
-      if {![regexp "^spare_${index}_tie(lo|hi)_\\d+\$" [lindex $ties 0]] || [llength [net_drivers $net]] != 1} {
-        lappend problems "$name $pin on [plain [$net getName]], a tie net of [join $ties { and }], not of island $index"
-      }
-    }
-    if {$kind ne "ff" && $off == 0} {
-      lappend problems "$name used with every input still on a tie"
-    }
-    set loads 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach term [[$iterm getNet] getITerms] {
-        if {[$term isInputSignal] && [[$term getMTerm] getName] ne "SCD"} {
-          incr loads
-        }
-      }
-      incr loads [llength [[$iterm getNet] getBTerms]]
-    }
-    incr loads_total $loads
-    if {$loads == 0} {
-      lappend problems "$name drives no load[expr {$kind eq "ff" ? " beyond the scan chain" : ""}]"
-    }
-  }
-  verdict spare_used_inputs [expr {[llength $problems] == 0}] \
-    [format "%d used spares: %d inputs driven by logic, %d left on ties of their own island, %d loads on their outputs%s" \
-    $used_cells $driven $on_ties $loads_total [problem_text $problems]]
-
-  # Flip-flops: on a core-clock island, clocked from the core clock pad,
-  # reset by the core domain's reset synchronizer (rst_core_n of
-  # rtl/crg_unit.sv, the output of its u_reset_core), in their scan chain
-  # with the scan enable from its pad
-  set core_reset [env_or CHECK_CORE_RESET u_core/u_crg/u_reset_core/u_bypass]
-  set pixel_reset [env_or CHECK_PIXEL_RESET u_core/u_crg/u_reset_pix/u_bypass]
-  set problems {}
-  set used_flops 0
-  set reset_found 0
-  foreach inst [[block] getInsts] {
-    if {[plain [$inst getName]] eq $core_reset} {
-      set reset_found 1
-    }
-  }
-  if {!$reset_found} {
-    lappend problems "no core reset synchronizer output $core_reset in the layout"
-  }
-  dict for {name entry} $::used_spares {
-    if {![regexp {^spare_(\d+)_(.+)$} $name whole index cell] || ![dict exists $islands $index $cell] \
-        || [spare_kind $cell] ne "ff"} {
-      continue
-    }
-    set inst [dict get $islands $index $cell]
-    incr used_flops
-    set clock [expr {[dict exists $listed $index] ? [lindex [dict get $listed $index] 2] : "unlisted"}]
-    if {$clock ne "core"} {
-      lappend problems "$name on island $index of the $clock clock"
-    }
-    lassign [clock_origin [[$inst findITerm CLK] getNet]] pad stages inverted
-    if {$pad ne "pad_clk_core"} {
-      lappend problems "$name CLK from [expr {$pad eq {} ? $stages : $pad}], not pad_clk_core"
-    }
-    set source [trace_source [[$inst findITerm RESET_B] getNet]]
-    lassign $source from pin stages inverted
-    if {$from eq {} || [plain [$from getName]] ne $core_reset || $pin ne "X" || $inverted} {
-      set what [source_text $source]
-      if {$from ne {} && [plain [$from getName]] eq $pixel_reset} {
-        set what "the pixel-domain reset, $what"
-      }
-      lappend problems "$name RESET_B from $what, not $core_reset X"
-    }
-    set listed_chain [expr {[dict exists $::chain_of $name] ? [dict get $::chain_of $name] : "none"}]
-    if {![dict exists $chained $inst]} {
-      lappend problems "$name not reached by the chain trace (listed in chain $listed_chain)"
-    } elseif {[dict get $chained $inst] ne $listed_chain} {
-      lappend problems "$name traced in chain [dict get $chained $inst], listed in chain $listed_chain"
-    }
-    set source [trace_source [[$inst findITerm SCE] getNet]]
-    lassign $source from pin stages inverted
-    if {$from eq {} || ![[$from getMaster] isPad] || [pad_key [$from getName]] ne "pad_scan_en" || $inverted} {
-      lappend problems "$name SCE from [source_text $source], not pad_scan_en"
-    }
-  }
-  verdict spare_used_flops [expr {[llength $problems] == 0}] \
-    [format "%d used spare flip-flops, each on a core-clock island, clocked from pad_clk_core, reset from %s X, in its listed scan chain with the scan enable from pad_scan_en%s" \
-    $used_flops $core_reset [problem_text $problems]]
-}
-
 # Revision-tie group: pairs of tie-high and tie-low per version bit in one
 # row, each pair abutting, with the loads on exactly one cell of a pair
-set expected_version [env_or CHECK_VERSION 4]
+set expected_version [env_or CHECK_VERSION 6]
 set group [dict create]
 set tap_x 0.0
 set tap_y 0.0

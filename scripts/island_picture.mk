@@ -22,23 +22,3 @@ ISLAND_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 island-picture: $(ISLAND_DEF) scripts/island_picture.py
 	$(PYTHON_EXE) scripts/island_picture.py --def $(ISLAND_DEF) \
 	  $(addprefix --lef ,$(ISLAND_LEFS)) --out $(ISLAND_PNG)
-
-# ----------------------------------------------------------------------------
-# ECO picture
-# ----------------------------------------------------------------------------
-
-ECO_ISLAND_DEF    ?= $(BUILD)/eco/layout/5_final.def
-ECO_ISLAND_USED   ?= $(BUILD)/eco/map/spares_used.txt
-ECO_ISLAND_NETS   ?= $(BUILD)/eco/map/changed_nets.txt
-ECO_ISLAND_PNG    ?= runs/signoff_release_1_5_eco.png
-ECO_ISLAND_WIDTH  ?= 900
-ECO_ISLAND_WINDOW ?=
-
-# The ECO layout and map are read as they stand and are not listed as
-# prerequisites, so that drawing the picture cannot start the ECO route again
-.PHONY: eco-island-picture
-eco-island-picture: scripts/island_picture.py
-	$(PYTHON_EXE) scripts/island_picture.py --def $(ECO_ISLAND_DEF) \
-	  $(addprefix --lef ,$(ISLAND_LEFS)) \
-	  --used $(ECO_ISLAND_USED) --nets $(ECO_ISLAND_NETS) --bounds none \
-	  --width $(ECO_ISLAND_WIDTH) $(if $(ECO_ISLAND_WINDOW),--window $(ECO_ISLAND_WINDOW)) --out $(ECO_ISLAND_PNG)

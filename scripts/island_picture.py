@@ -30,27 +30,10 @@ LAYERS = collections.OrderedDict([
     ("keepout",   (6, 0x606060, 0x303030, 5, 2)),
     ("islands",   (7, 0xd01010, 0xd01010, 0, 1)),
     ("markers",   (8, 0xd01010, 0xd01010, 1, 2)),
-    ("used_mark", (13, 0x10a020, 0x10a020, 1, 3)),
     ("revision",  (9, 0x1040e0, 0x1040e0, 0, 1)),
     ("rev_mark",  (10, 0x1040e0, 0x1040e0, 1, 3)),
-    ("old_wires", (14, 0x0090b0, 0x0090b0, 0, 2)),
-    ("eco_wires", (15, 0xc000c0, 0xc000c0, 0, 2)),
-    ("used",      (12, 0x10a020, 0x10a020, 0, 3)),
     ("text",      (11, 0x000000, 0x000000, 1, 1)),
 ])
-
-# Legend geometry in pixels, so that it reads the same at any zoom
-LEGEND_TOP    = 20
-LEGEND_STEP   = 18
-LEGEND_SWATCH = 10
-LEGEND_GAP    = 5
-FRAME_PAD     = 10
-
-# Space around the changed cells and wires when the window is derived, um
-WINDOW_MARGIN = 20.0
-
-# Wires are drawn as boxes of one nominal width, um
-WIRE_WIDTH = 0.2
 
 
 class PictureError(Exception):
@@ -66,10 +49,6 @@ def parse_arguments():
     parser.add_argument("--bounds", choices=("all", "none"), default="all",
                         help="draw each island's Manhattan bound")
     parser.add_argument("--title", default=None, help="title line of the legend")
-    parser.add_argument("--used", default=None, help="list of used spare cells, instance name first")
-    parser.add_argument("--nets", default=None, help="list of changed nets whose wires are drawn")
-    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"), default=None,
-                        help="region drawn, um; by default the used cells and nets, or else the core")
     return parser.parse_args()
 
 
@@ -163,94 +142,7 @@ def read_def(path):
         elif "PLACEMENT" in words and "PARTIAL" in words:
             gaps.extend(rects)
 
-    return die_box, rows, components, keepouts, gaps, text, scale
-
-
-# ----------------------------------------------------------------------------
-# DEF wiring
-# ----------------------------------------------------------------------------
-
-def unescape(name):
-    return name.replace("\\", "")
-
-
-def read_list(path):
-    if not os.path.isfile(path):
-        raise PictureError(f"no list file {path}")
-    entries = []
-    with open(path) as list_file:
-        for line in list_file:
-            words = line.split("#", 1)[0].split()
-            if words:
-                entries.append(unescape(words[0]))
-    return entries
-
-
-def route_rects(words, scale):
-    rects = []
-    routing = False
-    last = None
-    index = 0
-    while index < len(words):
-        word = words[index]
-        if word == "+":
-            keyword = words[index + 1] if index + 1 < len(words) else ""
-            if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
-                routing = True
-                last = None
-                index += 3
-            elif keyword == "SHAPE" and routing:
-                index += 3
-            else:
-                routing = False
-                index += 2
-            continue
-        if not routing:
-            index += 1
-            continue
-        if word == "NEW":
-            last = None
-            index += 2
-        elif word in ("MASK", "STYLE", "TAPERRULE"):
-            index += 2
-        elif word == "VIRTUAL":
-            # A virtual connection is no wire, so the next point starts afresh
-            last = None
-            index += 1
-        elif word == "RECT" and words[index + 1] == "(" and last is not None:
-            x0, y0, x1, y1 = (float(value) for value in words[index + 2:index + 6])
-            rects.append(((last[0] + x0) / scale, (last[1] + y0) / scale,
-                          (last[0] + x1) / scale, (last[1] + y1) / scale))
-            index += 7
-        elif word == "(":
-            close = words.index(")", index)
-            x = last[0] if words[index + 1] == "*" else float(words[index + 1])
-            y = last[1] if words[index + 2] == "*" else float(words[index + 2])
-            if last is not None and (x, y) != last:
-                half = WIRE_WIDTH * scale / 2
-                rects.append(((min(x, last[0]) - half) / scale, (min(y, last[1]) - half) / scale,
-                              (max(x, last[0]) + half) / scale, (max(y, last[1]) + half) / scale))
-            last = (x, y)
-            index = close + 1
-        else:
-            index += 1
-    return rects
-
-
-def read_routes(text, names, scale):
-    wanted = set(names)
-    match = re.search(r"^NETS\b[^;]*;(.*?)^END NETS\b", text, re.S | re.M)
-    if match is None:
-        raise PictureError("the DEF has no NETS section")
-    routes = {}
-    for statement in match.group(1).split(";"):
-        head = statement.split(None, 2)
-        if len(head) < 2 or head[0] != "-":
-            continue
-        name = unescape(head[1])
-        if name in wanted:
-            routes[name] = route_rects(statement.split(), scale)
-    return routes
+    return die_box, rows, components, keepouts, gaps
 
 
 def core_box(rows, sites, die_box):
@@ -293,7 +185,6 @@ def sort_cells(components, masters):
 
     cells = {"macros": [], "cells": [], "revision": []}
     islands = collections.defaultdict(list)
-    spares = {}
     unplaced = []
     for name, master, place in components:
         kind = masters[master]["class"] or ""
@@ -304,14 +195,13 @@ def sort_cells(components, masters):
         spare = SPARE_NAME.match(name)
         if spare:
             islands[int(spare.group(1))].append(box)
-            spares[name] = (int(spare.group(1)), box)
         elif REVISION_NAME.match(name):
             cells["revision"].append(box)
         elif kind.startswith("BLOCK"):
             cells["macros"].append(box)
         elif kind.startswith("CORE") and kind != "CORE SPACER":
             cells["cells"].append(box)
-    return cells, islands, spares, unplaced
+    return cells, islands, unplaced
 
 
 def bounding(boxes):
@@ -342,7 +232,7 @@ def label(text, x, y):
     return shape
 
 
-def build_layout(core, cells, islands, keepouts, gaps, bounds, used, wires):
+def build_layout(core, cells, islands, keepouts, gaps, bounds, title, legend_lines):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("islands")
@@ -367,17 +257,9 @@ def build_layout(core, cells, islands, keepouts, gaps, bounds, used, wires):
             shapes("islands").insert(to_box(rect))
         x0, y0, x1, y1 = bounding(boxes)
         x, y = (x0 + x1) / 2, (y0 + y1) / 2
-        marker = "used_mark" if index in used["islands"] else "markers"
-        shapes(marker).insert(circle(x, y, MARKER_RADIUS))
+        shapes("markers").insert(circle(x, y, MARKER_RADIUS))
         if bounds == "all":
             shapes("bounds").insert(diamond(x, y, ISLAND_BOUND))
-
-    # Used spares and changed nets
-    for rect in used["cells"]:
-        shapes("used").insert(to_box(rect))
-    for name, rects in wires.items():
-        for rect in rects:
-            shapes(name).insert(to_box(rect))
 
     # Revision-tie group marker, a square around the row
     if cells["revision"]:
@@ -385,33 +267,26 @@ def build_layout(core, cells, islands, keepouts, gaps, bounds, used, wires):
         x, y = (x0 + x1) / 2, (y0 + y1) / 2
         half = MARKER_RADIUS * 1.2
         shapes("rev_mark").insert(db.DBox(x - half, y - half, x + half, y + half))
-    return layout, top, layer
 
-
-def draw_legend(top, layer, titles, legend_lines, left, right, top_y, pixel):
-    # Title lines, then swatches and their text in two columns
-    step_y = LEGEND_STEP * pixel
-    swatch = LEGEND_SWATCH * pixel
-    columns = (left, left + (right - left) / 2)
-    for text in titles:
-        top.shapes(layer["text"]).insert(label(text, columns[0], top_y))
-        top_y -= step_y
-    top_y += step_y
-
+    # Legend below the core: a title, then swatches and their text in two
+    # columns
+    step_y = 26.0
+    swatch = 14.0
+    columns = (core[0], core[0] + (core[2] - core[0]) / 2)
+    top_y = core[1] - 30.0
+    shapes("text").insert(label(title, columns[0], top_y))
     for number, (name, text) in enumerate(legend_lines):
         x = columns[number % 2]
         y = top_y - (number // 2 + 1) * step_y
-        shapes = top.shapes(layer[name])
-        if name in ("markers", "used_mark"):
-            shapes.insert(circle(x + swatch / 2, y, swatch / 2))
+        if name == "markers":
+            shapes(name).insert(circle(x + swatch / 2, y, swatch / 2))
         elif name == "bounds":
-            shapes.insert(diamond(x + swatch / 2, y, swatch / 2))
-        elif name.endswith("_wires"):
-            shapes.insert(db.DBox(x, y - pixel / 4, x + swatch, y + pixel / 4))
+            shapes(name).insert(diamond(x + swatch / 2, y, swatch / 2))
         else:
-            shapes.insert(db.DBox(x, y - swatch / 2, x + swatch, y + swatch / 2))
-        top.shapes(layer["text"]).insert(label(text, x + swatch + LEGEND_GAP * pixel, y))
-    return top_y - ((len(legend_lines) + 1) // 2) * step_y - swatch
+            shapes(name).insert(db.DBox(x, y - swatch / 2, x + swatch, y + swatch / 2))
+        shapes("text").insert(label(text, x + swatch + 8.0, y))
+    bottom = top_y - ((len(legend_lines) + 1) // 2) * step_y - swatch
+    return layout, top, bottom
 
 
 def render(layout, top, window, width, out):
@@ -441,57 +316,11 @@ def render(layout, top, window, width, out):
     return height
 
 
-# ----------------------------------------------------------------------------
-# Changed cells and nets
-# ----------------------------------------------------------------------------
-
-def read_used(path, spares):
-    names = read_list(path)
-    unknown = [name for name in names if name not in spares]
-    if unknown:
-        raise PictureError(f"{path} names cells that are no spare cell of the DEF, first {unknown[0]}")
-    return {"cells": [spares[name][1] for name in names],
-            "islands": set(spares[name][0] for name in names)}
-
-
-def read_wires(path, text, scale):
-    names = read_list(path)
-    routes = read_routes(text, names, scale)
-    missing = [name for name in names if name not in routes]
-    if missing:
-        raise PictureError(f"{path} names nets that the DEF lacks, first {missing[0]}")
-    unrouted = [name for name in names if not routes[name]]
-    if unrouted:
-        print(f"island_picture: {len(unrouted)} nets have no routed wire, first {unrouted[0]}")
-
-    wires = {"eco_wires": [], "old_wires": []}
-    counts = collections.Counter()
-    for name in names:
-        kind = "eco_wires" if name.startswith("eco_") else "old_wires"
-        wires[kind].extend(routes[name])
-        counts[kind] += 1
-    return wires, counts
-
-
-def derive_window(core, islands, used, wires):
-    # Islands with a used spare are shown whole
-    boxes = list(used["cells"])
-    for index in used["islands"]:
-        boxes.extend(islands[index])
-    for rects in wires.values():
-        boxes.extend(rects)
-    if not boxes:
-        return None
-    x0, y0, x1, y1 = bounding(boxes)
-    return (max(core[0], x0 - WINDOW_MARGIN), max(core[1], y0 - WINDOW_MARGIN),
-            min(core[2], x1 + WINDOW_MARGIN), min(core[3], y1 + WINDOW_MARGIN))
-
-
 def main():
     arguments = parse_arguments()
     masters, sites = read_lef_sizes(arguments.lef)
-    die, rows, components, keepouts, gaps, text, scale = read_def(arguments.def_file)
-    cells, islands, spares, unplaced = sort_cells(components, masters)
+    die, rows, components, keepouts, gaps = read_def(arguments.def_file)
+    cells, islands, unplaced = sort_cells(components, masters)
     core = core_box(rows, sites, die)
 
     if not islands:
@@ -515,34 +344,8 @@ def main():
     print(f"island_picture: revision-tie group of {len(cells['revision'])} cells in {rev_rows} row(s) "
           f"at ({rev_box[0]:.2f}, {rev_box[1]:.2f}) to ({rev_box[2]:.2f}, {rev_box[3]:.2f})")
 
-    # Changed cells and nets
-    used = {"cells": [], "islands": set()}
-    if arguments.used:
-        used = read_used(arguments.used, spares)
-        print(f"island_picture: {len(used['cells'])} used spare cells in {len(used['islands'])} islands: "
-              + " ".join(str(index) for index in sorted(used["islands"])))
-    wires = {"eco_wires": [], "old_wires": []}
-    counts = collections.Counter()
-    if arguments.nets:
-        wires, counts = read_wires(arguments.nets, text, scale)
-        print(f"island_picture: {counts['eco_wires']} new nets with {len(wires['eco_wires'])} wire shapes, "
-              f"{counts['old_wires']} existing nets with {len(wires['old_wires'])} wire shapes")
-
-    if arguments.window:
-        x0, y0, x1, y1 = arguments.window
-        crop = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
-    else:
-        crop = derive_window(core, islands, used, wires)
-    if crop is not None:
-        print(f"island_picture: window ({crop[0]:.1f}, {crop[1]:.1f}) to ({crop[2]:.1f}, {crop[3]:.1f}) um")
-
-    # Legend text
-    if not (used["cells"] or counts):
-        title = f"{os.path.basename(arguments.def_file)}: {len(islands)} spare-cell islands"
-    else:
-        title = f"{os.path.basename(arguments.def_file)}: {len(used['cells'])} used spare cells in " \
-                f"{len(used['islands'])} islands, {counts['eco_wires'] + counts['old_wires']} changed nets"
-    titles = [(arguments.title or title) + ", drawn by scripts/island_picture.py"]
+    title = arguments.title or f"{os.path.basename(arguments.def_file)}: {len(islands)} spare-cell islands"
+    title += ", drawn by scripts/island_picture.py"
     legend_lines = [
         ("islands", f"spare cells, {usual} per island"),
         ("markers", "island marker"),
@@ -554,33 +357,11 @@ def main():
     ]
     if arguments.bounds == "all":
         legend_lines.insert(3, ("bounds", f"island bound, {ISLAND_BOUND:.0f} um x plus y"))
-    changes = []
-    if used["cells"]:
-        changes.append(("used", f"used spare cell, {len(used['cells'])} cells"))
-        changes.append(("used_mark", f"island with used spares, {len(used['islands'])} islands"))
-    if counts["eco_wires"]:
-        changes.append(("eco_wires", f"new net (eco_*), {counts['eco_wires']} nets"))
-    if counts["old_wires"]:
-        changes.append(("old_wires", f"existing net tapped or rerouted, {counts['old_wires']} nets"))
-    legend_lines[2:2] = changes
+    layout, top, bottom = build_layout(core, cells, islands, merge_boxes(keepouts), merge_boxes(gaps),
+                                       arguments.bounds, title, legend_lines)
 
-    layout, top, layer = build_layout(core, cells, islands, merge_boxes(keepouts), merge_boxes(gaps),
-                                      arguments.bounds, used, wires)
-
-    # A crop keeps only what lies inside it, and the legend names only what
-    # is left
-    area = core
-    if crop is not None:
-        area = crop
-        top = layout.cell(layout.clip(top.cell_index(), db.DBox(*crop)))
-        legend_lines = [entry for entry in legend_lines if not top.shapes(layer[entry[0]]).is_empty()]
-        titles.append(f"window ({crop[0]:.0f}, {crop[1]:.0f}) to ({crop[2]:.0f}, {crop[3]:.0f}) um")
-
-    pixel = (area[2] - area[0]) / (arguments.width - 2 * FRAME_PAD)
-    bottom = draw_legend(top, layer, titles, legend_lines, area[0], area[2], area[1] - LEGEND_TOP * pixel, pixel)
-
-    margin = FRAME_PAD * pixel
-    window = db.DBox(area[0] - margin, bottom - margin, area[2] + margin, area[3] + margin)
+    margin = 15.0
+    window = db.DBox(core[0] - margin, bottom - margin, core[2] + margin, core[3] + margin)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     height = render(layout, top, window, arguments.width, arguments.out)
     print(f"island_picture: wrote {arguments.out}, {arguments.width} x {height} px, "
