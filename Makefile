@@ -12,8 +12,14 @@ BUILD      := build
 LAYOUT_DIR := $(BUILD)/layout
 EQ_DIR     := $(BUILD)/equiv
 CI_DIR     := $(BUILD)/ci
-CONFIG     := signoff/monsaraz.toml
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)
+# Two speed grades on one layout: 150 MHz against its own limits and
+# 120 MHz against the release limits
+CONFIG_150 := signoff/monsaraz150.toml
+CONFIG_120 := signoff/monsaraz.toml
+CONFIG     := $(CONFIG_150)
+SIGNOFF_REPORT_150 ?= $(BUILD)/signoff/$(TOP)150
+SIGNOFF_REPORT_120 ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_REPORT     ?= $(SIGNOFF_REPORT_150)
 SIGNOFF    := signoff
 SIGNOFF_JOBS ?= 12
 
@@ -119,8 +125,10 @@ xpose-trial:
 # Layout
 # ============================================================================
 
-# Layout scripts take their paths from the environment
-LAYOUT_ENV = env NETLIST=$(NETLIST) SDC=$(FLOW_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
+# Layout scripts take their paths from the environment. The layout is built
+# for the 150 MHz grade, which the mode constraints read in CORE_PERIOD.
+LAYOUT_PERIOD := 6.666
+LAYOUT_ENV = env NETLIST=$(NETLIST) SDC=$(FLOW_SDC) LAYOUT_DIR=$(LAYOUT_DIR) CORE_PERIOD=$(LAYOUT_PERIOD)
 
 FLOW_COMMON    := flow/setup.tcl $(wildcard flow/*.cfg flow/settings*.tcl tools/pnr_*.tcl)
 FLOORPLAN_TCL  := flow/floorplan.tcl $(wildcard flow/pads.tcl flow/macros.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_swap.tcl)
@@ -178,13 +186,13 @@ $(LAYOUT_DIR)/5_finish.odb: $(LAYOUT_DIR)/5_finish.sum
 # against the extest mode's, where every input reaches its boundary-scan
 # capture stage on the tck tree at a tester budget starting at 0 ns
 $(LAYOUT_DIR)/5_final.sum: FORCE $(LAYOUT_DIR)/5_finish.odb
-	$(call stamp,$(LAYOUT_DIR)/5_finish.odb $(FLOW_SDC_ALL) $(FLOW_COMMON) $(ECO_TCL) tools/flow.mk,$(PNR_VERSION))
+	$(call stamp,$(LAYOUT_DIR)/5_finish.odb $(FLOW_SDC_ALL) $(FLOW_COMMON) $(ECO_TCL) tools/flow.mk,$(PNR_VERSION) | $(LAYOUT_PERIOD))
 
 $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/5_final.v &: $(LAYOUT_DIR)/5_final.sum
 	$(call layout_stage,5_eco,flow/eco.tcl)
-	$(call logged,env NETLIST=$(NETLIST) SDC=constraints/monsaraz_shift.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
+	$(call logged,env NETLIST=$(NETLIST) SDC=constraints/monsaraz_shift.sdc LAYOUT_DIR=$(LAYOUT_DIR) CORE_PERIOD=$(LAYOUT_PERIOD) \
 	  ECO_FROM=$(LAYOUT_DIR)/5_final.odb $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco_shift.log)
-	$(call logged,env NETLIST=$(NETLIST) SDC=constraints/monsaraz_extest.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
+	$(call logged,env NETLIST=$(NETLIST) SDC=constraints/monsaraz_extest.sdc LAYOUT_DIR=$(LAYOUT_DIR) CORE_PERIOD=$(LAYOUT_PERIOD) \
 	  ECO_FROM=$(LAYOUT_DIR)/5_final.odb $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco_extest.log)
 
 # ============================================================================
@@ -216,12 +224,13 @@ $(LAYOUT_DIR)/5_final.gds: $(LAYOUT_DIR)/5_final_merged.gds scripts/gds_sealring
 .PHONY: eco
 eco: $(LAYOUT_DIR)/5_final.odb
 	$(call logged,$(LAYOUT_ENV) ECO_FROM=$(LAYOUT_DIR)/5_final.odb $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco_signoff.log)
-	$(call logged,env NETLIST=$(NETLIST) SDC=constraints/monsaraz_shift.sdc LAYOUT_DIR=$(LAYOUT_DIR) \
+	$(call logged,env NETLIST=$(NETLIST) SDC=constraints/monsaraz_shift.sdc LAYOUT_DIR=$(LAYOUT_DIR) CORE_PERIOD=$(LAYOUT_PERIOD) \
 	  ECO_FROM=$(LAYOUT_DIR)/5_final.odb $(PNR) flow/eco.tcl,$(LAYOUT_DIR)/logs/5_eco_signoff_shift.log)
 	rm -f $(LAYOUT_DIR)/5_final_merged.gds $(LAYOUT_DIR)/5_final.gds
 	$(MAKE) --no-print-directory gds
 
-# LEF, Liberty per corner, netlist, SPEF and SDC per mode, beside the GDS
+# LEF, netlist and SPEF per corner of the one layout, and for each grade
+# the SDC per mode and Liberty per corner, beside the GDS
 .PHONY: views
 views: $(LAYOUT_DIR)/5_final.gds $(LAYOUT_DIR)/5_final.def
 	$(call logged,$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl,$(VIEWS_DIR)/views.log)
@@ -243,7 +252,7 @@ pictures: $(LAYOUT_DIR)/5_final.def
 -include scripts/island_picture.mk
 
 # Pad list of the integration notes, from the final layout
-REVISION ?= 1.5
+REVISION ?= 2.0
 .PHONY: pad-list
 pad-list: $(LAYOUT_DIR)/5_final.def
 	python3 scripts/pad_list.py --def $< \
@@ -302,17 +311,20 @@ floorplan-check: $(FLOORPLAN_DEF)
 floorplan-check-final: $(LAYOUT_DIR)/5_final.def
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-faults FLOORPLAN_DEF=$<
 
-.PHONY: front
+# The front checks of both grades: the bench at 6.666 ns and at 8.333 ns
+.PHONY: front front-120
 front:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/front
+	$(SIGNOFF) run $(CONFIG_150) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/front
+
+front-120:
+	$(SIGNOFF) run $(CONFIG_120) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/front120
 
 .PHONY: early
 early: $(LAYOUT_DIR)/2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def
 
-# Revision 1.5, a metal-only ECO on the release 1.4 layout
--include scripts/eco.mk
--include scripts/eco_checks.mk
+# The clock check on a planted offset below its target
+-include scripts/clock_faults.mk
 
 # Gate-level scan, X-propagation and memory BIST runs
 -include scripts/tests.mk
@@ -334,7 +346,7 @@ early: $(LAYOUT_DIR)/2_place.def
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := tools bsr-check bsdl-check front eco-front bpout-proof band-rdata-proof lane-proofs lane-proofs-negative synth place \
+CI_STEPS := tools bsr-check bsdl-check front front-120 bpout-proof band-rdata-proof lane-proofs lane-proofs-negative synth place \
             layout-gate equivalence early floorplan-check
 
 # Every step runs in order and is timed. A failed step fails the run, but
@@ -358,36 +370,45 @@ ci:
 # Sign-off
 # ============================================================================
 
-# A clean rebuild of the release 1.4 layout, checked byte for byte, the
-# revision 1.5 ECO on it to GDS and hand-off views, the ECO's whole
-# sign-off run and the project's own checks of the ECO layout
+# A clean build to GDS and hand-off views, the whole sign-off run of each
+# grade on the same final layout, one after the other, and the project's
+# own checks of that layout
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory release-def-check gds
-	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory gds views
 	status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(SIGNOFF) run $(CONFIG_150) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_REPORT_150) || status=1; \
+	$(SIGNOFF) run $(CONFIG_120) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_REPORT_120) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The project's own checks of what the sign-off command does not measure,
-# which eco-own-checks runs on the ECO layout. The clock and hold-buffer
-# checks read the sign-off run's parasitics.
-.PHONY: check-clocks check-hold
+# The project's own checks of what the sign-off command does not measure.
+# The clock and hold-buffer checks read the 150 MHz run's parasitics.
+.PHONY: own-checks check-clocks check-hold
+OWN_CHECKS ?= equivalence floorplan-check-final check-clocks check-clocks-faults check-hold scan-sim xprop-sim \
+              netlist-bist-sim scan-sim-sdf netlist-bist-sim-sdf board-test-sim board-test-sim-sdf check-views
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # Feed points of the supplies at the pads, for the sign-off configuration
 .PHONY: power-sources
 power-sources: $(LAYOUT_DIR)/5_final.def
 	env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< openroad -no_splash -exit scripts/power_sources.tcl | grep '^sources\.'
 
-# The views read back into static timing against the sign-off run's slack
+# The views read back into static timing, each grade's SDC and Liberty
+# against the slack of that grade's own sign-off run
 .PHONY: check-views
+check-views: CHECK_VIEWS_DIR ?= $(BUILD)/check_views
 check-views:
-	$(call logged,python3 scripts/check_views.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_REPORT) \
-	  --work $(BUILD)/check_views,$(BUILD)/check_views/check_views.log)
-	tail -n 14 $(BUILD)/check_views/check_views.log
+	$(call logged,python3 scripts/check_views.py --views $(VIEWS_DIR) \
+	  --grade $(TOP)150=$(SIGNOFF_REPORT_150) --grade $(TOP)=$(SIGNOFF_REPORT_120) \
+	  --work $(CHECK_VIEWS_DIR),$(CHECK_VIEWS_DIR)/check_views.log)
+	tail -n 26 $(CHECK_VIEWS_DIR)/check_views.log
 
 check-clocks: $(LAYOUT_DIR)/5_final.def
 	$(call logged,env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< PARASITICS_DIR=$(SIGNOFF_REPORT)/parasitics \
@@ -411,4 +432,4 @@ tools:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/synth_w,$(XPOSE_TRIAL)) $(BUILD)/xpose_trial.txt \
-	  $(LAYOUT_DIR) $(VIEWS_DIR) $(EQ_DIR) $(CI_DIR) $(ECO_DIR)
+	  $(LAYOUT_DIR) $(VIEWS_DIR) $(EQ_DIR) $(CI_DIR)

@@ -3,6 +3,26 @@
 # ============================================================================
 #
 # Sourced by each mode file, which sets sdc_mode first.
+#
+# One die carries two speed grades, whose core periods differ and nothing
+# else: 8.333 ns (120 MHz, the requirements' grade) and 6.666 ns (150 MHz).
+# The period is a variable of the mode, CORE_PERIOD, given as a Tcl or an
+# environment variable (the sign-off configuration of the 150 MHz grade sets
+# it for each mode); without it the mode is that of the 120 MHz grade. The
+# divided clocks and the crossing bounds follow it.
+
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 8.333
+}
+if {$core_period != 8.333 && $core_period != 6.666} {
+  error "CORE_PERIOD $core_period is neither grade's (8.333 or 6.666 ns)"
+}
+# Bound of a crossing, shorter than the fastest launching period
+set crossing_max [format %.1f [expr {0.96 * $core_period}]]
 
 set half_mux   [get_pins u_core/u_crg/u_mux_half/u_mux/X]
 set half_q_mux [get_pins u_core/u_crg/u_mux_half_q/u_mux/X]
@@ -34,7 +54,7 @@ if {$sdc_mode eq "shift"} {
   # Primary clocks
   # ==========================================================================
 
-  create_clock -name clk_core -period 8.333  [get_ports clk_core]
+  create_clock -name clk_core -period $core_period [get_ports clk_core]
   create_clock -name clk_pix  -period 26.936 [get_ports vid_clk]
   create_clock -name tck      -period 100.0  [get_ports tck]
 

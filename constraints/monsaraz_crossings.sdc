@@ -3,10 +3,12 @@
 # ============================================================================
 #
 # Every crossing but the boundary-scan captures passes a two-stage
-# synchronizer or is qualified by one. Each keeps a maximum delay of 8 ns
-# from its launching clock edge, shorter than the fastest launching period
-# (8.333 ns), so that no two successive values of a source can overtake each
-# other on the way. Hold is not checked, because the capturing clock has no
+# synchronizer or is qualified by one. Each keeps a maximum delay of
+# crossing_max from its launching clock edge, shorter than the fastest
+# launching period (8.0 ns against 8.333 ns in the 120 MHz grade, 6.4 ns
+# against 6.666 ns in the 150 MHz grade, set beside the core period), so
+# that no two successive values of a source can overtake each other on the
+# way. Hold is not checked, because the capturing clock has no
 # fixed phase to the launching one.
 
 set fifo u_core/u_ififo
@@ -18,26 +20,26 @@ if {$sdc_mode ne "shift"} {
   # ==========================================================================
 
   # FIFO write pointer, Gray coded
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] \
+  set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk_pix] \
     -to [get_pins $fifo/u_sync_wr_ptr/stage1*/D]
   set_false_path -hold -from [get_clocks clk_pix] \
     -to [get_pins $fifo/u_sync_wr_ptr/stage1*/D]
 
   # Write-side running flag, a level that is synchronized
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] \
+  set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk_pix] \
     -to [get_pins $fifo/u_sync_write_running/stage1*/D]
   set_false_path -hold -from [get_clocks clk_pix] \
     -to [get_pins $fifo/u_sync_write_running/stage1*/D]
 
   # The pixel reset clears the write-running synchronizer at once and is
   # released synchronously by it
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] \
+  set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk_pix] \
     -to [get_pins $fifo/u_sync_write_running/stage*/RESET_B]
   set_false_path -hold -from [get_clocks clk_pix] \
     -to [get_pins $fifo/u_sync_write_running/stage*/RESET_B]
 
   # Status events and the size strobe, levels held for two pixel cycles
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] \
+  set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk_pix] \
     -to [get_pins u_core/u_regs/u_sync_pix/stage1*/D]
   set_false_path -hold -from [get_clocks clk_pix] \
     -to [get_pins u_core/u_regs/u_sync_pix/stage1*/D]
@@ -45,7 +47,7 @@ if {$sdc_mode ne "shift"} {
   # Size fields, stable from a pixel cycle before the strobe until four
   # after it, are captured on the rising edge of the synchronized strobe
   set size_capture [get_pins {u_core/u_regs/frame_width*/D u_core/u_regs/frame_height*/D u_core/u_regs/line_period*/D}]
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_pix] -to $size_capture
+  set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk_pix] -to $size_capture
   set_false_path -hold -from [get_clocks clk_pix] -to $size_capture
 
   # ==========================================================================
@@ -53,14 +55,14 @@ if {$sdc_mode ne "shift"} {
   # ==========================================================================
 
   # FIFO read pointer, Gray coded
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] \
+  set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk_core] \
     -to [get_pins $fifo/u_sync_rd_ptr/stage1*/D]
   set_false_path -hold -from [get_clocks clk_core] \
     -to [get_pins $fifo/u_sync_rd_ptr/stage1*/D]
 
   # The core reset clears the core-running synchronizer at once and is
   # released synchronously by it
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] \
+  set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk_core] \
     -to [get_pins $fifo/u_sync_core_running/stage*/RESET_B]
   set_false_path -hold -from [get_clocks clk_core] \
     -to [get_pins $fifo/u_sync_core_running/stage*/RESET_B]
@@ -68,7 +70,7 @@ if {$sdc_mode ne "shift"} {
   # CTRL.PIX_RESET asserts the pixel reset synchronizer asynchronously and
   # is released through it
   set pix_soft_reset [get_cells u_core/u_regs/cfg_pix_reset*]
-  set_max_delay 8.0 -ignore_clock_latency -from $pix_soft_reset -to [get_clocks clk_pix]
+  set_max_delay $crossing_max -ignore_clock_latency -from $pix_soft_reset -to [get_clocks clk_pix]
   set_false_path -hold -from $pix_soft_reset -to [get_clocks clk_pix]
 
   # With test_mode free the timer also sees the soft reset pass the test
@@ -86,20 +88,20 @@ if {$sdc_mode ne "shift"} {
 # ============================================================================
 
 # MBIST start level from the TAP
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tck] \
+set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks tck] \
   -to [get_pins u_core/u_mbist/u_sync_start/stage1*/D]
 set_false_path -hold -from [get_clocks tck] \
   -to [get_pins u_core/u_mbist/u_sync_start/stage1*/D]
 
 # MBIST ready and done levels into the TAP
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] \
+set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk_core] \
   -to [get_pins u_core/u_tap/u_sync_status/stage1*/D]
 set_false_path -hold -from [get_clocks clk_core] \
   -to [get_pins u_core/u_tap/u_sync_status/stage1*/D]
 
 # MBIST fail bits: sticky once the march has ended, and captured into the
 # TAP data register only while the synchronized done is 1
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] \
+set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk_core] \
   -to [get_pins u_core/u_tap/dr_shift*/D]
 set_false_path -hold -from [get_clocks clk_core] \
   -to [get_pins u_core/u_tap/dr_shift*/D]

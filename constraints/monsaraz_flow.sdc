@@ -9,6 +9,12 @@
 set sdc_mode flow
 set sdc_dir  [file dirname [info script]]
 
+# The layout is built for the faster of the two speed grades, 150 MHz, on
+# whose final database the 120 MHz grade is signed off as well
+if {![info exists ::CORE_PERIOD] && ![info exists ::env(CORE_PERIOD)]} {
+  set ::CORE_PERIOD 6.666
+}
+
 # test_mode and scan_en are left free, so that the layout repairs the scan
 # shift and capture paths together with the functional ones.
 source [file join $sdc_dir monsaraz_clocks.sdc]
@@ -21,3 +27,4 @@ set_case_analysis 0 [get_pins u_core/u_tap/extest_select*/Q]
 source [file join $sdc_dir monsaraz_environment.sdc]
 source [file join $sdc_dir monsaraz_interfaces.sdc]
 source [file join $sdc_dir monsaraz_crossings.sdc]
+

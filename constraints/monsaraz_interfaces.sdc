@@ -87,7 +87,7 @@ if {$sdc_mode eq "shift"} {
   # rst_n asserts asynchronously and is released through the reset
   # synchronizers. Reaching them within one clk_core period keeps the
   # release inside the three cycles that the ports are given.
-  set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay $crossing_max -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 }
 

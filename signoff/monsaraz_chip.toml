@@ -1,9 +1,9 @@
 # ============================================================================
-# monsaraz_chip.toml : corners, modes, macros and crossings of the chip
+# monsaraz_chip.toml : corners, macros and crossings of the chip
 # ============================================================================
 
-# Shared by the release configuration and any ECO configuration, which
-# differ only in design, files and the ECO's own checks
+# Shared by the configurations of the two speed grades, which differ only in
+# their limits, design description and the core period of their modes
 
 # ============================================================================
 # Corners
@@ -39,30 +39,6 @@ gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
            "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
            "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/monsaraz_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/monsaraz_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/monsaraz_bist.sdc"]
-
-[[mode]]
-name = "tap"
-sdc  = ["constraints/monsaraz_tap.sdc"]
-
-[[mode]]
-name = "extest"
-sdc  = ["constraints/monsaraz_extest.sdc"]
 
 # ============================================================================
 # Macros
