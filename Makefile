@@ -326,6 +326,9 @@ early: $(LAYOUT_DIR)/2_place.def
 # The clock check on a planted offset below its target
 -include scripts/clock_faults.mk
 
+# Endpoint slack by class, every mode, at either period
+-include scripts/trial.mk
+
 # Gate-level scan, X-propagation and memory BIST runs
 -include scripts/tests.mk
 
