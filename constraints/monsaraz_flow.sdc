@@ -28,3 +28,17 @@ source [file join $sdc_dir monsaraz_environment.sdc]
 source [file join $sdc_dir monsaraz_interfaces.sdc]
 source [file join $sdc_dir monsaraz_crossings.sdc]
 
+# ============================================================================
+# Layout only
+# ============================================================================
+
+# test_mode is free here, so the ready clock multiplexer would pass both its
+# inputs, and the undelayed one, taken only in test mode, would set the
+# setup of bp_ready in the functional modes. That arc is cut for layout, and
+# the repair pass with the shift mode's constraints times test mode. The
+# select arc is cut too, because the select is static in every mode and its
+# path from the tester's test_mode would hide the clock's own arrival at the
+# ready registers from the tree stage.
+set ready_mux [get_cells u_core/u_crg/u_mux_ready/u_mux]
+set_disable_timing -from A1 -to X $ready_mux
+set_disable_timing -from S -to X $ready_mux

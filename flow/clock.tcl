@@ -18,21 +18,16 @@ source_hook cts
 
 # Liberty's fanout limit of 8 binds the tree too, leaves included
 set cluster_size     8
-set root_distance    160.0
+set root_distance    240.0
 set tree_skew        0.20
 
-# SRAM clock pins are hung on the register tree this much ahead of the mean
-# register arrival at the slow corner. The window keeps the macros within
-# the planned 0.5 ns, wire to the pin included.
-set macro_early_min  0.15
-set macro_early_max  0.45
 
 # Hold margin into the SRAMs is 0.07 ns over the flow's own, set as clock
 # uncertainty on their clock pins over the SDC's 0.05 ns
 set hold_margin        0.03
 set macro_hold_extra   0.07
 set sdc_hold_uncertainty 0.05
-set setup_margin       0.10
+set setup_margin       0.25
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -154,15 +149,77 @@ estimate_parasitics -placement
 # SRAM clock taps
 # ----------------------------------------------------------------------------
 
-# Each group of pins goes to the nearest tree net of the right polarity whose
-# driver switches inside the early window, with room under the fanout limit.
-# Arrivals are those at the slow corner, where the read path binds.
+# Each group of pins is hung ahead of the registers that take the macro's
+# read data, by the offset that ::plan(macro_early) gives its role and
+# clock. Tree nets of the right polarity whose driver switches inside the
+# window, with room under the fanout limit, are tried nearest first, and the
+# first whose wire leaves the pin itself inside the window is kept. Arrivals
+# are those at the slow corner, where the read path binds.
+proc macro_role {inst_name} {
+  set plain [string map {\\ ""} $inst_name]
+  foreach {role kind pattern x y orient} $::plan(macros) {
+    if {[string match $pattern $plain]} {
+      return $kind
+    }
+  }
+  error "clock: $inst_name matches no macro of the plan"
+}
+
+proc early_window {kind clock} {
+  foreach {role clock_name target low high} $::plan(macro_early) {
+    if {$role eq $kind && $clock_name eq $clock} {
+      return [list $target $low $high]
+    }
+  }
+  error "clock: no early window for $kind on $clock"
+}
+
+# Clock pins of the registers whose data input the macro drives, straight
+# or through buffers and inverters
+proc read_registers {inst} {
+  set found {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [list [$iterm getNet] 0]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net depth
+    foreach load [signal_loads $net] {
+      set load_inst [$load getInst]
+      if {[is_buffer $load_inst] && $depth < 3} {
+        foreach output [$load_inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+        continue
+      }
+      foreach clock_pin [get_pins -quiet [$load_inst getName]/*] {
+        if {[get_property $clock_pin is_register_clock]} {
+          lappend found $clock_pin
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 set tap_report [open $::report_dir/3_cts_macro_taps.rpt w]
-puts $tap_report [format "%-48s %-12s %-40s %8s %8s %8s" macro pins net mean tap early]
+puts $tap_report [format "%-40s %-26s %-9s %-32s %7s %7s %7s %7s %s" \
+  macro pins clock net mean tap early target reference]
 foreach tap $macro_taps {
   lassign $tap inst_name net_name root iterms
+  set inst [[block] findInst $inst_name]
   set candidates {}
-  set sink_arrivals {}
+  set tree_sinks {}
   foreach item [tree_nets $root] {
     lassign $item net parity
     if {$parity != 0} {
@@ -176,45 +233,80 @@ foreach tap $macro_taps {
     foreach load $loads {
       set pin [pin_of $load]
       if {[get_property $pin is_register_clock]} {
-        lappend sink_arrivals [get_property $pin arrival_max_rise]
+        lappend tree_sinks $pin
       }
     }
     lappend candidates [list $net [get_property [pin_of $driver] arrival_max_rise] [llength $loads]]
   }
-  if {[llength $sink_arrivals] == 0} {
+  if {[llength $tree_sinks] == 0} {
     error "clock: no register tree below $net_name for $inst_name"
   }
-  set mean [expr {[tcl::mathop::+ {*}$sink_arrivals] / [llength $sink_arrivals]}]
+  set clock [get_name [lindex [get_property [lindex $tree_sinks 0] clocks] 0]]
+  lassign [early_window [macro_role $inst_name] $clock] target low high
+
+  # Reference: the read-data registers on this clock, else the whole tree
+  set reference {}
+  foreach pin [read_registers $inst] {
+    if {$clock in [lmap other [get_property $pin clocks] {get_name $other}]} {
+      lappend reference $pin
+    }
+  }
+  if {[llength $reference] > 0} {
+    set mean [mean_arrival $reference]
+    set reference_name "[llength $reference] read-data registers"
+  } else {
+    set mean [mean_arrival $tree_sinks]
+    set reference_name "[llength $tree_sinks] registers of the tree"
+  }
 
   lassign [iterm_xy [lindex $iterms 0]] x y
-  set best NULL
-  set best_distance 1e12
-  set best_arrival 0.0
+  set ordered {}
   foreach candidate $candidates {
     lassign $candidate net arrival fanout
     set early [expr {$mean - $arrival}]
-    if {$early < $macro_early_min || $early > $macro_early_max} {
+    if {$early < $low || $early > $high + 0.3 || $fanout + [llength $iterms] > $cluster_size} {
       continue
     }
-    if {$fanout + [llength $iterms] > $cluster_size} {
-      continue
+    lappend ordered [list $net [nearest_distance $net $x $y] [expr {abs($early - $target)}]]
+  }
+  # The nearest nets are each tried on the pins, and the one whose offset
+  # comes closest to the target is kept. Routing and extraction move the
+  # offset by 0.05 to 0.1 ns from this estimate, so the target sits well
+  # inside the window.
+  set ordered [lsort -real -index 1 $ordered]
+  set kept NULL
+  set tried {}
+  set best_miss 1e9
+  foreach candidate [lrange $ordered 0 7] {
+    set net [lindex $candidate 0]
+    foreach iterm $iterms {
+      $iterm connect $net
     }
-    set distance [nearest_distance $net $x $y]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-      set best_arrival $arrival
+    estimate_parasitics -placement
+    set early [expr {$mean - [get_property [pin_of [lindex $iterms 0]] arrival_max_rise]}]
+    lappend tried [format %.3f $early]
+    if {$early >= $low && $early <= $high && abs($early - $target) < $best_miss} {
+      set kept $net
+      set pin_early $early
+      set best_miss [expr {abs($early - $target)}]
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
     }
   }
-  if {$best eq "NULL"} {
-    error "clock: no tree net of $net_name in the early window for $inst_name"
+  if {$kept ne "NULL"} {
+    foreach iterm $iterms {
+      $iterm connect $kept
+    }
+    estimate_parasitics -placement
   }
-  foreach iterm $iterms {
-    $iterm connect $best
+  if {$kept eq "NULL"} {
+    error "clock: no tree net of $net_name puts $inst_name inside $low to $high ns early\
+      ([llength $tried] nets tried, offsets [lsort -real -unique $tried])"
   }
   set pins [join [lmap iterm $iterms {[$iterm getMTerm] getName}] ","]
-  puts $tap_report [format "%-48s %-12s %-40s %8.3f %8.3f %8.3f" $inst_name $pins [$best getName] \
-    $mean $best_arrival [expr {$mean - $best_arrival}]]
+  puts $tap_report [format "%-40s %-26s %-9s %-32s %7.3f %7.3f %7.3f %7.3f %s" $inst_name $pins $clock \
+    [$kept getName] $mean [expr {$mean - $pin_early}] $pin_early $target $reference_name]
 }
 close $tap_report
 
@@ -253,6 +345,57 @@ dict for {net_name pins} $unbuffered {
 if {$mended > 0} {
   detailed_placement
 }
+
+# ----------------------------------------------------------------------------
+# Delayed branch of the bp_ready registers
+# ----------------------------------------------------------------------------
+
+# Delay cells go in one at a time ahead of the first input of the ready
+# clock multiplexer, long ones first, until the added delay at slow nears
+# the target. The delay cells slow down with the corner as the pads on the
+# bp_clk to bp_ready loop do, so the fast corner gains about half as much.
+# The multiplexer's other input, taken in test mode, stays on the tree.
+set ready_pins [get_pins -of_objects [get_cells $::plan(ready_registers)] -filter "is_register_clock"]
+if {[llength $ready_pins] == 0} {
+  error "clock: no register matches $::plan(ready_registers)"
+}
+set ready_input [get_pins $::plan(ready_delay_pin)]
+lassign $::plan(ready_delay) ready_target ready_low ready_high
+estimate_parasitics -placement
+set ready_base [mean_arrival $ready_pins]
+set ready_added 0.0
+set ready_cells 0
+foreach {cell least} $::plan(ready_delay_cells) {
+  while {$ready_target - $ready_added > $least} {
+    insert_buffer -buffer_cell $cell -load_pins $ready_input \
+      -buffer_name ready_delay_$ready_cells -net_name ready_delay_net_$ready_cells
+    incr ready_cells
+    estimate_parasitics -placement
+    set ready_added [expr {[mean_arrival $ready_pins] - $ready_base}]
+    if {$ready_cells > 10} {
+      error "clock: ten delay cells give the bp_ready registers only $ready_added ns"
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set ready_added [expr {[mean_arrival $ready_pins] - $ready_base}]
+puts [format "clock: %d delay cells delay the bp_ready registers by %.3f ns at slow (window %.2f to %.2f)" \
+  $ready_cells $ready_added $ready_low $ready_high]
+if {$ready_added < $ready_low || $ready_added > $ready_high} {
+  error "clock: the bp_ready branch adds $ready_added ns, outside $ready_low to $ready_high"
+}
+
+# Later clock of the port registers
+set port_root [[sta::sta_to_db_pin [get_pins $::plan(port_clock_root)]] getNet]
+set port_loads [lmap iterm [signal_loads $port_root] {pin_of $iterm}]
+set port_before [mean_arrival [get_pins -of_objects [all_registers -clock clk_half_q -edge_triggered] -filter "is_register_clock"]]
+insert_buffer -buffer_cell $::plan(port_delay_cell) -load_pins $port_loads \
+  -buffer_name port_delay -net_name port_delay_net
+detailed_placement
+estimate_parasitics -placement
+set port_after [mean_arrival [get_pins -of_objects [all_registers -clock clk_half_q -edge_triggered] -filter "is_register_clock"]]
+puts [format "clock: the port registers on clk_half_q are clocked %.3f ns later at slow" [expr {$port_after - $port_before}]]
 
 # ----------------------------------------------------------------------------
 # Timing after the tree
@@ -303,7 +446,10 @@ set_clock_uncertainty -hold $hold_uncertainty $macro_clock_pins
 
 set area_before [cell_area *]
 repair_timing -setup -setup_margin $setup_margin
+set ready_nets [ready_input_nets]
+set_dont_touch $ready_nets
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $ready_nets
 detailed_placement
 check_placement -verbose
 global_connect

@@ -146,6 +146,50 @@ set ::plan(pad_vss_band_depth)  160.0
 set ::plan(signal_layers)  Metal1-Metal5
 set ::plan(clock_layers)   Metal2-Metal5
 
+# Clock tree (revision 2.0, 150 MHz grade). Insertion at most 40% of the
+# core period (2.67 ns at 6.666 ns) and skew among registers, macros left
+# out, at most 0.6 ns, both at the slow corner.
+set ::plan(clock_insertion_pct) 40.0
+set ::plan(clock_skew_max)      0.6
+
+# Early clock of each SRAM's clock pins against the mean arrival at the
+# registers that take its read data, at the slow corner: role (as in
+# ::plan(macros)), the clock the pins belong to, the target and the lowest
+# and highest offset that the tree stage may pick, in ns. The error buffer's
+# read (6.42 ns of access at slow) needs about 1.1 ns, the release offset
+# and the 0.66 ns that the trial at 6.666 ns found missing with a margin;
+# the FIFO's read port (5.25 ns of access, 0.22 ns missing) takes 0.6 ns;
+# the band buffers (5.13 ns, no miss) keep the release window. The FIFO's
+# write port on the pixel clock has no read data, and its inputs have most
+# of the 26.9 ns period, so any offset up to 0.8 ns serves it.
+set ::plan(macro_early) {
+  error  clk_core  1.10  1.00  1.30
+  fifo   clk_core  0.60  0.45  0.80
+  fifo   clk_pix   0.40  0.15  0.80
+  band   clk_core  0.30  0.15  0.45
+}
+
+# Registers of bp_ready, clocked by a delayed branch of clk_half so that the
+# answer of the device, which arrives through two pads and an 8 ns board
+# budget, meets the clk_half edge that ends the answered bp_clk period (the
+# trial at 6.666 ns found it 1.74 ns short at slow). The branch is made of
+# delay cells, whose delay scales with the corner as the pads' does, ahead
+# of the functional input of the ready clock multiplexer. Target and window
+# of the added delay at the slow corner as the tree stage estimates it
+# (routing reads about 0.15 ns less), in ns, and the delay cells with the
+# least remainder for which each is still added.
+set ::plan(ready_registers)   {u_core/u_bpout/ready_q*}
+set ::plan(ready_delay_pin)   u_core/u_crg/u_mux_ready/u_mux/A0
+set ::plan(ready_delay)       {2.18 2.00 2.40}
+set ::plan(ready_delay_cells) {sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd2_1 0.25 sg13g2_dlygate4sd1_1 0.12}
+
+# The port registers on clk_half_q are clocked later by one delay cell at
+# the root of their tree. The ready registers' path to them, half a core
+# period, gains what the bitplane outputs, timed against the bp_clk pin,
+# give up from their margin of about 0.9 ns.
+set ::plan(port_clock_root)   u_core/u_crg/u_mux_half_q/u_mux/X
+set ::plan(port_delay_cell)   sg13g2_dlygate4sd2_1
+
 # Utilization at placement in percent of the core, and the points by which
 # the placed design may differ from it
 set ::plan(utilization)    52.0

@@ -142,6 +142,42 @@ proc source_hook {stage} {
   }
 }
 
+# Nets from the bp_ready pad to its registers, held out of hold repair. The
+# registers hang on a delayed branch of clk_half, which the timer, with both
+# corners loaded, gives the slow latency up to the divider at the fast
+# corner too, so it sees a hold miss there that neither corner alone shows.
+# The pin's boundary-scan capture shares the first of these nets, and its
+# own hold padding must go on its own branch.
+proc ready_input_nets {} {
+  set nets {}
+  foreach pin [get_pins [join $::plan(ready_registers)]/D] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        break
+      }
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [get_nets [lmap net $nets {$net getName}]]
+}
+
 proc save_stage {name} {
   write_db  $::layout_dir/$name.odb
   write_def $::layout_dir/$name.def

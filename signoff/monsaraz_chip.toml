@@ -61,6 +61,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name   = ["pad_bp_clk/pad", "pad_bp_valid/pad", "pad_bp_data_*/pad", "pad_spi_miso/pad", "pad_tdo/pad"]
 reason = "the 10 pF board load lies within the output pads' delay tables (to 15 pF) but above their 2.1 pF capacitance limit"
 
+# The registers of bp_ready hang on a delayed branch of clk_half behind the
+# ready clock multiplexer, about 2.1 ns late at slow in the functional
+# modes and on the tree itself in test mode
+[[timing.offset]]
+name   = ["u_core/u_bpout/ready_q*"]
+reason = "the device answers bp_clk within 8 ns after the bp_clk pin, whose edge leaves the 10 pF output pad about 8.6 ns after the clk_core edge at slow; the registers take the answer on the clk_half edge that ends the answered period, so their clock is delayed by delay cells that slow down with the corner as the pads do (about 2.1 ns at slow, 0.9 ns at fast), while in test mode the ready clock multiplexer takes the undelayed clk_half for scan capture at the tester's budget"
+
 # ============================================================================
 # Boundary-scan captures
 # ============================================================================
