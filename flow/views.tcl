@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# A task is all, physical, sdc:MODE or liberty:CORNER
+# A task is all, physical, sdc:GRADE:MODE or liberty:GRADE:CORNER
 set views_dir  [file normalize [env_or VIEWS_DIR $::project_dir/build/views]]
 set views_task [env_or VIEWS_TASK all]
 set final_def  [file normalize [env_or FINAL_DEF $::layout_dir/5_final.def]]
@@ -12,10 +12,16 @@ set openroad   [env_or OPENROAD openroad]
 
 # Session logs and the model constraints stay beside the views
 set session_dir $views_dir/sessions
-set model_sdc   $session_dir/model_func.sdc
 file mkdir $views_dir $session_dir
 
 set modes {func shift bist tap extest}
+
+# File prefix and core period in ns of each speed grade. The one layout
+# carries both, and only the SDC and the timing models differ.
+set grades {
+  monsaraz150 6.666
+  monsaraz    8.333
+}
 
 # Library file suffixes of each corner: cells, pads, SRAMs
 set corners {
@@ -37,8 +43,12 @@ proc read_corner_liberty {corner} {
   }
 }
 
-proc view_file {name} {
-  return $::views_dir/monsaraz$name
+proc view_file {name {prefix monsaraz}} {
+  return $::views_dir/$prefix$name
+}
+
+proc model_sdc {grade} {
+  return $::session_dir/${grade}_model_func.sdc
 }
 
 # Rewrites a text file with a generator line on top. The filter, if given,
@@ -246,11 +256,15 @@ proc without_driver {line} {
 # helper for port budgets, the shared files and their Tcl are resolved
 # into plain SDC commands.
 if {[string match sdc:* $views_task]} {
-  set mode [lindex [split $views_task :] 1]
+  lassign [split $views_task :] - grade mode
   read_corner_liberty slow
   read_layout
   read_spef [view_file _slow.spef]
   set ::clock_tree_built 1
+
+  # The mode files take the Tcl variable ahead of the environment, where
+  # the layout's own period is set
+  set ::CORE_PERIOD [dict get $grades $grade]
   read_sdc $::project_dir/constraints/monsaraz_$mode.sdc
 
   # Every real clock is propagated here, as sign-off times it. The mode
@@ -261,11 +275,11 @@ if {[string match sdc:* $views_task]} {
     }
   }
 
-  set sdc [view_file _$mode.sdc]
+  set sdc [view_file _$mode.sdc $grade]
   write_sdc -no_timestamp -digits 6 $sdc
   if {$mode eq "func"} {
-    file copy -force $sdc $model_sdc
-    rewrite $model_sdc "# $generator" without_driver
+    file copy -force $sdc [model_sdc $grade]
+    rewrite [model_sdc $grade] "# $generator" without_driver
   }
   rewrite $sdc "# $generator" without_library
   puts "views: done"
@@ -302,10 +316,10 @@ proc indented {statements} {
 # and a bound on a path from a port ends up as a plain setup arc. Each
 # model names these exceptions of its SDC, and the -through exceptions of
 # every mode, in a comment under its generator line.
-proc model_note {} {
+proc model_note {grade} {
   set through {}
   foreach mode $::modes {
-    foreach statement [sdc_statements [view_file _$mode.sdc]] {
+    foreach statement [sdc_statements [view_file _$mode.sdc $grade]] {
       if {[string match {*-through *} $statement]} {
         lappend through "$mode: $statement"
       }
@@ -313,7 +327,7 @@ proc model_note {} {
   }
   set left_out {}
   set bounds {}
-  foreach statement [sdc_statements $::model_sdc] {
+  foreach statement [sdc_statements [model_sdc $grade]] {
     if {![regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $statement]} {
       continue
     }
@@ -324,9 +338,12 @@ proc model_note {} {
     }
   }
 
+  set period [dict get $::grades $grade]
+  set speed [format %.0f [expr {1000.0 / $period}]]
   set note [list \
-    "/* Timing model of mode func. It carries no path exception given with" \
-    "   -through or -to, and no bound on a path from a port."]
+    "/* Timing model of mode func of the $speed MHz grade, clk_core at $period ns." \
+    "   It carries no path exception given with -through or -to, and no bound" \
+    "   on a path from a port."]
   if {[llength $through] == 0} {
     lappend note "   No mode SDC ([join $::modes {, }]) holds a -through exception."
   } else {
@@ -334,7 +351,7 @@ proc model_note {} {
   }
   lappend note "   Left out here, so that these paths keep their plain arcs:" {*}[indented $left_out]
   lappend note "   Held here only as setup arcs to the capturing clock:" {*}[indented $bounds]
-  lappend note "   These paths are timed with monsaraz_func.sdc and the netlist and SPEF" \
+  lappend note "   These paths are timed with ${grade}_func.sdc and the netlist and SPEF" \
     "   of the corner. */"
   return [join $note "\n"]
 }
@@ -342,13 +359,14 @@ proc model_note {} {
 # One corner is loaded, so that every arc takes that corner's own cells
 # and clock latency
 if {[string match liberty:* $views_task]} {
-  set corner [lindex [split $views_task :] 1]
+  lassign [split $views_task :] - grade corner
   read_corner_liberty $corner
   read_layout
   read_spef [view_file _$corner.spef]
-  read_sdc $model_sdc
-  write_timing_model -library_name monsaraz_$corner -cell_name monsaraz [view_file _$corner.lib]
-  rewrite [view_file _$corner.lib] "/* $generator */\n[model_note]"
+  read_sdc [model_sdc $grade]
+  set model [view_file _$corner.lib $grade]
+  write_timing_model -library_name ${grade}_$corner -cell_name monsaraz $model
+  rewrite $model "/* $generator */\n[model_note $grade]"
   puts "views: done"
   exit
 }
@@ -368,10 +386,12 @@ file delete {*}[glob -nocomplain $views_dir/monsaraz* $session_dir/*]
 # The router's own extraction differs from sign-off's, so the physical
 # views and the SDC are written by OpenROAD, and Liberty by the router.
 run_session physical $openroad
-foreach mode $modes {
-  run_session sdc:$mode $openroad
-}
-foreach corner [dict keys $corners] {
-  run_session liberty:$corner [info nameofexecutable]
+foreach grade [dict keys $grades] {
+  foreach mode $modes {
+    run_session sdc:$grade:$mode $openroad
+  }
+  foreach corner [dict keys $corners] {
+    run_session liberty:$grade:$corner [info nameofexecutable]
+  }
 }
 puts "views: written to $views_dir"

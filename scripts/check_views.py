@@ -125,7 +125,7 @@ def lef_ports(text):
     return ports
 
 
-def check_ports(args, netlist, work):
+def check_ports(args, grades, netlist, work):
     problems = []
     try:
         lef = lef_ports(read_text(args.views / "monsaraz.lef"))
@@ -134,10 +134,10 @@ def check_ports(args, netlist, work):
         problems.append(str(error))
     if lef is not None and lef != netlist:
         problems.append(f"LEF pins differ from the netlist ports: {sorted(set(lef.items()) ^ set(netlist.items()))[:4]}")
-    for corner in CORNERS:
-        model = args.views / f"monsaraz_{corner}.lib"
+    for prefix, corner in [(prefix, corner) for prefix in grades for corner in CORNERS]:
+        model = args.views / f"{prefix}_{corner}.lib"
         try:
-            output = run_timer(args, {"CHECK_MODEL": str(model)}, work / f"liberty_{corner}.log")
+            output = run_timer(args, {"CHECK_MODEL": str(model)}, work / f"liberty_{prefix}_{corner}.log")
         except CheckError as error:
             problems.append(f"{model.name}: {error}")
             continue
@@ -255,7 +255,7 @@ def def_bond_pads(def_file):
     return units, placed, ports
 
 
-def check_lef_pins(args):
+def check_lef_pins(args, signoff_dir):
     platform = platform_dir() / "lef"
     layers = routing_layers(platform / "sg13g2_tech.lef")
     lef = read_text(args.views / "monsaraz.lef")
@@ -263,7 +263,7 @@ def check_lef_pins(args):
     if not lef_units:
         raise CheckError("the LEF gives no database units")
 
-    def_file = args.def_file or args.signoff / "layout" / "final.def"
+    def_file = args.def_file or signoff_dir / "layout" / "final.def"
     units, placed, ports = def_bond_pads(def_file)
     if int(lef_units.group(1)) != units:
         return [f"the LEF counts {lef_units.group(1)} and the DEF {units} units to the um"]
@@ -323,11 +323,11 @@ def sdc_statements(path):
 # Each model must name, in a comment ahead of its library group, every
 # -through exception of the modes and every exception of func that the model
 # writer leaves out or holds only as a setup arc
-def check_liberty_notes(args):
+def check_liberty_notes(args, prefix):
     expected = []
     for mode in MODES:
-        expected += [line for line in sdc_statements(args.views / f"monsaraz_{mode}.sdc") if "-through " in line]
-    for line in sdc_statements(args.views / "monsaraz_func.sdc"):
+        expected += [line for line in sdc_statements(args.views / f"{prefix}_{mode}.sdc") if "-through " in line]
+    for line in sdc_statements(args.views / f"{prefix}_func.sdc"):
         if not re.match(r"set_(max_delay|min_delay|false_path|multicycle_path) ", line):
             continue
         to_port = re.search(r"-to (\[list )?\[get_ports ", line)
@@ -338,7 +338,7 @@ def check_liberty_notes(args):
 
     problems = []
     for corner in CORNERS:
-        model = args.views / f"monsaraz_{corner}.lib"
+        model = args.views / f"{prefix}_{corner}.lib"
         text = read_text(model)
         start = text.find("library (")
         if start < 0:
@@ -352,7 +352,7 @@ def check_liberty_notes(args):
         if missing:
             problems.append(f"{model.name}: the comment leaves out {len(missing)} exceptions, e.g. {missing[0][:100]}")
     if not problems:
-        print(f"liberty notes: {len(expected)} exceptions named in each model")
+        print(f"{prefix} liberty notes: {len(expected)} exceptions named in each model")
     return problems
 
 
@@ -375,6 +375,53 @@ def check_sdc(path):
         if command == "set_driving_cell" and "-library" in line:
             problems.append(f"{path.name}: the driving cell names a library")
     return sorted(set(problems))[:10]
+
+
+# Primary clocks of an SDC as {name: (period, waveform)}
+def sdc_clocks(path):
+    clocks = {}
+    for statement in sdc_statements(path):
+        if not statement.startswith("create_clock "):
+            continue
+        name = re.search(r"-name (\S+)", statement)
+        period = re.search(r"-period (\S+)", statement)
+        if not name or not period:
+            raise CheckError(f"{path.name}: a clock without name or period: {statement[:80]}")
+        waveform = re.search(r"-waveform \{([^}]*)\}", statement)
+        edges = tuple(round(float(value), 4) for value in waveform.group(1).split()) if waveform else None
+        clocks[name.group(1)] = (round(float(period.group(1)), 4), edges)
+    if not clocks:
+        raise CheckError(f"{path.name} creates no clock")
+    return clocks
+
+
+# The clocks of each view SDC must be those that sign-off timed the grade's
+# mode with, since a view written at the other grade's period still reads
+# cleanly
+def check_clocks(args, prefix, signoff_dir):
+    problems = []
+    core_periods = set()
+    corner_name = CORNERS["slow"][0]
+    for mode in args.modes:
+        view = sdc_clocks(args.views / f"{prefix}_{mode}.sdc")
+        signoff = sdc_clocks(signoff_dir / "timing" / mode / corner_name / "effective.sdc")
+        for name in sorted(view.keys() | signoff.keys()):
+            if view.get(name) != signoff.get(name):
+                problems.append(f"{mode}: clock {name} is {describe_clock(view.get(name))} in the views "
+                                f"and {describe_clock(signoff.get(name))} at sign-off")
+        if "clk_core" in view:
+            core_periods.add(view["clk_core"][0])
+    if not problems:
+        print(f"{prefix} clocks: as at sign-off in {len(args.modes)} modes, clk_core at "
+              f"{' and '.join(f'{period:g}' for period in sorted(core_periods))} ns")
+    return problems
+
+
+def describe_clock(clock):
+    if clock is None:
+        return "missing"
+    period, edges = clock
+    return f"{period:g} ns" + (f" {{{' '.join(f'{edge:g}' for edge in edges)}}}" if edges else "")
 
 
 # ----------------------------------------------------------------------------
@@ -410,18 +457,19 @@ def signoff_endpoints(signoff_dir, mode, corner_name):
 # Timing of one mode and corner
 # ----------------------------------------------------------------------------
 
-def time_views(args, mode, corner, macros, work):
-    ends_file = work / f"{mode}_{corner}.tsv"
+def time_views(args, prefix, mode, corner, macros, work):
+    ends_file = work / f"{prefix}_{mode}_{corner}.tsv"
+    log_file = work / f"{prefix}_{mode}_{corner}.log"
     output = run_timer(args, {
         "CHECK_LIBS": " ".join(libraries(corner, macros)),
         "CHECK_NETLIST": str(args.views / "monsaraz.v"),
         "CHECK_SPEF": str(args.views / f"monsaraz_{corner}.spef"),
-        "CHECK_SDC": str(args.views / f"monsaraz_{mode}.sdc"),
+        "CHECK_SDC": str(args.views / f"{prefix}_{mode}.sdc"),
         "CHECK_ENDS": str(ends_file),
-    }, work / f"{mode}_{corner}.log")
+    }, log_file)
     summary = re.search(r"^views-check: setup (\S+) (\S+) hold (\S+) (\S+)$", output, re.M)
     if not summary:
-        raise CheckError(f"no slack in {work / f'{mode}_{corner}.log'}")
+        raise CheckError(f"no slack in {log_file}")
 
     ends = {"max": {}, "min": {}}
     for line in read_text(ends_file).splitlines():
@@ -431,12 +479,12 @@ def time_views(args, mode, corner, macros, work):
     return {"setup": (setup_wns, setup_tns), "hold": (hold_wns, hold_tns)}, ends
 
 
-def compare(mode, corner, figures, signoff_dir, view_result, tolerance):
+def compare(prefix, mode, corner, figures, signoff_dir, view_result, tolerance):
     corner_name = CORNERS[corner][0]
     view_slack, view_ends = view_result
     signoff_ends = signoff_endpoints(signoff_dir, mode, corner_name)
     problems = []
-    row = [mode, corner]
+    row = [prefix, mode, corner]
 
     for check, side in (("setup", "max"), ("hold", "min")):
         key = f"{check}_slack_{mode}_{corner_name}_ns"
@@ -475,23 +523,56 @@ def print_table(rows, tolerance_ps):
     print()
     print(f"Slack in ns, from the views and from sign-off; ends: endpoints timed; "
           f"diff: largest endpoint difference in ps (tolerance {tolerance_ps:.0f})")
-    print(f"{'':14}{'setup WNS':^18}{'setup TNS':^20}{'':14}{'hold WNS':^18}{'hold TNS':^20}")
-    print(f"{'mode':7}{'corner':7}" + f"{'views':>9}{'signoff':>9}{'views':>10}{'signoff':>10}{'ends':>7}{'diff':>7}" * 2)
+    print(f"{'':27}{'setup WNS':^18}{'setup TNS':^20}{'':14}{'hold WNS':^18}{'hold TNS':^20}")
+    print(f"{'views':13}{'mode':7}{'corner':7}"
+          + f"{'views':>9}{'signoff':>9}{'views':>10}{'signoff':>10}{'ends':>7}{'diff':>7}" * 2)
     for row in rows:
-        line = f"{row[0]:7}{row[1]:7}"
-        for values in (row[2:8], row[8:14]):
+        line = f"{row[0]:13}{row[1]:7}{row[2]:7}"
+        for values in (row[3:9], row[9:15]):
             line += "{:9.3f}{:9.3f}{:10.3f}{:10.3f}{:7d}{:7.1f}".format(*values)
         print(line)
     print()
 
 
+def grade_option(text):
+    prefix, _, folder = text.partition("=")
+    if not re.fullmatch(r"\w+", prefix) or not folder:
+        raise argparse.ArgumentTypeError(f"expected PREFIX=FOLDER, not {text}")
+    return prefix, Path(folder)
+
+
+# Every file that the checks read, so that a missing one fails by name
+def missing_files(args, grades):
+    wanted = [args.views / name for name in ("monsaraz.v", "monsaraz.lef")]
+    wanted += [args.views / f"monsaraz_{corner}.spef" for corner in CORNERS]
+    for prefix, signoff_dir in grades.items():
+        wanted += [args.views / f"{prefix}_{mode}.sdc" for mode in MODES]
+        wanted += [args.views / f"{prefix}_{corner}.lib" for corner in CORNERS]
+        wanted += [signoff_dir / "report.json", signoff_dir / "layout" / "final.v"]
+        if not args.def_file:
+            wanted.append(signoff_dir / "layout" / "final.def")
+        for mode in args.modes:
+            wanted.append(signoff_dir / "timing" / mode / CORNERS["slow"][0] / "effective.sdc")
+            wanted += [signoff_dir / "timing" / mode / CORNERS[corner][0] / "sta.tsv" for corner in args.corners]
+    if args.def_file:
+        wanted.append(args.def_file)
+    absent = [folder for folder in [args.views, *grades.values()] if not folder.is_dir()]
+    problems = [f"no folder {folder}" for folder in absent]
+    problems += [f"no file {path}" for path in wanted
+                 if not path.is_file() and not any(folder in path.parents for folder in absent)]
+    return problems
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Time the hand-off views and compare with sign-off")
+    parser = argparse.ArgumentParser(description="Time the hand-off views of each speed grade and "
+                                     "compare with that grade's sign-off run")
     parser.add_argument("--views", type=Path, default=PROJECT / "build" / "views")
-    parser.add_argument("--signoff", type=Path, default=PROJECT / "build" / "signoff" / "monsaraz",
-                        help="output folder of the sign-off run")
+    parser.add_argument("--grade", dest="grades", type=grade_option, action="append", required=True,
+                        metavar="PREFIX=FOLDER",
+                        help="file prefix of a grade's SDC and Liberty views and the output "
+                        "folder of that grade's sign-off run, e.g. monsaraz150=build/signoff/monsaraz150")
     parser.add_argument("--def", dest="def_file", type=Path,
-                        help="layout of the views, by default the sign-off run's final DEF")
+                        help="layout of the views, by default the first sign-off run's final DEF")
     parser.add_argument("--work", type=Path, default=PROJECT / "build" / "check_views",
                         help="folder for the timer logs and endpoint tables")
     parser.add_argument("--tolerance-ps", type=float, default=20.0)
@@ -501,6 +582,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
+    grades = dict(args.grades)
+    if len(grades) != len(args.grades):
+        parser.error("a prefix is given twice")
     tolerance = args.tolerance_ps / 1000.0
     args.work.mkdir(parents=True, exist_ok=True)
 
@@ -518,30 +602,44 @@ def main():
             print(f"PASS {name}")
             passed += 1
 
-    try:
-        figures = signoff_figures(args.signoff)
+    def attempt(name, check, *arguments):
+        try:
+            judge(name, check(args, *arguments))
+        except CheckError as error:
+            judge(name, [str(error)])
 
-        # Views and sign-off must come from one layout
+    for prefix, signoff_dir in grades.items():
+        print(f"grade {prefix}: views {prefix}_*.sdc and {prefix}_*.lib against {signoff_dir}")
+    try:
+        missing = missing_files(args, grades)
+        judge("files", missing[:20] + [f"and {len(missing) - 20} more"] * (len(missing) > 20))
+        if missing:
+            raise CheckError("the check cannot run without these files")
+        figures = {prefix: signoff_figures(signoff_dir) for prefix, signoff_dir in grades.items()}
+
+        # Views and every sign-off run must come from one layout
         netlist = without_comments(read_text(args.views / "monsaraz.v"))
-        same = netlist == without_comments(read_text(args.signoff / "layout" / "final.v"))
-        judge("netlist", [] if same else ["the view netlist differs from the sign-off run's final netlist"])
+        for prefix, signoff_dir in grades.items():
+            same = netlist == without_comments(read_text(signoff_dir / "layout" / "final.v"))
+            judge(f"{prefix} netlist",
+                  [] if same else [f"the view netlist differs from the final netlist of {signoff_dir}"])
         macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", "\n".join(netlist), re.M)))
 
-        judge("ports", check_ports(args, netlist_ports(netlist), args.work))
-        for name, check in (("lef pins", check_lef_pins), ("liberty notes", check_liberty_notes)):
-            try:
-                judge(name, check(args))
-            except CheckError as error:
-                judge(name, [str(error)])
-        for mode in args.modes:
-            judge(f"sdc {mode}", check_sdc(args.views / f"monsaraz_{mode}.sdc"))
+        judge("ports", check_ports(args, grades, netlist_ports(netlist), args.work))
+        attempt("lef pins", check_lef_pins, next(iter(grades.values())))
+        for prefix, signoff_dir in grades.items():
+            attempt(f"{prefix} liberty notes", check_liberty_notes, prefix)
+            attempt(f"{prefix} clocks", check_clocks, prefix, signoff_dir)
+            for mode in args.modes:
+                judge(f"{prefix} sdc {mode}", check_sdc(args.views / f"{prefix}_{mode}.sdc"))
 
-        cases = [(mode, corner) for mode in args.modes for corner in args.corners]
+        cases = [(prefix, mode, corner) for prefix in grades for mode in args.modes for corner in args.corners]
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             runs = {case: pool.submit(time_views, args, *case, macros, args.work) for case in cases}
             for case, run in runs.items():
+                prefix = case[0]
                 try:
-                    row, problems = compare(*case, figures, args.signoff, run.result(), tolerance)
+                    row, problems = compare(*case, figures[prefix], grades[prefix], run.result(), tolerance)
                     rows.append(row)
                 except CheckError as error:
                     problems = [str(error)]

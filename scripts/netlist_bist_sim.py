@@ -14,10 +14,15 @@ from scan_shift_sim import (TAP_NOTE, TCK_PERIOD_NS, CheckError, add_simulation_
                             report_timing_checks, run_bench, tap_player, verilog_name,
                             write_words)
 
-CORE_PERIOD_NS = 8.333
+# Core period in ns of each speed grade, and its clock rate
+GRADES = {"6.666": "150 MHz", "8.333": "120 MHz"}
 PIXEL_PERIOD_NS = 26.936
 RESET_CYCLES = 20
 SETTLE_CYCLES = 40
+
+# March length in core cycles, the same at either grade. Ten operations on
+# each of 512 addresses take 5,120 cycles, and the synchronizers add a few.
+MARCH_CYCLES = (5120, 5300)
 
 # Status bits 2 to 11 in order: name, macro instance, inner model and read port
 MACROS = [
@@ -65,13 +70,13 @@ def find_probes(instances):
     return found
 
 
-def write_bench(work, tap_words, probes, fault_force):
+def write_bench(work, tap_words, probes, fault_force, core_period):
     write_words(work / "tap_bist.mem", tap_words)
     bench = f"""`timescale 1ns/1ps
 
 module netlist_bist_tb;
 
-  localparam real CORE_HALF  = {CORE_PERIOD_NS / 2:.4f};
+  localparam real CORE_HALF  = {core_period / 2:.4f};
   localparam real PIXEL_HALF = {PIXEL_PERIOD_NS / 2:.4f};
   localparam real TCK_HALF   = {TCK_PERIOD_NS / 2:.1f};
 
@@ -187,6 +192,8 @@ def main():
                                      "a fault forced into one macro's model.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--tap", required=True, help="TAP sequence of the BIST run")
+    parser.add_argument("--core-period", required=True, choices=list(GRADES),
+                        help="clk_core period in ns, that of a speed grade")
     add_simulation_options(parser)
     parser.add_argument("--fault", choices=[fault_key(m[0]) for m in MACROS],
                         help="macro whose read data bit is held stuck in its model")
@@ -196,6 +203,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200, help="seconds")
     args = parser.parse_args()
 
+    core_period = float(args.core_period)
+    grade = f"{args.core_period} ns ({GRADES[args.core_period]})"
     fault = None
     fault_force = "  // none"
     work = Path(args.work).resolve()
@@ -218,11 +227,11 @@ def main():
                            f"1'b{args.fault_value};")
         probes = find_probes(instances)
         tap_words, tap_comments = read_tap_sequence(args.tap)
-        bench = write_bench(work, tap_words, probes, fault_force)
+        bench = write_bench(work, tap_words, probes, fault_force, core_period)
         own, problems = run_bench(args, bench, "netlist_bist_tb", work, "bist_sim.log", "bist-sim:")
         synchronizer_checks, other_checks, annotation = delay_checks(args, work, own, instances)
     except CheckError as failure:
-        print(f"bist-sim: FAIL: {failure}")
+        print(f"bist-sim: FAIL at {grade}: {failure}")
         return 1
 
     steps = None
@@ -267,6 +276,7 @@ def main():
 
     print(f"bist-sim: netlist {args.netlist}")
     print(f"bist-sim: TAP sequence {args.tap}")
+    print(f"bist-sim: core period {grade}")
     report_delays("bist-sim:", args, annotation)
     if fault is None:
         print("bist-sim: no fault")
@@ -312,6 +322,8 @@ def main():
         reasons.append(f"{errors} TDO mismatches in {steps} TCK cycles, expected {len(allowed)}")
     if march is None or not march[2]:
         reasons.append("the march was not counted from start to done")
+    elif not MARCH_CYCLES[0] <= march[0] <= MARCH_CYCLES[1]:
+        reasons.append(f"a march of {march[0]} core cycles, outside {MARCH_CYCLES[0]} to {MARCH_CYCLES[1]}")
     if problems:
         reasons.append("the simulator reported problems")
     if unparsed:
@@ -320,15 +332,15 @@ def main():
     if other_checks:
         reasons.append("timing checks were violated")
     if march is not None and steps is not None:
-        print(f"bist-sim: march {march[0]} core cycles, {march[0] * CORE_PERIOD_NS / 1000.0:.1f} us "
-              f"at 120 MHz; BIST enable high for {march[1]} cycles")
+        print(f"bist-sim: march {march[0]} core cycles, {march[0] * core_period / 1000.0:.1f} us "
+              f"at {GRADES[args.core_period]}; BIST enable high for {march[1]} cycles")
         print(f"bist-sim: TAP sequence {steps} TCK cycles, {steps * TCK_PERIOD_NS / 1000.0:.1f} us "
               f"at 10 MHz, done seen at status read {polled[1] if polled else '-'}")
     if reasons:
-        print(f"bist-sim: FAIL: {', '.join(reasons)}")
+        print(f"bist-sim: FAIL at {grade}: {', '.join(reasons)}")
         return 1
     verdict = "no macro failed" if fault is None else f"{MACROS[fault][0]} alone failed"
-    print(f"bist-sim: PASS, {verdict}, as expected")
+    print(f"bist-sim: PASS at {grade}, {verdict}, as expected")
     return 0
 
 

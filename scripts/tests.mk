@@ -36,6 +36,9 @@ BIST_FAULTS     ?= input_fifo error_buffer red_0 red_1 green_0 green_1 blue_0 bl
 BIST_SDF_FAULTS ?= input_fifo
 SDF_CORNERS     := slow fast
 
+# The march runs at speed in each grade: 150 MHz and 120 MHz
+BIST_PERIODS    := 6.666 8.333
+
 .PHONY: scan-sim scan-vectors xprop-sim netlist-bist-sim sdf scan-sim-sdf netlist-bist-sim-sdf
 
 $(BOND_PAD_MODEL): scripts/tests.mk
@@ -87,15 +90,17 @@ xprop-sim: $(XPROP_NETLISTS) $(BOND_PAD_MODEL)
 # ============================================================================
 
 # A good die, then one run for each macro with a stuck read data bit, which
-# must fail that macro alone
+# must fail that macro alone, at the core period of each grade
 netlist-bist-sim: $(LAYOUT_NETLIST) $(BOND_PAD_MODEL)
 	@mkdir -p $(TESTS_DIR)
 	status=0; : > $(TESTS_DIR)/bist.txt; \
-	for fault in good $(BIST_FAULTS); do \
-	  option=$$([ $$fault = good ] || echo "--fault $$fault"); \
-	  python3 scripts/netlist_bist_sim.py --netlist $(LAYOUT_NETLIST) --tap $(TAP_BIST) \
-	    $$option $(GATE_RUN) --work $(TESTS_DIR)/bist/$$fault \
-	    | tee -a $(TESTS_DIR)/bist.txt || status=1; \
+	for period in $(BIST_PERIODS); do \
+	  for fault in good $(BIST_FAULTS); do \
+	    option=$$([ $$fault = good ] || echo "--fault $$fault"); \
+	    python3 scripts/netlist_bist_sim.py --netlist $(LAYOUT_NETLIST) --tap $(TAP_BIST) \
+	      --core-period $$period $$option $(GATE_RUN) --work $(TESTS_DIR)/bist/$$period/$$fault \
+	      | tee -a $(TESTS_DIR)/bist.txt || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -128,12 +133,15 @@ scan-sim-sdf: sdf $(BOND_PAD_MODEL)
 netlist-bist-sim-sdf: sdf $(BOND_PAD_MODEL)
 	@mkdir -p $(TESTS_DIR)
 	status=0; : > $(TESTS_DIR)/bist_sdf.txt; \
-	for corner in $(SDF_CORNERS); do \
-	  for fault in good $(BIST_SDF_FAULTS); do \
-	    option=$$([ $$fault = good ] || echo "--fault $$fault"); \
-	    python3 scripts/netlist_bist_sim.py --netlist $(FINAL_NETLIST) --tap $(TAP_BIST) \
-	      $$option $(GATE_RUN_SDF) --sdf $(LAYOUT_DIR)/5_final_$$corner.sdf --corner $$corner \
-	      --work $(TESTS_DIR)/bist_sdf/$$corner/$$fault | tee -a $(TESTS_DIR)/bist_sdf.txt || status=1; \
+	for period in $(BIST_PERIODS); do \
+	  for corner in $(SDF_CORNERS); do \
+	    for fault in good $(BIST_SDF_FAULTS); do \
+	      option=$$([ $$fault = good ] || echo "--fault $$fault"); \
+	      python3 scripts/netlist_bist_sim.py --netlist $(FINAL_NETLIST) --tap $(TAP_BIST) \
+	        --core-period $$period $$option $(GATE_RUN_SDF) --sdf $(LAYOUT_DIR)/5_final_$$corner.sdf \
+	        --corner $$corner --work $(TESTS_DIR)/bist_sdf/$$period/$$corner/$$fault \
+	        | tee -a $(TESTS_DIR)/bist_sdf.txt || status=1; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status
