@@ -181,7 +181,7 @@ set ::plan(macro_early) {
 set ::plan(ready_registers)   {u_core/u_bpout/ready_q*}
 set ::plan(ready_delay_pin)   u_core/u_crg/u_mux_ready/u_mux/A0
 set ::plan(ready_delay)       {2.18 2.00 2.40}
-set ::plan(ready_delay_cells) {sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd2_1 0.25 sg13g2_dlygate4sd1_1 0.12}
+set ::plan(ready_delay_cells) {sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd2_1 0.25 sg13g2_dlygate4sd1_1 0.15 sg13g2_buf_1 0.05}
 
 # The port registers on clk_half_q are clocked later by one delay cell at
 # the root of their tree. The ready registers' path to them, half a core
