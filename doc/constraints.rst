@@ -26,6 +26,10 @@ primary clocks are asynchronous to each other in every mode but ``shift``,
 where ``clk_core`` and ``clk_pix`` come from one tester source and are timed
 together.
 
+The same files serve both speed grades of the chip, 120 MHz and 150 MHz
+(Monsaraz-FSC Specification, section 10.1). The grades differ only in the
+core period, which every mode takes as a variable (section 2.1).
+
 2 Clocks
 ========
 
@@ -33,27 +37,45 @@ together.
 --------------------
 
 The following table gives the clocks of ``func``, ``bist``, ``tap``,
-``extest`` and the flow.
+``extest`` and the flow in both grades.
 
-==============  =====================================  =========  ======================================
-Clock           Defined on                             Period     Waveform
-==============  =====================================  =========  ======================================
-``clk_core``    port ``clk_core``                      8.333 ns   rise 0, fall 4.167
-``clk_pix``     port ``vid_clk``                       26.936 ns  rise 0, fall 13.468
-``tck``         port ``tck``                           100 ns     rise 0, fall 50
-``clk_half``    ``u_core/u_crg/u_mux_half/u_mux/X``    16.666 ns  ``clk_core`` divided by 2
-``clk_half_q``  ``u_core/u_crg/u_mux_half_q/u_mux/X``  16.666 ns  ``clk_core`` edges 2, 4, 6: rise 4.167
-``clk_bp``      port ``bp_clk``, not in ``extest``     16.666 ns  ``clk_half``, divided by 1
-``clk_tester``  virtual, flow only                     40 ns      rise 0, fall 20
-==============  =====================================  =========  ======================================
+==============  =====================================  =========  =========  ========================================
+Clock           Defined on                             120 MHz    150 MHz    Waveform
+==============  =====================================  =========  =========  ========================================
+``clk_core``    port ``clk_core``                      8.333 ns   6.666 ns   rise 0, fall at half the period
+``clk_pix``     port ``vid_clk``                       26.936 ns  26.936 ns  rise 0, fall 13.468
+``tck``         port ``tck``                           100 ns     100 ns     rise 0, fall 50
+``clk_half``    ``u_core/u_crg/u_mux_half/u_mux/X``    16.666 ns  13.332 ns  ``clk_core`` divided by 2
+``clk_half_q``  ``u_core/u_crg/u_mux_half_q/u_mux/X``  16.666 ns  13.332 ns  ``clk_core`` edges 2, 4, 6: rise at half
+                                                                             a core period
+``clk_bp``      port ``bp_clk``, not in ``extest``     16.666 ns  13.332 ns  ``clk_half``, divided by 1
+``clk_tester``  virtual, flow only                     40 ns      40 ns      rise 0, fall 20
+==============  =====================================  =========  =========  ========================================
+
+The core period is a variable of the mode, ``CORE_PERIOD``, which
+``monsaraz_clocks.sdc`` takes from a Tcl variable or else from the
+environment. Without either it is 8.333 ns, and a value other than 8.333
+or 6.666 stops the file with an error. Each grade's sign-off configuration
+sets it for each of its modes (``vars`` of every ``[[mode]]``), 6.666 in
+``monsaraz150`` and 8.333 in ``monsaraz``. The divided clocks, ``clk_bp``
+and the crossing bounds of section 6 follow it. The flow file sets 6.666
+when no value is given, because the layout is built for the 150 MHz grade,
+and the layout stages, the views and the project's clock check are given
+the same value.
 
 The divided clocks are defined on the outputs of the test multiplexers, not
 on the divider registers, because the tree builder fails on a generated
 clock at a register output. ``clk_bp`` follows ``clk_half`` through the clock
 gate ``u_core/u_crg/u_gate_bp`` and the output pad, so its latency is seen
 only once ``clk_half`` is propagated. With ideal clocks, before the tree, the
-bitplane outputs therefore show up to 1.8 ns of negative setup slack at the
-slow corner after placement, which is not real.
+bitplane outputs therefore showed up to 1.8 ns of negative setup slack at
+the slow corner after placement at 8.333 ns, which is not real.
+
+The ``bp_ready`` registers are clocked by ``clk_ready``, which is
+``clk_half`` through the ready clock multiplexer
+``u_core/u_crg/u_mux_ready/u_mux``. No clock is defined there, so the
+registers belong to ``clk_half`` and see the delay branch ahead of the
+multiplexer's input A0 as clock latency (section 5.2).
 
 In ``extest`` the ``bp_clk`` pad is driven by its boundary-scan update
 stage, so no path from ``clk_half`` reaches the port and ``clk_bp`` cannot be
@@ -68,12 +90,12 @@ is never propagated.
 2.2 Shift Mode
 --------------
 
-With ``test_mode`` at 1 both multiplexers pass ``clk_core``. The divided
-clocks keep their names and registers but take the core waveform, as
-combinational copies of ``clk_core``. A divide-by-2 clock of 80 ns, which the
-limits allow, would not describe the real waveform at the multiplexer
-outputs, and would time capture between the divided-clock registers and the
-core registers with a false phase. The following table gives the clocks of
+With ``test_mode`` at 1 both divided-clock multiplexers pass
+``clk_core``. The divided clocks keep their names and registers but take
+the core waveform, as combinational copies of ``clk_core``. A divide-by-2
+clock of 80 ns, which the limits allow, would not describe the real
+waveform at the multiplexer outputs, and would time capture between the
+divided-clock registers and the core registers with a false phase. The following table gives the clocks of
 ``shift``.
 
 ==============  =====================================  ======  ===================================
@@ -86,6 +108,12 @@ Clock           Defined on                             Period  Waveform
 ``clk_half_q``  ``u_core/u_crg/u_mux_half_q/u_mux/X``  40 ns   ``clk_core``, combinational
 ``clk_bp``      port ``bp_clk``                        40 ns   ``clk_half``, divided by 1
 ==============  =====================================  ======  ===================================
+
+The ready clock multiplexer takes its input A1 in this mode, which the
+layout leaves undelayed, so the scan capture of ``bp_ready`` keeps its hold
+against the tester's budget. The first layout without this bypass failed
+that hold in ``shift`` by 0.297 ns at the slow corner in sign-off, where
+the delay cells are slowest.
 
 2.3 Uncertainty, Derates and Board
 ----------------------------------
@@ -224,36 +252,77 @@ output by the clock gate (t_g, about 0.3 ns) and the output pad at 10 pF
 with an output slew of about 3.5 ns at the slow corner). The registers below
 the multiplexer are reached through a tree of delay t_t.
 
-``bp_ready`` is registered on ``clk_half`` one ``bp_clk`` period after the
-edge that it answers. It arrives t_g + t_o + 8.0 + t_i after the
-multiplexer edge, with t_i the input pad (0.7 ns at the slow corner, 0.04 to
-0.3 ns at the fast one) and t_s the register's setup time (about 0.2 ns).
-The setup margin at the slow corner is
+``bp_ready`` is registered on ``clk_half`` one ``bp_clk`` period T after the
+edge that it answers, 16.666 ns in the 120 MHz grade and 13.332 ns in the
+150 MHz grade. Since revision 2.0 its registers take ``clk_half`` through a
+branch of delay cells ahead of the ready clock multiplexer, of delay t_d
+(Monsaraz-FSC Floorplan, section 7.2). The input arrives
+t_g + t_o + 8.0 + t_i after the multiplexer edge, with t_i the input pad
+(0.7 ns at the slow corner, 0.04 to 0.3 ns at the fast one) and t_s the
+register's setup time (about 0.2 ns). The setup margin at the slow corner
+is
 
-    16.666 - 0.25 - t_s - (t_g + t_o + 8.0 + t_i) + t_t = 2.8 + t_t ns
+    T - 0.25 - t_s - (t_g + t_o + 8.0 + t_i) + t_t + t_d = T - 13.9 + t_t + t_d ns
 
-and the hold margin at the fast corner is
+which is 2.8 + t_t + t_d ns in the 120 MHz grade and -0.6 + t_t + t_d ns
+in the 150 MHz grade. The hold margin at the fast corner is
 
-    t_g + t_o + t_i - t_t - 0.05 = 2.2 - t_t ns
+    t_g + t_o + t_i - t_t - t_d - 0.05 = 2.2 - t_t - t_d ns
 
-so the ``clk_half`` tree must stay well under 2 ns at the fast corner.
-Registered on ``clk_half_q`` instead, the same input would be sampled
-4.167 ns after the multiplexer edge, before it is valid.
+in both grades. These sums leave out the derates. Timed with sign-off's
+extraction at 6.666 ns, the layout of release 1.5, which had no branch,
+missed setup on this path by 1.743 ns at the slow corner (Monsaraz-FSC
+Specification, section 10.2). The tree stage adds delay cells toward a
+target of 2.18 ns at the slow corner, by its own estimate, and the routed
+layout reads about 0.1 to 0.15 ns less, which covers that miss with about
+0.3 ns to spare. Delay cells slow down with the corner as the pads do, so
+t_d is only about 0.9 to 1.0 ns at the fast corner, where hold binds. A
+delay that did not slow down with the corner would take its full value
+from hold.
+Registered on ``clk_half_q`` instead, the input would be sampled a quarter
+period after the multiplexer edge, before it is valid, and a later edge
+would sample the answer to the next beat.
+
+The ready registers select the next values of the port registers, which
+clock on ``clk_half_q`` half a core period after ``clk_half``, 4.167 ns in
+the 120 MHz grade and 3.333 ns in the 150 MHz grade. The branch delays the
+launch by t_d, and one delay cell at the root of the ``clk_half_q`` tree
+delays the capture by t_p (about 0.28 ns at the slow corner). At the slow
+corner the path keeps
+
+    T/4 + t_p - t_d - t_cq - t_m - t_s - 0.25
+
+with t_cq (about 0.4 ns) the register's clock-to-output delay and t_m
+(about 0.25 ns) a kit multiplexer from its select. That is about 1.25 ns in
+the 120 MHz grade and 0.4 ns in the 150 MHz grade, for the wires alone.
+The ready register is therefore built as eight copies, each on the select
+of at most three multiplexers at the port registers' inputs (Monsaraz-FSC
+Core Microarchitecture, section 3.8).
 
 ``bp_data`` and ``bp_valid`` are launched on ``clk_half_q``, a quarter
-``bp_clk`` period (4.167 ns) after the ``clk_half`` edge, through output pads
+``bp_clk`` period (T/4) after the ``clk_half`` edge, through output pads
 like that of ``bp_clk``. The pad delays cancel but for their mismatch, so
-the beat changes at the pins about 4.167 ns after the ``bp_clk`` edge, and
-the margins are
+the beat changes at the pins about T/4 after the ``bp_clk`` edge, and the
+margins are
 
-    setup: 16.666 - 7.5 - 0.25 - 4.167 - t_cq - t_t + t_g = 4.5 - t_t ns
+    setup: T - 7.5 - 0.25 - T/4 - t_cq - t_t - t_p + t_g
 
-    hold: 4.167 + t_cq + t_t - t_g - 0.05 = 4.2 + t_t ns
+    hold: T/4 + t_cq + t_t + t_p - t_g - 0.05
 
-with t_cq (about 0.4 ns) the register's clock-to-output delay. The quarter
-period centres each beat in the receiver's window. Because ``clk_half_q`` is
-resampled from ``clk_half`` on the falling edge of ``clk_core``, this phase
-holds after every reset.
+The setup margin is 4.5 - t_t - t_p ns in the 120 MHz grade and
+2.0 - t_t - t_p ns in the 150 MHz grade, and the hold margin
+4.2 + t_t + t_p ns and 3.4 + t_t + t_p ns. The quarter period centres
+each beat in the receiver's window. Because ``clk_half_q`` is resampled
+from ``clk_half`` on the falling edge of ``clk_core``, this phase holds
+after every reset.
+
+In the 150 MHz grade these outputs keep well under 1 ns of setup at the
+slow corner (0.3 ns on the release 1.5 layout at 6.666 ns), and the later
+clock of the port registers gives t_p of it to the ready path. The path of
+the forwarded clock was not shortened to help ``bp_ready``, because what
+it gave ``bp_ready`` would come off the setup of these outputs as well.
+The 30 mA output pad is no faster than the 16 mA pad at 10 pF, about
+4.1 ns at the slow corner.
 
 5.3 SPI Output
 --------------
@@ -262,10 +331,11 @@ holds after every reset.
 40 ns after it (Monsaraz-FSC Ports and Registers, section 5.2). The edge
 passes the input pad within its 4 ns bound, two synchronizer stages and the
 edge register, so the output register takes it up to three ``clk_core``
-cycles (25.0 ns) after it reaches the pad. Of the remaining 11 ns, 10 ns are
-given to the path from the output register's clock pin to the pin, clock
-latency not counted, and 1 ns is left for that latency beyond the
-synchronizer's own.
+cycles (25.0 ns in the 120 MHz grade) after it reaches the pad. Of the
+remaining 11 ns, 10 ns are given to the path from the output register's
+clock pin to the pin, clock latency not counted, and 1 ns is left for that
+latency beyond the synchronizer's own. In the 150 MHz grade the three
+cycles take 20.0 ns, so the bound of the 120 MHz grade serves both.
 
 5.4 TAP
 -------
@@ -311,20 +381,21 @@ time. Hold is checked on both with the minimum delays of 0.
 
 Every asynchronous port keeps a maximum delay with clock latency ignored, and
 its hold check is removed. The following table gives each bound of the modes
-``func``, ``shift``, ``bist`` and ``tap``.
+``func``, ``shift``, ``bist`` and ``tap``. The bound of ``rst_n`` is the
+crossing bound of section 6.2, which depends on the grade.
 
-=============================  =======  ====================  ================================================================================================
-Ports                          Bound    Modes                 Reason
-=============================  =======  ====================  ================================================================================================
-``spi_sck spi_cs_n spi_mosi``  4.0 ns   func bist tap         to the core's two-stage synchronizers, with skew far below the 50 ns SPI phases
-``spi_miso``                   10.0 ns  func bist tap         launched on ``clk_core``, sampled on the master's ``spi_sck`` at least 50 ns later (section 5.3)
-``rst_n``                      8.0 ns   func bist tap         asserted asynchronously, released through the reset synchronizers within one ``clk_core`` period
-``trst_n``                     10.0 ns  func shift bist tap   released with ``tms`` high, so the TAP stays in Test-Logic-Reset whichever ``tck`` edge sees it
-=============================  =======  ====================  ================================================================================================
+=============================  ============  ====================  ================================================================================================
+Ports                          Bound         Modes                 Reason
+=============================  ============  ====================  ================================================================================================
+``spi_sck spi_cs_n spi_mosi``  4.0 ns        func bist tap         to the core's two-stage synchronizers, with skew far below the 50 ns SPI phases
+``spi_miso``                   10.0 ns       func bist tap         launched on ``clk_core``, sampled on the master's ``spi_sck`` at least 50 ns later (section 5.3)
+``rst_n``                      8.0, 6.4 ns   func bist tap         asserted asynchronously, released through the reset synchronizers within one ``clk_core`` period
+``trst_n``                     10.0 ns       func shift bist tap   released with ``tms`` high, so the TAP stays in Test-Logic-Reset whichever ``tck`` edge sees it
+=============================  ============  ====================  ================================================================================================
 
 The test bypass of each reset synchronizer is a kit multiplexer, so with
 ``test_mode`` at 0 ``rst_n`` reaches only the synchronizer stages, and the
-8 ns bound covers just these. The paths of the flow, where the bypass is
+bound covers just these. The paths of the flow, where the bypass is
 open, are given in section 6.4.
 
 In ``extest`` every input is referenced to ``tck`` with its latest change at
@@ -335,29 +406,33 @@ at the core's clocks (``clk_core``, ``clk_half``, ``clk_half_q``,
 into the capture stages. The video pins and ``bp_ready`` also reach the core's
 own input registers, which run on ``clk_pix`` and ``clk_half`` with no phase
 to ``tck``, and are bounded as well. ``spi_miso`` keeps no bound of its own,
-because only its update stage drives it. The following table gives the bounds
-of ``extest``.
+because only its update stage drives it. The bounds of ``extest`` are the
+same in both grades. The following table gives them.
 
 ========================================================  =======  ===========================  ============================================================================
 Ports                                                     Bound    To                           Reason
 ========================================================  =======  ===========================  ============================================================================
 ``spi_sck spi_cs_n spi_mosi``                             44.0 ns  ``clk_core`` registers       40 ns budget and the 4 ns of the synchronizers above
-``rst_n``                                                 48.0 ns  the core's clocks            40 ns budget and the 8 ns of the reset synchronizers above
+``rst_n``                                                 48.0 ns  the core's clocks            40 ns budget and 8 ns for the reset synchronizers
 ``trst_n``                                                50.0 ns  every register it resets     40 ns budget and the 10 ns above
-``vid_de vid_hsync vid_vsync vid_data bp_ready``          48.0 ns  the core's clocks            40 ns budget and the 8 ns of the crossings, for values the core does not use
+``vid_de vid_hsync vid_vsync vid_data bp_ready``          48.0 ns  the core's clocks            40 ns budget and 8 ns, for values the core does not use
 ========================================================  =======  ===========================  ============================================================================
 
 6.2 Clock-Domain Crossings
 --------------------------
 
-Every crossing is bounded by 8.0 ns from the launching clock edge, clock
-latency ignored, with hold removed. The bound is shorter than the fastest
-launching period, so successive values of a source cannot overtake each
-other, and the bits of a Gray-coded pointer stay within one code step. The
-crossings between ``clk_pix`` and ``clk_core`` are bounded in ``func``,
-``bist``, ``tap`` and ``extest``. In ``shift`` the two clocks are related, and
-these paths are timed like any other. The crossings with ``tck`` are bounded
-in every mode.
+Every crossing is bounded from the launching clock edge by
+``crossing_max``, clock latency ignored, with hold removed.
+``monsaraz_clocks.sdc`` sets ``crossing_max`` beside the core period, at
+0.96 times that period rounded to 0.1 ns, which gives 8.0 ns in the
+120 MHz grade and 6.4 ns in the 150 MHz grade. The bound is shorter than
+the fastest launching period, so successive values of a source cannot
+overtake each other, and the bits of a Gray-coded pointer stay within one
+code step. The crossings between ``clk_pix`` and ``clk_core`` are bounded in
+``func``, ``bist``, ``tap`` and ``extest``. In ``shift`` the two clocks are
+related, and these paths are timed like any other. The crossings with
+``tck`` are bounded in every mode. The lockup latch of the last row keeps
+8.0 ns in both grades, because it launches on ``clk_pix``.
 
 ===========================  ===============================================  ====================================================================
 From                         To                                               Reason
@@ -401,14 +476,14 @@ bound from every clock but ``tck``, clock latency ignored, with hold
 removed. No false path covers them. In ``extest`` the pins are timed against
 ``tck`` (section 4.3), so only the clock pins and the core's values still
 cross. The following table gives the bounds, which hold in every mode and
-in the flow.
+in the flow, in both grades.
 
 ==========================================================  =======  ==============================================================================
 Capture stages of the cells of                              Bound    Reason
 ==========================================================  =======  ==============================================================================
 ``rst_n scan_en bp_ready vid_* spi_sck spi_cs_n spi_mosi``  25.0 ns  pin within 8 ns of the latest change its budget allows (below)
 ``clk_core vid_clk`` (observe) and ``bp_clk``               25.0 ns  a clock taken as data after its whole clock network, bounded like the pins
-``bp_data bp_valid spi_miso``, ``spi_miso`` enable          8.0 ns   core value, within the 8 ns of the other crossings
+``bp_data bp_valid spi_miso``, ``spi_miso`` enable          8.0 ns   core value, bounded like the crossings of the 120 MHz grade
 ==========================================================  =======  ==============================================================================
 
 The latest change that a pin budget allows is that of ``bp_ready``, 8 ns
@@ -424,7 +499,8 @@ has a bound of its own to every register (``rst_n`` in ``func``, ``bist``,
 the port itself. The SPI pins' bound ends at the core's synchronizers, so
 their capture stages keep the 25 ns, which leaves room for the hold delay
 that these paths need on ``tck`` in ``extest``. The capture of ``bp_clk`` takes the gated ``clk_half`` that
-the core sends to the pad.
+the core sends to the pad. The core values keep 8.0 ns in the 150 MHz
+grade as well, since each capture is a snapshot.
 
 6.4 Test Paths in the Flow
 --------------------------
@@ -453,15 +529,17 @@ From                               To                                 Bound     
 6.5 Other Exceptions
 --------------------
 
-The design needs no multicycle path, no false path inside one clock and no
-disabled timing arc. No clock groups are declared.
+The mode files need no multicycle path, no false path inside one clock and
+no disabled timing arc. The flow file alone disables two arcs of the ready
+clock multiplexer (section 7). No clock groups are declared.
 
 7 Flow Constraints
 ==================
 
 The flow file holds the functional clocks and budgets with ``test_mode`` and
 ``scan_en`` free, so that the layout repairs scan shift and capture paths
-together with the functional ones. Both inputs have the tester's budget
+together with the functional ones. It takes the periods of the 150 MHz
+grade (section 2.1). Both inputs have the tester's budget
 against ``clk_tester``, so their trees are built and repaired, and the paths
 of section 6.4 are bounded at the tester period. ``extest_select`` is held at
 0, as in ``func``, so no update stage reaches a pin. Those paths are timed
@@ -474,6 +552,16 @@ test multiplexer output gets a second, combinational copy of ``clk_core``
 paths through the multiplexers, above all the capture hold between the
 divided-clock registers and the core registers. They are added only after
 the tree, because two clocks on one pin stop the tree builder.
+
+With ``test_mode`` free, the ready clock multiplexer
+(``u_core/u_crg/u_mux_ready/u_mux``) would pass both its inputs, and the
+undelayed input A1, which only test mode takes, would set the setup of
+``bp_ready`` in the functional modes. The flow file therefore disables the
+arcs from A1 to X and from S to X. The select is static in every mode, and
+its path from the tester's ``test_mode`` would hide the clock's own
+arrival at the ready registers from the tree stage. The repair pass on the
+routed layout with the constraints of ``shift``, where the multiplexer
+takes A1, times test mode.
 
 The 20 output pad pins drive the board load and the bond pad. Their
 Liberty limits of 2.1 pF and 1.2 ns lie far below that load, while their
@@ -611,3 +699,12 @@ at SRAM inputs. All of these the layout must repair.
 The test bypass of each reset synchronizer is a kit multiplexer for the same
 reason as the pad multiplexers. A bypass built from gates once failed
 sign-off's check of the reset scheme.
+
+8.4 Revision 2.0
+----------------
+
+``make signoff`` reads the five mode files at 6.666 ns in the run of
+``monsaraz150`` and at 8.333 ns in the run of ``monsaraz``, on the same
+final layout, and runs the sdc, constrained, exceptions, slack, clocks and
+crossings checks in each. The early run of CI reads them at 6.666 ns on the
+placed layout. Their results are given in the run record of release 2.0.

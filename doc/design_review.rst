@@ -510,3 +510,101 @@ same form.
        input's tie level.
      - the floorplan check's tie item on the ECO layout; sign-off's
        electrical check.
+
+6 Findings on Revision 2.0
+==========================
+
+Revision 2.0 (Monsaraz-FSC Specification, sections 8.8 and 10) is the
+150 MHz speed grade of the chip, a full-mask revision with the function of
+release 1.5. Its plan was reviewed against the requirements, the locked
+limits of the new grade, the release 1.5 constraints, documents, run
+records and testbench, and the kit's SRAM Liberty tables, with no build at
+hand. The following table keeps the findings on its plan in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R39
+     - The plan captured ``bp_ready`` on a falling ``clk_core`` edge 2.5
+       core periods after the launch. The testbench changes ``bp_ready``
+       2.0 ns after each ``bp_clk`` rise, so that edge, 3.33 ns after the
+       next ``bp_clk`` rise at 6.666 ns and 4.17 ns at 8.333 ns, samples
+       the ready of the following beat, and the ``ready`` runs lose beats
+       at both periods. At the fast corner the later capture also turns
+       about 2.2 ns of hold into -0.7 to -1.1 ns (-1.9 ns at 8.333 ns),
+       which padding the input cannot repair, since a delay cell is 2.3
+       times slower at the slow corner than at the fast one.
+     - high
+     - ``bp_ready`` stays registered on the ``clk_half`` edge that ends the
+       ``bp_clk`` period it answers. Its registers run on ``clk_ready``,
+       from a ready clock multiplexer whose functional input the layout
+       delays by delay cells, about 2.1 ns at the slow corner and 0.9 to
+       1.0 ns at the fast one, with their number chosen by the flow. Test
+       mode takes the undelayed input, so that scan capture keeps its hold
+       at the tester's budget. The registers are eight equal copies, each
+       on the select of at most three kit multiplexers ahead of the port
+       registers, whose clock comes one delay cell later. The forwarded
+       clock's path is not shortened, because that would take from the
+       setup of the bitplane outputs, which are timed against the
+       ``bp_clk`` pin.
+     - bench runs ``ready`` at 6.666 ns and at 8.333 ns; sign-off's timing
+       of ``bp_ready`` in ``monsaraz150`` and ``monsaraz``, setup at the
+       slow corner and hold at the fast one, and hold in ``shift``; the
+       ready item of ``make check-clocks``.
+   * - R40
+     - The locked testbench was taken to hold the IDCODE 0x54D5_3001, so
+       that 0x64D5_3001 would fail every IDCODE check at both periods.
+     - none
+     - Not a fault. The testbench takes ``ID_VALUE`` and ``IDCODE_VALUE``
+       from the reference model's package, which is not locked and moves
+       with the revision, and the locked files hold neither value. The
+       package reads 0x4D53_4603 and 0x64D5_3001.
+     - bench runs ``tap`` and ``resets`` reading 0x64D5_3001; ``make
+       bsdl-check`` at version 0110.
+   * - R41
+     - Release 1.5 meets the error buffer's read with +1.010 ns at
+       8.333 ns, so the path needs 7.32 ns and misses by 0.66 ns at
+       6.666 ns. The release already clocks the SRAMs 0.15 to 0.45 ns
+       ahead of the mean register arrival, which that slack includes, so
+       the plan's early clock of at least 0.6 ns gains only 0.15 to
+       0.45 ns and leaves the path at -0.2 to -0.5 ns. The plan's budget
+       of 7.1 ns left out the 5% derates of the two clock branches, about
+       0.2 ns, and the offset that the release already had.
+     - high
+     - The error buffer's clock pins are hung 1.10 ns (1.00 to 1.30 ns)
+       ahead of the mean arrival at the registers that take its read
+       data, at the slow corner, and the FIFO's read port 0.60 ns (0.45 to
+       0.80 ns). The band buffers keep 0.30 ns (0.15 to 0.45 ns), and the
+       FIFO's write port, which has no read data, takes 0.40 ns (0.15 to
+       0.80 ns). Read-data hold at the fast corner rests on the
+       error buffer's minimum access of 2.35 ns, and the SRAM inputs keep
+       more than 3 ns of setup.
+     - ``make check-clocks``, with one item for each SRAM and clock
+       against its window, and ``make check-clocks-faults``, which plants
+       an offset below its target and must fail that item alone;
+       sign-off's setup at the slow corner and hold at the fast one in
+       ``func`` and ``bist``.
+   * - R42
+     - Sign-off allows a bench twelve runs and gives every run the first
+       clock's ``+period_ns`` from the design description. The bench
+       already has twelve runs, so running them at both periods would
+       need 24 and fail the design check, or drop tests at one period.
+       The locked limits of the 150 MHz grade fix ``clk_core`` at
+       6.666 ns, so a mode at 8.333 ns would break them, and the 120 MHz
+       grade, which holds the requirements' own targets, would be judged
+       only by the project's own scripts.
+     - high
+     - A second configuration for the 120 MHz grade,
+       ``signoff/monsaraz.toml`` with the release limits and
+       ``design.json``, beside ``signoff/monsaraz150.toml`` with its own
+       limits and ``design150.json``, on the same sources and final
+       database. Each mode takes its core period from ``CORE_PERIOD``,
+       which each configuration sets.
+     - ``make signoff`` on a clean checkout, which runs both
+       configurations in full, one after the other.

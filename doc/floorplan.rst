@@ -336,8 +336,9 @@ spare_clocks        The clock of every spare flip-flop traces back to the
                     ``clk_core`` or ``vid_clk`` pad through buffers and
                     inverters only.
 revision_group      Each version bit has a tie-high and a tie-low cell of the
-                    revision-tie group, and exactly one of the two is wired.
-                    The line gives the version that the wired cells set.
+                    revision-tie group, exactly one of the two is wired, and
+                    the wired cells set the version of ``CHECK_VERSION`` (6
+                    by default).
 ==================  ===========================================================
 
 6.2 Supply Pad Straps
@@ -427,9 +428,11 @@ in the keep-out and an open spare input, and each copy must fail its item
 (Monsaraz-FSC Verification, section 6.2). The results of the check and of
 its fault runs come from the release run.
 
-On the ECO layout of revision 1.5 the check also reads the ECO's list of
-used spares. The tie item then leaves out the inputs that the list names
-as used, and section 9.6 gives the further conditions on the used spares.
+On the ECO layout of revision 1.5 the check also read the ECO's list of
+used spares. The tie item then left out the inputs that the list named as
+used, and section 9.6 gives the further conditions on the used spares.
+Those items build from the commit of release 1.5. The revision 2.0 layout
+uses no spare.
 
 7 Clock Trees
 =============
@@ -444,44 +447,173 @@ each level towards the quarters of the core, and the lower levels fan out
 through smaller inverters and buffers, eight loads at most each, to about
 800 leaf drivers. About 24 cell stages separate the pad from a register, and
 the 56 clock gates of the design sit in the lowest levels, one to five
-stages above their registers. The tree is built with a skew target of 0.2 ns, clusters of eight
-and buffers at most 160 um apart. The spare flip-flops of section 8 are
-leaves of the ``clk_core`` and ``clk_pix`` trees like any register, with
-no clock gate or divider between them and their pad.
+stages above their registers. The tree is built with a skew target of
+0.2 ns, clusters of eight and buffers at most 240 um apart. The spare
+flip-flops of section 8 are leaves of the ``clk_core`` and ``clk_pix``
+trees like any register, with no clock gate or divider between them and
+their pad.
 
-The ten SRAM clock groups are taken off the tree before it is built and hung
-afterwards on the nearest tree net of the right polarity whose arrival lies
-0.15 to 0.45 ns ahead of the mean register arrival at the slow corner. The
-macros are thus clocked early, which gives the error buffer's read path that
-time and lowers the hold repair at the SRAM inputs. ``clk_pix`` enters at
-``pad_vid_clk`` in the northwest corner and drives the 225 capture
-registers there and the spare flip-flops of the islands that take the pixel
-clock, and ``tck`` drives the 52 registers of the TAP and the 75
-of the boundary-scan cells round the core edge, 27 of them on its falling
-edge. The divided clocks ``clk_half`` and ``clk_half_q`` branch from ``clk_core``
-after their divider registers and drive only the bitplane port registers.
+``clk_pix`` enters at ``pad_vid_clk`` in the northwest corner and drives
+the 225 capture registers there and the spare flip-flops of the islands
+that take the pixel clock, and ``tck`` drives the 52 registers of the TAP
+and the 75 of the boundary-scan cells round the core edge, 27 of them on
+its falling edge. The divided clocks ``clk_half`` and ``clk_half_q`` branch
+from ``clk_core`` after their divider registers and drive only the
+bitplane port registers, among them the ``bp_ready`` registers, which
+``clk_half`` reaches through the ready clock multiplexer (section 7.2).
+The trees are built at the periods of the 150 MHz grade, with
+``clk_core`` at 6.666 ns.
 
-The following table gives the skew and insertion delay of each clock at the
-slow corner with sign-off's parasitics, as ``scripts/check_clocks.tcl``
-measured them in the release run (``runs/signoff_release.rst``), against the
-project's own limits.
+7.1 Early SRAM Clocks
+---------------------
 
-===============  ======  ===========  ===========  ===============  ===============
-Clock            Sinks   Skew (ns)    Limit (ns)   Insertion (ns)   Limit (ns)
-===============  ======  ===========  ===========  ===============  ===============
-``clk_core``     4,146   0.591        1.100        2.679            3.333
-``clk_pix``      226     0.456        1.577        1.041            10.774
-``tck``          51      0.009        4.000        1.664            40.000
-``clk_half``     3       0.016        0.667        3.340            6.666
-``clk_half_q``   20      0.007        0.667        3.644            6.666
-===============  ======  ===========  ===========  ===============  ===============
+The SRAM clock pins are taken off the tree before it is built and hung
+afterwards ahead of the registers that take the macro's read data, by an
+offset set for each role and clock in the layout settings
+(``::plan(macro_early)``). The offset is the mean late arrival at those
+registers less the arrival at the macro's clock pin, at the slow corner. A
+port with no read data, the FIFO's write port, is measured against every
+register of its clock. For each group of pins the tree stage takes the
+tree nets of the right polarity whose driver switches inside the window,
+or up to 0.3 ns earlier to allow for the wire to the pin, and that have
+room under the fanout limit of eight. It connects the pins to each of the
+eight nearest of these in turn, estimates the offset at the pin, and keeps
+the net whose offset comes closest to the target inside the window. It
+stops if none lands inside. Routing and extraction move the offset by
+0.05 to 0.1 ns from the estimate, so each target lies well inside its
+window. The following table gives the offsets.
 
-At W = 64 the same tree drove 7,918 sinks and missed both own limits of
-``clk_core`` (1.117 ns skew, 3.556 ns insertion). At W = 16 the tree has
-about half the sinks, and both limits hold with margin. The table predates
-the spare flip-flops of revision 1.4, which add their number of sinks to
-``clk_core`` and ``clk_pix`` (Monsaraz-FSC Specification, section 9.5). The
-release run of revision 1.4 gives its own figures.
+=====================  ============  ===========  ============  ====================================
+SRAM                   Clock         Target (ns)  Window (ns)   Measured against
+=====================  ============  ===========  ============  ====================================
+Error buffer           ``clk_core``  1.10         1.00 to 1.30  its read-data registers
+Input FIFO, port B     ``clk_core``  0.60         0.45 to 0.80  its read-data registers
+Band buffers           ``clk_core``  0.30         0.15 to 0.45  their read-data registers
+Input FIFO, port A     ``clk_pix``   0.40         0.15 to 0.80  every ``clk_pix`` register
+=====================  ============  ===========  ============  ====================================
+
+The FIFO's write port has no read data, and its inputs have most of the
+26.9 ns pixel period, so a wide window serves it.
+
+Monsaraz-FSC Specification, section 10.4, derives the targets. Release 1.5
+hung every SRAM 0.15 to 0.45 ns ahead of the mean arrival at all registers
+of its tree. The tree stage writes each group's net, the mean arrival of
+its reference, the pin's arrival, the offset and the target to
+``3_cts_macro_taps.rpt``.
+
+7.2 Ready Branch and Port Clock
+-------------------------------
+
+The registers of ``bp_ready`` (``u_core/u_bpout/ready_q*``) are clocked
+through the ready clock multiplexer ``u_core/u_crg/u_mux_ready/u_mux``,
+which has ``clk_half`` on both inputs. Once the tree is built, the tree
+stage inserts delay cells one at a time ahead of the multiplexer's first
+input (A0), which the functional modes take, and estimates the added delay
+at the slow corner after each. The long cells go in first, as the following
+table gives, so the number of cells is chosen by the flow for each layout.
+
+========================  =====================================
+Cell                      Added while the remainder exceeds
+========================  =====================================
+``sg13g2_dlygate4sd3_1``  0.45 ns
+``sg13g2_dlygate4sd2_1``  0.25 ns
+``sg13g2_dlygate4sd1_1``  0.12 ns
+========================  =====================================
+
+The target is 2.18 ns at the slow corner, as the tree stage estimates it,
+and the stage stops if the branch lands outside 2.00 to 2.40 ns or needs
+more than ten cells. The routed layout reads about 0.1 to 0.15 ns less.
+Delay cells slow down with the corner as the pads on the loop from
+``bp_clk`` to ``bp_ready`` do, so the branch is about 0.9 to 1.0 ns at the
+fast corner and adds setup at the slow corner without taking as much hold
+at the fast one (Monsaraz-FSC Timing Constraints, section 5.2). The
+multiplexer's second input (A1), which test mode takes, stays on the tree,
+so that scan capture of ``bp_ready`` keeps its hold at the tester's budget
+(Monsaraz-FSC Timing Constraints, section 2.2).
+
+The port registers on ``clk_half_q`` (``bp_data``, ``bp_valid``,
+``port_end_q`` and the taken and sent toggles) are clocked later by one
+``sg13g2_dlygate4sd2_1`` at the root of their tree, after
+``u_core/u_crg/u_mux_half_q/u_mux/X``, about 0.28 ns at the slow corner.
+The path from the ready registers to the port registers gains that delay,
+and the bitplane outputs, timed against the ``bp_clk`` pin, give it up
+from their margin. The tree stage logs the number of delay cells, the
+delay that the branch adds and the later clock of the port registers.
+
+7.3 Own Limits and Check
+------------------------
+
+``scripts/check_clocks.tcl`` judges the built tree at the slow and the fast
+corner, each in a session of its own, with the parasitics of the
+``monsaraz150`` sign-off run. It reads the constraints at 6.666 ns unless
+``CORE_PERIOD`` names the other grade. Each register clock pin counts once,
+under the first of its clocks by name, and pins behind an inverter, which
+see the other edge, are set apart. The SRAM clock pins and the ready
+registers are left out of skew and insertion and judged by items of their
+own. The following table gives the items.
+
+=========================  ========================================================================
+Item                       Pass condition
+=========================  ========================================================================
+tree                       Every register clock pin is driven by a buffer or inverter of the tree.
+``<clock>`` skew           The late arrivals at the registers of the clock spread by no more than
+                           its skew limit.
+``<clock>`` insertion      The latest arrival at the registers of the clock lies within 40% of its
+                           period.
+ready                      Each ready register is on ``clk_half`` and lies behind the mean of the
+                           other ``clk_half`` registers by 2.00 to 2.40 ns at the slow corner and
+                           by more than 0 at the fast one.
+macro ``<role> <clock>``   The offset of the SRAM's pins on that clock lies within its window of
+                           section 7.1 at the slow corner and is positive at the fast one.
+=========================  ========================================================================
+
+The skew limit of ``clk_core`` is 0.6 ns. The other clocks keep a band of
+twice the larger of 0.3 ns and 2% of the period, and at the fast corner
+``clk_core`` takes the smaller of that band and 0.6 ns, which is 0.6 ns in
+either grade. The following table gives the limits at 6.666 ns.
+
+===============  ===============  ===================
+Clock            Skew (ns)        Insertion (ns)
+===============  ===============  ===================
+``clk_core``     0.600            2.666
+``clk_pix``      1.077            10.774
+``tck``          4.000            40.000
+``clk_half``     0.600            5.333
+``clk_half_q``   0.600            5.333
+===============  ===============  ===================
+
+Release 1.5 was judged against 3.333 ns of insertion for ``clk_core`` and a
+skew band of 1.100 ns, which took the SRAM pins in with an allowance of
+0.5 ns.
+Its tree had 2.78 ns of insertion and 0.90 ns of skew among registers at
+the slow corner, and would fail both limits of revision 2.0.
+
+``make check-clocks-faults`` runs the check on the final layout as it
+stands and again with the error buffer's window moved 0.2 ns above its
+measured offset, so that the offset lies below the planted target. It
+passes only when the error buffer's item fails and every other item keeps
+its verdict. The figures of both runs are given in the run record of
+release 2.0.
+
+7.4 Repair after the Tree
+-------------------------
+
+The tree stage reads the constraints again with the tree as built and
+repairs setup with a margin of 0.25 ns and then hold with a margin of
+0.03 ns. The router's repair after global routing keeps the same margins.
+Earlier releases repaired setup with 0.10 ns after the tree and 0.05 ns
+at routing. The SRAM inputs get 0.07 ns of hold margin more, set as clock
+uncertainty on their clock pins for the repair alone. The repair rounds on
+the routed database repair setup to 0 and hold to 0.03 ns, first against
+the flow constraints, then against those of ``shift`` and last against
+those of ``extest``.
+
+Every hold repair keeps off the nets from the ``bp_ready`` pad to the
+ready registers. The timer, with both corners loaded, gives ``clk_half``
+the slow latency up to the divider at the fast corner as well, so it sees
+a hold miss there that neither corner alone shows, and a first run padded
+the input by 1.8 ns. The pin's boundary-scan capture shares the first of
+these nets and gets its hold padding on a separate branch.
 
 8 Spare Cells and Revision Ties
 ===============================
@@ -580,6 +712,9 @@ or ``added``.
 
 Revision 1.5 is built on the routed database of release 1.4 by a change of
 metal and vias alone (Monsaraz-FSC Specification, sections 8.6 and 8.7).
+The stage, its checks and the mask comparison of section 9.6 build from
+the commit of release 1.5, 62bb7fa. Revision 2.0 holds the change in its
+sources and is laid out in full, so none of them runs on its layout.
 Every cell, filler and decap cell keeps its place, size and orientation,
 and the clock tree, the ports and the pins stay as they are. The ECO stage
 starts from the final database of release 1.4, which the build first

@@ -19,11 +19,12 @@ Specification and Monsaraz-FSC Ports and Registers, and the timing in
 Monsaraz-FSC Timing Constraints. These notes cover what a team needs to place
 the chip on a board or in a package and to test it.
 
-The notes describe revision 1.5, which is built as a change of metal and
-vias alone on the layout of release 1.4 (Monsaraz-FSC Specification,
-section 8.5). Section 13 gives what an integration of release 1.4, 1.3 or
-1.2 must change for it, and section 14 what a revision made in metal alone
-may change.
+The notes describe revision 2.0, the 150 MHz speed grade of the chip, a
+full-mask revision with the function of revision 1.5 (Monsaraz-FSC
+Specification, sections 8.8 and 10). One die carries both speed grades,
+120 MHz and 150 MHz (section 5.1). Section 13 gives what an integration of
+an earlier release must change for it, and section 14 what a revision made
+in metal alone may change.
 
 2 Deliverables
 ==============
@@ -32,34 +33,46 @@ The following table gives each deliverable, the make target that produces it
 and where it is found. Results go to ``build/``, which is not part of the
 repository.
 
-======================  ============================  ===============================================================================
-Deliverable             Target                        Result
-======================  ============================  ===============================================================================
-GDS                     ``make eco-views``            ``build/eco/views/monsaraz.gds``
-Final netlist           ``make eco-views``            ``build/eco/views/monsaraz.v``
-LEF abstract            ``make eco-views``            ``build/eco/views/monsaraz.lef``
-Liberty per corner      ``make eco-views``            ``build/eco/views/monsaraz_slow.lib``, ``_typ``, ``_fast``
-SPEF per corner         ``make eco-views``            ``build/eco/views/monsaraz_slow.spef``, ``_typ``, ``_fast``
-SDC per mode            ``make eco-views``            ``build/eco/views/monsaraz_func.sdc``, ``_shift``, ``_bist``, ``_tap``, ``_extest``
-Scan chain definitions  ``make eco-views``            ``build/eco/views/monsaraz_scan_chains.txt``
-Scan test sequence      ``make eco-source``           ``build/eco/source/tests/cases/scan_test.seq``
-Scan tester cycles      ``make eco-views``            ``build/eco/views/monsaraz_scan_test.seq``
-TAP sequence for scan   ``make eco-source``           ``build/eco/source/tests/cases/tap_scan.seq``
-TAP sequence for BIST   ``make eco-source``           ``build/eco/source/tests/cases/tap_bist.seq``
-BSDL                    none                          ``doc/monsaraz.bsd``
-Board test sequence     ``make board-test-sequence``  ``build/tests/board_test.seq``
-SDF, slow and fast      ``make eco-own-checks``       ``build/eco/layout/5_final_slow.sdf``, ``_fast``
-Pad list                ``make eco-pad-list``         section 3 of these notes (``doc/pad_list.rst``)
-======================  ============================  ===============================================================================
+===========================  ============================  ==================================================================================
+Deliverable                  Target                        Result
+===========================  ============================  ==================================================================================
+GDS                          ``make views``                ``build/views/monsaraz.gds``
+Final netlist                ``make views``                ``build/views/monsaraz.v``
+LEF abstract                 ``make views``                ``build/views/monsaraz.lef``
+SPEF per corner              ``make views``                ``build/views/monsaraz_slow.spef``, ``_typ``, ``_fast``
+Liberty per corner, 150 MHz  ``make views``                ``build/views/monsaraz150_slow.lib``, ``_typ``, ``_fast``
+Liberty per corner, 120 MHz  ``make views``                ``build/views/monsaraz_slow.lib``, ``_typ``, ``_fast``
+SDC per mode, 150 MHz        ``make views``                ``build/views/monsaraz150_func.sdc``, ``_shift``, ``_bist``, ``_tap``, ``_extest``
+SDC per mode, 120 MHz        ``make views``                ``build/views/monsaraz_func.sdc``, ``_shift``, ``_bist``, ``_tap``, ``_extest``
+Scan chain definitions       ``make views``                ``build/views/monsaraz_scan_chains.txt``
+Scan test sequence           none                          ``tests/cases/scan_test.seq``
+Scan tester cycles           ``make views``                ``build/views/monsaraz_scan_test.seq``
+TAP sequence for scan        none                          ``tests/cases/tap_scan.seq``
+TAP sequence for BIST        none                          ``tests/cases/tap_bist.seq``
+BSDL                         none                          ``doc/monsaraz.bsd``
+Board test sequence          ``make board-test-sequence``  ``build/tests/board_test.seq``
+SDF, slow and fast           ``make sdf``                  ``build/layout/5_final_slow.sdf``, ``_fast``
+Pad list                     ``make pad-list``             section 3 of these notes (``doc/pad_list.rst``)
+===========================  ============================  ==================================================================================
 
-``make eco-views`` rebuilds release 1.4 to its final database where
-needed, runs the ECO stage on it and writes the GDS and views of revision
-1.5. ``make signoff`` does so from a clean tree and then runs the ECO's
-sign-off checks and the project's own checks on the ECO layout, ``make
-check-views`` among them. ``make views`` still writes the views of release
-1.4 to ``build/views``. Views are build results and are not kept in the
-repository; a hand-off takes them from a ``make signoff`` of the released
-commit.
+``make views`` runs the layout through to the final database and the GDS
+first. ``make signoff`` rebuilds from a clean tree through ``gds`` and
+``views``, runs the full sign-off of the 150 MHz grade and then that of the
+120 MHz grade on the same final database, and then the project's own
+checks, ``make check-views`` among them. Views are build results and are
+not kept in the repository. A hand-off takes them from a ``make signoff``
+of the released commit.
+
+The deliverables of the layout come in two sets. The GDS, the netlist,
+the LEF abstract, the SPEF and the SDF are written once and serve both
+speed grades. The SDC of
+each mode and the Liberty model of each corner are written once for each
+grade, with the prefix of its sign-off configuration: ``monsaraz150`` for
+the 150 MHz grade, with ``clk_core`` at 6.666 ns, and ``monsaraz`` for the
+120 MHz grade, at 8.333 ns. The sign-off runs of the two grades write
+their results to ``build/signoff/monsaraz150`` and
+``build/signoff/monsaraz``, and ``make check-views`` reads the SDC and
+Liberty of each grade against that grade's run (section 2.4).
 
 The scan chain file lists each chain with its scan-in and scan-out pad and
 length, then every register in shift order with its domain and clock edge.
@@ -71,18 +84,12 @@ final layout's delays. ``make board-test-sim`` and ``make board-test-sim-sdf``
 run the board test sequence of section 9 in the same way.
 
 The RTL, the testbench, the reference model and the test cases in the
-repository stay those of release 1.4, so that the layout flow still
-rebuilds the release 1.4 database exactly, and ``signoff/monsaraz.toml``
-stays its sign-off configuration. The changes of revision 1.5 are held as
-two patches, ``eco/rtl.patch`` and ``eco/tests.patch``, which ``make
-eco-source`` applies to a copy in ``build/eco/source``. The ECO stage
-builds the final database, the GDS and the views of revision 1.5 from that
-copy and the release 1.4 database, and ``signoff/monsaraz_eco.toml`` is
-its sign-off configuration. The TAP sequences of the revision 1.5 hand-off
-are the patched copies, which read the IDCODE 0x54D5_3001. The committed
-``tests/cases/tap_scan.seq`` and ``tap_bist.seq`` belong to release 1.4
-and read 0x44D5_3001. Releases 1.2 and 1.3 are rebuilt from their own
-commits.
+repository are those of revision 2.0, with the changes of revision 1.5 in
+them. The layout flow builds revision 2.0 from them in full.
+``signoff/monsaraz150.toml`` is the sign-off configuration of the 150 MHz
+grade and ``signoff/monsaraz.toml`` that of the 120 MHz grade. The TAP
+sequences read the IDCODE 0x64D5_3001. Earlier releases are rebuilt from
+their own commits, release 1.5 with its ECO stage from commit 62bb7fa.
 
 2.1 View Generation
 -------------------
@@ -104,10 +111,12 @@ SPEF         OpenROAD extraction with the kit's OpenRCX rules and the cut resist
              LEF. Typical is the nominal extraction. Slow and fast are the same file with every
              capacitance scaled by 1.12 and 0.88 through the ``*C_UNIT`` line, resistance unchanged.
 SDC          the mode's constraint file read on the final layout with the slow Liberty and SPEF and the
-             tree taken as built, every real clock propagated, then written back by the timer
-Liberty      timing model of the router, one session for each corner with only that corner's Liberty
-             and SPEF loaded, against the ``func`` SDC without its ``set_driving_cell`` lines, with a
-             comment on the exceptions that it cannot carry (section 2.3)
+             tree taken as built, with ``CORE_PERIOD`` of the grade, every real clock propagated, then
+             written back by the timer, for each grade
+Liberty      timing model of the router, one session for each grade and corner with only that corner's
+             Liberty and SPEF loaded, against the grade's ``func`` SDC without its ``set_driving_cell``
+             lines, with a comment on the grade, its core period and the exceptions that it cannot carry
+             (section 2.3)
 ===========  ==============================================================================================
 
 The extraction and the capacitance scale are those of the sign-off run, so
@@ -171,16 +180,17 @@ on ``rst_n`` and ``CTRL.PIX_RESET`` through the test bypass of the reset
 synchronizers, belong to the layout's own constraint mode and are handed
 off in no SDC. The following table gives the exceptions of ``func`` that
 touch a port and how each model treats them. Every bound in it ignores
-clock latency. The other exceptions of ``func`` bound paths between internal
-registers, which a model does not contain.
+clock latency. The other exceptions of ``func`` bound paths between
+internal registers, which a model does not contain.
 
 =========================================  ===============================  ==================================================
-Exception in ``monsaraz_func.sdc``         Ports                            In the Liberty models
+Exception in the ``func`` SDC              Ports                            In the Liberty models
 =========================================  ===============================  ==================================================
 ``set_max_delay 10``, to the port          ``spi_miso``                     left out
 ``set_false_path -hold``, to the port      ``spi_miso``                     left out
 ``set_max_delay 4``, from the ports        ``spi_cs_n spi_mosi spi_sck``    setup arcs to ``clk_core`` only
-``set_max_delay 8``, from the port         ``rst_n``                        setup arcs to ``clk_core`` and ``vid_clk`` only
+``set_max_delay 6.4`` (150 MHz) or ``8``   ``rst_n``                        setup arcs to ``clk_core`` and ``vid_clk`` only
+(120 MHz), from the port
 ``set_max_delay 10``, from the port        ``trst_n``                       setup arcs to ``tck`` only
 ``set_false_path -hold``, from the ports   ``rst_n trst_n spi_cs_n``        carried, no hold arcs
                                            ``spi_mosi spi_sck``
@@ -197,28 +207,32 @@ them is pessimistic by that delay. Their early arcs also invite a hold check
 that the SDC does not ask for. The bounds on the inputs are not in the
 models at all: a setup arc against the capturing clock checks synchronous
 capture, not the length of the path from the pin. These paths are timed with
-the stand-alone SDC of the mode, ``monsaraz_func.sdc``, on the view netlist
-with the SPEF and the kit's Liberty of the corner, as the read-back check
-does. Each model names these exceptions in a comment under its generator
-line.
+the stand-alone SDC of the grade's mode, ``monsaraz150_func.sdc`` or
+``monsaraz_func.sdc``, on the view netlist with the SPEF and the kit's
+Liberty of the corner, as the read-back check does. Each model names its
+grade, its core period and these exceptions in a comment under its
+generator line.
 
 2.4 Read-Back Check
 -------------------
 
 ``make check-views`` (``scripts/check_views.py``) reads the view netlist,
 the SPEF of a corner and the SDC of a mode into OpenSTA, with the kit's
-Liberty of that corner, in one session for each mode at the slow and the
-fast corner. It compares the WNS of setup and hold with the figures of that
-mode and corner in the sign-off run (``build/signoff/monsaraz``), and TNS
-and every endpoint's slack with the run's table of endpoints. The check
-fails if any of the following holds:
+Liberty of that corner, in one session for each grade and mode at the slow
+and the fast corner. It compares the WNS of setup and hold with the
+figures of that mode and corner in the grade's own sign-off run
+(``build/signoff/monsaraz150`` or ``build/signoff/monsaraz``), and TNS and
+every endpoint's slack with the run's table of endpoints. The check fails
+if any of the following holds:
 
 * a WNS or an endpoint's slack differs by more than 20 ps
 * a TNS differs by more than 20 ps for each failing endpoint
 * an endpoint is timed on one side only
 * the timer warns while reading the views, or a file cannot be read
-* the view netlist differs from the sign-off run's final netlist
-* the LEF, the three Liberty models and the netlist differ in signal ports
+* the view netlist differs from the final netlist of either sign-off run
+* a clock of a view SDC differs in period or waveform from the clock that
+  the grade's sign-off run timed the mode with
+* the LEF, the six Liberty models and the netlist differ in signal ports
   or directions
 * a LEF pin shape lies off the bond pad of its own port or on a layer other
   than the bond pad's top metal, or a bond pad of a port carries other than
@@ -382,19 +396,27 @@ design itself can say:
 5.1 Clocks
 ----------
 
+The chip is offered in two speed grades, which differ only in the
+frequency of ``clk_core`` and of the forwarded ``bp_clk``. Both are the
+same die, signed off on the same layout (Monsaraz-FSC Specification,
+section 10.1). Which grade a die is tested to is decided outside the chip,
+and neither the IDCODE nor ``ID`` tells the grades apart. A die runs at up
+to the core clock of its grade.
+
 The board supplies three clocks, which are asynchronous to each other, and
 receives the forwarded bitplane clock. The following table gives them with
 the SPI clock, which the chip oversamples.
 
-==============  ==================  ===========  ================================================================
-Pin             Frequency           Period       Use
-==============  ==================  ===========  ================================================================
-``clk_core``    120 MHz             8.333 ns     core, SRAMs, MBIST, SPI oversampling; both edges used
-``vid_clk``     37.125 MHz at most  26.936 ns    video capture and the FIFO write side
-``tck``         10 MHz at most      100 ns       TAP; ``tdo`` changes on the falling edge
-``spi_sck``     10 MHz at most      100 ns       sampled by ``clk_core``, not a clock inside the chip
-``bp_clk``      60 MHz, output      16.667 ns    ``clk_core`` divided by 2, low while the output side is in reset
-==============  ==================  ===========  ================================================================
+==============  =======================  ======================  ================================================================
+Pin             120 MHz grade            150 MHz grade           Use
+==============  =======================  ======================  ================================================================
+``clk_core``    120 MHz, 8.333 ns        150 MHz, 6.666 ns       core, SRAMs, MBIST, SPI oversampling; both edges used
+``vid_clk``     37.125 MHz at most       37.125 MHz at most      video capture and the FIFO write side
+``tck``         10 MHz at most           10 MHz at most          TAP; ``tdo`` changes on the falling edge
+``spi_sck``     10 MHz at most           10 MHz at most          sampled by ``clk_core``, not a clock inside the chip
+``bp_clk``      60 MHz, 16.666 ns,       75 MHz, 13.332 ns,      ``clk_core`` divided by 2, low while the output side is in reset
+                output                   output
+==============  =======================  ======================  ================================================================
 
 Every clock is timed with a 50% duty cycle. ``clk_core`` and ``tck`` use both
 edges, so a duty-cycle error of the board clock comes out of the half-cycle
@@ -403,11 +425,11 @@ paths, and the constraints allow for it only within the clock uncertainty of
 the board clock.
 
 A slower ``vid_clk`` only adds margin. ``clk_core`` must not fall much below
-120 MHz while full-size video runs. The bitplane port drains a line of 960
-pixels in 1,444 ``bp_clk`` cycles, which is 2,888 ``clk_core`` cycles, and
-such lines arrive as often as every 25.89 us at 37.125 MHz (Monsaraz-FSC
-Specification, section 7.1). Below about 111.6 MHz the port therefore falls
-behind on every line, and the input FIFO overflows.
+120 MHz while full-size video runs, in either grade. The bitplane port
+drains a line of 960 pixels in 1,444 ``bp_clk`` cycles, which is 2,888
+``clk_core`` cycles, and such lines arrive as often as every 25.89 us at
+37.125 MHz (Monsaraz-FSC Specification, section 7.1). Below about 111.6 MHz
+the port therefore falls behind on every line, and the input FIFO overflows.
 
 5.2 Reset Sequence
 ------------------
@@ -496,12 +518,16 @@ Ports                                       Reference          Requirement on th
 ==========================================  =================  =======================================================
 
 The chip changes ``bp_data`` and ``bp_valid`` a quarter ``bp_clk`` period
-(4.17 ns) after each rising edge of ``bp_clk``, so the beat is centred in the
-receiver's window when the three traces are matched in length. ``bp_clk`` is
-a forwarded clock and stays low while the output side is in reset. The
-inputs ``rst_n``, ``trst_n``, ``test_mode`` and ``scan_en`` have no budget
-against a clock in operation. ``trst_n`` is released while ``tms`` is high,
-and ``test_mode`` and ``scan_en`` are held low.
+(4.17 ns in the 120 MHz grade, 3.33 ns in the 150 MHz grade) after each
+rising edge of ``bp_clk``, so the beat is centred in the receiver's window
+when the three traces are matched in length. The budgets of the table are
+the same in both grades, so in the 150 MHz grade the display driver answers
+with ``bp_ready`` within the same 8.0 ns of a ``bp_clk`` period of
+13.332 ns. ``bp_clk`` is a forwarded clock and stays low while the output
+side is in reset. The inputs ``rst_n``, ``trst_n``, ``test_mode`` and
+``scan_en`` have no budget against a clock in operation. ``trst_n`` is
+released while ``tms`` is high, and ``test_mode`` and ``scan_en`` are held
+low.
 
 6.3 SPI Port
 ------------
@@ -542,7 +568,7 @@ instructions.
 Code        Instruction           DR bits   Use
 ==========  ====================  ========  =====================================================
 0000        ``EXTEST``            55        board test, pins driven from the boundary-scan register
-0001        ``IDCODE``            32        identification, 0x54D5_3001
+0001        ``IDCODE``            32        identification, 0x64D5_3001
 0010        ``SAMPLE/PRELOAD``    55        boundary-scan register, pins functional
 1000        ``MBIST_CTRL``        1         start level of the memory BIST
 1001        ``MBIST_STATUS``      12        [0] done, [1] ready, [11:2] fail per macro
@@ -554,20 +580,22 @@ The following table gives the fields of the IDCODE.
 =========  ======================  ========
 Bits       Field                   Value
 =========  ======================  ========
-[31:28]    version                 0x5
+[31:28]    version                 0x6
 [27:12]    part number             0x4D53
 [11:1]     manufacturer            0x000
 [0]        fixed by the standard   1
 =========  ======================  ========
 
-Version 0x5 is new in revision 1.5. It tells this chip from revision 1.4,
-which read 0x44D5_3001, from release 1.3, which read 0x34D5_3001, from
+Version 0x6 is new in revision 2.0 and is the same in both speed grades. It
+tells this chip from revision 1.5, which read 0x54D5_3001, from revision
+1.4, which read 0x44D5_3001, from release 1.3, which read 0x34D5_3001, from
 release 1.2, which read 0x24D5_3001, and from releases 1.0 and 1.1, which
-read 0x14D5_3001 and had no boundary-scan register. Each revision made in
-metal alone sets its own version (section 14). The manufacturer field is
-not an assigned JEDEC code. It is a placeholder until a code is assigned,
-so board software must not identify the chip by that field. The use of the
-boundary-scan register on a board is given in section 9.
+read 0x14D5_3001 and had no boundary-scan register. Each revision sets its
+own version, one made in metal alone by the revision-tie group (section 14).
+The manufacturer field is not an assigned JEDEC code. It is a placeholder
+until a code is assigned, so board software must not identify the chip by
+that field. The use of the boundary-scan register on a board is given in
+section 9.
 
 7 Scan Test
 ===========
@@ -601,16 +629,15 @@ gates pass the clock while ``scan_en`` is 1.
 There are eight chains, balanced to within 2% of each other. Every chain
 starts with registers of the pixel domain, crosses into the core domain once
 through a lockup latch (``sg13g2_dllrq_1``), and ends on an ordinary core
-register. The TAP registers are not scanned. The chains also hold the
-spare flip-flops of the spare-cell islands (Monsaraz-FSC Specification,
-section 9.2). In revision 1.5 one of them holds ``STATUS.LIMITED`` and
-captures its next state. The others have no function. Their data input is
-tied low and their reset high, so they capture 0 in every capture cycle.
-The chains, their order and their lengths are those of revision 1.4. The
-SRAM macros are not on the chains, and their read data registers capture
-unknown values unless the patterns model the macros, so pattern generation
-must treat the macro outputs as unknown. The scan chain file of section 2
-gives the order of every chain.
+register. The TAP registers are not scanned. The chains also hold the spare
+flip-flops of the spare-cell islands (Monsaraz-FSC Specification, section
+9.2). They have no function in revision 2.0. Their data input is tied low
+and their reset high, so they capture 0 in every capture cycle. The chains,
+their order and their lengths are those of the revision 2.0 layout. The SRAM
+macros are not on the chains, and their read data registers capture unknown
+values unless the patterns model the macros, so pattern generation must
+treat the macro outputs as unknown. The scan chain file of section 2 gives
+the order of every chain.
 
 7.3 Procedure
 -------------
@@ -622,7 +649,7 @@ outputs are strobed in the last 10 ns before the next rising edge
 follows:
 
 1. Run the TAP sequence for scan, which resets the TAP, reads the IDCODE
-   (0x54D5_3001) and leaves the TAP in Test-Logic-Reset with ``tdo`` at high
+   (0x64D5_3001) and leaves the TAP in Test-Logic-Reset with ``tdo`` at high
    impedance. Hold ``test_mode`` at 1 and ``rst_n`` high.
 
 2. With ``scan_en`` at 1, shift the longest chain's length in clock pulses,
@@ -642,14 +669,15 @@ section 4), and the gate-level scan runs apply that sequence as it stands.
 =============
 
 The memory BIST runs in the functional configuration, with ``test_mode`` and
-``scan_en`` at 0, ``clk_core`` at up to 120 MHz and ``tck`` at up to 10 MHz.
-A march takes 5,127 core cycles, 42.7 us at 120 MHz (Monsaraz-FSC
-Specification, section 7.4). The TAP sequence for BIST holds the following
-steps, with every data register shifted least significant bit first:
+``scan_en`` at 0, ``clk_core`` at up to the core clock of the die's grade
+and ``tck`` at up to 10 MHz. A march takes 5,127 core cycles, 42.7 us at
+120 MHz and 34.2 us at 150 MHz (Monsaraz-FSC Specification, section 7.4).
+The TAP sequence for BIST holds the following steps, with every data
+register shifted least significant bit first:
 
 1. Release ``rst_n`` and reset the TAP, with ``trst_n`` low or five ``tck``
    cycles with ``tms`` high. The sequence then reads the IDCODE
-   (0x54D5_3001).
+   (0x64D5_3001).
 
 2. Load instruction 1001 (``MBIST_STATUS``) and shift 12 bits. The status must
    read 0x002, ``ready`` set and ``done`` clear.
@@ -658,7 +686,8 @@ steps, with every data register shifted least significant bit first:
    then a 1. The march starts at the change from 0 to 1.
 
 4. Wait in Run-Test/Idle, for example 500 ``tck`` cycles at 10 MHz with
-   ``clk_core`` at 120 MHz, or poll ``MBIST_STATUS`` until ``done`` is 1.
+   ``clk_core`` at 120 MHz or faster, or poll ``MBIST_STATUS`` until
+   ``done`` is 1.
 
 5. Load instruction 1001 and shift 12 bits. A pass reads 0x003. A fail bit
    set in bits 11 to 2 names the failing macro: the input FIFO, the error
@@ -670,7 +699,10 @@ steps, with every data register shifted least significant bit first:
    undefined while a march runs.
 
 The sign-off checks time this configuration as mode ``bist``, with the macros
-on their BIST ports.
+on their BIST ports, in both grades. The gate-level BIST runs of ``make
+signoff`` apply the sequence to the final netlist with ``clk_core`` at
+6.666 ns and at 8.333 ns, untimed and with the slow and fast delays of the
+layout.
 
 9 Boundary Scan
 ===============
@@ -684,10 +716,9 @@ the BSDL file ``doc/monsaraz.bsd`` (entity ``monsaraz``, package
 table ``rtl/boundary_scan.csv`` and from the instruction codes and IDCODE of
 the TAP's RTL, and the file is kept in the repository. The generator reads
 the version from the revision-tie group of the TAP's RTL, from which cell
-of each pair drives the bit. The file of revision 1.5 is written from the
-patched revision-tie group of section 2 and gives version 0101, where that
-of revision 1.4 gave 0100, that of release 1.3 0011 and that of release
-1.2 0010. ``make bsdl-check`` fails if the
+of each pair drives the bit. The file of revision 2.0 gives version 0110,
+where that of revision 1.5 gave 0101, that of revision 1.4 0100, that of
+release 1.3 0011 and that of release 1.2 0010. ``make bsdl-check`` fails if the
 committed file differs from what they give, if GHDL cannot analyse it as
 VHDL, or if its contents read back differ from the table. Its pin names are
 the pad numbers of section 3, and the supplies are linkage pins. The following table gives what a board test tool takes from it.
@@ -703,7 +734,7 @@ Boundary-scan register   55 cells, cell 0 next to ``tdo``, ``tdi`` entering cell
 Public instructions      ``EXTEST`` 0000, ``SAMPLE`` and ``PRELOAD`` 0010, ``IDCODE`` 0001,
                          ``BYPASS`` 1111 and every unused code
 Private instructions     ``MBIST_CTRL`` 1000, ``MBIST_STATUS`` 1001
-IDCODE                   0x54D5_3001
+IDCODE                   0x64D5_3001
 =======================  =================================================================
 
 The following table gives the cells of each kind of pin as the BSDL file
@@ -812,7 +843,7 @@ Command                          Rebuilds
 ``make views``                   every stage whose inputs changed, the GDS with seal ring and fill, and the
                                  views of section 2 in ``build/views``
 ``make signoff``                 everything from a clean tree through ``gds`` and ``views``, then the
-                                 sign-off checks and the project's own checks
+                                 sign-off checks of both grades and the project's own checks
 ``make pad-list``                ``doc/pad_list.rst``, the tables of section 3, from the final DEF
 ``python3 scripts/bsdl_gen.py``  ``doc/monsaraz.bsd``, the BSDL file of section 9, from the pad and cell
                                  table, the TAP's RTL and its revision-tie group, which is given with
@@ -825,10 +856,7 @@ changes. Its first lines name the DEF that it was made from.
 The BSDL file is kept in the repository as well and must be rewritten and
 committed whenever the pad and cell table or the TAP's instructions change.
 ``make bsdl-check`` fails until it is. The revision-tie group is one of
-its sources, so a change of a version bit also asks for a new file. For
-revision 1.5 the generator and the check read the patched group, given
-with ``--revision build/eco/source/rtl/tap_revision.sv`` after ``make
-eco-source``.
+its sources, so a change of a version bit also asks for a new file.
 
 12 Known Gaps
 =============
@@ -838,7 +866,7 @@ This revision has the following limits, which the chip team must allow for:
 - The manufacturer field of the IDCODE (0x000) is a placeholder until a JEDEC
   code is assigned.
 
-- ``spi_miso`` and ``tdo`` see 10.25 pF at a 10 pF board load, beyond the
+- ``spi_miso`` and ``tdo`` see 10.35 pF at a 10 pF board load, beyond the
   10 pF to which the kit characterizes its three-state pads (section 6.1).
 
 - The Liberty views of the output pads limit the pad pin to about 2.1 pF at
@@ -855,7 +883,42 @@ This revision has the following limits, which the chip team must allow for:
 13 Changes from Earlier Releases
 ================================
 
-13.1 From Release 1.4
+13.1 From Release 1.5
+---------------------
+
+Revision 2.0 keeps the pins, the pad ring, the bond pads, the modes, the
+port budgets, the register map and the function of release 1.5, and a die
+of either grade runs at 120 MHz as release 1.5 does. Every mask is new.
+The following table gives what an integration of release 1.5 must change.
+
+=======================  =====================  =====================  ==============================================
+Item                     Release 1.5            Revision 2.0           Change in the integration
+=======================  =====================  =====================  ==============================================
+IDCODE                   0x54D5_3001            0x64D5_3001            the test program's IDCODE compare, bits 29
+                                                                       and 28
+Scan and BIST sequences  version 0101           version 0110           take the sequences of the revision 2.0
+                                                                       hand-off (section 2)
+BSDL                     version 0101           version 0110           load the file of revision 2.0 into the board
+                                                                       test tool
+``clk_core``             120 MHz                120 MHz, or 150 MHz    a board that runs at 150 MHz takes dies of
+                                                in the 150 MHz grade   the 150 MHz grade
+``bp_clk``               60 MHz                 60 MHz, or 75 MHz      a display driver that takes ``bp_clk`` at
+                                                in the 150 MHz grade   75 MHz, with the budgets of section 6.2
+Scan chains              the chains of          the chains of the      take the scan chain file and the tester
+                         release 1.4            revision 2.0 layout    cycles of the revision 2.0 hand-off, and
+                                                                       generate the patterns again
+Views                    the ECO layout of      a new layout, SDC      take every view of the revision 2.0 hand-off,
+                         release 1.5            and Liberty for each   the SDC and Liberty models of the die's grade
+                                                grade
+=======================  =====================  =====================  ==============================================
+
+The scan chains gain the seven added ready registers of the output unit,
+and the layout is placed and stitched anew, so the chains, their order and
+their lengths are those of the new layout. In release 1.5 a spare
+flip-flop held ``LIMITED``. In revision 2.0 an ordinary register of the
+register unit holds it, and every spare flip-flop captures 0.
+
+13.2 From Release 1.4
 ---------------------
 
 Revision 1.5 keeps the pins, the pad ring, the bond pads, the power grid,
@@ -888,7 +951,7 @@ The spare flip-flop that holds ``LIMITED`` captures its next state in
 place of 0, so the patterns are generated again, on the scan chain file
 and tester cycles of release 1.4.
 
-13.2 From Release 1.3
+13.3 From Release 1.3
 ---------------------
 
 Revision 1.4 keeps the pins, the pad ring, the modes, the port budgets,
@@ -914,12 +977,12 @@ so every chain is longer and the order of its registers changes. The scan
 chain file of the release run gives the new lengths. ``ID`` and the
 handling of the gain fields are those of release 1.3.
 
-13.3 From Release 1.2
+13.4 From Release 1.2
 ---------------------
 
-Revision 1.3 changed the following from release 1.2. Revisions 1.4 and
-1.5 keep these changes, apart from the IDCODE, the sequences, the BSDL and
-``ID``, which sections 13.1 and 13.2 give.
+Revision 1.3 changed the following from release 1.2. Revisions 1.4, 1.5
+and 2.0 keep these changes, apart from the IDCODE, the sequences, the BSDL
+and ``ID``, which sections 13.1 to 13.3 give.
 
 =======================  =====================  =====================  =================================================
 Item                     Release 1.2            Revision 1.3           Change in the integration
@@ -940,19 +1003,21 @@ The board test sequence is written from the BSDL file, so the one of each
 revision checks its own IDCODE without further change. Each gain field
 above 256 is taken as 256 before the two are compared (Monsaraz-FSC Ports
 and Registers, section 6.2), so a setting that left the decomposition
-undefined on release 1.2 gives a gain of 256 on revisions 1.3 to 1.5.
+undefined on release 1.2 gives a gain of 256 on revisions 1.3 to 2.0.
 
 14 Metal-Only Revisions
 =======================
 
-A revision can be made on the layout of revision 1.4 by a change of metal
-and vias alone (Monsaraz-FSC Specification, section 9.7), and revision 1.5
-is the first made so. The following rules hold for such a revision:
+A revision can be made on a layout with the spare-cell base of revision
+1.4 by a change of metal and vias alone (Monsaraz-FSC Specification,
+section 9.7). Revision 1.5 is the first made so, on the layout of release
+1.4, and the layout of revision 2.0 keeps the base. The following rules
+hold for such a revision:
 
 - Only metal and via layers change. No cell is added, removed, moved or
   resized, and the active and poly fill stay as they are, so every
-  front-end layer of the GDS stays that of revision 1.4. The metal fill
-  of the changed layers is made again.
+  front-end layer of the GDS stays that of the layout it starts from. The
+  metal fill of the changed layers is made again.
 
 - New logic is made from spare cells, which are connected by moving wires.
 

@@ -15,12 +15,15 @@ port, the TAP, and the behaviour of each reset. A testbench is written from it
 and from the processing rules in the specification (Monsaraz-FSC
 Specification, section 4). All multi-bit values are unsigned unless stated.
 
-The document describes revision 1.5. Its changes from revision 1.4 are
-the status bit ``LIMITED`` and the value of ``ID`` (sections 6.1 and 6.2)
-and the version of the IDCODE (section 7.1). Revision 1.4 changed only the
-version of the IDCODE from release 1.3. Release 1.3 changed the limit of
-the gain fields (section 6.2), the value of ``ID`` and the IDCODE from
-release 1.2. Each change is marked where it is given.
+The document describes revision 2.0, which is offered in two speed
+grades, 120 MHz and 150 MHz (Monsaraz-FSC Specification, section 10). Its
+changes from revision 1.5 are the version of the IDCODE (section 7.1) and
+the clock rates of the faster grade (sections 2 and 4.1). Revision 1.5
+changed the status bit ``LIMITED``, the value of ``ID`` (sections 6.1 and
+6.2) and the version of the IDCODE from revision 1.4. Revision 1.4 changed
+only the version of the IDCODE from release 1.3. Release 1.3 changed the
+limit of the gain fields (section 6.2), the value of ``ID`` and the IDCODE
+from release 1.2. Each change is marked where it is given.
 
 2 Ports
 =======
@@ -50,7 +53,7 @@ Port                    Dir    Width   Function
 ``tdi``                 in     1       TAP data in
 ``tdo``                 out    1       TAP data out, driven on the falling edge of ``tck`` in Shift-IR and Shift-DR only
 ``trst_n``              in     1       TAP reset, active low, asynchronous
-``clk_core``            in     1       core clock, 120 MHz
+``clk_core``            in     1       core clock, 120 MHz or 150 MHz by speed grade
 ``rst_n``               in     1       chip reset, active low, asynchronous assertion
 ``test_mode``           in     1       test mode, held low in operation
 ``scan_en``             in     1       scan shift enable, used only in test mode
@@ -120,11 +123,13 @@ section 7.2, derives these figures.
 4.1 Clocking and Transfer
 -------------------------
 
-``bp_clk`` is ``clk_core`` divided by 2 (60 MHz) and is held low while the
-output side is in reset. A beat transfers at a rising edge of ``bp_clk`` at
-which ``bp_valid`` and ``bp_ready`` are both high. ``bp_data`` and ``bp_valid``
-change only a quarter ``bp_clk`` period (half a ``clk_core`` period, 4.17 ns)
-after a rising edge of ``bp_clk``, never at another time. While ``bp_valid`` is
+``bp_clk`` is ``clk_core`` divided by 2, 60 MHz in the 120 MHz grade and
+75 MHz in the 150 MHz grade, and is held low while the output side is in
+reset. A beat transfers at a rising edge of ``bp_clk`` at which
+``bp_valid`` and ``bp_ready`` are both high. ``bp_data`` and ``bp_valid``
+change only a quarter ``bp_clk`` period (half a ``clk_core`` period,
+4.17 ns or 3.33 ns by grade) after a rising edge of ``bp_clk``, never at
+another time. While ``bp_valid`` is
 high and ``bp_ready`` is low, ``bp_data`` holds its value. ``bp_ready`` may
 change at any time that meets its 8 ns input budget and may stay low for any
 length of time; a lost or repeated beat is an error in every case.
@@ -308,7 +313,7 @@ gives the instructions.
 Code        Instruction           DR bits   Data register
 ==========  ====================  ========  =====================================================
 0000        ``EXTEST``            55        boundary-scan register, pins from its update stages
-0001        ``IDCODE``            32        0x54D5_3001
+0001        ``IDCODE``            32        0x64D5_3001
 0010        ``SAMPLE/PRELOAD``    55        boundary-scan register, pins functional
 1000        ``MBIST_CTRL``        1         start level of the memory BIST
 1001        ``MBIST_STATUS``      12        [0] done, [1] ready, [11:2] fail per macro
@@ -319,8 +324,9 @@ others      ``BYPASS``            1         bypass, captures 0
 Data registers shift least significant bit first. ``tdo`` changes on the
 falling edge of ``tck`` and is high impedance outside Shift-IR and Shift-DR.
 
-The IDCODE carries version 0x5, part number 0x4D53 and manufacturer field
-0x000. Version 0x5 is new in revision 1.5. Revision 1.4 carried version 0x4
+The IDCODE carries version 0x6, part number 0x4D53 and manufacturer field
+0x000. Version 0x6 is new in revision 2.0, and both speed grades read it.
+Revision 1.5 carried version 0x5 (0x54D5_3001), revision 1.4 version 0x4
 (0x44D5_3001), release 1.3 version 0x3 (0x34D5_3001), release 1.2 version
 0x2 (0x24D5_3001), and releases 1.0 and 1.1 carried version 0x1 and had no
 boundary-scan register. The version bits come from tie cells, so a

@@ -17,16 +17,19 @@ A pulse is high for one cycle. Lane l of a packed lane bus sits at bits
 offsets. ``gate_test`` is ``test_mode`` AND ``scan_en`` and drives the test
 enable of every clock gate.
 
-The document describes revision 1.5, whose RTL is the release 1.4 sources
-with the revision's patch applied (Monsaraz-FSC Specification, section
-8.5). Its changes from revision 1.4 are the solver's output ``limited``
+The document describes revision 2.0, the 150 MHz speed grade, whose
+sources hold the changes of revision 1.5 (Monsaraz-FSC Specification,
+section 8.8). Its changes from release 1.5 are the ready clock multiplexer
+of the clock and reset unit (section 3.1), the eight ready registers and
+the port multiplexers of the output unit (section 3.8) and version bits 1
+and 0 of the revision-tie group (section 3.11). Revision 1.5 added the solver's output ``limited``
 (section 3.4), the register ``limited`` and the value of ``ID`` in the
-register file (section 3.10) and version bit 0 of the revision-tie group
-(section 3.11). Revision 1.4 changed only the revision-tie group of the
-TAP from release 1.3. Release 1.3 changed the gain solver, the register
-file and the TAP's IDCODE from release 1.2. The spare-cell islands of
-revision 1.4 are added by the layout flow, have no RTL and are not
-described here (Monsaraz-FSC Specification, section 9.2).
+register file (section 3.10) and moved version bit 0 of the revision-tie
+group, as a patch on the release 1.4 sources. Revision 1.4 changed only
+the revision-tie group of the TAP from release 1.3. Release 1.3 changed the
+gain solver, the register file and the TAP's IDCODE from release 1.2. The
+spare-cell islands of revision 1.4 are added by the layout flow, have no
+RTL and are not described here (Monsaraz-FSC Specification, section 9.2).
 
 2 Pixel Stream
 ==============
@@ -82,6 +85,7 @@ Signal              Dir    Width  Meaning
 ``rst_half_n``      out    1      divided-domain reset, synchronized to ``clk_half``
 ``clk_half``        out    1      divided clock, ``clk_core`` in test mode
 ``clk_half_q``      out    1      quarter-period delayed divided clock, ``clk_core`` in test mode
+``clk_ready``       out    1      ``clk_half`` through ``u_mux_ready``, ``bp_ready`` registers
 ``clk_bp``          out    1      forwarded clock to the ``bp_clk`` pad
 ``gate_test``       out    1      test enable of the clock gates
 ==================  =====  =====  ===============================================================
@@ -92,6 +96,13 @@ so that the generated clocks of the constraints have fixed pin names. Both
 reset with ``rst_core_n``. ``clk_bp`` is ``clk_half`` through the clock gate
 ``u_gate_bp``, enabled by ``rst_half_n``, so it is low while the divided
 domain is in reset.
+
+``clk_ready`` comes from the ready clock multiplexer ``u_mux_ready``, a
+``crg_clock_mux`` with ``clk_half`` on both inputs and ``test_mode`` on its
+select. In the RTL both inputs are the same clock. The layout puts delay
+cells ahead of the first input (A0), which operation takes, and leaves the
+second input (A1) on the tree, so that test mode takes ``clk_half``
+undelayed (Monsaraz-FSC Floorplan, section 7.2).
 
 3.2 Video Input (``vin_unit``, clock ``clk_pix``)
 -------------------------------------------------
@@ -329,23 +340,72 @@ previous line, and the unit accepts either order.
 Signal              Dir    Width  Meaning
 ==================  =====  =====  ===============================================================
 ``clk``, ``rst_n``  in     1      core clock and reset
-``clk_half``        in     1      ``bp_ready`` register clock
+``clk_ready``       in     1      clock of the ``bp_ready`` registers
 ``clk_half_q``      in     1      port register clock
 ``rst_half_n``      in     1
 ``drain_*``         --     --     to and from ``band_unit``
 ``rd_*``            --     --
 ``bp_valid``        out    1      port registers, on ``clk_half_q``
 ``bp_data``         out    16
-``bp_ready``        in     1      registered on ``clk_half``
+``bp_ready``        in     1      registered on ``clk_ready`` into ``ready_q[7:0]``
 ``gate_test``       in     1
 ==================  =====  =====  ===============================================================
 
 The core side reads the draining slot into a beat buffer of four 32-bit
 entries, each with a two-beat flag and an end-of-line flag, under a credit
-counter, and holds the next beat in a register. The port register on
-``clk_half_q`` loads the next beat when ``bp_valid`` is low or the registered
-``bp_ready`` is high, and toggles a flag for each beat taken and for the last
-beat of a line transferred. Core registers sample these toggles directly.
+counter, and holds the next beat in a register. The port registers on
+``clk_half_q`` take the next beat when ``bp_valid`` is low or the
+registered ``bp_ready`` is high. A flag toggles for each beat taken and for
+the last beat of a line transferred, and core registers sample these
+toggles directly.
+
+``bp_ready`` is registered on ``clk_ready`` into eight equal registers,
+``ready_q[7:0]``. The next value of each port register is prepared twice,
+once for a ready device and once for a waiting one, from the port registers
+and the next beat alone. A kit multiplexer (``sg13g2_mux2_2``, instances
+``g_port[*].u_ready_mux``) then chooses between the two, with a copy of
+the registered ``bp_ready`` on its select. The following table gives the
+next values.
+
+==================  ===================================  ===================================
+Port register       Device ready (A1)                    Device waiting (A0)
+==================  ===================================  ===================================
+``bp_valid``        ``next_valid_q``                     ``bp_valid`` or ``next_valid_q``
+``bp_data``         next beat if ``next_valid_q``        next beat if ``bp_valid`` is low and
+                                                         ``next_valid_q`` high
+``port_end_q``      next end flag if ``next_valid_q``    next end flag on the same condition
+``taken_toggle_q``  toggled if ``next_valid_q``          toggled on the same condition
+``sent_toggle_q``   toggled if ``bp_valid`` and          unchanged
+                    ``port_end_q``
+==================  ===================================  ===================================
+
+A register that is not loaded keeps its value. Each copy drives the select
+of at most three multiplexers, as the following table gives.
+
+==============  ======================================================
+Copy            Port registers
+==============  ======================================================
+``ready_q[0]``  ``bp_data[1:0]``, ``bp_valid``
+``ready_q[1]``  ``bp_data[3:2]``, the end-of-line flag ``port_end_q``
+``ready_q[2]``  ``bp_data[5:4]``, the taken toggle ``taken_toggle_q``
+``ready_q[3]``  ``bp_data[7:6]``, the sent toggle ``sent_toggle_q``
+``ready_q[4]``  ``bp_data[9:8]``
+``ready_q[5]``  ``bp_data[11:10]``
+``ready_q[6]``  ``bp_data[13:12]``
+``ready_q[7]``  ``bp_data[15:14]``
+==============  ======================================================
+
+The copies take the same input on the same edge and reset together, so
+they always hold the same value, and the function and its cycle timing are
+those of revision 1.5. They and the multiplexers are new in revision 2.0.
+``clk_ready`` is ``clk_half`` delayed by about 2.1 ns at the slow corner,
+so the path from the copies to the port registers, half a core period
+long, is short of time at 150 MHz, although the port registers' own clock
+comes about 0.28 ns later (Monsaraz-FSC Timing Constraints, section 5.2).
+With the select at the last multiplexer, that path is the register's
+clock-to-output delay and one multiplexer. The multiplexers are kit cells in the RTL, so
+that synthesis cannot move the late select deeper into the logic.
+
 The only path out of the ``clk_half`` domain is the registered ``bp_ready``
 into the port logic, so every path between the core and the divided clocks
 runs from register to register with at most a multiplexer between.
@@ -444,18 +504,20 @@ Update-IR and return to IDCODE and 0 in Test-Logic-Reset. ``tdo`` takes
 ``bsr_tdo`` in Shift-DR while either boundary-scan instruction is loaded.
 In Capture-DR with ``IDCODE`` loaded, the data shift register loads the
 four bits ``version`` of the revision-tie group above the constant
-``IDCODE_PART`` (0x4D5_3001), which gives 0x54D5_3001 in revision 1.5.
-Revision 1.4 gave 0x44D5_3001, so the change of version reaches bit 28 of
-that register alone. Revision 1.3 held the whole IDCODE as one constant,
-0x34D5_3001, and release 1.2 held 0x24D5_3001.
+``IDCODE_PART`` (0x4D5_3001), which gives 0x64D5_3001 in revision 2.0.
+Revision 1.5 gave 0x54D5_3001, so the change of version reaches bits 29
+and 28 of that register. Revision 1.4 gave 0x44D5_3001. Revision 1.3 held
+the whole IDCODE as one constant, 0x34D5_3001, and release 1.2 held
+0x24D5_3001.
 
 The revision-tie group ``tap_revision`` (instance ``u_revision``) is new in
 revision 1.4. It has one output port, ``version`` (4 bits), and no input.
 For each bit it holds a tie-high cell ``u_bitN_hi`` (``sg13g2_tiehi``) and
 a tie-low cell ``u_bitN_lo`` (``sg13g2_tielo``), of which only one drives
 the bit and the other's output is left open. Monsaraz-FSC Specification,
-section 9.1, gives which cell drives each bit in revision 1.5, in which
-bit 0 is driven by ``u_bit0_hi`` in place of ``u_bit0_lo``. Synthesis
+section 9.1, gives which cell drives each bit in revision 2.0, in which
+``u_bit2_hi`` and ``u_bit1_hi`` drive bits 2 and 1, and ``u_bit3_lo`` and
+``u_bit0_lo`` bits 3 and 0. Synthesis
 builds the module in place and keeps all eight cells, so that the constant
 does not reach into the TAP's logic and a change of metal can move a bit's
 connection to the other cell of its pair.

@@ -24,13 +24,15 @@ module ``monsaraz`` holds the 76-pad ring, the boundary-scan register
 ``bsr_ring`` and one instance of the flat core ``fsc_core``. Ports and registers are specified in Monsaraz-FSC Ports and
 Registers.
 
-This specification describes revision 1.5, a change of metal and vias
-alone on the layout of release 1.4. It adds the status bit ``LIMITED``
-(section 4.2) and raises the IDCODE version and the register set's
-revision (section 8.5). Revision 1.4, the full-mask revision that follows
-release 1.3, holds the function of revision 1.3 in its sources and carries
-spare cells and a revision-tie group, so that a later revision can be made
-in metal alone (section 9). Section 8 gives what each revision changed.
+This specification describes revision 2.0, the 150 MHz speed grade of the
+chip. It is a full-mask revision whose sources hold the function, the
+register set and the ``ID`` of revision 1.5, the change of metal and vias
+on the layout of release 1.4 that added the status bit ``LIMITED`` (section
+4.2). Revision 2.0 raises the IDCODE version (section 8.8) and keeps the
+spare cells and the revision-tie group of revision 1.4, so that a later
+revision can still be made in metal alone (section 9). One die carries two
+speed grades, 150 MHz and 120 MHz, which are signed off on the same layout
+(section 10). Section 8 gives what each revision changed.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -39,25 +41,31 @@ in metal alone (section 9). Section 8 gives what each revision changed.
 ----------
 
 The chip has three primary clocks, which are mutually asynchronous, and three
-derived from the core clock.
+derived from the core clock. The core clock's period depends on the speed
+grade (section 10.1), and the derived clocks follow it. The following table
+gives the periods of both grades.
 
-==============  ==============================================  ===========  ==========================================
-Clock           Source                                          Period       Use
-==============  ==============================================  ===========  ==========================================
-``clk_core``    port ``clk_core``                               8.333 ns     core, SPI oversampling, MBIST, SRAMs
-``clk_pix``     port ``vid_clk``                                26.936 ns    video capture, FIFO write port
-``tck``         port ``tck``                                    100 ns       TAP controller, data and boundary-scan registers
-``clk_half``    divide-by-2 register on ``clk_core`` rise       16.666 ns    ``bp_ready`` register, forwarded clock
-``clk_half_q``  ``clk_half`` resampled on ``clk_core`` fall     16.666 ns    ``bp_data`` and ``bp_valid`` registers
-``clk_bp``      port ``bp_clk``, ``clk_half`` through a gate    16.666 ns    reference of the bitplane port budgets
-==============  ==============================================  ===========  ==========================================
+==============  ==============================================  =========  =========  ==========================================
+Clock           Source                                          120 MHz    150 MHz    Use
+==============  ==============================================  =========  =========  ==========================================
+``clk_core``    port ``clk_core``                               8.333 ns   6.666 ns   core, SPI oversampling, MBIST, SRAMs
+``clk_pix``     port ``vid_clk``                                26.936 ns  26.936 ns  video capture, FIFO write port
+``tck``         port ``tck``                                    100 ns     100 ns     TAP controller, data and boundary-scan registers
+``clk_half``    divide-by-2 register on ``clk_core`` rise       16.666 ns  13.332 ns  ``bp_ready`` registers, forwarded clock
+``clk_half_q``  ``clk_half`` resampled on ``clk_core`` fall     16.666 ns  13.332 ns  ``bp_data`` and ``bp_valid`` registers
+``clk_bp``      port ``bp_clk``, ``clk_half`` through a gate    16.666 ns  13.332 ns  reference of the bitplane port budgets
+==============  ==============================================  =========  =========  ==========================================
 
 ``clk_half_q`` is taken from ``clk_half`` by a register on the falling edge of
 ``clk_core``, so it always lags ``clk_half`` by a quarter of its period after
 any reset. In test mode both divided clocks are replaced by ``clk_core``
 through a static multiplexer, so that their registers shift on core chains.
 ``bp_clk`` passes a clock gate that is enabled by the divided-domain reset,
-so it stays low while that domain is in reset.
+so it stays low while that domain is in reset. The ``bp_ready`` registers
+run on ``clk_ready``, which is ``clk_half`` through a separate clock
+multiplexer. The layout delays the input that operation takes, and test mode
+takes the undelayed one. A delay cell at the root of the ``clk_half_q``
+tree clocks the port registers somewhat later (section 10.5).
 
 2.2 Resets
 ----------
@@ -87,7 +95,8 @@ Mode        ``test_mode``  ``scan_en``  Clocks and purpose
 ==========  =============  ===========  ======================================================
 
 The EXTEST select is held at 0 in ``func``, ``bist`` and ``tap``, and
-``test_mode`` at 1 removes it in ``shift``.
+``test_mode`` at 1 removes it in ``shift``. Each speed grade times the five
+modes at its own core period. ``shift`` runs at the tester period in both.
 
 In ``shift`` the scan enable is left free, so that functional paths are also
 timed with the test clocks and scan capture gets hold checks with both divided
@@ -126,7 +135,9 @@ Clocks, resets  ``crg_unit``        all           divider, reset synchronizers, 
 Synchronizers, clock gates, clock multiplexers and SRAMs are instantiated
 only through the wrappers ``crg_sync2``, ``crg_clock_gate``, ``crg_clock_mux``,
 ``crg_reset_sync`` and one SRAM wrapper per macro role. The tie cells of the
-IDCODE version are instantiated only in ``tap_revision`` (section 9.1).
+IDCODE version are instantiated only in ``tap_revision`` (section 9.1). The
+output unit instantiates the kit multiplexers ahead of its port registers
+itself (section 10.5).
 
 3.2 Corner-Turn Width
 ---------------------
@@ -420,7 +431,8 @@ floorplan.
 6.2 Memory BIST
 ---------------
 
-One controller runs March C- over all ten macros in parallel at 120 MHz:
+One controller runs March C- over all ten macros in parallel at the core
+clock of the grade, 120 or 150 MHz:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), over
 addresses 0 to 511. A macro of 256 words takes part only at the addresses it
 has. The controller broadcasts each operation from registers. A collar at each
@@ -470,13 +482,15 @@ drives, so the bitplane and SPI ports are undefined when ``EXTEST`` ends.
 
 A line of 960 pixels leaves the chip as 1 header beat and 4 x 6 bitplanes of
 960 / 16 = 60 beats, which is 1,441 beats, or 24.02 us at one beat per
-``bp_clk`` cycle of 16.667 ns. The slot is released only when the last beat
-has been transferred, which leaves 3 idle ``bp_clk`` cycles before the next
-header, so back-to-back lines take 1,444 cycles or 24.07 us each. Lines
-arrive no faster than one per 961 ``vid_clk`` cycles, because each line needs
-at least one sample with ``vid_de`` low, so the line period is at least
-961 x 26.936 ns = 25.89 us. The output port therefore has 1.82 us per line to
-spare.
+``bp_clk`` cycle of 16.666 ns in the 120 MHz grade and 19.21 us at
+13.332 ns in the 150 MHz grade. The slot is released only when the last
+beat has been transferred, which leaves 3 idle ``bp_clk`` cycles before the
+next header, so back-to-back lines take 1,444 cycles, 24.07 us or 19.25 us
+each. Lines arrive no faster than one per 961 ``vid_clk`` cycles, because
+each line needs at least one sample with ``vid_de`` low, so the line period
+is at least 961 x 26.936 ns = 25.89 us. The output port therefore has
+1.82 us per line to spare in the 120 MHz grade and 6.64 us in the 150 MHz
+grade.
 
 The input FIFO holds 256 words, and its read side takes up to 2 more words
 ahead of the decomposition unit. At one word per ``vid_clk`` cycle the 256
@@ -492,7 +506,7 @@ line j+2 start to arrive 963 ``vid_clk`` cycles after the last pixel of line
 j at the shortest blanking, because the 960 pixels of line j+1 and two
 blanking cycles lie between them. No pixel is lost if the slot is free, and the video side has seen the room,
 before the FIFO is full. The following table gives the terms at 960 pixels
-and one blanking cycle.
+and one blanking cycle in the 120 MHz grade.
 
 =========================================================  ==============
 Term                                                       Time
@@ -513,6 +527,11 @@ cycles to it, because two blanking intervals lie between the two lines. After
 such a stall the backlog shrinks by 1.82 us per line (section 7.1), so a
 stall that repeats on every line must stay below 1.8 us.
 
+In the 150 MHz grade the drain of line j takes 19.20 us and the core-side
+latencies shrink with the period, so both bounds are larger there. The
+figures of the 120 MHz grade, 8.4 us and 1.8 us, are given as the bounds
+of both grades.
+
 7.3 Memory Fill
 ---------------
 
@@ -528,10 +547,10 @@ through the SRAM, 476 of its 512 words.
 March C- as given in section 6.2 has 10 operations per address, which over
 512 addresses makes 5,120 operations, one per core cycle. Two synchronizer
 stages and the start cycle come before them, and the 3-cycle tail and the
-cycle that sets done after them. A march therefore takes 5,127 core cycles from the start level at the
-core to done, 42.7 us at 120 MHz, and the BIST enable is high for 5,124 of
-them. This is about a quarter of the limit of 20,000 core cycles for one
-march.
+cycle that sets done after them. A march therefore takes 5,127 core cycles
+from the start level at the core to done, 42.7 us at 120 MHz and 34.2 us at
+150 MHz, and the BIST enable is high for 5,124 of them. This is about a
+quarter of the limit of 20,000 core cycles for one march.
 
 7.5 Cell Budget
 ---------------
@@ -591,6 +610,9 @@ Revision  IDCODE        ``ID``        Changes
 1.5       0x54D5_3001   0x4D53_4603   status bit ``LIMITED`` (section 4.2), IDCODE version 0x5,
                                       revision byte of ``ID`` at 0x03, built as a metal-only ECO on
                                       the release 1.4 layout (sections 8.5 to 8.7)
+2.0       0x64D5_3001   0x4D53_4603   150 MHz speed grade beside the 120 MHz one, full-mask revision
+                                      with the function of 1.5 in its sources, IDCODE version 0x6
+                                      (sections 8.8 and 10)
 ========  ============  ============  ==================================================================
 
 8.2 Revision 1.3
@@ -723,16 +745,20 @@ the core-domain reset.
 Version 0x4 (0100) becomes 0x5 (0101), so bit 28 is the only IDCODE bit
 that changes.
 
-The sources of release 1.4 stay unchanged, so that the layout flow still
-rebuilds its database exactly. The changes are kept as an RTL patch and a
-test patch, which the build applies to a copy of the sources, as in release
-1.3.
+In release 1.5 the sources of release 1.4 stayed unchanged, so that the
+layout flow still rebuilt its database exactly. The changes were kept as an
+RTL patch and a test patch, which the build applied to a copy of the
+sources, as in release 1.3. Release 1.5 is rebuilt from its own commit,
+62bb7fa, with the ECO stage of sections 8.6 and 8.7, and revision 2.0 holds
+its changes in the sources (section 8.8).
 
 8.6 Metal-Only ECO
 ------------------
 
-Revision 1.5 reuses the front-end masks of release 1.4 and remakes only
-the lower metal and via masks. The following table gives the mask layers.
+The ECO stage of this section and section 8.7 builds from the commit of
+release 1.5. Revision 1.5 reuses the front-end masks of release 1.4 and
+remakes only the lower metal and via masks. The following table gives the
+mask layers.
 
 ==============================================================  ===============
 Layers                                                          Revision 1.5
@@ -850,14 +876,59 @@ first version connected by hand, with the following result.
 
 No exception covers a functional register.
 
+8.8 Revision 2.0
+----------------
+
+Revision 2.0 is the 150 MHz speed grade of the chip and a full-mask
+revision, so every mask is made anew. Its sources hold the changes of
+revision 1.5, as those of revision 1.4 held revision 1.3, and its function,
+register set and ``ID`` are those of release 1.5. The following table gives
+its changes from release 1.5.
+
+=============  ===============================================================  ======================
+Unit           Change                                                           Seen at
+=============  ===============================================================  ======================
+Sources        the changes of revision 1.5 (section 8.5) are part of the RTL,   nothing, the function
+               the testbench, the model and the test cases                      is that of release 1.5
+TAP            IDCODE version 0x6, 0x64D5_3001, from the revision-tie group     IDCODE, the BSDL
+               (section 9.1)
+Output unit    ``bp_ready`` taken into eight equal registers, each on the       nothing at the pins
+               select of at most three kit multiplexers ahead of the port
+               registers (section 10.5)
+Clocks         a ready clock multiplexer for the ``bp_ready`` registers,        nothing at the pins
+               undelayed in test mode (section 10.5)
+Clock tree     SRAM clock pins early by a target for each role (section         nothing at the pins
+               10.4), delay cells ahead of the ready clock multiplexer and
+               one at the root of the ``clk_half_q`` tree (section 10.5),
+               own limits at 6.666 ns (section 10.6)
+Constraints    the core period a variable of the mode, with the crossing        the SDC views
+               bounds derived from it
+Sign-off       one configuration for each speed grade, both on the same         the run records
+               final database (section 10.7)
+Layout         placed and routed anew at 6.666 ns, with the spare-cell          every mask
+               islands placed again
+=============  ===============================================================  ======================
+
+No port, reset or mode and no register of the register map is added. The
+output unit gains seven registers, the copies of its ready register, and
+twenty kit multiplexers. The copies are scanned like every other register,
+and the chains are stitched anew, so the scan chain file and the scan
+tester cycles are those of the revision 2.0 layout. ``LIMITED`` is held by an ordinary register of the register
+unit, and every spare flip-flop of the new islands is unused. Version 0x5
+(0101) becomes 0x6 (0110), so IDCODE bits 29 and 28 change.
+
+The ECO stage of release 1.5, its sign-off configuration and its own checks
+are not part of the sources of revision 2.0. Release 1.5 is rebuilt from its
+own commit (section 8.5).
+
 9 Spare Cells and Revision Ties
 ===============================
 
 Revision 1.4 adds two provisions for a later revision that changes metal
 and vias alone: a group of tie cells that sets the version of the IDCODE,
 and islands of unused cells spread over the core. Both are new in revision
-1.4. Neither takes part in operation, and neither is seen at the pins
-except through the IDCODE and the scan chains.
+1.4, and revision 2.0 keeps both. Neither takes part in operation, and
+neither is seen at the pins except through the IDCODE and the scan chains.
 
 9.1 Revision-Tie Group
 ----------------------
@@ -866,17 +937,20 @@ The four version bits of the IDCODE come from the revision-tie group
 ``tap_revision`` (instance ``u_core/u_tap/u_revision``). Each bit has a
 tie-high cell (``sg13g2_tiehi``) and a tie-low cell (``sg13g2_tielo``) side
 by side, and only one of the two drives the bit. The output of the other is
-left open. The following table gives the group of revision 1.5, in which
-version bit 0 has moved from its tie-low to its tie-high cell.
+left open. The following table gives the group of revision 2.0, version
+0x6.
 
 ==========  ===========  ==============================  ==========  =====
 IDCODE bit  Version bit  Cells                           Wired       Value
 ==========  ===========  ==============================  ==========  =====
 31          3            ``u_bit3_hi``, ``u_bit3_lo``    tie-low     0
 30          2            ``u_bit2_hi``, ``u_bit2_lo``    tie-high    1
-29          1            ``u_bit1_hi``, ``u_bit1_lo``    tie-low     0
-28          0            ``u_bit0_hi``, ``u_bit0_lo``    tie-high    1
+29          1            ``u_bit1_hi``, ``u_bit1_lo``    tie-high    1
+28          0            ``u_bit0_hi``, ``u_bit0_lo``    tie-low     0
 ==========  ===========  ==============================  ==========  =====
+
+Revision 1.5 moved version bit 0 to its tie-high cell in metal. Revision
+2.0 makes every mask anew, so its RTL wires the version directly.
 
 Synthesis keeps the wrapper in place and all eight cells, wired or not, so
 the constant cannot spread into the TAP's logic and every bit keeps a cell
@@ -917,7 +991,8 @@ Island                                       18     272.16
 The reset of each spare flip-flop is tied inactive, and its data input low,
 so that it captures 0. Its clock is given in section 9.4. The outputs of
 every spare cell are left open in revision 1.4. Revision 1.5 connects the
-spares of its change (section 8.6) and leaves the others as they were.
+spares of its change (section 8.6) and leaves the others as they were. In
+revision 2.0, whose islands are placed anew, every spare is unused.
 
 An island has 27 tied inputs, 12 high and 15 low. The kit's Liberty sets a
 default maximum fanout of 8, so a single tie cell of each polarity would
@@ -1074,7 +1149,9 @@ the east core edge, at the end of the pair channel of the white band
 buffers.
 
 Revision 1.5 adds, removes and moves no cell, so these figures hold for
-its layout as well.
+its layout as well. Revision 2.0 is placed anew, with the islands placed by
+the same procedure, and its figures are in the run record of release
+2.0.
 
 The standard cells are counted in the placed layout, after the scan swap,
 placement repair and legalization, with the spare cells, the repair
@@ -1133,4 +1210,249 @@ rules:
 Revision 1.5 is the first revision made under these rules (section 8.6).
 It keeps the comparison of register cones from the ECO stage of release
 1.3 and derives its targets as section 8.3 did, but it maps its logic onto
-spare cells where release 1.3 placed new cells.
+spare cells where release 1.3 placed new cells. The layout of revision 2.0
+keeps the base, so a later revision can be made on it under the same
+rules.
+
+10 Speed Grades
+===============
+
+10.1 Grades
+-----------
+
+One die carries two speed grades. The 150 MHz grade runs the core clock at
+6.666 ns, and the 120 MHz grade at 8.333 ns, the target of the
+requirements. Both grades are signed off in full on the same sources, the
+same synthesized netlist and the same final database, and the layout is
+built for the 150 MHz grade. Which grade a die is tested to is decided
+outside the chip, and nothing on the die tells the two apart. The
+following table gives what differs between the grades.
+
+============================================  ==========================================  ==========================================
+Item                                          150 MHz grade                               120 MHz grade
+============================================  ==========================================  ==========================================
+``clk_core``                                  6.666 ns                                    8.333 ns
+``clk_half``, ``clk_half_q``, ``clk_bp``      13.332 ns                                   16.666 ns
+``bp_clk``                                    75 MHz                                      60 MHz
+Memory BIST under the TAP                     150 MHz                                     120 MHz
+Crossing bound                                6.4 ns                                      8.0 ns
+Sign-off configuration                        ``signoff/monsaraz150.toml``, name          ``signoff/monsaraz.toml``, name
+                                              ``monsaraz150``                             ``monsaraz``
+Locked limits                                 ``signoff/monsaraz150.limits.toml``         ``signoff/monsaraz.limits.toml``, those
+                                                                                          of the release
+Design description                            ``design150.json``                          ``design.json``
+Sign-off results                              ``build/signoff/monsaraz150``               ``build/signoff/monsaraz``
+SDC and Liberty views                         ``monsaraz150_MODE.sdc``,                   ``monsaraz_MODE.sdc``,
+                                              ``monsaraz150_CORNER.lib``                  ``monsaraz_CORNER.lib``
+============================================  ==========================================  ==========================================
+
+Everything else is the same in both grades and the same as in release 1.5:
+scan shift at the 40 ns tester period, ``clk_pix`` at 26.936 ns, ``tck`` at
+100 ns, every port budget in nanoseconds or in percent of its clock, the
+clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, the 10 pF
+load, the pads, the outline, the utilization, the keep-out, the chains, the
+march length, the share of hold buffers and the static-drop limit of 1.6%.
+The limits of the 150 MHz grade differ from those of the release in the
+periods alone. Sign-off gives the bench the core period of the design
+description's first clock (``+period_ns``), so each grade has a design
+description of its own, and the bench's twelve runs are made at 6.666 ns
+under one configuration and at 8.333 ns under the other.
+
+10.2 Trial at 6.666 ns
+----------------------
+
+Before any change, the routed layout of release 1.5 was timed again at
+6.666 ns in all five modes at the slow and the fast corner, with the
+extraction of sign-off. The same script at 8.333 ns gives +1.010 ns of
+setup, the figure of sign-off for release 1.5. In ``func`` at the slow
+corner 84 of 13,543 endpoints failed setup, with a total of -41.05 ns.
+``bist`` and ``tap`` showed the same endpoints, and ``extest`` the same but
+``bp_ready``, 83 in all. ``shift`` met its timing, and hold was met in every
+mode, the worst by +0.065 ns at the fast corner. The following table gives
+the failing endpoints of ``func`` at the slow corner by class.
+
+==================================================  =========  ================
+Class                                               Endpoints  Worst slack (ns)
+==================================================  =========  ================
+``bp_ready`` into the ready register                1          -1.743
+error-buffer read data, macro to ``rdata_q``        64         -0.657
+gain solver, difference register                    3          -0.362
+statistics, ``sum_max`` accumulators                5          -0.251
+FIFO read data                                      9          -0.217
+register unit, reset recovery of ``active_cycles``  1          -0.148
+decomposition, white register                       1          -0.053
+==================================================  =========  ================
+
+The following table gives the setup slack of all endpoints of ``func`` at
+the slow corner.
+
+=====================  =========
+Slack (ns)             Endpoints
+=====================  =========
+below -1.5             1
+-1.5 to -0.75          0
+-0.75 to -0.5          64
+-0.5 to -0.25          3
+-0.25 to 0             16
+0 to 0.25              24
+0.25 to 0.5            51
+0.5 to 1               436
+1 to 2                 806
+2 or more              12,142
+=====================  =========
+
+Above zero, 75 endpoints keep less than 0.5 ns, and 12,142 keep 2 ns or
+more.
+
+10.3 Budgets at 6.666 ns
+------------------------
+
+The following table gives the budget of each path class at the slow corner
+in the 150 MHz grade. A budget counts the 5% late derate, the 0.25 ns of
+setup uncertainty and the capturing register's setup. The figures are
+estimates, and sign-off's timing of the layout is binding.
+
+=====================  ===========================================================  ==================================
+Path                   Budget                                                       Against 6.666 ns
+=====================  ===========================================================  ==================================
+Error-buffer read      access 6.42 ns, 6.74 ns derated, about 7.1 ns in all         short without an early clock
+Band-buffer read       access 5.13 ns, about 5.9 ns in all                          fits
+FIFO read, port B      access 5.25 ns, about 5.9 ns in all                          fits, 0.22 ns short in the trial
+``bp_ready``           clock gate, output pad at 10 pF, 8.0 ns budget, input pad    1.74 ns short in the trial
+``bp_data``,           launched 3.333 ns after the forwarded clock's edge, so       about 0.3 to 0.6 ns of setup
+``bp_valid``           13.332 - 3.333 - 7.5 = 2.5 ns for the clock and data paths
+Logic                  6.666 ns less the uncertainty and about 0.2 ns of setup,     the logic classes of section 10.2
+                       about 6.2 ns
+=====================  ===========================================================  ==================================
+
+The error-buffer read needs more than the bare budget shows. On the release
+1.5 layout it needs 7.32 ns (8.333 ns less +1.010 ns), although its macro
+is already clocked 0.15 to 0.45 ns ahead of the registers, because the 5%
+derates of the two clock branches add about 0.2 ns. At 6.666 ns it misses
+by 0.66 ns. Monsaraz-FSC Timing Constraints, section 5.2, derives the two
+bitplane paths.
+
+Power rises roughly in proportion to the clock. The 45.6 mW of release 1.5
+on the workload at 120 MHz gives an estimate of about 57 mW at 150 MHz,
+which the figure of the release run replaces. The static drop at that power
+is expected to stay far under the limit of 1.6%.
+
+The logic classes (the solver, the statistics, the recovery of
+``active_cycles`` and the white register) need no change of the RTL.
+Synthesis and layout at the 6.666 ns target close them, and after the clock
+tree none of them fails. The other classes are answered by the clock tree
+and the output unit, as sections 10.4 to 10.6 give.
+
+10.4 Early SRAM Clocks
+----------------------
+
+The clock pins of each SRAM are hung on the ``clk_core`` tree early by
+design, by a target offset against the mean arrival at the registers that
+take its read data, at the slow corner. The error buffer's target,
+1.10 ns, is the offset that release 1.5 already had (0.15 to 0.45 ns), the
+0.66 ns that the trial found missing and a margin. The FIFO's read port,
+0.22 ns short in the trial, takes 0.60 ns. The band buffers keep the
+window of release 1.5. The FIFO's write port on ``clk_pix`` has no read
+data, and its inputs have most of the 26.9 ns period, so it takes a wider
+window. The tree stage tries the eight nearest tree nets of the right
+polarity on each group of pins and keeps the one whose estimated offset
+comes closest to the target inside the window. Monsaraz-FSC Floorplan,
+section 7.1, gives each target with its window.
+
+At the fast corner the same branches give a smaller offset. The read
+data's hold there rests on the error buffer's minimum access of 2.35 ns,
+which is far larger. The SRAM inputs gain the offset in hold, where the kit
+asks 0.85 ns at the slow corner and 0.41 ns at the fast one, and pay it in
+setup, where they keep more than 3 ns.
+
+10.5 Ready Registers
+--------------------
+
+``bp_ready`` stays registered on the ``clk_half`` edge that ends the
+``bp_clk`` period it answers. The answer of the display driver arrives
+through the clock gate, the ``bp_clk`` output pad at 10 pF, the board's 8 ns
+and the input pad. On the release 1.5 layout at 6.666 ns it reaches the
+register 1.74 ns too late at the slow corner (section 10.2). The ready
+registers therefore run on ``clk_ready``, which the ready clock multiplexer
+``u_core/u_crg/u_mux_ready`` takes from ``clk_half`` on both inputs, with
+``test_mode`` on its select. The layout puts delay cells ahead of the first
+input (A0), which operation takes, about 2.1 ns at the slow corner, and
+the flow chooses their number (Monsaraz-FSC Floorplan, section 7.2). Delay
+cells slow down with the corner as the pads do, so the branch adds only
+about 0.9 to 1.0 ns at the fast corner, where the hold of the same path
+binds (Monsaraz-FSC Timing Constraints, section 5.2).
+
+Test mode takes the undelayed input (A1), so that scan capture of
+``bp_ready`` keeps its hold at the tester's budget in ``shift``. The first
+layout without this bypass failed that hold by 0.297 ns at the slow
+corner in sign-off.
+
+The delayed clock leaves the path from the ready registers to the port
+registers on ``clk_half_q``, half a core period long (3.33 ns at 150 MHz),
+short of time. The output unit therefore takes ``bp_ready`` into eight
+equal registers, ``ready_q[7:0]``. Each copy drives the select of at most
+three kit multiplexers (``sg13g2_mux2_2``, instances
+``u_core/u_bpout/g_port[*].u_ready_mux``), which choose each port
+register's next value between one prepared for a ready device and one for
+a waiting device. Copy k selects data bits 2k and 2k+1, and copies 0 to 3
+also select ``bp_valid``, the end flag ``port_end_q``, the taken toggle and
+the sent toggle in that order. With the late select at the last
+multiplexer, the path is the register's clock-to-output delay and one
+multiplexer (Monsaraz-FSC Core Microarchitecture, section 3.8). The
+function and its cycle timing are those of revision 1.5: a new beat is
+taken when ``bp_valid`` is low or the registered ``bp_ready`` is high.
+
+The port registers (``bp_data``, ``bp_valid``, ``port_end_q`` and the two
+toggles) are clocked later by one ``sg13g2_dlygate4sd2_1`` at the root of
+their tree, after ``u_core/u_crg/u_mux_half_q/u_mux/X``, about 0.28 ns at
+the slow corner. The ready registers' path to them gains that delay, and
+the bitplane outputs, timed against the ``bp_clk`` pin, give it up from
+their margin.
+
+A shorter path of the forwarded clock was not taken, because it would take
+from the setup of the bitplane outputs as well, which are timed against the
+``bp_clk`` pin. The 30 mA output pad is no faster than the 16 mA pad at
+10 pF (Monsaraz-FSC Timing Constraints, section 5.2).
+
+10.6 Clock Tree
+---------------
+
+The tree of release 1.5 had 2.78 ns of insertion delay at the slow corner,
+more than 40% of 6.666 ns, and 0.90 ns of skew among its registers. For
+revision 2.0 the project's own limits are an insertion delay of at most 40%
+of the period, 2.67 ns for ``clk_core``, and a skew among registers of at
+most 0.6 ns at the slow corner. The SRAM clock pins and the delayed ready
+registers are left out of the skew, and the project's clock check judges
+each SRAM offset and the ready branch against its window (Monsaraz-FSC
+Floorplan, section 7.3). The sign-off configuration lists the ready
+registers under ``[[timing.offset]]``, among the registers that are clocked
+apart for pin timing, with the reason for their delay.
+
+10.7 Sign-Off
+-------------
+
+``make signoff`` on a clean checkout builds the layout to its GDS and
+views, runs the full sign-off of the 150 MHz grade and then that of the
+120 MHz grade on the same final database, and then the project's own
+checks. The following table gives what the revision must show.
+
+===========================================  ============================================================
+Item                                         Requirement
+===========================================  ============================================================
+Sign-off, ``monsaraz150`` and ``monsaraz``   SIGNOFF PASS, or OPEN with only the three-state pads' load
+                                             open
+Setup and hold slack                         0 or more in every mode at the slow and the fast corner, in
+                                             both grades
+Bench                                        the twelve runs at 6.666 ns and at 8.333 ns
+SRAM offsets and ready branch                inside their windows at the slow corner (Monsaraz-FSC
+                                             Floorplan, section 7.3)
+Insertion delay and skew                     within the limits of section 10.6
+Gate-level runs                              scan shift, BIST at 150 MHz and at 120 MHz, and board test on
+                                             the final netlist, untimed and with slow and fast delays
+Hand-off views                               each grade's SDC and Liberty timed as in that grade's sign-off
+                                             run (Monsaraz-FSC Integration Notes, section 2.4)
+Hold buffers                                 under 8% of the cell area
+Static drop                                  under 1.6%
+===========================================  ============================================================
+
+The figures of the layout are given in the run record of release 2.0.
