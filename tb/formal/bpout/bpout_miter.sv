@@ -38,6 +38,7 @@ module bpout_miter #(
   logic rst_half_n;
   logic clk_half;
   logic clk_half_q;
+  logic clk_ready;
   logic gate_test;
 
   crg_unit u_crg (
@@ -52,6 +53,7 @@ module bpout_miter #(
     .rst_half_n     (rst_half_n),
     .clk_half       (clk_half),
     .clk_half_q     (clk_half_q),
+    .clk_ready      (clk_ready),
     .clk_bp         (),
     .gate_test      (gate_test)
   );
@@ -67,6 +69,7 @@ module bpout_miter #(
     .rst_core_n           (rst_core_n),
     .clk_half             (clk_half),
     .clk_half_q           (clk_half_q),
+    .clk_ready            (clk_ready),
     .rst_half_n           (rst_half_n),
     .gate_test            (gate_test),
     .drain_ready          (drain_ready),

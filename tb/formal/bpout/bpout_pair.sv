@@ -10,6 +10,7 @@ module bpout_pair #(
   input  logic        rst_core_n,
   input  logic        clk_half,
   input  logic        clk_half_q,
+  input  logic        clk_ready,
   input  logic        rst_half_n,
   input  logic        gate_test,
   input  logic        drain_ready,
@@ -36,7 +37,7 @@ module bpout_pair #(
   bpout_unit u_reference (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
-    .clk_half     (clk_half),
+    .clk_ready    (clk_ready),
     .clk_half_q   (clk_half_q),
     .rst_half_n   (rst_half_n),
     .drain_ready  (drain_ready),
@@ -57,7 +58,7 @@ module bpout_pair #(
   bpout_unit_mutant u_mutant (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
-    .clk_half     (clk_half),
+    .clk_ready    (clk_ready),
     .clk_half_q   (clk_half_q),
     .rst_half_n   (rst_half_n),
     .drain_ready  (drain_ready),
