@@ -349,7 +349,7 @@ early: $(LAYOUT_DIR)/2_place.def
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := tools bsr-check bsdl-check front front-120 bpout-proof band-rdata-proof lane-proofs lane-proofs-negative synth place \
+CI_STEPS := tools bsr-check bsdl-check front front-120 bpout-proof bpout-variant-proof band-rdata-proof lane-proofs lane-proofs-negative synth place \
             layout-gate equivalence early floorplan-check
 
 # Every step runs in order and is timed. A failed step fails the run, but

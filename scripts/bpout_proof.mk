@@ -49,3 +49,21 @@ bpout-proof: $(BPOUT_PROOF_DIR)/bpout_unit_mutant.sv $(BPOUT_PROOF_FILES)
 	if [ $$status -ne 0 ]; then tail -n 20 $(BPOUT_PROOF_DIR)/sby.log; echo "failed: see $(BPOUT_PROOF_DIR)/sby.log"; fi; \
 	echo "bpout-proof: sby exit $$status"; \
 	exit $$status
+
+# A hand-made variant of revision 2.0's port registers survives the bench:
+# with the device ready and no next beat, the end flag takes the next
+# beat's end, which nothing reads while bp_valid is low. The same miter
+# proves it equal, and must not prove equal a variant that the bench
+# catches (failed or undecided both count as not proved).
+BPOUT_VARIANT       := tb/mutants/bpout_port_end_ready.patch
+BPOUT_VARIANT_CHECK := tb/mutants/bpout_valid_waiting.patch
+
+.PHONY: bpout-variant-proof
+bpout-variant-proof:
+	$(MAKE) --no-print-directory bpout-proof BPOUT_PROOF_PATCH=$(BPOUT_VARIANT) \
+	  BPOUT_PROOF_DIR=$(BUILD)/bpout_variant BPOUT_PROOF_TASKS=proof
+	@$(MAKE) --no-print-directory bpout-proof BPOUT_PROOF_PATCH=$(BPOUT_VARIANT_CHECK) \
+	  BPOUT_PROOF_DIR=$(BUILD)/bpout_variant_check BPOUT_PROOF_TASKS=proof > /dev/null 2>&1 || true
+	@result=$$(cat $(BUILD)/bpout_variant_check/result.txt 2>/dev/null); echo "check variant: $$result"; \
+	case "$$result" in "proof: FAIL"* | "proof: UNKNOWN"*) ;; \
+	  *) echo "bpout-variant-proof: the caught variant was proved equal or did not run"; exit 1 ;; esac

@@ -266,7 +266,7 @@ module bpout_pair #(
       assert (u_reference.ready_q == u_mutant.ready_q);
       assert (u_reference.bp_valid == u_mutant.bp_valid);
       assert (u_reference.bp_data == u_mutant.bp_data);
-      assert (u_reference.port_end_q == u_mutant.port_end_q);
+      assert (!u_reference.bp_valid || u_reference.port_end_q == u_mutant.port_end_q);
       assert (u_reference.taken_toggle_q == u_mutant.taken_toggle_q);
       assert (u_reference.sent_toggle_q == u_mutant.sent_toggle_q);
       for (int entry = 0; entry < 4; entry++) begin
