@@ -151,10 +151,9 @@ estimate_parasitics -placement
 
 # Each group of pins is hung ahead of the registers that take the macro's
 # read data, by the offset that ::plan(macro_early) gives its role and
-# clock. Tree nets of the right polarity whose driver switches inside the
-# window, with room under the fanout limit, are tried nearest first, and the
-# first whose wire leaves the pin itself inside the window is kept. Arrivals
-# are those at the slow corner, where the read path binds.
+# clock. Candidates are the tree nets of the right polarity whose driver
+# switches near the window, with room under the fanout limit. Arrivals are
+# those at the slow corner, where the read path binds.
 proc macro_role {inst_name} {
   set plain [string map {\\ ""} $inst_name]
   foreach {role kind pattern x y orient} $::plan(macros) {

@@ -852,7 +852,7 @@ proc reaches_pad {net pad depth} {
     if {$inst eq $pad} {
       return 1
     }
-    if {$depth < 6 && [regexp {^sg13g2_(buf|inv|mux2)} [[$inst getMaster] getName]]} {
+    if {$depth < 12 && [regexp {^sg13g2_(buf|inv|mux2|dlygate|dlyb)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_pad [$out getNet] $pad [expr {$depth + 1}]]} {
           return 1
