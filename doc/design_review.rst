@@ -583,8 +583,10 @@ hand. The following table keeps the findings on its plan in the same form.
        0.80 ns). The band buffers keep 0.30 ns (0.15 to 0.45 ns), and the
        FIFO's write port, which has no read data, takes 0.40 ns (0.15 to
        0.80 ns). Read-data hold at the fast corner rests on the
-       error buffer's minimum access of 2.35 ns, and the SRAM inputs keep
-       more than 3 ns of setup.
+       error buffer's minimum access of 2.35 ns. The error buffer's inputs
+       pay the offset: the scheduler's address and enable paths, which the
+       plan took to have over 3 ns of room, keep about 0.24 ns at the slow
+       corner, and the band buffers' inputs about 0.77 ns.
      - ``make check-clocks``, with one item for each SRAM and clock
        against its window, and ``make check-clocks-faults``, which plants
        an offset below its target and must fail that item alone;
@@ -608,3 +610,16 @@ hand. The following table keeps the findings on its plan in the same form.
        which each configuration sets.
      - ``make signoff`` on a clean checkout, which runs both
        configurations in full, one after the other.
+
+The outcomes on the release 2.0 build (commit 2cd2052, Release 2.0
+Sign-off Run) are as follows. For R39 the ``ready`` runs pass at both
+periods, ``bp_ready`` has +0.233 ns of setup at slow and +1.270 ns of hold
+at fast in the 150 MHz grade (+3.567 ns and +1.270 ns at 120 MHz), shift
+holds it with +2.497 ns at slow, and the ready item of the clock check
+reads 2.28 ns at slow. For R40 the ``tap`` and ``resets`` runs read
+0x64D5_3001 at both periods and the BSDL check passes at version 0110. For
+R41 the error buffer's clock stands 1.268 ns early at slow, its read keeps
++0.312 ns and its read-data hold at fast +1.70 ns, and every SRAM item of
+the clock check passes while the planted offset fails its own. For R42
+``make signoff`` ran both configurations in full, one after the other,
+and each ended ``SIGNOFF OPEN`` with only the three-state pads' load open.

@@ -1363,7 +1363,9 @@ At the fast corner the same branches give a smaller offset. The read
 data's hold there rests on the error buffer's minimum access of 2.35 ns,
 which is far larger. The SRAM inputs gain the offset in hold, where the kit
 asks 0.85 ns at the slow corner and 0.41 ns at the fast one, and pay it in
-setup, where they keep more than 3 ns.
+setup. At 6.666 ns and the slow corner the inputs keep about 2.1 ns at the
+FIFO, 0.77 ns at the band buffers and 0.24 ns at the error buffer, whose
+address and enable come from the scheduler's logic.
 
 10.5 Ready Registers
 --------------------

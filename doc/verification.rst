@@ -1331,3 +1331,116 @@ variants of section 7.5 were run in the simulator only, not through the
 sign-off command. No bench run reads the ECO netlist. Its match with the
 patched copy rests on sign-off's equivalence checks (Monsaraz-FSC
 Specification, section 8.7).
+
+8 Revision 2.0
+==============
+
+Revision 2.0 holds revision 1.5 in the sources, so the bench, its model
+and the planted faults of section 7 apply to ``rtl/`` directly. The bench
+is locked as revision 1.5 left it. Each grade has its own design
+description, and the bench takes the core period from it: 6.666 ns for the
+150 MHz grade (``design150.json``) and 8.333 ns for the 120 MHz grade
+(``design.json``).
+
+8.1 Bench at Two Periods
+------------------------
+
+``make front`` and ``make front-120`` run sign-off's lock, design, bench,
+coverage, mutants and faults checks with each grade's configuration, and
+CI runs both. On the sources of commit 2cd2052 all twelve runs printed
+``BENCH PASS`` at both periods, the two ``ready`` runs among them. The
+bench counted 1,000 pixels per 1,000 cycles at both periods, and 5,333
+core cycles for a BIST run from the start request to done at 6.666 ns,
+5,274 at 8.333 ns, since the TAP's ``tck`` keeps its period. Both planted
+faults fail the ``saturation`` run at both periods.
+
+8.2 Coverage and Mutant Draw
+----------------------------
+
+The following table gives the coverage of the sources of revision 2.0 at
+6.666 ns.
+
+==========  ===========================  =====
+Measure     Revision 2.0                 Bar
+==========  ===========================  =====
+Lines       1,248 of 1,252 (99.7 %)      90 %
+Branches    575 of 579 (99.3 %)          90 %
+==========  ===========================  =====
+
+The mutant draw caught 28 of 30 (93.3 %) and proved two others
+equivalent, and the control draw caught 20 of 20. The survivors are 3 and
+16, and sign-off's own check proves 18 and 19 equivalent, as on the
+patched copy of revision 1.5 (section 7.6).
+
+8.3 Variants of the Port Registers
+----------------------------------
+
+Revision 2.0 rewrites the output unit's port registers: eight copies of
+the ready register, each the select of the kit multiplexers that choose a
+port register's next value between one prepared for a ready device and
+one for a waiting device (Monsaraz-FSC Core Microarchitecture, section 3.8). No
+mutant of the draw fell in that logic, so ten variants were made by hand,
+each in a clone of the sources, and run with sign-off's bench check of the
+150 MHz configuration. The following table gives the result of each.
+
+=====  =================================================================  =========================
+Name   Change                                                             Result
+=====  =================================================================  =========================
+v01    the waiting load taken with ``bp_valid`` high, not low             fails (``ready``)
+v02    the sent toggle with the device ready ignores the end flag         fails (``workload``)
+v03    the taken toggle with the device ready never moves                 fails (``workload``)
+v04    ``bp_valid`` while waiting takes the next beat's valid              fails (``ready``)
+v05    the end flag with the device ready loads the next beat's end,      passes, proved equal
+       also with no next beat
+v06    the data while waiting always load the next beat                   fails (``ready``)
+v07    ready copy 5 stuck at 0 on its multiplexers                        fails (``workload``)
+v08    the valid flag's multiplexer inputs swapped                        fails (``ready``)
+v09    the ready copies reset to 1                                        passes, not proved
+v10    the sent toggle moves while the device waits                       fails (``ready``)
+=====  =================================================================  =========================
+
+Two variants survive. v05 loads the end flag while no beat is valid, and
+v09 gives the ready copies another reset value. Neither can show at the
+pins: while ``bp_valid`` is low, the two next values of every port
+register agree whatever the ready copies hold and the end flag is not
+read, and ``bp_valid`` stays low from reset until after the first
+``clk_ready`` edge has loaded the copies from the pin.
+
+The output unit's miter of section 3.4 proves v05 equal (``make
+bpout-variant-proof``, in CI) once its invariant on the end flag holds
+only while ``bp_valid`` is high, and the survivor-3 proof still holds
+with that invariant. The same target requires the miter not to prove
+equal the variant with the wrong ``bp_valid`` while waiting, which the
+bench catches (v04), and the miter leaves it undecided. The proof rests on
+the band buffers' slot protocol, as in section 3.4. v09 is left to the
+reasoning above: with the ready copies' invariant relaxed in the same way
+the miter left it undecided, and that relaxation is not committed.
+
+8.4 Gate-Level Runs
+-------------------
+
+The gate-level runs of section 7.8 ran on the final netlist of the release
+2.0 build (commit 2cd2052, Release 2.0 Sign-off Run), with the BIST runs
+at 6.666 ns and at 8.333 ns. The scan test shifted and captured all 8
+chains of 567 to 568 registers in its 1,713 tester cycles, untimed and
+with the slow and the fast SDF. The BIST runs read 0x64D5_3001, saw no
+fail on the good die, and flagged each macro's injected fault alone, in
+5,127 core cycles of march at both periods. The board test from the BSDL
+of version 0110 compared 2,259 pin values and 4,840 TDO values with none
+differing, untimed and at slow and fast. The four-state run left no
+unknown control output after reset on the synthesized and the final
+netlists.
+
+One run failed. With the slow SDF at 8.333 ns the good die reported one
+``$setup`` on the scan data input of ``u_core/u_bpout/write_pointer_q[1]``
+while scan was off. Its source is the lockup latch that ends the pixel
+clock's part of the chain, and the kit's model checks that input whatever
+the scan enable. The march and every TDO bit were as expected, and the
+run stays failed (Release 2.0 Sign-off Run, section 7).
+
+8.5 Limits
+----------
+
+The variants of section 8.3 were run through the sign-off command's bench
+check at 6.666 ns only. The port registers' function at 8.333 ns is the
+same RTL, and the bench passed there on the sources.

@@ -41,6 +41,9 @@ signoff_release_1_1         sign-off         +0.990     0.00        +0.074  0   
 signoff_release_1_2         sign-off         +0.852     0.00        +0.076  0         0      1,118,827
 signoff_release_1_3 (ECO)   sign-off         +0.852     0.00        +0.076  0         0      1,119,406
 signoff_release_1_4         sign-off         +1.010     0.00        +0.065  0         0      1,142,064
+timing_trial_150, 1.5       (trial)          -1.743     -41.05      +0.065  --        --     1,142,064
+signoff_release_2_0, 150    sign-off         +0.187     0.00        +0.038  0         0      1,145,619
+signoff_release_2_0, 120    sign-off         +1.021     0.00        +0.038  0         0      1,145,619
 ==========================  ===============  =========  ==========  ======  ========  =====  ===============
 
 Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
@@ -75,4 +78,7 @@ Record                             Decision
 ``signoff_release_1_2.rst``        release 1.2: ``make signoff`` on a clean checkout
 ``signoff_release_1_3.rst``        revision 1.3: the gain-range ECO on the 1.2 layout
 ``signoff_release_1_4.rst``        release 1.4: spare-cell islands, ``make signoff``
+``signoff_release_1_5.rst``        revision 1.5: the ``LIMITED`` metal-only ECO
+``timing_trial_150.rst``           release 1.5 at 6.666 ns: failing endpoints by class
+``signoff_release_2_0.rst``        release 2.0: both grades on one layout, ``make signoff``
 =================================  ===================================================
