@@ -36,13 +36,14 @@ because two own checks failed (section 7).
     SIGNOFF OPEN monsaraz150 (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, levels
     SIGNOFF OPEN monsaraz (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, levels
 
-``signoff run --release`` on the same build, which allows no open item,
-ended as follows for the 150 MHz grade (26 min), failing on the same
+``signoff run --release`` of each configuration on the same build, which
+allows no open item, ended as follows (26 and 27 min), failing on the same
 capacitance items and nothing else.
 
 ::
 
     SIGNOFF FAIL monsaraz150 (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, levels
+    SIGNOFF FAIL monsaraz (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, levels
 
 
 2. Classes of the Trial and Their Changes

@@ -42,9 +42,10 @@ DRC (863 rules) and LVS pass. The chip is not signed off: the one open
 item in both is still the load range of the two three-state output pads
 (`spi_miso`, `tdo`), 10.35 pF against the 10 pF to which the kit
 characterizes every three-state pad, listed in `signoff/pending`.
-Under the release bars, `signoff run signoff/monsaraz150.toml --release`
-on the same build reports
+Under the release bars, `signoff run --release` of each configuration on
+the same build reports
 `SIGNOFF FAIL monsaraz150 (not signed off): 30 passed; failed: electrical`
+and `SIGNOFF FAIL monsaraz (not signed off): 30 passed; failed: electrical`
 for the same item, since no item may be open there.
 Two own checks failed in that run, so make exited 2. The floorplan check's
 scan-out trace stopped short of delay cells that the shift hold repair had
@@ -153,7 +154,11 @@ figure. "Release run" is `make signoff` on a clean checkout of commit
   (`doc/verification.rst`, section 8). Eight fail the bench. One, the end flag loaded while no beat is
   valid, is proved equal at the output unit (`make bpout-variant-proof`).
   The other, the ready copies reset to 1, survives: by reasoning it cannot
-  show at the pins, but no proof was found.
+  show at the pins, but no proof was found (row `port_variant` of
+  `signoff/pending`).
+- The BIST run with slow delays at 8.333 ns fails on one timing check of
+  an unselected scan input, from the pixel clock's lockup latch (row
+  `bist_sim_sdf` of `signoff/pending`).
 - The 150 MHz grade closes with +0.187 ns of setup at slow, on the ready
   copies' path to the port registers, and the `bp_ready` loop has
   +0.233 ns. The branch of delay cells is sized by the tree stage's
