@@ -266,7 +266,7 @@ foreach tap $macro_taps {
     if {$early < $low || $early > $high + 0.3 || $fanout + [llength $iterms] > $cluster_size} {
       continue
     }
-    lappend ordered [list $net [nearest_distance $net $x $y] [expr {abs($early - $target)}]]
+    lappend ordered [list $net [nearest_distance $net $x $y]]
   }
   # The nearest nets are each tried on the pins, and the one whose offset
   # comes closest to the target is kept. Routing and extraction move the
@@ -445,10 +445,7 @@ set_clock_uncertainty -hold $hold_uncertainty $macro_clock_pins
 
 set area_before [cell_area *]
 repair_timing -setup -setup_margin $setup_margin
-set ready_nets [ready_input_nets]
-set_dont_touch $ready_nets
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_touch $ready_nets
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

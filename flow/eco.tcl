@@ -314,10 +314,7 @@ while {[misses] && $round < $eco_rounds && [miss_state] ne $last_state} {
   repair_design
   set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
   repair_timing -setup -setup_margin 0.0 {*}$setup_repair_options
-  set ready_nets [ready_input_nets]
-  set_dont_touch $ready_nets
-  repair_timing -hold -hold_margin 0.03 {*}$hold_repair_options
-  unset_dont_touch $ready_nets
+  repair_hold -hold_margin 0.03 {*}$hold_repair_options
   unset_clock_uncertainty -hold $macro_clock_pins
 
   # Only new and resized cells may move in legalization

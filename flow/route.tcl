@@ -166,10 +166,7 @@ set_clock_uncertainty -hold 0.12 $macro_clock_pins
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.25
-set ready_nets [ready_input_nets]
-set_dont_touch $ready_nets
-repair_timing -hold -hold_margin 0.03
-unset_dont_touch $ready_nets
+repair_hold -hold_margin 0.03
 detailed_placement
 file delete -force $congestion_file
 global_route -end_incremental -congestion_report_file $congestion_file

@@ -142,13 +142,13 @@ proc source_hook {stage} {
   }
 }
 
-# Nets from the bp_ready pad to its registers, held out of hold repair. The
-# registers hang on a delayed branch of clk_half, which the timer, with both
-# corners loaded, gives the slow latency up to the divider at the fast
+# Hold repair, held off the nets from the bp_ready pad to its registers.
+# The registers hang on a delayed branch of clk_half, which the timer, with
+# both corners loaded, gives the slow latency up to the divider at the fast
 # corner too, so it sees a hold miss there that neither corner alone shows.
 # The pin's boundary-scan capture shares the first of these nets, and its
 # own hold padding must go on its own branch.
-proc ready_input_nets {} {
+proc repair_hold {args} {
   set nets {}
   foreach pin [get_pins [join $::plan(ready_registers)]/D] {
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -175,7 +175,10 @@ proc ready_input_nets {} {
       }
     }
   }
-  return [get_nets [lmap net $nets {$net getName}]]
+  set held [get_nets [lmap net $nets {$net getName}]]
+  set_dont_touch $held
+  repair_timing -hold {*}$args
+  unset_dont_touch $held
 }
 
 proc save_stage {name} {
