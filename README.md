@@ -55,11 +55,14 @@ passes 46 of 46 on the release build. The BIST run with slow delays at
 from the pixel clock's lockup latch, while scan is off; it stays listed as
 a miss. The runs are recorded in `runs/signoff_release_2_0.rst` and the
 trial in `runs/timing_trial_150.rst`. The commits after 2cd2052 change
-records, documents, the README, the tools README, a layout script comment,
-the floorplan check and the output unit's formal harness, not the design,
-its constraints or its flow.
+records, documents, the README, the tools README, the floorplan check, the
+output unit's formal harness and, in d4ec7e3, the layout scripts' hold
+repair, which was folded into one procedure with the same commands; a
+clean layout build of d4ec7e3 gives the release's final DEF byte for byte
+(sha256 a0e45185). The design and its constraints are those of 2cd2052.
 
-Revision 2.0 changes the following from release 1.5.
+Revision 2.0 changes the following from release 1.5 (figures from the
+release run of 2cd2052).
 
 - The sources hold revision 1.5, and `tb/` equals the locked bench. The
   constraints take the core period as the mode variable `CORE_PERIOD`,
