@@ -180,9 +180,20 @@ tap     setup  +0.187, +1.274, +1.861             +1.021, +2.107, +2.695
 extest  setup  +0.187, +1.274, +1.861             +1.021, +2.107, +2.695
 ======  =====  =================================  =================================
 
-bist, tap and extest hold as func does. The worst setup path of the 150 MHz
-grade is the ready copies' path to the port registers, and the worst hold
-path a scan hop into a ready register at fast.
+The following lines are taken from the 150 MHz run's report.
+
+::
+
+    setup/func/slow_1p08V_125C: 0.187 ns (at least 0), u_core/u_bpout/ready_q[5]$_DFF_PN0_/Q to u_core/u_bpout/bp_data[10]$_DFF_PN0_/D
+    hold/func/fast_1p32V_m40C: 0.051769 ns (at least 0), u_core/u_xpose/g_bank[0].g_pos[4].value_q[6]$_DFF_PN0_/Q to spare_81_ff_1/SCD
+    hold/shift/fast_1p32V_m40C: 0.038102 ns (at least 0), u_core/u_bpout/ready_q[7]$_DFF_PN0_/Q to u_core/u_bpout/bp_data[15]$_DFF_PN0_/D
+    clocks: pass, 55 items
+    drc: pass, 3 items
+    lvs: pass, 22 items
+
+bist, tap and extest hold as func does. The worst setup path of the 150 MHz grade is the ready copies' path to the
+port registers, and the worst hold path, in shift at the fast corner, runs
+from a ready copy to a port register.
 
 6. Clock Tree, Cells, Power and Layout
 ======================================
