@@ -441,7 +441,7 @@ From                         To                                               Re
 ``clk_pix``                  ``u_core/u_ififo/u_sync_write_running`` stage 1  write-side running flag, a level
 ``clk_pix``                  ``u_core/u_ififo/u_sync_write_running`` resets   pixel reset asserts the flag at once
 ``clk_pix``                  ``u_core/u_regs/u_sync_pix`` stage 1             status events and size strobe, two-cycle levels
-``clk_pix``                  ``u_core/u_regs`` frame size registers           quasi-static fields, captured on the synchronized strobe
+``clk_pix``                  ``u_core/u_regs`` frame size registers           quasi-static fields and their update flags, captured on the synchronized strobe
 ``clk_core``                 ``u_core/u_ififo/u_sync_rd_ptr`` stage 1         FIFO read pointer, Gray coded
 ``clk_core``                 ``u_core/u_ififo/u_sync_core_running`` resets    core reset asserts the flag at once
 ``CTRL.PIX_RESET`` register  every ``clk_pix`` register                       ``CTRL.PIX_RESET`` asserts the pixel reset

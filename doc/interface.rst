@@ -276,14 +276,15 @@ leave it.
 1.2, where a field above 256 was used as written, can read from it that
 the chip limited a field.
 
-``FRAME_SIZE`` reports accepted counts, at most 960 pixels and 540 lines.
-Its width is updated at the end of each line that the video input writes
-whole, and its height only at a frame start that ends a frame in progress, so
-a frame cut short by an overflow leaves the height unchanged. ``LINE_PERIOD``
-counts ``vid_clk`` cycles between the last two rising edges of ``vid_hsync``
-and saturates at 0xFFFF. The first rising edge after a reset of the pixel
-domain gives no value. Both registers are updated together, from one capture
-of all three fields, so a read returns one consistent update.
+``FRAME_SIZE`` reports accepted counts, at most 960 pixels and 540 lines. Its
+width is updated at the end of each line that the video input writes whole,
+and its height only at a frame start that ends a frame in progress, so a frame
+cut short by an overflow leaves the height unchanged. ``LINE_PERIOD`` counts
+``vid_clk`` cycles between the last two rising edges of ``vid_hsync`` and
+saturates at 0xFFFF. The first rising edge after a reset of the pixel domain
+gives no value. Each change reaches the core in one capture, which carries
+every field that has changed since the last one and leaves the others, so a
+read returns one consistent update.
 
 ``ACTIVE_CYCLES`` counts core cycles in which the head of the input FIFO is a
 pixel, the gain solver is idle, and either a line is open in the

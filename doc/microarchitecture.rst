@@ -120,15 +120,21 @@ Signal              Dir    Width  Meaning
 ``wr_blocked``      in     1      the FIFO read side is in reset
 ``event_flag``      out    3      overflow, wide, tall: high for exactly 2 cycles per event
 ``size_strobe``     out    1      high for 2 cycles when the size fields change
+``size_update``     out    3      fields changed since the last strobe: width, height, period
 ``size_width``      out    10     pixels of the last line
 ``size_height``     out    10     lines of the last frame
 ``size_period``     out    16     ``vid_clk`` cycles between the last two hsync rising edges
 ==================  =====  =====  ===============================================================
 
 ``event_flag`` bits and ``size_strobe`` stay low for at least 2 cycles between
-two high phases; events that come closer are merged. The size fields are
-stable from the cycle before ``size_strobe`` rises until 4 cycles after it.
-The register file captures them on the rising edge of the synchronized strobe.
+two high phases; events that come closer are merged. A line end, a frame
+start that ends a frame and every ``vid_hsync`` rising edge after the first
+one since reset each set their field's flag, and the fields and flags load
+together once no strobe is under way. They are stable from the cycle before
+``size_strobe`` rises until 4 cycles after it. They have no reset, so that a
+pixel reset in mid-capture cannot clear them, and the reset stops any new
+load. The register file captures the flagged fields on the rising edge of
+the synchronized strobe and keeps the others.
 
 3.3 Input FIFO (``ififo_unit``)
 -------------------------------
@@ -449,7 +455,7 @@ Signal              Dir    Width  Meaning
 ``cfg_*``           out    --     ``cfg_pix_reset``, ``cfg_offset_en``, ``cfg_gain_min``,
                                   ``cfg_gain_max``, ``cfg_smooth``
 ``event_flag``      in     3      from ``vin_unit``, synchronized inside
-``size_*``          in     --     from ``vin_unit``, captured on the synchronized strobe
+``size_*``          in     --     from ``vin_unit``, flagged fields captured on the synchronized strobe
 ``gain``            in     9      from ``dec_unit``
 ``frame_count``     in     32
 ``pixel_accept``    in     1

@@ -185,8 +185,8 @@ reason = "status events and the size strobe, levels held for two pixel cycles"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core/u_vin/size_width", "u_core/u_vin/size_height", "u_core/u_vin/size_period"]
-reason = "frame size fields, stable around the size strobe and captured on the rising edge of its synchronized copy"
+from   = ["u_core/u_vin/size_update", "u_core/u_vin/size_width", "u_core/u_vin/size_height", "u_core/u_vin/size_period"]
+reason = "frame size fields and their update flags, stable around the size strobe and captured on the rising edge of its synchronized copy"
 
 # ============================================================================
 # TAP and memory BIST crossings
