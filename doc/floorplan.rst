@@ -540,6 +540,15 @@ and the bitplane outputs, timed against the ``bp_clk`` pin, give it up
 from their margin. The tree stage logs the number of delay cells, the
 delay that the branch adds and the later clock of the port registers.
 
+The clock gate of ``clk_bp`` (``u_core/u_crg/u_gate_bp/u_gate``) drives
+the boundary-scan multiplexer of the ``bp_clk`` pad over a wire that no
+tree buffers, and that wire sets the ``bp_clk`` edge that starts the loop.
+The placement stage therefore puts the gate beside that multiplexer after
+the boundary-scan cells are placed, and the clock tree of ``clk_half``
+reaches it from there. Left among the clock unit's loads, 700 um from the
+multiplexer, the gate made ``bp_clk`` about 0.5 ns later at the slow
+corner.
+
 7.3 Own Limits and Check
 ------------------------
 

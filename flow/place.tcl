@@ -28,6 +28,12 @@ source $::flow_dir/scan_stitch.tcl
 global_placement -skip_io -timing_driven -density $::plan(place_density)
 source $::flow_dir/bsr_place.tcl
 bsr_place
+
+# Forwarded clock gate beside its pad's boundary-scan multiplexer
+set forward_gate [sta::sta_to_db_inst [get_cells $::plan(forward_gate)]]
+set forward_load [sta::sta_to_db_inst [get_cells $::plan(forward_load)]]
+$forward_gate setLocation {*}[$forward_load getLocation]
+$forward_gate setPlacementStatus PLACED
 estimate_parasitics -placement
 repair_design
 detailed_placement

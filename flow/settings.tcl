@@ -183,6 +183,14 @@ set ::plan(ready_delay_pin)   u_core/u_crg/u_mux_ready/u_mux/A0
 set ::plan(ready_delay)       {2.18 2.00 2.40}
 set ::plan(ready_delay_cells) {sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd2_1 0.25 sg13g2_dlygate4sd1_1 0.15 sg13g2_buf_1 0.05}
 
+# The gate of the forwarded clock drives the boundary-scan multiplexer of
+# the bp_clk pad over a wire that no tree buffers. It is placed beside that
+# multiplexer, since the wire's length sets the bp_clk edge and with it the
+# bp_ready loop (a gate left among the clock unit's loads, 700 um away, made
+# bp_clk 0.5 ns later at slow).
+set ::plan(forward_gate)      u_core/u_crg/u_gate_bp/u_gate
+set ::plan(forward_load)      u_bsr/cell_14_bp_clk/u_mux
+
 # The port registers on clk_half_q are clocked later by one delay cell at
 # the root of their tree. The ready registers' path to them, half a core
 # period, gains what the bitplane outputs, timed against the bp_clk pin,
