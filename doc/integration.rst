@@ -877,8 +877,10 @@ This revision has the following limits, which the chip team must allow for:
 - The kit specifies no power-up order for ``VDD`` and ``IOVDD`` and no pad
   state while one of them is off (section 4.3).
 
-- The slow and fast SPEF are nominal unless a current sign-off extraction
-  exists.
+- The kit gives one extraction rule set, so the slow and fast SPEF, and
+  the SDF of each corner written from them, are the nominal extraction with
+  every capacitance scaled by 1.12 and 0.88 and the resistance unchanged, as
+  sign-off times them.
 
 13 Changes from Earlier Releases
 ================================

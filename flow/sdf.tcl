@@ -4,16 +4,14 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Variable         Default                     Meaning
-# SDF_DIR          $LAYOUT_DIR                 where the SDF files are written
-# SDF_DB           $LAYOUT_DIR/5_final.odb     routed layout, .odb or .def
-# SDF_SPEF         $LAYOUT_DIR/5_final.spef    parasitics of both corners
-# SDF_SPEF_SLOW    $SDF_SPEF                   parasitics of the slow corner
-# SDF_SPEF_FAST    $SDF_SPEF                   parasitics of the fast corner
-# SDF_CORNER       (both)                      slow or fast, one session each
+# Variable         Default                         Meaning
+# SDF_DIR          $LAYOUT_DIR                     where the SDF files are written
+# SDF_DB           $LAYOUT_DIR/5_final.odb         routed layout, .odb or .def
+# SDF_SPEF_SLOW    $LAYOUT_DIR/5_final_slow.spef   parasitics of the slow corner
+# SDF_SPEF_FAST    $LAYOUT_DIR/5_final_fast.spef   parasitics of the fast corner
+# SDF_CORNER       (both)                          slow or fast, one session each
 set sdf_dir    [env_or SDF_DIR $::layout_dir]
 set sdf_db     [env_or SDF_DB $::layout_dir/5_final.odb]
-set sdf_spef   [env_or SDF_SPEF $::layout_dir/5_final.spef]
 set sdf_corner [env_or SDF_CORNER all]
 file mkdir $sdf_dir
 
@@ -33,7 +31,7 @@ if {$sdf_corner ne "all"} {
   if {![dict exists $corners $sdf_corner]} {
     error "sdf: no corner $sdf_corner"
   }
-  set spef [env_or SDF_SPEF_[string toupper $sdf_corner] $sdf_spef]
+  set spef [env_or SDF_SPEF_[string toupper $sdf_corner] $::layout_dir/5_final_$sdf_corner.spef]
   foreach input [list $sdf_db $spef] {
     if {![file exists $input]} {
       error "sdf: missing $input"

@@ -109,15 +109,16 @@ netlist-bist-sim: $(LAYOUT_NETLIST) $(BOND_PAD_MODEL)
 # ============================================================================
 
 FINAL_NETLIST := $(LAYOUT_DIR)/5_final.v
-FINAL_SPEF    := $(LAYOUT_DIR)/5_final.spef
+FINAL_SPEF     = $(LAYOUT_DIR)/5_final_$(1).spef
 FINAL_SDF      = $(LAYOUT_DIR)/5_final_$(1).sdf
 
 # Each corner's SDF is written in a session of its own from the final
-# database and the final stage's extraction
+# database and that corner's scaled extraction of the final stage
 sdf: $(foreach corner,$(SDF_CORNERS),$(call FINAL_SDF,$(corner)))
 
 $(foreach corner,$(SDF_CORNERS),$(call FINAL_SDF,$(corner))) &: $(LAYOUT_DIR)/5_final.odb flow/sdf.tcl
-	$(call logged,$(LAYOUT_ENV) SDF_SPEF=$(FINAL_SPEF) $(PNR) flow/sdf.tcl,$(LAYOUT_DIR)/logs/5_sdf.log)
+	$(call logged,$(LAYOUT_ENV) SDF_SPEF_SLOW=$(call FINAL_SPEF,slow) SDF_SPEF_FAST=$(call FINAL_SPEF,fast) \
+	  $(PNR) flow/sdf.tcl,$(LAYOUT_DIR)/logs/5_sdf.log)
 
 scan-sim-sdf: sdf $(BOND_PAD_MODEL)
 	@mkdir -p $(TESTS_DIR)
