@@ -3,8 +3,8 @@
 # ============================================================================
 #
 # Set ::clock_tree_built to 1 and read this file again after the clock tree:
-# the port budgets then refer to registers near the mean clock arrival, and
-# the test-mode copies of clk_core appear on the clock multiplexers.
+# every clock is then propagated, and the test-mode copies of clk_core
+# appear on the clock multiplexers.
 
 set sdc_mode flow
 set sdc_dir  [file dirname [info script]]

@@ -171,8 +171,9 @@ registers while all three run on ``clk_core``.
 4.1 Functional Modes
 --------------------
 
-Budgets count from the mean arrival of their clock at the capturing or
-launching registers, and for the bitplane port from the ``bp_clk`` pin. Input
+Budgets count from the clock's edge at its own pin, so the clock tree's
+latency to the capturing or launching registers comes out of the budget.
+Only the bitplane port's budgets count from the ``bp_clk`` pin. Input
 delays give the earliest and latest time at which the input changes, output
 delays the time before and after the clock edge that the receiver needs. The
 following table gives the budgets of ``func``, ``bist``, ``tap`` and the flow.
@@ -234,14 +235,17 @@ Ports                                                                       Cloc
 -----------------
 
 The video registers capture on ``clk_pix`` with the budget counted from the
-mean arrival of ``clk_pix``. At the slow corner the input pad takes about
-0.7 ns and the register's setup about 0.2 ns, so the setup margin is
+edge at the ``vid_clk`` pin, so the clock tree's latency to the register
+adds to the setup margin and comes off the hold margin. At the slow corner
+the input pad takes about 0.8 ns, the scan register's setup about 0.45 ns
+and the tree about 0.9 ns, so the setup margin is
 
-    26.936 - 12.0 - 0.7 - 0.2 - 0.25 = 13.8 ns
+    26.936 - 12.0 - 0.8 - 0.45 - 0.25 + 0.9 = 14.3 ns
 
-less the capturing register's offset from the mean. The hold margin is the
-2.0 ns minimum delay plus the pad delay at the fast corner, less 0.05 ns of
-uncertainty and the register's hold time, about 2 ns.
+less any buffer on the way. The hold margin is the 2.0 ns minimum delay
+plus the pad delay at the fast corner (about 0.1 ns), less the tree's
+latency there (about 0.45 ns), 0.05 ns of uncertainty and the register's
+hold time (about 0.1 ns), so about 1.5 ns.
 
 5.2 Bitplane Port
 -----------------
@@ -448,7 +452,7 @@ From                         To                                               Re
 ``tck``                      ``u_core/u_mbist/u_sync_start`` stage 1          MBIST start level
 ``clk_core``                 ``u_core/u_tap/u_sync_status`` stage 1           MBIST ready and done levels
 ``clk_core``                 ``u_core/u_tap`` data register                   MBIST fail bits, sticky, taken only while the synchronized done is 1
-``clk_pix`` (lockup latch)   ``clk_core``                                     scan chain entering the core domain, after stitching, flow only
+``clk_pix`` (lockup latch)   ``clk_core`` and divided clocks                  scan chain entering the core domain, after stitching
 ===========================  ===============================================  ====================================================================
 
 The ``CTRL.PIX_RESET`` bound is written to ``clk_pix``. With ``test_mode``
@@ -459,10 +463,11 @@ reset off ahead of the synchronizer, so that path is declared false in the
 flow.
 
 The lockup latch reaches the first core register of its chain through the
-register's scan input alone, so the path exists only with ``scan_en`` at 1.
-With ``scan_en`` at 0 in ``func``, ``bist`` and ``tap`` there is nothing to
-bound, and ``shift`` times the path with the two clocks related. The bound
-is therefore kept in the flow alone, where ``scan_en`` is free.
+register's scan input. The kit's scan flip-flop checks its scan input
+whatever the scan enable, so the path is bounded at 8.0 ns, with its hold to
+``clk_core`` and the divided clocks removed, in ``func``, ``bist``, ``tap``
+and ``extest`` as well as in the flow. ``shift`` times the path with the
+clocks related.
 
 6.3 Boundary-Scan Captures
 --------------------------
@@ -545,8 +550,8 @@ of section 6.4 are bounded at the tester period. ``extest_select`` is held at
 0, as in ``func``, so no update stage reaches a pin. Those paths are timed
 only in ``extest``, against 15 ns from the falling edge of ``tck`` (section
 5.5). The file is read again after the clock
-tree with ``::clock_tree_built`` set to 1. The port budgets then refer to the
-register nearest the mean clock arrival, every clock is propagated, and each
+tree with ``::clock_tree_built`` set to 1. Every clock is then propagated,
+the port budgets keep counting from the clock pins (section 4.1), and each
 test multiplexer output gets a second, combinational copy of ``clk_core``
 (``clk_half_test`` and ``clk_half_q_test``). These copies time the test-mode
 paths through the multiplexers, above all the capture hold between the

@@ -217,7 +217,8 @@ falling edge of ``spi_sck``, and is valid 40 ns after that edge, at most.
 ----------------
 
 Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
-Addresses not listed read 0 and ignore writes.
+Addresses not listed read 0 and ignore writes. After ``rst_n`` every
+read-only register but ``ID`` reads 0.
 
 ========  ==================  ======  ===============================================================
 Address   Name                Access  Content
@@ -281,10 +282,11 @@ width is updated at the end of each line that the video input writes whole,
 and its height only at a frame start that ends a frame in progress, so a frame
 cut short by an overflow leaves the height unchanged. ``LINE_PERIOD`` counts
 ``vid_clk`` cycles between the last two rising edges of ``vid_hsync`` and
-saturates at 0xFFFF. The first rising edge after a reset of the pixel domain
-gives no value. Each change reaches the core in one capture, which carries
-every field that has changed since the last one and leaves the others, so a
-read returns one consistent update.
+saturates at 0xFFFF. ``vid_hsync`` is measured whether or not a frame has
+started. The first rising edge after a reset of the pixel domain gives no
+value. Each change reaches the core in one capture, which carries every field
+that has changed since the last one and leaves the others, so a read returns
+one consistent update.
 
 ``ACTIVE_CYCLES`` counts core cycles in which the head of the input FIFO is a
 pixel, the gain solver is idle, and either a line is open in the
@@ -345,12 +347,23 @@ instruction the TAP holds, and the boundary-scan register still shifts.
 
 ``MBIST_CTRL`` captures the current start level and loads the shifted bit at
 Update-DR. A 1 is accepted only while ``MBIST_STATUS.ready`` reads 1; while
-ready is 0 the start level is held at 0. A march starts on each change of the
+ready is 0 the start level is held at 0. This ready is the TAP's copy, which
+follows the core's through a two-stage synchronizer on ``tck``. A 1 that the
+TAP takes before its copy shows a core reset (for example with ``tck``
+stopped through the reset) starts a march only if it reaches the core after
+the core has left reset and seen the level at 0, and the TAP then clears the
+level whether or not that march runs. A march starts on each change of the
 accepted level from 0 to 1 while no march runs, so a tester writes 0 and then
 1 to start another march. A change from 0 to 1 during a march is ignored. A
 TAP reset clears the level. No reset of one side alone starts a march.
 
-``ready`` is 1 once the core has left reset and has seen the start level at 0.
+``ready`` is 1 once the core has left reset and has seen the start level at 0,
+which the TAP forces on ``tck`` while ready is 0. After a core reset, a
+Capture-DR of ``MBIST_STATUS`` on the sixth rising edge of ``tck`` after the
+core has left reset, or on a later one, reads ready at 1, and an earlier one
+may read 0 or the value from before the reset. With the level at 1 and
+``tck`` stopped through the reset, a capture on the third rising edge reads
+0x000.
 ``done`` is set when a march ends and is cleared when the next one starts and
 by ``rst_n``. The fail bits are valid while ``done`` is 1 and read 0
 otherwise. The fail bits, bit 2 upward, are for the input FIFO, the error
@@ -534,8 +547,13 @@ Reset                       End
 ==========================  ==========================================================================
 
 A transaction on the SPI port whose ``spi_cs_n`` falls before the port's
-reset ends is ignored in full. A frame start that comes before the video
-port's reset ends is ignored, and input starts at the next one.
+reset ends is ignored in full. One whose ``spi_cs_n`` falls in the third
+``clk_core`` cycle after ``rst_n`` rises may also be taken. A frame start
+that comes before the video port's reset ends is ignored, and input starts
+at the next one. The ``vid_vsync`` sample in the last ``vid_clk`` cycle of
+the reset counts as the sample before the first one after it. A frame start
+up to one ``clk_core`` cycle before the end of ``CTRL.PIX_RESET`` may also
+be taken.
 
 A core reset during a march stops it; ``done`` stays 0 and ``ready`` returns to
 1 once the core has seen the start level at 0, which the TAP forces while ready
