@@ -326,6 +326,9 @@ early: $(LAYOUT_DIR)/2_place.def
 # The clock check on a planted offset below its target
 -include scripts/clock_faults.mk
 
+# The load check on a planted pad over its tables
+-include scripts/load_faults.mk
+
 # Endpoint slack by class, every mode, at either period
 -include scripts/trial.mk
 
@@ -388,9 +391,9 @@ signoff:
 
 # The project's own checks of what the sign-off command does not measure.
 # The clock and hold-buffer checks read the 150 MHz run's parasitics.
-.PHONY: own-checks check-clocks check-hold
-OWN_CHECKS ?= equivalence floorplan-check-final check-clocks check-clocks-faults check-hold scan-sim xprop-sim \
-              netlist-bist-sim scan-sim-sdf netlist-bist-sim-sdf board-test-sim board-test-sim-sdf check-views
+.PHONY: own-checks check-clocks check-loads check-hold
+OWN_CHECKS ?= equivalence floorplan-check-final check-clocks check-clocks-faults check-loads check-loads-faults \
+              check-hold scan-sim xprop-sim netlist-bist-sim scan-sim-sdf netlist-bist-sim-sdf board-test-sim board-test-sim-sdf check-views
 own-checks:
 	status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -416,6 +419,13 @@ check-views:
 check-clocks: $(LAYOUT_DIR)/5_final.def
 	$(call logged,env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< PARASITICS_DIR=$(SIGNOFF_REPORT)/parasitics \
 	  openroad -no_splash -exit scripts/check_clocks.tcl,$(LAYOUT_DIR)/logs/check_clocks.log)
+
+# Every pin's load against its limit in the five modes at slow, typical and
+# fast, on the layout's own parasitics. The output pads are held to the
+# range of their tables, and only the three-state pads may be over it.
+check-loads: $(LAYOUT_DIR)/5_final.def
+	$(call logged,env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< openroad -no_splash -exit scripts/check_loads.tcl,$(LAYOUT_DIR)/logs/check_loads.log)
+	grep -E '^(LOAD |FAIL |[0-9]+ passed)' $(LAYOUT_DIR)/logs/check_loads.log
 
 check-hold: $(LAYOUT_DIR)/5_final.def
 	$(call logged,env LAYOUT_DIR=$(LAYOUT_DIR) CHECK_DEF=$< openroad -no_splash -exit scripts/check_hold_buffers.tcl,$(LAYOUT_DIR)/logs/check_hold.log)

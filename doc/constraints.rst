@@ -575,7 +575,10 @@ sizing can change the load, so the layout leaves these nets out of repair
 and counts their misses as sign-off does: the load against the range of the
 tables, the slew not at all. Only the two three-state pins are then over
 their range, and no repair round is started for them. The pins and ranges
-are kept in the layout settings.
+are kept in the layout settings. On the final layout, ``make check-loads``
+holds every pin to its limit in each mode at the slow, typical and fast
+corners, the output pad pins to the largest load of their own tables, and
+fails on any pin over other than the two three-state pins.
 
 8 Verification
 ==============

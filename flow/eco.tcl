@@ -122,6 +122,10 @@ proc timing_summary {stage} {
     [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] \
     [dict get $misses slew] [dict get $misses capacitance] [dict get $misses fanout] \
     [dict get $misses pads]]
+  set pad_pins [lsort -unique [dict get $misses pad_pins]]
+  if {[llength $pad_pins] > 0 && [llength $pad_pins] <= 4} {
+    puts "$stage: pads over their tables [join $pad_pins { }]"
+  }
   port_summary $stage
 }
 

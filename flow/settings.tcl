@@ -311,7 +311,7 @@ proc board_pad_range {pin} {
 
 # Slew, capacitance and fanout misses from the timer's report, with the
 # output pad pins held as above. The count "pads" gives the pad pins whose
-# load exceeds the range of their tables.
+# load exceeds the range of their tables, and "pad_pins" names them.
 proc electrical_misses {} {
   set report_file $::report_dir/electrical_misses.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_file
@@ -319,7 +319,7 @@ proc electrical_misses {} {
   set lines [split [read $stream] "\n"]
   close $stream
 
-  set misses [dict create slew 0 capacitance 0 fanout 0 pads 0]
+  set misses [dict create slew 0 capacitance 0 fanout 0 pads 0 pad_pins {}]
   set check ""
   foreach line $lines {
     if {[regexp {^max (slew|capacitance|fanout)\s*$} $line whole check]} {
@@ -333,6 +333,7 @@ proc electrical_misses {} {
       dict incr misses $check
     } elseif {$check eq "capacitance" && $value > $range} {
       dict incr misses pads
+      dict lappend misses pad_pins $pin
     }
   }
   return $misses

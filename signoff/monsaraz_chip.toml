@@ -57,9 +57,17 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Timing
 # ============================================================================
 
+# Each output pad drives the 10 pF board load and its bond pad, above the
+# capacitance limit of its Liberty at every corner (2.1 pF at slow, 6.5 pF
+# at fast). The bitplane pads' tables reach 15 pF and cover that load, while
+# the tables of the three-state pads end at 10 pF, below it.
 [[timing.macro_pin]]
-name   = ["pad_bp_clk/pad", "pad_bp_valid/pad", "pad_bp_data_*/pad", "pad_spi_miso/pad", "pad_tdo/pad"]
-reason = "the 10 pF board load lies within the output pads' delay tables (to 15 pF) but above their 2.1 pF capacitance limit"
+name   = ["pad_bp_clk/pad", "pad_bp_valid/pad", "pad_bp_data_*/pad"]
+reason = "the 10.1 pF load (the 10 pF board load and the bond pad's 0.101 pF) lies within the bitplane output pads' delay tables (to 15 pF) but above their capacitance limit (2.1 pF at slow)"
+
+[[timing.macro_pin]]
+name   = ["pad_spi_miso/pad", "pad_tdo/pad"]
+reason = "the three-state pads' delay tables end at 10 pF, and their 10.35 pF load (the 10 pF board load, the bond pad's 0.101 pF and the pad's own 0.25 pF) lies beyond them, so sign-off holds them to 10 pF and they stay over it as the open electrical item"
 
 # The registers of bp_ready hang on a delayed branch of clk_half behind the
 # ready clock multiplexer, about 2.1 ns late at slow in the functional

@@ -214,7 +214,7 @@ Yices for the formal proofs, with the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow, stage by stage, built at 6.666 ns; each stage reruns when the content of its inputs changes, and `final` includes the repair rounds against the flow, shift and extest constraints |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SPEF per corner, Liberty per corner and grade, stand-alone SDC per mode and grade, scan chains and tester cycles |
 | `make signoff` | a clean build to GDS and views, the full sign-off of the 150 MHz grade (`monsaraz150`), then of the 120 MHz grade (`monsaraz`), on the same build, and the own checks |
-| `make own-checks` | equivalence, the floorplan check and its faults, the clock check and its planted offset, hold buffers, scan, BIST at both periods and board test runs untimed and with the layout's delays, four-state reset, and the views read back against each grade's sign-off run |
+| `make own-checks` | equivalence, the floorplan check and its faults, the clock check and its planted offset, pin loads against their limits with a planted pad over its tables, hold buffers, scan, BIST at both periods and board test runs untimed and with the layout's delays, four-state reset, and the views read back against each grade's sign-off run |
 | `make timing-trial` | every endpoint's slack of a routed layout in the five modes at slow and fast, sorted by class, at `TRIAL_PERIOD` |
 | `make front`, `front-120` | the front sign-off checks of each grade |
 | `make bsr-check`, `bsdl-check`, `bsdl`, `board-test-sequence` | the ring's RTL and the interface table, and the BSDL, against the pad and cell table; the BSDL from the RTL; the board test sequence from the BSDL |
