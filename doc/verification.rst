@@ -61,12 +61,15 @@ Run                         Content
 ``bist``                    a march through the TAP, ``rst_n`` and ``trst_n`` in and after a
                             march and in mid-traffic, starts written during and after ``rst_n``
 ``resets``                  ``rst_n``, ``CTRL.PIX_RESET`` and ``trst_n`` in mid-line, with
-                            accesses right after each
+                            accesses right after each; ``FRAME_SIZE`` and ``LINE_PERIOD``
+                            across ``CTRL.PIX_RESET``, and forty writes of it swept across a
+                            line end's size capture
 ``ready`` (seeds 1 and 2)   ``bp_ready`` random on every beat, random line widths
 ``backlog``                 ``bp_ready`` low within and far beyond the FIFO bound, queued lines
                             with odd and even beat counts, short lines after a frame start
 ``sizes``                   widths from 1 to 1,000 pixels, 540 and 545 lines, a frame without
-                            lines, ``FRAME_SIZE`` and ``LINE_PERIOD``
+                            lines, ``FRAME_SIZE`` and ``LINE_PERIOD``, hsync periods before
+                            any line, frame starts in the sample in which ``vid_de`` rises
 ``saturation``              full-scale subfields that drive the errors to their upper limit
 ``spi``                     reset values, field masks, read-only registers, short and long
                             transactions, ``rst_n`` during a transaction
@@ -1337,7 +1340,8 @@ Specification, section 8.7).
 
 Revision 2.0 holds revision 1.5 in the sources, so the bench, its model
 and the planted faults of section 7 apply to ``rtl/`` directly. The bench
-is locked as revision 1.5 left it. Each grade has its own design
+is revision 1.5's with the video input's parts of section 8.6 and one
+expectation corrected there. Each grade has its own design
 description, and the bench takes the core period from it: 6.666 ns for the
 150 MHz grade (``design150.json``) and 8.333 ns for the 120 MHz grade
 (``design.json``).
@@ -1357,18 +1361,20 @@ faults fail the ``saturation`` run at both periods.
 8.2 Coverage and Mutant Draw
 ----------------------------
 
-The following table gives the coverage of the sources of revision 2.0 at
-6.666 ns.
+The following table gives the coverage of the sources at 6.666 ns, at
+release 2.0 (commit 2cd2052) and with the video input's mend (commit
+a150702, Sign-Off of the Video Input Mend). At 8.333 ns the mend's sources
+cover 580 of 585 branches (99.1 %).
 
-==========  ===========================  =====
-Measure     Revision 2.0                 Bar
-==========  ===========================  =====
-Lines       1,248 of 1,252 (99.7 %)      90 %
-Branches    575 of 579 (99.3 %)          90 %
-==========  ===========================  =====
+==========  ===========================  ===========================  =====
+Measure     Release 2.0                  With the mend                Bar
+==========  ===========================  ===========================  =====
+Lines       1,248 of 1,252 (99.7 %)      1,250 of 1,254 (99.7 %)      90 %
+Branches    575 of 579 (99.3 %)          581 of 585 (99.3 %)          90 %
+==========  ===========================  ===========================  =====
 
-The mutant draw caught 28 of 30 (93.3 %) and proved two others
-equivalent, and the control draw caught 20 of 20. The survivors are 3 and
+In both runs the mutant draw caught 28 of 30 (93.3 %) and proved two
+others equivalent, and the control draw caught 20 of 20. The survivors are 3 and
 16, and sign-off's own check proves 18 and 19 equivalent, as on the
 patched copy of revision 1.5 (section 7.6).
 
@@ -1419,24 +1425,27 @@ the miter left it undecided, and that relaxation is not committed.
 8.4 Gate-Level Runs
 -------------------
 
-The gate-level runs of section 7.8 ran on the final netlist of the release
-2.0 build (commit 2cd2052, Release 2.0 Sign-off Run), with the BIST runs
-at 6.666 ns and at 8.333 ns. The scan test shifted and captured all 8
-chains of 567 to 568 registers in its 1,713 tester cycles, untimed and
-with the slow and the fast SDF. The BIST runs read 0x64D5_3001, saw no
-fail on the good die, and flagged each macro's injected fault alone, in
-5,127 core cycles of march at both periods. The board test from the BSDL
-of version 0110 compared 2,259 pin values and 4,840 TDO values with none
-differing, untimed and at slow and fast. The four-state run left no
-unknown control output after reset on the synthesized and the final
-netlists.
+The gate-level runs of section 7.8 ran on the final netlist of the build of
+commit ab1efc0, the layout with the video input's mend (Sign-Off of the
+Video Input Mend, section 5), with the BIST runs at 6.666 ns and at
+8.333 ns and each corner's SDF written from that corner's SPEF, the
+nominal extraction with the capacitance scaled by 1.12 and 0.88. The scan
+test shifted and captured all 8 chains of 566 to 568 registers in its
+1,713 tester cycles, untimed and with the slow and the fast SDF. The BIST
+runs read 0x64D5_3001, saw no fail on the good die, and flagged each
+macro's injected fault alone, in 5,127 core cycles of march at both
+periods, and all eight runs with delays passed with no timing check after
+reset. The board test from the BSDL of version 0110 compared 2,259 pin
+values and 4,840 TDO values with none differing, untimed and at slow and
+fast. The four-state run left no unknown control output after reset on
+the synthesized and the final netlists.
 
-One run failed. With the slow SDF at 8.333 ns the good die reported one
-``$setup`` on the scan data input of ``u_core/u_bpout/write_pointer_q[1]``
-while scan was off. Its source is the lockup latch that ends the pixel
-clock's part of the chain, and the kit's model checks that input whatever
-the scan enable. The march and every TDO bit were as expected, and the
-run stays failed (Release 2.0 Sign-off Run, section 7).
+The kit's model checks a scan flip-flop's scan data input whatever the
+scan enable, and the lockup latch that closes the pixel clock's part of a
+chain follows the pixel clock, which runs freely against the core clock
+in these runs. Such a check can therefore show in a run with delays
+wherever that latch's edge falls near a core edge: the release 2.0 build
+reported one at 8.333 ns with the slow SDF, and this build none.
 
 8.5 Limits
 ----------
@@ -1444,3 +1453,53 @@ run stays failed (Release 2.0 Sign-off Run, section 7).
 The variants of section 8.3 were run through the sign-off command's bench
 check at 6.666 ns only. The port registers' function at 8.333 ns is the
 same RTL, and the bench passed there on the sources.
+
+8.6 Video Input Parts
+---------------------
+
+Four parts of the bench check the video input's line decoding and size
+capture against Monsaraz-FSC Ports and Registers, sections 3.1, 6.2 and
+8, inside the ``sizes`` and ``resets`` runs, so that the bench keeps its
+twelve runs. After a frame with no line in which ``vid_hsync`` runs at
+150 samples, ``sizes`` expects ``LINE_PERIOD`` at 150, the period of that
+blanking, where it expected the period of the frame before, which the
+sources before the mend still read (0x37 at 6.666 ns, 0x40 at 8.333 ns).
+The bench's
+period model keeps the last period at the first ``vid_hsync`` edge after
+a reset of the pixel domain, as the register does.
+
+The following table gives each part and its result in the simulator on
+the sources before the video input's mend (commit 67fccb0), at 6.666 ns
+and at 8.333 ns. With the mend every part passes at both periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Part
+     - Run
+     - Result before the mend
+   * - from ``rst_n``, a frame start and four ``vid_hsync`` periods of 89
+       samples with no line; ``LINE_PERIOD`` 89 and ``FRAME_SIZE`` 0
+     - ``sizes``
+     - fails: ``LINE_PERIOD`` reads 0
+   * - frame starts in the sample in which ``vid_de`` rises, with runs of
+       24, 1 and 40 samples, each followed by a line of 6 or 3 pixels
+     - ``sizes``
+     - fails: header 0x8300 (width 24, index 0), no line expected
+   * - ``CTRL.PIX_RESET`` after frames of 3 lines at a period of 61 and 2
+       lines at 30: both registers keep their values, and the first line
+       after the reset, of 12 pixels after one ``vid_hsync`` edge, updates
+       the width alone
+     - ``resets``
+     - fails: ``FRAME_SIZE`` reads height 0 and ``LINE_PERIOD`` 0 after
+       that line
+   * - forty ``CTRL.PIX_RESET`` writes whose last ``spi_sck`` rise sweeps
+       from one ``vid_clk`` cycle before the first sample with ``vid_de``
+       low after a line of 12 pixels to eight after it; ``FRAME_SIZE``
+       reads the sizes before or after that line end, ``LINE_PERIOD`` the
+       period
+     - ``resets``
+     - fails: both read 0 for two writes at 6.666 ns (60.1 and 66.3 ns
+       after that sample) and three at 8.333 ns (53.9, 60.1 and 66.3 ns)
+

@@ -44,6 +44,8 @@ signoff_release_1_4         sign-off         +1.010     0.00        +0.065  0   
 timing_trial_150, 1.5       (trial)          -1.743     -41.05      +0.065  --        --     1,142,064
 signoff_release_2_0, 150    sign-off         +0.187     0.00        +0.038  0         0      1,145,619
 signoff_release_2_0, 120    sign-off         +1.021     0.00        +0.038  0         0      1,145,619
+signoff_video_input, 150    sign-off         +0.078     0.00        +0.043  0         0      1,144,165
+signoff_video_input, 120    sign-off         +0.911     0.00        +0.043  0         0      1,144,165
 ==========================  ===============  =========  ==========  ======  ========  =====  ===============
 
 Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
@@ -81,4 +83,5 @@ Record                             Decision
 ``signoff_release_1_5.rst``        revision 1.5: the ``LIMITED`` metal-only ECO
 ``timing_trial_150.rst``           release 1.5 at 6.666 ns: failing endpoints by class
 ``signoff_release_2_0.rst``        release 2.0: both grades on one layout, ``make signoff``
+``signoff_video_input.rst``        the video input's mend: a new layout, both grades
 =================================  ===================================================
