@@ -28,120 +28,107 @@ BIST at speed under the TAP) against its own locked limits, and 120 MHz
 release limits (Monsaraz-FSC Specification, section 10). Release 1.5, the
 metal-only ECO on release 1.4, builds from its own commit, 62bb7fa.
 
-**Release 2.0 is commit 2cd2052.** `make signoff` on a clean checkout
-of it built the layout at 6.666 ns, its GDS and views, and ran the full
-sign-off of both grades on that one build, then the own checks (118 min):
+**The main branch mends the video input** (Monsaraz-FSC Ports and
+Registers, sections 3.1, 6.2 and 8): a frame start sampled with the rising
+edge of `vid_de` drops that run, `LINE_PERIOD` follows every `vid_hsync`
+edge, and `FRAME_SIZE` and `LINE_PERIOD` keep their values across
+`CTRL.PIX_RESET`, also when it falls inside a size capture. The bench has a
+part for each defect that fails on the RTL before the mend and passes
+after it. The layout was built anew from a clean clone of commit ab1efc0
+(final DEF sha256 375c7152), and both grades were signed off on that one
+build with the sources of commit a150702, whose layout inputs are the same
+(`runs/signoff_video_input.rst`):
 
 ```
 SIGNOFF OPEN monsaraz150 (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, levels
 SIGNOFF OPEN monsaraz (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, levels
 ```
 
-The 150 MHz grade meets setup with +0.187 ns and hold with +0.038 ns, and
-DRC (863 rules) and LVS pass. The chip is not signed off: the one open
-item in both is still the load range of the two three-state output pads
-(`spi_miso`, `tdo`), 10.35 pF against the 10 pF to which the kit
-characterizes every three-state pad, listed in `signoff/pending`.
-Under the release bars, `signoff run --release` of each configuration on
-the same build reports
-`SIGNOFF FAIL monsaraz150 (not signed off): 30 passed; failed: electrical`
-and `SIGNOFF FAIL monsaraz (not signed off): 30 passed; failed: electrical`
-for the same item, since no item may be open there.
-Two own checks failed in that run, so make exited 2. The floorplan check's
-scan-out trace stopped short of delay cells that the shift hold repair had
-added; it was fixed in commit 3e3b8b7, which changes no design file, and
-passes 46 of 46 on the release build. The BIST run with slow delays at
-8.333 ns reports one timing check on a scan flip-flop's scan data input,
-from the pixel clock's lockup latch, while scan is off; it stays listed as
-a miss. The runs are recorded in `runs/signoff_release_2_0.rst` and the
-trial in `runs/timing_trial_150.rst`. The commits after 2cd2052 change
-records, documents, the README, the tools README, the floorplan check, the
-output unit's formal harness and, in d4ec7e3, the layout scripts' hold
-repair, which was folded into one procedure with the same commands; a
-clean layout build of d4ec7e3 gives the release's final DEF byte for byte
-(sha256 a0e45185). The design and its constraints are those of 2cd2052.
+The 150 MHz grade meets setup with +0.078 ns and hold with +0.043 ns, and
+DRC (863 rules) and LVS (22 of 22) pass. The chip is not signed off: the
+one open item in both grades is still the load of the two three-state
+output pads (`spi_miso`, `tdo`), 10.35 pF against the 10 pF to which the
+kit characterizes every three-state pad. `signoff/pending` lists it in the
+fifteen capacitance items, one per mode and corner, in which those two pins
+alone are over, and `make check-loads`, an own check of `make signoff`,
+fails if any other pin goes over its limit.
+The 17 own checks pass on the same build, the scan, BIST and board-test
+runs with each corner's delays among them.
 
-Revision 2.0 changes the following from release 1.5 (figures from the
-release run of 2cd2052).
+**Release 2.0 is commit 2cd2052** (`runs/signoff_release_2_0.rst`), signed
+off in the same way with the same open item. Since release 2.0 the main
+branch changes the following (figures from the sign-off run above).
 
-- The sources hold revision 1.5, and `tb/` equals the locked bench. The
-  constraints take the core period as the mode variable `CORE_PERIOD`,
-  with the crossing bounds at 0.96 of it. `signoff/monsaraz150.toml` and
-  `signoff/monsaraz.toml`, each with its own design description
-  (`design150.json`, `design.json`), sign off the two grades, and `make
-  signoff` runs both in full, one after the other, with the own checks.
-- A trial timed the release 1.5 layout at 6.666 ns in all five modes
-  before any change (`runs/timing_trial_150.rst`): 84 failing endpoints
-  at slow setup in seven classes, worst `bp_ready` at -1.743 ns and the
-  error buffer's read at -0.657 ns. The four logic classes closed with
-  synthesis and layout aimed at 6.666 ns, with no RTL change.
-- The error buffer's clock pins hang on the tree 1.27 ns ahead of its
-  read-data registers at slow, the FIFO's read port 0.73 ns, the band
-  buffers 0.24 to 0.44 ns.
-- `bp_ready` stays registered on the `clk_half` edge that ends the
-  answered `bp_clk` period. Its eight register copies take a branch of
-  delay cells (2.28 ns at slow, 0.98 ns at fast) behind a ready clock
-  multiplexer that test mode bypasses, each copy selects a kit
-  multiplexer ahead of at most three port registers, and the port
-  registers are clocked one delay cell (0.28 ns) later.
-- The clock tree's own limits are insertion at most 40% of the period
-  and skew among registers at most 0.6 ns, and the clock check has an
-  item per SRAM offset and for the ready branch, seen to fail on a
-  planted offset below its target. The BIST gate-level runs run at both
-  periods, and the hand-off SDC and Liberty are written per grade.
+- The video input's RTL (`vin_unit`, `regs_unit`, `fsc_core`): the frame
+  start in the sample where `vid_de` rises no longer opens a line; every
+  measured `vid_hsync` period starts a size capture; the size fields and
+  their per-field update flags have no reset and load only when no capture
+  is under way, and the register file loads only the flagged fields.
+- The bench (`tb/`, no longer locked) gains four parts in the `sizes` and
+  `resets` runs and expects `LINE_PERIOD` at the period of hsync-only
+  lines (Monsaraz-FSC Verification, section 8.6); it keeps its 12 runs.
+- The forwarded clock's gate is placed beside the `bp_clk` pad's
+  boundary-scan multiplexer, where the new layout had put it 700 um away
+  and `bp_ready` at -0.189 ns (Monsaraz-FSC Floorplan, section 7.2).
+- The SDF of each corner is written from that corner's scaled SPEF, and
+  the scan, BIST and board-test runs with delays use it.
+- The pending rows of the three-state pads' load name the fifteen failing
+  capacitance items, the own load check guards every other pin, and the
+  output pads' waiver gives the three-state pads their true reason.
+- The interface, constraint and integration documents state the reset
+  ends as bounds, the TAP's view of MBIST ready, the reset values, the
+  line period before a frame and what the constraint files do.
 
-The following table compares release 1.5 and release 2.0 (release run of 62bb7fa for 1.5; release run of 2cd2052 for 2.0, both grades on one layout).
-
-| Figure | 1.5 (120 MHz) | 2.0 at 150 MHz | 2.0 at 120 MHz |
+| Figure | Release 2.0 at 150 MHz | Main at 150 MHz | Main at 120 MHz |
 |---|---|---|---|
-| Core period | 8.333 ns | 6.666 ns | 8.333 ns |
-| Setup slack, func, bist, tap, extest (slow, typ, fast) | +1.010, +2.304, +2.876 ns | +0.187, +1.274, +1.861 ns | +1.021, +2.107, +2.695 ns |
-| Setup slack, shift (slow, typ, fast) | +1.185, +4.399, +6.066 ns | +2.669, +4.757, +5.656 ns | +2.669, +4.757, +5.910 ns |
-| Hold slack, func, bist, tap, extest (slow, typ, fast) | +0.239, +0.134, +0.065 ns | +0.182, +0.099, +0.052 ns | the same |
-| Hold slack, shift (slow, typ, fast) | +0.239, +0.134, +0.065 ns | +0.143, +0.064, +0.038 ns | the same |
-| `bp_ready` setup (slow), hold (fast) | +1.591 ns, +2.244 ns | +0.233 ns, +1.270 ns | +3.567 ns, +1.270 ns |
-| `bp_data`, `bp_valid` output setup (slow), hold (fast) | | +0.737 ns, +2.947 ns | +3.238 ns, +3.781 ns |
-| Error buffer early clock at slow (fast) | 0.21 ns (0.08 ns) | 1.268 ns (0.523 ns) | the same layout |
-| clk_core insertion at slow, skew among registers | 2.781 ns, 0.631 ns | 2.440 ns, 0.445 ns | the same layout |
-| Hold buffers | 2.96% of cell area | 2.72% (1,045 cells) | the same layout |
-| Standard cells in the final DEF, cell area | 23,864, 499,787 um2 | 24,462, 503,342 um2 | the same layout |
-| Power on the workload | 45.6 mW | 52.2 mW | 45.4 mW |
-| Static IR drop, VDD and VSS | 0.23%, 0.25% | 0.29%, 0.28% | 0.24%, 0.23% |
-| DRC, LVS | pass, 22 of 22 | pass (863 rules), 22 of 22 | the same GDS |
-| IDCODE | 0x54D5_3001 | 0x64D5_3001 | 0x64D5_3001 |
+| Setup slack, func, bist, tap, extest (slow, typ, fast) | +0.187, +1.274, +1.861 ns | +0.078, +1.205, +1.815 ns | +0.911, +2.038, +2.648 ns |
+| Setup slack, shift (slow, typ, fast) | +2.669, +4.757, +5.656 ns | +4.727, +5.368, +5.720 ns | +5.200, +6.306, +6.926 ns |
+| Hold slack, func, bist, tap, extest (slow, typ, fast) | +0.182, +0.099, +0.052 ns | +0.185, +0.114, +0.058 ns | the same |
+| Hold slack, shift (slow, typ, fast) | +0.143, +0.064, +0.038 ns | +0.158, +0.092, +0.043 ns | the same |
+| `bp_ready` setup (slow), hold (fast) | +0.233 ns, +1.270 ns | +0.166 ns, +1.289 ns | +3.500 ns, +1.289 ns |
+| `bp_data`, `bp_valid` output setup (slow), hold (fast) | +0.737 ns, +2.947 ns | +0.624 ns, +2.986 ns | +3.125 ns, +3.819 ns |
+| clk_core insertion at slow, skew among registers | 2.440 ns, 0.445 ns | 2.418 ns, 0.462 ns | the same layout |
+| Error buffer early clock at slow (fast) | 1.268 ns (0.523 ns) | 1.205 ns (0.483 ns) | the same layout |
+| Hold buffers | 2.72% (1,045 cells) | 2.49% (902 cells) | the same layout |
+| Cells as sign-off counts synthesis, cell area | 17,364, 503,342 um2 | 17,409, 501,888 um2 | the same layout |
+| Power on the workload | 52.2 mW | 52.6 mW | 45.7 mW |
+| Static IR drop, VDD and VSS | 0.29%, 0.28% | 0.28%, 0.30% | 0.23%, 0.25% |
+| DRC, LVS | pass (863 rules), 22 of 22 | pass (863 rules), 22 of 22 | the same GDS |
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure. "Release run" is `make signoff` on a clean checkout of commit
-2cd2052 (`runs/signoff_release_2_0.rst`), whose sign-off figures are in
+figure. "Sign-off run" is the whole sign-off of both grades and the own
+checks on the clean layout build of ab1efc0, with the sources of a150702
+(`runs/signoff_video_input.rst`); its sign-off figures are in
 `runs/signoff.csv` under `monsaraz150` and `monsaraz`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, 150 MHz grade | 6.666 ns at slow, 1.08 V, 125 C, every mode | setup slack +0.187 ns in func, bist, tap and extest, +2.669 ns in shift | release run (`monsaraz150`), 2cd2052 |
-| Core clock, 120 MHz grade | 8.333 ns, every mode | setup slack +1.021 ns in func, bist, tap and extest, +2.669 ns in shift | release run (`monsaraz`), 2cd2052 |
-| Hold | closed at the fast corner, every mode, both grades | +0.038 ns (shift), +0.052 ns (func, bist, tap, extest) | release run, 2cd2052 |
-| Port budgets, uncertainty, derates | as the locked limits of each grade | sdc, constrained and exceptions pass in all five modes in both configurations | release run, 2cd2052 |
-| `bp_ready` | taken on the `clk_half` edge that ends the answered period, hold at fast 0.3 ns or more | setup +0.233 ns and hold +1.270 ns at 150 MHz; +3.567 ns and +1.270 ns at 120 MHz; the bench's `ready` runs pass at both periods | release run, 2cd2052 |
-| Error buffer clock | about 1.1 ns early at slow against its read-data registers | 1.268 ns, read +0.312 ns, inputs +0.239 ns, read-data hold at fast +1.70 ns | `make check-clocks`, trial, 2cd2052 |
-| Clock insertion, skew | own limits: 40% of the period (2.67 ns), 0.6 ns among registers at slow | 2.440 ns, 0.445 ns; every SRAM offset and the ready branch inside their windows (46 of 46) | `make check-clocks`, 2cd2052 |
-| `LIMITED`, gain range | as revision 1.5 | bench parts `limited` and `gain_range` pass at both periods; the 1.4 register unit and the 1.2 solver, planted, fail them | release run (bench, faults), 2cd2052 |
-| `ID`, IDCODE | 0x4D53_4603; 0x64D5_3001, version 0110 from the revision-tie group | read by the bench at both periods and by the scan, BIST and board test runs on the final netlist; the floorplan check reads version 0x6 from the wired ties | release run; own checks, 2cd2052 |
-| Throughput | 1,000 pixels per 1,000 cycles | 1,000 | bench `test=workload`, both grades |
-| Memory BIST | one march under 20,000 core cycles, at speed under the TAP | 5,333 cycles from start request to done in the bench at 6.666 ns, 5,274 at 8.333 ns; the march takes 5,127 cycles on the final netlist at both periods, and each macro's injected fault is flagged alone; with delays, 7 of 8 runs pass and the good die at 8.333 ns and slow reports one timing check on a scan input while scan is off (listed miss) | release run; `make netlist-bist-sim`, `netlist-bist-sim-sdf`, 2cd2052 |
-| Boundary scan | 55 cells, EXTEST and SAMPLE/PRELOAD | bench runs `sample` and `extest` pass; the board test from the BSDL of version 0110 passes on the final netlist, untimed and at slow and fast | release run; `make board-test-sim`, `board-test-sim-sdf`, 2cd2052 |
-| Scan chains | 8, longest at most 2% over the shortest | 8 chains of 567 to 568 (0.18%); the scan test (1,713 tester cycles) passes on the final netlist, untimed and with slow and fast delays | `make scan-sim`, `scan-sim-sdf`, 2cd2052 |
-| Cell count | the count at the chosen width, at most 34,000 | 17,364 as sign-off counts synthesis; 24,462 standard cells in the final DEF | release run, 2cd2052 |
-| Hold buffers | under 8% of cell area | 2.72% (1,045 cells) | `make check-hold`, 2cd2052 |
-| Static IR drop | 1.6% per rail | 0.29% on VDD, 0.28% on VSS at 150 MHz | release run, 2cd2052 |
-| Power | (for the drop) | 52.2 mW at 150 MHz, 45.4 mW at 120 MHz on the workload | release run, 2cd2052 |
-| Routing, DRC, LVS | Metal1 to Metal5, no violation | routing, antenna, DRC (863 rules, density included) and LVS (22 of 22) pass | release run, 2cd2052 |
-| Die | at most 2,180 um square | 2,160 um square (4.67 mm2) | release run, 2cd2052 |
-| Output load | 10 pF on every output, with the bond pad's 0.101 pF | passes on the two-state pads; 10.35 pF on the three-state pads against 10 pF (open) | release run, 2cd2052; `runs/tristate_load.rst` |
-| Bench | self-checking, mutants, coverage | 12 runs pass at 6.666 ns and at 8.333 ns, on RTL and netlist; mutants 28 of 30 (survivors 3 and 16, 18 and 19 proved equivalent) and 20 of 20; lines 99.7%, branches 99.3% | release run, 2cd2052; `doc/verification.rst` |
-| Equivalence | final netlist equal to the RTL | equiv and rtl pass | release run, 2cd2052 |
-| Hand-off views | stand-alone, giving sign-off's slack at each grade | every endpoint of every mode at slow and fast within 0.0 ps of the grade's sign-off run (39 of 39) | `make check-views`, 2cd2052 |
+| Core clock, 150 MHz grade | 6.666 ns at slow, 1.08 V, 125 C, every mode | setup slack +0.078 ns in func, bist, tap and extest, +4.727 ns in shift | sign-off run (`monsaraz150`), a150702 |
+| Core clock, 120 MHz grade | 8.333 ns, every mode | setup slack +0.911 ns in func, bist, tap and extest, +5.200 ns in shift | sign-off run (`monsaraz`), a150702 |
+| Hold | closed at the fast corner, every mode, both grades | +0.043 ns (shift), +0.058 ns (func, bist, tap, extest) | sign-off run, a150702 |
+| Port budgets, uncertainty, derates | as the locked limits of each grade | sdc, constrained and exceptions pass in all five modes in both configurations | sign-off run, a150702 |
+| `bp_ready` | taken on the `clk_half` edge that ends the answered period, hold at fast 0.3 ns or more | setup +0.166 ns and hold +1.289 ns at 150 MHz; +3.500 ns and +1.289 ns at 120 MHz; the bench's `ready` runs pass at both periods | trial and sign-off run, a150702 |
+| Error buffer clock | about 1.1 ns early at slow against its read-data registers | 1.205 ns at slow, 0.483 ns at fast | `make check-clocks`, a150702 |
+| Clock insertion, skew | own limits: 40% of the period (2.67 ns), 0.6 ns among registers at slow | 2.418 ns, 0.462 ns; every SRAM offset and the ready branch inside their windows (46 of 46) | `make check-clocks`, a150702 |
+| Video input | frame start, `FRAME_SIZE` and `LINE_PERIOD` as Ports and Registers, sections 3.1, 6.2 and 8 state | the bench's four video input parts pass at both periods; each fails on the RTL before the mend | sign-off run (bench); simulator runs on 67fccb0 |
+| `LIMITED`, gain range | as revision 1.5 | bench parts `limited` and `gain_range` pass at both periods; the 1.4 register unit and the 1.2 solver, planted, fail them | sign-off run (bench, faults), a150702 |
+| `ID`, IDCODE | 0x4D53_4603; 0x64D5_3001, version 0110 from the revision-tie group | read by the bench at both periods and by the scan, BIST and board test runs on the final netlist; the floorplan check reads version 0x6 from the wired ties | sign-off run; own checks, a150702 |
+| Throughput | 1,000 pixels per 1,000 cycles | 1,000 | bench `test=workload`, both grades, a150702 |
+| Memory BIST | one march under 20,000 core cycles, at speed under the TAP | 5,333 cycles from start request to done in the bench at 6.666 ns, 5,274 at 8.333 ns; the march takes 5,127 cycles on the final netlist at both periods, each macro's injected fault is flagged alone, and all 8 runs with delays pass | sign-off run; `make netlist-bist-sim`, `netlist-bist-sim-sdf`, a150702 |
+| Boundary scan | 55 cells, EXTEST and SAMPLE/PRELOAD | bench runs `sample` and `extest` pass; the board test from the BSDL of version 0110 passes on the final netlist, untimed and at slow and fast | sign-off run; `make board-test-sim`, `board-test-sim-sdf`, a150702 |
+| Scan chains | 8, longest at most 2% over the shortest | 8 chains of 566 to 568 (0.35%); the scan test (1,713 tester cycles) passes on the final netlist, untimed and with slow and fast delays | `make scan-sim`, `scan-sim-sdf`, a150702 |
+| Cell count | the count at the chosen width, at most 34,000 | 17,409 as sign-off counts synthesis (15,290 without buffers and ties) | sign-off run, a150702 |
+| Hold buffers | under 8% of cell area | 2.49% (902 cells) | `make check-hold`, a150702 |
+| Static IR drop | 1.6% per rail | 0.28% on VDD, 0.30% on VSS at 150 MHz | sign-off run, a150702 |
+| Power | (for the drop) | 52.6 mW at 150 MHz, 45.7 mW at 120 MHz on the workload | sign-off run, a150702 |
+| Routing, DRC, LVS | Metal1 to Metal5, no violation | routing, antenna, DRC (863 rules, density included) and LVS (22 of 22) pass | sign-off run, a150702 |
+| Die | at most 2,180 um square | 2,160 um square (4.67 mm2) | sign-off run, a150702 |
+| Output load | 10 pF on every output, with the bond pad's 0.101 pF | passes on the two-state pads; 10.35 pF on the three-state pads against 10 pF (open); `make check-loads` 60 of 60 with those two listed | sign-off run; own checks, a150702; `runs/tristate_load.rst` |
+| Bench | self-checking, mutants, coverage | 12 runs pass at 6.666 ns and at 8.333 ns, on RTL and netlist; mutants 28 of 30 (survivors 3 and 16, two others proved equivalent) and 20 of 20; lines 99.7%, branches 99.3% at 6.666 ns and 99.1% at 8.333 ns | sign-off run, a150702; `doc/verification.rst` |
+| Equivalence | final netlist equal to the RTL | equiv and rtl pass | sign-off run, a150702 |
+| Hand-off views | stand-alone, giving sign-off's slack at each grade | every endpoint of every mode at slow and fast within 0.0 ps of the grade's sign-off run (39 of 39) | `make check-views`, a150702 |
 
 ## Open items and known weaknesses
 
@@ -159,27 +146,35 @@ figure. "Release run" is `make signoff` on a clean checkout of commit
   The other, the ready copies reset to 1, survives: by reasoning it cannot
   show at the pins, but no proof was found (row `port_variant` of
   `signoff/pending`).
-- The BIST run with slow delays at 8.333 ns fails on one timing check of
-  an unselected scan input, from the pixel clock's lockup latch (row
-  `bist_sim_sdf` of `signoff/pending`).
-- The 150 MHz grade closes with +0.187 ns of setup at slow, on the ready
+- The kit's model checks a scan flip-flop's scan data input whatever the
+  scan enable, and the pixel clock's lockup latch runs freely against the
+  core clock in the gate-level runs, so a run with delays can report a
+  timing check there: the release 2.0 build did once (BIST at 8.333 ns,
+  slow), this build in none of its runs.
+- The 150 MHz grade closes with +0.078 ns of setup at slow, on the ready
   copies' path to the port registers, and the `bp_ready` loop has
-  +0.233 ns. The branch of delay cells is sized by the tree stage's
+  +0.166 ns. The branch of delay cells is sized by the tree stage's
   estimate, which reads 0.1 to 0.15 ns more than the routed layout.
-- The error buffer's early clock stands at 1.268 ns against a window of
-  1.00 to 1.30 ns, and the band buffers' offsets reach 0.444 ns against
-  0.45 ns: routing moves them 0.05 to 0.13 ns above the tree stage's
-  estimate.
+- The mend changes the RTL of the video input but not `ID` or the IDCODE
+  version, so a die of this layout identifies as revision 2.0.
+- `make check-loads` has no planted fault on an internal pin over its
+  Liberty limit: the layout's timer ignores a load set on a net with
+  parasitics, so that side rests on the count of pins matching the
+  timer's.
+- The error buffer's early clock stands at 1.205 ns against a window of
+  1.00 to 1.30 ns, and the band buffers' offsets reach 0.406 ns against
+  0.45 ns; on the release 2.0 layout routing moved them 0.05 to 0.13 ns
+  above the tree stage's estimate.
 - The layout's hold repair is kept off the nets from the `bp_ready` pad to
   its registers, because the timer with both corners loaded shows a hold
   miss there that neither corner alone does; their hold is left to
-  sign-off's runs, one corner at a time (+1.270 ns at fast).
+  sign-off's runs, one corner at a time (+1.289 ns at fast).
 - The ready clock multiplexer's test-mode input and select arcs are cut in
   the layout's constraints. Test mode is timed in the repair pass with the
   shift mode's constraints and by sign-off.
-- `runs/signoff.csv` was written by `signoff run --record` on a
-  development build of the same layout, without the decks, mutants and
-  faults.
+- `runs/signoff.csv` was written by `signoff run --record` on the
+  sign-off run's build, with the size, equivalence, placement, routing,
+  power, IR, slack, constraint and parasitics checks only.
 - The islands number 97 where the plan estimated 50 to 60, 8.0% of the
   placed standard cells by count, against the plan's 5%. The starting
   utilization stays within its tolerance.
