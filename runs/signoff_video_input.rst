@@ -8,8 +8,8 @@ Sign-Off of the Video Input Mend
 The video input's mend (four defects of its line decoding and size
 capture, against Monsaraz-FSC Ports and Registers, sections 3.1, 6.2 and
 8) changes the RTL of ``vin_unit``, ``regs_unit`` and ``fsc_core``, so
-the layout was built anew at 6.666 ns and both grades were signed off on
-that one build. The figures below come from the following runs.
+the layout was built anew at 6.666 ns and the full sign-off of both grades
+ran on that one build. The figures below come from the following runs.
 
 =========================  ===================================================================
 Run                        What was run

@@ -21,8 +21,8 @@ Integration Notes). The BSDL description is `doc/monsaraz.bsd`.
 **Revision 2.0 is the 150 MHz speed grade of the same chip**, a full-mask
 revision with revision 1.5 folded into the sources (`LIMITED`, `ID`
 0x4D53_4603) and the IDCODE at 0x64D5_3001 (BSDL version 0110). One die
-carries two grades, both signed off in full on the same sources, final
-DEF and GDS: 150 MHz (`clk_core` 6.666 ns, the output clock 75 MHz and the
+carries two grades, both run through the full sign-off on the same
+sources, final DEF and GDS: 150 MHz (`clk_core` 6.666 ns, the output clock 75 MHz and the
 BIST at speed under the TAP) against its own locked limits, and 120 MHz
 (8.333 ns), which holds the requirements' own targets, against the
 release limits (Monsaraz-FSC Specification, section 10). Release 1.5, the
@@ -35,9 +35,9 @@ edge, and `FRAME_SIZE` and `LINE_PERIOD` keep their values across
 `CTRL.PIX_RESET`, also when it falls inside a size capture. The bench has a
 part for each defect that fails on the RTL before the mend and passes
 after it. The layout was built anew from a clean clone of commit ab1efc0
-(final DEF sha256 375c7152), and both grades were signed off on that one
-build with the sources of commit a150702, whose layout inputs are the same
-(`runs/signoff_video_input.rst`):
+(final DEF sha256 375c7152), and the full sign-off of both grades ran on
+that one build with the sources of commit a150702, whose layout inputs are the same
+(`runs/signoff_video_input.rst`), with the verdicts:
 
 ```
 SIGNOFF OPEN monsaraz150 (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, levels
@@ -55,8 +55,8 @@ fails if any other pin goes over its limit.
 The 17 own checks pass on the same build, the scan, BIST and board-test
 runs with each corner's delays among them.
 
-**Release 2.0 is commit 2cd2052** (`runs/signoff_release_2_0.rst`), signed
-off in the same way with the same open item. Since release 2.0 the main
+**Release 2.0 is commit 2cd2052** (`runs/signoff_release_2_0.rst`), run
+through the same sign-off with the same open item. Since release 2.0 the main
 branch changes the following (figures from the sign-off run above).
 
 - The video input's RTL (`vin_unit`, `regs_unit`, `fsc_core`): the frame
@@ -75,7 +75,7 @@ branch changes the following (figures from the sign-off run above).
 - The pending rows of the three-state pads' load name the fifteen failing
   capacitance items, the own load check guards every other pin, and the
   output pads' waiver gives the three-state pads their true reason.
-- The interface, constraint and integration documents state the reset
+- The interface and constraint documents state the reset
   ends as bounds, the TAP's view of MBIST ready, the reset values, the
   line period before a frame and what the constraint files do.
 
