@@ -329,6 +329,9 @@ early: $(LAYOUT_DIR)/2_place.def
 # The load check on a planted pad over its tables
 -include scripts/load_faults.mk
 
+# TopMetal2 spacing beside wide lines, and the check on a planted pair
+-include scripts/topmetal.mk
+
 # Endpoint slack by class, every mode, at either period
 -include scripts/trial.mk
 
@@ -392,7 +395,8 @@ signoff:
 # The project's own checks of what the sign-off command does not measure.
 # The clock and hold-buffer checks read the 150 MHz run's parasitics.
 .PHONY: own-checks check-clocks check-loads check-hold
-OWN_CHECKS ?= equivalence floorplan-check-final check-clocks check-clocks-faults check-loads check-loads-faults \
+OWN_CHECKS ?= equivalence floorplan-check-final check-topmetal check-topmetal-faults check-clocks check-clocks-faults \
+              check-loads check-loads-faults \
               check-hold scan-sim xprop-sim netlist-bist-sim scan-sim-sdf netlist-bist-sim-sdf board-test-sim board-test-sim-sdf check-views
 own-checks:
 	status=0; \
