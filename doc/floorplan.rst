@@ -99,8 +99,11 @@ its size and moved out with the pad ring by 80 um, to within the grids
 (0.16 um in x and 0.62 um less in y). All positions below are in core
 coordinates, in um from the southwest core corner.
 
-The 45 um margin holds the core ring: two 10 um rings 4 um apart, starting
-5 um from the core, so the ring ends 29 um out and leaves 16 um to the pads.
+The 45 um margin holds the core ring: two 10 um rings 5 um apart, starting
+5 um from the core, so the ring ends 30 um out and leaves 15 um to the pads.
+The 5 um space is the least that TopMetal2 allows beside a line wider than
+5 um over a run of more than 50 um (the kit's recommended rule TM2.bR), and
+the rings run side by side on TopMetal2 along the north and south sides.
 
 3 Macros
 ========

@@ -113,8 +113,10 @@ set ::plan(bsr_margin) 15.0
 # Power grid
 # ----------------------------------------------------------------------------
 
+# The rings are wide TopMetal2 lines side by side over the whole core on the
+# north and south sides, so they keep the 5.0 um of the kit's rule TM2.bR
 set ::plan(ring_width)        10.0
-set ::plan(ring_spacing)       4.0
+set ::plan(ring_spacing)       5.0
 set ::plan(ring_core_offset)   5.0
 set ::plan(rail_width)         0.44
 set ::plan(stripe_width)       6.0
