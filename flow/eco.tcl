@@ -225,6 +225,22 @@ proc touched_nets {before} {
   return [list [dict keys $touched] $changed_cells]
 }
 
+# Signal nets of two or more pins without a wire. A repair that changes a
+# net and then takes the change back leaves its pins as they were but the
+# net without its wire, so a round reroutes the nets that it left unwired.
+proc unwired_nets {} {
+  set names {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 proc destroy_wires {names} {
   foreach name $names {
     set net [[block] findNet $name]
@@ -313,6 +329,7 @@ while {[misses] && $round < $eco_rounds && [miss_state] ne $last_state} {
   incr round
   remove_fillers
   set before [snapshot]
+  set unwired_before [unwired_nets]
   global_route -start_incremental
 
   repair_design
@@ -340,7 +357,14 @@ while {[misses] && $round < $eco_rounds && [miss_state] ne $last_state} {
   }
 
   lassign [touched_nets $before] touched changed_cells
-  puts "eco round $round: [llength $changed_cells] cells new, resized or moved, [llength $touched] nets rerouted"
+  set unwired {}
+  foreach name [unwired_nets] {
+    if {$name ni $unwired_before && $name ni $touched} {
+      lappend unwired $name
+    }
+  }
+  lappend touched {*}$unwired
+  puts "eco round $round: [llength $changed_cells] cells new, resized or moved, [llength $touched] nets rerouted, [llength $unwired] of them left unwired by the repair"
   if {[llength $touched] == 0} {
     global_route -end_incremental
     puts "eco round $round: the repair found no further move"
@@ -390,8 +414,12 @@ check_placement -verbose
 set drc_file $::report_dir/5_eco_drc.rpt
 detailed_route -check_only -output_drc $drc_file
 set stream [open $drc_file]
-puts "eco: [regexp -all -line {^\s*violation type} [read $stream]] router violations, see $drc_file"
+set violations [regexp -all -line {^\s*violation type} [read $stream]]
 close $stream
+puts "eco: $violations router violations, see $drc_file"
+if {$violations > 0} {
+  error "eco: $violations router violations left on the repaired layout, see $drc_file"
+}
 puts "eco: [check_antennas -report_file $::report_dir/5_eco_antennas.rpt] antenna violations"
 
 save_stage 5_final
