@@ -46,6 +46,8 @@ signoff_release_2_0, 150    sign-off         +0.187     0.00        +0.038  0   
 signoff_release_2_0, 120    sign-off         +1.021     0.00        +0.038  0         0      1,145,619
 signoff_video_input, 150    sign-off         +0.078     0.00        +0.043  0         0      1,144,165
 signoff_video_input, 120    sign-off         +0.911     0.00        +0.043  0         0      1,144,165
+signoff_topmetal, 150       sign-off         +0.014     0.00        +0.044  0         0      1,148,598
+signoff_topmetal, 120       sign-off         +0.848     0.00        +0.044  0         0      1,148,598
 ==========================  ===============  =========  ==========  ======  ========  =====  ===============
 
 Synthesis slack is the worst clock of the estimate: ``clk_bp`` at the
@@ -84,4 +86,5 @@ Record                             Decision
 ``timing_trial_150.rst``           release 1.5 at 6.666 ns: failing endpoints by class
 ``signoff_release_2_0.rst``        release 2.0: both grades on one layout, ``make signoff``
 ``signoff_video_input.rst``        the video input's mend: a new layout, both grades
+``signoff_topmetal.rst``           the core rings 5 um apart for TM2.bR, both grades
 =================================  ===================================================
