@@ -354,7 +354,7 @@ straight from the pad to the ring segment of its net. A ``VDD`` strap leaves
 the pad on its TopMetal2 pin, and a ``VSS`` strap leaves the pad's ``VSS``
 band on TopMetal1. Where a strap has to pass the other net's ring segment on
 its own layer, it changes to the other top metal 9 um ahead of that segment
-and keeps 3 um from it. The core ring, two 10 um rings on
+and keeps 3 um from it. The core ring, two 10 um rings 5 um apart on
 TopMetal1 and TopMetal2, feeds the stripes and rails of the core grid
 (Monsaraz-FSC Floorplan, section 4). The grid is designed, and its drop
 analysed at sign-off, with current entering at all eight pads, so every core
