@@ -145,9 +145,10 @@ DRC, LVS                               pass (863 rules),       pass (863 rules),
 Scan chains                            8 of 566 to 568         8 of 566 to 568
 =====================================  ======================  ======================
 
-The cell area grew by 4,433 um2 because the repair rounds that used to end
-at "no further move" now reroute their unwired nets and go on to the next
-round.
+The cell area grew by 4,433 um2 (0.9%) with the new placement and repair;
+its cause was not analysed. The repair rounds that used to end at "no
+further move" now reroute their unwired nets and go on, but in this build
+those later rounds added or resized no cell.
 
 6. Own Checks
 =============
